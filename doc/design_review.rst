@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work.
+Findings R1 to R9 come from the plan review and S1 to S4 from a second review
+of the plan. Each fix is part of the specification or the interface
+specification. Bench runs are named by their ``+test`` argument, model
+properties by name and layout runs by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At full probe load the scrubber never runs, every way fills, and a
+       retired entry looks live again once its core's pointer wraps.
+     - serious
+     - Quarter clear per core (rule 5), no write of a retired insert, and
+       clears by every probe read (rule 6).
+     - ``+test=wrap``, ``no_retired_report``
+   * - R2
+     - A full-set and a timeout reject of one core meet in one register, or a
+       reject is lost while reject_ready is low, and the core takes silence
+       as acceptance.
+     - serious
+     - Delay line with presentation at exactly 7 cycles in acceptance order,
+       8-entry reject queue, insert_ready held low while it could overflow.
+     - ``+test=full``, ``no_handshake_deadlock``
+   * - R3
+     - The insert path was counted one cycle short, so a waiting insert
+       reaches the core at cycle 8, and an extra stage lets a probe one cycle
+       later miss the write.
+     - serious
+     - Corrected stage table, exact timeout at cycle 3, no spare cycle on the
+       insert path, both requests at the SRAM one edge after B0.
+     - ``+test=latency`` (``insert_to_result_cycles``), ``+test=ordering``,
+       ``insert_then_probe_seen``
+   * - R4
+     - A one-entry port with a registered ready takes a request every other
+       cycle.
+     - serious
+     - Two-entry port buffers whose ready means at most one entry held.
+     - ``+test=workload`` (throughput figures)
+   * - R5
+     - A main reset wipes registered loads without telling the cores, and a
+       handshake in the first cycle of reset is accepted and lost.
+     - serious
+     - Squash to every core at its retire pointer after the reset, and every
+       ready low from the first cycle of reset.
+     - ``+test=main_reset``
+   * - R6
+     - A reset of one domain leaves stale configuration, re-arms a fired
+       injection, hangs a counter read or lets a packet in during reset.
+     - serious
+     - Resets synchronized into both domains, main-side configuration reset
+       by the ring reset only, one-shot injection, immediate counter reply
+       with a status bit, ring valid/ready both ways.
+     - ``+test=ring_reset``, ``+test=main_reset``, sign-off crossing check
+   * - R7
+     - The inner SRAM columns face the back of another macro and their buses
+       fill M6.
+     - serious
+     - A 6 um pin channel in front of every macro column, buses through the
+       channels to the free rows.
+     - ``bank_place`` (global route overflow and congestion map)
+   * - R8
+     - Under contention a probe is judged against a later retire pointer
+       than without it.
+     - minor
+     - Window defined as at most 12 cycles, allowed exactly by the
+       testbench.
+     - ``+test=window``
+   * - R9
+     - The IR split ignores a power density of about 1.5 to 1.8 W/mm2.
+     - minor
+     - Bumps modelled as strap lengths and placed over the macro columns,
+       grid sized from the first grid run.
+     - Sign-off IR-drop check at both levels
+   * - S1
+     - A core takes a queued reject of an earlier insert for the acceptance
+       of a later one.
+     - serious
+     - Accepted only when, at cycle 7 or later, reject_valid is low or shows
+       a later insert's reject. reject_valid stays high until the queue is
+       empty.
+     - ``+test=full``
+   * - S2
+     - The squash after a main reset misses loads that retire during the
+       reset.
+     - serious
+     - Cores stop retiring registered loads before main reset and resume
+       only after taking the post-reset squash.
+     - ``+test=main_reset``
+   * - S3
+     - The core output budget leaves out the clock insertion delay.
+     - serious
+     - Core output registers on an early branch near the clk pin with a
+       bounded insertion delay, and a shorter budget for the cycle before
+       them. Not built yet in the trial netlist.
+     - ``bank_place``, ``top_place``, sign-off port timing
+   * - S4
+     - After a ring reset in mid-packet the ring cannot find the next
+       header.
+     - serious
+     - First-byte marker on both ring ports. After reset bytes are dropped
+       until a marked byte, and a marked byte abandons an unfinished packet.
+     - ``+test=ring_reset``

@@ -1,0 +1,663 @@
+Specification
+=============
+
+``shakuhachi`` is the load-ordering checker that sits beside the shared L2 of
+a four-core cluster. The cores execute loads out of order and keep sequential
+consistency. A core registers every load that completes ahead of an older
+memory operation, and the entry lives until the core's retire pointer passes
+it. Stores of sibling cores, snoops from other clusters and L2 evictions
+probe the checker by line address. A live entry of another core on that line
+is a violation, and each such core is told the age of its oldest offender so
+that it can squash from there. When the set of an insert is full, the insert
+is rejected and the core re-executes that load in order. A probe accepted
+after an insert must see it.
+
+The checker is built in ASAP7 for a main clock of 850 MHz. It holds about
+93,000 cells and 32 SRAM macros. The processor carries eight clusters with
+one checker each, chained on one register ring.
+
+The ports, registers and every rule that you can observe at them are given
+in the interface specification. This document describes how the design meets
+them.
+
+
+Design
+------
+
+The checker is a top level with a north-south spine and four bank partitions
+of one design, ``shakuhachi_bank`` (instances ``u_bank0`` to ``u_bank3``).
+
+* The four probe ports enter the north end of the spine, one per L2 slice
+  pipeline. Each has a two-entry buffer.
+* The four core ports enter the south end of the spine. Each core has an
+  insert port with a two-entry buffer, a retire pointer, a squash output and
+  a reject output.
+* A probe crossbar and an insert crossbar in the spine steer each request to
+  its bank by address bits 1:0, under the grant rules below.
+* Each bank takes one probe and one insert per cycle, holds ``WAYS`` ways of
+  64 sets and reports, per core, the oldest live offender of each probe.
+* The spine merges the four bank results per core, holds each squash until
+  the core takes it and merges the offenders found meanwhile.
+* Insert outcomes return from the banks into a delay line per core, which
+  presents each reject exactly 7 cycles after its insert was accepted, with a
+  reject queue behind it.
+* The register ring, on its own clock, holds the configuration and reads the
+  error and reject counters of the main domain through synchronizers.
+
+The estimates are 20,000 cells and 8 macros for each bank and 13,000 cells
+for the spine.
+
+
+Address, entry and code
+-----------------------
+
+A line address has 40 bits. Bits 1:0 select the bank, bits 7:2 the set and
+bits 39:8 form the 32-bit tag.
+
+An entry has 43 bits, ``{tag[31:0], core[1:0], age[8:0]}``. It is stored
+under a (50,43) SEC-DED code in bits 49:0 of the 64-bit SRAM word. Bits 63:50
+are written as zero and never read. The code is a Hamming code over positions
+1 to 49 plus an overall parity bit.
+
+* Code bit p holds Hamming position p, for p from 1 to 49.
+* The six check bits are at positions 1, 2, 4, 8, 16 and 32. Each is the
+  parity of the positions whose index has that bit set.
+* The 43 entry bits fill the other positions in increasing order, starting
+  with entry bit 0 at position 3.
+* Code bit 0 is the even parity of code bits 49:1.
+
+On a read, a zero syndrome with good overall parity is a clean word. Bad
+overall parity with a syndrome of 49 or less is a single-bit error at the
+position that the syndrome names (bit 0 for a zero syndrome), and it is
+corrected. A nonzero syndrome with good overall parity, or a syndrome above
+49, is an uncorrectable error, handled as a double-bit error.
+
+Ages are 9 bits wide and wrap. An entry of core c with age a is live while
+``(a - R) mod 512 < 256``, where R is core c's retire pointer. Of two live
+ages the older has the smaller distance from R.
+
+
+Bank partition
+--------------
+
+A bank holds ``WAYS`` ways, one ``sram_64x64_1r1w`` macro per way, and each
+macro holds one way of all 64 sets. Valid bits are flip-flops. Beside each
+valid bit the bank keeps the entry's core and age bits 8:7 in flip-flops, so
+that retired entries can be cleared without reading the SRAM.
+
+.. list-table:: Bank ports
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Port
+     - Dir
+     - Use
+   * - ``probe_valid``, ``probe_set[5:0]``, ``probe_tag[31:0]``,
+       ``probe_src[2:0]``
+     - in
+     - Probe request, captured in B0
+   * - ``insert_valid``, ``insert_set[5:0]``, ``insert_tag[31:0]``,
+       ``insert_core[1:0]``, ``insert_age[8:0]``
+     - in
+     - Insert request, captured in B0
+   * - ``insert_done``, ``insert_reject``
+     - out
+     - Insert outcome, registered one edge after B0. One done for each
+       insert. Reject means a full set.
+   * - ``retire_age[35:0]``
+     - in
+     - Core c's retire pointer in bits 9c+8:9c, registered at the pins
+   * - ``result_valid[3:0]``, ``result_age[35:0]``
+     - out
+     - Oldest live offender per core, registered five edges after B0
+   * - ``scrub_enable``
+     - in
+     - Level, from ``CONTROL`` bit 0
+   * - ``inject_arm``
+     - in
+     - One-cycle pulse that arms one injection into the next SRAM write
+   * - ``inject_bit_a[5:0]``, ``inject_bit_b[5:0]``, ``inject_double``
+     - in
+     - Code bits to flip. Held stable by the spine.
+   * - ``inject_done``
+     - out
+     - One-cycle pulse when the armed injection has been applied
+   * - ``event_corrected``, ``event_uncorrectable``
+     - out
+     - One-cycle pulses for a read that found at least one corrected
+       single-bit error, or at least one double-bit error, in a valid way
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[9:0]``,
+       ``scan_out[9:0]``
+     - in, out
+     - Clock, synchronized main reset and scan
+
+Every bank input and output is registered at the pins. The spine drives the
+request inputs from its grant logic in the cycle after the port accepted the
+request, so B0 captures them one edge after acceptance.
+
+The stages below count edges from the edge at which the top-level port
+accepted the request (edge 0), without contention.
+
+.. list-table:: Probe path
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Probe
+   * - 0
+     - Probe port register at the north end of the spine
+   * - 1
+     - B0 at the bank pins
+   * - 2
+     - SRAM read captured inside the macro. Valid, core and quarter flops of
+       the set are copied.
+   * - 3
+     - Read data register beside the macro pins. The rule-1 bypass is
+       applied here.
+   * - 4
+     - SEC-DED correction register
+   * - 5
+     - Tag compare, core filter and liveness against the bank's retire
+       pointers
+   * - 6
+     - Per-core oldest select over ``WAYS`` ways, result register at the
+       bank pins
+   * - 7
+     - Per-core merge of the four banks in the spine
+   * - 8
+     - Squash output register at the south end of the spine (latency 8)
+
+.. list-table:: Insert path
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Insert
+   * - 0
+     - Insert port register at the south end of the spine
+   * - 1
+     - B0 at the bank pins
+   * - 2
+     - Way chosen (the first way of the set whose valid flop is clear), SRAM
+       write and valid bit captured, full set decided, outcome registered at
+       the bank pins
+   * - 3
+     - Outcome in the spine
+   * - 4
+     - Outcome joins the core's delay line at the south end
+   * - 7
+     - Reject output register (latency 7)
+
+Both requests reach the SRAM on the edge after B0, always. The probe path has
+two cycles to spare against its bound of 10. They are spent only where placed
+timing shows a need, and every bank then keeps the same latency. The insert
+path has none. An insert that waits for its bank can still meet its
+presentation at edge 7 because its outcome reaches the delay line at edge 4
+without contention, and a stage added to the insert path would shorten the
+timeout of rule 4 by one cycle.
+
+The retire pointers reach the bank through two registers: the port register
+at the south end of the spine and the register at the bank pins. An
+uncontended probe is therefore judged against the pointer that the core
+presented at edge 3.
+
+The read data and correction registers of each way are clocked through a
+``clock_gate`` enabled by the read enable of their stage. The SRAM clocks are
+not gated.
+
+
+Stalls and bypasses
+-------------------
+
+The design has these stalls and bypasses and no others.
+
+1. A probe and an insert that reach B0 of one bank in the same cycle and the
+   same set are ordered insert first. The insert's entry and valid bit replace
+   the probe's read data for the way that the insert takes.
+2. A probe is not granted while an insert to its bank, accepted in an earlier
+   cycle than the probe, still waits in the spine. With rule 1 this makes a
+   probe accepted after an insert see it. An insert accepted in the same
+   cycle as the probe may or may not be seen.
+3. Probes to one bank are granted round robin over the four probe ports and
+   wait as long as needed. Each port buffer is served in order. The probe
+   bound holds without contention only.
+4. Inserts to one bank are granted round robin over the four cores. An insert
+   that has not been granted by cycle 3 (between edges 3 and 4) is rejected,
+   so every insert ends in an accept or a reject within 7 cycles. These
+   timeout rejects are counted apart from full-set rejects.
+5. When a core's registered retire pointer enters a new quarter of the age
+   space (age bits 8:7 differ from the previous cycle), every valid entry of
+   that core whose stored quarter is the previous quarter is cleared in that
+   cycle. An insert whose age is not live against the same registered pointer
+   in the same cycle is not written and is reported done. A write therefore
+   never races a quarter clear, and no retired entry can look live again when
+   the age wraps.
+6. Every probe read and every scrub read clears, at stage 5, the ways that its
+   liveness stage found valid but retired. The clear is dropped for a way
+   that was written after the read, which the bank tracks by the inserts to
+   the same set in the cycles between the read and the clear. The scrubber
+   reads one set, round robin, in every cycle in which the bank's read port
+   is idle and ``scrub_enable`` is set. These clears only free ways early,
+   and correctness does not depend on them.
+
+Rule 5 requires that a retire pointer moves forward by less than 128 ages in
+one cycle, so that it never skips a quarter.
+
+A single-bit error in a valid way is corrected and counted. A double-bit
+error in a valid way read by a probe or by the scrubber is counted, and the
+way is cleared under the guard of rule 6. The result of that read then
+reports every core with the age of its retire pointer at stage 5, in place of
+any offender, which sends a squash to every core at its retire pointer. An
+error injection arms one write of a chosen bank to flip one or two chosen
+code bits, and it reports back once it has been applied, so that the
+testbench reaches both paths.
+
+
+Spine
+-----
+
+The spine holds the four probe port buffers at its north end and the four
+insert port buffers at its south end, the two crossbars with their grant
+logic, the per-core merge of bank results, the squash and reject output
+registers, the delay lines and reject queues, the retire pointer
+distribution, the counters, the register ring and the reset synchronizers.
+
+Each port buffer has two entries. Its ready is registered and is high when
+at most one entry will be held after the edge, so a port takes a request
+every cycle while its requests are granted at once. Every ready is driven
+from flip-flops only, because neither port budget leaves room for a path from
+an input pin to an output pin.
+
+Each core's retire pointer is registered at the south port every cycle and
+then distributed to the four banks and to that core's merge.
+
+For each core, the merge at edge 7 keeps the oldest of the four bank results
+and loads the squash output register at edge 8. While a squash is held, new
+offenders are merged into a second register, which is moved to the output
+when the squash is taken unless the age taken covers it. Age order is judged
+against the core's registered retire pointer.
+
+Each insert outcome enters the core's delay line at edge 4, including the
+rejects that rule 4 makes. The delay line presents a reject at edge 7 when
+nothing is held in front of it, and otherwise puts it in an 8-entry queue.
+``coreN_insert_ready`` falls while the queue could not take a reject for
+every insert in flight, so no reject is ever dropped.
+
+The ring stations run on ``ring_clk`` and reach the main domain only through
+the synchronizer wrappers. Configuration crosses as a held word qualified by
+a synchronized toggle. Counters are read as a held snapshot behind a request
+and an acknowledge. An error injection is armed by a toggle, and the bank's
+``inject_done`` sets a fired flag that crosses back. Packets find their
+checker by a hop count, so the eight checkers of a processor need no strap
+pins. The ring input holds a whole packet (at most 4 bytes) before it
+forwards or answers it, so a packet abandoned after a ring reset leaves
+nothing behind.
+
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters at the south end of the spine. The top-level clock tree
+balances the spine's flops against the clock pin latency that the bank's
+timing views give. ``ring_clk`` is asynchronous to ``clk``. There are two
+modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with
+``scan_en`` and ``test_mode`` high.
+
+The core ports leave about 376 ps inside the checker (see "Budgets"), and the
+clock insertion delay to the output registers counts against it. The core
+output registers are therefore clocked from an early branch of the tree near
+the ``clk`` pin with a bounded insertion delay, and the cycle before them is
+budgeted shorter by the same amount. This branch is not built yet in the
+trial netlist. The layout runs and the port timing checks of sign-off will
+show whether it holds.
+
+Every flip-flop has a synchronous reset or none, because the ASAP7 scan
+flops have no asynchronous reset. Each reset pin feeds a two-flop
+``reset_sync`` in its own domain and another in the other domain, and
+``test_mode`` holds the synchronized resets inactive. While a domain is in
+reset, every ready of its ports is low, including in the cycle in which the
+reset takes effect. The main-side copy of the configuration and its change
+detector are reset only by the synchronized ring reset, so a main reset
+neither loses the configuration nor re-arms an injection that has fired.
+
+Clock gates are instantiated through ``clock_gate``, a wrapper around the
+kit's ICG cell, with ``scan_en`` on its test enable.
+
+Each domain has its own scan chains, so no lockup latches are needed.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Group
+     - Chains
+     - Clock
+     - Ports
+   * - Each bank, on its spine edge
+     - 10
+     - ``clk``
+     - 0 to 39, bank b at 10b to 10b + 9
+   * - Spine, main domain
+     - 7
+     - ``clk``
+     - 40 to 46
+   * - Ring domain
+     - 1
+     - ``ring_clk``
+     - 47
+
+A chain holds at most about 500 flops.
+
+
+Floorplan
+---------
+
+The outline is about 250 um wide and 165 um tall, about 1.5 times as wide as
+tall, and is recomputed from the first synthesis. The banks sit in the four
+quadrants, each about 100 um by 77 um at 54 % utilization. ``u_bank1``
+(north-east) and ``u_bank3`` (south-east) are placed R0, and ``u_bank0``
+(north-west) and ``u_bank2`` (south-west) are their MY mirrors, from one
+netlist and one abstract. One set of bank budgets must therefore hold in both
+orientations. The spine between them is about 45 um wide, because the
+crossbar buses run north to south through it. A plain channel of at most
+12 um separates the north and the south bank on each side. The outline
+follows as 100 + 45 + 100 um plus margins by 77 + 12 + 77 um.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Edge
+     - Ports
+     - Placement
+   * - North
+     - ``probe*`` (180 pins)
+     - Across the north end of the spine
+   * - South
+     - ``core*``, ``clk``, ``rst_n`` (330 pins)
+     - Across the south end of the spine
+   * - West
+     - ``ring*``, ``ring_clk``, ``ring_rst_n`` (24 pins)
+     - At the mouth of the west channel, routed along it to the spine
+   * - East
+     - ``scan_*``, ``test_mode`` (98 pins)
+     - At the mouth of the east channel, routed along it to the spine
+
+Every bank pin (212 pins) is on the bank's west edge in its own frame, which
+faces the spine in both orientations. Pins are ordered so that the request
+inputs and the result outputs face the spine logic that drives or receives
+them.
+
+The ways stand on the bank's outer side as columns of two macros, four
+columns at 8 ways, with the macro pins facing the spine. A macro is 8.36 um
+by 28 um, has its pins on its left edge on M4 and blocks M1 to M4. Each
+column therefore has a channel of about 6 um in front of its pins for the M4
+escape, the read data registers, tie cells and hold buffers. The inner
+columns' read buses run through these channels to the free rows above and
+below the macro pairs. The correction and compare logic lies between the
+macros and the bank pins. The probe port registers stand at the north end of
+the spine and the core port registers at the south end, each within a few
+microns of its pins.
+
+Banks route on M1 to M6 and the top level on M1 to M7. M7 is vertical, so
+the top level crosses a bank only north to south, and everything east to west
+crosses in a channel. M8 and M9 carry a power mesh over the whole outline,
+fed by bumps on a 50 um pitch for each rail, with bumps over the macro
+columns. Each bump is modelled as the strap length under it rather than as
+one point. Banks bring their supplies out on M6 straps, and the top level
+joins them through M7.
+
+
+Budgets
+-------
+
+The main clock period is 1/850 MHz = 1.176 ns, with 35 ps of setup and 8 ps
+of hold uncertainty. Timing is signed off at SS, 0.63 V, 100 C, with hold
+also at FF.
+
+The cores' retire and flush logic across the L2 spends most of its cycle, so
+the core ports get 65 % of the cycle outside, 765 ps in and out. That leaves
+1,176 - 765 - 35 = 376 ps between the pin and the port register inside,
+against about 150 to 200 ps needed with the registers at the south end of the
+spine. The probe ports get 530 ps, which leaves 1,176 - 530 - 35 = 611 ps.
+The ring ports get half of the 5 ns ring period, 2.5 ns.
+
+The bank budgets follow from the stage tables. Every bank input and output is
+registered at the pins, so the spine takes about 60 % of the cycle (about
+705 ps) for the hop to and from a bank pin, and the bank keeps the rest for
+the short path between pin and register. Before placement the hop to the
+farthest bank is estimated at 520 to 610 ps.
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - Main clock
+     - 1.176 ns, uncertainty 35 ps setup and 8 ps hold
+   * - Ring clock
+     - 5 ns, asynchronous
+   * - Scan shift
+     - 10 ns on both clocks
+   * - Core port delays
+     - 765 ps in and out (376 ps left inside)
+   * - Probe port delays
+     - 530 ps in and out (611 ps left inside)
+   * - Ring port delays
+     - 2.5 ns
+   * - Bank pins
+     - about 60 % of the cycle outside the bank, given by the spine
+   * - OCV
+     - 5 % early and late, 10 % on the SRAM, which has only a typical view
+   * - SLVT share
+     - at most 35 % of cells, LVT unrestricted
+   * - Static IR drop
+     - 0.5 % inside a bank and 2.5 % at the top level, 3 % per rail in all,
+       with 1.2 mW for each SRAM macro
+   * - Latency
+     - probe to squash 8 (bound 10), insert to result 7 (bound 7)
+   * - Throughput
+     - four probes and four inserts per cycle with spread addresses
+
+The SRAM figures come from a typical view only, so every timing and IR
+figure that rests on them is an estimate. The SRAM clock to output with its
+10 % derate and the setup at the read data register are expected to fit the
+stage from edge 2 to edge 3, and correction, compare and the oldest select
+are expected to fit one stage each at the slow corner.
+
+The drops of the two levels add, so the 3 % per rail is shared out as 0.5 %
+inside each bank and 2.5 % at the top level. The 32 macros draw
+32 x 1.2 = 38.4 mW, and the logic an estimated 25 to 35 mW. Over an outline
+of 250 um x 165 um = 0.041 mm2 this is about 1.5 to 1.8 W/mm2, more over the
+macro columns, so the grid is sized from the first grid run and the split is
+examined again after it, keeping the sum at 3 %.
+
+
+Sizing
+------
+
+Capacity is ``WAYS`` x 64 sets x 4 banks, 2,048 entries at the planned 8
+ways. ``WAYS`` in ``shakuhachi_pkg`` may be set from 6 to 10 after the first
+synthesis. It sets the macro count of a bank (one per way), the number of
+macro columns (``WAYS`` / 2, rounded up), the width of the read buses and the
+depth of the oldest select at stage 6. Keep the largest ``WAYS`` for which
+the bank, with its macro columns and their 6 um pin channels, fits its
+quadrant at 54 % utilization and its select meets the stage 6 timing. The
+outline is then recomputed from the bank size.
+
+.. list-table:: Size after the first synthesis
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Plan
+     - Synthesis
+     - Run
+   * - ``WAYS``
+     - 8
+     -
+     -
+   * - Bank cells
+     - 20,000
+     -
+     -
+   * - Bank area at 54 %
+     - 100 um x 77 um
+     -
+     -
+   * - Top-level cells
+     - 13,000
+     -
+     -
+   * - Checker cells
+     - 93,000
+     -
+     -
+   * - Outline
+     - 250 um x 165 um
+     -
+     -
+
+
+Model checking
+--------------
+
+The ordering and replay rules are checked in two Murphi models, each at the
+smallest size at which requests collide. ``make model`` runs them.
+
+The message model (``model/messages.m``) has two cores, one bank of two ways,
+two lines and small wrapped ages. It holds inserts, probes, retirement,
+squashes and rejects as messages with their handshakes, and a message that a
+state does not expect is an error.
+
+The pipeline model (``model/pipeline.m``) follows one set of one bank edge by
+edge with two cores, two tags and two ways. Ages are cut to 8 with a live
+window of 4 and quarters of 2 ages, so that wrap and the quarter clear are
+reached in a few steps. It holds the retire pointer registers, the valid
+flops, the SRAM, the stage registers, the insert timeout, rules 1, 2, 5 and 6
+and the scrubber, and no other stall or bypass. Each of these rules can be
+switched off in the model, and a copy with one of them off must fail.
+
+A counterexample found by either model is added to the testbench as a case.
+
+.. list-table:: Properties
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Checks that
+   * - ``no_live_entry_missed``
+     - every core that a probe checks is told an age at least as old as
+       each of its entries on the line that is live when the probe is judged
+   * - ``no_retired_report``
+     - no core is told the age of an entry that had retired when the probe
+       was judged
+   * - ``oldest_reported``
+     - each core is told its oldest offender
+   * - ``insert_then_probe_seen``
+     - a probe accepted after an insert sees it
+   * - ``no_handshake_deadlock``
+     - squash and reject handshakes always complete
+
+
+Verification
+------------
+
+The top-level testbench is self-checking and is written from the interface
+specification. Its scoreboard uses the Python reference model
+(``model/reference.py``), which follows the interface specification at the
+ports. The banks are tested where they stand, through the top level. The
+testbench allows exactly the freedoms that the interface specification
+states, such as the retire-pointer window of 12 cycles and the order of
+requests in the same cycle.
+
+Each run is chosen by a ``+test=NAME`` argument, prints ``BENCH PASS`` as its
+last line and has a watchdog. The clock period comes from ``+period_ns``
+(1.176 ns by default), and ``ring_clk`` runs at 5 ns.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - Sustained spread workload. Prints ``FIGURE probe_throughput_pct`` and
+       ``FIGURE insert_throughput_pct`` and gives the activity for power.
+   * - ``+test=latency``
+     - Every bank uncontended. Prints ``FIGURE probe_to_squash_cycles`` and
+       ``FIGURE insert_to_result_cycles``.
+   * - ``+test=ordering``
+     - Insert then probe to one line at offsets of 0 to 4 cycles, alone and
+       under contention
+   * - ``+test=full``
+     - Full sets, timeouts and reject back-pressure
+   * - ``+test=wrap``
+     - Age wrap at full probe load, over 1,024 retirements per core
+   * - ``+test=ecc``
+     - Single- and double-bit errors through the injection registers
+   * - ``+test=squash``
+     - Squash back-pressure and merging
+   * - ``+test=main_reset``
+     - Main reset alone in mid-traffic, and a transfer in the first cycle
+       after it
+   * - ``+test=ring_reset``
+     - Ring reset alone in mid-traffic and mid-packet, a ring access in the
+       first cycle after it, and counter reads during a main reset
+   * - ``+test=window``
+     - Retire pointers moving during contended probes
+   * - ``+test=cases``
+     - Vectors from the reference model in ``tests/cases/*.mem``
+   * - ``+test=random +seed=1``
+     - Random traffic
+
+``tests/gen_cases.py`` runs the reference model and writes the vectors in
+``tests/cases/``. Each file is read with ``$readmemh`` and holds one 128-bit
+word per event, sorted by cycle and ended by kind 0xFF. Cycles count from the
+first cycle out of reset. In these cases ``coreN_squash_ready`` and
+``coreN_reject_ready`` are held high, and every request is accepted in the
+cycle in which it is offered.
+
+.. list-table:: Vector word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 127:120
+     - Kind
+   * - 119:100
+     - Cycle
+   * - 99:96
+     - Port or core index
+   * - 95:56
+     - Line address
+   * - 55:47
+     - Age
+   * - 46:44
+     - Probe source
+   * - 43:0
+     - Zero
+
+.. list-table:: Vector kinds
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Kind
+     - Event
+   * - 0x01
+     - Insert offered at that cycle on the core (address, age)
+   * - 0x02
+     - Probe offered on the probe port (address, source)
+   * - 0x03
+     - Retire pointer of the core becomes the age from that cycle on
+   * - 0x10
+     - A squash with the age is expected on the core at the latest at the
+       cycle
+   * - 0x11
+     - A reject with the age is expected on the core exactly at the cycle
+   * - 0x12
+     - No squash is expected on the core up to the cycle
+   * - 0xFF
+     - End of the case at the cycle
