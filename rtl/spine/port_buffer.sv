@@ -1,0 +1,102 @@
+// Two-entry request buffer
+
+module port_buffer #(
+  parameter int WIDTH = 8,
+  parameter int KEY_BITS = 2
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Port side
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [WIDTH-1:0]    in_data,
+  input  logic                room,
+
+  // Crossbar side
+  input  logic                pop,
+  output logic                head_valid,
+  output logic [WIDTH-1:0]    head_data,
+  output logic [1:0]          head_wait,
+  output logic                tail_valid,
+  output logic [KEY_BITS-1:0] tail_key,
+  output logic [1:0]          tail_wait,
+
+  // Head as it will stand after the edge
+  output logic                head_next_valid,
+  output logic [KEY_BITS-1:0] head_next_key,
+  output logic [1:0]          head_next_wait
+);
+
+  logic             ready_q;
+  logic             push;
+  logic             head_free;
+  logic [WIDTH-1:0] tail_data;
+  logic             tail_next_valid;
+  logic [1:0]       tail_next_wait;
+  logic [WIDTH-1:0] head_data_next;
+  logic [WIDTH-1:0] tail_data_next;
+  logic [1:0]       head_wait_step;
+  logic [1:0]       tail_wait_step;
+
+  // Gate with the synchronized reset, so that ready is low in the first cycle of reset
+  assign in_ready = ready_q & rst_n;
+  assign push = in_valid & in_ready;
+  assign head_free = pop | !head_valid;
+
+  // Age both entries, saturating at three cycles
+  assign head_wait_step = (head_wait == 2'd3) ? 2'd3 : head_wait + 2'd1;
+  assign tail_wait_step = (tail_wait == 2'd3) ? 2'd3 : tail_wait + 2'd1;
+
+  // Work out the entries after the edge
+  always_comb begin
+    tail_data_next = tail_data;
+    tail_next_wait = tail_wait_step;
+    if (head_free) begin
+      head_next_valid = tail_valid | push;
+      tail_next_valid = tail_valid & push;
+      head_data_next = tail_valid ? tail_data : in_data;
+      head_next_wait = tail_valid ? tail_wait_step : 2'd0;
+      if (tail_valid) begin
+        tail_data_next = in_data;
+        tail_next_wait = 2'd0;
+      end
+    end else begin
+      head_next_valid = 1'b1;
+      tail_next_valid = tail_valid | push;
+      head_data_next = head_data;
+      head_next_wait = head_wait_step;
+      if (!tail_valid) begin
+        tail_data_next = in_data;
+        tail_next_wait = 2'd0;
+      end
+    end
+  end
+
+  assign head_next_key = head_data_next[KEY_BITS-1:0];
+  assign tail_key = tail_data[KEY_BITS-1:0];
+
+  // Control flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b1;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      head_wait <= 2'd0;
+      tail_wait <= 2'd0;
+    end else begin
+      ready_q <= !tail_next_valid & room;
+      head_valid <= head_next_valid;
+      tail_valid <= tail_next_valid;
+      head_wait <= head_next_wait;
+      tail_wait <= tail_next_wait;
+    end
+  end
+
+  // Request payload
+  always_ff @(posedge clk) begin
+    head_data <= head_data_next;
+    tail_data <= tail_data_next;
+  end
+
+endmodule
