@@ -1,0 +1,229 @@
+# Checker build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+BUILD ?= build
+BANK := shakuhachi_bank
+TOP := shakuhachi
+
+# Sources
+PACKAGE := rtl/shakuhachi_pkg.sv
+LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
+BANK_RTL ?= $(PACKAGE) $(LIB_RTL) $(sort $(wildcard rtl/bank/*.sv))
+TOP_RTL ?= $(PACKAGE) $(LIB_RTL) $(sort $(wildcard rtl/spine/*.sv)) rtl/bank/shakuhachi_bank.sv rtl/shakuhachi.sv
+
+# Build folders and the flow's results
+BANK_BUILD := $(BUILD)/$(BANK)
+TOP_BUILD := $(BUILD)/$(TOP)
+BANK_RESULTS := $(BANK_BUILD)/results/asap7/$(BANK)/base
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/scripts/steps.mk \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) $(FLOW_TOOL_ARGS)
+FLOW_KEEP = -o $(abspath $(1))/1_2_yosys.v -o $(abspath $(1))/1_2_yosys.sdc
+
+.PHONY: all synth-bank synth-top place-bank place-top abstract-bank route-bank route-top equivalence early \
+  check-floorplan test ci signoff signoff-bank signoff-top versions clean FORCE
+
+all: place-top
+
+# Rewrite a stamp only when the content of its inputs changes, so that a stage
+# is redone for a changed input and never for a touched one
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) ; echo '$(2)' ; } | sha256sum > $@.new
+	@if cmp -s $@.new $@ ; then rm -f $@.new ; else mv -f $@.new $@ ; echo "stamp: $(notdir $@) changed" ; fi
+endef
+
+# Synthesis
+synth-bank: $(BANK_BUILD)/synth/netlist.v
+synth-top: $(TOP_BUILD)/synth/netlist.v
+
+$(BANK_BUILD)/stamps/synth: FORCE
+	$(call stamp,$(BANK_RTL) constraints/$(BANK)_func.sdc tools/synth.tcl tools/tools.mk,$(BANK_RTL))
+
+$(TOP_BUILD)/stamps/synth: FORCE
+	$(call stamp,$(TOP_RTL) constraints/$(TOP)_func.sdc tools/synth.tcl tools/tools.mk,$(TOP_RTL))
+
+$(BANK_BUILD)/synth/netlist.v: $(BANK_BUILD)/stamps/synth
+	@echo "synthesis: $(BANK)"
+	@mkdir -p $(dir $@)
+	@SYNTH_TOP=$(BANK) SYNTH_OUT=$(dir $@) SYNTH_FILES="$(BANK_RTL)" SYNTH_BLACKBOXES= \
+	  SYNTH_SDC=constraints/$(BANK)_func.sdc $(SYNTH_RUN) > $(dir $@)synth.log 2>&1 \
+	  || { tail -20 $(dir $@)synth.log ; exit 1 ; }
+	@python3 flow/scripts/cell_counts.py $@ | tee $(dir $@)counts.txt
+
+$(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/stamps/synth
+	@echo "synthesis: $(TOP), with $(BANK) as a black box"
+	@mkdir -p $(dir $@)
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(dir $@) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=$(BANK) \
+	  SYNTH_SDC=constraints/$(TOP)_func.sdc $(SYNTH_RUN) > $(dir $@)synth.log 2>&1 \
+	  || { tail -20 $(dir $@)synth.log ; exit 1 ; }
+	@python3 flow/scripts/cell_counts.py $@ | tee $(dir $@)counts.txt
+
+# Floorplan, with the scan flops swapped in
+BANK_FLOORPLAN_INPUTS = $(BANK_BUILD)/synth/netlist.v constraints/$(BANK)_func.sdc flow/$(BANK)/config.mk \
+  flow/$(BANK)/floorplan.mk flow/scripts/bank_macros.tcl flow/scripts/bank_pins.tcl flow/scripts/bank_pdn.tcl \
+  flow/scripts/scan_replace.tcl tools/tools.mk
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/netlist.v constraints/$(TOP)_func.sdc flow/$(TOP)/config.mk \
+  flow/$(TOP)/floorplan.mk flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
+  flow/scripts/scan_replace.tcl tools/tools.mk $(BANK_BUILD)/views/$(BANK).lef \
+  $(BANK_BUILD)/views/$(BANK)_slow.lib $(BANK_BUILD)/views/$(BANK)_fast.lib
+
+$(BANK_BUILD)/stamps/floorplan: $(BANK_FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(BANK_FLOORPLAN_INPUTS))
+
+$(TOP_BUILD)/stamps/floorplan: $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS))
+
+$(BANK_BUILD)/floorplan.done: $(BANK_BUILD)/stamps/floorplan
+	@echo "floorplan: $(BANK)"
+	rm -f $(BANK_RESULTS)/1_* $(BANK_RESULTS)/2_* $(BANK_RESULTS)/3_*
+	@mkdir -p $(BANK_RESULTS)
+	cp $(BANK_BUILD)/synth/netlist.v $(BANK_RESULTS)/1_2_yosys.v
+	cp constraints/$(BANK)_func.sdc $(BANK_RESULTS)/1_2_yosys.sdc
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) floorplan
+	touch $@
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/stamps/floorplan
+	@echo "floorplan: $(TOP)"
+	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth/netlist.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/$(TOP)_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) floorplan
+	touch $@
+
+# Placement, with the scan chains stitched after global placement
+BANK_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/$(BANK)/config.mk
+TOP_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/$(TOP)/config.mk
+
+$(BANK_BUILD)/stamps/place: $(BANK_PLACE_INPUTS) FORCE
+	$(call stamp,$(BANK_PLACE_INPUTS))
+
+$(TOP_BUILD)/stamps/place: $(TOP_PLACE_INPUTS) FORCE
+	$(call stamp,$(TOP_PLACE_INPUTS))
+
+place-bank: $(BANK_BUILD)/$(BANK)_placed.def
+place-top: $(TOP_BUILD)/$(TOP)_placed.def
+
+$(BANK_BUILD)/place.done: $(BANK_BUILD)/floorplan.done $(BANK_BUILD)/stamps/place
+	@echo "placement: $(BANK)"
+	rm -f $(BANK_RESULTS)/3_*
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) place
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) placed-check > $(BANK_BUILD)/placed_check.log 2>&1 \
+	  || { grep "^check\|ERROR" $(BANK_BUILD)/placed_check.log ; exit 1 ; }
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) placed-timing > $(BANK_BUILD)/placed_timing.log 2>&1
+	@grep "^placed" $(BANK_BUILD)/placed_timing.log
+	touch $@
+
+$(BANK_BUILD)/$(BANK)_placed.def: $(BANK_BUILD)/place.done flow/scripts/write_def.tcl
+	@echo "export: $(BANK) placed DEF and netlist"
+	@DB_IN=$(BANK_RESULTS)/3_place.odb DEF_OUT=$@ NETLIST_OUT=$(BANK_BUILD)/$(BANK)_placed.v $(PNR_RUN) flow/scripts/write_def.tcl > $(BANK_BUILD)/write_def.log 2>&1
+	@python3 flow/scripts/cell_counts.py $(BANK_BUILD)/$(BANK)_placed.v | tee $(BANK_BUILD)/placed_counts.txt
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done $(TOP_BUILD)/stamps/place
+	@echo "placement: $(TOP)"
+	rm -f $(TOP_RESULTS)/3_*
+	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) place
+	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) placed-check > $(TOP_BUILD)/placed_check.log 2>&1 \
+	  || { grep "^check\|ERROR" $(TOP_BUILD)/placed_check.log ; exit 1 ; }
+	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) placed-timing > $(TOP_BUILD)/placed_timing.log 2>&1
+	@grep "^placed" $(TOP_BUILD)/placed_timing.log
+	touch $@
+
+$(TOP_BUILD)/$(TOP)_placed.def: $(TOP_BUILD)/place.done flow/scripts/write_def.tcl
+	@echo "export: $(TOP) placed DEF and netlist"
+	@DB_IN=$(TOP_RESULTS)/3_place.odb DEF_OUT=$@ NETLIST_OUT=$(TOP_BUILD)/$(TOP)_placed.v $(PNR_RUN) flow/scripts/write_def.tcl > $(TOP_BUILD)/write_def.log 2>&1
+	@python3 flow/scripts/cell_counts.py $(TOP_BUILD)/$(TOP)_placed.v | tee $(TOP_BUILD)/placed_counts.txt
+
+# Bank abstract, each corner's view in a session of its own
+abstract-bank: $(BANK_BUILD)/views/$(BANK).lef
+
+$(BANK_BUILD)/views/$(BANK).lef $(BANK_BUILD)/views/$(BANK)_slow.lib $(BANK_BUILD)/views/$(BANK)_typical.lib \
+    $(BANK_BUILD)/views/$(BANK)_fast.lib &: \
+    $(BANK_BUILD)/$(BANK)_placed.def constraints/$(BANK)_views.sdc constraints/$(BANK)_func.sdc flow/scripts/write_views.tcl
+	@echo "abstract: $(BANK)"
+	@mkdir -p $(BANK_BUILD)/views
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) VIEWS_OUT=$(abspath $(BANK_BUILD)/views) VIEWS_SDC=constraints/$(BANK)_views.sdc VIEWS_STAGE=3_place views-slow
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) VIEWS_OUT=$(abspath $(BANK_BUILD)/views) VIEWS_SDC=constraints/$(BANK)_views.sdc VIEWS_STAGE=3_place views-typical
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) VIEWS_OUT=$(abspath $(BANK_BUILD)/views) VIEWS_SDC=constraints/$(BANK)_views.sdc VIEWS_STAGE=3_place views-fast
+
+# Equivalence of the last netlist of the CI flow with the RTL
+equivalence: $(BANK_BUILD)/equivalence/passed
+
+$(BANK_BUILD)/equivalence/passed: $(BANK_BUILD)/$(BANK)_placed.def $(EQUIV_JOB)
+	@echo "equivalence: $(BANK) placed netlist against the RTL"
+	$(call EQUIV_CHECK,$(BANK),$(BANK_RTL),$(BANK_BUILD)/$(BANK)_placed.v,$(BANK_BUILD)/equivalence,$(BANK_BUILD)/synth/stages,clk)
+	touch $@
+
+# Sign-off checks before routing, each level in a folder of its own; the top
+# is judged on its synthesized netlist with the placed bank's views
+early: $(BANK_BUILD)/$(BANK)_placed.def $(BANK_BUILD)/views/$(BANK).lef $(TOP_BUILD)/synth/netlist.v
+	signoff run -j $(THREADS) signoff/$(BANK).toml -D build=$(BUILD) --early $(BANK_BUILD)/$(BANK)_placed.def --out $(BUILD)/signoff-early-bank
+	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) --early $(TOP_BUILD)/synth/netlist.v --out $(BUILD)/signoff-early-top
+
+# Floorplan and scan targets of the placed bank
+check-floorplan: $(BANK_BUILD)/$(BANK)_placed.def
+	python3 scripts/check_floorplan.py $(BANK_BUILD)/$(BANK)_placed.def --level bank \
+	  --settings flow/$(BANK)/config.mk flow/$(BANK)/floorplan.mk --netlist $(BANK_BUILD)/$(BANK)_placed.v
+
+# Tests
+test:
+	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-test
+	python3 tests/test_check_floorplan.py
+
+ci: test synth-bank place-bank check-floorplan equivalence synth-top early
+
+# Models and benches of their own
+-include model/model.mk
+-include tb/bench.mk
+
+# Clock tree, routing and the final database
+route-bank: $(BANK_BUILD)/$(BANK)_routed.def
+route-top: $(TOP_BUILD)/$(TOP)_routed.def
+
+$(BANK_BUILD)/stamps/route: flow/scripts/post_cts.tcl FORCE
+	$(call stamp,flow/scripts/post_cts.tcl)
+
+$(TOP_BUILD)/stamps/route: flow/scripts/post_cts.tcl FORCE
+	$(call stamp,flow/scripts/post_cts.tcl)
+
+$(BANK_BUILD)/route.done: $(BANK_BUILD)/place.done $(BANK_BUILD)/stamps/route
+	@echo "clock tree and routing: $(BANK)"
+	rm -f $(BANK_RESULTS)/4_* $(BANK_RESULTS)/5_* $(BANK_RESULTS)/6_*
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) finish
+	touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/place.done $(TOP_BUILD)/stamps/route $(BANK_BUILD)/route.done
+	@echo "clock tree and routing: $(TOP)"
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) finish
+	touch $@
+
+$(BANK_BUILD)/$(BANK)_routed.def: $(BANK_BUILD)/route.done flow/scripts/write_def.tcl
+	@echo "export: $(BANK) routed DEF and netlist"
+	@DB_IN=$(BANK_RESULTS)/6_final.odb DEF_OUT=$@ NETLIST_OUT=$(BANK_BUILD)/$(BANK)_routed.v $(PNR_RUN) flow/scripts/write_def.tcl > $(BANK_BUILD)/write_routed.log 2>&1
+
+$(TOP_BUILD)/$(TOP)_routed.def: $(TOP_BUILD)/route.done flow/scripts/write_def.tcl
+	@echo "export: $(TOP) routed DEF and netlist"
+	@DB_IN=$(TOP_RESULTS)/6_final.odb DEF_OUT=$@ NETLIST_OUT=$(TOP_BUILD)/$(TOP)_routed.v $(PNR_RUN) flow/scripts/write_def.tcl > $(TOP_BUILD)/write_routed.log 2>&1
+
+# Whole sign-off after the flow, one level at a time
+signoff: signoff-bank signoff-top
+
+signoff-bank: $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v
+	signoff run -j $(THREADS) signoff/$(BANK).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(BANK)
+
+signoff-top: signoff-bank $(TOP_BUILD)/$(TOP)_routed.def $(TOP_BUILD)/synth/netlist.v
+	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BANK_BUILD) $(TOP_BUILD) $(BUILD)/signoff-early-bank $(BUILD)/signoff-early-top
+
+FORCE:

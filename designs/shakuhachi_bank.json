@@ -1,0 +1,90 @@
+{
+  "top": "shakuhachi_bank",
+  "files": [
+    "rtl/shakuhachi_pkg.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/sram_64x64_1r1w.sv",
+    "rtl/bank/bank_ecc_decode.sv",
+    "rtl/bank/bank_ecc_encode.sv",
+    "rtl/bank/bank_entry_state.sv",
+    "rtl/bank/bank_error_inject.sv",
+    "rtl/bank/bank_oldest_select.sv",
+    "rtl/bank/bank_retiring_ways.sv",
+    "rtl/bank/bank_scrub.sv",
+    "rtl/bank/bank_way_check.sv",
+    "rtl/bank/bank_way_choice.sv",
+    "rtl/bank/shakuhachi_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "shakuhachi_tb",
+    "files": [
+      "rtl/lib/reset_sync.sv",
+      "rtl/lib/sync_2ff.sv",
+      "rtl/spine/config_receiver.sv",
+      "rtl/spine/event_counters.sv",
+      "rtl/spine/insert_crossbar.sv",
+      "rtl/spine/port_buffer.sv",
+      "rtl/spine/probe_crossbar.sv",
+      "rtl/spine/reject_path.sv",
+      "rtl/spine/result_merge.sv",
+      "rtl/spine/ring_station.sv",
+      "rtl/spine/saturating_counter.sv",
+      "rtl/spine/squash_output.sv",
+      "rtl/shakuhachi.sv",
+      "tb/fakeregfile_64x64.v",
+      "tb/shakuhachi_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=full",
+      "+test=wrap",
+      "+test=ecc",
+      "+test=squash",
+      "+test=main_reset",
+      "+test=ring_reset",
+      "+test=window",
+      "+test=cases",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/reference.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/shakuhachi_bank/config.mk",
+    "sdc": [
+      "constraints/shakuhachi_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,22 @@
+# Steps beside the stock flow
+
+STEPS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Partition views, one corner a session
+.PHONY: views-slow views-typical views-fast placed-timing placed-check
+views-slow:
+	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_LEF=1 $(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)write_views.tcl
+
+views-typical:
+	VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIB_FILES)" VIEW_LEF=0 $(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)write_views.tcl
+
+views-fast:
+	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIB_FILES)" VIEW_LEF=0 $(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)write_views.tcl
+
+# Slack of the placed design at both corners
+placed-timing:
+	$(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)placed_timing.tcl
+
+# Supplies and macros of the placed design
+placed-check:
+	$(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)check_placed.tcl

@@ -1,0 +1,53 @@
+# Top level flow settings
+
+export DESIGN_NAME = shakuhachi
+export DESIGN_NICKNAME = shakuhachi
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
+export SDC_FILE = constraints/shakuhachi_func.sdc
+
+# Bank abstract, from the placed bank, a timing view for each corner
+BANK_VIEWS = $(WORK_HOME)/../shakuhachi_bank/views
+
+# Libraries, both corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/shakuhachi_bank_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/shakuhachi_bank_fast.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/shakuhachi_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/shakuhachi_bank_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_GDS = $(WORK_HOME)/../shakuhachi_bank/results/asap7/shakuhachi_bank/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# DFFHQx4 has no scan twin, and the platform's own list would drop the SDFH flops
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*
+
+# Floorplan
+include flow/shakuhachi/floorplan.mk
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
+export PDN_TCL = flow/scripts/top_pdn.tcl
+export FOOTPRINT_TCL = flow/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
+export SCAN_ENABLE = scan_en
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk:40-46 ring_clk:47
+export SCAN_SYNCHRONIZERS = *.meta*
+export SCAN_BUFFER = BUFx2_ASAP7_75t_R
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree, with timing repaired against the port budgets that follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export TIMING_SDC = constraints/shakuhachi_func.sdc
+export HOLD_SLACK_MARGIN = 15
+
+# Reports
+export SKIP_REPORT_METRICS = 1

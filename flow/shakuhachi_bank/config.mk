@@ -1,0 +1,50 @@
+# Bank partition flow settings
+
+export DESIGN_NAME = shakuhachi_bank
+export DESIGN_NICKNAME = shakuhachi_bank
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
+export SDC_FILE = constraints/shakuhachi_bank_func.sdc
+
+# Libraries, both corners with the register file's typical view in each
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# DFFHQx4 has no scan twin, and the platform's own list would drop the SDFH flops
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*
+
+# Floorplan
+include flow/shakuhachi_bank/floorplan.mk
+export MAX_ROUTING_LAYER = M6
+export MACRO_PLACEMENT_TCL = flow/scripts/bank_macros.tcl
+export PDN_TCL = flow/scripts/bank_pdn.tcl
+export FOOTPRINT_TCL = flow/scripts/bank_pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
+export SCAN_ENABLE = scan_en
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk:0-9
+export SCAN_SYNCHRONIZERS = *.meta*
+export SCAN_BUFFER = BUFx2_ASAP7_75t_R
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree, with timing repaired against the port budgets that follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export TIMING_SDC = constraints/shakuhachi_bank_func.sdc
+export HOLD_SLACK_MARGIN = 15
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,55 @@
+# Bank partition sign-off
+
+include = "signoff/shakuhachi_bank.limits.toml"
+design = "designs/shakuhachi_bank.json"
+
+# Build folder and layout stage, which a trial run may point elsewhere
+[vars]
+build = "build"
+stage = "routed"
+
+[files]
+synth = "$build/shakuhachi_bank/synth/netlist.v"
+def = "$build/shakuhachi_bank/shakuhachi_bank_$stage.def"
+gds = "$build/shakuhachi_bank/results/asap7/shakuhachi_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shakuhachi_bank_func.sdc", "constraints/scan_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shakuhachi_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.v"]
+
+# Spine interface: every bank pin is registered, and the spine takes about
+# 60 % of the cycle (706 ps) to reach it
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank holds no reset synchronizer, so test_mode reaches nothing inside it; the port keeps the test pins of every partition alike"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
