@@ -1,0 +1,2 @@
+# Bank settings with the top's layer limit
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,2 @@
+# Bank settings as planned
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,2 @@
+# Top settings with the bank's layer limit
+export MAX_ROUTING_LAYER = M6
