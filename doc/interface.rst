@@ -243,8 +243,13 @@ Of two live ages the older is the one with the smaller distance
 ``(a - R) mod 512``. Every core must meet these rules:
 
 * Its retire pointer only moves forward, by less than 128 ages in one cycle.
+* While its ``coreN_squash_valid`` is high and the squash has not been taken,
+  its retire pointer moves forward by fewer than 256 ages in all, because the
+  age shown would otherwise look live again.
 * The age of every insert it makes lies within the 256 ages from its retire
   pointer on.
+* It does not retire a load before the outcome of that load's insert is
+  known (see "Inserts and rejects").
 
 An insert whose age is already retired when it reaches its bank is not
 written and is not rejected, because there is nothing left to check for that
@@ -302,9 +307,12 @@ the core. It is given only for a core that had an offender reported, so it
 never appears without a probe that hit the core, apart from the squash after
 a main reset.
 
-A core that receives a squash naming an age it has already retired must take
-it and ignore it. This can happen because a probe is judged against a retire
-pointer sampled after the probe was accepted (see "Retire-pointer window").
+A core that takes a squash naming an age it has already retired must treat
+it as a squash at its retire pointer, and re-execute every load in flight.
+The named load may have retired while the squash was shown, or in the cycle
+before, and a younger offender that the bank's select hid behind it is then
+reported by nothing else. Such a squash is rare, because it needs a load to
+retire after a probe found it live.
 
 
 Inserts and rejects
@@ -458,7 +466,8 @@ A double-bit error is counted and the way is cleared. The read then reports a
 squash to every core at the retire pointer that judged the read, in place of
 any offender that it found. For a squash presented from edge n, that pointer
 was sampled at edge n - 5 or earlier. The core handles it like any squash,
-so it ignores one that names an age it has already retired. A syndrome that
+so one that names an age it has already retired squashes every load in
+flight. A syndrome that
 names no bit of the code word is handled as a double-bit error.
 
 The scrubber reads one set, round robin, in each cycle in which a bank's read

@@ -230,8 +230,15 @@ The design has these stalls and bypasses and no others.
    that core whose stored quarter is the previous quarter is cleared in that
    cycle. An insert whose age is not live against the same registered pointer
    in the same cycle is not written and is reported done. A write therefore
-   never races a quarter clear, and no retired entry can look live again when
-   the age wraps.
+   never races a quarter clear. The same clear also drops the matching ways
+   of every read still in the pipeline (at B0, stage 2 and stage 3), judged
+   by the core and quarter flops snapshotted with the read, or by the new
+   entry for a way bypassed under rule 1. Without this, a retired entry read
+   just before the crossing could look live again at stage 5 once the
+   pointer had moved on, because the pointer can move by up to 127 ages a
+   cycle. The read at stage 5 is already judged against the new pointer and
+   needs no mask. No retired entry can therefore look live again when the
+   age wraps.
 6. Every probe read and every scrub read clears, at stage 5, the ways that its
    liveness stage found valid but retired. The clear is dropped for a way
    that was written after the read, which the bank tracks by the inserts to
@@ -523,23 +530,30 @@ outline is then recomputed from the bank size.
 Model checking
 --------------
 
-The ordering and replay rules are checked in two Murphi models, each at the
-smallest size at which requests collide. ``make model`` runs them.
+The ordering and replay rules are checked in two Murphi models with rumur.
+Run ``make model`` to check both, and ``make model-faults`` to check that a
+copy of a model with one rule switched off fails. The full tables of
+results, fault copies and findings are in Protocol models, sections
+"Running the models" and "Findings".
 
-The message model (``model/messages.m``) has two cores, one bank of two ways,
-two lines and small wrapped ages. It holds inserts, probes, retirement,
-squashes and rejects as messages with their handshakes, and a message that a
-state does not expect is an error.
+Both models have two cores, one bank with one set of two ways, and 3-bit ages
+with a live window of 4 and quarters of 2 ages. One model age stands for 64
+ages of the checker, so the window, the quarters and the wrap keep their
+proportions. Only one core retires in each model, at most one age per step.
 
-The pipeline model (``model/pipeline.m``) follows one set of one bank edge by
-edge with two cores, two tags and two ways. Ages are cut to 8 with a live
-window of 4 and quarters of 2 ages, so that wrap and the quarter clear are
-reached in a few steps. It holds the retire pointer registers, the valid
-flops, the SRAM, the stage registers, the insert timeout, rules 1, 2, 5 and 6
-and the scrubber, and no other stall or bypass. Each of these rules can be
-switched off in the model, and a copy with one of them off must fail.
+The message model (``model/messages.m``) holds inserts, probes, retirement,
+insert outcomes, bank results and the squash output and merge registers as
+messages, on two lines. The bank writes, judges and clears in single steps.
+The squash registers name the retire pointer in place of a retired age, and
+the core ignores a squash that names an age it has retired. It leaves out the
+register between the core's retire pointer and the checker's copy, error
+correction, resets and the ring.
 
-A counterexample found by either model is added to the testbench as a case.
+The pipeline model (``model/pipeline.m``) follows one set edge by edge with
+the spine's insert and probe slots, the timeout, B0, the read stages, the
+liveness stage with its clears, the valid flops, the bank's retire-pointer
+registers and the quarter clear. It writes and probes one line, so the tag
+compare is not exercised, and it has at most one read of the set in flight.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -548,17 +562,53 @@ A counterexample found by either model is added to the testbench as a case.
    * - Property
      - Checks that
    * - ``no_live_entry_missed``
-     - every core that a probe checks is told an age at least as old as
-       each of its entries on the line that is live when the probe is judged
+     - every written load still in flight stays in the bank, and no live way
+       is cleared
    * - ``no_retired_report``
-     - no core is told the age of an entry that had retired when the probe
-       was judged
+     - no judgement finds a way whose load has retired
    * - ``oldest_reported``
-     - each core is told its oldest offender
+     - a probe finds the oldest written load of each core on its line, and
+       every load it found stays covered by a bank result or a presented
+       squash until a taken squash flushes it or it retires
    * - ``insert_then_probe_seen``
-     - a probe accepted after an insert sees it
+     - a probe accepted after an insert is judged after the insert is written
    * - ``no_handshake_deadlock``
-     - squash and reject handshakes always complete
+     - a waiting probe waits only for an insert still in the spine, and the
+       verifier finds no deadlock
+
+.. list-table:: Results of ``make model`` (8 threads, shared host)
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 18,183,506
+     - 73 s
+     - No error found
+   * - Pipeline model
+     - 1,096,648
+     - 30 s
+     - No error found
+
+The message model passes only because its cores never retire the load named
+by a presented squash. The interface specification does not require this,
+and without it a younger offender hidden behind that load is lost. The same
+loss can follow, by reasoning, from the one-cycle lag of the checker's copy
+of the retire pointer, which that rule does not close. This is open. A core
+that flushes every load in flight on a squash naming a retired age closes
+both. A copy of the message model with that rule, run once outside
+``make model``, found no error in 65,971,422 states and 398 s.
+
+Some choices were made to keep each model within 300 s: which core retires
+in each model, that the other core's bank results go to the merge at once,
+that a found load stops being owed once it retires, and that the pipeline
+model takes outside insert grants only while a probe waits.
+The 255-age bound on retirement while a squash is held, and equal register
+stages for the bank's pointer copy and an insert, were reasoned and not
+checked.
 
 
 Verification

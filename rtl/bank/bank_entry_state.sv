@@ -16,6 +16,8 @@ module bank_entry_state
   // Read row
   input  logic [SET_BITS-1:0]   read_set,
   output logic [WAYS-1:0]       read_row,
+  output logic [WAYS-1:0][CORE_BITS-1:0] read_core,
+  output logic [WAYS-1:0][1:0]  read_quarter,
 
   // Clears of retired and uncorrectable ways
   input  logic [SET_BITS-1:0]   clear_set,
@@ -70,5 +72,7 @@ module bank_entry_state
   // Read the rows
   assign insert_row = valid[insert_set];
   assign read_row = valid[read_set];
+  assign read_core = core[read_set];
+  assign read_quarter = quarter[read_set];
 
 endmodule

@@ -180,8 +180,10 @@ module shakuhachi_bank
   end
 
   // Entry flags
-  logic [SET_BITS-1:0] set_s4;
-  logic [WAYS-1:0]     clear_ways;
+  logic [SET_BITS-1:0]            set_s4;
+  logic [WAYS-1:0]                clear_ways;
+  logic [WAYS-1:0][CORE_BITS-1:0] read_core;
+  logic [WAYS-1:0][1:0]           read_quarter;
 
   bank_entry_state u_entries (
     .clk           (clk),
@@ -193,6 +195,8 @@ module shakuhachi_bank
     .write_quarter (insert_age_b0[AGE_BITS-1 -: 2]),
     .read_set      (read_set),
     .read_row      (read_row),
+    .read_core     (read_core),
+    .read_quarter  (read_quarter),
     .clear_set     (set_s4),
     .clear_ways    (clear_ways),
     .quarter_clear (quarter_clear),
@@ -223,9 +227,32 @@ module shakuhachi_bank
   logic [WAYS-1:0]       bypass_ways_s2;
   logic [CODE_BITS-1:0]  bypass_code_s2;
   logic [WAYS-1:0]       bypass_ways;
+  logic [WAYS-1:0][CORE_BITS-1:0] snapshot_core;
+  logic [WAYS-1:0][1:0]           snapshot_quarter;
+  logic [WAYS-1:0]                retiring_b0;
+  logic [WAYS-1:0][CORE_BITS-1:0] core_s2;
+  logic [WAYS-1:0][1:0]           quarter_s2;
 
   // Hand a read the word written to its set on the same edge, because the macro returns the old word
   assign bypass_ways = (read_valid && read_set == insert_set_b0) ? write_ways : '0;
+
+  // Snapshot core and quarter, the insert's for a bypassed way
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      snapshot_core[w] = bypass_ways[w] ? insert_core_b0 : read_core[w];
+      snapshot_quarter[w] = bypass_ways[w] ? insert_age_b0[AGE_BITS-1 -: 2] : read_quarter[w];
+    end
+  end
+
+  // Drop the ways that a quarter clear empties while the read is in flight, because by stage 5 the pointer can
+  // have moved so far that a retired age looks live again. Stage 5 itself judges against the new pointer.
+  bank_retiring_ways u_retiring_b0 (
+    .core          (snapshot_core),
+    .quarter       (snapshot_quarter),
+    .quarter_clear (quarter_clear),
+    .old_quarter   (old_quarter),
+    .retiring      (retiring_b0)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,12 +260,14 @@ module shakuhachi_bank
       valid_s2 <= '0;
     end else begin
       read_valid_s2 <= read_valid;
-      valid_s2 <= read_row | bypass_ways;
+      valid_s2 <= (read_row | bypass_ways) & ~retiring_b0;
     end
   end
 
   always_ff @(posedge clk) begin
     set_s2 <= read_set;
+    core_s2 <= snapshot_core;
+    quarter_s2 <= snapshot_quarter;
     tag_s2 <= probe_tag_b0;
     check_cores_s2 <= check_cores;
     bypass_ways_s2 <= bypass_ways;
@@ -254,6 +283,9 @@ module shakuhachi_bank
   logic [WAYS-1:0]       written_s3;
   logic [WAYS-1:0]       read_clk;
   logic [WAYS-1:0][CODE_BITS-1:0] code_s3;
+  logic [WAYS-1:0]                retiring_s2;
+  logic [WAYS-1:0][CORE_BITS-1:0] core_s3;
+  logic [WAYS-1:0][1:0]           quarter_s3;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_read_register
     clock_gate u_gate (
@@ -272,19 +304,29 @@ module shakuhachi_bank
     assign code_s3[w] = code_held;
   end
 
+  bank_retiring_ways u_retiring_s2 (
+    .core          (core_s2),
+    .quarter       (quarter_s2),
+    .quarter_clear (quarter_clear),
+    .old_quarter   (old_quarter),
+    .retiring      (retiring_s2)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_s3 <= 1'b0;
       valid_s3 <= '0;
     end else begin
       read_valid_s3 <= read_valid_s2;
-      valid_s3 <= valid_s2;
+      valid_s3 <= valid_s2 & ~retiring_s2;
     end
   end
 
   // Track writes to the read set after the read, so that a later clear spares them
   always_ff @(posedge clk) begin
     set_s3 <= set_s2;
+    core_s3 <= core_s2;
+    quarter_s3 <= quarter_s2;
     tag_s3 <= tag_s2;
     check_cores_s3 <= check_cores_s2;
     written_s3 <= (insert_set_b0 == set_s2) ? write_ways : '0;
@@ -300,6 +342,7 @@ module shakuhachi_bank
   logic [WAYS-1:0][ENTRY_BITS-1:0] entry_s4;
   logic [WAYS-1:0]       single_s4;
   logic [WAYS-1:0]       double_s4;
+  logic [WAYS-1:0]       retiring_s3;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_correct_register
     logic [ENTRY_BITS-1:0] entry;
@@ -335,13 +378,21 @@ module shakuhachi_bank
     assign double_s4[w] = double_held;
   end
 
+  bank_retiring_ways u_retiring_s3 (
+    .core          (core_s3),
+    .quarter       (quarter_s3),
+    .quarter_clear (quarter_clear),
+    .old_quarter   (old_quarter),
+    .retiring      (retiring_s3)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_s4 <= 1'b0;
       valid_s4 <= '0;
     end else begin
       read_valid_s4 <= read_valid_s3;
-      valid_s4 <= valid_s3;
+      valid_s4 <= valid_s3 & ~retiring_s3;
     end
   end
 
