@@ -1,0 +1,2833 @@
+// Checker top-level testbench
+
+`timescale 1ns/1ps
+
+module shakuhachi_tb;
+  import shakuhachi_pkg::*;
+
+  // Interface limits
+  localparam int PROBE_BOUND = 10;
+  localparam int PROBE_WAIT_MAX = 9;
+  localparam int JUDGE_EDGE = 3;
+  localparam int JUDGE_EDGE_LAST = JUDGE_EDGE + PROBE_WAIT_MAX;
+  localparam int RESULT_EDGE = 7;
+  localparam int GRANT_LAST = 3;
+  localparam int READY_RISE_LAST = 3;
+  localparam int RESET_SQUASH_LAST = 8;
+  localparam int DED_POINTER_LAG = 5;
+  localparam int RING_RESPONSE_LIMIT = 32;
+  localparam int RING_WRITE_SETTLE = 5;
+
+  // Scoreboard sizes
+  localparam int HISTORY = 16384;
+  localparam int RECORDS = 65536;
+  localparam int LOOKBACK = 4096;
+
+  // Insert states
+  localparam int PENDING = 0;
+  localparam int ACCEPTED = 1;
+  localparam int REJECTED = 2;
+  localparam int CLEARED = 3;
+
+  // Register map
+  localparam logic [6:0] REG_VERSION = 7'h00;
+  localparam logic [6:0] REG_CONTROL = 7'h01;
+  localparam logic [6:0] REG_INJECT_BITS = 7'h02;
+  localparam logic [6:0] REG_INJECT_CONTROL = 7'h03;
+  localparam logic [6:0] REG_CORRECTED = 7'h10;
+  localparam logic [6:0] REG_UNCORRECTABLE = 7'h14;
+  localparam logic [6:0] REG_FULL_REJECT = 7'h18;
+  localparam logic [6:0] REG_TIMEOUT_REJECT = 7'h1C;
+
+  // Clocks and resets
+  real period_ns;
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  // Probe ports
+  logic [3:0] probe_valid;
+  logic [3:0] probe_ready;
+  logic [ADDR_BITS-1:0] probe_addr [4];
+  logic [SRC_BITS-1:0] probe_src [4];
+
+  // Core ports
+  logic [3:0] insert_valid;
+  logic [3:0] insert_ready;
+  logic [ADDR_BITS-1:0] insert_addr [4];
+  logic [AGE_BITS-1:0] insert_age [4];
+  logic [AGE_BITS-1:0] retire_age [4];
+  logic [3:0] squash_valid;
+  logic [3:0] squash_ready;
+  logic [AGE_BITS-1:0] squash_age [4];
+  logic [3:0] reject_valid;
+  logic [3:0] reject_ready;
+  logic [AGE_BITS-1:0] reject_age [4];
+
+  // Ring ports
+  logic ring_in_valid;
+  logic ring_in_ready;
+  logic ring_in_first;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_ready;
+  logic ring_out_first;
+  logic [7:0] ring_out_data;
+
+  // Test ports
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  shakuhachi dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .probe0_valid       (probe_valid[0]),
+    .probe0_ready       (probe_ready[0]),
+    .probe0_addr        (probe_addr[0]),
+    .probe0_src         (probe_src[0]),
+    .probe1_valid       (probe_valid[1]),
+    .probe1_ready       (probe_ready[1]),
+    .probe1_addr        (probe_addr[1]),
+    .probe1_src         (probe_src[1]),
+    .probe2_valid       (probe_valid[2]),
+    .probe2_ready       (probe_ready[2]),
+    .probe2_addr        (probe_addr[2]),
+    .probe2_src         (probe_src[2]),
+    .probe3_valid       (probe_valid[3]),
+    .probe3_ready       (probe_ready[3]),
+    .probe3_addr        (probe_addr[3]),
+    .probe3_src         (probe_src[3]),
+    .core0_insert_valid (insert_valid[0]),
+    .core0_insert_ready (insert_ready[0]),
+    .core0_insert_addr  (insert_addr[0]),
+    .core0_insert_age   (insert_age[0]),
+    .core0_retire_age   (retire_age[0]),
+    .core0_squash_valid (squash_valid[0]),
+    .core0_squash_ready (squash_ready[0]),
+    .core0_squash_age   (squash_age[0]),
+    .core0_reject_valid (reject_valid[0]),
+    .core0_reject_ready (reject_ready[0]),
+    .core0_reject_age   (reject_age[0]),
+    .core1_insert_valid (insert_valid[1]),
+    .core1_insert_ready (insert_ready[1]),
+    .core1_insert_addr  (insert_addr[1]),
+    .core1_insert_age   (insert_age[1]),
+    .core1_retire_age   (retire_age[1]),
+    .core1_squash_valid (squash_valid[1]),
+    .core1_squash_ready (squash_ready[1]),
+    .core1_squash_age   (squash_age[1]),
+    .core1_reject_valid (reject_valid[1]),
+    .core1_reject_ready (reject_ready[1]),
+    .core1_reject_age   (reject_age[1]),
+    .core2_insert_valid (insert_valid[2]),
+    .core2_insert_ready (insert_ready[2]),
+    .core2_insert_addr  (insert_addr[2]),
+    .core2_insert_age   (insert_age[2]),
+    .core2_retire_age   (retire_age[2]),
+    .core2_squash_valid (squash_valid[2]),
+    .core2_squash_ready (squash_ready[2]),
+    .core2_squash_age   (squash_age[2]),
+    .core2_reject_valid (reject_valid[2]),
+    .core2_reject_ready (reject_ready[2]),
+    .core2_reject_age   (reject_age[2]),
+    .core3_insert_valid (insert_valid[3]),
+    .core3_insert_ready (insert_ready[3]),
+    .core3_insert_addr  (insert_addr[3]),
+    .core3_insert_age   (insert_age[3]),
+    .core3_retire_age   (retire_age[3]),
+    .core3_squash_valid (squash_valid[3]),
+    .core3_squash_ready (squash_ready[3]),
+    .core3_squash_age   (squash_age[3]),
+    .core3_reject_valid (reject_valid[3]),
+    .core3_reject_ready (reject_ready[3]),
+    .core3_reject_age   (reject_age[3]),
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_ready      (ring_in_ready),
+    .ring_in_first      (ring_in_first),
+    .ring_in_data       (ring_in_data),
+    .ring_out_valid     (ring_out_valid),
+    .ring_out_ready     (ring_out_ready),
+    .ring_out_first     (ring_out_first),
+    .ring_out_data      (ring_out_data),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // Run control
+
+  string test_name;
+  int run_index;
+  int seed;
+  bit trace;
+  int error_count;
+  int cyc;
+  int ring_cyc;
+  int watchdog_limit;
+  logic [31:0] random_state;
+
+  // Count edges of each clock
+  always @(posedge clk) cyc <= cyc + 1;
+  always @(posedge ring_clk) ring_cyc <= ring_cyc + 1;
+
+  // Report a mismatch and stop the run
+  task automatic fail(input string message);
+    error_count++;
+    $display("BENCH ERROR test %s cycle %0d: %s", test_name, cyc, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int pick(input int range);
+    return int'(next_random() % 32'(range));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return pick(100) < percent;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    watchdog_limit = 20000;
+    forever begin
+      @(posedge clk);
+      if (cyc > watchdog_limit) begin
+        fail($sformatf("watchdog expired after %0d cycles", watchdog_limit));
+      end
+    end
+  end
+
+  // Age and address functions
+
+  function automatic int age_distance(input logic [8:0] age, input logic [8:0] pointer);
+    return int'(9'(age - pointer));
+  endfunction
+
+  function automatic bit age_live(input logic [8:0] age, input logic [8:0] pointer);
+    return age_distance(age, pointer) < 256;
+  endfunction
+
+  function automatic logic [39:0] line_address(input int bank, input int set, input logic [31:0] tag);
+    return {tag, 6'(set), 2'(bank)};
+  endfunction
+
+  function automatic int line_bank(input logic [39:0] address);
+    return int'(address[1:0]);
+  endfunction
+
+  function automatic int line_set_index(input logic [39:0] address);
+    return int'(address[7:0]);
+  endfunction
+
+  // Retire pointers and their history
+
+  logic [8:0] retire_target [4];
+  logic [8:0] retire_history [4][HISTORY];
+  bit retire_frozen [4];
+
+  // Pointers unwrapped into a count of retirements, so that a retired entry stays retired
+  int retire_count [4];
+  int retire_count_history [4][HISTORY];
+
+  // Pointer that the checker sampled at a given edge
+  function automatic logic [8:0] pointer_at(input int core, input int edge_number);
+    int cycle_index;
+    cycle_index = edge_number - 1;
+    if (cycle_index > cyc) cycle_index = cyc;
+    if (cycle_index < 0) cycle_index = 0;
+    if (cycle_index < cyc - HISTORY + 2) cycle_index = cyc - HISTORY + 2;
+    return retire_history[core][cycle_index % HISTORY];
+  endfunction
+
+  function automatic int count_at(input int core, input int edge_number);
+    int cycle_index;
+    cycle_index = edge_number - 1;
+    if (cycle_index > cyc) cycle_index = cyc;
+    if (cycle_index < 0) cycle_index = 0;
+    if (cycle_index < cyc - HISTORY + 2) cycle_index = cyc - HISTORY + 2;
+    return retire_count_history[core][cycle_index % HISTORY];
+  endfunction
+
+  // Request queues
+
+  typedef struct {
+    logic [39:0] addr;
+    logic [2:0] src;
+    int not_before;
+  } probe_request_t;
+
+  typedef struct {
+    logic [39:0] addr;
+    logic [8:0] age;
+    int not_before;
+  } insert_request_t;
+
+  probe_request_t probe_queue [4][$];
+  insert_request_t insert_queue [4][$];
+  bit probe_held [4];
+  bit insert_held [4];
+  int probe_offer_start [4];
+  int insert_offer_start [4];
+  int probe_last_accept [4];
+  int insert_last_accept [4];
+  logic [8:0] next_age [4];
+  bit strict_offer;
+
+  typedef struct {
+    int cycle;
+    int core;
+    logic [8:0] age;
+  } retire_change_t;
+
+  retire_change_t retire_schedule [$];
+
+  function automatic void push_probe(input int port, input logic [39:0] address, input logic [2:0] source, input int at_cycle);
+    probe_request_t request;
+    request.addr = address;
+    request.src = source;
+    request.not_before = at_cycle;
+    probe_queue[port].push_back(request);
+  endfunction
+
+  function automatic void push_insert(input int core, input logic [39:0] address, input logic [8:0] age, input int at_cycle);
+    insert_request_t request;
+    request.addr = address;
+    request.age = age;
+    request.not_before = at_cycle;
+    insert_queue[core].push_back(request);
+  endfunction
+
+  function automatic logic [8:0] take_age(input int core);
+    logic [8:0] age;
+    age = next_age[core];
+    next_age[core] = 9'(next_age[core] + 1);
+    return age;
+  endfunction
+
+  function automatic int ages_in_flight(input int core);
+    return age_distance(next_age[core], retire_target[core]);
+  endfunction
+
+  // Scoreboard records
+
+  typedef struct {
+    int core;
+    logic [39:0] addr;
+    logic [8:0] age;
+    int position;
+    int accepted_edge;
+    int state;
+    int epoch;
+    bit corrupt;
+    int previous_line;
+    int previous_set;
+    int previous_age;
+  } insert_record_t;
+
+  typedef struct {
+    int port;
+    logic [39:0] addr;
+    logic [2:0] src;
+    int accepted_edge;
+    int epoch;
+    bit contended;
+    int previous_line;
+  } probe_record_t;
+
+  typedef struct {
+    int core;
+    int insert_index;
+    int probe_index;
+    int probe_edge;
+    int budget;
+    bit contended;
+    int overdue;
+  } obligation_t;
+
+  typedef struct {
+    int cycle;
+    logic [8:0] age;
+    int accepted_edge;
+  } output_event_t;
+
+  insert_record_t inserts [RECORDS];
+  probe_record_t probes [RECORDS];
+  int insert_total;
+  int probe_total;
+  int insert_line_head [logic [39:0]];
+  int probe_line_head [logic [39:0]];
+  int insert_set_head [256];
+  int insert_age_head [4][512];
+  int probe_bank_count [4][HISTORY];
+  int insert_bank_count [4][HISTORY];
+  int probe_port_last_edge [4];
+
+  // Requests that may still wait at each bank, counted without knowing the grants
+  int probe_backlog [4];
+  int insert_backlog [4];
+  bit probe_stalled [4];
+  bit bank_free [4];
+  bit probe_port_last_contended [4];
+  int epoch;
+
+  obligation_t obligations [$];
+  int reject_fifo [4][$];
+  output_event_t squash_log [4][$];
+  output_event_t reject_log [4][$];
+
+  // Statistics
+  int probes_accepted;
+  int inserts_accepted;
+  int obligations_made;
+  int obligations_met;
+  int obligations_retired;
+  int squashes_seen;
+  int rejects_seen;
+  int inserts_resolved_accepted;
+  int window_reports;
+
+  // Output monitor state
+  bit squash_held [4];
+  logic [8:0] squash_held_age [4];
+  bit reject_held [4];
+  logic [8:0] reject_held_age [4];
+  bit reject_previous_valid [4];
+  int reject_valid_low_last [4];
+  int reject_ready_low_last [4];
+  int squash_stall_total [4];
+  int squash_shown_count [4];
+  int squash_stall_history [4][HISTORY];
+
+  // Back-pressure modes: 0 ready high, 1 ready low, 2 random, 3 high from a given cycle
+  int squash_ready_mode [4];
+  int squash_ready_from [4];
+  int reject_ready_mode [4];
+  int ready_percent;
+
+  // Reset tracking
+  bit checking;
+  int main_reset_assert_cycle;
+  int main_reset_release_cycle;
+  bit main_reset_active;
+  bit main_reset_epoch_done;
+  bit reset_squash_due [4];
+  int reset_squash_deadline [4];
+  bit reset_squash_taken [4];
+  int ready_first_high;
+  bit [7:0] taken_first_cycle;
+  int pointer_squash_until;
+
+  function automatic insert_record_t insert_at(input int index);
+    return inserts[index % RECORDS];
+  endfunction
+
+  function automatic bit insert_in_window(input int index);
+    return index >= 0 && index > insert_total - RECORDS;
+  endfunction
+
+  function automatic bit probe_in_window(input int index);
+    return index >= 0 && index > probe_total - RECORDS;
+  endfunction
+
+  function automatic int bank_count_sum(input bit of_probes, input int bank, input int first_edge, input int last_edge);
+    int sum;
+    sum = 0;
+    for (int edge_number = first_edge; edge_number <= last_edge; edge_number++) begin
+      if (edge_number >= 0 && edge_number > cyc - HISTORY + 16) begin
+        if (of_probes) sum += probe_bank_count[bank][edge_number % HISTORY];
+        else sum += insert_bank_count[bank][edge_number % HISTORY];
+      end
+    end
+    return sum;
+  endfunction
+
+  // Move a retire pointer forward as a core may: not while it waits for its reset squash, not past a load
+  // whose insert outcome is open, and by less than 256 ages while a squash is shown and not taken
+  function automatic void retire_advance(input int core, input int step);
+    int limit;
+    limit = step;
+    foreach (insert_queue[core][k]) begin
+      if (age_distance(insert_queue[core][k].age, retire_target[core]) < limit) limit = age_distance(insert_queue[core][k].age, retire_target[core]);
+    end
+    if (insert_held[core] && age_distance(insert_age[core], retire_target[core]) < limit) limit = age_distance(insert_age[core], retire_target[core]);
+    foreach (reject_fifo[core][k]) begin
+      if (age_distance(insert_at(reject_fifo[core][k]).age, retire_target[core]) < limit) limit = age_distance(insert_at(reject_fifo[core][k]).age, retire_target[core]);
+    end
+    if (squash_valid[core] === 1'b1 && retire_count[core] + limit - squash_shown_count[core] > 250) limit = 0;
+    if (!retire_frozen[core] && limit > 0) retire_target[core] = 9'(retire_target[core] + 9'(limit));
+  endfunction
+
+  // Acceptance of requests
+
+  function automatic void record_insert(input int core, input logic [39:0] address, input logic [8:0] age, input int edge_number);
+    int index;
+    int slot;
+    int set_key;
+    index = insert_total;
+    slot = index % RECORDS;
+    set_key = line_set_index(address);
+    inserts[slot].core = core;
+    inserts[slot].addr = address;
+    inserts[slot].age = age;
+    inserts[slot].position = age_distance(age, retire_age[core]) < 256
+                             ? retire_count[core] + age_distance(age, retire_age[core])
+                             : retire_count[core] + age_distance(age, retire_age[core]) - 512;
+    inserts[slot].accepted_edge = edge_number;
+    inserts[slot].state = PENDING;
+    inserts[slot].epoch = epoch;
+    inserts[slot].corrupt = 0;
+    inserts[slot].previous_line = insert_line_head.exists(address) ? insert_line_head[address] : -1;
+    inserts[slot].previous_set = insert_set_head[set_key];
+    inserts[slot].previous_age = insert_age_head[core][age];
+    insert_line_head[address] = index;
+    insert_set_head[set_key] = index;
+    insert_age_head[core][age] = index;
+    insert_total++;
+    inserts_accepted++;
+    reject_fifo[core].push_back(index);
+    insert_last_accept[core] = edge_number;
+    if (trace) $display("[%0d] insert core %0d line %h age %0d taken at edge %0d (pointer %0d)", cyc, core, address, age, edge_number, retire_age[core]);
+  endfunction
+
+  function automatic void record_probe(input int port, input logic [39:0] address, input logic [2:0] source, input int edge_number);
+    int index;
+    int slot;
+    int bank;
+    bit contended;
+    int walk;
+    insert_record_t entry;
+    obligation_t duty;
+    index = probe_total;
+    slot = index % RECORDS;
+    bank = line_bank(address);
+
+    // Mark the probe contended when anything could make it wait
+    contended = !bank_free[bank];
+    if (probe_port_last_contended[port] && probe_port_last_edge[port] >= edge_number - PROBE_WAIT_MAX) contended = 1;
+
+    probes[slot].port = port;
+    probes[slot].addr = address;
+    probes[slot].src = source;
+    probes[slot].accepted_edge = edge_number;
+    probes[slot].epoch = epoch;
+    probes[slot].contended = contended;
+    probes[slot].previous_line = probe_line_head.exists(address) ? probe_line_head[address] : -1;
+    probe_line_head[address] = index;
+    probe_total++;
+    probes_accepted++;
+    probe_port_last_edge[port] = edge_number;
+    probe_port_last_contended[port] = contended;
+    probe_last_accept[port] = edge_number;
+    if (trace) $display("[%0d] probe port %0d line %h source %0d taken at edge %0d contended %0d", cyc, port, address, source, edge_number, contended);
+
+    // Every earlier insert on the line must be reported if it stays live
+    walk = insert_line_head.exists(address) ? insert_line_head[address] : -1;
+    while (insert_in_window(walk)) begin
+      entry = insert_at(walk);
+      if (entry.epoch != epoch || entry.accepted_edge < edge_number - LOOKBACK) break;
+      if (entry.accepted_edge < edge_number && entry.state != REJECTED && entry.state != CLEARED
+          && !entry.corrupt && !(source < 4 && int'(source) == entry.core) && entry_live(entry, edge_number)) begin
+        duty.core = entry.core;
+        duty.insert_index = walk;
+        duty.probe_index = index;
+        duty.probe_edge = edge_number;
+        duty.budget = (contended ? PROBE_BOUND + PROBE_WAIT_MAX : PROBE_BOUND) + 1;
+        duty.contended = contended;
+        duty.overdue = 0;
+        obligations.push_back(duty);
+        obligations_made++;
+      end
+      walk = entry.previous_line;
+    end
+  endfunction
+
+  // Squash checks
+
+  function automatic bit entry_live(input insert_record_t entry, input int edge_number);
+    int count;
+    count = count_at(entry.core, edge_number);
+    return entry.position >= count && entry.position < count + 256;
+  endfunction
+
+  // A shown age covers an offender when it is the same or older and was live when it was judged.
+  // A report leaves 5 edges after its judging pointer was sampled, so the core may see it retired,
+  // and the core then squashes from its retire pointer, which covers every offender.
+  function automatic bit age_covers(input int core, input logic [8:0] shown, input logic [8:0] offender,
+                                    input int probe_edge, input int now);
+    int judged;
+    if (shown == pointer_at(core, now - 1) || !age_live(shown, retire_age[core])) return 1;
+    judged = probe_edge + JUDGE_EDGE < now - 5 ? probe_edge + JUDGE_EDGE : now - 5;
+    return age_distance(offender, shown) < 256 && age_live(shown, pointer_at(core, judged));
+  endfunction
+
+  // Find a probe that hit an entry of the core, which has retired since, recently enough to give a squash now
+  function automatic bit offender_passed(input int core, input int now, input int earliest);
+    int probe_walk;
+    int walk;
+    probe_record_t probe;
+    insert_record_t entry;
+    probe_walk = probe_total - 1;
+    while (probe_in_window(probe_walk)) begin
+      probe = probes[probe_walk % RECORDS];
+      if (probe.epoch != epoch || probe.accepted_edge < earliest) break;
+      if (probe.accepted_edge < now && !(probe.src < 4 && int'(probe.src) == core)) begin
+        walk = insert_line_head.exists(probe.addr) ? insert_line_head[probe.addr] : -1;
+        while (insert_in_window(walk)) begin
+          entry = insert_at(walk);
+          if (entry.epoch != epoch || entry.accepted_edge < now - LOOKBACK) break;
+          if (entry.core == core && entry.state != REJECTED && !entry.corrupt
+              && entry.accepted_edge <= probe.accepted_edge + PROBE_WAIT_MAX + 1
+              && entry_live(entry, probe.accepted_edge + JUDGE_EDGE) && !entry_live(entry, now - 1)) return 1;
+          walk = entry.previous_line;
+        end
+      end
+      probe_walk--;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit squash_explained(input int core, input logic [8:0] age, input int now);
+    int walk;
+    int probe_walk;
+    int earliest;
+    int stalls;
+    insert_record_t entry;
+    probe_record_t probe;
+
+    // Pointer squash after a double-bit error
+    if (now <= pointer_squash_until) begin
+      for (int edge_number = now - 64; edge_number <= now - DED_POINTER_LAG; edge_number++) begin
+        if (pointer_at(core, edge_number) == age) return 1;
+      end
+    end
+
+    stalls = squash_stall_total[core] - squash_stall_history[core][(now + HISTORY - 1024) % HISTORY];
+    if (now < 1024) stalls = squash_stall_total[core];
+    earliest = now - PROBE_BOUND - PROBE_WAIT_MAX - stalls - 4;
+
+    // An offender passed by the pointer before it is shown is replaced by the pointer
+    if (age == pointer_at(core, now - 1) && offender_passed(core, now, earliest)) return 1;
+
+    walk = insert_age_head[core][age];
+    while (insert_in_window(walk)) begin
+      entry = insert_at(walk);
+      if (entry.epoch != epoch || entry.accepted_edge < now - LOOKBACK) break;
+      if (entry.state != REJECTED && !entry.corrupt && entry.accepted_edge < now) begin
+        probe_walk = probe_line_head.exists(entry.addr) ? probe_line_head[entry.addr] : -1;
+        while (probe_in_window(probe_walk)) begin
+          probe = probes[probe_walk % RECORDS];
+          if (probe.epoch != epoch || probe.accepted_edge < earliest) break;
+          if (probe.accepted_edge < now
+              && !(probe.src < 4 && int'(probe.src) == core)
+              && entry.accepted_edge <= probe.accepted_edge + PROBE_WAIT_MAX + 1
+              && entry_live(entry, probe.accepted_edge + JUDGE_EDGE)) begin
+            if (!entry_live(entry, probe.accepted_edge + JUDGE_EDGE_LAST)) window_reports++;
+            return 1;
+          end
+          probe_walk = probe.previous_line;
+        end
+      end
+      walk = entry.previous_age;
+    end
+    return 0;
+  endfunction
+
+  task automatic observe_squashes(input int now);
+    output_event_t event_record;
+    for (int core = 0; core < 4; core++) begin
+      if (squash_held[core]) begin
+        if (trace) $display("[%0d] squash core %0d age %0d held", now, core, squash_held_age[core]);
+        if (squash_valid[core] !== 1'b1 || squash_age[core] !== squash_held_age[core]) begin
+          fail($sformatf("core %0d squash changed while held: expected age %0d, seen valid %b age %0d",
+                         core, squash_held_age[core], squash_valid[core], squash_age[core]));
+        end
+      end else if (squash_valid[core] === 1'b1) begin
+        squashes_seen++;
+        squash_shown_count[core] = retire_count[core];
+        event_record.cycle = now;
+        event_record.age = squash_age[core];
+        event_record.accepted_edge = -1;
+        squash_log[core].push_back(event_record);
+        if (trace) $display("[%0d] squash core %0d age %0d (pointer %0d)", now, core, squash_age[core], retire_age[core]);
+        if (reset_squash_due[core]) begin
+          if (squash_age[core] !== retire_age[core]) begin
+            fail($sformatf("core %0d squash after reset: expected retire pointer %0d, seen %0d",
+                           core, retire_age[core], squash_age[core]));
+          end
+          reset_squash_due[core] = 0;
+        end else if (!squash_explained(core, squash_age[core], now)) begin
+          fail($sformatf("core %0d squash age %0d matches no live offender of an accepted probe", core, squash_age[core]));
+        end
+      end else if (squash_valid[core] !== 1'b0) begin
+        fail($sformatf("core %0d squash_valid unknown", core));
+      end
+
+      // Expect the squash that follows a main reset
+      if (reset_squash_due[core] && now > reset_squash_deadline[core]) begin
+        fail($sformatf("core %0d got no squash at its retire pointer by cycle %0d after the main reset",
+                       core, reset_squash_deadline[core]));
+      end
+    end
+  endtask
+
+  task automatic update_obligations(input int now);
+    obligation_t kept [$];
+    obligation_t duty;
+    insert_record_t entry;
+    logic [8:0] judge_last;
+    bit stalled;
+    foreach (obligations[k]) begin
+      duty = obligations[k];
+      entry = insert_at(duty.insert_index);
+      stalled = squash_valid[duty.core] === 1'b1 && squash_ready[duty.core] !== 1'b1;
+      if (!insert_in_window(duty.insert_index) || entry.epoch != epoch) continue;
+      if (squash_valid[duty.core] === 1'b1 && now > duty.probe_edge
+          && (squash_age[duty.core] == entry.age || age_covers(duty.core, squash_age[duty.core], entry.age, duty.probe_edge, now))) begin
+        obligations_met++;
+        continue;
+      end
+      if (!stalled) duty.budget--;
+      if (duty.budget > 0) begin
+        kept.push_back(duty);
+        continue;
+      end
+
+      // Judge the probe once its reporting time has passed
+      if (entry.state == REJECTED || entry.state == CLEARED || entry.corrupt) continue;
+      if (entry.state == PENDING) begin
+        duty.overdue++;
+        if (duty.overdue > 2000) fail($sformatf("core %0d insert age %0d never resolved", duty.core, entry.age));
+        duty.budget = 1;
+        kept.push_back(duty);
+        continue;
+      end
+      judge_last = pointer_at(duty.core, duty.probe_edge + (duty.contended ? JUDGE_EDGE_LAST : JUDGE_EDGE));
+      if (entry_live(entry, duty.probe_edge + (duty.contended ? JUDGE_EDGE_LAST : JUDGE_EDGE))) begin
+        fail($sformatf("core %0d missed squash: probe port %0d line %h accepted at edge %0d (contended %0d) hit live age %0d (insert accepted at edge %0d, pointer %0d)",
+                       duty.core, probes[duty.probe_index % RECORDS].port, entry.addr, duty.probe_edge,
+                       duty.contended, entry.age, entry.accepted_edge, judge_last));
+      end
+      obligations_retired++;
+    end
+    obligations = kept;
+  endtask
+
+  // Reject checks
+
+  // The way of an older entry is free by the insert's B0 when its quarter has passed
+  function automatic bit entry_surely_gone(input insert_record_t entry, input int edge_number);
+    int count;
+    count = count_at(entry.core, edge_number - 3);
+    return count >= entry.position - int'(entry.age[6:0]) + 128;
+  endfunction
+
+  function automatic void count_set(input int index, output int sure, output int possible);
+    insert_record_t subject;
+    insert_record_t entry;
+    int walk;
+    subject = insert_at(index);
+    sure = 0;
+    possible = 0;
+    walk = insert_set_head[line_set_index(subject.addr)];
+    while (insert_in_window(walk)) begin
+      entry = insert_at(walk);
+      if (entry.epoch != subject.epoch || entry.accepted_edge < subject.accepted_edge - LOOKBACK) break;
+      if (walk != index && entry.accepted_edge <= subject.accepted_edge + GRANT_LAST
+          && entry.state != REJECTED && entry.state != CLEARED) begin
+        if (!entry_surely_gone(entry, subject.accepted_edge)) possible++;
+        if (entry.state == ACCEPTED && !entry.corrupt
+            && ((entry.core == subject.core && entry.accepted_edge < subject.accepted_edge)
+                || entry.accepted_edge <= subject.accepted_edge - GRANT_LAST - 1)
+            && entry_live(entry, subject.accepted_edge + GRANT_LAST + 1)) begin
+          sure++;
+        end
+      end
+      walk = entry.previous_set;
+    end
+  endfunction
+
+  function automatic bit reject_required(input int index);
+    insert_record_t subject;
+    int sure;
+    int possible;
+    subject = insert_at(index);
+    if (!entry_live(subject, subject.accepted_edge + GRANT_LAST + 1)) return 0;
+    count_set(index, sure, possible);
+    return sure >= WAYS;
+  endfunction
+
+  function automatic bit reject_possible(input int index);
+    insert_record_t subject;
+    int sure;
+    int possible;
+    subject = insert_at(index);
+    if (bank_count_sum(0, line_bank(subject.addr), subject.accepted_edge - GRANT_LAST, subject.accepted_edge + GRANT_LAST) > 1) return 1;
+    if (!entry_live(subject, subject.accepted_edge - 1)) return 0;
+    count_set(index, sure, possible);
+    return possible >= WAYS;
+  endfunction
+
+  task automatic resolve_accepted(input int core, input int index);
+    insert_record_t entry;
+    entry = insert_at(index);
+    inserts[index % RECORDS].state = ACCEPTED;
+    inserts_resolved_accepted++;
+    if (reject_required(index)) begin
+      fail($sformatf("core %0d insert age %0d line %h accepted at edge %0d into a full set got no reject",
+                     core, entry.age, entry.addr, entry.accepted_edge));
+    end
+  endtask
+
+  task automatic observe_rejects(input int now);
+    int index;
+    bit found;
+    insert_record_t entry;
+    output_event_t event_record;
+    for (int core = 0; core < 4; core++) begin
+      if (reject_held[core]) begin
+        if (reject_valid[core] !== 1'b1 || reject_age[core] !== reject_held_age[core]) begin
+          fail($sformatf("core %0d reject changed while held: expected age %0d, seen valid %b age %0d",
+                         core, reject_held_age[core], reject_valid[core], reject_age[core]));
+        end
+      end else if (reject_valid[core] === 1'b1) begin
+
+        // Match the oldest open insert that is due; the ones before it were accepted
+        found = 0;
+        while (reject_fifo[core].size() > 0) begin
+          index = reject_fifo[core][0];
+          entry = insert_at(index);
+          if (entry.accepted_edge + RESULT_EDGE > now) break;
+          void'(reject_fifo[core].pop_front());
+          if (entry.age == reject_age[core]) begin
+            found = 1;
+            inserts[index % RECORDS].state = REJECTED;
+            rejects_seen++;
+            if (trace) $display("[%0d] reject core %0d age %0d of edge %0d", now, core, entry.age, entry.accepted_edge);
+            event_record.cycle = now;
+            event_record.age = entry.age;
+            event_record.accepted_edge = entry.accepted_edge;
+            reject_log[core].push_back(event_record);
+            if ((!reject_previous_valid[core] || reject_ready_low_last[core] < reject_valid_low_last[core])
+                && now != entry.accepted_edge + RESULT_EDGE) begin
+              fail($sformatf("core %0d reject age %0d presented at cycle %0d, expected exactly cycle %0d",
+                             core, entry.age, now, entry.accepted_edge + RESULT_EDGE));
+            end
+            if (!reject_possible(index)) begin
+              fail($sformatf("core %0d insert age %0d line %h accepted at edge %0d rejected with neither a full set nor bank contention",
+                             core, entry.age, entry.addr, entry.accepted_edge));
+            end
+            break;
+          end
+          resolve_accepted(core, index);
+        end
+        if (!found) begin
+          fail($sformatf("core %0d reject age %0d matches no open insert accepted 7 or more cycles before", core, reject_age[core]));
+        end
+      end else if (reject_valid[core] === 1'b0) begin
+
+        // Every insert whose result is due and has no reject is accepted
+        while (reject_fifo[core].size() > 0) begin
+          index = reject_fifo[core][0];
+          if (insert_at(index).accepted_edge + RESULT_EDGE > now) break;
+          void'(reject_fifo[core].pop_front());
+          resolve_accepted(core, index);
+        end
+      end else begin
+        fail($sformatf("core %0d reject_valid unknown", core));
+      end
+      reject_previous_valid[core] = reject_valid[core] === 1'b1;
+      if (reject_valid[core] !== 1'b1) reject_valid_low_last[core] = now;
+    end
+  endtask
+
+  // Main reset bookkeeping
+
+  // Forget everything the reset clears
+  function automatic void reset_scoreboard();
+    epoch++;
+    obligations.delete();
+    for (int core = 0; core < 4; core++) begin
+      reject_fifo[core].delete();
+      squash_held[core] = 0;
+      reject_held[core] = 0;
+      reject_previous_valid[core] = 0;
+      reject_valid_low_last[core] = main_reset_assert_cycle + 2;
+      reset_squash_due[core] = 1;
+      reset_squash_deadline[core] = 32'h7fffffff;
+      reset_squash_taken[core] = 0;
+    end
+  endfunction
+
+  function automatic bit outputs_in_reset(input int now);
+    if (main_reset_active) return now >= main_reset_assert_cycle + 1;
+    return now <= main_reset_release_cycle + 1;
+  endfunction
+
+  task automatic check_reset_readies(input int now);
+    bit all_high;
+    if (main_reset_active && now >= main_reset_assert_cycle + 2) begin
+      if (probe_ready !== 4'b0 || insert_ready !== 4'b0) begin
+        fail($sformatf("ready high in main reset: probe_ready %b insert_ready %b (reset asserted after edge %0d)",
+                       probe_ready, insert_ready, main_reset_assert_cycle));
+      end
+    end
+    if (main_reset_active && now >= main_reset_assert_cycle + 3) begin
+      if (squash_valid !== 4'b0 || reject_valid !== 4'b0) begin
+        fail($sformatf("output valid in main reset: squash_valid %b reject_valid %b", squash_valid, reject_valid));
+      end
+    end
+    if (!main_reset_active && now <= main_reset_release_cycle + 1 && main_reset_release_cycle > 0) begin
+      if (probe_ready !== 4'b0 || insert_ready !== 4'b0) begin
+        fail($sformatf("ready high before the main reset ended: probe_ready %b insert_ready %b", probe_ready, insert_ready));
+      end
+    end
+    if (!main_reset_active && ready_first_high < 0 && main_reset_release_cycle > 0) begin
+      all_high = probe_ready === 4'hf && insert_ready === 4'hf;
+      if (all_high) ready_first_high = now;
+      else if (now > main_reset_release_cycle + 1 + READY_RISE_LAST) begin
+        fail($sformatf("readies not all high by cycle %0d after the main reset: probe_ready %b insert_ready %b",
+                       now, probe_ready, insert_ready));
+      end
+    end
+  endtask
+
+  // Per-cycle monitor and driver of the main domain
+
+  task automatic drive_ready(input int now);
+    for (int core = 0; core < 4; core++) begin
+      case (squash_ready_mode[core])
+        0: squash_ready[core] = 1;
+        1: squash_ready[core] = 0;
+        3: squash_ready[core] = now >= squash_ready_from[core];
+        default: squash_ready[core] = chance(ready_percent);
+      endcase
+      case (reject_ready_mode[core])
+        0: reject_ready[core] = 1;
+        1: reject_ready[core] = 0;
+        default: reject_ready[core] = chance(ready_percent);
+      endcase
+      if (!reject_ready[core]) reject_ready_low_last[core] = now;
+    end
+  endtask
+
+  task automatic drive_requests(input int now);
+    int accept_edge;
+    bit probe_taken [4];
+    bit insert_taken [4];
+    probe_request_t probe_request;
+    insert_request_t insert_request;
+    accept_edge = now + 1;
+
+    // Offer requests and hold each until it is taken
+    for (int port = 0; port < 4; port++) begin
+      probe_taken[port] = 0;
+      if (!probe_held[port]) begin
+        if (probe_queue[port].size() > 0 && probe_queue[port][0].not_before <= now) begin
+          probe_request = probe_queue[port].pop_front();
+          probe_valid[port] = 1;
+          probe_addr[port] = probe_request.addr;
+          probe_src[port] = probe_request.src;
+          probe_offer_start[port] = now;
+          if (strict_offer && now != probe_request.not_before) fail($sformatf("probe port %0d offered late", port));
+        end else begin
+          probe_valid[port] = 0;
+        end
+      end
+      if (probe_valid[port]) begin
+        if (probe_ready[port] === 1'b1) begin
+          probe_held[port] = 0;
+          probe_taken[port] = 1;
+          if (strict_offer && now != probe_offer_start[port]) fail($sformatf("probe port %0d not ready when offered", port));
+        end else begin
+          probe_held[port] = 1;
+          if (now - probe_offer_start[port] > 2000) fail($sformatf("probe port %0d never ready", port));
+        end
+      end
+    end
+    for (int core = 0; core < 4; core++) begin
+      insert_taken[core] = 0;
+      if (!insert_held[core]) begin
+        if (insert_queue[core].size() > 0 && insert_queue[core][0].not_before <= now) begin
+          insert_request = insert_queue[core].pop_front();
+          insert_valid[core] = 1;
+          insert_addr[core] = insert_request.addr;
+          insert_age[core] = insert_request.age;
+          insert_offer_start[core] = now;
+          if (strict_offer && now != insert_request.not_before) fail($sformatf("insert port %0d offered late", core));
+        end else begin
+          insert_valid[core] = 0;
+        end
+      end
+      if (insert_valid[core]) begin
+        if (insert_ready[core] === 1'b1) begin
+          insert_held[core] = 0;
+          insert_taken[core] = 1;
+          if (strict_offer && now != insert_offer_start[core]) fail($sformatf("insert port %0d not ready when offered", core));
+        end else begin
+          insert_held[core] = 1;
+          if (now - insert_offer_start[core] > 2000) fail($sformatf("insert port %0d never ready", core));
+        end
+      end
+    end
+
+    // Count the traffic of this edge per bank before judging contention
+    for (int bank = 0; bank < 4; bank++) begin
+      probe_bank_count[bank][accept_edge % HISTORY] = 0;
+      insert_bank_count[bank][accept_edge % HISTORY] = 0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (probe_taken[port]) probe_bank_count[line_bank(probe_addr[port])][accept_edge % HISTORY]++;
+    end
+    for (int core = 0; core < 4; core++) begin
+      if (insert_taken[core]) insert_bank_count[line_bank(insert_addr[core])][accept_edge % HISTORY]++;
+    end
+
+    // Note the ports that take a request in the first cycle after a main reset
+    if (now == ready_first_high) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        taken_first_cycle[lane] = probe_taken[lane];
+        taken_first_cycle[4 + lane] = insert_taken[lane];
+      end
+    end
+
+    // Follow the requests that may still wait at each bank. A bank grants one probe in every cycle
+    // in which no earlier insert waits, and an insert waits at most until its timeout.
+    for (int bank = 0; bank < 4; bank++) begin
+      int probes_left;
+      int inserts_left;
+      int arrivals;
+      probes_left = probe_stalled[bank] ? probe_backlog[bank] : (probe_backlog[bank] > 0 ? probe_backlog[bank] - 1 : 0);
+      inserts_left = insert_backlog[bank] > 0 ? insert_backlog[bank] - 1 : 0;
+      if (inserts_left > bank_count_sum(0, bank, accept_edge - GRANT_LAST, accept_edge - 1)) begin
+        inserts_left = bank_count_sum(0, bank, accept_edge - GRANT_LAST, accept_edge - 1);
+      end
+      arrivals = probe_bank_count[bank][accept_edge % HISTORY];
+      bank_free[bank] = probes_left == 0 && arrivals <= 1 && inserts_left == 0;
+      probe_stalled[bank] = inserts_left > 0;
+      probe_backlog[bank] = probes_left + arrivals;
+      insert_backlog[bank] = inserts_left + insert_bank_count[bank][accept_edge % HISTORY];
+    end
+
+    // Record what was taken
+    if (checking) begin
+      for (int core = 0; core < 4; core++) begin
+        if (insert_taken[core]) record_insert(core, insert_addr[core], insert_age[core], accept_edge);
+      end
+      for (int port = 0; port < 4; port++) begin
+        if (probe_taken[port]) record_probe(port, probe_addr[port], probe_src[port], accept_edge);
+      end
+    end
+  endtask
+
+  task automatic cycle_step();
+    int now;
+    now = cyc;
+
+    // Apply scheduled pointer moves, then present the pointers for this cycle
+    while (retire_schedule.size() > 0 && retire_schedule[0].cycle <= now) begin
+      retire_target[retire_schedule[0].core] = retire_schedule[0].age;
+      void'(retire_schedule.pop_front());
+    end
+    for (int core = 0; core < 4; core++) begin
+      retire_count[core] += age_distance(retire_target[core], retire_age[core]);
+      retire_age[core] = retire_target[core];
+      retire_history[core][now % HISTORY] = retire_target[core];
+      retire_count_history[core][now % HISTORY] = retire_count[core];
+    end
+
+    // Drop the state that a main reset clears once it acts
+    if (main_reset_active && !main_reset_epoch_done && now >= main_reset_assert_cycle + 2) begin
+      reset_scoreboard();
+      main_reset_epoch_done = 1;
+    end
+
+    if (checking) begin
+      check_reset_readies(now);
+      if (!outputs_in_reset(now)) begin
+        if ($isunknown({probe_ready, insert_ready, squash_valid, reject_valid})) fail("unknown ready or valid out of reset");
+        for (int core = 0; core < 4; core++) begin
+          if ((squash_valid[core] && $isunknown(squash_age[core])) || (reject_valid[core] && $isunknown(reject_age[core]))) begin
+            fail($sformatf("core %0d unknown squash or reject age", core));
+          end
+        end
+        observe_squashes(now);
+        observe_rejects(now);
+      end
+    end
+
+    drive_ready(now);
+
+    if (checking && !outputs_in_reset(now)) begin
+      update_obligations(now);
+      for (int core = 0; core < 4; core++) begin
+        squash_held[core] = squash_valid[core] === 1'b1 && squash_ready[core] !== 1'b1;
+        squash_held_age[core] = squash_age[core];
+        reject_held[core] = reject_valid[core] === 1'b1 && reject_ready[core] !== 1'b1;
+        reject_held_age[core] = reject_age[core];
+        if (squash_held[core]) squash_stall_total[core]++;
+        if (reset_squash_due[core] == 0 && !reset_squash_taken[core] && squash_valid[core] === 1'b1 && squash_ready[core] === 1'b1) begin
+          reset_squash_taken[core] = 1;
+          retire_frozen[core] = 0;
+        end
+      end
+    end
+    for (int core = 0; core < 4; core++) begin
+      squash_stall_history[core][now % HISTORY] = squash_stall_total[core];
+    end
+
+    drive_requests(now);
+  endtask
+
+  always @(negedge clk) cycle_step();
+
+  // Check that no ready moves when the valids of the cycle are driven
+  logic [7:0] readies_after_edge;
+
+  always @(posedge clk) begin
+    #(period_ns / 8.0);
+    readies_after_edge = {probe_ready, insert_ready};
+  end
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    if (checking && !outputs_in_reset(cyc) && {probe_ready, insert_ready} !== readies_after_edge) begin
+      fail($sformatf("ready changed within a cycle after valid was driven: %b to %b", readies_after_edge, {probe_ready, insert_ready}));
+    end
+  end
+
+  // Main reset sequencing
+
+  // Assert the main reset after an edge; the cores stop retiring first
+  task automatic main_reset_begin();
+    @(posedge clk);
+    for (int core = 0; core < 4; core++) retire_frozen[core] = 1;
+    rst_n = 0;
+    main_reset_assert_cycle = cyc;
+    main_reset_active = 1;
+    main_reset_epoch_done = 0;
+    $display("[%0d] main reset asserted", cyc);
+  endtask
+
+  task automatic main_reset_end();
+    @(posedge clk);
+    rst_n = 1;
+    main_reset_active = 0;
+    main_reset_release_cycle = cyc;
+    ready_first_high = -1;
+    taken_first_cycle = '0;
+    for (int core = 0; core < 4; core++) begin
+      reset_squash_deadline[core] = cyc + 1 + RESET_SQUASH_LAST;
+    end
+    $display("[%0d] main reset released", cyc);
+  endtask
+
+  task automatic wait_reset_squashes();
+    int waited;
+    waited = 0;
+    while (!(reset_squash_taken[0] && reset_squash_taken[1] && reset_squash_taken[2] && reset_squash_taken[3])) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 500) fail("reset squashes not taken within 500 cycles");
+    end
+  endtask
+
+  task automatic main_reset_pulse(input int length);
+    main_reset_begin();
+    wait_cycles(length);
+    main_reset_end();
+  endtask
+
+  // Ring monitor and driver
+
+  logic [8:0] ring_received [$];
+  bit ring_out_held;
+  logic [8:0] ring_out_held_byte;
+  int ring_out_ready_percent;
+  bit ring_checking;
+  bit ring_reset_active;
+  int ring_reset_assert_cycle;
+  int ring_reset_release_cycle;
+  int ring_ready_first_high;
+  int ring_last_request_edge;
+
+  task automatic ring_step();
+    int now;
+    now = ring_cyc;
+    ring_out_ready = ring_out_ready_percent >= 100 ? 1'b1 : chance(ring_out_ready_percent);
+    if (!ring_checking) begin
+      ring_out_held = 0;
+      return;
+    end
+    if (ring_reset_active && now >= ring_reset_assert_cycle + 2) begin
+      if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring port active in ring reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+      end
+      ring_out_held = 0;
+      return;
+    end
+    if (!ring_reset_active && ring_reset_release_cycle > 0 && now <= ring_reset_release_cycle + 1) begin
+      if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring port active before the ring reset ended: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+      end
+      ring_out_held = 0;
+      return;
+    end
+    if (ring_reset_active) begin
+      ring_out_held = 0;
+      return;
+    end
+    if (ring_reset_release_cycle > 0 && ring_ready_first_high < 0) begin
+      if (ring_in_ready === 1'b1) ring_ready_first_high = now;
+      else if (now > ring_reset_release_cycle + 1 + READY_RISE_LAST) fail("ring_in_ready not high within 3 edges after the ring reset");
+    end
+    if ($isunknown({ring_in_ready, ring_out_valid}) || (ring_out_valid && $isunknown({ring_out_first, ring_out_data}))) fail("unknown ring output");
+    if (ring_out_held) begin
+      if (ring_out_valid !== 1'b1 || {ring_out_first, ring_out_data} !== ring_out_held_byte) begin
+        fail($sformatf("ring_out byte changed while held: expected %h, seen valid %b byte %h",
+                       ring_out_held_byte, ring_out_valid, {ring_out_first, ring_out_data}));
+      end
+    end
+    if (ring_out_valid === 1'b1 && ring_out_ready) ring_received.push_back({ring_out_first, ring_out_data});
+    ring_out_held = ring_out_valid === 1'b1 && !ring_out_ready;
+    ring_out_held_byte = {ring_out_first, ring_out_data};
+  endtask
+
+  always @(negedge ring_clk) ring_step();
+
+  // Offer one byte and hold it until the ring input takes it
+  task automatic ring_send_byte(input logic [7:0] value, input logic first);
+    int waited;
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = value;
+    ring_in_first = first;
+    waited = 0;
+    while (ring_in_ready !== 1'b1) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > 2000) fail("ring input never ready");
+    end
+    ring_last_request_edge = ring_cyc + 1;
+    if (ring_ready_first_high < 0 && ring_reset_release_cycle > 0 && !ring_reset_active) ring_ready_first_high = ring_cyc;
+  endtask
+
+  task automatic ring_idle();
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_first = 0;
+  endtask
+
+  task automatic ring_receive(input int count, output logic [8:0] bytes [4]);
+    int waited;
+    waited = 0;
+    while (ring_received.size() < count) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > 400) fail($sformatf("ring response missing: %0d of %0d bytes after 400 ring cycles", ring_received.size(), count));
+    end
+    for (int position = 0; position < count; position++) bytes[position] = ring_received.pop_front();
+  endtask
+
+  // Send one request to this checker and check the response framing
+  bit ring_request_pending;
+  bit ring_request_write;
+  logic [6:0] ring_request_address;
+  logic [15:0] ring_request_data;
+  logic [6:0] ring_reply_status;
+  logic [15:0] ring_reply_value;
+
+  task automatic ring_transaction();
+    logic [8:0] bytes [4];
+    int sent_edge;
+    ring_send_byte(8'h00, 1);
+    ring_send_byte({ring_request_write, ring_request_address}, 0);
+    if (ring_request_write) begin
+      ring_send_byte(ring_request_data[7:0], 0);
+      ring_send_byte(ring_request_data[15:8], 0);
+    end
+    sent_edge = ring_last_request_edge;
+    ring_idle();
+    ring_receive(4, bytes);
+    if (bytes[0][8] !== 1'b1 || bytes[0][7] !== 1'b1) begin
+      fail($sformatf("ring response byte 0 %h is not a marked response header", bytes[0]));
+    end
+    if (bytes[1] !== {1'b0, ring_request_write, ring_request_address} || bytes[2][8] !== 1'b0 || bytes[3][8] !== 1'b0) begin
+      fail($sformatf("ring response bytes %h %h %h do not echo request %h", bytes[1], bytes[2], bytes[3], {ring_request_write, ring_request_address}));
+    end
+    if (ring_out_ready_percent >= 100 && ring_cyc - sent_edge > RING_RESPONSE_LIMIT + 6) begin
+      fail($sformatf("ring response took %0d ring cycles", ring_cyc - sent_edge));
+    end
+    ring_reply_status = bytes[0][6:0];
+    ring_reply_value = {bytes[3][7:0], bytes[2][7:0]};
+  endtask
+
+  initial begin
+    ring_request_pending = 0;
+    forever begin
+      wait (ring_request_pending);
+      ring_transaction();
+      ring_request_pending = 0;
+    end
+  end
+
+  task automatic ring_access(input bit write, input logic [6:0] address, input logic [15:0] data,
+                             output logic [6:0] status, output logic [15:0] value);
+    ring_request_write = write;
+    ring_request_address = address;
+    ring_request_data = data;
+    ring_request_pending = 1;
+    wait (!ring_request_pending);
+    status = ring_reply_status;
+    value = ring_reply_value;
+  endtask
+
+  task automatic ring_read_expect(input logic [6:0] address, input logic [15:0] expected, input logic [6:0] expected_status);
+    logic [6:0] status;
+    logic [15:0] value;
+    ring_access(0, address, 16'h0, status, value);
+    if (status !== expected_status || value !== expected) begin
+      fail($sformatf("ring read of register %h: expected status %0d data %h, seen status %0d data %h",
+                     address, expected_status, expected, status, value));
+    end
+  endtask
+
+  task automatic ring_read(input logic [6:0] address, output logic [15:0] value);
+    logic [6:0] status;
+    ring_access(0, address, 16'h0, status, value);
+    if (status !== 7'h0) fail($sformatf("ring read of register %h: status %0d", address, status));
+  endtask
+
+  task automatic ring_write(input logic [6:0] address, input logic [15:0] data);
+    logic [6:0] status;
+    logic [15:0] value;
+    ring_access(1, address, data, status, value);
+    if (status !== 7'h0 || value !== data) begin
+      fail($sformatf("ring write of register %h with %h: status %0d echo %h", address, data, status, value));
+    end
+
+    // Allow the write to cross into the main domain
+    repeat (2) @(negedge ring_clk);
+    wait_cycles(RING_WRITE_SETTLE + 2);
+  endtask
+
+  task automatic ring_reset_begin();
+    @(posedge ring_clk);
+    ring_rst_n = 0;
+    ring_reset_assert_cycle = ring_cyc;
+    ring_reset_active = 1;
+    $display("[%0d] ring reset asserted", cyc);
+  endtask
+
+  task automatic ring_reset_end();
+    @(posedge ring_clk);
+    ring_rst_n = 1;
+    ring_reset_active = 0;
+    ring_reset_release_cycle = ring_cyc;
+    ring_ready_first_high = -1;
+    ring_received.delete();
+    $display("[%0d] ring reset released", cyc);
+  endtask
+
+  // Traffic generators
+
+  // Lines of a small pool, so that sets fill and probes hit
+  logic [39:0] pool_lines [128];
+  logic [39:0] recent_lines [4][1024];
+  int recent_count [4];
+  int traffic_mode;
+  int traffic_insert_percent;
+  int traffic_probe_percent;
+  int traffic_retire_percent;
+  int traffic_in_flight;
+  int spread_set [4];
+  int hot_period;
+
+  function automatic void remember_line(input logic [39:0] address);
+    int bank;
+    bank = line_bank(address);
+    recent_lines[bank][recent_count[bank] % 1024] = address;
+    recent_count[bank]++;
+  endfunction
+
+  // Pick a line inserted between newest and oldest inserts ago at a bank
+  function automatic logic [39:0] earlier_line(input int bank, input int newest, input int oldest);
+    int span;
+    int back;
+    span = recent_count[bank] < oldest ? recent_count[bank] : oldest;
+    if (span <= newest) return line_address(bank, pick(64), next_random());
+    back = newest + pick(span - newest);
+    return recent_lines[bank][(recent_count[bank] - 1 - back) % 1024];
+  endfunction
+
+  function automatic void build_pool();
+    for (int index = 0; index < 128; index++) begin
+      pool_lines[index] = line_address(index % 4, (index / 4) % 4 * 16 + 3, 32'h5000 + 32'(index / 16));
+    end
+  endfunction
+
+  // Random mix on the pool with back-pressure left to the run
+  function automatic void random_traffic_cycle(input int now);
+    logic [8:0] age;
+    for (int core = 0; core < 4; core++) begin
+      if (chance(traffic_insert_percent) && insert_queue[core].size() < 2 && ages_in_flight(core) < traffic_in_flight) begin
+        age = take_age(core);
+        push_insert(core, pool_lines[pick(128)], age, now);
+      end
+      if (chance(traffic_retire_percent) && ages_in_flight(core) > 4) retire_advance(core, 1 + pick(2));
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (chance(traffic_probe_percent) && probe_queue[port].size() < 2) begin
+        push_probe(port, pool_lines[pick(128)], 3'(pick(8)), now);
+      end
+    end
+  endfunction
+
+  // Four probes and four inserts per cycle, each to a different bank
+  function automatic void spread_traffic_cycle(input int now, input int hit_percent, input int old_percent, input int gap);
+    logic [39:0] address;
+    int bank;
+    int set;
+    for (int core = 0; core < 4; core++) begin
+      bank = (core + now) % 4;
+      set = spread_set[bank];
+      spread_set[bank] = (spread_set[bank] + 1) % 63;
+
+      // Send one insert in every hot period to the last set of the bank
+      if (hot_period > 0 && now % hot_period == 0 && core == (now / hot_period) % 4) set = 63;
+      address = line_address(bank, set, next_random());
+      push_insert(core, address, take_age(core), now);
+      remember_line(address);
+      if (ages_in_flight(core) > gap) retire_advance(core, 1);
+    end
+    for (int port = 0; port < 4; port++) begin
+      bank = (port + now + 2) % 4;
+      if (chance(hit_percent)) address = earlier_line(bank, 0, 160);
+      else if (chance(old_percent)) address = earlier_line(bank, 300, 1000);
+      else address = line_address(bank, pick(64), next_random());
+      push_probe(port, address, 3'(pick(8)), now);
+    end
+  endfunction
+
+  // Feed background traffic at each edge
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (traffic_mode == 1) random_traffic_cycle(cyc);
+    end
+  end
+
+  task automatic stop_traffic_and_drain();
+    int waited;
+    traffic_mode = 0;
+    waited = 0;
+    while (1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail("traffic did not drain");
+      if (probe_queue[0].size() + probe_queue[1].size() + probe_queue[2].size() + probe_queue[3].size() > 0) continue;
+      if (insert_queue[0].size() + insert_queue[1].size() + insert_queue[2].size() + insert_queue[3].size() > 0) continue;
+      if (probe_valid != 4'b0 || insert_valid != 4'b0) continue;
+      break;
+    end
+    for (int core = 0; core < 4; core++) begin
+      squash_ready_mode[core] = 0;
+      reject_ready_mode[core] = 0;
+    end
+    wait_cycles(40);
+  endtask
+
+  // Startup
+
+  task automatic start_checker();
+    $display("[%0d] reset at start", cyc);
+    rst_n = 0;
+    ring_rst_n = 0;
+    wait_cycles(30);
+    ring_rst_n = 1;
+    ring_reset_release_cycle = 0;
+    main_reset_release_cycle = 0;
+    for (int core = 0; core < 4; core++) begin
+      retire_frozen[core] = 1;
+      reset_squash_due[core] = 1;
+      reset_squash_taken[core] = 0;
+    end
+    main_reset_end();
+    epoch++;
+    checking = 1;
+    repeat (4) @(negedge ring_clk);
+    ring_checking = 1;
+    wait_reset_squashes();
+    $display("[%0d] checker out of reset, reset squashes taken", cyc);
+  endtask
+
+  // Wait until no request, obligation or result is open
+  task automatic settle();
+    int waited;
+    int open_results;
+    waited = 0;
+    while (1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) fail("checker did not settle");
+      open_results = reject_fifo[0].size() + reject_fifo[1].size() + reject_fifo[2].size() + reject_fifo[3].size();
+      if (probe_queue[0].size() + probe_queue[1].size() + probe_queue[2].size() + probe_queue[3].size() > 0) continue;
+      if (insert_queue[0].size() + insert_queue[1].size() + insert_queue[2].size() + insert_queue[3].size() > 0) continue;
+      if (probe_valid != 4'b0 || insert_valid != 4'b0) continue;
+      if (obligations.size() > 0 || open_results > 0) continue;
+      if (squash_valid != 4'b0 || reject_valid != 4'b0) continue;
+      break;
+    end
+    wait_cycles(12);
+  endtask
+
+  function automatic void clear_logs();
+    for (int core = 0; core < 4; core++) begin
+      squash_log[core].delete();
+      reject_log[core].delete();
+    end
+  endfunction
+
+  task automatic finish_run();
+    settle();
+    $display("summary: probes %0d inserts %0d squashes %0d rejects %0d accepted-by-rule %0d reports-required %0d met %0d retired-in-window %0d window-reports %0d",
+             probes_accepted, inserts_accepted, squashes_seen, rejects_seen, inserts_resolved_accepted,
+             obligations_made, obligations_met, obligations_retired, window_reports);
+    if (error_count != 0) begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", error_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Runs
+
+  // Find the record of the newest insert on a line
+  function automatic int newest_insert(input logic [39:0] address);
+    return insert_line_head.exists(address) ? insert_line_head[address] : -1;
+  endfunction
+
+  function automatic bit log_ages_match(input int core, input logic [8:0] ages [$]);
+    if (squash_log[core].size() != ages.size()) return 0;
+    foreach (ages[k]) begin
+      if (squash_log[core][k].age != ages[k]) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string log_text(input int core);
+    string text;
+    text = "";
+    foreach (squash_log[core][k]) text = {text, $sformatf(" %0d@%0d", squash_log[core][k].age, squash_log[core][k].cycle)};
+    if (text == "") text = " none";
+    return text;
+  endfunction
+
+  task automatic expect_squashes(input int core, input logic [8:0] ages [$], input string what);
+    string wanted;
+    wanted = "";
+    foreach (ages[k]) wanted = {wanted, $sformatf(" %0d", ages[k])};
+    if (!log_ages_match(core, ages)) begin
+      fail($sformatf("%s: core %0d expected squashes%s, seen%s", what, core, wanted, log_text(core)));
+    end
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    ring_read(address, value);
+    if (value !== expected) fail($sformatf("%s: register %h expected %h, seen %h", what, address, expected, value));
+  endtask
+
+  task automatic read_reject_counters(output int full [4], output int timeout [4]);
+    logic [15:0] value;
+    for (int core = 0; core < 4; core++) begin
+      ring_read(7'(REG_FULL_REJECT + core), value);
+      full[core] = int'(value);
+      ring_read(7'(REG_TIMEOUT_REJECT + core), value);
+      timeout[core] = int'(value);
+    end
+  endtask
+
+  // Sustained spread workload
+
+  task automatic test_workload();
+    int length;
+    int window_first;
+    int window_last;
+    int probe_count;
+    int insert_count;
+    real probe_pct;
+    real insert_pct;
+    length = 2400;
+    window_first = cyc + 200;
+    window_last = cyc + length - 100;
+    $display("[%0d] workload: %0d cycles of four probes and four inserts per cycle", cyc, length);
+    for (int step = 0; step < length; step++) begin
+      spread_traffic_cycle(cyc, 15, 5, 96);
+      @(posedge clk);
+      if (step % 600 == 599) $display("[%0d] workload: %0d probes, %0d inserts, %0d squashes", cyc, probes_accepted, inserts_accepted, squashes_seen);
+    end
+    settle();
+
+    // Count transfers over the window, from edges well inside the run
+    probe_count = 0;
+    insert_count = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      probe_count += bank_count_sum(1, bank, window_first + 1, window_last);
+      insert_count += bank_count_sum(0, bank, window_first + 1, window_last);
+    end
+    probe_pct = 100.0 * real'(probe_count) / real'(4 * (window_last - window_first));
+    insert_pct = 100.0 * real'(insert_count) / real'(4 * (window_last - window_first));
+    $display("FIGURE probe_throughput_pct %0.1f", probe_pct);
+    $display("FIGURE insert_throughput_pct %0.1f", insert_pct);
+    if (probe_count != 4 * (window_last - window_first)) fail($sformatf("probe throughput %0.1f %% below four per cycle", probe_pct));
+    if (insert_count != 4 * (window_last - window_first)) fail($sformatf("insert throughput %0.1f %% below four per cycle", insert_pct));
+    if (obligations_met < 50) fail($sformatf("workload produced only %0d required reports", obligations_met));
+  endtask
+
+  // Latency at every bank
+
+  task automatic test_latency();
+    int worst_probe;
+    int worst_insert;
+    int latency;
+    int core;
+    int rejects_before;
+    logic [39:0] address;
+    logic [8:0] age;
+    logic [8:0] ages [$];
+    worst_probe = 0;
+    worst_insert = 0;
+
+    // Measure one probe from every port to every bank, alone
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int port = 0; port < 4; port++) begin
+        core = (bank + port) % 4;
+        address = line_address(bank, 8 + port, 32'h100 + 32'(bank * 4 + port));
+        age = take_age(core);
+        push_insert(core, address, age, cyc);
+        wait_cycles(16);
+        clear_logs();
+        push_probe(port, address, 3'd4, cyc);
+        wait_cycles(24);
+        ages = '{age};
+        expect_squashes(core, ages, "lone probe");
+        latency = squash_log[core][0].cycle - probe_last_accept[port];
+        $display("[%0d] latency: probe port %0d to bank %0d, squash on core %0d after %0d cycles", cyc, port, bank, core, latency);
+        if (latency > worst_probe) worst_probe = latency;
+      end
+    end
+    $display("FIGURE probe_to_squash_cycles %0d", worst_probe);
+    if (worst_probe > PROBE_BOUND) fail($sformatf("probe to squash %0d cycles, bound %0d", worst_probe, PROBE_BOUND));
+
+    // Fill one set of bank 2 with live entries
+    for (int way = 0; way < WAYS; way++) begin
+      push_insert(way % 4, line_address(2, 33, 32'h2000 + 32'(way)), take_age(way % 4), cyc + way);
+    end
+    wait_cycles(WAYS + 20);
+    clear_logs();
+    rejects_before = rejects_seen;
+
+    // Send four inserts to the full set in one cycle
+    for (int lane = 0; lane < 4; lane++) push_insert(lane, line_address(2, 33, 32'h2100 + 32'(lane)), take_age(lane), cyc + 1);
+    wait_cycles(20);
+    if (rejects_seen - rejects_before != 4) fail($sformatf("four inserts to a full set gave %0d rejects", rejects_seen - rejects_before));
+
+    // Send four inserts to the full set in each of three cycles in a row
+    for (int row = 0; row < 3; row++) begin
+      for (int lane = 0; lane < 4; lane++) push_insert(lane, line_address(2, 33, 32'h2200 + 32'(row * 4 + lane)), take_age(lane), cyc + 1 + row);
+    end
+    wait_cycles(24);
+    if (rejects_seen - rejects_before != 16) fail($sformatf("inserts to a full set gave %0d rejects of 16", rejects_seen - rejects_before));
+
+    // Send four inserts to free sets of one bank in one cycle; all four must be taken
+    for (int lane = 0; lane < 4; lane++) push_insert(lane, line_address(3, 20 + lane, 32'h2300 + 32'(lane)), take_age(lane), cyc + 1);
+    wait_cycles(20);
+    if (rejects_seen - rejects_before != 16) fail("four inserts to one bank in one cycle were not all written");
+
+    // Send four inserts to free sets of one bank in four cycles in a row, so that some time out
+    for (int row = 0; row < 4; row++) begin
+      for (int lane = 0; lane < 4; lane++) push_insert(lane, line_address(1, 40 + row * 4 + lane, 32'h2400 + 32'(row * 4 + lane)), take_age(lane), cyc + 1 + row);
+    end
+    wait_cycles(24);
+    if (rejects_seen - rejects_before == 16) fail("sixteen inserts to one bank in four cycles gave no timeout");
+    $display("[%0d] latency: %0d rejects from contended inserts", cyc, rejects_seen - rejects_before);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (reject_log[lane][k]) begin
+        latency = reject_log[lane][k].cycle - reject_log[lane][k].accepted_edge;
+        if (latency > worst_insert) worst_insert = latency;
+      end
+    end
+    $display("FIGURE insert_to_result_cycles %0d", worst_insert);
+  endtask
+
+  // Insert then probe to one line
+
+  task automatic test_ordering();
+    int core;
+    int port;
+    int bank;
+    int start;
+    int rejects_before;
+    logic [39:0] address;
+    logic [39:0] lines [4];
+    logic [8:0] age;
+    logic [8:0] lane_ages [4];
+    logic [8:0] ages [$];
+    logic [2:0] source;
+
+    // Run each offset alone at every bank
+    for (int offset = 0; offset <= 4; offset++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        core = lane;
+        port = (lane + 1) % 4;
+        bank = (lane + offset) % 4;
+        address = line_address(bank, 16 + offset, 32'h3000 + 32'(offset * 16 + lane));
+        age = take_age(core);
+        source = lane % 2 == 1 ? 3'd5 : 3'((core + 1) % 4);
+        clear_logs();
+        start = cyc + 1;
+        push_insert(core, address, age, start);
+        push_probe(port, address, source, start + offset);
+        wait_cycles(offset + 24);
+        if (probe_last_accept[port] - insert_last_accept[core] != offset) begin
+          fail($sformatf("ordering offset %0d: probe taken %0d cycles after the insert", offset, probe_last_accept[port] - insert_last_accept[core]));
+        end
+        if (offset > 0) begin
+          ages = '{age};
+          expect_squashes(core, ages, $sformatf("insert then probe %0d cycles later", offset));
+        end else begin
+          if (squash_log[core].size() > 0) $display("[%0d] ordering: same-cycle probe on bank %0d saw the insert", cyc, bank);
+          else $display("[%0d] ordering: same-cycle probe on bank %0d did not see the insert", cyc, bank);
+        end
+
+        // A store of the owning core does not squash its own load, and leaves it in place
+        clear_logs();
+        push_probe(port, address, 3'(core), cyc);
+        wait_cycles(20);
+        ages = {};
+        expect_squashes(core, ages, "probe from the owning core");
+        push_probe(port, address, 3'd4, cyc);
+        wait_cycles(20);
+        ages = '{age};
+        expect_squashes(core, ages, "snoop after a probe from the owning core");
+
+        // Neither does a store of the owning core to another line of the set
+        clear_logs();
+        push_probe(port, line_address(bank, 16 + offset, 32'h3800 + 32'(lane)), 3'(core), cyc);
+        wait_cycles(20);
+        push_probe(port, address, 3'd4, cyc);
+        wait_cycles(20);
+        expect_squashes(core, ages, "snoop after a probe from the owning core to another line of the set");
+      end
+    end
+    $display("[%0d] ordering: offsets 0 to 4 alone done", cyc);
+
+    // Repeat under contention: four inserts and four probes to one bank
+    for (int offset = 0; offset <= 4; offset++) begin
+      clear_logs();
+      rejects_before = rejects_seen;
+      start = cyc + 2;
+      for (int lane = 0; lane < 4; lane++) begin
+        lines[lane] = line_address(1, 30 + offset * 2 + lane % 2, 32'h3400 + 32'(offset * 16 + lane));
+        lane_ages[lane] = take_age(lane);
+        push_insert(lane, lines[lane], lane_ages[lane], start);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        push_probe(lane, lines[(lane + 1) % 4], 3'd4, start + offset);
+        push_probe(lane, line_address(1, 30 + offset * 2 + lane % 2, 32'h3f00 + 32'(lane)), 3'd6, start + offset);
+      end
+      wait_cycles(offset + 40);
+      if (rejects_seen != rejects_before) fail("four inserts to one bank in one cycle were rejected");
+      for (int lane = 0; lane < 4; lane++) begin
+        if (offset > 0) begin
+          ages = '{lane_ages[lane]};
+          expect_squashes(lane, ages, $sformatf("contended insert then probe %0d cycles later", offset));
+        end
+      end
+      $display("[%0d] ordering: offset %0d under contention done", cyc, offset);
+    end
+  endtask
+
+  // Full sets, timeouts and reject back-pressure
+
+  task automatic test_full();
+    int full_count [4];
+    int timeout_count [4];
+    int full_before [4];
+    int timeout_before [4];
+    int rejects_before;
+    int taken;
+    int ready_fell;
+    int inserts_before;
+    int met_before;
+    int set;
+    int start;
+    logic [39:0] address;
+    logic [39:0] retired_lines [6];
+    logic [39:0] keep_lines [2];
+    logic [39:0] new_lines [3];
+    logic [8:0] ages [$];
+
+    // Fill a set with seven entries, then one more fits and the ninth is rejected
+    for (int way = 0; way < WAYS - 1; way++) push_insert(way % 4, line_address(1, 5, 32'h4000 + 32'(way)), take_age(way % 4), cyc + 2 * way);
+    wait_cycles(2 * WAYS + 16);
+    rejects_before = rejects_seen;
+    push_insert(3, line_address(1, 5, 32'h4010), take_age(3), cyc);
+    wait_cycles(16);
+    if (rejects_seen != rejects_before) fail("insert into the last free way was rejected");
+    push_insert(0, line_address(1, 5, 32'h4011), take_age(0), cyc);
+    wait_cycles(16);
+    if (rejects_seen != rejects_before + 1) fail("insert into a full set was not rejected");
+    read_reject_counters(full_count, timeout_count);
+    if (full_count[0] != 1 || full_count[1] != 0 || full_count[2] != 0 || full_count[3] != 0) fail($sformatf("FULL_REJECT %0d %0d %0d %0d, expected 1 0 0 0", full_count[0], full_count[1], full_count[2], full_count[3]));
+    if (timeout_count[0] + timeout_count[1] + timeout_count[2] + timeout_count[3] != 0) fail("TIMEOUT_REJECT counted without contention");
+    $display("[%0d] full: full-set reject and counters done", cyc);
+
+    // Crowd one bank with free sets so that inserts time out
+    rejects_before = rejects_seen;
+    for (int row = 0; row < 4; row++) begin
+      for (int lane = 0; lane < 4; lane++) push_insert(lane, line_address(3, row * 4 + lane, 32'h4100 + 32'(row * 4 + lane)), take_age(lane), cyc + 1 + row);
+    end
+    wait_cycles(30);
+    full_before = full_count;
+    read_reject_counters(full_count, timeout_count);
+    for (int core = 0; core < 4; core++) begin
+      if (full_count[core] != full_before[core]) fail("full-set counter moved on timeouts");
+    end
+    if (timeout_count[0] + timeout_count[1] + timeout_count[2] + timeout_count[3] != rejects_seen - rejects_before) begin
+      fail($sformatf("TIMEOUT_REJECT sum %0d, rejects seen %0d", timeout_count[0] + timeout_count[1] + timeout_count[2] + timeout_count[3], rejects_seen - rejects_before));
+    end
+    if (rejects_seen == rejects_before) fail("no insert timed out");
+    $display("[%0d] full: %0d timeouts", cyc, rejects_seen - rejects_before);
+
+    // Make a full-set reject and a timeout reject of core 0 meet: core 0 sends one insert to the
+    // full set among three to a crowded bank, and only an insert behind another of its own core can time out
+    rejects_before = rejects_seen;
+    for (int offset = 0; offset <= 3; offset++) begin
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        for (int row = 0; row < 4; row++) begin
+          if (row == offset) address = line_address(1, 5, 32'h4200 + 32'(offset * 2 + repeat_index));
+          else address = line_address(0, 40 + offset * 4 + row, 32'h4400 + 32'(offset * 8 + repeat_index * 4 + row));
+          push_insert(0, address, take_age(0), cyc + 2 + row);
+          for (int lane = 1; lane < 4; lane++) begin
+            push_insert(lane, line_address(0, 10 + row * 4 + lane, 32'h4300 + 32'(offset * 64 + repeat_index * 16 + row * 4 + lane)), take_age(lane), cyc + 2 + row);
+          end
+        end
+        wait_cycles(30);
+      end
+    end
+    full_before = full_count;
+    timeout_before = timeout_count;
+    read_reject_counters(full_count, timeout_count);
+    if (full_count[0] - full_before[0] != 8) fail($sformatf("core 0 full-set rejects %0d of 8", full_count[0] - full_before[0]));
+    taken = 0;
+    for (int core = 0; core < 4; core++) taken += full_count[core] - full_before[core] + timeout_count[core] - timeout_before[core];
+    if (taken != rejects_seen - rejects_before) fail($sformatf("reject counters moved by %0d, rejects seen %0d", taken, rejects_seen - rejects_before));
+    if (timeout_count[0] == timeout_before[0]) fail("no timeout of core 0 met its full-set reject");
+    $display("[%0d] full: full-set and timeout rejects of core 0 met, %0d timeouts of core 0", cyc, timeout_count[0] - timeout_before[0]);
+
+    // Hold reject_ready low while core 2 keeps inserting into the full set
+    rejects_before = rejects_seen;
+    inserts_before = inserts_accepted;
+    reject_ready_mode[2] = 1;
+    ready_fell = 0;
+    for (int step = 0; step < 120; step++) begin
+      if (insert_queue[2].size() == 0) push_insert(2, line_address(1, 5, 32'h4500 + 32'(step)), take_age(2), cyc);
+      @(posedge clk);
+      if (insert_ready[2] === 1'b0) ready_fell++;
+    end
+    if (ready_fell == 0) fail("insert_ready of core 2 never fell while its rejects were held");
+    $display("[%0d] full: %0d inserts taken while reject_ready was low, insert_ready low for %0d cycles", cyc, inserts_accepted - inserts_before, ready_fell);
+    reject_ready_mode[2] = 0;
+    settle();
+    if (rejects_seen - rejects_before != inserts_accepted - inserts_before) fail($sformatf("%0d inserts into a full set, %0d rejects", inserts_accepted - inserts_before, rejects_seen - rejects_before));
+
+    // Mix accepted and rejected inserts under random reject back-pressure
+    reject_ready_mode[3] = 2;
+    ready_percent = 40;
+    for (int step = 0; step < 150; step++) begin
+      if (insert_queue[3].size() == 0) begin
+        if (chance(50)) address = line_address(1, 5, 32'h4600 + 32'(step));
+        else address = line_address(pick(4), 48 + pick(8), 32'h4700 + 32'(step));
+        push_insert(3, address, take_age(3), cyc);
+      end
+      @(posedge clk);
+    end
+    reject_ready_mode[3] = 0;
+    settle();
+
+    // Bring the pointer of core 3 to the start of a quarter, so that its entries retire within one quarter
+    ring_write(REG_CONTROL, 16'h0000);
+    next_age[3] = 9'd256;
+    while (retire_target[3] != 9'd256) begin
+      retire_advance(3, age_distance(9'd256, retire_target[3]) < 4 ? age_distance(9'd256, retire_target[3]) : 4);
+      @(posedge clk);
+    end
+    wait_cycles(10);
+
+    // Churn full sets: two probe reads clear retired ways while inserts take them, so that the
+    // second clear must spare a way written after its read
+    met_before = obligations_met;
+    for (int offset = -2; offset <= 5; offset++) begin
+      set = 28 + offset;
+      for (int k = 0; k < 6; k++) begin
+        retired_lines[k] = line_address(2, set, 32'hb000 + 32'((offset + 2) * 16 + k));
+        push_insert(3, retired_lines[k], take_age(3), cyc + k);
+      end
+      for (int core = 0; core < 2; core++) begin
+        keep_lines[core] = line_address(2, set, 32'hb100 + 32'((offset + 2) * 4 + core));
+        push_insert(core, keep_lines[core], take_age(core), cyc + 6 + core);
+      end
+      wait_cycles(24);
+      while (retire_target[3] != next_age[3]) begin
+        retire_advance(3, 1);
+        @(posedge clk);
+      end
+      wait_cycles(8);
+      rejects_before = rejects_seen;
+      start = cyc + 4;
+      push_probe(0, retired_lines[0], 3'd4, start);
+      push_probe(1, retired_lines[1], 3'd5, start + 1);
+      for (int k = 0; k < 3; k++) begin
+        new_lines[k] = line_address(2, set, 32'hb200 + 32'((offset + 2) * 4 + k));
+        push_insert(2, new_lines[k], take_age(2), start + offset + k);
+      end
+      wait_cycles(30);
+
+      // Every live entry of the set is still found
+      push_probe(1, keep_lines[0], 3'd4, cyc);
+      push_probe(2, keep_lines[1], 3'd4, cyc + 1);
+      for (int k = 0; k < 3; k++) push_probe(3, new_lines[k], 3'd4, cyc + 2 + 3 * k);
+      wait_cycles(40);
+      $display("[%0d] full: churn with inserts from %0d cycles after the probe, %0d of 3 rejected", cyc, offset, rejects_seen - rejects_before);
+    end
+    if (obligations_met - met_before < 16) fail($sformatf("set churn gave only %0d required reports", obligations_met - met_before));
+    ring_write(REG_CONTROL, 16'h0001);
+    settle();
+  endtask
+
+  // Age wrap at full probe load
+
+  task automatic test_wrap();
+    logic [39:0] address;
+    logic [8:0] age;
+    logic [8:0] ages [$];
+    int start_count [4];
+    int length;
+    // Move the pointers of cores 1 to 3 into a new quarter; the entry of core 0 must stay
+    address = line_address(1, 44, 32'h6000);
+    age = take_age(0);
+    push_insert(0, address, age, cyc);
+    wait_cycles(16);
+    for (int step = 0; step < 140; step++) begin
+      for (int core = 1; core < 4; core++) begin
+        retire_advance(core, 1);
+        if (age_distance(next_age[core], retire_target[core]) >= 256) next_age[core] = retire_target[core];
+      end
+      @(posedge clk);
+    end
+    clear_logs();
+    push_probe(0, address, 3'd4, cyc);
+    wait_cycles(24);
+    ages = '{age};
+    expect_squashes(0, ages, "entry of core 0 after the other cores entered a new quarter");
+    $display("[%0d] wrap: quarter change of cores 1 to 3 kept the entry of core 0", cyc);
+
+    length = 1400;
+    hot_period = 32;
+    for (int core = 0; core < 4; core++) start_count[core] = retire_count[core];
+    $display("[%0d] wrap: %0d cycles at full probe load with pointers moving every cycle", cyc, length);
+    for (int step = 0; step < length; step++) begin
+      spread_traffic_cycle(cyc, 20, 40, 40);
+      @(posedge clk);
+      if (step % 350 == 349) $display("[%0d] wrap: %0d probes, %0d squashes, %0d rejects", cyc, probes_accepted, squashes_seen, rejects_seen);
+    end
+    hot_period = 0;
+    settle();
+
+    // Count the retirements of each core across the wrap
+    for (int core = 0; core < 4; core++) begin
+      $display("wrap: core %0d retired %0d ages, pointer now %0d", core, retire_count[core] - start_count[core], retire_target[core]);
+      if (retire_count[core] - start_count[core] <= 1024) fail($sformatf("core %0d retired only %0d ages", core, retire_count[core] - start_count[core]));
+    end
+    if (rejects_seen != 0) fail($sformatf("%0d rejects below capacity", rejects_seen));
+    if (obligations_met < 50) fail($sformatf("wrap produced only %0d required reports", obligations_met));
+  endtask
+
+  // Error correction through the injection registers
+
+  task automatic inject(input int bank, input int bit_a, input int bit_b, input bit double_error);
+    logic [15:0] control;
+    ring_write(REG_INJECT_BITS, {2'b00, 6'(bit_b), 2'b00, 6'(bit_a)});
+    control = {10'h000, 2'(bank), 2'b00, double_error, 1'b1};
+    ring_write(REG_INJECT_CONTROL, control);
+    expect_register(REG_INJECT_CONTROL, control, "injection armed");
+  endtask
+
+  task automatic test_ecc();
+    int single_bits [4];
+    int double_a [4];
+    int double_b [4];
+    int index;
+    int rejects_before;
+    logic [39:0] address;
+    logic [8:0] age;
+    logic [8:0] ages [$];
+    logic [15:0] value;
+    int waited;
+    bit all_seen;
+    single_bits = '{17, 3, 0, 49};
+    double_a = '{17, 3, 0, 32};
+    double_b = '{49, 5, 1, 40};
+
+    // Check the fixed registers and the map
+    ring_read_expect(REG_VERSION, 16'h0100, 7'h0);
+    ring_read_expect(7'h05, 16'h0000, 7'h2);
+    ring_read_expect(7'h7f, 16'h0000, 7'h2);
+    ring_write(REG_VERSION, 16'h1234);
+    ring_read_expect(REG_VERSION, 16'h0100, 7'h0);
+    ring_read_expect(REG_CONTROL, 16'h0001, 7'h0);
+    ring_read_expect(REG_INJECT_BITS, 16'h0000, 7'h0);
+
+    // Stop the scrubber so that every count is exact
+    ring_write(REG_CONTROL, 16'h0000);
+    expect_register(REG_CONTROL, 16'h0000, "scrubber off");
+
+    for (int bank = 0; bank < 4; bank++) begin
+
+      // Fill a set, so that a rejected insert can be seen to leave the injection armed
+      for (int way = 0; way < WAYS; way++) push_insert(way % 4, line_address(bank, 20, 32'h7400 + 32'(way)), take_age(way % 4), cyc + way);
+      wait_cycles(WAYS + 16);
+
+      // Single-bit error: corrected, counted at every read
+      inject(bank, single_bits[bank], 0, 0);
+      rejects_before = rejects_seen;
+      push_insert(2, line_address(bank, 20, 32'h7410), take_age(2), cyc);
+      wait_cycles(16);
+      if (rejects_seen != rejects_before + 1) fail("insert into a full set not rejected");
+      expect_register(REG_INJECT_CONTROL, {10'h000, 2'(bank), 4'b0001}, "injection still armed after a rejected insert");
+      address = line_address(bank, 7, 32'h7000 + 32'(bank));
+      age = take_age(0);
+      push_insert(0, address, age, cyc);
+      wait_cycles(30);
+      expect_register(REG_INJECT_CONTROL, {7'h00, 1'b1, 2'b00, 2'(bank), 4'b0000}, "single injection fired");
+      clear_logs();
+      push_probe(1, address, 3'd4, cyc);
+      wait_cycles(30);
+      ages = '{age};
+      expect_squashes(0, ages, $sformatf("probe of a corrected entry in bank %0d", bank));
+      expect_register(7'(REG_CORRECTED + bank), 16'd1, "corrected count after one read");
+      push_probe(2, address, 3'd1, cyc);
+      wait_cycles(30);
+      expect_register(7'(REG_CORRECTED + bank), 16'd2, "corrected count after two reads");
+      expect_register(7'(REG_UNCORRECTABLE + bank), 16'd0, "no uncorrectable error");
+      $display("[%0d] ecc: bank %0d single-bit error at code bit %0d corrected", cyc, bank, single_bits[bank]);
+
+      // Double-bit error: counted, way cleared, squash to every core at its pointer
+      inject(bank, double_a[bank], double_b[bank], 1);
+      address = line_address(bank, 9, 32'h7100 + 32'(bank));
+      age = take_age(1);
+      push_insert(1, address, age, cyc);
+      wait_cycles(30);
+      index = newest_insert(address);
+      inserts[index % RECORDS].corrupt = 1;
+      expect_register(REG_INJECT_CONTROL, {7'h00, 1'b1, 2'b00, 2'(bank), 4'b0010}, "double injection fired");
+      clear_logs();
+      pointer_squash_until = cyc + 60;
+      push_probe(2, address, 3'd4, cyc);
+      wait_cycles(40);
+      pointer_squash_until = -1;
+      for (int core = 0; core < 4; core++) begin
+        ages = '{retire_target[core]};
+        expect_squashes(core, ages, $sformatf("probe of an uncorrectable entry in bank %0d", bank));
+      end
+      expect_register(7'(REG_UNCORRECTABLE + bank), 16'd1, "uncorrectable count");
+
+      // The way is cleared, so a second probe finds nothing
+      clear_logs();
+      push_probe(3, address, 3'd4, cyc);
+      wait_cycles(30);
+      ages = {};
+      for (int core = 0; core < 4; core++) expect_squashes(core, ages, "probe after the uncorrectable entry was cleared");
+      expect_register(7'(REG_UNCORRECTABLE + bank), 16'd1, "uncorrectable count after the way was cleared");
+      $display("[%0d] ecc: bank %0d double-bit error at code bits %0d and %0d reported", cyc, bank, double_a[bank], double_b[bank]);
+    end
+
+    // The scrubber finds a double-bit error without a probe
+    ring_write(REG_CONTROL, 16'h0001);
+    inject(1, 20, 45, 1);
+    address = line_address(1, 50, 32'h7200);
+    clear_logs();
+    pointer_squash_until = cyc + 100000;
+    push_insert(3, address, take_age(3), cyc);
+    wait_cycles(20);
+    index = newest_insert(address);
+    inserts[index % RECORDS].corrupt = 1;
+    waited = 0;
+    all_seen = 0;
+    while (!all_seen) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail("scrubber did not report the uncorrectable entry");
+      all_seen = squash_log[0].size() > 0 && squash_log[1].size() > 0 && squash_log[2].size() > 0 && squash_log[3].size() > 0;
+    end
+    wait_cycles(20);
+    pointer_squash_until = -1;
+    for (int core = 0; core < 4; core++) begin
+      ages = '{retire_target[core]};
+      expect_squashes(core, ages, "scrubber read of an uncorrectable entry");
+    end
+    expect_register(7'(REG_UNCORRECTABLE + 1), 16'd2, "uncorrectable count after the scrubber read");
+    $display("[%0d] ecc: scrubber reported the double-bit error after %0d cycles", cyc, waited);
+
+    // The scrubber counts a single-bit error at every pass over its set
+    inject(3, 30, 0, 0);
+    push_insert(2, line_address(3, 51, 32'h7300), take_age(2), cyc);
+    wait_cycles(400);
+    ring_read(7'(REG_CORRECTED + 3), value);
+    if (value < 16'd3) fail($sformatf("scrubber passes counted %0d corrected errors in bank 3", value - 16'd2));
+    $display("[%0d] ecc: scrubber counted the single-bit error %0d times", cyc, value - 16'd2);
+  endtask
+
+  // Squash back-pressure and merging
+
+  task automatic squash_scenario(input int held_probe, input int later_first, input int later_second, input logic [8:0] expected [$],
+                                 input logic [39:0] lines [3], input string what);
+    clear_logs();
+    squash_ready_mode[0] = 1;
+    push_probe(0, lines[held_probe], 3'd4, cyc);
+    wait_cycles(20);
+    push_probe(1, lines[later_first], 3'd4, cyc);
+    wait_cycles(3);
+    push_probe(2, lines[later_second], 3'd5, cyc);
+    wait_cycles(30);
+    squash_ready_mode[0] = 0;
+    wait_cycles(30);
+    expect_squashes(0, expected, what);
+    $display("[%0d] squash: %s gave%s", cyc, what, log_text(0));
+  endtask
+
+  task automatic test_squash();
+    logic [39:0] lines [3];
+    logic [8:0] core_ages [3];
+    logic [8:0] other_age;
+    int start;
+    logic [8:0] ages [$];
+
+    // Give core 0 three entries, oldest first, and core 1 one entry on the middle line
+    for (int k = 0; k < 3; k++) begin
+      lines[k] = line_address(k, 12, 32'h8000 + 32'(k));
+      core_ages[k] = take_age(0);
+      push_insert(0, lines[k], core_ages[k], cyc + k);
+    end
+    other_age = take_age(1);
+    push_insert(1, lines[1], other_age, cyc + 1);
+    wait_cycles(20);
+
+    // Older offender merged behind a held squash is presented after it
+    ages = '{core_ages[1], core_ages[0]};
+    squash_scenario(1, 2, 0, ages, lines, "held middle age, younger and older merged");
+    ages = '{other_age};
+    expect_squashes(1, ages, "core 1 beside the held squash of core 0");
+
+    // Younger offenders are covered by the held age
+    ages = '{core_ages[0]};
+    squash_scenario(0, 1, 2, ages, lines, "held oldest age, younger merged");
+
+    // The same age again is covered
+    ages = '{core_ages[1]};
+    squash_scenario(1, 1, 1, ages, lines, "held middle age, same age merged");
+
+    // The merge keeps the oldest of two merged offenders
+    ages = '{core_ages[2], core_ages[0]};
+    squash_scenario(2, 1, 0, ages, lines, "held youngest age, two older merged");
+
+    // A held age that retires does not hide a live one
+    clear_logs();
+    squash_ready_mode[0] = 1;
+    push_probe(0, lines[0], 3'd4, cyc);
+    wait_cycles(20);
+    retire_target[0] = 9'(core_ages[0] + 1);
+    wait_cycles(4);
+    push_probe(1, lines[1], 3'd4, cyc);
+    wait_cycles(30);
+    squash_ready_mode[0] = 0;
+    wait_cycles(30);
+    ages = '{core_ages[0], core_ages[1]};
+    expect_squashes(0, ages, "held age retired, live age merged");
+    $display("[%0d] squash: retired held age gave%s", cyc, log_text(0));
+
+    // A younger offender due at the edge that takes the held squash is merged and covered;
+    // one due an edge later is presented
+    for (int early = 0; early < 2; early++) begin
+      clear_logs();
+      squash_ready_mode[0] = 1;
+      push_probe(0, lines[1], 3'd4, cyc);
+      wait_cycles(20);
+      start = cyc + 2;
+      squash_ready_from[0] = start + 8 - early;
+      squash_ready_mode[0] = 3;
+      push_probe(2, lines[2], 3'd4, start);
+      wait_cycles(40);
+      squash_ready_mode[0] = 0;
+      if (probe_last_accept[2] != start + 1) fail("probe of the younger offender not taken when offered");
+      if (early == 0) ages = '{core_ages[1]};
+      else ages = '{core_ages[1], core_ages[2]};
+      expect_squashes(0, ages, $sformatf("held squash taken %0d edges before a younger offender is due", early));
+      $display("[%0d] squash: held age taken %0d edges before the younger result gave%s", cyc, early, log_text(0));
+    end
+
+    // Random back-pressure on every core under random traffic
+    for (int core = 0; core < 4; core++) squash_ready_mode[core] = 2;
+    ready_percent = 30;
+    traffic_mode = 1;
+    wait_cycles(1500);
+    stop_traffic_and_drain();
+    if (obligations_met < 30) fail($sformatf("random back-pressure produced only %0d required reports", obligations_met));
+  endtask
+
+  // Main reset alone in mid-traffic
+
+  task automatic test_main_reset();
+    logic [39:0] first_lines [4];
+    logic [8:0] first_ages [4];
+    logic [8:0] ages [$];
+    logic [15:0] value;
+    int full_count [4];
+    int timeout_count [4];
+
+    // Set configuration that the main reset must keep
+    ring_write(REG_CONTROL, 16'h0000);
+    ring_write(REG_INJECT_BITS, 16'h0a15);
+
+    // Run random traffic with back-pressure, then stop retiring and reset
+    traffic_mode = 1;
+    for (int core = 0; core < 4; core++) begin
+      squash_ready_mode[core] = 2;
+      reject_ready_mode[core] = 2;
+    end
+    wait_cycles(400);
+    for (int core = 0; core < 4; core++) retire_frozen[core] = 1;
+    wait_cycles(6);
+    main_reset_begin();
+    wait_cycles(30);
+
+    // Queue a request on every port so that it is offered as the reset ends
+    traffic_mode = 0;
+    wait_cycles(2);
+    for (int core = 0; core < 4; core++) begin
+      squash_ready_mode[core] = 0;
+      reject_ready_mode[core] = 0;
+      insert_queue[core].delete();
+      probe_queue[core].delete();
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      first_lines[lane] = line_address(lane, 60, 32'h9000 + 32'(lane));
+      first_ages[lane] = take_age(lane);
+      push_insert(lane, first_lines[lane], first_ages[lane], cyc);
+      push_probe(lane, line_address(lane, 61, 32'h9100), 3'd4, cyc);
+    end
+    wait_cycles(4);
+    main_reset_end();
+    wait_cycles(8);
+    if (ready_first_high < 0) fail("readies did not rise after the main reset");
+    if (taken_first_cycle != 8'hff) begin
+      fail($sformatf("requests offered in the first cycle after the main reset (cycle %0d) not all taken: probe ports %b, insert ports %b",
+                     ready_first_high, taken_first_cycle[3:0], taken_first_cycle[7:4]));
+    end
+    $display("[%0d] main_reset: readies rose %0d edges after rst_n was first high, requests taken in that cycle", cyc, ready_first_high - main_reset_release_cycle);
+    wait_reset_squashes();
+    $display("[%0d] main_reset: every core took its squash at the retire pointer", cyc);
+
+    // The inserts taken in the first cycle are held
+    clear_logs();
+    for (int lane = 0; lane < 4; lane++) push_probe(lane, first_lines[(lane + 1) % 4], 3'd4, cyc);
+    wait_cycles(30);
+    for (int lane = 0; lane < 4; lane++) begin
+      ages = '{first_ages[lane]};
+      expect_squashes(lane, ages, "probe of an insert taken in the first cycle after the main reset");
+    end
+
+    // Resume traffic and retirement after the squash
+    traffic_mode = 1;
+    wait_cycles(300);
+    stop_traffic_and_drain();
+    settle();
+
+    // A second reset while idle clears counters and an armed injection, and keeps configuration
+    ring_write(REG_INJECT_CONTROL, 16'h0001);
+    expect_register(REG_INJECT_CONTROL, 16'h0001, "injection armed before reset");
+    main_reset_pulse(6);
+    wait_reset_squashes();
+    read_reject_counters(full_count, timeout_count);
+    for (int core = 0; core < 4; core++) begin
+      if (full_count[core] != 0 || timeout_count[core] != 0) fail($sformatf("core %0d reject counters %0d %0d after the main reset", core, full_count[core], timeout_count[core]));
+      expect_register(7'(REG_CORRECTED + core), 16'd0, "corrected count after main reset");
+      expect_register(7'(REG_UNCORRECTABLE + core), 16'd0, "uncorrectable count after main reset");
+    end
+    expect_register(REG_CONTROL, 16'h0000, "CONTROL kept through main reset");
+    expect_register(REG_INJECT_BITS, 16'h0a15, "INJECT_BITS kept through main reset");
+    ring_read(REG_INJECT_CONTROL, value);
+    if (value[0] !== 1'b0 || value[8] !== 1'b0) fail($sformatf("INJECT_CONTROL %h after main reset, armed injection not cleared", value));
+
+    // An insert to bank 0 now is stored clean
+    clear_logs();
+    first_ages[0] = take_age(0);
+    push_insert(0, line_address(0, 62, 32'h9200), first_ages[0], cyc);
+    wait_cycles(16);
+    push_probe(0, line_address(0, 62, 32'h9200), 3'd4, cyc);
+    wait_cycles(30);
+    ages = '{first_ages[0]};
+    expect_squashes(0, ages, "probe after the main reset cleared the injection");
+    expect_register(REG_CORRECTED, 16'd0, "no corrected error after the injection was cleared");
+  endtask
+
+  // Ring reset alone in mid-traffic and mid-packet
+
+  task automatic expect_ring_bytes(input logic [8:0] expected [$], input string what);
+    logic [8:0] bytes [4];
+    int waited;
+    waited = 0;
+    while (ring_received.size() < expected.size()) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > 200) fail($sformatf("%s: %0d of %0d bytes on ring_out", what, ring_received.size(), expected.size()));
+    end
+    foreach (expected[k]) begin
+      if (ring_received[k] !== expected[k]) fail($sformatf("%s: ring_out byte %0d expected %h, seen %h", what, k, expected[k], ring_received[k]));
+    end
+    ring_received.delete();
+  endtask
+
+  task automatic test_ring_reset();
+    logic [8:0] expected [$];
+    logic [8:0] ages [$];
+    logic [39:0] address;
+    logic [8:0] age;
+    logic [6:0] status;
+    logic [15:0] value;
+    int full_count [4];
+    int timeout_count [4];
+    int full_after [4];
+    int timeout_after [4];
+
+    // Leave a single-bit error in a set that no traffic probes, with the scrubber off
+    ring_write(REG_CONTROL, 16'h0000);
+    inject(2, 33, 0, 0);
+    push_insert(3, line_address(2, 60, 32'ha100), take_age(3), cyc);
+    wait_cycles(200);
+    expect_register(7'(REG_CORRECTED + 2), 16'd0, "single-bit error unread with the scrubber off");
+
+    // Set configuration that the ring reset must clear
+    ring_write(REG_INJECT_BITS, 16'h0a15);
+    traffic_mode = 1;
+    wait_cycles(200);
+
+    // Stop in the middle of a write, then reset the ring with a byte still offered
+    ring_send_byte(8'h00, 1);
+    ring_send_byte({1'b1, REG_CONTROL}, 0);
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = 8'h01;
+    ring_in_first = 0;
+    ring_reset_begin();
+    repeat (12) @(posedge ring_clk);
+    ring_reset_end();
+
+    // Offer a marked read from the first cycle after the reset
+    ring_send_byte(8'h00, 1);
+    if (ring_last_request_edge != ring_ready_first_high + 1) begin
+      fail($sformatf("first ring byte after the reset taken at edge %0d, ready from cycle %0d", ring_last_request_edge, ring_ready_first_high));
+    end
+    ring_send_byte({1'b0, REG_CONTROL}, 0);
+    ring_idle();
+    expected = '{{1'b1, 8'h80}, {1'b0, 1'b0, REG_CONTROL}, {1'b0, 8'h01}, {1'b0, 8'h00}};
+    expect_ring_bytes(expected, "read of CONTROL in the first cycle after the ring reset");
+    $display("[%0d] ring_reset: ring_in_ready rose %0d ring edges after release, first read answered", cyc, ring_ready_first_high - ring_reset_release_cycle);
+    expect_register(REG_INJECT_BITS, 16'h0000, "INJECT_BITS after ring reset");
+    expect_register(REG_INJECT_CONTROL, 16'h0000, "INJECT_CONTROL after ring reset");
+
+    // The scrubber runs again, so it finds the single-bit error
+    wait_cycles(300);
+    ring_read(7'(REG_CORRECTED + 2), value);
+    if (value == 16'd0) fail("scrubber still off after the ring reset");
+
+    // Unmarked bytes are discarded until a marked one
+    ring_send_byte(8'h13, 0);
+    ring_send_byte({1'b1, REG_CONTROL}, 0);
+    ring_send_byte(8'h00, 0);
+    ring_idle();
+    expect_register(REG_VERSION, 16'h0100, "read after discarded bytes");
+    expect_register(REG_CONTROL, 16'h0001, "CONTROL after discarded bytes");
+
+    // A marked byte abandons an unfinished write
+    ring_send_byte(8'h00, 1);
+    ring_send_byte({1'b1, REG_CONTROL}, 0);
+    ring_send_byte(8'h00, 0);
+    expect_register(REG_CONTROL, 16'h0001, "CONTROL after an abandoned write");
+    if (ring_received.size() != 0) fail("abandoned packet was answered");
+
+    // Forward requests with the hop count decreased, and pass responses unchanged, with ring_out stalling
+    ring_out_ready_percent = 40;
+    ring_send_byte(8'h02, 1);
+    ring_send_byte({1'b0, REG_CONTROL}, 0);
+    ring_idle();
+    expected = '{{1'b1, 8'h01}, {1'b0, 1'b0, REG_CONTROL}};
+    expect_ring_bytes(expected, "forwarded read");
+    ring_send_byte(8'h01, 1);
+    ring_send_byte({1'b1, REG_INJECT_BITS}, 0);
+    ring_send_byte(8'h34, 0);
+    ring_send_byte(8'h12, 0);
+    ring_idle();
+    expected = '{{1'b1, 8'h00}, {1'b0, 1'b1, REG_INJECT_BITS}, {1'b0, 8'h34}, {1'b0, 8'h12}};
+    expect_ring_bytes(expected, "forwarded write");
+    ring_send_byte(8'h83, 1);
+    ring_send_byte(8'h05, 0);
+    ring_send_byte(8'haa, 0);
+    ring_send_byte(8'hbb, 0);
+    ring_idle();
+    expected = '{{1'b1, 8'h83}, {1'b0, 8'h05}, {1'b0, 8'haa}, {1'b0, 8'hbb}};
+    expect_ring_bytes(expected, "passed response");
+    ring_out_ready_percent = 100;
+    expect_register(REG_INJECT_BITS, 16'h0000, "INJECT_BITS after a forwarded write");
+    $display("[%0d] ring_reset: discard, abandon and forwarding done", cyc);
+
+    // Counters keep their values through a ring reset
+    stop_traffic_and_drain();
+    settle();
+    read_reject_counters(full_count, timeout_count);
+    ring_reset_begin();
+    repeat (6) @(posedge ring_clk);
+    ring_reset_end();
+    repeat (6) @(posedge ring_clk);
+    read_reject_counters(full_after, timeout_after);
+    for (int core = 0; core < 4; core++) begin
+      if (full_after[core] != full_count[core] || timeout_after[core] != timeout_count[core]) fail($sformatf("core %0d reject counters changed through the ring reset", core));
+    end
+
+    // Counter reads during a main reset complete at once with data 0
+    main_reset_begin();
+    repeat (12) @(posedge ring_clk);
+    for (int register = 'h10; register < 'h20; register++) begin
+      ring_access(0, 7'(register), 16'h0, status, value);
+      if (status !== 7'h1 || value !== 16'h0) fail($sformatf("counter %h read in main reset: status %0d data %h", register, status, value));
+    end
+    ring_access(0, REG_VERSION, 16'h0, status, value);
+    if (status !== 7'h1 || value !== 16'h0100) fail($sformatf("VERSION read in main reset: status %0d data %h", status, value));
+    main_reset_end();
+    wait_reset_squashes();
+    repeat (12) @(posedge ring_clk);
+    read_reject_counters(full_after, timeout_after);
+    for (int core = 0; core < 4; core++) begin
+      if (full_after[core] != 0 || timeout_after[core] != 0) fail($sformatf("core %0d reject counters not cleared by the main reset", core));
+    end
+    $display("[%0d] ring_reset: counter reads during the main reset done", cyc);
+
+    // Hold both resets inactive with test_mode, so that neither domain resets
+    clear_logs();
+    address = line_address(3, 58, 32'ha000);
+    age = take_age(2);
+    push_insert(2, address, age, cyc);
+    wait_cycles(16);
+    test_mode = 1;
+    wait_cycles(4);
+    rst_n = 0;
+    ring_rst_n = 0;
+    for (int step = 0; step < 20; step++) begin
+      @(posedge clk);
+      if (probe_ready !== 4'hf || insert_ready !== 4'hf) fail($sformatf("readies fell in test mode with rst_n low: %b %b", probe_ready, insert_ready));
+    end
+    expect_register(REG_VERSION, 16'h0100, "ring read in test mode with ring_rst_n low");
+    ring_rst_n = 1;
+    rst_n = 1;
+    wait_cycles(6);
+    test_mode = 0;
+    push_probe(1, address, 3'd4, cyc);
+    wait_cycles(24);
+    ages = '{age};
+    expect_squashes(2, ages, "entry kept through a reset held off by test_mode");
+    $display("[%0d] ring_reset: test_mode held both resets inactive", cyc);
+  endtask
+
+  // Retire pointers moving during contended probes
+
+  task automatic test_window();
+    logic [39:0] window_lines [16];
+    int line_count;
+    int retired_before;
+    int reports_before;
+    logic [39:0] address;
+    line_count = 0;
+    retired_before = obligations_retired;
+    reports_before = window_reports;
+    for (int step = 0; step < 700; step++) begin
+
+      // Insert close to the pointer at bank 2, and move every pointer each cycle
+      for (int core = 0; core < 4; core++) begin
+        if ((step + core) % 2 == 0 && insert_queue[core].size() == 0 && ages_in_flight(core) < 20) begin
+          address = line_address(2, pick(64), next_random());
+          window_lines[line_count % 16] = address;
+          line_count++;
+          push_insert(core, address, take_age(core), cyc);
+        end
+        if (ages_in_flight(core) > 8) retire_advance(core, 1);
+      end
+
+      // Four probe ports hammer the same bank
+      for (int port = 0; port < 4; port++) begin
+        if (probe_queue[port].size() == 0 && line_count > 0) begin
+          push_probe(port, window_lines[pick(line_count < 16 ? line_count : 16)], 3'(4 + pick(4)), cyc);
+        end
+      end
+      @(posedge clk);
+    end
+    settle();
+    $display("window: %0d reports of entries retiring inside the window, %0d unreported entries that retired inside it, %0d required reports met",
+             window_reports - reports_before, obligations_retired - retired_before, obligations_met);
+    if (obligations_met < 50) fail("window run produced too few required reports");
+    if (window_reports == reports_before && obligations_retired == retired_before) fail("no entry retired inside a probe window");
+  endtask
+
+  // Vectors from the reference model
+
+  localparam int VECTOR_WORDS = 8192;
+  localparam logic [7:0] KIND_INSERT = 8'h01;
+  localparam logic [7:0] KIND_PROBE = 8'h02;
+  localparam logic [7:0] KIND_RETIRE = 8'h03;
+  localparam logic [7:0] KIND_SQUASH = 8'h10;
+  localparam logic [7:0] KIND_REJECT = 8'h11;
+  localparam logic [7:0] KIND_NO_SQUASH = 8'h12;
+  localparam logic [7:0] KIND_END = 8'hff;
+  localparam logic [7:0] KIND_UNUSED = 8'hee;
+
+  logic [127:0] vectors [VECTOR_WORDS];
+
+  // Run the case that starts at a word; return the word after its end
+  task automatic run_case(input string file_name, input int first_word, output int next_word);
+    int word;
+    int base;
+    int last_cycle;
+    bit found;
+    int core;
+    logic [7:0] kind;
+    int cycle;
+    logic [8:0] age;
+    logic [127:0] vector;
+    retire_change_t change;
+
+    // Find the end of the case
+    word = first_word;
+    while (word < VECTOR_WORDS && vectors[word][127:120] != KIND_END && vectors[word][127:120] != KIND_UNUSED) word++;
+    if (word >= VECTOR_WORDS || vectors[word][127:120] != KIND_END) fail($sformatf("%s: case at word %0d has no end word", file_name, first_word));
+    last_cycle = int'(vectors[word][119:100]);
+    next_word = word + 1;
+
+    // Cycle 0 is the first edge with rst_n high. Edge base + c takes a request offered at cycle c,
+    // and an output given at cycle c is seen in bench cycle base + c.
+    main_reset_begin();
+
+    // Set the pointers of cycle 0 during the reset, so that the reset squash names them
+    for (word = first_word; word < next_word - 1; word++) begin
+      if (vectors[word][127:120] == KIND_RETIRE && vectors[word][119:100] == 20'd0) retire_target[vectors[word][97:96]] = vectors[word][55:47];
+    end
+    wait_cycles(4);
+    clear_logs();
+    main_reset_end();
+    base = cyc + 1;
+    strict_offer = 1;
+    for (word = first_word; word < next_word - 1; word++) begin
+      vector = vectors[word];
+      kind = vector[127:120];
+      cycle = int'(vector[119:100]);
+      core = int'(vector[99:96]);
+      age = vector[55:47];
+      case (kind)
+        KIND_INSERT: push_insert(core, vector[95:56], age, base + cycle - 1);
+        KIND_PROBE: push_probe(core, vector[95:56], vector[46:44], base + cycle - 1);
+        KIND_RETIRE: begin
+          if (cycle > 0) begin
+            change.cycle = base + cycle - 1;
+            change.core = core;
+            change.age = age;
+            retire_schedule.push_back(change);
+          end
+        end
+        KIND_SQUASH, KIND_REJECT, KIND_NO_SQUASH: ;
+        default: fail($sformatf("%s word %0d: unknown kind %h", file_name, word, kind));
+      endcase
+    end
+    while (cyc < base + last_cycle + 2) @(posedge clk);
+    strict_offer = 0;
+    settle();
+
+    // Compare the expectations with what was seen
+    for (word = first_word; word < next_word - 1; word++) begin
+      vector = vectors[word];
+      kind = vector[127:120];
+      cycle = int'(vector[119:100]);
+      core = int'(vector[99:96]);
+      age = vector[55:47];
+      found = 0;
+      case (kind)
+        KIND_SQUASH: begin
+          // An offender passed by the pointer before it is shown names the pointer instead
+          foreach (squash_log[core][k]) begin
+            if (squash_log[core][k].cycle <= base + cycle
+                && (squash_log[core][k].age == age
+                    || (squash_log[core][k].age == pointer_at(core, squash_log[core][k].cycle - 1)
+                        && !age_live(age, pointer_at(core, squash_log[core][k].cycle - 1))))) found = 1;
+          end
+          if (!found) fail($sformatf("%s word %0d: squash age %0d on core %0d expected by cycle %0d, seen%s", file_name, word, age, core, cycle, log_text(core)));
+        end
+        KIND_REJECT: begin
+          foreach (reject_log[core][k]) begin
+            if (reject_log[core][k].age == age && reject_log[core][k].cycle == base + cycle) found = 1;
+          end
+          if (!found) fail($sformatf("%s word %0d: reject age %0d on core %0d expected at cycle %0d", file_name, word, age, core, cycle));
+        end
+        KIND_NO_SQUASH: begin
+
+          // The squash that follows the reset is expected on its own
+          foreach (squash_log[core][k]) begin
+            if (k > 0 && squash_log[core][k].cycle <= base + cycle) found = 1;
+          end
+          if (found) fail($sformatf("%s word %0d: no squash expected on core %0d up to cycle %0d, seen%s", file_name, word, core, cycle, log_text(core)));
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic test_cases();
+    string files [6];
+    int handle;
+    int word;
+    int next_word;
+    int case_count;
+    files = '{"tests/cases/ordering.mem", "tests/cases/oldest.mem", "tests/cases/retired.mem",
+              "tests/cases/full_set.mem", "tests/cases/wrap.mem", "tests/cases/counterexamples.mem"};
+    foreach (files[f]) begin
+
+      // A missing vector file fails the run
+      handle = $fopen(files[f], "r");
+      if (handle == 0) fail($sformatf("vector file %s missing", files[f]));
+      $fclose(handle);
+      for (int index = 0; index < VECTOR_WORDS; index++) vectors[index] = {KIND_UNUSED, 120'h0};
+      $readmemh(files[f], vectors);
+      if (vectors[0][127:120] == KIND_UNUSED) fail($sformatf("vector file %s holds no event", files[f]));
+      word = 0;
+      case_count = 0;
+      while (word < VECTOR_WORDS && vectors[word][127:120] != KIND_UNUSED) begin
+        run_case(files[f], word, next_word);
+        word = next_word;
+        case_count++;
+      end
+      $display("[%0d] cases: %s, %0d cases passed", cyc, files[f], case_count);
+    end
+  endtask
+
+  // Constrained random traffic
+
+  task automatic test_random();
+    int burst_bank;
+    logic [15:0] value;
+    for (int core = 0; core < 4; core++) begin
+      squash_ready_mode[core] = 2;
+      reject_ready_mode[core] = 2;
+    end
+    ready_percent = 60 + pick(30);
+    traffic_mode = 1;
+    for (int phase = 0; phase < 10; phase++) begin
+      traffic_insert_percent = 20 + pick(60);
+      traffic_probe_percent = 20 + pick(60);
+      traffic_retire_percent = 10 + pick(60);
+      traffic_in_flight = 16 + pick(200);
+      $display("[%0d] random: phase %0d inserts %0d%% probes %0d%% retire %0d%% in flight %0d ready %0d%%", cyc, phase,
+               traffic_insert_percent, traffic_probe_percent, traffic_retire_percent, traffic_in_flight, ready_percent);
+
+      // Crowd one bank for a while in some phases
+      if (chance(40)) begin
+        burst_bank = pick(4);
+        for (int step = 0; step < 8; step++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (ages_in_flight(lane) < 200) push_insert(lane, line_address(burst_bank, pick(64), next_random()), take_age(lane), cyc + step);
+            push_probe(lane, pool_lines[4 * pick(32) + burst_bank], 3'(pick(8)), cyc + step);
+          end
+        end
+      end
+      wait_cycles(450);
+      if (phase == 5) begin
+        ring_read(REG_FULL_REJECT, value);
+        $display("[%0d] random: FULL_REJECT core 0 reads %0d", cyc, value);
+      end
+    end
+    stop_traffic_and_drain();
+    if (obligations_met < 100 || rejects_seen == 0) fail($sformatf("random run too quiet: %0d required reports, %0d rejects", obligations_met, rejects_seen));
+  endtask
+
+  // Clocks and run selection
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    // Idle every input
+    cyc = 0;
+    ring_cyc = 0;
+    run_index = 0;
+    error_count = 0;
+    epoch = 0;
+    checking = 0;
+    ring_checking = 0;
+    rst_n = 0;
+    ring_rst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    probe_valid = '0;
+    insert_valid = '0;
+    squash_ready = '1;
+    reject_ready = '1;
+    ring_in_valid = 0;
+    ring_in_first = 0;
+    ring_in_data = 8'h00;
+    ring_out_ready = 1;
+    ring_out_ready_percent = 100;
+    ready_percent = 70;
+    main_reset_active = 0;
+    main_reset_epoch_done = 1;
+    main_reset_assert_cycle = 0;
+    main_reset_release_cycle = 0;
+    ready_first_high = 0;
+    ring_reset_active = 0;
+    ring_reset_assert_cycle = 0;
+    ring_reset_release_cycle = 0;
+    ring_ready_first_high = 0;
+    pointer_squash_until = -1;
+    traffic_mode = 0;
+    strict_offer = 0;
+    traffic_insert_percent = 40;
+    traffic_probe_percent = 40;
+    traffic_retire_percent = 40;
+    traffic_in_flight = 120;
+    hot_period = 0;
+    insert_total = 0;
+    probe_total = 0;
+    for (int core = 0; core < 4; core++) begin
+      probe_addr[core] = '0;
+      probe_src[core] = '0;
+      insert_addr[core] = '0;
+      insert_age[core] = '0;
+      retire_target[core] = '0;
+      retire_age[core] = '0;
+      retire_count[core] = 0;
+      retire_frozen[core] = 0;
+      next_age[core] = '0;
+      probe_held[core] = 0;
+      insert_held[core] = 0;
+      squash_held[core] = 0;
+      reject_held[core] = 0;
+      reject_previous_valid[core] = 0;
+      reject_valid_low_last[core] = 0;
+      reject_ready_low_last[core] = -1;
+      squash_ready_mode[core] = 0;
+      squash_ready_from[core] = 0;
+      reject_ready_mode[core] = 0;
+      squash_stall_total[core] = 0;
+      squash_shown_count[core] = 0;
+      reset_squash_due[core] = 0;
+      reset_squash_taken[core] = 0;
+      reset_squash_deadline[core] = 32'h7fffffff;
+      probe_last_accept[core] = -1;
+      insert_last_accept[core] = -1;
+      probe_port_last_edge[core] = -100;
+      probe_backlog[core] = 0;
+      insert_backlog[core] = 0;
+      probe_stalled[core] = 0;
+      bank_free[core] = 1;
+      probe_port_last_contended[core] = 0;
+      spread_set[core] = 0;
+      recent_count[core] = 0;
+      for (int age = 0; age < 512; age++) insert_age_head[core][age] = -1;
+      for (int index = 0; index < HISTORY; index++) begin
+        retire_history[core][index] = '0;
+        retire_count_history[core][index] = 0;
+        squash_stall_history[core][index] = 0;
+        probe_bank_count[core][index] = 0;
+        insert_bank_count[core][index] = 0;
+      end
+    end
+    for (int index = 0; index < 256; index++) insert_set_head[index] = -1;
+    build_pool();
+
+    // Pick the run
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+    if (random_state == 0) random_state = 32'h1;
+    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    start_checker();
+    case (test_name)
+      "workload":   run_index = 1;
+      "latency":    run_index = 2;
+      "ordering":   run_index = 3;
+      "full":       run_index = 4;
+      "wrap":       run_index = 5;
+      "ecc":        run_index = 6;
+      "squash":     run_index = 7;
+      "main_reset": run_index = 8;
+      "ring_reset": run_index = 9;
+      "window":     run_index = 10;
+      "cases":      run_index = 11;
+      "random":     run_index = 12;
+      default:      fail($sformatf("unknown run %s", test_name));
+    endcase
+  end
+
+  // Give each run its own process. One process holding every run takes minutes to compile.
+  initial begin wait (run_index == 1); test_workload(); finish_run(); end
+  initial begin wait (run_index == 2); test_latency(); finish_run(); end
+  initial begin wait (run_index == 3); test_ordering(); finish_run(); end
+  initial begin wait (run_index == 4); test_full(); finish_run(); end
+  initial begin wait (run_index == 5); test_wrap(); finish_run(); end
+  initial begin wait (run_index == 6); test_ecc(); finish_run(); end
+  initial begin wait (run_index == 7); test_squash(); finish_run(); end
+  initial begin wait (run_index == 8); test_main_reset(); finish_run(); end
+  initial begin wait (run_index == 9); test_ring_reset(); finish_run(); end
+  initial begin wait (run_index == 10); test_window(); finish_run(); end
+  initial begin wait (run_index == 11); test_cases(); finish_run(); end
+  initial begin wait (run_index == 12); test_random(); finish_run(); end
+
+endmodule
