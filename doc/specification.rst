@@ -545,9 +545,11 @@ The message model (``model/messages.m``) holds inserts, probes, retirement,
 insert outcomes, bank results and the squash output and merge registers as
 messages, on two lines. The bank writes, judges and clears in single steps.
 The squash registers name the retire pointer in place of a retired age, and
-the core ignores a squash that names an age it has retired. It leaves out the
-register between the core's retire pointer and the checker's copy, error
-correction, resets and the ring.
+a core that takes a squash naming an age it has retired flushes every load
+in flight. Every probe is a snoop, so the core filter of a store is checked
+only in the pipeline model. The message model leaves out the register
+between the core's retire pointer and the checker's copy, error correction,
+resets and the ring.
 
 The pipeline model (``model/pipeline.m``) follows one set edge by edge with
 the spine's insert and probe slots, the timeout, B0, the read stages, the
@@ -576,7 +578,7 @@ compare is not exercised, and it has at most one read of the set in flight.
      - a waiting probe waits only for an insert still in the spine, and the
        verifier finds no deadlock
 
-.. list-table:: Results of ``make model`` (8 threads, shared host)
+.. list-table:: Results of ``make model`` at this revision (8 threads, shared host, load average 18 to 23)
    :header-rows: 1
    :widths: 30 25 20 25
 
@@ -585,28 +587,30 @@ compare is not exercised, and it has at most one read of the set in flight.
      - Time
      - Result
    * - Message model
-     - 18,183,506
-     - 73 s
+     - 21,035,426
+     - 126 s
      - No error found
    * - Pipeline model
      - 1,096,648
-     - 30 s
+     - 58 s
      - No error found
 
-The message model passes only because its cores never retire the load named
-by a presented squash. The interface specification does not require this,
-and without it a younger offender hidden behind that load is lost. The same
-loss can follow, by reasoning, from the one-cycle lag of the checker's copy
-of the retire pointer, which that rule does not close. This is open. A core
-that flushes every load in flight on a squash naming a retired age closes
-both. A copy of the message model with that rule, run once outside
-``make model``, found no error in 65,971,422 states and 398 s.
+A younger offender hidden behind an offender that retires before its squash
+is taken, or in the cycle before the output register is loaded, is covered
+by the core rule of the interface specification, section "Probes and
+squashes": a core that takes a squash naming an age it has retired
+re-executes every load in flight. The copy of the message model in which the
+core ignores such a squash fails. The copy without the substitution in the
+merge register still fails, and the copy without the substitution at the
+output register passes, so only the first is among the fault copies. The
+design keeps both substitutions. The one-cycle lag of the checker's copy of
+the pointer is covered by reasoning only.
 
 Some choices were made to keep each model within 300 s: which core retires
-in each model, that the other core's bank results go to the merge at once,
-that a found load stops being owed once it retires, and that the pipeline
-model takes outside insert grants only while a probe waits.
-The 255-age bound on retirement while a squash is held, and equal register
+in each model, that the message model has no stores, that the other core's
+bank results go to the merge at once, that a found load stops being owed
+once it retires, and that the pipeline model takes outside insert grants
+only while a probe waits. The 255-age bound on retirement while a squash is held, and equal register
 stages for the bank's pointer copy and an insert, were reasoned and not
 checked.
 
