@@ -223,12 +223,12 @@ module shakuhachi
   end
 
   // Probe port buffers
+  logic [PROBE_PORTS-1:0][BANKS-1:0]     probe_head_request;
+  logic [PROBE_PORTS-1:0][BANKS-1:0]     probe_allow;
   logic [PROBE_PORTS-1:0][ADDR_BITS-1:0] probe_head_addr;
   logic [PROBE_PORTS-1:0][SRC_BITS-1:0]  probe_head_src;
+  logic [PROBE_PORTS-1:0][1:0]           probe_head_next_wait;
   logic [PROBE_PORTS-1:0]                probe_pop;
-  logic [PROBE_PORTS-1:0]                probe_next_valid;
-  logic [PROBE_PORTS-1:0][BANK_BITS-1:0] probe_next_bank;
-  logic [PROBE_PORTS-1:0][1:0]           probe_next_wait;
 
   for (genvar p = 0; p < PROBE_PORTS; p++) begin : g_probe
     logic                 unused_head_valid;
@@ -241,32 +241,31 @@ module shakuhachi
       .WIDTH    (SRC_BITS + ADDR_BITS),
       .KEY_BITS (BANK_BITS)
     ) u_buffer (
-      .clk             (clk),
-      .rst_n           (main_rst_n),
-      .in_valid        (probe_valid[p]),
-      .in_ready        (probe_ready[p]),
-      .in_data         ({probe_src[p], probe_addr[p]}),
-      .room            (1'b1),
-      .pop             (probe_pop[p]),
-      .head_valid      (unused_head_valid),
-      .head_data       ({probe_head_src[p], probe_head_addr[p]}),
-      .head_wait       (unused_head_wait),
-      .tail_valid      (unused_tail_valid),
-      .tail_key        (unused_tail_bank),
-      .tail_wait       (unused_tail_wait),
-      .head_next_valid (probe_next_valid[p]),
-      .head_next_key   (probe_next_bank[p]),
-      .head_next_wait  (probe_next_wait[p])
+      .clk            (clk),
+      .rst_n          (main_rst_n),
+      .in_valid       (probe_valid[p]),
+      .in_ready       (probe_ready[p]),
+      .in_data        ({probe_src[p], probe_addr[p]}),
+      .room           (1'b1),
+      .pop            (probe_pop[p]),
+      .head_valid     (unused_head_valid),
+      .head_data      ({probe_head_src[p], probe_head_addr[p]}),
+      .head_wait      (unused_head_wait),
+      .tail_valid     (unused_tail_valid),
+      .tail_key       (unused_tail_bank),
+      .tail_wait      (unused_tail_wait),
+      .head_next_wait (probe_head_next_wait[p]),
+      .allow          (probe_allow[p]),
+      .head_request   (probe_head_request[p])
     );
   end
 
   // Insert port buffers
   logic [CORES-1:0]                  insert_head_valid;
+  logic [CORES-1:0][BANKS-1:0]       insert_head_request;
   logic [CORES-1:0][ADDR_BITS-1:0]   insert_head_addr;
   logic [CORES-1:0][AGE_BITS-1:0]    insert_head_age;
   logic [CORES-1:0][1:0]             insert_head_wait;
-  logic [CORES-1:0]                  insert_next_valid;
-  logic [CORES-1:0][BANK_BITS-1:0]   insert_next_bank;
   logic [CORES-1:0]                  insert_granted;
   logic [CORES-1:0]                  insert_timeout;
   logic [CORES-1:0]                  insert_room;
@@ -281,22 +280,22 @@ module shakuhachi
       .WIDTH    (AGE_BITS + ADDR_BITS),
       .KEY_BITS (BANK_BITS)
     ) u_buffer (
-      .clk             (clk),
-      .rst_n           (main_rst_n),
-      .in_valid        (insert_valid[c]),
-      .in_ready        (insert_ready[c]),
-      .in_data         ({insert_age[c], insert_addr[c]}),
-      .room            (insert_room[c]),
-      .pop             (insert_granted[c] | insert_timeout[c]),
-      .head_valid      (insert_head_valid[c]),
-      .head_data       ({insert_head_age[c], insert_head_addr[c]}),
-      .head_wait       (insert_head_wait[c]),
-      .tail_valid      (waiting_stay[2*c+1]),
-      .tail_key        (waiting_bank[2*c+1]),
-      .tail_wait       (waiting_wait[2*c+1]),
-      .head_next_valid (insert_next_valid[c]),
-      .head_next_key   (insert_next_bank[c]),
-      .head_next_wait  (unused_head_next_wait)
+      .clk            (clk),
+      .rst_n          (main_rst_n),
+      .in_valid       (insert_valid[c]),
+      .in_ready       (insert_ready[c]),
+      .in_data        ({insert_age[c], insert_addr[c]}),
+      .room           (insert_room[c]),
+      .pop            (insert_granted[c] | insert_timeout[c]),
+      .head_valid     (insert_head_valid[c]),
+      .head_data      ({insert_head_age[c], insert_head_addr[c]}),
+      .head_wait      (insert_head_wait[c]),
+      .tail_valid     (waiting_stay[2*c+1]),
+      .tail_key       (waiting_bank[2*c+1]),
+      .tail_wait      (waiting_wait[2*c+1]),
+      .head_next_wait (unused_head_next_wait),
+      .allow          ('1),
+      .head_request   (insert_head_request[c])
     );
 
     // Give up on a head not granted by its fourth cycle
@@ -325,32 +324,31 @@ module shakuhachi
   logic [BANKS-1:0][1:0]             outcome_wait;
 
   probe_crossbar u_probe_crossbar (
-    .clk          (clk),
-    .rst_n        (main_rst_n),
-    .head_addr    (probe_head_addr),
-    .head_src     (probe_head_src),
-    .pop          (probe_pop),
-    .next_valid   (probe_next_valid),
-    .next_bank    (probe_next_bank),
-    .next_wait    (probe_next_wait),
-    .insert_stay  (waiting_stay),
-    .insert_bank  (waiting_bank),
-    .insert_wait  (waiting_wait),
-    .bank_valid   (bank_probe_valid),
-    .bank_set     (bank_probe_set),
-    .bank_tag     (bank_probe_tag),
-    .bank_src     (bank_probe_src)
+    .clk            (clk),
+    .rst_n          (main_rst_n),
+    .head_request   (probe_head_request),
+    .head_addr      (probe_head_addr),
+    .head_src       (probe_head_src),
+    .head_next_wait (probe_head_next_wait),
+    .allow          (probe_allow),
+    .pop            (probe_pop),
+    .insert_stay    (waiting_stay),
+    .insert_bank    (waiting_bank),
+    .insert_wait    (waiting_wait),
+    .bank_valid     (bank_probe_valid),
+    .bank_set       (bank_probe_set),
+    .bank_tag       (bank_probe_tag),
+    .bank_src       (bank_probe_src)
   );
 
   insert_crossbar u_insert_crossbar (
     .clk          (clk),
     .rst_n        (main_rst_n),
+    .head_request (insert_head_request),
     .head_addr    (insert_head_addr),
     .head_age     (insert_head_age),
     .head_wait    (insert_head_wait),
     .granted      (insert_granted),
-    .next_valid   (insert_next_valid),
-    .next_bank    (insert_next_bank),
     .bank_valid   (bank_insert_valid),
     .bank_set     (bank_insert_set),
     .bank_tag     (bank_insert_tag),

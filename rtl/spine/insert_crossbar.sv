@@ -7,14 +7,11 @@ module insert_crossbar
   input  logic                              rst_n,
 
   // Insert port heads, one per core
+  input  logic [CORES-1:0][BANKS-1:0]       head_request,
   input  logic [CORES-1:0][ADDR_BITS-1:0]   head_addr,
   input  logic [CORES-1:0][AGE_BITS-1:0]    head_age,
   input  logic [CORES-1:0][1:0]             head_wait,
   output logic [CORES-1:0]                  granted,
-
-  // Heads as they will stand after the edge
-  input  logic [CORES-1:0]                  next_valid,
-  input  logic [CORES-1:0][BANK_BITS-1:0]   next_bank,
 
   // Bank request inputs
   output logic [BANKS-1:0]                  bank_valid,
@@ -34,7 +31,6 @@ module insert_crossbar
 );
 
   logic [BANKS-1:0][CORES-1:0]     request;
-  logic [BANKS-1:0][CORES-1:0]     grant_next;
   logic [BANKS-1:0][CORES-1:0]     grant;
   logic [BANKS-1:0][1:0]           last;
   logic [BANKS-1:0][1:0]           grant_wait;
@@ -43,23 +39,24 @@ module insert_crossbar
   logic [BANKS-1:0][CORE_BITS-1:0] stage2_core;
   logic [BANKS-1:0][1:0]           stage2_wait;
 
-  // Sort next cycle's requests by bank
+  // Sort the requests by bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CORES; c++) begin
-        request[b][c] = next_valid[c] && next_bank[c] == BANK_BITS'(b);
+        request[b][c] = head_request[c][b];
       end
     end
   end
 
-  // Grant round robin one cycle ahead, so that the bank inputs leave flops
+  // Grant round robin in the same cycle. Only flops feed the arbiter, because
+  // the core ports leave no time for logic behind the pins.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      grant_next[b] = '0;
+      grant[b] = '0;
       for (int offset = CORES; offset >= 1; offset--) begin
         if (request[b][2'(last[b] + 2'(offset))]) begin
-          grant_next[b] = '0;
-          grant_next[b][2'(last[b] + 2'(offset))] = 1'b1;
+          grant[b] = '0;
+          grant[b][2'(last[b] + 2'(offset))] = 1'b1;
         end
       end
     end
@@ -68,12 +65,10 @@ module insert_crossbar
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (!rst_n) begin
-        grant[b] <= '0;
         last[b] <= 2'd3;
       end else begin
-        grant[b] <= grant_next[b];
         for (int c = 0; c < CORES; c++) begin
-          if (grant_next[b][c]) begin
+          if (grant[b][c]) begin
             last[b] <= 2'(c);
           end
         end
@@ -84,7 +79,7 @@ module insert_crossbar
   // Steer the granted heads to the banks
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_valid[b] = |grant[b];
+      bank_valid[b] = |request[b];
       bank_set[b] = '0;
       bank_tag[b] = '0;
       bank_core[b] = '0;

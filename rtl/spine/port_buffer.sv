@@ -2,7 +2,8 @@
 
 module port_buffer #(
   parameter int WIDTH = 8,
-  parameter int KEY_BITS = 2
+  parameter int KEY_BITS = 2,
+  parameter int KEYS = 1 << KEY_BITS
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -21,23 +22,28 @@ module port_buffer #(
   output logic                tail_valid,
   output logic [KEY_BITS-1:0] tail_key,
   output logic [1:0]          tail_wait,
+  output logic [1:0]          head_next_wait,
 
-  // Head as it will stand after the edge
-  output logic                head_next_valid,
-  output logic [KEY_BITS-1:0] head_next_key,
-  output logic [1:0]          head_next_wait
+  // Head requests by key, one-hot
+  input  logic [KEYS-1:0]     allow,
+  output logic [KEYS-1:0]     head_request
 );
 
   logic             ready_q;
   logic             push;
   logic             head_free;
   logic [WIDTH-1:0] tail_data;
+  logic             head_next_valid;
   logic             tail_next_valid;
   logic [1:0]       tail_next_wait;
   logic [WIDTH-1:0] head_data_next;
   logic [WIDTH-1:0] tail_data_next;
   logic [1:0]       head_wait_step;
   logic [1:0]       tail_wait_step;
+  logic [KEYS-1:0]  in_request;
+  logic [KEYS-1:0]  tail_request;
+  logic [KEYS-1:0]  held_request;
+  logic [KEYS-1:0]  head_request_next;
 
   // Gate with the synchronized reset, so that ready is low in the first cycle of reset
   assign in_ready = ready_q & rst_n;
@@ -73,20 +79,38 @@ module port_buffer #(
     end
   end
 
-  assign head_next_key = head_data_next[KEY_BITS-1:0];
   assign tail_key = tail_data[KEY_BITS-1:0];
+
+  // Decode the key of each candidate head, so that the crossbar gets its
+  // requests straight from flops. Only the decode and the push lie between
+  // the input pins and these flops.
+  always_comb begin
+    in_request = '0;
+    in_request[in_data[KEY_BITS-1:0]] = push;
+    tail_request = '0;
+    tail_request[tail_key] = 1'b1;
+    held_request = '0;
+    held_request[head_data[KEY_BITS-1:0]] = 1'b1;
+    if (head_free) begin
+      head_request_next = tail_valid ? tail_request : in_request;
+    end else begin
+      head_request_next = held_request;
+    end
+  end
 
   // Control flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b1;
       head_valid <= 1'b0;
+      head_request <= '0;
       tail_valid <= 1'b0;
       head_wait <= 2'd0;
       tail_wait <= 2'd0;
     end else begin
       ready_q <= !tail_next_valid & room;
       head_valid <= head_next_valid;
+      head_request <= head_request_next & allow;
       tail_valid <= tail_next_valid;
       head_wait <= head_next_wait;
       tail_wait <= tail_next_wait;

@@ -7,14 +7,12 @@ module probe_crossbar
   input  logic                                  rst_n,
 
   // Probe port heads
+  input  logic [PROBE_PORTS-1:0][BANKS-1:0]     head_request,
   input  logic [PROBE_PORTS-1:0][ADDR_BITS-1:0] head_addr,
   input  logic [PROBE_PORTS-1:0][SRC_BITS-1:0]  head_src,
+  input  logic [PROBE_PORTS-1:0][1:0]           head_next_wait,
+  output logic [PROBE_PORTS-1:0][BANKS-1:0]     allow,
   output logic [PROBE_PORTS-1:0]                pop,
-
-  // Probe heads as they will stand after the edge
-  input  logic [PROBE_PORTS-1:0]                next_valid,
-  input  logic [PROBE_PORTS-1:0][BANK_BITS-1:0] next_bank,
-  input  logic [PROBE_PORTS-1:0][1:0]           next_wait,
 
   // Inserts that will still wait after the edge
   input  logic [2*CORES-1:0]                    insert_stay,
@@ -28,43 +26,58 @@ module probe_crossbar
   output logic [BANKS-1:0][SRC_BITS-1:0]        bank_src
 );
 
-  logic [PROBE_PORTS-1:0]            blocked;
+  logic [BANKS-1:0][2:0]             older;
   logic [BANKS-1:0][PROBE_PORTS-1:0] request;
-  logic [BANKS-1:0][PROBE_PORTS-1:0] grant_next;
   logic [BANKS-1:0][PROBE_PORTS-1:0] grant;
   logic [BANKS-1:0][1:0]             last;
 
-  // Hold a probe behind any insert to its bank that was accepted before it.
-  // An insert taken on this edge is never older than a probe, so only the
-  // entries already held need checking.
+  // Find per bank which waits the held inserts will have after the edge. Bit
+  // k is set when an insert to the bank will have waited more than k cycles,
+  // so it is older than a probe that has waited k cycles. An insert taken on
+  // this edge is never older than a probe, so it is left out.
   always_comb begin
-    for (int p = 0; p < PROBE_PORTS; p++) begin
-      blocked[p] = 1'b0;
-      for (int e = 0; e < 2*CORES; e++) begin
-        if (insert_stay[e] && insert_bank[e] == next_bank[p] && {1'b0, insert_wait[e]} + 3'd1 > {1'b0, next_wait[p]}) begin
-          blocked[p] = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < 3; k++) begin
+        older[b][k] = 1'b0;
+        for (int e = 0; e < 2*CORES; e++) begin
+          if (insert_stay[e] && insert_bank[e] == BANK_BITS'(b) && insert_wait[e] >= 2'(k)) begin
+            older[b][k] = 1'b1;
+          end
         end
       end
     end
   end
 
-  // Sort next cycle's requests by bank
+  // Let each head after the edge request only the banks that no older
+  // insert holds back. The port buffer registers the request, so the probe
+  // pins feed nothing but the buffer. An insert granted in the next cycle
+  // still holds its bank's probes back for that cycle, which keeps the
+  // insert arbiter out of the probe grant.
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int p = 0; p < PROBE_PORTS; p++) begin
-        request[b][p] = next_valid[p] && !blocked[p] && next_bank[p] == BANK_BITS'(b);
+    for (int p = 0; p < PROBE_PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        allow[p][b] = head_next_wait[p] == 2'd3 || !older[b][head_next_wait[p]];
       end
     end
   end
 
-  // Grant round robin one cycle ahead, so that the bank inputs leave flops
+  // Sort the requests by bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      grant_next[b] = '0;
+      for (int p = 0; p < PROBE_PORTS; p++) begin
+        request[b][p] = head_request[p][b];
+      end
+    end
+  end
+
+  // Grant round robin in the same cycle, from flops alone
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      grant[b] = '0;
       for (int offset = PROBE_PORTS; offset >= 1; offset--) begin
         if (request[b][2'(last[b] + 2'(offset))]) begin
-          grant_next[b] = '0;
-          grant_next[b][2'(last[b] + 2'(offset))] = 1'b1;
+          grant[b] = '0;
+          grant[b][2'(last[b] + 2'(offset))] = 1'b1;
         end
       end
     end
@@ -73,12 +86,10 @@ module probe_crossbar
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (!rst_n) begin
-        grant[b] <= '0;
         last[b] <= 2'd3;
       end else begin
-        grant[b] <= grant_next[b];
         for (int p = 0; p < PROBE_PORTS; p++) begin
-          if (grant_next[b][p]) begin
+          if (grant[b][p]) begin
             last[b] <= 2'(p);
           end
         end
@@ -89,7 +100,7 @@ module probe_crossbar
   // Steer the granted heads to the banks
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_valid[b] = |grant[b];
+      bank_valid[b] = |request[b];
       bank_set[b] = '0;
       bank_tag[b] = '0;
       bank_src[b] = '0;

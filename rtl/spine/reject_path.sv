@@ -44,12 +44,17 @@ module reject_path
   logic [2:0]                      queue_tail;
   logic [3:0]                      queue_count;
   logic                            queue_empty;
-  logic                            acknowledge;
-  logic                            output_free;
-  logic                            queue_push;
-  logic                            queue_pop;
-  logic [3:0]                      count_if_acknowledged;
-  logic [3:0]                      count_if_held;
+  logic [AGE_BITS-1:0]             next_age;
+  logic                            taken_pop;
+  logic                            taken_push;
+  logic                            held_pop;
+  logic                            held_push;
+  logic [3:0]                      taken_count;
+  logic [3:0]                      held_count;
+  logic [2:0]                      taken_head;
+  logic [2:0]                      held_head;
+  logic [2:0]                      taken_tail;
+  logic [2:0]                      held_tail;
   logic [3:0]                      later_slots;
 
   // Match full-set rejects to the slot of their insert. An insert granted
@@ -95,10 +100,21 @@ module reject_path
 
   // Queue behind the output register
   assign queue_empty = queue_count == 4'd0;
-  assign acknowledge = reject_valid & reject_ready;
-  assign output_free = !reject_valid | acknowledge;
-  assign queue_pop = output_free & !queue_empty;
-  assign queue_push = exit_reject & (!output_free | !queue_empty);
+  assign next_age = queue_empty ? slot_age[SLOTS-1] : queue_age[queue_head];
+
+  // Work out the queue both for a taken and for a held reject. The ready pin
+  // only picks one, last before the flops, because the core interface leaves
+  // little time behind the pins.
+  assign taken_pop = !queue_empty;
+  assign taken_push = exit_reject & !queue_empty;
+  assign held_pop = !reject_valid & !queue_empty;
+  assign held_push = exit_reject & (reject_valid | !queue_empty);
+  assign taken_count = queue_count + {3'd0, taken_push} - {3'd0, taken_pop};
+  assign held_count = queue_count + {3'd0, held_push} - {3'd0, held_pop};
+  assign taken_head = queue_head + {2'd0, taken_pop};
+  assign held_head = queue_head + {2'd0, held_pop};
+  assign taken_tail = queue_tail + {2'd0, taken_push};
+  assign held_tail = queue_tail + {2'd0, held_push};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,22 +124,19 @@ module reject_path
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (output_free) begin
-        reject_valid <= !queue_empty | exit_reject;
-        reject_age <= queue_empty ? slot_age[SLOTS-1] : queue_age[queue_head];
-      end
-      if (queue_pop) begin
-        queue_head <= queue_head + 3'd1;
-      end
-      if (queue_push) begin
-        queue_tail <= queue_tail + 3'd1;
-      end
-      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+      reject_valid <= reject_ready ? !queue_empty | exit_reject : reject_valid | !queue_empty | exit_reject;
+      reject_age <= (reject_ready | !reject_valid) ? next_age : reject_age;
+      queue_head <= reject_ready ? taken_head : held_head;
+      queue_tail <= reject_ready ? taken_tail : held_tail;
+      queue_count <= reject_ready ? taken_count : held_count;
     end
   end
 
+  // Write every leaving reject at the tail, so that the ready pin does not
+  // reach the write enables. A reject that is not queued leaves only while
+  // the queue is empty, so it overwrites nothing.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (exit_reject) begin
       queue_age[queue_tail] <= slot_age[SLOTS-1];
     end
   end
@@ -138,8 +151,6 @@ module reject_path
 
   // Keep room for every insert in flight and one more. The ready input
   // selects last, because it arrives late in the cycle.
-  assign count_if_acknowledged = queue_count + {3'd0, exit_reject & !queue_empty} - {3'd0, !queue_empty};
-  assign count_if_held = queue_count + {3'd0, exit_reject & (reject_valid | !queue_empty)} - {3'd0, !reject_valid & !queue_empty};
-  assign room = reject_ready ? (count_if_acknowledged + later_slots) <= 4'd6 : (count_if_held + later_slots) <= 4'd6;
+  assign room = reject_ready ? (taken_count + later_slots) <= 4'd6 : (held_count + later_slots) <= 4'd6;
 
 endmodule
