@@ -13,6 +13,8 @@ module result_merge
 );
 
   logic [BANKS-1:0]              below_retire;
+  logic [BANKS-1:0][AGE_BITS-1:0] offset;
+  logic [BANKS-1:0]              passed;
   logic [BANKS-1:0][BANKS-1:0]   older;
   logic [BANKS-1:0]              wins;
   logic [AGE_BITS-1:0]           oldest_age;
@@ -55,6 +57,16 @@ module result_merge
     end
   end
 
+  // Find results that the pointer passed after their bank judged them. The bank's
+  // select may hide a younger live offender behind such a result, so the pointer
+  // is named instead, which covers every live entry of the core.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      offset[b] = result_age[b] - retire_age;
+      passed[b] = result_valid[b] & offset[b][AGE_BITS-1];
+    end
+  end
+
   // Register the merged result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,7 +77,7 @@ module result_merge
   end
 
   always_ff @(posedge clk) begin
-    merged_age <= oldest_age;
+    merged_age <= (|passed) ? retire_age : oldest_age;
   end
 
 endmodule

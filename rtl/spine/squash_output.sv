@@ -50,9 +50,9 @@ module squash_output
   assign held_retired = held_offset[AGE_BITS-1];
   assign merged_retired = merged_offset[AGE_BITS-1];
 
-  // Replace a retired offender with the retire pointer. The core ignores a
-  // squash of a retired age, and a younger live offender merged behind it
-  // would be lost, so the pointer is named instead, which covers every live
+  // Replace a retired offender with the retire pointer. A younger live
+  // offender merged behind it would otherwise rest on the core's handling of
+  // a retired age, so the pointer is named instead, which covers every live
   // entry of the core.
   assign held_live_age = held_retired ? retire_age : held_age;
   assign merged_live_age = merged_retired ? retire_age : merged_age;
@@ -88,7 +88,8 @@ module squash_output
   end
 
   // Drop what the acknowledged squash already covers. An acknowledged age
-  // that has since retired covers nothing, because the core ignores it.
+  // that has since retired is taken to cover nothing, which at worst repeats
+  // a squash.
   always_comb begin
     if (squash_retired) begin
       held_covered = 1'b0;
