@@ -210,7 +210,7 @@ module shakuhachi_tb;
     forever begin
       @(posedge clk);
       if (cyc > watchdog_limit) begin
-        fail($sformatf("watchdog expired after %0d cycles", watchdog_limit));
+        fail($sformatf("watchdog: expected the run to end by cycle %0d, seen it still running", watchdog_limit));
       end
     end
   end
@@ -340,6 +340,9 @@ module shakuhachi_tb;
     int previous_line;
     int previous_set;
     int previous_age;
+    int eligible_from;
+    int grant_last;
+    logic [3:0] rivals;
   } insert_record_t;
 
   typedef struct {
@@ -348,8 +351,10 @@ module shakuhachi_tb;
     logic [2:0] src;
     int accepted_edge;
     int epoch;
-    bit contended;
     int previous_line;
+    int eligible_from;
+    int grant_last;
+    logic [3:0] rivals;
   } probe_record_t;
 
   typedef struct {
@@ -358,7 +363,7 @@ module shakuhachi_tb;
     int probe_index;
     int probe_edge;
     int budget;
-    bit contended;
+    bit extended;
     int overdue;
   } obligation_t;
 
@@ -378,14 +383,12 @@ module shakuhachi_tb;
   int insert_age_head [4][512];
   int probe_bank_count [4][HISTORY];
   int insert_bank_count [4][HISTORY];
-  int probe_port_last_edge [4];
 
-  // Requests that may still wait at each bank, counted without knowing the grants
-  int probe_backlog [4];
-  int insert_backlog [4];
-  bit probe_stalled [4];
-  bit bank_free [4];
-  bit probe_port_last_contended [4];
+  // Requests that may not have been granted yet, by bank and by port
+  int probe_waiting [4][$];
+  int insert_waiting [4][$];
+  int port_waiting [4][$];
+  int core_waiting [4][$];
   int epoch;
 
   obligation_t obligations [$];
@@ -459,6 +462,103 @@ module shakuhachi_tb;
     return sum;
   endfunction
 
+  // Grant bounds
+
+  function automatic void settle_insert(input int index, input int last_cycle);
+    int bank;
+    int core;
+    bank = line_bank(inserts[index % RECORDS].addr);
+    core = inserts[index % RECORDS].core;
+    inserts[index % RECORDS].grant_last = last_cycle;
+    if (trace) $display("[%0d] insert core %0d line %h of edge %0d granted by cycle %0d", cyc, core, inserts[index % RECORDS].addr, inserts[index % RECORDS].accepted_edge, last_cycle);
+    for (int k = insert_waiting[bank].size() - 1; k >= 0; k--) begin
+      if (insert_waiting[bank][k] == index) insert_waiting[bank].delete(k);
+    end
+    for (int k = core_waiting[core].size() - 1; k >= 0; k--) begin
+      if (core_waiting[core][k] == index) core_waiting[core].delete(k);
+    end
+  endfunction
+
+  function automatic void settle_probe(input int index, input int last_cycle);
+    int bank;
+    int port;
+    bank = line_bank(probes[index % RECORDS].addr);
+    port = probes[index % RECORDS].port;
+    probes[index % RECORDS].grant_last = last_cycle;
+    if (trace) $display("[%0d] probe port %0d line %h of edge %0d granted by cycle %0d", cyc, port, probes[index % RECORDS].addr, probes[index % RECORDS].accepted_edge, last_cycle);
+    for (int k = probe_waiting[bank].size() - 1; k >= 0; k--) begin
+      if (probe_waiting[bank][k] == index) probe_waiting[bank].delete(k);
+    end
+    for (int k = port_waiting[port].size() - 1; k >= 0; k--) begin
+      if (port_waiting[port][k] == index) port_waiting[port].delete(k);
+    end
+  endfunction
+
+  // Find the requests that are surely granted in this cycle. A request competes once it heads its
+  // port buffer and, for a probe, no insert to its bank accepted before it may still wait. Round
+  // robin then passes each rival port at most once, so it is granted when it has seen no more rival
+  // ports than cycles since it began to compete. Inserts also leave at their timeout, and probes
+  // after the longest wait of the interface.
+  function automatic void bound_grants(input int now_cycle);
+    int index;
+    int slot;
+    int other;
+    bit blocked;
+    int inserts_done [$];
+    int probes_done [$];
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (insert_waiting[bank][k]) begin
+        index = insert_waiting[bank][k];
+        slot = index % RECORDS;
+        if (inserts[slot].eligible_from < 0 && core_waiting[inserts[slot].core][0] == index) begin
+          inserts[slot].eligible_from = now_cycle;
+        end
+        if (inserts[slot].eligible_from >= 0) begin
+          foreach (insert_waiting[bank][j]) begin
+            other = insert_waiting[bank][j] % RECORDS;
+            if (inserts[other].core != inserts[slot].core) inserts[slot].rivals[inserts[other].core] = 1'b1;
+          end
+        end
+        if ((inserts[slot].eligible_from >= 0 && $countones(inserts[slot].rivals) <= now_cycle - inserts[slot].eligible_from)
+            || now_cycle >= inserts[slot].accepted_edge + GRANT_LAST) begin
+          inserts_done.push_back(index);
+        end
+      end
+
+      foreach (probe_waiting[bank][k]) begin
+        index = probe_waiting[bank][k];
+        slot = index % RECORDS;
+        blocked = 0;
+        foreach (insert_waiting[bank][j]) begin
+          if (inserts[insert_waiting[bank][j] % RECORDS].accepted_edge < probes[slot].accepted_edge) blocked = 1;
+        end
+        if (probes[slot].eligible_from < 0 && !blocked && port_waiting[probes[slot].port][0] == index) begin
+          probes[slot].eligible_from = now_cycle;
+        end
+        if (probes[slot].eligible_from >= 0) begin
+          foreach (probe_waiting[bank][j]) begin
+            other = probe_waiting[bank][j] % RECORDS;
+            if (probes[other].port != probes[slot].port) probes[slot].rivals[probes[other].port] = 1'b1;
+          end
+        end
+        if ((probes[slot].eligible_from >= 0 && $countones(probes[slot].rivals) <= now_cycle - probes[slot].eligible_from)
+            || now_cycle >= probes[slot].accepted_edge + PROBE_WAIT_MAX) begin
+          probes_done.push_back(index);
+        end
+      end
+    end
+
+    // Remove them only now, because a request granted in this cycle still holds the others in it
+    foreach (inserts_done[k]) settle_insert(inserts_done[k], now_cycle);
+    foreach (probes_done[k]) settle_probe(probes_done[k], now_cycle);
+  endfunction
+
+  function automatic int probe_wait_bound(input int index);
+    probe_record_t probe;
+    probe = probes[index % RECORDS];
+    return probe.grant_last < 0 ? PROBE_WAIT_MAX : probe.grant_last - probe.accepted_edge;
+  endfunction
+
   // Move a retire pointer forward as a core may: not while it waits for its reset squash, not past a load
   // whose insert outcome is open, and by less than 256 ages while a squash is shown and not taken
   function automatic void retire_advance(input int core, input int step);
@@ -497,6 +597,9 @@ module shakuhachi_tb;
     inserts[slot].previous_line = insert_line_head.exists(address) ? insert_line_head[address] : -1;
     inserts[slot].previous_set = insert_set_head[set_key];
     inserts[slot].previous_age = insert_age_head[core][age];
+    inserts[slot].eligible_from = -1;
+    inserts[slot].grant_last = -1;
+    inserts[slot].rivals = '0;
     insert_line_head[address] = index;
     insert_set_head[set_key] = index;
     insert_age_head[core][age] = index;
@@ -504,39 +607,42 @@ module shakuhachi_tb;
     inserts_accepted++;
     reject_fifo[core].push_back(index);
     insert_last_accept[core] = edge_number;
+
+    // Only the newest older insert can still sit in the two-entry buffer
+    while (core_waiting[core].size() > 1) settle_insert(core_waiting[core][0], edge_number - 1);
+    insert_waiting[line_bank(address)].push_back(index);
+    core_waiting[core].push_back(index);
     if (trace) $display("[%0d] insert core %0d line %h age %0d taken at edge %0d (pointer %0d)", cyc, core, address, age, edge_number, retire_age[core]);
   endfunction
 
   function automatic void record_probe(input int port, input logic [39:0] address, input logic [2:0] source, input int edge_number);
     int index;
     int slot;
-    int bank;
-    bit contended;
     int walk;
     insert_record_t entry;
     obligation_t duty;
     index = probe_total;
     slot = index % RECORDS;
-    bank = line_bank(address);
-
-    // Mark the probe contended when anything could make it wait
-    contended = !bank_free[bank];
-    if (probe_port_last_contended[port] && probe_port_last_edge[port] >= edge_number - PROBE_WAIT_MAX) contended = 1;
 
     probes[slot].port = port;
     probes[slot].addr = address;
     probes[slot].src = source;
     probes[slot].accepted_edge = edge_number;
     probes[slot].epoch = epoch;
-    probes[slot].contended = contended;
     probes[slot].previous_line = probe_line_head.exists(address) ? probe_line_head[address] : -1;
+    probes[slot].eligible_from = -1;
+    probes[slot].grant_last = -1;
+    probes[slot].rivals = '0;
     probe_line_head[address] = index;
     probe_total++;
     probes_accepted++;
-    probe_port_last_edge[port] = edge_number;
-    probe_port_last_contended[port] = contended;
     probe_last_accept[port] = edge_number;
-    if (trace) $display("[%0d] probe port %0d line %h source %0d taken at edge %0d contended %0d", cyc, port, address, source, edge_number, contended);
+    if (trace) $display("[%0d] probe port %0d line %h source %0d taken at edge %0d", cyc, port, address, source, edge_number);
+
+    // Only the newest older probe can still sit in the two-entry buffer
+    while (port_waiting[port].size() > 1) settle_probe(port_waiting[port][0], edge_number - 1);
+    probe_waiting[line_bank(address)].push_back(index);
+    port_waiting[port].push_back(index);
 
     // Every earlier insert on the line must be reported if it stays live
     walk = insert_line_head.exists(address) ? insert_line_head[address] : -1;
@@ -549,8 +655,8 @@ module shakuhachi_tb;
         duty.insert_index = walk;
         duty.probe_index = index;
         duty.probe_edge = edge_number;
-        duty.budget = (contended ? PROBE_BOUND + PROBE_WAIT_MAX : PROBE_BOUND) + 1;
-        duty.contended = contended;
+        duty.budget = PROBE_BOUND + 1;
+        duty.extended = 0;
         duty.overdue = 0;
         obligations.push_back(duty);
         obligations_made++;
@@ -569,11 +675,12 @@ module shakuhachi_tb;
 
   // A shown age covers an offender when it is the same or older and was live when it was judged.
   // A report leaves 5 edges after its judging pointer was sampled, so the core may see it retired,
-  // and the core then squashes from its retire pointer, which covers every offender.
+  // and the core then squashes from its retire pointer, which covers every offender. A shown age
+  // equal to the pointer that the core presents does the same.
   function automatic bit age_covers(input int core, input logic [8:0] shown, input logic [8:0] offender,
                                     input int probe_edge, input int now);
     int judged;
-    if (shown == pointer_at(core, now - 1) || !age_live(shown, retire_age[core])) return 1;
+    if (shown == pointer_at(core, now - 1) || shown == retire_age[core] || !age_live(shown, retire_age[core])) return 1;
     judged = probe_edge + JUDGE_EDGE < now - 5 ? probe_edge + JUDGE_EDGE : now - 5;
     return age_distance(offender, shown) < 256 && age_live(shown, pointer_at(core, judged));
   endfunction
@@ -674,25 +781,33 @@ module shakuhachi_tb;
           end
           reset_squash_due[core] = 0;
         end else if (!squash_explained(core, squash_age[core], now)) begin
-          fail($sformatf("core %0d squash age %0d matches no live offender of an accepted probe", core, squash_age[core]));
+          fail($sformatf("core %0d squash: expected an age of a live offender of an accepted probe, seen age %0d (pointer %0d)", core, squash_age[core], retire_age[core]));
         end
       end else if (squash_valid[core] !== 1'b0) begin
-        fail($sformatf("core %0d squash_valid unknown", core));
+        fail($sformatf("core %0d squash_valid: expected 0 or 1, seen %b", core, squash_valid[core]));
       end
 
       // Expect the squash that follows a main reset
       if (reset_squash_due[core] && now > reset_squash_deadline[core]) begin
-        fail($sformatf("core %0d got no squash at its retire pointer by cycle %0d after the main reset",
-                       core, reset_squash_deadline[core]));
+        fail($sformatf("core %0d after the main reset: expected a squash at retire pointer %0d by cycle %0d, seen none",
+                       core, retire_age[core], reset_squash_deadline[core]));
       end
     end
   endtask
+
+  function automatic string last_squash_text(input int core);
+    if (squash_valid[core] === 1'b1) return $sformatf("squash age %0d shown", squash_age[core]);
+    if (squash_log[core].size() == 0) return "no squash";
+    return $sformatf("last squash age %0d at cycle %0d", squash_log[core][$].age, squash_log[core][$].cycle);
+  endfunction
 
   task automatic update_obligations(input int now);
     obligation_t kept [$];
     obligation_t duty;
     insert_record_t entry;
-    logic [8:0] judge_last;
+    logic [8:0] judge_pointer;
+    int judge_edge;
+    int wait_bound;
     bit stalled;
     foreach (obligations[k]) begin
       duty = obligations[k];
@@ -705,6 +820,13 @@ module shakuhachi_tb;
         continue;
       end
       if (!stalled) duty.budget--;
+
+      // Allow a probe that may have waited for its bank the time it may have waited
+      wait_bound = probe_wait_bound(duty.probe_index);
+      if (duty.budget <= 0 && !duty.extended) begin
+        duty.budget += wait_bound;
+        duty.extended = 1;
+      end
       if (duty.budget > 0) begin
         kept.push_back(duty);
         continue;
@@ -714,16 +836,20 @@ module shakuhachi_tb;
       if (entry.state == REJECTED || entry.state == CLEARED || entry.corrupt) continue;
       if (entry.state == PENDING) begin
         duty.overdue++;
-        if (duty.overdue > 2000) fail($sformatf("core %0d insert age %0d never resolved", duty.core, entry.age));
+        if (duty.overdue > 2000) begin
+          fail($sformatf("core %0d insert age %0d accepted at edge %0d: expected accept or reject by cycle %0d, seen neither after %0d cycles",
+                         duty.core, entry.age, entry.accepted_edge, entry.accepted_edge + RESULT_EDGE, now - entry.accepted_edge));
+        end
         duty.budget = 1;
         kept.push_back(duty);
         continue;
       end
-      judge_last = pointer_at(duty.core, duty.probe_edge + (duty.contended ? JUDGE_EDGE_LAST : JUDGE_EDGE));
-      if (entry_live(entry, duty.probe_edge + (duty.contended ? JUDGE_EDGE_LAST : JUDGE_EDGE))) begin
-        fail($sformatf("core %0d missed squash: probe port %0d line %h accepted at edge %0d (contended %0d) hit live age %0d (insert accepted at edge %0d, pointer %0d)",
-                       duty.core, probes[duty.probe_index % RECORDS].port, entry.addr, duty.probe_edge,
-                       duty.contended, entry.age, entry.accepted_edge, judge_last));
+      judge_edge = duty.probe_edge + JUDGE_EDGE + wait_bound;
+      judge_pointer = pointer_at(duty.core, judge_edge);
+      if (entry_live(entry, judge_edge)) begin
+        fail($sformatf("core %0d missed squash: expected age %0d or older for probe port %0d line %h accepted at edge %0d (wait bound %0d, entry live against pointer %0d of edge %0d, insert accepted at edge %0d), seen %s",
+                       duty.core, entry.age, probes[duty.probe_index % RECORDS].port, entry.addr, duty.probe_edge,
+                       wait_bound, judge_pointer, judge_edge, entry.accepted_edge, last_squash_text(duty.core)));
       end
       obligations_retired++;
     end
@@ -791,8 +917,8 @@ module shakuhachi_tb;
     inserts[index % RECORDS].state = ACCEPTED;
     inserts_resolved_accepted++;
     if (reject_required(index)) begin
-      fail($sformatf("core %0d insert age %0d line %h accepted at edge %0d into a full set got no reject",
-                     core, entry.age, entry.addr, entry.accepted_edge));
+      fail($sformatf("core %0d insert age %0d line %h accepted at edge %0d into a full set: expected a reject at cycle %0d, seen none",
+                     core, entry.age, entry.addr, entry.accepted_edge, entry.accepted_edge + RESULT_EDGE));
     end
   endtask
 
@@ -827,11 +953,11 @@ module shakuhachi_tb;
             reject_log[core].push_back(event_record);
             if ((!reject_previous_valid[core] || reject_ready_low_last[core] < reject_valid_low_last[core])
                 && now != entry.accepted_edge + RESULT_EDGE) begin
-              fail($sformatf("core %0d reject age %0d presented at cycle %0d, expected exactly cycle %0d",
-                             core, entry.age, now, entry.accepted_edge + RESULT_EDGE));
+              fail($sformatf("core %0d reject age %0d: expected at exactly cycle %0d, seen at cycle %0d",
+                             core, entry.age, entry.accepted_edge + RESULT_EDGE, now));
             end
             if (!reject_possible(index)) begin
-              fail($sformatf("core %0d insert age %0d line %h accepted at edge %0d rejected with neither a full set nor bank contention",
+              fail($sformatf("core %0d insert age %0d line %h accepted at edge %0d: expected no reject (set not full, no bank contention), seen a reject",
                              core, entry.age, entry.addr, entry.accepted_edge));
             end
             break;
@@ -839,7 +965,7 @@ module shakuhachi_tb;
           resolve_accepted(core, index);
         end
         if (!found) begin
-          fail($sformatf("core %0d reject age %0d matches no open insert accepted 7 or more cycles before", core, reject_age[core]));
+          fail($sformatf("core %0d reject: expected the age of an open insert accepted 7 or more cycles before, seen age %0d", core, reject_age[core]));
         end
       end else if (reject_valid[core] === 1'b0) begin
 
@@ -851,7 +977,7 @@ module shakuhachi_tb;
           resolve_accepted(core, index);
         end
       end else begin
-        fail($sformatf("core %0d reject_valid unknown", core));
+        fail($sformatf("core %0d reject_valid: expected 0 or 1, seen %b", core, reject_valid[core]));
       end
       reject_previous_valid[core] = reject_valid[core] === 1'b1;
       if (reject_valid[core] !== 1'b1) reject_valid_low_last[core] = now;
@@ -865,6 +991,10 @@ module shakuhachi_tb;
     epoch++;
     obligations.delete();
     for (int core = 0; core < 4; core++) begin
+      probe_waiting[core].delete();
+      insert_waiting[core].delete();
+      port_waiting[core].delete();
+      core_waiting[core].delete();
       reject_fifo[core].delete();
       squash_held[core] = 0;
       reject_held[core] = 0;
@@ -885,25 +1015,25 @@ module shakuhachi_tb;
     bit all_high;
     if (main_reset_active && now >= main_reset_assert_cycle + 2) begin
       if (probe_ready !== 4'b0 || insert_ready !== 4'b0) begin
-        fail($sformatf("ready high in main reset: probe_ready %b insert_ready %b (reset asserted after edge %0d)",
-                       probe_ready, insert_ready, main_reset_assert_cycle));
+        fail($sformatf("readies in main reset (asserted after edge %0d): expected probe_ready 0000 insert_ready 0000, seen %b %b",
+                       main_reset_assert_cycle, probe_ready, insert_ready));
       end
     end
     if (main_reset_active && now >= main_reset_assert_cycle + 3) begin
       if (squash_valid !== 4'b0 || reject_valid !== 4'b0) begin
-        fail($sformatf("output valid in main reset: squash_valid %b reject_valid %b", squash_valid, reject_valid));
+        fail($sformatf("output valids in main reset: expected squash_valid 0000 reject_valid 0000, seen %b %b", squash_valid, reject_valid));
       end
     end
     if (!main_reset_active && now <= main_reset_release_cycle + 1 && main_reset_release_cycle > 0) begin
       if (probe_ready !== 4'b0 || insert_ready !== 4'b0) begin
-        fail($sformatf("ready high before the main reset ended: probe_ready %b insert_ready %b", probe_ready, insert_ready));
+        fail($sformatf("readies before the main reset ended: expected probe_ready 0000 insert_ready 0000, seen %b %b", probe_ready, insert_ready));
       end
     end
     if (!main_reset_active && ready_first_high < 0 && main_reset_release_cycle > 0) begin
       all_high = probe_ready === 4'hf && insert_ready === 4'hf;
       if (all_high) ready_first_high = now;
       else if (now > main_reset_release_cycle + 1 + READY_RISE_LAST) begin
-        fail($sformatf("readies not all high by cycle %0d after the main reset: probe_ready %b insert_ready %b",
+        fail($sformatf("readies after the main reset: expected probe_ready 1111 insert_ready 1111 by cycle %0d, seen %b %b",
                        now, probe_ready, insert_ready));
       end
     end
@@ -946,7 +1076,7 @@ module shakuhachi_tb;
           probe_addr[port] = probe_request.addr;
           probe_src[port] = probe_request.src;
           probe_offer_start[port] = now;
-          if (strict_offer && now != probe_request.not_before) fail($sformatf("probe port %0d offered late", port));
+          if (strict_offer && now != probe_request.not_before) fail($sformatf("probe port %0d offer: expected at cycle %0d, seen at cycle %0d", port, probe_request.not_before, now));
         end else begin
           probe_valid[port] = 0;
         end
@@ -955,10 +1085,10 @@ module shakuhachi_tb;
         if (probe_ready[port] === 1'b1) begin
           probe_held[port] = 0;
           probe_taken[port] = 1;
-          if (strict_offer && now != probe_offer_start[port]) fail($sformatf("probe port %0d not ready when offered", port));
+          if (strict_offer && now != probe_offer_start[port]) fail($sformatf("probe port %0d: expected the probe taken in its offer cycle %0d, seen it taken at cycle %0d", port, probe_offer_start[port], now));
         end else begin
           probe_held[port] = 1;
-          if (now - probe_offer_start[port] > 2000) fail($sformatf("probe port %0d never ready", port));
+          if (now - probe_offer_start[port] > 2000) fail($sformatf("probe port %0d: expected probe_ready within 2000 cycles of cycle %0d, seen it low", port, probe_offer_start[port]));
         end
       end
     end
@@ -971,7 +1101,7 @@ module shakuhachi_tb;
           insert_addr[core] = insert_request.addr;
           insert_age[core] = insert_request.age;
           insert_offer_start[core] = now;
-          if (strict_offer && now != insert_request.not_before) fail($sformatf("insert port %0d offered late", core));
+          if (strict_offer && now != insert_request.not_before) fail($sformatf("insert port %0d offer: expected at cycle %0d, seen at cycle %0d", core, insert_request.not_before, now));
         end else begin
           insert_valid[core] = 0;
         end
@@ -980,10 +1110,10 @@ module shakuhachi_tb;
         if (insert_ready[core] === 1'b1) begin
           insert_held[core] = 0;
           insert_taken[core] = 1;
-          if (strict_offer && now != insert_offer_start[core]) fail($sformatf("insert port %0d not ready when offered", core));
+          if (strict_offer && now != insert_offer_start[core]) fail($sformatf("insert port %0d: expected the insert taken in its offer cycle %0d, seen it taken at cycle %0d", core, insert_offer_start[core], now));
         end else begin
           insert_held[core] = 1;
-          if (now - insert_offer_start[core] > 2000) fail($sformatf("insert port %0d never ready", core));
+          if (now - insert_offer_start[core] > 2000) fail($sformatf("insert port %0d: expected insert_ready within 2000 cycles of cycle %0d, seen it low", core, insert_offer_start[core]));
         end
       end
     end
@@ -1008,24 +1138,6 @@ module shakuhachi_tb;
       end
     end
 
-    // Follow the requests that may still wait at each bank. A bank grants one probe in every cycle
-    // in which no earlier insert waits, and an insert waits at most until its timeout.
-    for (int bank = 0; bank < 4; bank++) begin
-      int probes_left;
-      int inserts_left;
-      int arrivals;
-      probes_left = probe_stalled[bank] ? probe_backlog[bank] : (probe_backlog[bank] > 0 ? probe_backlog[bank] - 1 : 0);
-      inserts_left = insert_backlog[bank] > 0 ? insert_backlog[bank] - 1 : 0;
-      if (inserts_left > bank_count_sum(0, bank, accept_edge - GRANT_LAST, accept_edge - 1)) begin
-        inserts_left = bank_count_sum(0, bank, accept_edge - GRANT_LAST, accept_edge - 1);
-      end
-      arrivals = probe_bank_count[bank][accept_edge % HISTORY];
-      bank_free[bank] = probes_left == 0 && arrivals <= 1 && inserts_left == 0;
-      probe_stalled[bank] = inserts_left > 0;
-      probe_backlog[bank] = probes_left + arrivals;
-      insert_backlog[bank] = inserts_left + insert_bank_count[bank][accept_edge % HISTORY];
-    end
-
     // Record what was taken
     if (checking) begin
       for (int core = 0; core < 4; core++) begin
@@ -1035,6 +1147,7 @@ module shakuhachi_tb;
         if (probe_taken[port]) record_probe(port, probe_addr[port], probe_src[port], accept_edge);
       end
     end
+    bound_grants(accept_edge);
   endtask
 
   task automatic cycle_step();
@@ -1062,10 +1175,10 @@ module shakuhachi_tb;
     if (checking) begin
       check_reset_readies(now);
       if (!outputs_in_reset(now)) begin
-        if ($isunknown({probe_ready, insert_ready, squash_valid, reject_valid})) fail("unknown ready or valid out of reset");
+        if ($isunknown({probe_ready, insert_ready, squash_valid, reject_valid})) fail($sformatf("readies and valids out of reset: expected known values, seen probe_ready %b insert_ready %b squash_valid %b reject_valid %b", probe_ready, insert_ready, squash_valid, reject_valid));
         for (int core = 0; core < 4; core++) begin
           if ((squash_valid[core] && $isunknown(squash_age[core])) || (reject_valid[core] && $isunknown(reject_age[core]))) begin
-            fail($sformatf("core %0d unknown squash or reject age", core));
+            fail($sformatf("core %0d output ages: expected known values, seen squash age %b reject age %b", core, squash_age[core], reject_age[core]));
           end
         end
         observe_squashes(now);
@@ -1109,7 +1222,7 @@ module shakuhachi_tb;
   always @(negedge clk) begin
     #(period_ns / 4.0);
     if (checking && !outputs_in_reset(cyc) && {probe_ready, insert_ready} !== readies_after_edge) begin
-      fail($sformatf("ready changed within a cycle after valid was driven: %b to %b", readies_after_edge, {probe_ready, insert_ready}));
+      fail($sformatf("readies within a cycle: expected %b as after the edge, seen %b after valid was driven", readies_after_edge, {probe_ready, insert_ready}));
     end
   end
 
@@ -1145,7 +1258,7 @@ module shakuhachi_tb;
     while (!(reset_squash_taken[0] && reset_squash_taken[1] && reset_squash_taken[2] && reset_squash_taken[3])) begin
       @(posedge clk);
       waited++;
-      if (waited > 500) fail("reset squashes not taken within 500 cycles");
+      if (waited > 500) fail($sformatf("reset squashes: expected all four taken within 500 cycles, seen taken %b", {reset_squash_taken[3], reset_squash_taken[2], reset_squash_taken[1], reset_squash_taken[0]}));
     end
   endtask
 
@@ -1178,14 +1291,14 @@ module shakuhachi_tb;
     end
     if (ring_reset_active && now >= ring_reset_assert_cycle + 2) begin
       if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0) begin
-        fail($sformatf("ring port active in ring reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+        fail($sformatf("ring ports in ring reset: expected ring_in_ready 0 ring_out_valid 0, seen %b %b", ring_in_ready, ring_out_valid));
       end
       ring_out_held = 0;
       return;
     end
     if (!ring_reset_active && ring_reset_release_cycle > 0 && now <= ring_reset_release_cycle + 1) begin
       if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0) begin
-        fail($sformatf("ring port active before the ring reset ended: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+        fail($sformatf("ring ports before the ring reset ended: expected ring_in_ready 0 ring_out_valid 0, seen %b %b", ring_in_ready, ring_out_valid));
       end
       ring_out_held = 0;
       return;
@@ -1196,9 +1309,9 @@ module shakuhachi_tb;
     end
     if (ring_reset_release_cycle > 0 && ring_ready_first_high < 0) begin
       if (ring_in_ready === 1'b1) ring_ready_first_high = now;
-      else if (now > ring_reset_release_cycle + 1 + READY_RISE_LAST) fail("ring_in_ready not high within 3 edges after the ring reset");
+      else if (now > ring_reset_release_cycle + 1 + READY_RISE_LAST) fail($sformatf("ring_in_ready after the ring reset: expected 1 by ring cycle %0d, seen %b", ring_reset_release_cycle + 1 + READY_RISE_LAST, ring_in_ready));
     end
-    if ($isunknown({ring_in_ready, ring_out_valid}) || (ring_out_valid && $isunknown({ring_out_first, ring_out_data}))) fail("unknown ring output");
+    if ($isunknown({ring_in_ready, ring_out_valid}) || (ring_out_valid && $isunknown({ring_out_first, ring_out_data}))) fail($sformatf("ring outputs: expected known values, seen ring_in_ready %b ring_out_valid %b byte %b", ring_in_ready, ring_out_valid, {ring_out_first, ring_out_data}));
     if (ring_out_held) begin
       if (ring_out_valid !== 1'b1 || {ring_out_first, ring_out_data} !== ring_out_held_byte) begin
         fail($sformatf("ring_out byte changed while held: expected %h, seen valid %b byte %h",
@@ -1223,7 +1336,7 @@ module shakuhachi_tb;
     while (ring_in_ready !== 1'b1) begin
       @(negedge ring_clk);
       waited++;
-      if (waited > 2000) fail("ring input never ready");
+      if (waited > 2000) fail("ring input: expected ring_in_ready within 2000 ring cycles, seen it low");
     end
     ring_last_request_edge = ring_cyc + 1;
     if (ring_ready_first_high < 0 && ring_reset_release_cycle > 0 && !ring_reset_active) ring_ready_first_high = ring_cyc;
@@ -1241,7 +1354,7 @@ module shakuhachi_tb;
     while (ring_received.size() < count) begin
       @(negedge ring_clk);
       waited++;
-      if (waited > 400) fail($sformatf("ring response missing: %0d of %0d bytes after 400 ring cycles", ring_received.size(), count));
+      if (waited > 400) fail($sformatf("ring response: expected %0d bytes within 400 ring cycles, seen %0d", count, ring_received.size()));
     end
     for (int position = 0; position < count; position++) bytes[position] = ring_received.pop_front();
   endtask
@@ -1267,13 +1380,13 @@ module shakuhachi_tb;
     ring_idle();
     ring_receive(4, bytes);
     if (bytes[0][8] !== 1'b1 || bytes[0][7] !== 1'b1) begin
-      fail($sformatf("ring response byte 0 %h is not a marked response header", bytes[0]));
+      fail($sformatf("ring response byte 0: expected a marked header 1_1xxxxxxx, seen %b", bytes[0]));
     end
     if (bytes[1] !== {1'b0, ring_request_write, ring_request_address} || bytes[2][8] !== 1'b0 || bytes[3][8] !== 1'b0) begin
-      fail($sformatf("ring response bytes %h %h %h do not echo request %h", bytes[1], bytes[2], bytes[3], {ring_request_write, ring_request_address}));
+      fail($sformatf("ring response bytes 1 to 3: expected echo %h and unmarked data, seen %h %h %h", {1'b0, ring_request_write, ring_request_address}, bytes[1], bytes[2], bytes[3]));
     end
     if (ring_out_ready_percent >= 100 && ring_cyc - sent_edge > RING_RESPONSE_LIMIT + 6) begin
-      fail($sformatf("ring response took %0d ring cycles", ring_cyc - sent_edge));
+      fail($sformatf("ring response time: expected at most %0d ring cycles, seen %0d", RING_RESPONSE_LIMIT + 6, ring_cyc - sent_edge));
     end
     ring_reply_status = bytes[0][6:0];
     ring_reply_value = {bytes[3][7:0], bytes[2][7:0]};
@@ -1312,7 +1425,7 @@ module shakuhachi_tb;
   task automatic ring_read(input logic [6:0] address, output logic [15:0] value);
     logic [6:0] status;
     ring_access(0, address, 16'h0, status, value);
-    if (status !== 7'h0) fail($sformatf("ring read of register %h: status %0d", address, status));
+    if (status !== 7'h0) fail($sformatf("ring read of register %h: expected status 0, seen status %0d", address, status));
   endtask
 
   task automatic ring_write(input logic [6:0] address, input logic [15:0] data);
@@ -1320,7 +1433,7 @@ module shakuhachi_tb;
     logic [15:0] value;
     ring_access(1, address, data, status, value);
     if (status !== 7'h0 || value !== data) begin
-      fail($sformatf("ring write of register %h with %h: status %0d echo %h", address, data, status, value));
+      fail($sformatf("ring write of register %h: expected status 0 echo %h, seen status %0d echo %h", address, data, status, value));
     end
 
     // Allow the write to cross into the main domain
@@ -1441,7 +1554,7 @@ module shakuhachi_tb;
     while (1) begin
       @(posedge clk);
       waited++;
-      if (waited > 3000) fail("traffic did not drain");
+      if (waited > 3000) fail("traffic drain: expected every queue empty within 3000 cycles, seen requests still waiting");
       if (probe_queue[0].size() + probe_queue[1].size() + probe_queue[2].size() + probe_queue[3].size() > 0) continue;
       if (insert_queue[0].size() + insert_queue[1].size() + insert_queue[2].size() + insert_queue[3].size() > 0) continue;
       if (probe_valid != 4'b0 || insert_valid != 4'b0) continue;
@@ -1486,7 +1599,7 @@ module shakuhachi_tb;
     while (1) begin
       @(posedge clk);
       waited++;
-      if (waited > 5000) fail("checker did not settle");
+      if (waited > 5000) fail($sformatf("settle: expected no open request, report or output within 5000 cycles, seen %0d required reports and squash_valid %b reject_valid %b", obligations.size(), squash_valid, reject_valid));
       open_results = reject_fifo[0].size() + reject_fifo[1].size() + reject_fifo[2].size() + reject_fifo[3].size();
       if (probe_queue[0].size() + probe_queue[1].size() + probe_queue[2].size() + probe_queue[3].size() > 0) continue;
       if (insert_queue[0].size() + insert_queue[1].size() + insert_queue[2].size() + insert_queue[3].size() > 0) continue;
@@ -1599,9 +1712,9 @@ module shakuhachi_tb;
     insert_pct = 100.0 * real'(insert_count) / real'(4 * (window_last - window_first));
     $display("FIGURE probe_throughput_pct %0.1f", probe_pct);
     $display("FIGURE insert_throughput_pct %0.1f", insert_pct);
-    if (probe_count != 4 * (window_last - window_first)) fail($sformatf("probe throughput %0.1f %% below four per cycle", probe_pct));
-    if (insert_count != 4 * (window_last - window_first)) fail($sformatf("insert throughput %0.1f %% below four per cycle", insert_pct));
-    if (obligations_met < 50) fail($sformatf("workload produced only %0d required reports", obligations_met));
+    if (probe_count != 4 * (window_last - window_first)) fail($sformatf("probe throughput: expected 100.0 %%, seen %0.1f %%", probe_pct));
+    if (insert_count != 4 * (window_last - window_first)) fail($sformatf("insert throughput: expected 100.0 %%, seen %0.1f %%", insert_pct));
+    if (obligations_met < 50) fail($sformatf("workload: expected at least 50 required reports, seen %0d", obligations_met));
   endtask
 
   // Latency at every bank
@@ -1631,13 +1744,19 @@ module shakuhachi_tb;
         wait_cycles(24);
         ages = '{age};
         expect_squashes(core, ages, "lone probe");
+
+        // Measure only a probe that nothing could have held
+        if (probe_wait_bound(probe_line_head[address]) != 0) begin
+          fail($sformatf("latency: probe port %0d to bank %0d expected uncontended (wait bound 0), seen wait bound %0d",
+                         port, bank, probe_wait_bound(probe_line_head[address])));
+        end
         latency = squash_log[core][0].cycle - probe_last_accept[port];
         $display("[%0d] latency: probe port %0d to bank %0d, squash on core %0d after %0d cycles", cyc, port, bank, core, latency);
         if (latency > worst_probe) worst_probe = latency;
       end
     end
     $display("FIGURE probe_to_squash_cycles %0d", worst_probe);
-    if (worst_probe > PROBE_BOUND) fail($sformatf("probe to squash %0d cycles, bound %0d", worst_probe, PROBE_BOUND));
+    if (worst_probe > PROBE_BOUND) fail($sformatf("probe to squash: expected at most %0d cycles, seen %0d", PROBE_BOUND, worst_probe));
 
     // Fill one set of bank 2 with live entries
     for (int way = 0; way < WAYS; way++) begin
@@ -1650,26 +1769,26 @@ module shakuhachi_tb;
     // Send four inserts to the full set in one cycle
     for (int lane = 0; lane < 4; lane++) push_insert(lane, line_address(2, 33, 32'h2100 + 32'(lane)), take_age(lane), cyc + 1);
     wait_cycles(20);
-    if (rejects_seen - rejects_before != 4) fail($sformatf("four inserts to a full set gave %0d rejects", rejects_seen - rejects_before));
+    if (rejects_seen - rejects_before != 4) fail($sformatf("four inserts to a full set: expected 4 rejects, seen %0d", rejects_seen - rejects_before));
 
     // Send four inserts to the full set in each of three cycles in a row
     for (int row = 0; row < 3; row++) begin
       for (int lane = 0; lane < 4; lane++) push_insert(lane, line_address(2, 33, 32'h2200 + 32'(row * 4 + lane)), take_age(lane), cyc + 1 + row);
     end
     wait_cycles(24);
-    if (rejects_seen - rejects_before != 16) fail($sformatf("inserts to a full set gave %0d rejects of 16", rejects_seen - rejects_before));
+    if (rejects_seen - rejects_before != 16) fail($sformatf("inserts to a full set: expected 16 rejects, seen %0d", rejects_seen - rejects_before));
 
     // Send four inserts to free sets of one bank in one cycle; all four must be taken
     for (int lane = 0; lane < 4; lane++) push_insert(lane, line_address(3, 20 + lane, 32'h2300 + 32'(lane)), take_age(lane), cyc + 1);
     wait_cycles(20);
-    if (rejects_seen - rejects_before != 16) fail("four inserts to one bank in one cycle were not all written");
+    if (rejects_seen - rejects_before != 16) fail($sformatf("four inserts to free sets of one bank: expected 0 rejects, seen %0d", rejects_seen - rejects_before - 16));
 
     // Send four inserts to free sets of one bank in four cycles in a row, so that some time out
     for (int row = 0; row < 4; row++) begin
       for (int lane = 0; lane < 4; lane++) push_insert(lane, line_address(1, 40 + row * 4 + lane, 32'h2400 + 32'(row * 4 + lane)), take_age(lane), cyc + 1 + row);
     end
     wait_cycles(24);
-    if (rejects_seen - rejects_before == 16) fail("sixteen inserts to one bank in four cycles gave no timeout");
+    if (rejects_seen - rejects_before == 16) fail("sixteen inserts to one bank in four cycles: expected at least one timeout reject, seen none");
     $display("[%0d] latency: %0d rejects from contended inserts", cyc, rejects_seen - rejects_before);
 
     for (int lane = 0; lane < 4; lane++) begin
@@ -1711,7 +1830,7 @@ module shakuhachi_tb;
         push_probe(port, address, source, start + offset);
         wait_cycles(offset + 24);
         if (probe_last_accept[port] - insert_last_accept[core] != offset) begin
-          fail($sformatf("ordering offset %0d: probe taken %0d cycles after the insert", offset, probe_last_accept[port] - insert_last_accept[core]));
+          fail($sformatf("ordering offset %0d: expected the probe taken %0d cycles after the insert, seen %0d", offset, offset, probe_last_accept[port] - insert_last_accept[core]));
         end
         if (offset > 0) begin
           ages = '{age};
@@ -1758,7 +1877,7 @@ module shakuhachi_tb;
         push_probe(lane, line_address(1, 30 + offset * 2 + lane % 2, 32'h3f00 + 32'(lane)), 3'd6, start + offset);
       end
       wait_cycles(offset + 40);
-      if (rejects_seen != rejects_before) fail("four inserts to one bank in one cycle were rejected");
+      if (rejects_seen != rejects_before) fail($sformatf("four inserts to one bank in one cycle: expected 0 rejects, seen %0d", rejects_seen - rejects_before));
       for (int lane = 0; lane < 4; lane++) begin
         if (offset > 0) begin
           ages = '{lane_ages[lane]};
@@ -1795,13 +1914,13 @@ module shakuhachi_tb;
     rejects_before = rejects_seen;
     push_insert(3, line_address(1, 5, 32'h4010), take_age(3), cyc);
     wait_cycles(16);
-    if (rejects_seen != rejects_before) fail("insert into the last free way was rejected");
+    if (rejects_seen != rejects_before) fail("insert into the last free way: expected no reject, seen a reject");
     push_insert(0, line_address(1, 5, 32'h4011), take_age(0), cyc);
     wait_cycles(16);
-    if (rejects_seen != rejects_before + 1) fail("insert into a full set was not rejected");
+    if (rejects_seen != rejects_before + 1) fail($sformatf("insert into a full set: expected 1 reject, seen %0d", rejects_seen - rejects_before));
     read_reject_counters(full_count, timeout_count);
-    if (full_count[0] != 1 || full_count[1] != 0 || full_count[2] != 0 || full_count[3] != 0) fail($sformatf("FULL_REJECT %0d %0d %0d %0d, expected 1 0 0 0", full_count[0], full_count[1], full_count[2], full_count[3]));
-    if (timeout_count[0] + timeout_count[1] + timeout_count[2] + timeout_count[3] != 0) fail("TIMEOUT_REJECT counted without contention");
+    if (full_count[0] != 1 || full_count[1] != 0 || full_count[2] != 0 || full_count[3] != 0) fail($sformatf("FULL_REJECT cores 0 to 3: expected 1 0 0 0, seen %0d %0d %0d %0d", full_count[0], full_count[1], full_count[2], full_count[3]));
+    if (timeout_count[0] + timeout_count[1] + timeout_count[2] + timeout_count[3] != 0) fail($sformatf("TIMEOUT_REJECT without contention: expected 0, seen %0d", timeout_count[0] + timeout_count[1] + timeout_count[2] + timeout_count[3]));
     $display("[%0d] full: full-set reject and counters done", cyc);
 
     // Crowd one bank with free sets so that inserts time out
@@ -1813,12 +1932,12 @@ module shakuhachi_tb;
     full_before = full_count;
     read_reject_counters(full_count, timeout_count);
     for (int core = 0; core < 4; core++) begin
-      if (full_count[core] != full_before[core]) fail("full-set counter moved on timeouts");
+      if (full_count[core] != full_before[core]) fail($sformatf("FULL_REJECT core %0d on timeouts: expected %0d, seen %0d", core, full_before[core], full_count[core]));
     end
     if (timeout_count[0] + timeout_count[1] + timeout_count[2] + timeout_count[3] != rejects_seen - rejects_before) begin
-      fail($sformatf("TIMEOUT_REJECT sum %0d, rejects seen %0d", timeout_count[0] + timeout_count[1] + timeout_count[2] + timeout_count[3], rejects_seen - rejects_before));
+      fail($sformatf("TIMEOUT_REJECT sum: expected %0d as rejects seen, seen %0d", rejects_seen - rejects_before, timeout_count[0] + timeout_count[1] + timeout_count[2] + timeout_count[3]));
     end
-    if (rejects_seen == rejects_before) fail("no insert timed out");
+    if (rejects_seen == rejects_before) fail("crowded bank: expected at least one timeout reject, seen none");
     $display("[%0d] full: %0d timeouts", cyc, rejects_seen - rejects_before);
 
     // Make a full-set reject and a timeout reject of core 0 meet: core 0 sends one insert to the
@@ -1840,11 +1959,11 @@ module shakuhachi_tb;
     full_before = full_count;
     timeout_before = timeout_count;
     read_reject_counters(full_count, timeout_count);
-    if (full_count[0] - full_before[0] != 8) fail($sformatf("core 0 full-set rejects %0d of 8", full_count[0] - full_before[0]));
+    if (full_count[0] - full_before[0] != 8) fail($sformatf("core 0 full-set rejects: expected 8, seen %0d", full_count[0] - full_before[0]));
     taken = 0;
     for (int core = 0; core < 4; core++) taken += full_count[core] - full_before[core] + timeout_count[core] - timeout_before[core];
-    if (taken != rejects_seen - rejects_before) fail($sformatf("reject counters moved by %0d, rejects seen %0d", taken, rejects_seen - rejects_before));
-    if (timeout_count[0] == timeout_before[0]) fail("no timeout of core 0 met its full-set reject");
+    if (taken != rejects_seen - rejects_before) fail($sformatf("reject counters: expected to move by %0d as rejects seen, seen %0d", rejects_seen - rejects_before, taken));
+    if (timeout_count[0] == timeout_before[0]) fail($sformatf("core 0 timeouts beside its full-set rejects: expected at least 1, seen %0d", timeout_count[0] - timeout_before[0]));
     $display("[%0d] full: full-set and timeout rejects of core 0 met, %0d timeouts of core 0", cyc, timeout_count[0] - timeout_before[0]);
 
     // Hold reject_ready low while core 2 keeps inserting into the full set
@@ -1857,11 +1976,11 @@ module shakuhachi_tb;
       @(posedge clk);
       if (insert_ready[2] === 1'b0) ready_fell++;
     end
-    if (ready_fell == 0) fail("insert_ready of core 2 never fell while its rejects were held");
+    if (ready_fell == 0) fail("insert_ready of core 2 with its rejects held: expected it to fall, seen it high for 120 cycles");
     $display("[%0d] full: %0d inserts taken while reject_ready was low, insert_ready low for %0d cycles", cyc, inserts_accepted - inserts_before, ready_fell);
     reject_ready_mode[2] = 0;
     settle();
-    if (rejects_seen - rejects_before != inserts_accepted - inserts_before) fail($sformatf("%0d inserts into a full set, %0d rejects", inserts_accepted - inserts_before, rejects_seen - rejects_before));
+    if (rejects_seen - rejects_before != inserts_accepted - inserts_before) fail($sformatf("inserts into a full set: expected %0d rejects, seen %0d", inserts_accepted - inserts_before, rejects_seen - rejects_before));
 
     // Mix accepted and rejected inserts under random reject back-pressure
     reject_ready_mode[3] = 2;
@@ -1922,7 +2041,7 @@ module shakuhachi_tb;
       wait_cycles(40);
       $display("[%0d] full: churn with inserts from %0d cycles after the probe, %0d of 3 rejected", cyc, offset, rejects_seen - rejects_before);
     end
-    if (obligations_met - met_before < 16) fail($sformatf("set churn gave only %0d required reports", obligations_met - met_before));
+    if (obligations_met - met_before < 16) fail($sformatf("set churn: expected at least 16 required reports, seen %0d", obligations_met - met_before));
     ring_write(REG_CONTROL, 16'h0001);
     settle();
   endtask
@@ -1969,10 +2088,10 @@ module shakuhachi_tb;
     // Count the retirements of each core across the wrap
     for (int core = 0; core < 4; core++) begin
       $display("wrap: core %0d retired %0d ages, pointer now %0d", core, retire_count[core] - start_count[core], retire_target[core]);
-      if (retire_count[core] - start_count[core] <= 1024) fail($sformatf("core %0d retired only %0d ages", core, retire_count[core] - start_count[core]));
+      if (retire_count[core] - start_count[core] <= 1024) fail($sformatf("core %0d retirements: expected more than 1024, seen %0d", core, retire_count[core] - start_count[core]));
     end
-    if (rejects_seen != 0) fail($sformatf("%0d rejects below capacity", rejects_seen));
-    if (obligations_met < 50) fail($sformatf("wrap produced only %0d required reports", obligations_met));
+    if (rejects_seen != 0) fail($sformatf("rejects below capacity: expected 0, seen %0d", rejects_seen));
+    if (obligations_met < 50) fail($sformatf("wrap: expected at least 50 required reports, seen %0d", obligations_met));
   endtask
 
   // Error correction through the injection registers
@@ -2025,7 +2144,7 @@ module shakuhachi_tb;
       rejects_before = rejects_seen;
       push_insert(2, line_address(bank, 20, 32'h7410), take_age(2), cyc);
       wait_cycles(16);
-      if (rejects_seen != rejects_before + 1) fail("insert into a full set not rejected");
+      if (rejects_seen != rejects_before + 1) fail($sformatf("insert into a full set: expected 1 reject, seen %0d", rejects_seen - rejects_before));
       expect_register(REG_INJECT_CONTROL, {10'h000, 2'(bank), 4'b0001}, "injection still armed after a rejected insert");
       address = line_address(bank, 7, 32'h7000 + 32'(bank));
       age = take_age(0);
@@ -2089,7 +2208,7 @@ module shakuhachi_tb;
     while (!all_seen) begin
       @(posedge clk);
       waited++;
-      if (waited > 2000) fail("scrubber did not report the uncorrectable entry");
+      if (waited > 2000) fail("scrubber read of an uncorrectable entry: expected a squash on every core within 2000 cycles, seen fewer");
       all_seen = squash_log[0].size() > 0 && squash_log[1].size() > 0 && squash_log[2].size() > 0 && squash_log[3].size() > 0;
     end
     wait_cycles(20);
@@ -2106,7 +2225,7 @@ module shakuhachi_tb;
     push_insert(2, line_address(3, 51, 32'h7300), take_age(2), cyc);
     wait_cycles(400);
     ring_read(7'(REG_CORRECTED + 3), value);
-    if (value < 16'd3) fail($sformatf("scrubber passes counted %0d corrected errors in bank 3", value - 16'd2));
+    if (value < 16'd3) fail($sformatf("scrubber passes over a single-bit error in bank 3: expected at least 1 corrected count, seen %0d", value - 16'd2));
     $display("[%0d] ecc: scrubber counted the single-bit error %0d times", cyc, value - 16'd2);
   endtask
 
@@ -2191,7 +2310,7 @@ module shakuhachi_tb;
       push_probe(2, lines[2], 3'd4, start);
       wait_cycles(40);
       squash_ready_mode[0] = 0;
-      if (probe_last_accept[2] != start + 1) fail("probe of the younger offender not taken when offered");
+      if (probe_last_accept[2] != start + 1) fail($sformatf("probe of the younger offender: expected taken at edge %0d, seen at edge %0d", start + 1, probe_last_accept[2]));
       if (early == 0) ages = '{core_ages[1]};
       else ages = '{core_ages[1], core_ages[2]};
       expect_squashes(0, ages, $sformatf("held squash taken %0d edges before a younger offender is due", early));
@@ -2204,7 +2323,7 @@ module shakuhachi_tb;
     traffic_mode = 1;
     wait_cycles(1500);
     stop_traffic_and_drain();
-    if (obligations_met < 30) fail($sformatf("random back-pressure produced only %0d required reports", obligations_met));
+    if (obligations_met < 30) fail($sformatf("random back-pressure: expected at least 30 required reports, seen %0d", obligations_met));
   endtask
 
   // Main reset alone in mid-traffic
@@ -2251,9 +2370,9 @@ module shakuhachi_tb;
     wait_cycles(4);
     main_reset_end();
     wait_cycles(8);
-    if (ready_first_high < 0) fail("readies did not rise after the main reset");
+    if (ready_first_high < 0) fail("readies after the main reset: expected all high, seen them low");
     if (taken_first_cycle != 8'hff) begin
-      fail($sformatf("requests offered in the first cycle after the main reset (cycle %0d) not all taken: probe ports %b, insert ports %b",
+      fail($sformatf("requests offered in the first cycle after the main reset (cycle %0d): expected probe ports 1111 insert ports 1111 taken, seen %b %b",
                      ready_first_high, taken_first_cycle[3:0], taken_first_cycle[7:4]));
     end
     $display("[%0d] main_reset: readies rose %0d edges after rst_n was first high, requests taken in that cycle", cyc, ready_first_high - main_reset_release_cycle);
@@ -2282,14 +2401,14 @@ module shakuhachi_tb;
     wait_reset_squashes();
     read_reject_counters(full_count, timeout_count);
     for (int core = 0; core < 4; core++) begin
-      if (full_count[core] != 0 || timeout_count[core] != 0) fail($sformatf("core %0d reject counters %0d %0d after the main reset", core, full_count[core], timeout_count[core]));
+      if (full_count[core] != 0 || timeout_count[core] != 0) fail($sformatf("core %0d reject counters after the main reset: expected 0 0, seen %0d %0d", core, full_count[core], timeout_count[core]));
       expect_register(7'(REG_CORRECTED + core), 16'd0, "corrected count after main reset");
       expect_register(7'(REG_UNCORRECTABLE + core), 16'd0, "uncorrectable count after main reset");
     end
     expect_register(REG_CONTROL, 16'h0000, "CONTROL kept through main reset");
     expect_register(REG_INJECT_BITS, 16'h0a15, "INJECT_BITS kept through main reset");
     ring_read(REG_INJECT_CONTROL, value);
-    if (value[0] !== 1'b0 || value[8] !== 1'b0) fail($sformatf("INJECT_CONTROL %h after main reset, armed injection not cleared", value));
+    if (value[0] !== 1'b0 || value[8] !== 1'b0) fail($sformatf("INJECT_CONTROL after the main reset: expected bits 0 and 8 clear, seen %h", value));
 
     // An insert to bank 0 now is stored clean
     clear_logs();
@@ -2312,7 +2431,7 @@ module shakuhachi_tb;
     while (ring_received.size() < expected.size()) begin
       @(negedge ring_clk);
       waited++;
-      if (waited > 200) fail($sformatf("%s: %0d of %0d bytes on ring_out", what, ring_received.size(), expected.size()));
+      if (waited > 200) fail($sformatf("%s: expected %0d bytes on ring_out, seen %0d", what, expected.size(), ring_received.size()));
     end
     foreach (expected[k]) begin
       if (ring_received[k] !== expected[k]) fail($sformatf("%s: ring_out byte %0d expected %h, seen %h", what, k, expected[k], ring_received[k]));
@@ -2358,7 +2477,7 @@ module shakuhachi_tb;
     // Offer a marked read from the first cycle after the reset
     ring_send_byte(8'h00, 1);
     if (ring_last_request_edge != ring_ready_first_high + 1) begin
-      fail($sformatf("first ring byte after the reset taken at edge %0d, ready from cycle %0d", ring_last_request_edge, ring_ready_first_high));
+      fail($sformatf("first ring byte after the reset: expected taken at edge %0d, seen at edge %0d", ring_ready_first_high + 1, ring_last_request_edge));
     end
     ring_send_byte({1'b0, REG_CONTROL}, 0);
     ring_idle();
@@ -2371,7 +2490,7 @@ module shakuhachi_tb;
     // The scrubber runs again, so it finds the single-bit error
     wait_cycles(300);
     ring_read(7'(REG_CORRECTED + 2), value);
-    if (value == 16'd0) fail("scrubber still off after the ring reset");
+    if (value == 16'd0) fail("CORRECTED bank 2 after the ring reset: expected a count from the scrubber, seen 0");
 
     // Unmarked bytes are discarded until a marked one
     ring_send_byte(8'h13, 0);
@@ -2386,7 +2505,7 @@ module shakuhachi_tb;
     ring_send_byte({1'b1, REG_CONTROL}, 0);
     ring_send_byte(8'h00, 0);
     expect_register(REG_CONTROL, 16'h0001, "CONTROL after an abandoned write");
-    if (ring_received.size() != 0) fail("abandoned packet was answered");
+    if (ring_received.size() != 0) fail($sformatf("abandoned packet: expected no response, seen %0d bytes", ring_received.size()));
 
     // Forward requests with the hop count decreased, and pass responses unchanged, with ring_out stalling
     ring_out_ready_percent = 40;
@@ -2423,7 +2542,7 @@ module shakuhachi_tb;
     repeat (6) @(posedge ring_clk);
     read_reject_counters(full_after, timeout_after);
     for (int core = 0; core < 4; core++) begin
-      if (full_after[core] != full_count[core] || timeout_after[core] != timeout_count[core]) fail($sformatf("core %0d reject counters changed through the ring reset", core));
+      if (full_after[core] != full_count[core] || timeout_after[core] != timeout_count[core]) fail($sformatf("core %0d reject counters through the ring reset: expected %0d %0d, seen %0d %0d", core, full_count[core], timeout_count[core], full_after[core], timeout_after[core]));
     end
 
     // Counter reads during a main reset complete at once with data 0
@@ -2431,16 +2550,16 @@ module shakuhachi_tb;
     repeat (12) @(posedge ring_clk);
     for (int register = 'h10; register < 'h20; register++) begin
       ring_access(0, 7'(register), 16'h0, status, value);
-      if (status !== 7'h1 || value !== 16'h0) fail($sformatf("counter %h read in main reset: status %0d data %h", register, status, value));
+      if (status !== 7'h1 || value !== 16'h0) fail($sformatf("counter %h read in main reset: expected status 1 data 0000, seen status %0d data %h", register, status, value));
     end
     ring_access(0, REG_VERSION, 16'h0, status, value);
-    if (status !== 7'h1 || value !== 16'h0100) fail($sformatf("VERSION read in main reset: status %0d data %h", status, value));
+    if (status !== 7'h1 || value !== 16'h0100) fail($sformatf("VERSION read in main reset: expected status 1 data 0100, seen status %0d data %h", status, value));
     main_reset_end();
     wait_reset_squashes();
     repeat (12) @(posedge ring_clk);
     read_reject_counters(full_after, timeout_after);
     for (int core = 0; core < 4; core++) begin
-      if (full_after[core] != 0 || timeout_after[core] != 0) fail($sformatf("core %0d reject counters not cleared by the main reset", core));
+      if (full_after[core] != 0 || timeout_after[core] != 0) fail($sformatf("core %0d reject counters after the main reset: expected 0 0, seen %0d %0d", core, full_after[core], timeout_after[core]));
     end
     $display("[%0d] ring_reset: counter reads during the main reset done", cyc);
 
@@ -2456,7 +2575,7 @@ module shakuhachi_tb;
     ring_rst_n = 0;
     for (int step = 0; step < 20; step++) begin
       @(posedge clk);
-      if (probe_ready !== 4'hf || insert_ready !== 4'hf) fail($sformatf("readies fell in test mode with rst_n low: %b %b", probe_ready, insert_ready));
+      if (probe_ready !== 4'hf || insert_ready !== 4'hf) fail($sformatf("readies in test mode with rst_n low: expected 1111 1111, seen %b %b", probe_ready, insert_ready));
     end
     expect_register(REG_VERSION, 16'h0100, "ring read in test mode with ring_rst_n low");
     ring_rst_n = 1;
@@ -2505,8 +2624,8 @@ module shakuhachi_tb;
     settle();
     $display("window: %0d reports of entries retiring inside the window, %0d unreported entries that retired inside it, %0d required reports met",
              window_reports - reports_before, obligations_retired - retired_before, obligations_met);
-    if (obligations_met < 50) fail("window run produced too few required reports");
-    if (window_reports == reports_before && obligations_retired == retired_before) fail("no entry retired inside a probe window");
+    if (obligations_met < 50) fail($sformatf("window: expected at least 50 required reports, seen %0d", obligations_met));
+    if (window_reports == reports_before && obligations_retired == retired_before) fail("window: expected at least one entry retiring inside a probe window, seen none");
   endtask
 
   // Vectors from the reference model
@@ -2539,7 +2658,7 @@ module shakuhachi_tb;
     // Find the end of the case
     word = first_word;
     while (word < VECTOR_WORDS && vectors[word][127:120] != KIND_END && vectors[word][127:120] != KIND_UNUSED) word++;
-    if (word >= VECTOR_WORDS || vectors[word][127:120] != KIND_END) fail($sformatf("%s: case at word %0d has no end word", file_name, first_word));
+    if (word >= VECTOR_WORDS || vectors[word][127:120] != KIND_END) fail($sformatf("%s case at word %0d: expected an end word, seen none", file_name, first_word));
     last_cycle = int'(vectors[word][119:100]);
     next_word = word + 1;
 
@@ -2574,7 +2693,7 @@ module shakuhachi_tb;
           end
         end
         KIND_SQUASH, KIND_REJECT, KIND_NO_SQUASH: ;
-        default: fail($sformatf("%s word %0d: unknown kind %h", file_name, word, kind));
+        default: fail($sformatf("%s word %0d: expected a known kind, seen %h", file_name, word, kind));
       endcase
     end
     while (cyc < base + last_cycle + 2) @(posedge clk);
@@ -2604,7 +2723,7 @@ module shakuhachi_tb;
           foreach (reject_log[core][k]) begin
             if (reject_log[core][k].age == age && reject_log[core][k].cycle == base + cycle) found = 1;
           end
-          if (!found) fail($sformatf("%s word %0d: reject age %0d on core %0d expected at cycle %0d", file_name, word, age, core, cycle));
+          if (!found) fail($sformatf("%s word %0d: expected a reject age %0d on core %0d at cycle %0d, seen none then", file_name, word, age, core, cycle));
         end
         KIND_NO_SQUASH: begin
 
@@ -2631,11 +2750,11 @@ module shakuhachi_tb;
 
       // A missing vector file fails the run
       handle = $fopen(files[f], "r");
-      if (handle == 0) fail($sformatf("vector file %s missing", files[f]));
+      if (handle == 0) fail($sformatf("vector file %s: expected it present, seen it missing", files[f]));
       $fclose(handle);
       for (int index = 0; index < VECTOR_WORDS; index++) vectors[index] = {KIND_UNUSED, 120'h0};
       $readmemh(files[f], vectors);
-      if (vectors[0][127:120] == KIND_UNUSED) fail($sformatf("vector file %s holds no event", files[f]));
+      if (vectors[0][127:120] == KIND_UNUSED) fail($sformatf("vector file %s: expected events, seen none", files[f]));
       word = 0;
       case_count = 0;
       while (word < VECTOR_WORDS && vectors[word][127:120] != KIND_UNUSED) begin
@@ -2683,7 +2802,7 @@ module shakuhachi_tb;
       end
     end
     stop_traffic_and_drain();
-    if (obligations_met < 100 || rejects_seen == 0) fail($sformatf("random run too quiet: %0d required reports, %0d rejects", obligations_met, rejects_seen));
+    if (obligations_met < 100 || rejects_seen == 0) fail($sformatf("random run: expected at least 100 required reports and 1 reject, seen %0d and %0d", obligations_met, rejects_seen));
   endtask
 
   // Clocks and run selection
@@ -2770,12 +2889,6 @@ module shakuhachi_tb;
       reset_squash_deadline[core] = 32'h7fffffff;
       probe_last_accept[core] = -1;
       insert_last_accept[core] = -1;
-      probe_port_last_edge[core] = -100;
-      probe_backlog[core] = 0;
-      insert_backlog[core] = 0;
-      probe_stalled[core] = 0;
-      bank_free[core] = 1;
-      probe_port_last_contended[core] = 0;
       spread_set[core] = 0;
       recent_count[core] = 0;
       for (int age = 0; age < 512; age++) insert_age_head[core][age] = -1;
@@ -2812,7 +2925,7 @@ module shakuhachi_tb;
       "window":     run_index = 10;
       "cases":      run_index = 11;
       "random":     run_index = 12;
-      default:      fail($sformatf("unknown run %s", test_name));
+      default:      fail($sformatf("run selection: expected a known run, seen %s", test_name));
     endcase
   end
 
