@@ -110,3 +110,34 @@ properties by name and layout runs by their record in ``runs/``.
      - First-byte marker on both ring ports. After reset bytes are dropped
        until a marked byte, and a marked byte abandons an unfinished packet.
      - ``+test=ring_reset``
+   * - M1
+     - A retired entry read just before its core's pointer enters the next
+       quarter is judged live at stage 5 once the pointer has moved on.
+     - serious
+     - The quarter clear also drops the matching ways of reads still in the
+       pipeline, by the core and quarter snapshotted with the read.
+     - ``no_retired_report`` (``make model-faults``: ``RULE5_READS``),
+       ``counterexamples.mem`` in ``+test=cases``
+   * - M2
+     - A younger offender is lost behind an older one that retires before
+       its squash is taken, in the bank's select or in the merge register.
+     - serious
+     - A retired age in the merge or output register is replaced by the
+       retire pointer, and a core treats a squash naming a retired age as a
+       squash at its retire pointer.
+     - ``oldest_reported`` (``SUBSTITUTE_MERGED``, core rule off),
+       ``+test=squash``, ``+test=random``
+   * - M3
+     - A squash age held while the core retires more than half the age space
+       looks live again and hides a live offender.
+     - minor
+     - The merge register is judged again every cycle, and a core moves its
+       pointer by fewer than 256 ages while a squash is shown.
+     - ``oldest_reported`` (to 192 ages), reasoning beyond
+   * - B1
+     - A bank result whose age the pointer passes between the bank's
+       judgement and the spine's merge hides a younger offender.
+     - serious
+     - The merge loads the retire pointer whenever a bank result has been
+       passed.
+     - ``+test=random`` with seeds 4, 5 and 14 (not in the bench's list)

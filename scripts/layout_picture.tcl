@@ -22,12 +22,16 @@ foreach lef $lefs {
 read_def $::env(LAYOUT_DEF)
 puts "layout: [[ord::get_db_block] getName] read from $::env(LAYOUT_DEF)"
 
-# Show cells, macros, pins and the power grid, without signal wires
-gui::set_display_controls "*" visible true
+# Show cells, macros and pins, without fill, supplies or signal wires
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Instances/Physical/*" visible true
 set hidden {M7 M8 M9}
 if { [info exists ::env(LAYOUT_HIDE)] } {
   set hidden $::env(LAYOUT_HIDE)
