@@ -488,43 +488,52 @@ Capacity is ``WAYS`` x 64 sets x 4 banks, 2,048 entries at the planned 8
 ways. ``WAYS`` in ``shakuhachi_pkg`` may be set from 6 to 10 after the first
 synthesis. It sets the macro count of a bank (one per way), the number of
 macro columns (``WAYS`` / 2, rounded up), the width of the read buses and the
-depth of the oldest select at stage 6. Keep the largest ``WAYS`` for which
-the bank, with its macro columns and their 6 um pin channels, fits its
-quadrant at 54 % utilization and its select meets the stage 6 timing. The
-outline is then recomputed from the bank size.
+depth of the oldest select at stage 6. It is set to the value whose bank
+comes nearest the bank's estimate of 20,000 cells, and the outline is then
+recomputed from the bank size.
 
-.. list-table:: Size after the first synthesis
+``WAYS`` is 8. Synthesis of the bank before the in-flight quarter clear gave
+14,811 cells at 6 ways, 19,836 at 8 and 24,766 at 10, so 8 ways comes
+nearest the estimate, and it also gives the specified capacity of 2,048
+entries. 7 ways was elaborated but not synthesized. The in-flight quarter
+clear of rule 5 then added about 1,200 cells.
+
+.. list-table:: Size after synthesis
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - Item
      - Plan
-     - Synthesis
+     - Measured
      - Run
    * - ``WAYS``
      - 8
-     -
-     -
+     - 8
+     - first synthesis, 9a666bb
    * - Bank cells
      - 20,000
-     -
-     -
-   * - Bank area at 54 %
+     - 21,583
+     - bank sign-off, 756b96e
+   * - Bank outline
      - 100 um x 77 um
-     -
-     -
-   * - Top-level cells
+     - 116.64 um x 86.40 um
+     - floorplan of 756b96e
+   * - Top-level cells, bank as black box
      - 13,000
-     -
-     -
-   * - Checker cells
+     - 9,893
+     - top placement, bd34ca7
+   * - Checker cells, four banks and the top
      - 93,000
-     -
-     -
+     - 96,221
+     - the two rows above
    * - Outline
      - 250 um x 165 um
-     -
-     -
+     - 282.96 um x 187.92 um
+     - floorplan of bd34ca7
+
+The bank came out at about 0.15 um2 of cell area a cell against the 0.114
+that the plan's outline implies, so the outline grew. The record of each run
+is in ``runs/``.
 
 
 Model checking
