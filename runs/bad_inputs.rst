@@ -39,7 +39,7 @@ run by hand on a scratch copy, and nothing in CI repeats them.
        scan-enable port stops the swap.
      - by hand, scratch copy
    * - Testbench
-     - Copies of the RTL with rule 1, rule 2, the quarter clear or the merge
-       fix taken out fail the bench (the merge fix: random seeds 4, 5 and
-       14), and sign-off's mutant check measures the rest.
+     - A copy of the RTL without the merge fix of commit bd34ca7 fails
+       ``+test=random`` on 18 of the seeds 1 to 20, among them 4, 5 and 14.
+       Sign-off's mutant check measures the rest.
      - sign-off ``mutants``, in ``make test``
