@@ -23,6 +23,12 @@ SRAM_COLUMNS = 4
 BANK_MARGIN = 1.08
 TOP_MARGIN = 2.16
 
+# Growth from the synthesized cell area (flops counted as scan flops) to the routed one, for the clock
+# tree, timing repair and hold buffers. The bank routed at commit 756b96e had 3,654.7 um2 of cells
+# against 3,422.9 um2 synthesized, and its taps took 0.70 % of the core.
+LAYOUT_GROWTH = 1.068
+TAP_SHARE = 0.0070
+
 # Core port pins on the south edge: clk, rst_n and four cores of 82 pins each
 SOUTH_PINS = 2 + 4 * 82
 
@@ -91,10 +97,8 @@ def netlist_area(netlist, sizes, skip=()):
     return area, cells, flops
 
 
-def solve_bank(cell_area, macro_area, utilization, spine, channel, aspect):
+def solve_bank(core_area, spine, channel, aspect):
     """Bank core height and width whose top outline has the target aspect ratio."""
-    core_area = (cell_area + macro_area) / utilization
-
     # Top width over top height equals the aspect ratio: a quadratic in the bank height.
     outer = 2 * (BANK_MARGIN * 2) + spine + 2 * TOP_MARGIN
     inner = 2 * (BANK_MARGIN * 2) + channel + 2 * TOP_MARGIN
@@ -113,7 +117,10 @@ def main():
     top = parser.add_mutually_exclusive_group(required=True)
     top.add_argument("--top-netlist", help="synthesized top netlist (banks as black boxes)")
     top.add_argument("--top-cell-area", type=float, help="top standard-cell area with scan flops, um2")
-    parser.add_argument("--utilization", type=float, default=54.0, help="bank utilization, percent")
+    parser.add_argument("--utilization", type=float, default=54.0,
+                        help="routed bank utilization (cells, taps and SRAMs over the core), percent")
+    parser.add_argument("--growth", type=float, default=LAYOUT_GROWTH,
+                        help="routed over synthesized cell area")
     parser.add_argument("--spine", type=float, default=45.0, help="spine routing width, um")
     parser.add_argument("--channel", type=float, default=10.8, help="channel between north and south banks, um")
     parser.add_argument("--pin-channel", type=float, default=6.04, help="channel in front of each SRAM column, um")
@@ -157,9 +164,11 @@ def main():
     spine = max(args.spine, SOUTH_PINS * 2 * M5_PITCH)
     spine = snap_up(spine, WIDTH_STEP)
 
-    # Bank core from area and aspect ratio
+    # Bank core from the routed area and the aspect ratio
     utilization = args.utilization / 100.0
-    height, width = solve_bank(bank_cell_area, macro_area, utilization, spine, channel, args.aspect)
+    routed_cell_area = bank_cell_area * args.growth
+    core_area = (routed_cell_area + macro_area) / (utilization - TAP_SHARE)
+    height, width = solve_bank(core_area, spine, channel, args.aspect)
     column_height = 2 * sram_height
     column_width = SRAM_COLUMNS * (sram_width + args.pin_channel)
     if height < column_height + 2 * 5.0:
@@ -169,11 +178,12 @@ def main():
 
     # Snap the height to the grid, then widen the core to the target utilization
     bank_die_height = round((height + 2 * BANK_MARGIN) / HEIGHT_STEP) * HEIGHT_STEP
-    width = (bank_cell_area + macro_area) / utilization / (bank_die_height - 2 * BANK_MARGIN)
+    width = core_area / (bank_die_height - 2 * BANK_MARGIN)
     bank_die_width = snap_up(width + 2 * BANK_MARGIN, WIDTH_STEP)
     bank_core = (BANK_MARGIN, BANK_MARGIN, bank_die_width - BANK_MARGIN, bank_die_height - BANK_MARGIN)
     bank_core_area = (bank_core[2] - bank_core[0]) * (bank_core[3] - bank_core[1])
-    bank_util = 100.0 * (bank_cell_area + macro_area) / bank_core_area
+    synth_util = 100.0 * (bank_cell_area + macro_area) / bank_core_area
+    bank_util = 100.0 * (routed_cell_area + macro_area) / bank_core_area + 100.0 * TAP_SHARE
 
     # Top outline: four banks, spine, channel and margin
     top_width = 2 * bank_die_width + spine + 2 * TOP_MARGIN
@@ -183,9 +193,10 @@ def main():
 
     # Report
     print(f"SRAMs: {WAYS} x {sram_width} x {sram_height} um = {macro_area:.1f} um2")
-    print(f"bank: cells {bank_cell_area:.1f} um2, core {bank_core[2] - bank_core[0]:.3f} x "
-          f"{bank_core[3] - bank_core[1]:.3f} um, die {bank_die_width:.3f} x {bank_die_height:.3f} um, "
-          f"utilization {bank_util:.1f} %")
+    print(f"bank: cells {bank_cell_area:.1f} um2 synthesized, {routed_cell_area:.1f} um2 routed "
+          f"(growth {args.growth:g}), core {bank_core[2] - bank_core[0]:.3f} x "
+          f"{bank_core[3] - bank_core[1]:.3f} um, die {bank_die_width:.3f} x {bank_die_height:.3f} um")
+    print(f"bank utilization: {synth_util:.1f} % synthesized, {bank_util:.1f} % routed with taps")
     print(f"top: {top_width:.3f} x {top_height:.3f} um (aspect {top_width / top_height:.2f}), "
           f"spine {spine:.3f} um, channel {channel:.3f} um, "
           f"own cells {top_cell_area:.1f} um2 at {top_util:.1f} % of spine and channels")
@@ -193,6 +204,8 @@ def main():
     command = f"flow/floorplan.py {bank_source} {top_source}"
     if args.utilization != 54.0:
         command += f" --utilization {args.utilization:g}"
+    if args.growth != LAYOUT_GROWTH:
+        command += f" --growth {args.growth:g}"
 
     def fmt(values):
         return " ".join(f"{value:.3f}" for value in values)
@@ -203,7 +216,8 @@ def main():
 
     # Bank settings
     bank_text = f"""# Generated by flow/floorplan.py, do not edit: {command}
-# Cells {bank_cell_area:.1f} um2 and SRAMs {macro_area:.1f} um2 at {bank_util:.1f} % of the core
+# Cells {bank_cell_area:.1f} um2 synthesized and {routed_cell_area:.1f} um2 routed (growth {args.growth:g}),
+# SRAMs {macro_area:.1f} um2, taps {100 * TAP_SHARE:.2f} %: {bank_util:.1f} % of the core once routed
 
 export DIE_AREA = {fmt((0, 0, bank_die_width, bank_die_height))}
 export CORE_AREA = {fmt(bank_core)}
