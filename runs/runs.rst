@@ -71,8 +71,19 @@ every figure that touches an SRAM is an estimate.
      - 0
      - 0
      - die 116.64 x 86.40 um, 24,227 placed cells, 58.0 %
+   * - `top_route_trial`_
+     - 0858306
+     - top
+     - routed, no sign-off
+     - -504.7
+     - -46802.8
+     - -20.0
+     - 0
+     - 0 (router)
+     - 282.96 x 187.92 um
 
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
 .. _top_place: top_place.rst
 .. _bank_signoff: bank_signoff.rst
+.. _top_route_trial: top_route_trial.rst
