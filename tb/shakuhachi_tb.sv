@@ -206,7 +206,7 @@ module shakuhachi_tb;
 
   // Stop a run that hangs
   initial begin
-    watchdog_limit = 20000;
+    watchdog_limit = 80000;
     forever begin
       @(posedge clk);
       if (cyc > watchdog_limit) begin
@@ -2046,6 +2046,183 @@ module shakuhachi_tb;
     settle();
   endtask
 
+  // Quarter sweep over every way of every bank
+
+  logic [39:0] sweep_lines [4][SETS][WAYS];
+  int sweep_serial;
+
+  // Give each way a core, so that sets one index bit apart and neighbouring ways hold different cores
+  function automatic int sweep_core(input int bank, input int set, input int way);
+    return (bank + way + set + (set >> 2) + (set >> 4)) % 4;
+  endfunction
+
+  function automatic logic [39:0] sweep_line(input int bank, input int set);
+    sweep_serial++;
+    return line_address(bank, set, 32'h5e000000 + 32'(sweep_serial));
+  endfunction
+
+  // Move a pointer forward in steps the interface allows
+  task automatic move_pointer(input int core, input logic [8:0] target);
+    int step;
+    while (retire_target[core] != target) begin
+      step = age_distance(target, retire_target[core]);
+      if (step > 100) step = 100;
+      retire_target[core] = 9'(retire_target[core] + 9'(step));
+      @(posedge clk);
+    end
+  endtask
+
+  // Probe one line of every set in every bank, four banks in each cycle
+  task automatic sweep_probe_pass(input string what);
+    int met_before;
+    int bank;
+    met_before = obligations_met;
+    clear_logs();
+    for (int set = 0; set < SETS; set++) begin
+      for (int port = 0; port < 4; port++) begin
+        bank = (port + set) % 4;
+        push_probe(port, sweep_lines[bank][set][set % WAYS], 3'd4, cyc + 1 + set);
+      end
+    end
+    settle();
+    if (obligations_met - met_before < SETS * 4) fail($sformatf("%s: expected %0d required reports met, seen %0d", what, SETS * 4, obligations_met - met_before));
+    for (int index = 0; index < 4; index++) begin
+      expect_register(7'(REG_CORRECTED + index), 16'd0, $sformatf("%s, bank %0d", what, index));
+      expect_register(7'(REG_UNCORRECTABLE + index), 16'd0, $sformatf("%s, bank %0d", what, index));
+    end
+    $display("[%0d] sweep: %s found every probed entry, error counters 0", cyc, what);
+  endtask
+
+  task automatic sweep_quarters();
+    int core;
+    int start;
+    int rejects_before;
+    int issued [4];
+    int base [4];
+    int count;
+    logic [39:0] address;
+
+    // Stop the scrubber, so that only quarter crossings free ways
+    ring_write(REG_CONTROL, 16'h0000);
+    for (int lane = 0; lane < 4; lane++) begin
+      base[lane] = int'(retire_target[lane]);
+      issued[lane] = 0;
+    end
+
+    // Fill every way, each core inserting one entry per cycle into a different bank
+    start = cyc + 1;
+    for (int step = 0; step < SETS * WAYS; step++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        core = sweep_core(bank, step / WAYS, step % WAYS);
+        address = sweep_line(bank, step / WAYS);
+        sweep_lines[bank][step / WAYS][step % WAYS] = address;
+        push_insert(core, address, 9'(base[core] + issued[core] % 128), start + step);
+        issued[core]++;
+      end
+    end
+    settle();
+    if (rejects_seen != 0) fail($sformatf("sweep fill of %0d ways: expected no reject, seen %0d", SETS * WAYS * 4, rejects_seen));
+
+    // One more insert into every full set is rejected
+    rejects_before = rejects_seen;
+    start = cyc + 1;
+    for (int set = 0; set < SETS; set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        core = (bank + set) % 4;
+        push_insert(core, sweep_line(bank, set), 9'(base[core] + issued[core] % 128), start + set);
+        issued[core]++;
+      end
+    end
+    settle();
+    if (rejects_seen - rejects_before != SETS * 4) fail($sformatf("inserts into full sets: expected %0d rejects, seen %0d", SETS * 4, rejects_seen - rejects_before));
+    $display("[%0d] sweep: %0d ways filled, every further insert rejected", cyc, SETS * WAYS * 4);
+    sweep_probe_pass("probes after the fill");
+
+    // Move one core at a time into its next quarter, then refill exactly its ways and one more
+    for (int round = 0; round < 2; round++) begin
+      for (int mover = 0; mover < 4; mover++) begin
+        base[mover] += 128;
+        move_pointer(mover, 9'(base[mover]));
+        wait_cycles(4);
+        issued[mover] = 0;
+        rejects_before = rejects_seen;
+        start = cyc + 1;
+        count = 0;
+        for (int set = 0; set < SETS; set++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            for (int way = 0; way < WAYS; way++) begin
+              if (sweep_core(bank, set, way) == mover) begin
+                address = sweep_line(bank, set);
+                sweep_lines[bank][set][way] = address;
+                push_insert(mover, address, 9'(base[mover] + issued[mover] % 128), start + count);
+                issued[mover]++;
+                count++;
+              end
+            end
+            push_insert(mover, sweep_line(bank, set), 9'(base[mover] + issued[mover] % 128), start + count);
+            issued[mover]++;
+            count++;
+          end
+        end
+        settle();
+        if (rejects_seen - rejects_before != SETS * 4) begin
+          fail($sformatf("refill after core %0d entered quarter %0d: expected %0d rejects, seen %0d", mover, base[mover] / 128 % 4, SETS * 4, rejects_seen - rejects_before));
+        end
+        $display("[%0d] sweep: core %0d entered quarter %0d, its %0d ways were free and no other", cyc, mover, base[mover] / 128 % 4, SETS * 4 * 2);
+      end
+    end
+    sweep_probe_pass("probes after the refills");
+
+    // Empty every set for the rest of the run
+    for (int lane = 0; lane < 4; lane++) begin
+      move_pointer(lane, 9'(base[lane] + 128));
+      next_age[lane] = retire_target[lane];
+    end
+    wait_cycles(8);
+  endtask
+
+  // Cross into the next quarter while a probe of retired entries is in flight, then move far on
+  task automatic crossing_read(input int core, input int quarter, input int stage, input int set);
+    logic [39:0] lines [4];
+    logic [8:0] base;
+    logic [8:0] ages [$];
+    retire_change_t change;
+    int start;
+    string stage_names [3];
+    stage_names = '{"B0", "stage 2", "stage 3"};
+    base = 9'(quarter * 128);
+    move_pointer(core, base);
+    next_age[core] = base;
+
+    // Put a whole set of one line in each bank, all of this core
+    for (int bank = 0; bank < 4; bank++) lines[bank] = sweep_line(bank, set);
+    for (int k = 0; k < 4 * WAYS; k++) push_insert(core, lines[k % 4], take_age(core), cyc + 1 + k);
+    settle();
+
+    // Retire them inside the quarter
+    move_pointer(core, 9'(base + 100));
+    wait_cycles(6);
+    clear_logs();
+
+    // Take the probes at edge E; the pointer sampled at E + stage is the first in the next quarter
+    start = cyc + 2;
+    for (int port = 0; port < 4; port++) push_probe(port, lines[port], 3'd4, start);
+    change.core = core;
+    change.cycle = start + stage;
+    change.age = 9'(base + 200);
+    retire_schedule.push_back(change);
+    change.cycle = start + stage + 1;
+    change.age = 9'(base + 300);
+    retire_schedule.push_back(change);
+    wait_cycles(30);
+    for (int port = 0; port < 4; port++) begin
+      if (probe_last_accept[port] != start + 1) fail($sformatf("probe of retired entries on port %0d: expected taken at edge %0d, seen at edge %0d", port, start + 1, probe_last_accept[port]));
+    end
+    ages = {};
+    expect_squashes(core, ages, $sformatf("retired entries of core %0d at %s when the quarter changed", core, stage_names[stage]));
+    $display("[%0d] wrap: retired entries of core %0d in quarter %0d at %s when the quarter changed, not reported", cyc, core, quarter, stage_names[stage]);
+  endtask
+
   // Age wrap at full probe load
 
   task automatic test_wrap();
@@ -2054,6 +2231,20 @@ module shakuhachi_tb;
     logic [8:0] ages [$];
     int start_count [4];
     int length;
+    int rejects_before;
+
+    sweep_quarters();
+
+    // Read retired entries at B0, stage 2 and stage 3 as their quarter is left, in every way of every bank.
+    // The scrubber stays off until then, because its reads would clear the retired ways first.
+    for (int stage = 0; stage < 3; stage++) begin
+      crossing_read(3, 0, stage, 40 + 2 * stage);
+      crossing_read(0, 3, stage, 41 + 2 * stage);
+    end
+    ring_write(REG_CONTROL, 16'h0001);
+    for (int core = 0; core < 4; core++) next_age[core] = retire_target[core];
+    rejects_before = rejects_seen;
+
     // Move the pointers of cores 1 to 3 into a new quarter; the entry of core 0 must stay
     address = line_address(1, 44, 32'h6000);
     age = take_age(0);
@@ -2090,7 +2281,7 @@ module shakuhachi_tb;
       $display("wrap: core %0d retired %0d ages, pointer now %0d", core, retire_count[core] - start_count[core], retire_target[core]);
       if (retire_count[core] - start_count[core] <= 1024) fail($sformatf("core %0d retirements: expected more than 1024, seen %0d", core, retire_count[core] - start_count[core]));
     end
-    if (rejects_seen != 0) fail($sformatf("rejects below capacity: expected 0, seen %0d", rejects_seen));
+    if (rejects_seen != rejects_before) fail($sformatf("rejects below capacity: expected 0, seen %0d", rejects_seen - rejects_before));
     if (obligations_met < 50) fail($sformatf("wrap: expected at least 50 required reports, seen %0d", obligations_met));
   endtask
 
@@ -2104,6 +2295,80 @@ module shakuhachi_tb;
     expect_register(REG_INJECT_CONTROL, control, "injection armed");
   endtask
 
+  // Single-bit errors at every code bit in every way, each with an unused B, and double-bit errors with B at every code bit
+  task automatic ecc_sweep();
+    int bank;
+    int partner;
+    int core;
+    int index;
+    int met_before;
+    int single_count [4];
+    int double_count [4];
+    int corrected_before [4];
+    int uncorrectable_before [4];
+    logic [15:0] value;
+    logic [39:0] single_lines [WAYS];
+    logic [39:0] double_line;
+    logic [8:0] ages [$];
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(7'(REG_CORRECTED + lane), value);
+      corrected_before[lane] = int'(value);
+      ring_read(7'(REG_UNCORRECTABLE + lane), value);
+      uncorrectable_before[lane] = int'(value);
+      single_count[lane] = 0;
+      double_count[lane] = 0;
+    end
+    met_before = obligations_met;
+
+    for (int position = 0; position < CODE_BITS; position++) begin
+      bank = (position + (position >> 2) + (position >> 4)) % 4;
+      partner = position ^ (1 << ((position / 8) % 3));
+
+      // Fill an empty set with eight entries, each written with a single-bit error at A while B is set
+      ring_write(REG_INJECT_BITS, {2'b00, 6'(partner), 2'b00, 6'(position)});
+      for (int way = 0; way < WAYS; way++) begin
+        ring_write(REG_INJECT_CONTROL, {10'h000, 2'(bank), 4'b0001});
+        core = (position + way) % 4;
+        single_lines[way] = line_address(bank, 32 + position / 4, 32'h7a000000 + 32'(position * WAYS + way));
+        push_insert(core, single_lines[way], take_age(core), cyc);
+      end
+
+      // Then a double-bit error at A and B in another set
+      ring_write(REG_INJECT_CONTROL, {10'h000, 2'(bank), 4'b0011});
+      core = (position + 1) % 4;
+      double_line = line_address(bank, 30, 32'h7b000000 + 32'(position));
+      push_insert(core, double_line, take_age(core), cyc);
+      wait_cycles(6);
+      index = newest_insert(double_line);
+      inserts[index % RECORDS].corrupt = 1;
+
+      // Every entry is found with its own age after correction
+      for (int way = 0; way < WAYS; way++) push_probe(position % 4, single_lines[way], 3'd4, cyc + way);
+      single_count[bank] += WAYS;
+      wait_cycles(WAYS + 20);
+
+      // The double-bit error squashes every core at its pointer
+      clear_logs();
+      pointer_squash_until = cyc + 60;
+      push_probe((position + 1) % 4, double_line, 3'd4, cyc);
+      wait_cycles(24);
+      pointer_squash_until = -1;
+      for (int lane = 0; lane < 4; lane++) begin
+        ages = '{retire_target[lane]};
+        expect_squashes(lane, ages, $sformatf("double-bit error at code bits %0d and %0d in bank %0d", position, partner, bank));
+      end
+      double_count[bank]++;
+      if (position % 10 == 9) $display("[%0d] ecc: code bits 0 to %0d swept", cyc, position);
+    end
+    if (obligations_met - met_before < CODE_BITS * WAYS) fail($sformatf("entries with single-bit errors: expected %0d required reports met, seen %0d", CODE_BITS * WAYS, obligations_met - met_before));
+
+    // Every read of a set with an error counts once
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(7'(REG_CORRECTED + lane), 16'(corrected_before[lane] + single_count[lane]), $sformatf("corrected count of bank %0d after the sweep", lane));
+      expect_register(7'(REG_UNCORRECTABLE + lane), 16'(uncorrectable_before[lane] + double_count[lane]), $sformatf("uncorrectable count of bank %0d after the sweep", lane));
+    end
+  endtask
+
   task automatic test_ecc();
     int single_bits [4];
     int double_a [4];
@@ -2115,6 +2380,7 @@ module shakuhachi_tb;
     logic [8:0] ages [$];
     logic [15:0] value;
     int waited;
+    int count_before;
     bit all_seen;
     single_bits = '{17, 3, 0, 49};
     double_a = '{17, 3, 0, 32};
@@ -2193,8 +2459,12 @@ module shakuhachi_tb;
       $display("[%0d] ecc: bank %0d double-bit error at code bits %0d and %0d reported", cyc, bank, double_a[bank], double_b[bank]);
     end
 
+    ecc_sweep();
+
     // The scrubber finds a double-bit error without a probe
     ring_write(REG_CONTROL, 16'h0001);
+    ring_read(7'(REG_UNCORRECTABLE + 1), value);
+    count_before = int'(value);
     inject(1, 20, 45, 1);
     address = line_address(1, 50, 32'h7200);
     clear_logs();
@@ -2217,16 +2487,18 @@ module shakuhachi_tb;
       ages = '{retire_target[core]};
       expect_squashes(core, ages, "scrubber read of an uncorrectable entry");
     end
-    expect_register(7'(REG_UNCORRECTABLE + 1), 16'd2, "uncorrectable count after the scrubber read");
+    expect_register(7'(REG_UNCORRECTABLE + 1), 16'(count_before + 1), "uncorrectable count after the scrubber read");
     $display("[%0d] ecc: scrubber reported the double-bit error after %0d cycles", cyc, waited);
 
     // The scrubber counts a single-bit error at every pass over its set
+    ring_read(7'(REG_CORRECTED + 3), value);
+    count_before = int'(value);
     inject(3, 30, 0, 0);
     push_insert(2, line_address(3, 51, 32'h7300), take_age(2), cyc);
     wait_cycles(400);
     ring_read(7'(REG_CORRECTED + 3), value);
-    if (value < 16'd3) fail($sformatf("scrubber passes over a single-bit error in bank 3: expected at least 1 corrected count, seen %0d", value - 16'd2));
-    $display("[%0d] ecc: scrubber counted the single-bit error %0d times", cyc, value - 16'd2);
+    if (int'(value) < count_before + 1) fail($sformatf("scrubber passes over a single-bit error in bank 3: expected at least 1 corrected count, seen %0d", int'(value) - count_before));
+    $display("[%0d] ecc: scrubber counted the single-bit error %0d times", cyc, int'(value) - count_before);
   endtask
 
   // Squash back-pressure and merging
@@ -2251,6 +2523,11 @@ module shakuhachi_tb;
     logic [39:0] lines [3];
     logic [8:0] core_ages [3];
     logic [8:0] other_age;
+    logic [8:0] older_age;
+    logic [8:0] younger_age;
+    logic [39:0] older_line;
+    logic [39:0] younger_line;
+    retire_change_t change;
     int start;
     logic [8:0] ages [$];
 
@@ -2315,6 +2592,38 @@ module shakuhachi_tb;
       else ages = '{core_ages[1], core_ages[2]};
       expect_squashes(0, ages, $sformatf("held squash taken %0d edges before a younger offender is due", early));
       $display("[%0d] squash: held age taken %0d edges before the younger result gave%s", cyc, early, log_text(0));
+    end
+
+    // An offender that retires before it reaches the merge is covered by a taken squash at the pointer,
+    // whether it arrives at the edge that takes the squash or one edge earlier
+    for (int late = 0; late < 2; late++) begin
+      older_age = take_age(0);
+      younger_age = take_age(0);
+      older_line = line_address(0, 13, 32'h8100 + 32'(late));
+      younger_line = line_address(1, 13, 32'h8200 + 32'(late));
+      push_insert(0, older_line, older_age, cyc);
+      push_insert(0, younger_line, younger_age, cyc + 1);
+      wait_cycles(16);
+      move_pointer(0, older_age);
+      wait_cycles(4);
+      clear_logs();
+      squash_ready_mode[0] = 1;
+      push_probe(0, younger_line, 3'd4, cyc);
+      wait_cycles(20);
+      start = cyc + 2;
+      push_probe(1, older_line, 3'd4, start);
+      change.core = 0;
+      change.cycle = start + 3;
+      change.age = younger_age;
+      retire_schedule.push_back(change);
+      squash_ready_from[0] = start + 7 - late;
+      squash_ready_mode[0] = 3;
+      wait_cycles(40);
+      squash_ready_mode[0] = 0;
+      if (probe_last_accept[1] != start + 1) fail($sformatf("probe of the older offender: expected taken at edge %0d, seen at edge %0d", start + 1, probe_last_accept[1]));
+      ages = '{younger_age};
+      expect_squashes(0, ages, $sformatf("squash at the pointer taken %0d edges after a retired offender is due", late));
+      $display("[%0d] squash: held age at the pointer taken %0d edges after a retired offender gave%s", cyc, late, log_text(0));
     end
 
     // Random back-pressure on every core under random traffic
