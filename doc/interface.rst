@@ -293,8 +293,9 @@ Each core has a squash output register and a merge register behind it.
   because it comes from a new probe.
 
 Age order in the merge is judged against the core's retire pointer as the
-checker holds it at the time. An age that the core has already retired is
-therefore treated as the youngest, and it never hides a live age.
+checker holds it at the time. An offender whose age the core has already
+retired when it reaches the merge is replaced by the retire pointer, as the
+next paragraph states, so it never hides a live age.
 
 An offender that was live when its probe was judged can retire before its
 squash is presented, while a younger live offender of the same core was
