@@ -22,19 +22,19 @@ review table is [doc/design_review.rst](doc/design_review.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack at least 0 | bank +58.6 ps after routing (sign-off); top +52.7 ps placed, ideal clock | bank_signoff 756b96e; top_place bd34ca7 |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack at least 0 | bank +58.6 ps after routing (sign-off); top +52.7 ps placed (+5.2 ps on the new outline), ideal clock; top after a trial route -504.7 ps | bank_signoff 756b96e; top_place bd34ca7; top_route_trial 0858306 |
 | Hold at FF | slack at least 0 | bank +10.6 ps after routing (sign-off); top +15.4 ps placed | bank_signoff 756b96e; top_place bd34ca7 |
 | Probe to squash, every bank, no contention | at most 10 cycles | 8 | bench `+test=latency`, bank_signoff 756b96e |
 | Insert to accept or reject | at most 7 cycles | 7 | bench `+test=latency`, bank_signoff 756b96e |
 | Throughput, spread addresses | 4 probes and 4 inserts a cycle (100 %) | 100 % and 100 % | bench `+test=workload`, bank_signoff 756b96e |
 | SLVT share of cells | at most 35 % | bank 2.9 %, top 2.9 % (placed) | bank_signoff 756b96e; top_place bd34ca7 |
-| Partition utilization | 54 % | 58.0 % (missed) | bank_signoff 756b96e |
+| Partition utilization | 54 % | 58.0 % at 756b96e; 54.3 % after the outline was resized (grid run outside the table, sign-off placement and IR checks only) | bank_signoff 756b96e |
 | Channel between north and south banks | at most 12 um | 10.8 um | top_place bd34ca7 |
-| Static IR drop, bank share | at most 0.5 % | 0.86 % VDD, 0.85 % VSS (missed, estimate) | bank_signoff 756b96e |
+| Static IR drop, bank share | at most 0.5 % | 0.86 % VDD at 756b96e; 0.21 % VDD, 0.14 % VSS with the strengthened grid (estimate, sign-off ir check only) | bank_signoff 756b96e; grid commit after 0858306 |
 | Static IR drop, top share | at most 2.5 % | not run | |
 | Bank cells | about 20,000 and 8 SRAMs | 21,583 at synthesis | bank_signoff 756b96e |
 | Top cells | about 13,000 | 9,893 at synthesis, bank as black box | top_place bd34ca7 |
-| Die outline | about 1.5 times as wide as tall | 282.96 x 187.92 um (53,174 um2); bank 116.64 x 86.40 um | floorplan of bd34ca7 |
+| Die outline | about 1.5 times as wide as tall | 294.19 x 192.24 um (56,555 um2); bank 122.26 x 88.56 um | floorplan of the grid commit |
 
 Power and IR figures rest on the SRAM's typical-only view and are
 estimates. Flat timing across both levels has not been run.
@@ -48,9 +48,11 @@ insertion and placement of both levels within the slack target; the bank's
 first routed layout, GDS and whole sign-off run.
 
 Open, each listed with its figure in [signoff/pending](signoff/pending):
-mutant scores of the bench, the bank's IR drop and utilization, the top's
-clock tree, routing and sign-off, flat timing, the project's own sign-off
-scripts, and RTL freeze.
+the top's mutant score (25 of 30, one short of the bar; the bank meets both
+bars), the top's clock tree and routing (a trial route misses setup by
+505 ps, see runs/top_route_trial.rst), the top's sign-off, flat timing, the
+early clock branch of the core outputs, the project's own sign-off scripts,
+a whole bank sign-off run on the new outline, and RTL freeze.
 
 ## Using it
 
