@@ -81,9 +81,20 @@ every figure that touches an SRAM is an estimate.
      - 0
      - 0 (router)
      - 282.96 x 187.92 um
+   * - `bank_grid`_
+     - 854df6f
+     - bank
+     - routed, partial sign-off
+     - +78.2
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - die 122.256 x 88.56 um, 54.3 %
 
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
 .. _top_place: top_place.rst
 .. _bank_signoff: bank_signoff.rst
 .. _top_route_trial: top_route_trial.rst
+.. _bank_grid: bank_grid.rst

@@ -30,11 +30,11 @@ review table is [doc/design_review.rst](doc/design_review.rst).
 | SLVT share of cells | at most 35 % | bank 2.9 %, top 2.9 % (placed) | bank_signoff 756b96e; top_place bd34ca7 |
 | Partition utilization | 54 % | 58.0 % at 756b96e; 54.3 % after the outline was resized (grid run outside the table, sign-off placement and IR checks only) | bank_signoff 756b96e |
 | Channel between north and south banks | at most 12 um | 10.8 um | top_place bd34ca7 |
-| Static IR drop, bank share | at most 0.5 % | 0.86 % VDD at 756b96e; 0.21 % VDD, 0.14 % VSS with the strengthened grid (estimate, sign-off ir check only) | bank_signoff 756b96e; grid commit after 0858306 |
+| Static IR drop, bank share | at most 0.5 % | 0.86 % VDD at 756b96e; 0.21 % VDD, 0.14 % VSS with the strengthened grid (estimate, sign-off ir check only) | bank_signoff 756b96e; bank_grid 854df6f |
 | Static IR drop, top share | at most 2.5 % | not run | |
 | Bank cells | about 20,000 and 8 SRAMs | 21,583 at synthesis | bank_signoff 756b96e |
 | Top cells | about 13,000 | 9,893 at synthesis, bank as black box | top_place bd34ca7 |
-| Die outline | about 1.5 times as wide as tall | 294.19 x 192.24 um (56,555 um2); bank 122.26 x 88.56 um | floorplan of the grid commit |
+| Die outline | about 1.5 times as wide as tall | 294.19 x 192.24 um (56,555 um2); bank 122.26 x 88.56 um | bank_grid 854df6f |
 
 Power and IR figures rest on the SRAM's typical-only view and are
 estimates. Flat timing across both levels has not been run.
