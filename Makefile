@@ -67,7 +67,7 @@ $(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/stamps/synth
 BANK_FLOORPLAN_INPUTS = $(BANK_BUILD)/synth/netlist.v constraints/$(BANK)_func.sdc flow/$(BANK)/config.mk \
   flow/$(BANK)/floorplan.mk flow/scripts/bank_macros.tcl flow/scripts/bank_pins.tcl flow/scripts/bank_pdn.tcl \
   flow/scripts/scan_replace.tcl tools/tools.mk
-TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/netlist.v constraints/$(TOP)_func.sdc flow/$(TOP)/config.mk \
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/netlist.v constraints/$(TOP)_func.sdc constraints/$(TOP)_flow.sdc flow/$(TOP)/config.mk \
   flow/$(TOP)/floorplan.mk flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
   flow/scripts/scan_replace.tcl tools/tools.mk $(BANK_BUILD)/views/$(BANK).lef \
   $(BANK_BUILD)/views/$(BANK)_slow.lib $(BANK_BUILD)/views/$(BANK)_fast.lib
@@ -92,7 +92,7 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/stamps/floorplan
 	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth/netlist.v $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/$(TOP)_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp constraints/$(TOP)_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) floorplan
 	touch $@
 
@@ -139,17 +139,17 @@ $(TOP_BUILD)/$(TOP)_placed.def: $(TOP_BUILD)/place.done flow/scripts/write_def.t
 	@DB_IN=$(TOP_RESULTS)/3_place.odb DEF_OUT=$@ NETLIST_OUT=$(TOP_BUILD)/$(TOP)_placed.v $(PNR_RUN) flow/scripts/write_def.tcl > $(TOP_BUILD)/write_def.log 2>&1
 	@python3 flow/scripts/cell_counts.py $(TOP_BUILD)/$(TOP)_placed.v | tee $(TOP_BUILD)/placed_counts.txt
 
-# Bank abstract, each corner's view in a session of its own
+# Bank abstract from the routed bank, each corner's view in a session of its own
 abstract-bank: $(BANK_BUILD)/views/$(BANK).lef
 
 $(BANK_BUILD)/views/$(BANK).lef $(BANK_BUILD)/views/$(BANK)_slow.lib $(BANK_BUILD)/views/$(BANK)_typical.lib \
     $(BANK_BUILD)/views/$(BANK)_fast.lib &: \
-    $(BANK_BUILD)/$(BANK)_placed.def constraints/$(BANK)_views.sdc constraints/$(BANK)_func.sdc flow/scripts/write_views.tcl
+    $(BANK_BUILD)/$(BANK)_routed.def constraints/$(BANK)_views.sdc constraints/$(BANK)_func.sdc flow/scripts/write_views.tcl
 	@echo "abstract: $(BANK)"
 	@mkdir -p $(BANK_BUILD)/views
-	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) VIEWS_OUT=$(abspath $(BANK_BUILD)/views) VIEWS_SDC=constraints/$(BANK)_views.sdc VIEWS_STAGE=3_place views-slow
-	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) VIEWS_OUT=$(abspath $(BANK_BUILD)/views) VIEWS_SDC=constraints/$(BANK)_views.sdc VIEWS_STAGE=3_place views-typical
-	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) VIEWS_OUT=$(abspath $(BANK_BUILD)/views) VIEWS_SDC=constraints/$(BANK)_views.sdc VIEWS_STAGE=3_place views-fast
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) VIEWS_OUT=$(abspath $(BANK_BUILD)/views) VIEWS_SDC=constraints/$(BANK)_views.sdc VIEWS_STAGE=6_final views-slow
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) VIEWS_OUT=$(abspath $(BANK_BUILD)/views) VIEWS_SDC=constraints/$(BANK)_views.sdc VIEWS_STAGE=6_final views-typical
+	$(call FLOW,$(BANK)) $(call FLOW_KEEP,$(BANK_RESULTS)) VIEWS_OUT=$(abspath $(BANK_BUILD)/views) VIEWS_SDC=constraints/$(BANK)_views.sdc VIEWS_STAGE=6_final views-fast
 
 # Equivalence of the last netlist of the CI flow with the RTL
 equivalence: $(BANK_BUILD)/equivalence/passed
@@ -189,8 +189,8 @@ route-top: $(TOP_BUILD)/$(TOP)_routed.def
 $(BANK_BUILD)/stamps/route: flow/scripts/post_cts.tcl FORCE
 	$(call stamp,flow/scripts/post_cts.tcl)
 
-$(TOP_BUILD)/stamps/route: flow/scripts/post_cts.tcl FORCE
-	$(call stamp,flow/scripts/post_cts.tcl)
+$(TOP_BUILD)/stamps/route: flow/scripts/post_cts.tcl constraints/$(TOP)_flow.sdc FORCE
+	$(call stamp,flow/scripts/post_cts.tcl constraints/$(TOP)_flow.sdc)
 
 $(BANK_BUILD)/route.done: $(BANK_BUILD)/place.done $(BANK_BUILD)/stamps/route
 	@echo "clock tree and routing: $(BANK)"

@@ -6,9 +6,9 @@ export PLATFORM = asap7
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
-export SDC_FILE = constraints/shakuhachi_func.sdc
+export SDC_FILE = constraints/shakuhachi_flow.sdc
 
-# Bank abstract, from the placed bank, a timing view for each corner
+# Bank abstract, from the routed bank, a timing view for each corner
 BANK_VIEWS = $(WORK_HOME)/../shakuhachi_bank/views
 
 # Libraries, both corners
@@ -46,7 +46,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree, with timing repaired against the port budgets that follow it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-export TIMING_SDC = constraints/shakuhachi_func.sdc
+export TIMING_SDC = constraints/shakuhachi_flow.sdc
 export HOLD_SLACK_MARGIN = 15
 
 # Reports
