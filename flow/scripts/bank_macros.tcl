@@ -30,8 +30,11 @@ set pair_bottom [expr {$core_bottom + ($core_top - $core_bottom - 2 * $sram_heig
 
 # Stack the north way a whole number of M4 tracks above the south one, so that both keep their
 # pins on track. The SRAM is 28 um tall, which is not a multiple of the 0.048 um track pitch.
+# Leave four tracks between them, because both SRAMs block M4 up to their edges and a smaller
+# gap breaks the M4 spacing rule between the two blockages.
 set track 0.048
-set stack_pitch [expr {ceil($sram_height / $track - 1e-6) * $track}]
+set stack_gap [expr {4 * $track}]
+set stack_pitch [expr {ceil(($sram_height + $stack_gap) / $track - 1e-6) * $track}]
 
 # Place four columns of two against the east edge, pins facing west
 set site 0.054
