@@ -215,11 +215,15 @@ $(TOP_BUILD)/$(TOP)_routed.def: $(TOP_BUILD)/route.done flow/scripts/write_def.t
 # Whole sign-off after the flow, one level at a time
 signoff: signoff-bank signoff-top
 
-signoff-bank: $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v
-	signoff run -j $(THREADS) signoff/$(BANK).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(BANK)
+SIGNOFF_FLAGS ?= --record
 
+signoff-bank: $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v $(BANK_BUILD)/views/$(BANK).lef
+	signoff run -j $(THREADS) signoff/$(BANK).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(BANK)
+
+# The bump model follows the top's M9 straps, so check it against the routed top first
 signoff-top: signoff-bank $(TOP_BUILD)/$(TOP)_routed.def $(TOP_BUILD)/synth/netlist.v
-	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
+	python3 flow/bumps.py --def $(TOP_RESULTS)/6_final.def --check signoff/$(TOP)_bumps.toml
+	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
 versions:
 	@$(TOOL_VERSIONS)

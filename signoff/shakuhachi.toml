@@ -1,6 +1,6 @@
 # Checker top level sign-off
 
-include = "signoff/shakuhachi.limits.toml"
+include = ["signoff/shakuhachi.limits.toml", "signoff/shakuhachi_bumps.toml"]
 design = "designs/shakuhachi.json"
 
 # Build folder and layout stage, which a trial run may point elsewhere
