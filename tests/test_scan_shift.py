@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+"""Scan shift check tests"""
+
+import os
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "scan_shift.py"
+CASES = ROOT / "tests" / "scan_shift"
+
+
+def simulator_command():
+    """The simulator command as the make include defines it."""
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/sim.mk", "--eval",
+                             "print-sim-run: ; @echo '$(SIM_RUN)'", "print-sim-run"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0 and "{top}" in result.stdout, result.stderr
+    return result.stdout.strip()
+
+
+def cell_models():
+    assert os.environ.get("FLOW_HOME"), "FLOW_HOME is not set, so the kit's cell models can't be found"
+    return str(Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "verilog" / "stdcell")
+
+
+def run_check(netlists, plans, top="tiny_bank", clocks=("clk",), extra=()):
+    with tempfile.TemporaryDirectory() as folder:
+        command = [sys.executable, str(CHECK), "--top", top, "--cell-models", cell_models(),
+                   "--simulator", simulator_command(), "--work", folder, "--bits", "20",
+                   "--hold", "scan_en=1", "--hold", "test_mode=1", "--synchronizer", "*.meta*", *extra]
+        command += [argument for netlist in netlists for argument in ("--netlist", str(CASES / netlist))]
+        command += [argument for module, plan in plans for argument in ("--expect", f"{module}={CASES / plan}")]
+        command += [argument for clock in clocks for argument in ("--clock", clock)]
+        result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    print(result.stdout, end="")
+    print(result.stderr, end="", file=sys.stderr)
+    return result
+
+
+BANK_PLAN = [("tiny_bank", "bank_plan.log")]
+TOP_PLANS = [("tiny_bank", "bank_plan.log"), ("tiny_top", "top_plan.log")]
+TOP_CLOCKS = ("clk", "ring_clk:2.5")
+TOP_HOLDS = ("--hold", "rst_n=1", "--hold", "ring_rst_n=1")
+
+
+def test_good_bank_passes():
+    print("test: a partition with two good chains passes")
+    result = run_check(["bank.v"], BANK_PLAN)
+    assert result.returncode == 0
+    assert "PASS shift through every chain: 2 chains" in result.stdout
+
+
+def test_good_top_passes():
+    print("test: a top with two partitions and a chain on a second clock passes")
+    result = run_check(["top.v", "bank.v"], TOP_PLANS, top="tiny_top", clocks=TOP_CLOCKS, extra=TOP_HOLDS)
+    assert result.returncode == 0
+    assert "PASS chain totals: 17 flops in 5 chains, 17 expected" in result.stdout
+    assert "PASS shift through every chain: 5 chains" in result.stdout
+
+
+def test_broken_chain_fails():
+    print("test: a chain cut between two flops fails")
+    result = run_check(["broken.v"], BANK_PLAN)
+    assert result.returncode == 1
+    assert "FAIL tiny_bank chains connected: 1 of 2; broken: 0 (after f1$_DFF_P_, 0 scan targets)" in result.stdout
+    assert "not on a chain: f2$_DFF_P_" in result.stdout
+
+
+def test_miscounted_chain_fails():
+    print("test: a chain shorter than its plan fails")
+    result = run_check(["bank.v"], [("tiny_bank", "short_plan.log")])
+    assert result.returncode == 1
+    assert "FAIL tiny_bank chain lengths: 1 has 4 own flops, 5 expected" in result.stdout
+
+
+def test_wrong_polarity_fails():
+    print("test: a chain with one inverter fails")
+    result = run_check(["inverted.v"], BANK_PLAN)
+    assert result.returncode == 1
+    assert "FAIL tiny_bank chain polarity: 1 has 1 inverters besides its flops" in result.stdout
+
+
+def test_unknown_output_fails():
+    print("test: a chain behind a closed clock gate gives X and fails")
+    result = run_check(["closed_gate.v"], BANK_PLAN)
+    assert result.returncode == 1
+    assert "X at scan_out[0]" in result.stdout and "X at scan_out[1]" in result.stdout
+
+
+def test_scan_enable_tied_low_fails():
+    print("test: a flop whose scan enable is tied low spoils the shifted data")
+    result = run_check(["no_enable.v"], BANK_PLAN)
+    assert result.returncode == 1
+    assert "FAIL shift through every chain: 0:" in result.stdout
+
+
+def test_synchronizer_end_fails():
+    print("test: a chain ending on a synchronizer's first stage fails")
+    result = run_check(["sync_end.v", "bank.v"], TOP_PLANS, top="tiny_top", clocks=TOP_CLOCKS, extra=TOP_HOLDS)
+    assert result.returncode == 1
+    assert "FAIL tiny_top chain ends: 4 ends on \\u_sync.meta$_DFF_P_" in result.stdout
+
+
+def test_unparsed_line_fails():
+    print("test: a netlist with a behavioral statement fails")
+    result = run_check(["unparsed.v"], BANK_PLAN)
+    assert result.returncode == 1
+    assert "unparsed.v:40: unparsed text" in result.stdout
+
+
+def test_missing_netlist_fails():
+    print("test: a missing netlist fails")
+    result = run_check(["none.v"], BANK_PLAN)
+    assert result.returncode == 1
+    assert "FAIL scan shift: netlist" in result.stdout and "is missing" in result.stdout
+
+
+if __name__ == "__main__":
+    for test in (test_good_bank_passes, test_good_top_passes, test_broken_chain_fails, test_miscounted_chain_fails,
+                 test_wrong_polarity_fails, test_unknown_output_fails, test_scan_enable_tied_low_fails,
+                 test_synchronizer_end_fails, test_unparsed_line_fails, test_missing_netlist_fails):
+        test()
+    print("test_scan_shift: all passed")
