@@ -5,18 +5,16 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
 
 BANK_MASTER = "shakuhachi_bank"
 BANK_LAYER = "M6"
 TOP_LAYER = "M7"
-TARGET_UTILIZATION = 54.0
-UTILIZATION_TOLERANCE = 4.0
 SRAM_CHANNEL = (5.0, 7.0)
-BANK_CHANNEL_MAX = 12.0
 CHAIN_LENGTH_MAX = 500
-BANK_CHAINS = 10
-TOP_CHAINS = 8
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -45,9 +43,10 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "class": None}
+                masters[name] = {"size": None, "class": None, "kind": None}
             elif name and words[0] == "CLASS":
                 masters[name]["class"] = words[1]
+                masters[name]["kind"] = " ".join(words[1:])
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -154,9 +153,13 @@ def read_settings(paths):
 
 # Scan chains traced through a netlist
 
-def netlist_chains(path, sequential_pin="SI"):
-    text = Path(path).read_text()
-    text = re.sub(r"//.*", "", text)
+OUTPUT_PINS = ("Y", "Q", "QN", "CON", "SN", "H", "L")
+KIT_CELL = re.compile(r"_ASAP7_75t_\w+$")
+
+
+def read_connections(path):
+    """Loads of each net and outputs of each instance; a bus on a pin is split into its bits."""
+    text = re.sub(r"//.*", "", Path(path).read_text())
     loads = {}
     drivers = {}
     instances = re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
@@ -164,36 +167,86 @@ def netlist_chains(path, sequential_pin="SI"):
         master, name, body = instance.groups()
         if master in ("module", "input", "output", "wire", "assign", "endmodule"):
             continue
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w\[\].]+)\s*\)", body):
-            net = net.strip()
-            if pin in ("Y", "Q", "QN", "CON", "SN", "H", "L"):
-                drivers[name] = drivers.get(name, {})
-                drivers[name][pin] = net
-            else:
-                loads.setdefault(net, []).append((name, master, pin))
-    ports_out = set(re.findall(r"output\s+(?:\[\d+:\d+\]\s+)?scan_out", text))
-    chains = []
+        for pin, value in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)", body):
+            nets = [net.strip() for net in value.strip().strip("{}").split(",")]
+            for position, net in enumerate(nets):
+                bit = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - position}]"
+                if pin in OUTPUT_PINS and KIT_CELL.search(master):
+                    drivers.setdefault(name, {})[pin] = net
+                else:
+                    loads.setdefault(net, []).append((name, master, bit))
+    return loads, drivers
+
+
+def next_in_chain(net, loads, drivers, sequential_pin):
+    """The first scan input behind a net, searched through buffers and inverters, which also feed other logic."""
+    frontier = [net]
+    seen = {net}
+    while frontier:
+        reached = []
+        for current in frontier:
+            for name, master, pin in loads.get(current, []):
+                if pin == sequential_pin:
+                    return "flop", name
+                if not KIT_CELL.search(master) and pin.startswith("scan_in"):
+                    return "partition", f"{name}/{pin}"
+                output = drivers.get(name, {}).get("Y")
+                if re.match(r"(BUF|INV|HB)", master) and pin == "A" and output and output not in seen:
+                    seen.add(output)
+                    reached.append(output)
+        frontier = reached
+    return None, None
+
+
+def netlist_chains(path, sequential_pin="SI"):
+    """Each scan_in port with the flops of its chain, or the partition pin that it reaches first."""
+    loads, drivers = read_connections(path)
+    chains = {}
     for index in range(1000):
         net = f"scan_in[{index}]"
         if net not in loads:
-            break
+            continue
         length = 0
-        seen = set()
-        while net and net not in seen:
-            seen.add(net)
-            following = None
-            for name, master, pin in loads.get(net, []):
-                if pin == sequential_pin:
-                    length += 1
-                    following = drivers.get(name, {}).get("QN") or drivers.get(name, {}).get("Q")
-                    break
-                if re.match(r"(BUF|INV|HB)", master) and pin == "A":
-                    following = drivers.get(name, {}).get("Y")
-            net = following
-            if net and net.startswith("scan_out"):
+        partition = None
+        visited = set()
+        while net:
+            kind, found = next_in_chain(net, loads, drivers, sequential_pin)
+            if kind == "partition":
+                partition = found
                 break
-        chains.append(length)
-    return chains if ports_out or chains else []
+            if kind != "flop" or found in visited:
+                break
+            visited.add(found)
+            length += 1
+            net = drivers.get(found, {}).get("QN") or drivers.get(found, {}).get("Q")
+        chains[index] = {"flops": length, "partition": partition}
+    return chains
+
+
+def planned_chains(settings):
+    """Chain indices of SCAN_CHAINS, such as 'clk:40-46 ring_clk:47'."""
+    value = settings.get("SCAN_CHAINS")
+    if not value:
+        raise ValueError("SCAN_CHAINS is not set in the settings")
+    indices = set()
+    for group in value.split():
+        clock, _, spans = group.partition(":")
+        if not clock or not spans:
+            raise ValueError(f"SCAN_CHAINS item {group!r} is not CLOCK:FIRST-LAST")
+        for item in spans.split(","):
+            first, _, last = item.partition("-")
+            indices.update(range(int(first), int(last or first) + 1))
+    return value, indices
+
+
+def ranges(indices):
+    spans = []
+    for index in sorted(indices):
+        if spans and index == spans[-1][1] + 1:
+            spans[-1][1] = index
+        else:
+            spans.append([index, index])
+    return ", ".join(f"{a}" if a == b else f"{a} to {b}" for a, b in spans) or "none"
 
 
 # Checks shared by both levels
@@ -207,24 +260,41 @@ def check_layers(report, settings, design, level):
     report.check("signal wires", not above, f"signal wiring above {expected}: {', '.join(above) or 'none'}")
 
 
-def check_scan(report, design, netlist, chains_expected, unstitched):
-    chains = design["scanchains"]
-    source = "DEF SCANCHAINS"
-    if chains is None and netlist:
-        chains = netlist_chains(netlist)
-        source = f"netlist {netlist}"
-    if chains is None or (not chains and not netlist):
+def check_scan(report, design, netlist, settings, unstitched):
+    if design["scanchains"] is None and not netlist:
         if unstitched:
             print("SKIP scan chains: not stitched in this design (--unstitched), chain count and length unchecked",
                   flush=True)
             return
         report.check("scan chains", False, "no SCANCHAINS section and no netlist to trace")
         return
-    report.check("scan chain count", len(chains) == chains_expected,
-                 f"{len(chains)} chains from {source}, {chains_expected} planned")
-    longest = max(chains) if chains else 0
-    report.check("scan chain length", 0 < longest <= CHAIN_LENGTH_MAX and min(chains) > 0,
-                 f"{min(chains) if chains else 0} to {longest} flops a chain, at most {CHAIN_LENGTH_MAX}")
+    setting, planned = planned_chains(settings)
+
+    # A DEF lists the design's own chains alone
+    if design["scanchains"] is not None:
+        lengths = design["scanchains"]
+        report.check("scan chain count", len(lengths) == len(planned),
+                     f"{len(lengths)} chains from DEF SCANCHAINS, {len(planned)} planned by SCAN_CHAINS {setting}")
+    else:
+        chains = netlist_chains(netlist)
+        own = {index for index, chain in chains.items() if not chain["partition"]}
+        passed = {index: chain["partition"] for index, chain in chains.items() if chain["partition"]}
+        report.check("scan chain count", own == planned,
+                     f"{len(own)} own chains ({ranges(own)}) from netlist {netlist}, {len(planned)} planned "
+                     f"({ranges(planned)}) by SCAN_CHAINS {setting}")
+        if passed:
+            by_instance = {}
+            for index, pin in passed.items():
+                by_instance.setdefault(pin.split("/")[0], set()).add(index)
+            stray = sorted(set(passed) & planned)
+            report.check("partition scan chains", not stray,
+                         f"{len(passed)} scan_in ports reach a partition first: "
+                         + ", ".join(f"{name} {ranges(found)}" for name, found in sorted(by_instance.items()))
+                         + f"; planned as own: {ranges(stray)}")
+        lengths = [chains[index]["flops"] for index in sorted(own)]
+    longest = max(lengths) if lengths else 0
+    report.check("scan chain length", 0 < longest <= CHAIN_LENGTH_MAX and min(lengths) > 0,
+                 f"{min(lengths) if lengths else 0} to {longest} flops a chain, at most {CHAIN_LENGTH_MAX}")
 
 
 def box(component, masters, dbu_round=3):
@@ -241,7 +311,7 @@ def overlaps(first, second):
 
 # Bank
 
-def check_bank(report, design, masters):
+def check_bank(report, design, masters, limits):
     die = design["die"]
     if not design["rows"]:
         report.check("rows", False, "the DEF has no rows")
@@ -250,19 +320,29 @@ def check_bank(report, design, masters):
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # Utilization
+    # Utilization as the flow reports it: cells, taps and macros over the core, fill and decap left out
     unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in masters})
     if unknown:
         report.check("utilization", False, f"no LEF size for {', '.join(unknown[:5])}")
         return
-    area = 0.0
+    areas = {"cells": 0.0, "macros": 0.0, "fill": 0.0}
     for component in design["components"].values():
-        width, height = masters[component["master"]]["size"]
-        area += width * height
-    utilization = 100.0 * area / core_area
-    report.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f} % of {core_area:.0f} um2, target {TARGET_UTILIZATION:.0f} "
-                 f"+/- {UTILIZATION_TOLERANCE:.0f}")
+        master = masters[component["master"]]
+        width, height = master["size"]
+        if master["kind"] == "CORE SPACER":
+            areas["fill"] += width * height
+        elif master["class"] == "BLOCK":
+            areas["macros"] += width * height
+        else:
+            areas["cells"] += width * height
+    target = limits["utilization"]["target_pct"]
+    tolerance = limits["utilization"]["tolerance_pct"]
+    utilization = 100.0 * (areas["cells"] + areas["macros"]) / core_area
+    print(f"INFO core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um = {core_area:.1f} um2, "
+          f"cells and taps {areas['cells']:.1f} um2, macros {areas['macros']:.1f} um2, "
+          f"fill and decap {areas['fill']:.1f} um2 (not counted)", flush=True)
+    report.check("utilization", abs(utilization - target) <= tolerance,
+                 f"{utilization:.1f} % (cells, taps and macros over the core), target {target:g} +/- {tolerance:g}")
 
     # SRAM placement
     srams = {name: c for name, c in design["components"].items() if masters[c["master"]]["class"] == "BLOCK"}
@@ -336,7 +416,7 @@ def check_bank(report, design, masters):
 
 # Top
 
-def check_top(report, design, masters):
+def check_top(report, design, masters, settings, limits):
     die = design["die"]
     banks = {name: c for name, c in design["components"].items() if c["master"] == BANK_MASTER}
     report.check("bank count", len(banks) == 4, f"{len(banks)} instances of {BANK_MASTER}")
@@ -361,17 +441,32 @@ def check_top(report, design, masters):
     clashes = [f"{a}/{b}" for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
     report.check("banks overlap", not clashes, f"{', '.join(clashes) or 'none'}")
 
-    # Channels and spine
+    # Channels between north and south banks, and the spine between west and east banks
     west = [b for b in boxes.values() if b[0] < centre_x]
     east = [b for b in boxes.values() if b[0] > centre_x]
-    gaps = []
-    for side in (west, east):
+    channel_max = limits["channels"]["north_south_max_um"]
+    gaps = {}
+    for label, side in (("west", west), ("east", east)):
         north = [b for b in side if b[1] > centre_y]
         south = [b for b in side if b[1] < centre_y]
         if len(north) == 1 and len(south) == 1:
-            gaps.append(round(north[0][1] - south[0][3], 3))
-    report.check("bank channels", len(gaps) == 2 and all(0 < g <= BANK_CHANNEL_MAX for g in gaps),
-                 f"{gaps} um between north and south banks, at most {BANK_CHANNEL_MAX}")
+            gaps[label] = round(north[0][1] - south[0][3], 3)
+    planned = settings.get("BANK_CHANNEL")
+    report.check("bank channels", len(gaps) == 2 and all(0 < g <= channel_max for g in gaps.values())
+                 and (planned is None or all(abs(g - float(planned)) < 0.002 for g in gaps.values())),
+                 ", ".join(f"{label} {gap:.3f} um" for label, gap in gaps.items())
+                 + f" between north and south banks, at most {channel_max:g}, planned {planned or 'not set'}")
+    widths = {}
+    for label, row in (("north", lambda b: b[1] > centre_y), ("south", lambda b: b[1] < centre_y)):
+        left = [b for b in west if row(b)]
+        right = [b for b in east if row(b)]
+        if len(left) == 1 and len(right) == 1:
+            widths[label] = round(right[0][0] - left[0][2], 3)
+    planned = settings.get("SPINE_WIDTH")
+    report.check("spine width", len(widths) == 2 and planned is not None
+                 and all(abs(width - float(planned)) < 0.002 for width in widths.values()),
+                 ", ".join(f"{label} {width:.3f} um" for label, width in widths.items())
+                 + f" between west and east banks, SPINE_WIDTH {planned or 'not set'}")
     spine = (max(b[2] for b in west), min(b[0] for b in east)) if west and east else (centre_x, centre_x)
     channel = (max(b[3] for b in boxes.values() if b[1] < centre_y),
                min(b[1] for b in boxes.values() if b[1] > centre_y))
@@ -419,6 +514,8 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="extra LEFs, such as the bank abstract")
     parser.add_argument("--netlist", help="netlist to trace scan chains in when the DEF has none")
     parser.add_argument("--unstitched", action="store_true", help="scan chains are not stitched yet")
+    parser.add_argument("--limits", default=str(ROOT / "scripts" / "static_limits.toml"),
+                        help="utilization and channel limits")
     args = parser.parse_args()
 
     report = Report()
@@ -430,6 +527,10 @@ def main():
         masters = read_lefs(lefs)
         design = read_def(args.def_file)
         settings = read_settings(args.settings)
+        limits = tomllib.loads(Path(args.limits).read_text())
+        unexplained = [name for name in ("utilization", "channels") if not limits[name].get("reason")]
+        if unexplained:
+            raise ValueError(f"{args.limits}: no reason for {', '.join(unexplained)}")
         print(f"INFO die {design['die'][2] - design['die'][0]:.3f} x {design['die'][3] - design['die'][1]:.3f} um, "
               f"{len(design['components'])} components, {len(design['pins'])} pins", flush=True)
         die_setting = settings.get("DIE_AREA")
@@ -438,13 +539,12 @@ def main():
             report.check("outline", all(abs(a - b) < 0.002 for a, b in zip(planned, design["die"])),
                          f"DIEAREA {' '.join(f'{v:.3f}' for v in design['die'])}, DIE_AREA {die_setting}")
         if args.level == "bank":
-            check_bank(report, design, masters)
+            check_bank(report, design, masters, limits)
         else:
-            check_top(report, design, masters)
+            check_top(report, design, masters, settings, limits)
         check_layers(report, settings, design, args.level)
-        check_scan(report, design, args.netlist, BANK_CHAINS if args.level == "bank" else TOP_CHAINS,
-                   args.unstitched)
-    except (OSError, ValueError, KeyError, IndexError, TypeError, ZeroDivisionError) as error:
+        check_scan(report, design, args.netlist, settings, args.unstitched)
+    except (OSError, ValueError, KeyError, IndexError, TypeError, ZeroDivisionError, tomllib.TOMLDecodeError) as error:
         report.check("check ran", False, f"{type(error).__name__}: {error}")
     print(f"{report.passed} passed, {report.failed} failed", flush=True)
     return 1 if report.failed or report.passed == 0 else 0

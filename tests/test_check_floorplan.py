@@ -9,6 +9,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_floorplan.py"
 CASES = ROOT / "tests" / "cases"
+STATIC = ROOT / "tests" / "static_checks"
+BANK_SETTINGS = [str(CASES / "floorplan_bank_good.mk"), str(STATIC / "bank_scan.mk")]
+TOP_ARGS = ["--level", "top", "--settings", str(STATIC / "top_settings.mk"), "--lef", str(STATIC / "bank_outline.lef")]
 
 # Planned bank outline (um)
 DIE = (100.656, 77.76)
@@ -42,7 +45,7 @@ def chain_netlist(path, chains, length):
     path.write_text("\n".join(lines) + "\n")
 
 
-def good_bank_def(path, scanchains=True):
+def good_bank_def(path, scanchains=True, utilization=0.54, spacers=0):
     """A bank as planned: 54 % utilization, SRAM columns at the east edge, pins west, 10 chains of 400."""
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN shakuhachi_bank ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {round(DIE[0] * 1000)} {round(DIE[1] * 1000)} ) ;"]
@@ -66,9 +69,14 @@ def good_bank_def(path, scanchains=True):
             components.append(f"- way{2 * column + level} fakeregfile_64x64 + FIXED ( {round(x * 1000)} "
                               f"{round(y * 1000)} ) N + HALO 540 540 540 540 ;")
     core_area = (CORE[2] - CORE[0]) * (CORE[3] - CORE[1])
-    flops = round((0.54 * core_area - 8 * SRAM[0] * SRAM[1]) / (1.08 * 0.27))
+    flops = round((utilization * core_area - 8 * SRAM[0] * SRAM[1]) / (1.08 * 0.27))
     for index in range(flops):
         components.append(f"- flop{index} DFFHQNx1_ASAP7_75t_R + PLACED ( 2160 2160 ) N ;")
+
+    # Fill and decap, as a routed DEF holds them
+    for index in range(spacers):
+        master = "DECAPx10_ASAP7_75t_R" if index % 2 else "FILLER_ASAP7_75t_R"
+        components.append(f"- spacer{index} {master} + PLACED ( 2160 2430 ) N ;")
     lines.append(f"COMPONENTS {len(components)} ;")
     lines += components
     lines.append("END COMPONENTS")
@@ -105,7 +113,7 @@ def test_good_bank_passes():
         def_file = Path(folder) / "bank.def"
         flops = good_bank_def(def_file)
         print(f"test: wrote {def_file.name} with {flops} flops")
-        result = run_check(def_file, "--level", "bank", "--settings", str(CASES / "floorplan_bank_good.mk"))
+        result = run_check(def_file, "--level", "bank", "--settings", *BANK_SETTINGS)
     assert result.returncode == 0
     assert " 0 failed" in result.stdout
 
@@ -117,10 +125,10 @@ def test_netlist_chains():
         netlist = Path(folder) / "bank.v"
         good_bank_def(def_file, scanchains=False)
         chain_netlist(netlist, 10, 3)
-        result = run_check(def_file, "--level", "bank", "--settings", str(CASES / "floorplan_bank_good.mk"),
+        result = run_check(def_file, "--level", "bank", "--settings", *BANK_SETTINGS,
                            "--netlist", str(netlist))
     assert result.returncode == 0
-    assert "PASS scan chain count: 10 chains from netlist" in result.stdout
+    assert "PASS scan chain count: 10 own chains (0 to 9) from netlist" in result.stdout
     assert "PASS scan chain length: 3 to 3 flops" in result.stdout
 
 
@@ -149,13 +157,79 @@ def test_bad_top_fails():
 def test_missing_file_fails():
     print("test: a missing DEF fails")
     result = run_check(CASES / "floorplan_none.def", "--level", "bank",
-                       "--settings", str(CASES / "floorplan_bank_good.mk"))
+                       "--settings", *BANK_SETTINGS)
     assert result.returncode == 1
     assert "FAIL check ran:" in result.stdout
 
 
+def test_fill_not_counted():
+    print("test: fill and decap in a routed bank leave the utilization at 54 %")
+    with tempfile.TemporaryDirectory() as folder:
+        def_file = Path(folder) / "bank.def"
+        good_bank_def(def_file, spacers=4000)
+        result = run_check(def_file, "--level", "bank", "--settings", *BANK_SETTINGS)
+    assert result.returncode == 0
+    assert "PASS utilization: 54.0 %" in result.stdout
+
+
+def test_utilization_outside_fails():
+    print("test: a bank at 57 % is outside 54 +/- 2")
+    with tempfile.TemporaryDirectory() as folder:
+        def_file = Path(folder) / "bank.def"
+        good_bank_def(def_file, utilization=0.57)
+        result = run_check(def_file, "--level", "bank", "--settings", *BANK_SETTINGS)
+    assert result.returncode == 1
+    assert "FAIL utilization: 57.0 %" in result.stdout
+
+
+def test_good_top_passes():
+    print("test: a top as planned passes, with its own chains counted apart from the banks' chains")
+    result = run_check(STATIC / "top_good.def", *TOP_ARGS, "--netlist", str(STATIC / "top_chains.v"))
+    assert result.returncode == 0
+    assert "PASS bank channels: west 10.800 um, east 10.800 um" in result.stdout
+    assert "PASS spine width: north 45.360 um, south 45.360 um" in result.stdout
+    assert "PASS scan chain count: 2 own chains (2 to 3)" in result.stdout
+    assert "PASS partition scan chains: 2 scan_in ports reach a partition first: u_bank0 0 to 1" in result.stdout
+    assert "PASS scan chain length: 1 to 2 flops" in result.stdout
+
+
+def test_wide_channel_fails():
+    print("test: a 12.8 um channel between north and south banks fails")
+    result = run_check(STATIC / "top_wide_channel.def", *TOP_ARGS, "--netlist", str(STATIC / "top_chains.v"))
+    assert result.returncode == 1
+    assert "FAIL bank channels: west 12.800 um, east 12.800 um" in result.stdout
+    assert "1 failed" in result.stdout
+
+
+def test_unstitched_chain_fails():
+    print("test: a top whose ring chain is not stitched fails the chain count")
+    result = run_check(STATIC / "top_good.def", *TOP_ARGS, "--netlist", str(STATIC / "top_chains_broken.v"))
+    assert result.returncode == 1
+    assert "FAIL scan chain count: 1 own chains (2)" in result.stdout
+
+
+def test_missing_chain_plan_fails():
+    print("test: settings without SCAN_CHAINS fail")
+    with tempfile.TemporaryDirectory() as folder:
+        def_file = Path(folder) / "bank.def"
+        good_bank_def(def_file)
+        result = run_check(def_file, "--level", "bank", "--settings", str(CASES / "floorplan_bank_good.mk"))
+    assert result.returncode == 1
+    assert "SCAN_CHAINS is not set" in result.stdout
+
+
+TESTS = (test_good_bank_passes, test_netlist_chains, test_bad_bank_fails, test_bad_top_fails, test_missing_file_fails,
+         test_fill_not_counted, test_utilization_outside_fails, test_good_top_passes, test_wide_channel_fails,
+         test_unstitched_chain_fails, test_missing_chain_plan_fails)
+
+
 if __name__ == "__main__":
-    for test in (test_good_bank_passes, test_netlist_chains, test_bad_bank_fails, test_bad_top_fails,
-                 test_missing_file_fails):
-        test()
-    print("test_check_floorplan: all passed")
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print(f"test: {test.__name__} failed {error}")
+    print(f"{len(TESTS) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
