@@ -175,12 +175,23 @@ test:
 	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-test
 	python3 tests/test_reference.py
 	python3 tests/test_check_floorplan.py
+	python3 tests/test_static_checks.py
+	python3 tests/test_scan_shift.py
+	python3 tests/test_four_state.py
 
 ci: test synth-bank place-bank check-floorplan equivalence synth-top early
 
 # Models and benches of their own
 -include model/model.mk
 -include tb/bench.mk
+
+# The project's own checks of the routed levels
+include tools/sim.mk
+include scripts/simulation_checks.mk
+include scripts/static_checks.mk
+
+.PHONY: checks
+checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks
 
 # Clock tree, routing and the final database
 route-bank: $(BANK_BUILD)/$(BANK)_routed.def
@@ -214,6 +225,7 @@ $(TOP_BUILD)/$(TOP)_routed.def: $(TOP_BUILD)/route.done flow/scripts/write_def.t
 
 # Whole sign-off after the flow, one level at a time
 signoff: signoff-bank signoff-top
+	$(MAKE) --no-print-directory checks
 
 SIGNOFF_FLAGS ?= --record
 
