@@ -178,6 +178,7 @@ test:
 	python3 tests/test_static_checks.py
 	python3 tests/test_scan_shift.py
 	python3 tests/test_four_state.py
+	python3 tests/test_flat_timing.py
 
 ci: test synth-bank place-bank check-floorplan equivalence synth-top early
 
@@ -189,9 +190,10 @@ ci: test synth-bank place-bank check-floorplan equivalence synth-top early
 include tools/sim.mk
 include scripts/simulation_checks.mk
 include scripts/static_checks.mk
+include scripts/flat_timing.mk
 
 .PHONY: checks
-checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks
+checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing
 
 # Clock tree, routing and the final database
 route-bank: $(BANK_BUILD)/$(BANK)_routed.def
@@ -232,8 +234,12 @@ SIGNOFF_FLAGS ?= --record
 signoff-bank: $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v $(BANK_BUILD)/views/$(BANK).lef
 	signoff run -j $(THREADS) signoff/$(BANK).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(BANK)
 
+# The top reads the bank's power from the bank's own sign-off report
+$(BUILD)/signoff/$(BANK)/report.json:
+	$(MAKE) --no-print-directory signoff-bank
+
 # The bump model follows the top's M9 straps, so check it against the routed top first
-signoff-top: signoff-bank $(TOP_BUILD)/$(TOP)_routed.def $(TOP_BUILD)/synth/netlist.v
+signoff-top: $(BUILD)/signoff/$(BANK)/report.json $(TOP_BUILD)/$(TOP)_routed.def $(TOP_BUILD)/synth/netlist.v
 	python3 flow/bumps.py --def $(TOP_RESULTS)/6_final.def --check signoff/$(TOP)_bumps.toml
 	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
