@@ -43,7 +43,13 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree, with timing repaired against the port budgets that follow it
+# Clock tree
+# Bound the skew, counted with each bank pin's own tree latency from the views.
+# Without the bound the south banks' pins were clocked 38 ps before the north
+# banks', and their registers ran up to 59 ps ahead of the spine's.
+export CTS_ARGS = -max_skew 25
+
+# Timing repair against the port budgets that follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export TIMING_SDC = constraints/shakuhachi_flow.sdc

@@ -40,7 +40,13 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree, with timing repaired against the port budgets that follow it
+# Clock tree
+# Bound the skew, because the tree builder otherwise spends skew on timing, and the
+# top balances its tree against this tree's latency as the views give it. With the
+# bound the SRAM clock pins stay on the register tree and hold improves at FF.
+export CTS_ARGS = -max_skew 25
+
+# Timing repair against the port budgets that follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export TIMING_SDC = constraints/shakuhachi_bank_func.sdc
