@@ -304,19 +304,31 @@ nothing behind.
 Clocks, resets and test
 -----------------------
 
-``clk`` enters at the south end of the spine. The top-level clock tree
-balances the spine's flops against the clock pin latency that the bank's
-timing views give. ``ring_clk`` is asynchronous to ``clk``. There are two
-modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with
-``scan_en`` and ``test_mode`` high.
+``clk`` enters at the south end of the spine. ``ring_clk`` is asynchronous to
+``clk``. There are two modes, ``func`` and ``shift``. In ``shift`` both
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
-The core ports leave about 376 ps inside the checker (see "Budgets"), and the
-clock insertion delay to the output registers counts against it. The core
-output registers are therefore clocked from an early branch of the tree near
-the ``clk`` pin with a bounded insertion delay, and the cycle before them is
-budgeted shorter by the same amount. This branch is not built yet in the
-trial netlist. The layout runs and the port timing checks of sign-off will
-show whether it holds.
+Each bank has its own tree from its ``clk`` pin on the west edge. The SRAM
+clock pins hang on the register tree, so a way's macro is clocked with its
+read data registers, and the clock gates of the read data and correction
+registers are clocked early, so that their gated branches reach the
+registers with the rest of the tree. The tree's skew is bounded
+at 25 ps. The bank's timing views carry this tree's delay as the clock tree
+path of the ``clk`` pin, and the top-level tree treats each bank pin as a
+sink with that insertion delay. The top tree is built under the same 25 ps
+bound, so a bank's registers are clocked with the spine's and a path from
+the spine into a bank sees no more skew than one inside either level.
+``make checks`` reports the insertion delay, the skew and this balance at
+each level and corner.
+
+The core ports leave about 376 ps inside the checker (see "Budgets"). Their
+port delays are counted from the mean clock arrival at the registers, as
+sign-off counts them, so the insertion delay of the balanced tree does not
+count against that budget. Only the lateness of the output registers behind
+the mean does. The core output registers therefore stay on the balanced
+tree. An early branch for them would take the same time from the cycle
+before them, the reject queue and squash registers, which has the least
+setup slack of the top level.
 
 Every flip-flop has a synchronous reset or none, because the ASAP7 scan
 flops have no asynchronous reset. Each reset pin feeds a two-flop
