@@ -217,11 +217,30 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/place.done $(TOP_BUILD)/stamps/route $(BAN
 	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) finish
 	touch $@
 
-$(BANK_BUILD)/$(BANK)_routed.def: $(BANK_BUILD)/route.done flow/scripts/write_def.tcl
+# Timing ECO on the routed database. When it repairs anything, the final report
+# extracts the database again and the GDS is written again.
+define ECO_STAGE
+	@echo "timing ECO: $(1)"
+	$(call FLOW,$(1)) $(call FLOW_KEEP,$(2)) eco > $(3)/eco.log 2>&1 || { tail -20 $(3)/eco.log ; exit 1 ; }
+	@grep "^eco" $(3)/eco.log
+	@if [ -f $(2)/eco.repaired ] ; then \
+	  $(call FLOW,$(1)) $(call FLOW_KEEP,$(2)) do-6_report do-gds > $(3)/eco_final.log 2>&1 \
+	    || { tail -20 $(3)/eco_final.log ; exit 1 ; } ; \
+	fi
+	touch $(3)/eco.done
+endef
+
+$(BANK_BUILD)/eco.done: $(BANK_BUILD)/route.done flow/scripts/eco.tcl
+	$(call ECO_STAGE,$(BANK),$(BANK_RESULTS),$(BANK_BUILD))
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/route.done flow/scripts/eco.tcl
+	$(call ECO_STAGE,$(TOP),$(TOP_RESULTS),$(TOP_BUILD))
+
+$(BANK_BUILD)/$(BANK)_routed.def: $(BANK_BUILD)/eco.done flow/scripts/write_def.tcl
 	@echo "export: $(BANK) routed DEF and netlist"
 	@DB_IN=$(BANK_RESULTS)/6_final.odb DEF_OUT=$@ NETLIST_OUT=$(BANK_BUILD)/$(BANK)_routed.v $(PNR_RUN) flow/scripts/write_def.tcl > $(BANK_BUILD)/write_routed.log 2>&1
 
-$(TOP_BUILD)/$(TOP)_routed.def: $(TOP_BUILD)/route.done flow/scripts/write_def.tcl
+$(TOP_BUILD)/$(TOP)_routed.def: $(TOP_BUILD)/eco.done flow/scripts/write_def.tcl
 	@echo "export: $(TOP) routed DEF and netlist"
 	@DB_IN=$(TOP_RESULTS)/6_final.odb DEF_OUT=$@ NETLIST_OUT=$(TOP_BUILD)/$(TOP)_routed.v $(PNR_RUN) flow/scripts/write_def.tcl > $(TOP_BUILD)/write_routed.log 2>&1
 

@@ -20,3 +20,11 @@ placed-timing:
 # Supplies and macros of the placed design
 placed-check:
 	$(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)check_placed.tcl
+
+# Timing ECO on the routed database, at both corners
+.PHONY: eco
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+eco:
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)eco.tcl
