@@ -99,10 +99,13 @@ properties by name and layout runs by their record in ``runs/``.
    * - S3
      - The core output budget leaves out the clock insertion delay.
      - serious
-     - Core output registers on an early branch near the clk pin with a
-       bounded insertion delay, and a shorter budget for the cycle before
-       them. Not built yet in the trial netlist.
-     - ``bank_place``, ``top_place``, sign-off port timing
+     - Port delays count from the mean clock arrival at the registers, so
+       only the output registers' lateness behind the mean counts against
+       the 376 ps. The core output registers stay on the balanced tree,
+       because an early branch would take the same time from the reject
+       and squash registers before them, which hold the top's least setup
+       slack.
+     - Sign-off port timing of the routed top (``top_signoff``)
    * - S4
      - After a ring reset in mid-packet the ring cannot find the next
        header.
