@@ -244,6 +244,19 @@ $(TOP_BUILD)/$(TOP)_routed.def: $(TOP_BUILD)/eco.done flow/scripts/write_def.tcl
 	@echo "export: $(TOP) routed DEF and netlist"
 	@DB_IN=$(TOP_RESULTS)/6_final.odb DEF_OUT=$@ NETLIST_OUT=$(TOP_BUILD)/$(TOP)_routed.v $(PNR_RUN) flow/scripts/write_def.tcl > $(TOP_BUILD)/write_routed.log 2>&1
 
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/views/$(BANK).lef $(TOP_BUILD)/$(TOP)_routed.def
+	@mkdir -p $(HANDOFF)/$(BANK) $(HANDOFF)/$(TOP)
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.spef $(BANK_BUILD)/$(BANK)_routed.v $(HANDOFF)/$(BANK)/
+	cp $(BANK_BUILD)/views/$(BANK).lef $(BANK_BUILD)/views/$(BANK)_*.lib $(HANDOFF)/$(BANK)/
+	cp constraints/$(BANK)_func.sdc constraints/$(BANK)_shift.sdc constraints/scan_off.sdc $(HANDOFF)/$(BANK)/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/$(TOP)_routed.v $(HANDOFF)/$(TOP)/
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/scan_off.sdc $(HANDOFF)/$(TOP)/
+	@ls -l $(HANDOFF)/$(BANK) $(HANDOFF)/$(TOP)
+
 # Whole sign-off after the flow, one level at a time
 signoff: signoff-bank signoff-top
 	$(MAKE) --no-print-directory checks
