@@ -191,6 +191,7 @@ include tools/sim.mk
 include scripts/simulation_checks.mk
 include scripts/static_checks.mk
 include scripts/flat_timing.mk
+include scripts/pictures.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing
