@@ -40,6 +40,7 @@ module shakuhachi_tb;
   localparam logic [6:0] REG_TIMEOUT_REJECT = 7'h1C;
 
   // Clocks and resets
+  real clock_period_ns;
   real period_ns;
   logic clk;
   logic ring_clk;
@@ -343,6 +344,8 @@ module shakuhachi_tb;
     int eligible_from;
     int grant_last;
     logic [3:0] rivals;
+    bit grant_sure;
+    int resolved_cycle;
   } insert_record_t;
 
   typedef struct {
@@ -519,8 +522,10 @@ module shakuhachi_tb;
             if (inserts[other].core != inserts[slot].core) inserts[slot].rivals[inserts[other].core] = 1'b1;
           end
         end
-        if ((inserts[slot].eligible_from >= 0 && $countones(inserts[slot].rivals) <= now_cycle - inserts[slot].eligible_from)
-            || now_cycle >= inserts[slot].accepted_edge + GRANT_LAST) begin
+        if (inserts[slot].eligible_from >= 0 && $countones(inserts[slot].rivals) <= now_cycle - inserts[slot].eligible_from) begin
+          inserts[slot].grant_sure = 1;
+          inserts_done.push_back(index);
+        end else if (now_cycle >= inserts[slot].accepted_edge + GRANT_LAST) begin
           inserts_done.push_back(index);
         end
       end
@@ -600,6 +605,8 @@ module shakuhachi_tb;
     inserts[slot].eligible_from = -1;
     inserts[slot].grant_last = -1;
     inserts[slot].rivals = '0;
+    inserts[slot].grant_sure = 0;
+    inserts[slot].resolved_cycle = -1;
     insert_line_head[address] = index;
     insert_set_head[set_key] = index;
     insert_age_head[core][age] = index;
@@ -905,16 +912,19 @@ module shakuhachi_tb;
     int sure;
     int possible;
     subject = insert_at(index);
-    if (bank_count_sum(0, line_bank(subject.addr), subject.accepted_edge - GRANT_LAST, subject.accepted_edge + GRANT_LAST) > 1) return 1;
+
+    // Contention allows a timeout, unless round robin surely granted the insert by its last cycle
+    if (!subject.grant_sure && bank_count_sum(0, line_bank(subject.addr), subject.accepted_edge - GRANT_LAST, subject.accepted_edge + GRANT_LAST) > 1) return 1;
     if (!entry_live(subject, subject.accepted_edge - 1)) return 0;
     count_set(index, sure, possible);
     return possible >= WAYS;
   endfunction
 
-  task automatic resolve_accepted(input int core, input int index);
+  task automatic resolve_accepted(input int core, input int index, input int now);
     insert_record_t entry;
     entry = insert_at(index);
     inserts[index % RECORDS].state = ACCEPTED;
+    inserts[index % RECORDS].resolved_cycle = now;
     inserts_resolved_accepted++;
     if (reject_required(index)) begin
       fail($sformatf("core %0d insert age %0d line %h accepted at edge %0d into a full set: expected a reject at cycle %0d, seen none",
@@ -945,6 +955,7 @@ module shakuhachi_tb;
           if (entry.age == reject_age[core]) begin
             found = 1;
             inserts[index % RECORDS].state = REJECTED;
+            inserts[index % RECORDS].resolved_cycle = now;
             rejects_seen++;
             if (trace) $display("[%0d] reject core %0d age %0d of edge %0d", now, core, entry.age, entry.accepted_edge);
             event_record.cycle = now;
@@ -957,12 +968,12 @@ module shakuhachi_tb;
                              core, entry.age, entry.accepted_edge + RESULT_EDGE, now));
             end
             if (!reject_possible(index)) begin
-              fail($sformatf("core %0d insert age %0d line %h accepted at edge %0d: expected no reject (set not full, no bank contention), seen a reject",
+              fail($sformatf("core %0d insert age %0d line %h accepted at edge %0d: expected no reject (set not full, and no bank contention or a grant made sure by round robin), seen a reject",
                              core, entry.age, entry.addr, entry.accepted_edge));
             end
             break;
           end
-          resolve_accepted(core, index);
+          resolve_accepted(core, index, now);
         end
         if (!found) begin
           fail($sformatf("core %0d reject: expected the age of an open insert accepted 7 or more cycles before, seen age %0d", core, reject_age[core]));
@@ -974,7 +985,7 @@ module shakuhachi_tb;
           index = reject_fifo[core][0];
           if (insert_at(index).accepted_edge + RESULT_EDGE > now) break;
           void'(reject_fifo[core].pop_front());
-          resolve_accepted(core, index);
+          resolve_accepted(core, index, now);
         end
       end else begin
         fail($sformatf("core %0d reject_valid: expected 0 or 1, seen %b", core, reject_valid[core]));
@@ -1719,12 +1730,35 @@ module shakuhachi_tb;
 
   // Latency at every bank
 
+  // Cycles from acceptance to the outcome that the bench saw for an insert
+  function automatic int outcome_latency(input int index, input int expected_state);
+    insert_record_t entry;
+    entry = insert_at(index);
+    if (entry.state != expected_state || entry.resolved_cycle < 0) return -1;
+    return entry.resolved_cycle - entry.accepted_edge;
+  endfunction
+
+  // Spread the crowding inserts of a bank over sets that the other steps leave empty
+  int crowd_count [4];
+
+  function automatic logic [39:0] crowd_line(input int bank);
+    int set;
+    set = crowd_count[bank] % 16 < 8 ? 24 + crowd_count[bank] % 8 : 56 + crowd_count[bank] % 8;
+    crowd_count[bank]++;
+    return line_address(bank, set, 32'h2800 + 32'(bank * 1024 + crowd_count[bank]));
+  endfunction
+
   task automatic test_latency();
+    int start;
     int worst_probe;
     int worst_insert;
     int latency;
     int core;
     int rejects_before;
+    int accepted_index [4][4];
+    int rejected_index [4][4];
+    int accepted_cycles;
+    int rejected_cycles;
     logic [39:0] address;
     logic [8:0] age;
     logic [8:0] ages [$];
@@ -1739,6 +1773,7 @@ module shakuhachi_tb;
         age = take_age(core);
         push_insert(core, address, age, cyc);
         wait_cycles(16);
+        accepted_index[core][bank] = newest_insert(address);
         clear_logs();
         push_probe(port, address, 3'd4, cyc);
         wait_cycles(24);
@@ -1757,6 +1792,34 @@ module shakuhachi_tb;
     end
     $display("FIGURE probe_to_squash_cycles %0d", worst_probe);
     if (worst_probe > PROBE_BOUND) fail($sformatf("probe to squash: expected at most %0d cycles, seen %0d", PROBE_BOUND, worst_probe));
+
+    // Reject one lone insert from every core at a full set of every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        push_insert(way % 4, line_address(bank, 34, 32'h1800 + 32'(bank * WAYS + way)), take_age(way % 4), cyc + 2 * way);
+      end
+      wait_cycles(2 * WAYS + 16);
+      for (int lane = 0; lane < 4; lane++) begin
+        address = line_address(bank, 34, 32'h1900 + 32'(bank * 4 + lane));
+        push_insert(lane, address, take_age(lane), cyc);
+        wait_cycles(16);
+        rejected_index[lane][bank] = newest_insert(address);
+      end
+    end
+
+    // Report both outcomes of every core at every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        accepted_cycles = outcome_latency(accepted_index[lane][bank], ACCEPTED);
+        rejected_cycles = outcome_latency(rejected_index[lane][bank], REJECTED);
+        if (accepted_cycles < 0) fail($sformatf("latency: insert of core %0d to bank %0d expected accepted, seen it open or rejected", lane, bank));
+        if (rejected_cycles < 0) fail($sformatf("latency: insert of core %0d to the full set of bank %0d expected rejected, seen it open or accepted", lane, bank));
+        $display("[%0d] latency: insert core %0d to bank %0d, accepted after %0d cycles, rejected after %0d cycles", cyc, lane, bank, accepted_cycles, rejected_cycles);
+        if (accepted_cycles > worst_insert) worst_insert = accepted_cycles;
+        if (rejected_cycles > worst_insert) worst_insert = rejected_cycles;
+      end
+    end
+    if (worst_insert > RESULT_EDGE) fail($sformatf("insert to result: expected at most %0d cycles, seen %0d", RESULT_EDGE, worst_insert));
 
     // Fill one set of bank 2 with live entries
     for (int way = 0; way < WAYS; way++) begin
@@ -1798,6 +1861,24 @@ module shakuhachi_tb;
       end
     end
     $display("FIGURE insert_to_result_cycles %0d", worst_insert);
+
+    // Crowd each bank from three cores while the fourth sends lone inserts, which round robin must grant in time
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int victim = 0; victim < 4; victim++) begin
+        clear_logs();
+        start = cyc + 2;
+        for (int step = 0; step < 6; step++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (lane != victim) push_insert(lane, crowd_line(bank), take_age(lane), start + step);
+          end
+        end
+        push_insert(victim, crowd_line(bank), take_age(victim), start + 1);
+        push_insert(victim, crowd_line(bank), take_age(victim), start + 9);
+        wait_cycles(40);
+        if (reject_log[victim].size() != 0) fail($sformatf("lone inserts of core %0d to bank %0d crowded by the other cores: expected no reject, seen %0d", victim, bank, reject_log[victim].size()));
+      end
+    end
+    $display("[%0d] latency: lone inserts granted in time at every bank under crowding", cyc);
   endtask
 
   // Insert then probe to one line
@@ -2051,9 +2132,10 @@ module shakuhachi_tb;
   logic [39:0] sweep_lines [4][SETS][WAYS];
   int sweep_serial;
 
-  // Give each way a core, so that sets one index bit apart and neighbouring ways hold different cores
-  function automatic int sweep_core(input int bank, input int set, input int way);
-    return (bank + way + set + (set >> 2) + (set >> 4)) % 4;
+  // Give each way a core, so that sets one index bit apart and neighbouring ways hold different cores.
+  // Each turn of the sweep shifts the cores, so that every way holds every core once.
+  function automatic int sweep_core(input int bank, input int set, input int way, input int turn);
+    return (bank + way + set + (set >> 2) + (set >> 4) + turn) % 4;
   endfunction
 
   function automatic logic [39:0] sweep_line(input int bank, input int set);
@@ -2093,8 +2175,42 @@ module shakuhachi_tb;
     $display("[%0d] sweep: %s found every probed entry, error counters 0", cyc, what);
   endtask
 
-  task automatic sweep_quarters();
+  // Fill every way of every bank with the cores of one turn, each core inserting one entry per cycle into a different bank
+  task automatic sweep_fill(input int turn, input int base [4], inout int issued [4]);
     int core;
+    int start;
+    int rejects_before;
+    logic [39:0] address;
+    rejects_before = rejects_seen;
+    start = cyc + 1;
+    for (int step = 0; step < SETS * WAYS; step++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        core = sweep_core(bank, step / WAYS, step % WAYS, turn);
+        address = sweep_line(bank, step / WAYS);
+        sweep_lines[bank][step / WAYS][step % WAYS] = address;
+        push_insert(core, address, 9'(base[core] + issued[core] % 128), start + step);
+        issued[core]++;
+      end
+    end
+    settle();
+    if (rejects_seen != rejects_before) fail($sformatf("sweep fill %0d of %0d ways: expected no reject, seen %0d", turn, SETS * WAYS * 4, rejects_seen - rejects_before));
+
+    // Send one more insert into every full set, to be rejected
+    rejects_before = rejects_seen;
+    start = cyc + 1;
+    for (int set = 0; set < SETS; set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        core = (bank + set) % 4;
+        push_insert(core, sweep_line(bank, set), 9'(base[core] + issued[core] % 128), start + set);
+        issued[core]++;
+      end
+    end
+    settle();
+    if (rejects_seen - rejects_before != SETS * 4) fail($sformatf("inserts into full sets: expected %0d rejects, seen %0d", SETS * 4, rejects_seen - rejects_before));
+    $display("[%0d] sweep: turn %0d filled %0d ways, every further insert rejected", cyc, turn, SETS * WAYS * 4);
+  endtask
+
+  task automatic sweep_quarters();
     int start;
     int rejects_before;
     int issued [4];
@@ -2109,37 +2225,11 @@ module shakuhachi_tb;
       issued[lane] = 0;
     end
 
-    // Fill every way, each core inserting one entry per cycle into a different bank
-    start = cyc + 1;
-    for (int step = 0; step < SETS * WAYS; step++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        core = sweep_core(bank, step / WAYS, step % WAYS);
-        address = sweep_line(bank, step / WAYS);
-        sweep_lines[bank][step / WAYS][step % WAYS] = address;
-        push_insert(core, address, 9'(base[core] + issued[core] % 128), start + step);
-        issued[core]++;
-      end
-    end
-    settle();
-    if (rejects_seen != 0) fail($sformatf("sweep fill of %0d ways: expected no reject, seen %0d", SETS * WAYS * 4, rejects_seen));
+    for (int turn = 0; turn < 4; turn++) begin
+      sweep_fill(turn, base, issued);
+      if (turn == 0) sweep_probe_pass("probes after the fill");
 
-    // One more insert into every full set is rejected
-    rejects_before = rejects_seen;
-    start = cyc + 1;
-    for (int set = 0; set < SETS; set++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        core = (bank + set) % 4;
-        push_insert(core, sweep_line(bank, set), 9'(base[core] + issued[core] % 128), start + set);
-        issued[core]++;
-      end
-    end
-    settle();
-    if (rejects_seen - rejects_before != SETS * 4) fail($sformatf("inserts into full sets: expected %0d rejects, seen %0d", SETS * 4, rejects_seen - rejects_before));
-    $display("[%0d] sweep: %0d ways filled, every further insert rejected", cyc, SETS * WAYS * 4);
-    sweep_probe_pass("probes after the fill");
-
-    // Move one core at a time into its next quarter, then refill exactly its ways and one more
-    for (int round = 0; round < 2; round++) begin
+      // Move one core at a time into its next quarter, then refill exactly its ways and one more
       for (int mover = 0; mover < 4; mover++) begin
         base[mover] += 128;
         move_pointer(mover, 9'(base[mover]));
@@ -2151,7 +2241,7 @@ module shakuhachi_tb;
         for (int set = 0; set < SETS; set++) begin
           for (int bank = 0; bank < 4; bank++) begin
             for (int way = 0; way < WAYS; way++) begin
-              if (sweep_core(bank, set, way) == mover) begin
+              if (sweep_core(bank, set, way, turn) == mover) begin
                 address = sweep_line(bank, set);
                 sweep_lines[bank][set][way] = address;
                 push_insert(mover, address, 9'(base[mover] + issued[mover] % 128), start + count);
@@ -2170,10 +2260,19 @@ module shakuhachi_tb;
         end
         $display("[%0d] sweep: core %0d entered quarter %0d, its %0d ways were free and no other", cyc, mover, base[mover] / 128 % 4, SETS * 4 * 2);
       end
-    end
-    sweep_probe_pass("probes after the refills");
+      sweep_probe_pass($sformatf("probes after the refills of turn %0d", turn));
 
-    // Empty every set for the rest of the run
+      // Empty every set; the next fill finds any way left behind
+      for (int lane = 0; lane < 4; lane++) begin
+        base[lane] += 128;
+        move_pointer(lane, 9'(base[lane]));
+        issued[lane] = 0;
+      end
+      wait_cycles(8);
+    end
+
+    // Fill once more to find the ways that the last turn left behind, then empty every set for the rest of the run
+    sweep_fill(0, base, issued);
     for (int lane = 0; lane < 4; lane++) begin
       move_pointer(lane, 9'(base[lane] + 128));
       next_age[lane] = retire_target[lane];
@@ -2369,6 +2468,57 @@ module shakuhachi_tb;
     end
   endtask
 
+  // Double-bit errors with B at every index, 0 to 63, in every bank. A differs from B and from
+  // every neighbour of B in at least two bits, so that a flip at a neighbour of B shows as a miscorrection.
+  task automatic ecc_bit_b_sweep();
+    int bit_a;
+    int core;
+    int index;
+    int expected_single [4];
+    int expected_double [4];
+    int corrected_before [4];
+    int uncorrectable_before [4];
+    logic [15:0] value;
+    logic [39:0] address;
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_read(7'(REG_CORRECTED + bank), value);
+      corrected_before[bank] = int'(value);
+      ring_read(7'(REG_UNCORRECTABLE + bank), value);
+      uncorrectable_before[bank] = int'(value);
+      expected_single[bank] = 0;
+      expected_double[bank] = 0;
+    end
+
+    // An index past the code word flips nothing, so A alone is corrected
+    pointer_squash_until = cyc + 100000;
+    for (int bit_b = 0; bit_b < 64; bit_b++) begin
+      bit_a = $countones(6'(bit_b) ^ 6'd3) >= 2 ? 3 : 12;
+      ring_write(REG_INJECT_BITS, {2'b00, 6'(bit_b), 2'b00, 6'(bit_a)});
+      for (int bank = 0; bank < 4; bank++) begin
+        ring_write(REG_INJECT_CONTROL, {10'h000, 2'(bank), 4'b0011});
+        core = (bit_b + bank) % 4;
+        address = line_address(bank, 52 + bit_b % 12, 32'h7c000000 + 32'(bit_b * 4 + bank));
+        push_insert(core, address, take_age(core), cyc);
+        wait_cycles(10);
+        if (bit_b < CODE_BITS) begin
+          index = newest_insert(address);
+          inserts[index % RECORDS].corrupt = 1;
+          expected_double[bank]++;
+        end else begin
+          expected_single[bank]++;
+        end
+        push_probe(bit_b % 4, address, 3'd4, cyc);
+      end
+    end
+    settle();
+    pointer_squash_until = -1;
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(7'(REG_CORRECTED + bank), 16'(corrected_before[bank] + expected_single[bank]), $sformatf("corrected count of bank %0d after the sweep of bit B", bank));
+      expect_register(7'(REG_UNCORRECTABLE + bank), 16'(uncorrectable_before[bank] + expected_double[bank]), $sformatf("uncorrectable count of bank %0d after the sweep of bit B", bank));
+    end
+    $display("[%0d] ecc: bit B swept over 0 to 63 in every bank", cyc);
+  endtask
+
   task automatic test_ecc();
     int single_bits [4];
     int double_a [4];
@@ -2394,6 +2544,10 @@ module shakuhachi_tb;
     ring_read_expect(REG_VERSION, 16'h0100, 7'h0);
     ring_read_expect(REG_CONTROL, 16'h0001, 7'h0);
     ring_read_expect(REG_INJECT_BITS, 16'h0000, 7'h0);
+
+    // Set the bank and the double-bit flag without arming
+    ring_write(REG_INJECT_CONTROL, 16'h0032);
+    expect_register(REG_INJECT_CONTROL, 16'h0032, "bank and double-bit flag written without an arm");
 
     // Stop the scrubber so that every count is exact
     ring_write(REG_CONTROL, 16'h0000);
@@ -2460,6 +2614,7 @@ module shakuhachi_tb;
     end
 
     ecc_sweep();
+    ecc_bit_b_sweep();
 
     // The scrubber finds a double-bit error without a probe
     ring_write(REG_CONTROL, 16'h0001);
@@ -2503,128 +2658,173 @@ module shakuhachi_tb;
 
   // Squash back-pressure and merging
 
-  task automatic squash_scenario(input int held_probe, input int later_first, input int later_second, input logic [8:0] expected [$],
-                                 input logic [39:0] lines [3], input string what);
+  task automatic squash_scenario(input int core, input int held_probe, input int later_first, input int later_second,
+                                 input logic [8:0] expected [$], input logic [39:0] lines [3], input string what);
     clear_logs();
-    squash_ready_mode[0] = 1;
+    squash_ready_mode[core] = 1;
     push_probe(0, lines[held_probe], 3'd4, cyc);
     wait_cycles(20);
     push_probe(1, lines[later_first], 3'd4, cyc);
     wait_cycles(3);
     push_probe(2, lines[later_second], 3'd5, cyc);
     wait_cycles(30);
-    squash_ready_mode[0] = 0;
+    squash_ready_mode[core] = 0;
     wait_cycles(30);
-    expect_squashes(0, expected, what);
-    $display("[%0d] squash: %s gave%s", cyc, what, log_text(0));
+    expect_squashes(core, expected, what);
+    $display("[%0d] squash: core %0d %s gave%s", cyc, core, what, log_text(core));
   endtask
 
-  task automatic test_squash();
+  // Hold, merge and cover the squashes of one core, with a neighbour on one line
+  task automatic squash_core(input int core);
+    int other;
     logic [39:0] lines [3];
     logic [8:0] core_ages [3];
     logic [8:0] other_age;
     logic [8:0] older_age;
+    logic [8:0] held_age;
     logic [8:0] younger_age;
     logic [39:0] older_line;
+    logic [39:0] held_line;
     logic [39:0] younger_line;
     retire_change_t change;
     int start;
     logic [8:0] ages [$];
+    other = (core + 1) % 4;
 
-    // Give core 0 three entries, oldest first, and core 1 one entry on the middle line
+    // Give the core three entries, oldest first, and its neighbour one entry on the middle line
     for (int k = 0; k < 3; k++) begin
-      lines[k] = line_address(k, 12, 32'h8000 + 32'(k));
-      core_ages[k] = take_age(0);
-      push_insert(0, lines[k], core_ages[k], cyc + k);
+      lines[k] = line_address(k, 12, 32'h8000 + 32'(core * 16 + k));
+      core_ages[k] = take_age(core);
+      push_insert(core, lines[k], core_ages[k], cyc + k);
     end
-    other_age = take_age(1);
-    push_insert(1, lines[1], other_age, cyc + 1);
+    other_age = take_age(other);
+    push_insert(other, lines[1], other_age, cyc + 1);
     wait_cycles(20);
 
     // Older offender merged behind a held squash is presented after it
     ages = '{core_ages[1], core_ages[0]};
-    squash_scenario(1, 2, 0, ages, lines, "held middle age, younger and older merged");
+    squash_scenario(core, 1, 2, 0, ages, lines, "held middle age, younger and older merged");
     ages = '{other_age};
-    expect_squashes(1, ages, "core 1 beside the held squash of core 0");
+    expect_squashes(other, ages, $sformatf("core %0d beside the held squash of core %0d", other, core));
 
     // Younger offenders are covered by the held age
     ages = '{core_ages[0]};
-    squash_scenario(0, 1, 2, ages, lines, "held oldest age, younger merged");
+    squash_scenario(core, 0, 1, 2, ages, lines, "held oldest age, younger merged");
 
     // The same age again is covered
     ages = '{core_ages[1]};
-    squash_scenario(1, 1, 1, ages, lines, "held middle age, same age merged");
+    squash_scenario(core, 1, 1, 1, ages, lines, "held middle age, same age merged");
 
     // The merge keeps the oldest of two merged offenders
     ages = '{core_ages[2], core_ages[0]};
-    squash_scenario(2, 1, 0, ages, lines, "held youngest age, two older merged");
+    squash_scenario(core, 2, 1, 0, ages, lines, "held youngest age, two older merged");
 
     // A held age that retires does not hide a live one
     clear_logs();
-    squash_ready_mode[0] = 1;
+    squash_ready_mode[core] = 1;
     push_probe(0, lines[0], 3'd4, cyc);
     wait_cycles(20);
-    retire_target[0] = 9'(core_ages[0] + 1);
+    retire_target[core] = 9'(core_ages[0] + 1);
     wait_cycles(4);
     push_probe(1, lines[1], 3'd4, cyc);
     wait_cycles(30);
-    squash_ready_mode[0] = 0;
+    squash_ready_mode[core] = 0;
     wait_cycles(30);
     ages = '{core_ages[0], core_ages[1]};
-    expect_squashes(0, ages, "held age retired, live age merged");
-    $display("[%0d] squash: retired held age gave%s", cyc, log_text(0));
+    expect_squashes(core, ages, "held age retired, live age merged");
+    $display("[%0d] squash: core %0d retired held age gave%s", cyc, core, log_text(core));
 
     // A younger offender due at the edge that takes the held squash is merged and covered;
     // one due an edge later is presented
     for (int early = 0; early < 2; early++) begin
       clear_logs();
-      squash_ready_mode[0] = 1;
+      squash_ready_mode[core] = 1;
       push_probe(0, lines[1], 3'd4, cyc);
       wait_cycles(20);
       start = cyc + 2;
-      squash_ready_from[0] = start + 8 - early;
-      squash_ready_mode[0] = 3;
+      squash_ready_from[core] = start + 8 - early;
+      squash_ready_mode[core] = 3;
       push_probe(2, lines[2], 3'd4, start);
       wait_cycles(40);
-      squash_ready_mode[0] = 0;
+      squash_ready_mode[core] = 0;
       if (probe_last_accept[2] != start + 1) fail($sformatf("probe of the younger offender: expected taken at edge %0d, seen at edge %0d", start + 1, probe_last_accept[2]));
       if (early == 0) ages = '{core_ages[1]};
       else ages = '{core_ages[1], core_ages[2]};
-      expect_squashes(0, ages, $sformatf("held squash taken %0d edges before a younger offender is due", early));
-      $display("[%0d] squash: held age taken %0d edges before the younger result gave%s", cyc, early, log_text(0));
+      expect_squashes(core, ages, $sformatf("held squash taken %0d edges before a younger offender is due", early));
+      $display("[%0d] squash: core %0d held age taken %0d edges before the younger result gave%s", cyc, core, early, log_text(core));
     end
 
     // An offender that retires before it reaches the merge is covered by a taken squash at the pointer,
     // whether it arrives at the edge that takes the squash or one edge earlier
     for (int late = 0; late < 2; late++) begin
-      older_age = take_age(0);
-      younger_age = take_age(0);
-      older_line = line_address(0, 13, 32'h8100 + 32'(late));
-      younger_line = line_address(1, 13, 32'h8200 + 32'(late));
-      push_insert(0, older_line, older_age, cyc);
-      push_insert(0, younger_line, younger_age, cyc + 1);
+      older_age = take_age(core);
+      younger_age = take_age(core);
+      older_line = line_address(0, 13, 32'h8100 + 32'(core * 4 + late));
+      younger_line = line_address(1, 13, 32'h8200 + 32'(core * 4 + late));
+      push_insert(core, older_line, older_age, cyc);
+      push_insert(core, younger_line, younger_age, cyc + 1);
       wait_cycles(16);
-      move_pointer(0, older_age);
+      move_pointer(core, older_age);
       wait_cycles(4);
       clear_logs();
-      squash_ready_mode[0] = 1;
+      squash_ready_mode[core] = 1;
       push_probe(0, younger_line, 3'd4, cyc);
       wait_cycles(20);
       start = cyc + 2;
       push_probe(1, older_line, 3'd4, start);
-      change.core = 0;
+      change.core = core;
       change.cycle = start + 3;
       change.age = younger_age;
       retire_schedule.push_back(change);
-      squash_ready_from[0] = start + 7 - late;
-      squash_ready_mode[0] = 3;
+      squash_ready_from[core] = start + 7 - late;
+      squash_ready_mode[core] = 3;
       wait_cycles(40);
-      squash_ready_mode[0] = 0;
+      squash_ready_mode[core] = 0;
       if (probe_last_accept[1] != start + 1) fail($sformatf("probe of the older offender: expected taken at edge %0d, seen at edge %0d", start + 1, probe_last_accept[1]));
       ages = '{younger_age};
-      expect_squashes(0, ages, $sformatf("squash at the pointer taken %0d edges after a retired offender is due", late));
-      $display("[%0d] squash: held age at the pointer taken %0d edges after a retired offender gave%s", cyc, late, log_text(0));
+      expect_squashes(core, ages, $sformatf("squash at the pointer taken %0d edges after a retired offender is due", late));
+      $display("[%0d] squash: core %0d held age at the pointer taken %0d edges after a retired offender gave%s", cyc, core, late, log_text(core));
     end
+
+    // An older offender that the pointer passes as it reaches the merge register replaces the age held there
+    // with the pointer. The pointer moves at several edges around the merge.
+    for (int delay = 5; delay <= 9; delay++) begin
+      older_age = take_age(core);
+      void'(take_age(core));
+      held_age = take_age(core);
+      younger_age = take_age(core);
+      older_line = line_address(0, 14, 32'h8300 + 32'(core * 16 + delay));
+      held_line = line_address(1, 14, 32'h8400 + 32'(core * 16 + delay));
+      younger_line = line_address(2, 14, 32'h8500 + 32'(core * 16 + delay));
+      push_insert(core, older_line, older_age, cyc);
+      push_insert(core, held_line, held_age, cyc + 1);
+      push_insert(core, younger_line, younger_age, cyc + 2);
+      wait_cycles(16);
+      move_pointer(core, older_age);
+      wait_cycles(4);
+      clear_logs();
+      squash_ready_mode[core] = 1;
+      push_probe(0, younger_line, 3'd4, cyc);
+      wait_cycles(16);
+      push_probe(1, held_line, 3'd4, cyc);
+      wait_cycles(16);
+      start = cyc + 2;
+      push_probe(2, older_line, 3'd4, start);
+      change.core = core;
+      change.cycle = start + delay;
+      change.age = 9'(older_age + 1);
+      retire_schedule.push_back(change);
+      wait_cycles(30);
+      squash_ready_mode[core] = 0;
+      wait_cycles(20);
+      ages = '{younger_age, 9'(older_age + 1)};
+      expect_squashes(core, ages, $sformatf("older offender passed %0d edges after its probe while a younger age was held", delay));
+      $display("[%0d] squash: core %0d older offender passed %0d edges after its probe gave%s", cyc, core, delay, log_text(core));
+    end
+  endtask
+
+  task automatic test_squash();
+    for (int core = 0; core < 4; core++) squash_core(core);
 
     // Random back-pressure on every core under random traffic
     for (int core = 0; core < 4; core++) squash_ready_mode[core] = 2;
@@ -2872,6 +3072,33 @@ module shakuhachi_tb;
     end
     $display("[%0d] ring_reset: counter reads during the main reset done", cyc);
 
+    // Let the main reset meet a counter read at several points; either answer is allowed
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        ring_access(0, REG_TIMEOUT_REJECT, 16'h0, status, value);
+        begin
+          repeat (offset + 1) @(posedge ring_clk);
+          main_reset_begin();
+        end
+      join
+      if (status > 7'h1 || value !== 16'h0) fail($sformatf("counter read as the main reset came: expected status 0 or 1 data 0000, seen status %0d data %h", status, value));
+      wait_cycles(4);
+      main_reset_end();
+      wait_reset_squashes();
+    end
+    $display("[%0d] ring_reset: counter reads meeting a main reset done", cyc);
+
+    // Slow the main clock below the ring clock, so that a counter read finds the acknowledge of the read before it still high
+    period_ns = 16.0;
+    wait_cycles(2);
+    for (int register = 'h18; register < 'h1c; register++) begin
+      ring_access(0, 7'(register), 16'h0, status, value);
+      if (status !== 7'h0 || value !== 16'h0) fail($sformatf("counter %h read with a slow main clock: expected status 0 data 0000, seen status %0d data %h", register, status, value));
+    end
+    period_ns = clock_period_ns;
+    wait_cycles(2);
+    $display("[%0d] ring_reset: counter reads with a slow main clock done", cyc);
+
     // Hold both resets inactive with test_mode, so that neither domain resets
     clear_logs();
     address = line_address(3, 58, 32'ha000);
@@ -3117,8 +3344,9 @@ module shakuhachi_tb;
   // Clocks and run selection
 
   initial begin
-    period_ns = 1.176;
-    void'($value$plusargs("period_ns=%f", period_ns));
+    clock_period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", clock_period_ns));
+    period_ns = clock_period_ns;
     clk = 0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
@@ -3199,6 +3427,7 @@ module shakuhachi_tb;
       probe_last_accept[core] = -1;
       insert_last_accept[core] = -1;
       spread_set[core] = 0;
+      crowd_count[core] = 0;
       recent_count[core] = 0;
       for (int age = 0; age < 512; age++) insert_age_head[core][age] = -1;
       for (int index = 0; index < HISTORY; index++) begin
