@@ -179,6 +179,7 @@ test:
 	python3 tests/test_scan_shift.py
 	python3 tests/test_four_state.py
 	python3 tests/test_flat_timing.py
+	python3 tests/test_bench_figures.py
 
 ci: test synth-bank place-bank check-floorplan equivalence synth-top early
 
@@ -192,9 +193,10 @@ include scripts/simulation_checks.mk
 include scripts/static_checks.mk
 include scripts/flat_timing.mk
 include scripts/pictures.mk
+include scripts/bench_figures.mk
 
 .PHONY: checks
-checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing
+checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures
 
 # Clock tree, routing and the final database
 route-bank: $(BANK_BUILD)/$(BANK)_routed.def
