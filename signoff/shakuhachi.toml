@@ -24,6 +24,7 @@ sdc = ["constraints/shakuhachi_shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/fakeregfile_64x64.v"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 
 # Hardened bank, its abstract and a timing view for each corner
 [[macro]]
