@@ -180,6 +180,7 @@ test:
 	python3 tests/test_four_state.py
 	python3 tests/test_flat_timing.py
 	python3 tests/test_bench_figures.py
+	python3 tests/test_macro_pin_markers.py
 
 ci: test synth-bank place-bank check-floorplan equivalence synth-top early
 
@@ -196,7 +197,14 @@ include scripts/pictures.mk
 include scripts/bench_figures.mk
 
 .PHONY: checks
-checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures
+checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \
+  check-macro-pin-markers
+
+# The markers of rule M4.W.3 in the top's sign-off DRC must all lie on the SRAMs' supply pins
+.PHONY: check-macro-pin-markers
+check-macro-pin-markers:
+	python3 scripts/check_macro_pin_markers.py --drc $(BUILD)/signoff/$(TOP)/drc --top-def $(TOP_BUILD)/$(TOP)_routed.def \
+	  --bank-def $(BANK_BUILD)/$(BANK)_routed.def --sram-lef $(SRAM_LEF)
 
 # Clock tree, routing and the final database
 route-bank: $(BANK_BUILD)/$(BANK)_routed.def
