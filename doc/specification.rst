@@ -661,8 +661,9 @@ last line and has a watchdog. The clock period comes from ``+period_ns``
      - Sustained spread workload. Prints ``FIGURE probe_throughput_pct`` and
        ``FIGURE insert_throughput_pct`` and gives the activity for power.
    * - ``+test=latency``
-     - Every bank uncontended. Prints ``FIGURE probe_to_squash_cycles`` and
-       ``FIGURE insert_to_result_cycles``.
+     - Every bank uncontended. Prints one line for each probe port and bank
+       and for each core and bank, then ``FIGURE probe_to_squash_cycles``
+       and ``FIGURE insert_to_result_cycles``.
    * - ``+test=ordering``
      - Insert then probe to one line at offsets of 0 to 4 cycles, alone and
        under contention
@@ -736,3 +737,47 @@ cycle in which it is offered.
      - No squash is expected on the core up to the cycle
    * - 0xFF
      - End of the case at the cycle
+
+Sign-off covers the bench, coverage, mutants, equivalence, timing in both
+modes, crossings, layout, power and IR drop at each level. ``make checks``
+runs the checks that it does not make, on the routed layouts of both levels.
+
+.. list-table:: Checks of the routed layouts
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it fails on
+   * - ``check-scan-bank``, ``check-scan-top``
+     - A chain that is broken, miscounted against the stitch log, longer
+       than 500 flops, ends on a synchronizer's first stage, or does not
+       deliver a shifted pattern with the right polarity
+   * - ``check-four-state-bank``, ``check-four-state-top``
+     - A control output of the port tables that is X or Z after reset, from
+       every flop at X
+   * - ``flat-timing``
+     - Negative setup or hold slack with both levels linked flat and each
+       bank instance's SPEF read by its path, at SS and FF in both modes
+   * - ``check-slvt``
+     - An SLVT share over 35 % at either level or over the whole design
+   * - ``check-utilization``
+     - A bank utilization outside 54 % +/- 2 points, a channel over 12 um,
+       or a scan chain count that differs from the plan
+   * - ``check-clock-bank``, ``check-clock-top``
+     - A skew over 60 ps at either level, or a bank's registers over 60 ps
+       from the spine's
+   * - ``check-bench-figures``
+     - A probe to squash latency over 10 cycles or an insert to result
+       latency over 7 at any bank, or a throughput under 100 %
+   * - ``check-macro-pin-markers``
+     - A marker of rule M4.W.3 in the top's sign-off DRC that lies off the
+       SRAMs' M4 supply pins
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bd34ca7, the last commit that changed
+``rtl/``. The layout and sign-off runs that followed asked for no RTL
+change. A later change needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit.
