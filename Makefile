@@ -260,11 +260,16 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff: $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/views/$(BANK).lef $(TOP_BUILD)/$(TOP)_routed.def
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/$(BANK) $(HANDOFF)/$(TOP)
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.spef $(BANK_BUILD)/$(BANK)_routed.v $(HANDOFF)/$(BANK)/
+	cp $(BANK_RESULTS)/6_final.gds $(HANDOFF)/$(BANK)/$(BANK).gds
+	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF)/$(BANK)/$(BANK).spef
+	cp $(BANK_BUILD)/$(BANK)_routed.v $(HANDOFF)/$(BANK)/$(BANK).v
 	cp $(BANK_BUILD)/views/$(BANK).lef $(BANK_BUILD)/views/$(BANK)_*.lib $(HANDOFF)/$(BANK)/
 	cp constraints/$(BANK)_func.sdc constraints/$(BANK)_shift.sdc constraints/scan_off.sdc $(HANDOFF)/$(BANK)/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/$(TOP)_routed.v $(HANDOFF)/$(TOP)/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
+	cp $(TOP_BUILD)/$(TOP)_routed.v $(HANDOFF)/$(TOP)/$(TOP).v
 	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/scan_off.sdc $(HANDOFF)/$(TOP)/
 	@ls -l $(HANDOFF)/$(BANK) $(HANDOFF)/$(TOP)
 

@@ -7,6 +7,13 @@ hold unless the record says otherwise. Placed figures use ideal clocks and
 estimated parasitics. SRAM paths rest on the macro's typical-only view, so
 every figure that touches an SRAM is an estimate.
 
+The pictures ``bank_routed.png``, ``top_routed.png`` and
+``bank_congestion.png`` (with its overflow table ``bank_congestion.txt``:
+no overflow on any layer, 27.6 % of the routing resources used) were drawn
+by ``make pictures`` from the layout of 88f5735, which the release run
+rebuilt with the same timing figures. ``signoff.csv`` holds the figures of
+the release run.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 9 10 13 8 8 8 10 6 14
@@ -91,6 +98,76 @@ every figure that touches an SRAM is an estimate.
      - 0
      - 0
      - die 122.256 x 88.56 um, 54.3 %
+   * - `first_pass`_ (free skew)
+     - bb5dd7e
+     - bank
+     - GDS, whole sign-off
+     - +90.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - die 122.256 x 88.56 um, 54.1 %; only the stale record row failed
+   * - `first_pass`_ (free skew)
+     - bb5dd7e
+     - top
+     - GDS, whole sign-off
+     - +52.3
+     - 0
+     - +7.1
+     - 0
+     - 760 M4.W.3
+     - die 294.192 x 192.24 um; IR 1.98 % VDD, 2.36 % VSS
+   * - `first_pass`_ (skew bound)
+     - 88f5735
+     - bank
+     - GDS, whole sign-off
+     - +81.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - SIGNOFF PASS
+   * - `first_pass`_ (skew bound)
+     - 88f5735
+     - top
+     - GDS, whole sign-off
+     - +48.9
+     - 0
+     - +14.9
+     - 0
+     - 812 M4.W.3
+     - levels failed on a rebuilt bank; IR not used
+   * - `first_pass`_ (ECO trial)
+     - 003da2e
+     - bank
+     - ECO on the routed bank, 20 ps hold margin
+     - +54.8
+     - 0
+     - +21.7
+     - 0
+     - 0 (router)
+     - 668 hold buffers, 2,114 nets routed again
+   * - `release`_
+     - 8182ea1
+     - bank
+     - clean checkout, GDS, whole sign-off
+     - +81.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - SIGNOFF PASS; 24,506 placed cells, 54.2 %
+   * - `release`_
+     - 8182ea1
+     - top
+     - clean checkout, GDS, whole sign-off, own checks
+     - +48.9
+     - 0
+     - +14.9
+     - 0
+     - 812 M4.W.3 (pending, tool)
+     - SIGNOFF OPEN; flat +34.1 / +12.3 ps; IR 1.99 % / 2.36 %
 
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
@@ -98,3 +175,5 @@ every figure that touches an SRAM is an estimate.
 .. _bank_signoff: bank_signoff.rst
 .. _top_route_trial: top_route_trial.rst
 .. _bank_grid: bank_grid.rst
+.. _first_pass: first_pass.rst
+.. _release: release.rst

@@ -9,50 +9,57 @@ with the age of its oldest offender. The checker is a top level,
 design, `shakuhachi_bank`, each holding eight ways of 64 sets in 64x64 SRAMs.
 It is built in ASAP7 for 850 MHz.
 
-![Bank partition after routing: the eight SRAMs stand as four columns of two on the east side, pins on the west edge](runs/bank_routed.png)
+![The routed top level: the spine in the middle, the four banks with their SRAM columns on the outer sides, u_bank0 and u_bank2 mirrored](runs/top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-review table is [doc/design_review.rst](doc/design_review.rst).
+review table is [doc/design_review.rst](doc/design_review.rst). The RTL is
+frozen at commit bd34ca7 (see "RTL freeze" in the specification).
 
-**The design is not signed off.** The figures below come from the runs that
-[runs/runs.rst](runs/runs.rst) lists, each on the commit named.
+**Status: the bank is signed off; the top is not.** The top passes 28 sign-off checks and is open on one: rule M4.W.3 marks the via pads on the SRAMs' M4 supply pins, because the sign-off command draws no pins for the register file inside the hardened bank. That item is pending as a tool limit, and a check of the project's own stands in for it. The figures
+below come from the release run of `make signoff` on a clean checkout of
+commit 8182ea1 ([runs/release.rst](runs/release.rst)), unless a row names
+another run of [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack at least 0 | bank +58.6 ps after routing (sign-off); top +52.7 ps placed (+5.2 ps on the new outline), ideal clock; top after a trial route -504.7 ps | bank_signoff 756b96e; top_place bd34ca7; top_route_trial 0858306 |
-| Hold at FF | slack at least 0 | bank +10.6 ps after routing (sign-off); top +15.4 ps placed | bank_signoff 756b96e; top_place bd34ca7 |
-| Probe to squash, every bank, no contention | at most 10 cycles | 8 | bench `+test=latency`, bank_signoff 756b96e |
-| Insert to accept or reject | at most 7 cycles | 7 | bench `+test=latency`, bank_signoff 756b96e |
-| Throughput, spread addresses | 4 probes and 4 inserts a cycle (100 %) | 100 % and 100 % | bench `+test=workload`, bank_signoff 756b96e |
-| SLVT share of cells | at most 35 % | bank 2.9 %, top 2.9 % (placed) | bank_signoff 756b96e; top_place bd34ca7 |
-| Partition utilization | 54 % | 58.0 % at 756b96e; 54.3 % after the outline was resized (grid run outside the table, sign-off placement and IR checks only) | bank_signoff 756b96e |
-| Channel between north and south banks | at most 12 um | 10.8 um | top_place bd34ca7 |
-| Static IR drop, bank share | at most 0.5 % | 0.86 % VDD at 756b96e; 0.21 % VDD, 0.14 % VSS with the strengthened grid (estimate, sign-off ir check only) | bank_signoff 756b96e; bank_grid 854df6f |
-| Static IR drop, top share | at most 2.5 % | not run | |
-| Bank cells | about 20,000 and 8 SRAMs | 21,583 at synthesis | bank_signoff 756b96e |
-| Top cells | about 13,000 | 9,893 at synthesis, bank as black box | top_place bd34ca7 |
-| Die outline | about 1.5 times as wide as tall | 294.19 x 192.24 um (56,555 um2); bank 122.26 x 88.56 um | bank_grid 854df6f |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack at least 0 | bank +81.3 ps, top +48.9 ps; flat across both levels +34.1 ps | release |
+| Hold at FF (worst corner) | slack at least 0 | bank +11.9 ps, top +14.9 ps; flat +12.3 ps | release |
+| Scan shift, 10 ns | slack at least 0 | bank +4611 ps, top +433 ps setup at SS; hold as above | release |
+| Probe to squash, every bank, no contention | at most 10 cycles | 8 at every bank | release (bench, `check-bench-figures`) |
+| Insert to accept or reject | at most 7 cycles | 7 at every bank | release (bench, `check-bench-figures`) |
+| Throughput, spread addresses | 4 probes and 4 inserts a cycle (100 %) | 100 % and 100 % | release (bench) |
+| SLVT share of cells | at most 35 % | bank 2.7 %, top 2.6 %, whole design 2.7 % | release (`check-slvt`) |
+| Partition utilization | 54 % | 54.2 % | release |
+| Channel between north and south banks | at most 12 um | 10.8 um west and east | release (`check-utilization`) |
+| Static IR drop, bank share | at most 0.5 % | 0.16 % (estimate) | release |
+| Static IR drop, top share, bumps on a 50 um pitch | at most 2.5 % | 1.99 % VDD, 2.36 % VSS (estimate) | release |
+| Clock skew, bank and top, SS | no limit in the plan; 60 ps in `scripts/static_limits.toml` | 12.5 ps and 9.3 ps; bank registers within 29.0 ps of the spine's | release (`check-clock-*`) |
+| Coverage, lines and branches | at least 90 % | 100 % and 100 % at both levels | release |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 29 and 20, top 28 and 20 | release |
+| Bank cells | about 20,000 and 8 SRAMs (ceiling 40,000) | 21,583 at synthesis, 24,506 placed | release |
+| Top cells | about 13,000 (ceiling 26,000) | 9,889 at synthesis, 16,612 placed, banks as macros | release |
+| Power at the workload | none | bank 56.1 mW, whole checker 230.6 mW (estimates) | release |
+| Die outline | from 54 % bank utilization and the channels | 294.192 x 192.24 um (56,555 um2); bank 122.256 x 88.56 um (10,827 um2) | release |
+| DRC, LVS, routing | no error beyond a stock block's | bank clean; top 812 M4.W.3 markers on SRAM supply pins (pending, tool); LVS and routing clean at both | release |
 
-Power and IR figures rest on the SRAM's typical-only view and are
-estimates. Flat timing across both levels has not been run.
+Power and IR drop rest on the SRAM's typical-only view, and at the top on
+each bank's power from its own run, so they are estimates. Timing through
+the SRAMs uses that view with a 10 % derate at both corners.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the two Murphi models
-and the Python reference model with its vectors; the full-size RTL of both
-levels; the self-checking testbench, whose twelve runs pass; synthesis, scan
-insertion and placement of both levels within the slack target; the bank's
-first routed layout, GDS and whole sign-off run.
+Closed: the specification, interface and review table; the Murphi models and
+the Python reference model; the full-size RTL of both levels, frozen at
+bd34ca7; the self-checking testbench, whose twelve runs pass with 100 % of
+lines and branches covered at both levels; both levels through scan, clock
+tree, routing, the timing ECO stage, fill and GDS; the bank's hand-off views;
+the whole sign-off run of both levels; the project's own checks of the
+routed layouts (`make checks`).
 
-Open, each listed with its figure in [signoff/pending](signoff/pending):
-the top's mutant score (25 of 30, one short of the bar; the bank meets both
-bars), the top's clock tree and routing (a trial route misses setup by
-505 ps, see runs/top_route_trial.rst), the top's sign-off, flat timing, the
-early clock branch of the core outputs, the project's own sign-off scripts,
-a whole bank sign-off run on the new outline, and RTL freeze.
+Open, each listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers (a tool item, see [runs/first_pass.rst](runs/first_pass.rst)). Weaknesses that are not sign-off items: the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays; two top mutants and one bank mutant survive (a clock gate's test pin and an idle SRAM read enable, reasoned but not proved to change no output).
 
 ## Using it
 
@@ -64,13 +71,17 @@ versions and the step each one runs, are listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench and mutant checks on the top, and the tests of the project's own scripts |
+| `make test` | The test command: sign-off's lock, design, bench, mutant and coverage checks on the top, and the tests of the project's own scripts |
 | `make ci` | What CI runs: `make test`, then synthesis, placement, floorplan check and equivalence of the bank, synthesis of the top and sign-off's early checks of both levels |
 | `make bench` | The twelve testbench runs alone |
 | `make model` | The Murphi models (outside CI) |
-| `make place-top` | Both levels through placement |
-| `make signoff` | Both levels to GDS and the whole sign-off run of each |
+| `make route-top` | Both levels to GDS, through the timing ECO stage |
+| `make signoff` | Both levels to GDS, the whole sign-off run of each, then `make checks` |
+| `make checks` | The project's own checks of the routed layouts (listed in the specification) |
+| `make handoff` | The GDS, netlist, SPEF and constraints of both levels and the bank's LEF and timing views, in `build/handoff` |
+| `make pictures` | The layout pictures and the bank's congestion map, in `build/pictures` |
 
 Build results go to `build/`. Keep that folder outside the checkout (for
 example a link to a folder under `/var/cache`), so that a clean checkout
-starts empty.
+starts empty. On 8 threads both levels reach GDS in about 5 minutes, and
+`make signoff` takes about an hour.
