@@ -181,6 +181,10 @@ test:
 	python3 tests/test_flat_timing.py
 	python3 tests/test_bench_figures.py
 	python3 tests/test_macro_pin_markers.py
+	python3 tests/test_cell_report.py
+	python3 tests/test_ir_budget.py
+	python3 tests/test_handoff_check.py
+	python3 tests/test_compare_views.py
 
 ci: test synth-bank place-bank check-floorplan equivalence synth-top early
 
@@ -195,10 +199,21 @@ include scripts/static_checks.mk
 include scripts/flat_timing.mk
 include scripts/pictures.mk
 include scripts/bench_figures.mk
+include scripts/top_views.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \
-  check-macro-pin-markers
+  check-macro-pin-markers cell-report check-ir check-top-views
+
+# Cell counts of both levels against the planned size of the checker
+PLANNED_CELLS := 93000
+
+.PHONY: cell-report
+cell-report: $(BANK_BUILD)/$(BANK)_routed.def $(TOP_BUILD)/$(TOP)_routed.def
+	@mkdir -p $(BUILD)/checks/cells
+	python3 scripts/cell_report.py --plan $(PLANNED_CELLS) --summary $(BUILD)/checks/cells/summary.txt \
+	  --bank $(BANK_BUILD)/synth/netlist.v $(BANK_BUILD)/$(BANK)_routed.v $(BANK_BUILD)/$(BANK)_routed.def \
+	  --top $(TOP_BUILD)/synth/netlist.v $(TOP_BUILD)/$(TOP)_routed.v $(TOP_BUILD)/$(TOP)_routed.def
 
 # The markers of rule M4.W.3 in the top's sign-off DRC must all lie on the SRAMs' supply pins
 .PHONY: check-macro-pin-markers
@@ -255,41 +270,67 @@ $(TOP_BUILD)/$(TOP)_routed.def: $(TOP_BUILD)/eco.done flow/scripts/write_def.tcl
 	@echo "export: $(TOP) routed DEF and netlist"
 	@DB_IN=$(TOP_RESULTS)/6_final.odb DEF_OUT=$@ NETLIST_OUT=$(TOP_BUILD)/$(TOP)_routed.v $(PNR_RUN) flow/scripts/write_def.tcl > $(TOP_BUILD)/write_routed.log 2>&1
 
-# Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
+# Hand-off of both levels
+include scripts/handoff.mk
 
-.PHONY: handoff
-handoff: $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/views/$(BANK).lef $(TOP_BUILD)/$(TOP)_routed.def
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/$(BANK) $(HANDOFF)/$(TOP)
-	cp $(BANK_RESULTS)/6_final.gds $(HANDOFF)/$(BANK)/$(BANK).gds
-	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF)/$(BANK)/$(BANK).spef
-	cp $(BANK_BUILD)/$(BANK)_routed.v $(HANDOFF)/$(BANK)/$(BANK).v
-	cp $(BANK_BUILD)/views/$(BANK).lef $(BANK_BUILD)/views/$(BANK)_*.lib $(HANDOFF)/$(BANK)/
-	cp constraints/$(BANK)_func.sdc constraints/$(BANK)_shift.sdc constraints/scan_off.sdc $(HANDOFF)/$(BANK)/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
-	cp $(TOP_BUILD)/$(TOP)_routed.v $(HANDOFF)/$(TOP)/$(TOP).v
-	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/scan_off.sdc $(HANDOFF)/$(TOP)/
-	@ls -l $(HANDOFF)/$(BANK) $(HANDOFF)/$(TOP)
+# Whole sign-off after the flow. The bank is signed off at its worse power
+# corner (FF) and, as a variant, at the slow corner, because the top is judged
+# at its own worse corner (SS) and counts each bank at that corner's power.
+# Both bank runs go side by side once the flow has built everything.
+SIGNOFF_FLAGS ?=
+SIGNOFF_SPLIT_THREADS ?= 4
+SIGNOFF_INPUTS = $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v $(BANK_BUILD)/views/$(BANK).lef \
+  $(TOP_BUILD)/$(TOP)_routed.def $(TOP_BUILD)/synth/netlist.v $(TOP_VIEWS)/$(TOP).lef
 
-# Whole sign-off after the flow, one level at a time
-signoff: signoff-bank signoff-top
+signoff: $(SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_SPLIT_THREADS) signoff-bank signoff-bank-ss
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-ir
 	$(MAKE) --no-print-directory checks
 
-SIGNOFF_FLAGS ?= --record
+# The record check compares the main figures with runs/signoff.csv; after a
+# change that moves them, renew the file with make signoff-record and commit it
+.PHONY: signoff-record signoff-bank-ss
+signoff-record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-signoff-bank: $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v $(BANK_BUILD)/views/$(BANK).lef
+signoff-bank: $(SIGNOFF_INPUTS)
 	signoff run -j $(THREADS) signoff/$(BANK).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(BANK)
 
-# The top reads the bank's power from the bank's own sign-off report
-$(BUILD)/signoff/$(BANK)/report.json:
-	$(MAKE) --no-print-directory signoff-bank
+signoff-bank-ss: $(SIGNOFF_INPUTS)
+	signoff run -j $(THREADS) signoff/$(BANK).toml -D build=$(BUILD) -D pcorner=SS -D variant=-SS $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$(BANK)_SS
+
+# The top reads the bank's power from the bank's own run at the slow corner
+$(BUILD)/signoff/$(BANK)_SS/report.json:
+	$(MAKE) --no-print-directory signoff-bank-ss
 
 # The bump model follows the top's M9 straps, so check it against the routed top first
-signoff-top: $(BUILD)/signoff/$(BANK)/report.json $(TOP_BUILD)/$(TOP)_routed.def $(TOP_BUILD)/synth/netlist.v
+signoff-top: $(BUILD)/signoff/$(BANK)_SS/report.json $(SIGNOFF_INPUTS)
 	python3 flow/bumps.py --def $(TOP_RESULTS)/6_final.def --check signoff/$(TOP)_bumps.toml
 	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+
+# Power and static IR drop at both corners. Three of the four runs are whole
+# runs above; the top at the fast corner runs power and IR drop alone, with
+# each bank at its fast-corner run's power. Never recorded, since its power
+# is not the top's signed-off figure.
+IR_CORNERS := SS FF
+IR_REPORT_$(BANK)_SS := $(BUILD)/signoff/$(BANK)_SS/report.json
+IR_REPORT_$(BANK)_FF := $(BUILD)/signoff/$(BANK)/report.json
+IR_REPORT_$(TOP)_SS := $(BUILD)/signoff/$(TOP)/report.json
+IR_REPORT_$(TOP)_FF := $(BUILD)/signoff/ir_$(TOP)_FF/report.json
+
+.PHONY: signoff-ir check-ir
+signoff-ir: $(IR_REPORT_$(BANK)_FF) $(SIGNOFF_INPUTS)
+	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) -D pcorner=FF -D bank_signoff=signoff/$(BANK) \
+	  --only power,ir --out $(BUILD)/signoff/ir_$(TOP)_FF
+	$(MAKE) --no-print-directory check-ir
+
+# The drops of both levels add, and must stay within 3 % on each rail at each corner
+check-ir:
+	@mkdir -p $(BUILD)/checks/ir
+	python3 scripts/ir_budget.py --total 3.0 --summary $(BUILD)/checks/ir/summary.txt \
+	  $(foreach corner,$(IR_CORNERS),$(foreach level,$(BANK) $(TOP),--run $(level) $(corner) $(IR_REPORT_$(level)_$(corner))))
 
 versions:
 	@$(TOOL_VERSIONS)

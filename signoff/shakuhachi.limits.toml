@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 26000                      # ceiling: twice the top level's own estimate of 13,000
 
 [limits]
-ir_drop_pct = 2.5                  # the top's share of the 3 % per rail; each bank keeps 0.5 %
+ir_drop_pct = 2.7                  # the top's share of the 3 % per rail; each bank keeps 0.3 %
 
 [routing]
 top_layer = "M7"                   # the top routes on M1 to M7
@@ -85,3 +85,8 @@ max = 10
 [[goal]]
 figure = "bench_max_insert_to_result_cycles"
 max = 7
+
+# outline at RTL freeze: banks at 54 % utilization, channels of 10.8 um, spine set by the south pins
+[[goal]]
+figure = "die_area_um2"
+max = 56600

@@ -7,6 +7,10 @@ design = "designs/shakuhachi.json"
 [vars]
 build = "build"
 stage = "routed"
+# Power and static IR drop are judged at the slow corner, the worse one for the top, with
+# each bank counted at its own run's power at that corner
+pcorner = "SS"
+bank_signoff = "signoff/shakuhachi_bank_SS"
 
 [files]
 synth = "$build/shakuhachi/synth/netlist.v"
@@ -32,7 +36,7 @@ name = "shakuhachi_bank"
 lef = "$build/shakuhachi_bank/views/shakuhachi_bank.lef"
 gds = "$build/shakuhachi_bank/results/asap7/shakuhachi_bank/base/6_final.gds"
 lib = { slow = "$build/shakuhachi_bank/views/shakuhachi_bank_slow.lib", typical = "$build/shakuhachi_bank/views/shakuhachi_bank_typical.lib", fast = "$build/shakuhachi_bank/views/shakuhachi_bank_fast.lib" }
-report = "$build/signoff/shakuhachi_bank/report.json"
+report = "$build/$bank_signoff/report.json"
 
 # Crossings
 [[crossing]]
@@ -68,3 +72,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+[power]
+corner = "$pcorner"

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 40000                      # ceiling: twice the bank's own estimate of 20,000
 
 [limits]
-ir_drop_pct = 0.5                  # the bank's share of the 3 % per rail; the top keeps 2.5 %
+ir_drop_pct = 0.3                  # the bank's share of the 3 % per rail; the top keeps 2.7 %
 
 [routing]
 top_layer = "M6"                   # partitions route on M1 to M6
@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 54 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10850

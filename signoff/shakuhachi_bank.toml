@@ -1,12 +1,17 @@
 # Bank partition sign-off
 
 include = "signoff/shakuhachi_bank.limits.toml"
+name = "shakuhachi_bank$variant"
 design = "designs/shakuhachi_bank.json"
 
 # Build folder and layout stage, which a trial run may point elsewhere
 [vars]
 build = "build"
 stage = "routed"
+# Power and static IR drop are judged at the fast corner, the worse one for the bank. The run
+# at the slow corner, whose power the top takes, is a variant with figures of its own.
+pcorner = "FF"
+variant = ""
 
 [files]
 synth = "$build/shakuhachi_bank/synth/netlist.v"
@@ -53,3 +58,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+[power]
+corner = "$pcorner"
