@@ -11,15 +11,18 @@ set_voltage_domain -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Spine and channel grid, M7 over the banks, M8 and M9 mesh over the outline
+# Spine and channel grid, M7 over the banks, M8 and M9 mesh over the outline. The drop
+# analysis draws each bank's whole current at one point in the middle of its M6 pins, and
+# with a pair of M8 and M9 straps every 10.8 um the top dropped 2.83 % on VSS at SS around
+# those points, so the pairs stand every 5.4 um.
 define_pdn_grid -name top_grid -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 1.62
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.224 -pitch 5.76 -offset 2.88
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.2
-add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.2
+add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.2
+add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.2
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}
