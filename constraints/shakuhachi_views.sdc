@@ -1,0 +1,91 @@
+# Checker top level, timing views
+
+# This is the functional mode without its derates and input drivers. The chip
+# applies its own derates to the checker's arcs, and write_timing_model would
+# count a driving cell into every arc. Clocks, case analysis, loads, port
+# budgets and exceptions must stay as in the functional mode, so that every
+# port keeps its clock in the views.
+source /opt/signoff/sdc.tcl
+
+# Main clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Ring clock
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Mission mode
+# Hold test_mode at its functional value, as the functional mode does. It only forces
+# the synchronized resets inactive in test, so it has no timed path in any mode.
+# scan_en stays free, so that the views carry the scan paths as the bank's do.
+set_case_analysis 0 [get_ports test_mode]
+
+# Loads
+set_load 10 [all_outputs]
+
+# Core interface
+set main [at_mean_arrival clk]
+set core_inputs [get_ports {core*_insert_valid core*_insert_addr* core*_insert_age* core*_retire_age* core*_squash_ready core*_reject_ready}]
+set core_outputs [get_ports {core*_insert_ready core*_squash_valid core*_squash_age* core*_reject_valid core*_reject_age*}]
+set_input_delay {*}$main -max 765 $core_inputs
+set_input_delay {*}$main -min 0 $core_inputs
+set_output_delay {*}$main -max 765 $core_outputs
+set_output_delay {*}$main -min 0 $core_outputs
+
+# Probe interface
+set probe_inputs [get_ports {probe*_valid probe*_addr* probe*_src*}]
+set probe_outputs [get_ports probe*_ready]
+set_input_delay {*}$main -max 530 $probe_inputs
+set_input_delay {*}$main -min 0 $probe_inputs
+set_output_delay {*}$main -max 530 $probe_outputs
+set_output_delay {*}$main -min 0 $probe_outputs
+
+# Register ring
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_first ring_in_data* ring_out_ready}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_first ring_out_data*}]
+set_input_delay {*}$ring -max 2500 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2500 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Test interface, main chains
+set main_chains {}
+for {set chain 0} {$chain < 47} {incr chain} {
+  lappend main_chains $chain
+}
+set test_inputs [get_ports [concat scan_en test_mode [lmap chain $main_chains {string cat scan_in\[$chain\]}]]]
+set main_scan_out [get_ports [lmap chain $main_chains {string cat scan_out\[$chain\]}]]
+set_input_delay {*}$main -max 588 $test_inputs
+set_input_delay {*}$main -min 0 $test_inputs
+set_output_delay {*}$main -max 588 $main_scan_out
+set_output_delay {*}$main -min 0 $main_scan_out
+
+# Test interface, ring chain
+set_input_delay {*}$ring -max 2500 [get_ports {scan_in[47]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$ring -max 2500 [get_ports {scan_out[47]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[47]}]
+
+# Clock domain crossings
+# The ring and main clocks have no phase relation. Configuration crosses as a held word
+# behind a synchronized toggle, and counters as a held snapshot behind a request and
+# acknowledge, so the word and its qualifier must each arrive within one main clock period
+# and have no hold requirement between the domains.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same reason, towards the ring domain
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same reason, towards the main domain
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Same reason, towards the main domain
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Asynchronous resets
+# Each reset pin is asserted and released with no relation to either clock and reaches only
+# the first stages of its reset synchronizers. Bound the wire to them by one main clock period.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# No hold requirement, for the same reason
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
