@@ -1,0 +1,3 @@
+module shakuhachi (clk);
+  input clk;
+endmodule
