@@ -18,7 +18,7 @@ PICTURE_TOP_HIDE = M6 M7 M8 M9
 # These targets read what the flow left and never start it, so that a picture
 # cannot set off a new route. A missing file fails the picture.
 pictures: $(PICTURES)/bank_routed.png $(PICTURES)/top_routed.png $(PICTURES)/top_routed_banks.png \
-  $(PICTURES)/bank_congestion.png
+  $(PICTURES)/bank_congestion.png $(PICTURES)/top_ir_drop.png
 
 $(PICTURES)/bank_routed.png: FORCE
 	@mkdir -p $(PICTURES)
@@ -63,3 +63,13 @@ $(PICTURES)/bank_congestion.png $(PICTURES)/bank_congestion.txt &: FORCE
 	  $(PICTURE_RUN) scripts/congestion_picture.tcl > $(PICTURES)/bank_congestion_run.log 2>&1 \
 	  || { tail -5 $(PICTURES)/bank_congestion_run.log ; exit 1 ; }
 	@grep "^congestion: \(Total\|wrote\)" $(PICTURES)/bank_congestion_run.log
+
+# Static IR drop of the top's whole sign-off run, at its corner (SS, 0.63 V), on a
+# scale that ends at the top's 2.7 % share
+PICTURE_IR = $(BUILD)/signoff/$(TOP)/ir
+
+$(PICTURES)/top_ir_drop.png: FORCE
+	@mkdir -p $(PICTURES)
+	@echo "pictures: $(TOP) static IR drop, VDD and VSS"
+	python3 scripts/ir_picture.py --vdd $(PICTURE_IR)/VDD.voltage.csv --vss $(PICTURE_IR)/VSS.voltage.csv \
+	  --def $(PICTURE_TOP_DEF) --block-lef $(PICTURE_BANK_LEF) --supply 0.63 --limit-pct 2.7 --output $@
