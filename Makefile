@@ -185,6 +185,7 @@ test:
 	python3 tests/test_ir_budget.py
 	python3 tests/test_handoff_check.py
 	python3 tests/test_compare_views.py
+	python3 tests/test_mutant_proofs.py
 
 ci: test synth-bank place-bank check-floorplan equivalence synth-top early
 
@@ -200,6 +201,7 @@ include scripts/flat_timing.mk
 include scripts/pictures.mk
 include scripts/bench_figures.mk
 include scripts/top_views.mk
+include scripts/mutant_proofs.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \
