@@ -13,7 +13,7 @@ is rejected and the core re-executes that load in order. A probe accepted
 after an insert must see it.
 
 The checker is built in ASAP7 for a main clock of 850 MHz. It holds about
-93,000 cells and 32 SRAM macros. The processor carries eight clusters with
+96,000 cells at synthesis and 32 SRAM macros. The processor carries eight clusters with
 one checker each, chained on one register ring.
 
 The ports, registers and every rule that you can observe at them are given
@@ -472,8 +472,9 @@ farthest bank is estimated at 520 to 610 ps.
    * - SLVT share
      - at most 35 % of cells, LVT unrestricted
    * - Static IR drop
-     - 0.5 % inside a bank and 2.5 % at the top level, 3 % per rail in all,
-       with 1.2 mW for each SRAM macro
+     - 0.3 % inside a bank and 2.7 % at the top level, 3 % per rail in all,
+       at the slow and at the fast corner, with 1.2 mW for each SRAM macro
+       above its Liberty power
    * - Latency
      - probe to squash 8 (bound 10), insert to result 7 (bound 7)
    * - Throughput
@@ -485,12 +486,53 @@ figure that rests on them is an estimate. The SRAM clock to output with its
 stage from edge 2 to edge 3, and correction, compare and the oldest select
 are expected to fit one stage each at the slow corner.
 
-The drops of the two levels add, so the 3 % per rail is shared out as 0.5 %
-inside each bank and 2.5 % at the top level. The 32 macros draw
-32 x 1.2 = 38.4 mW, and the logic an estimated 25 to 35 mW. Over an outline
-of 250 um x 165 um = 0.041 mm2 this is about 1.5 to 1.8 W/mm2, more over the
-macro columns, so the grid is sized from the first grid run and the split is
-examined again after it, keeping the sum at 3 %.
+The drops of the two levels add, so the 3 % per rail is shared out between
+the bank and the top level, at every corner. The plan counted 1.2 mW for
+each of the 32 macros (38.4 mW) and an estimated 25 to 35 mW of logic. The
+sign-off model counts each macro with its Liberty power plus those 1.2 mW,
+about 5.9 mW at the workload, so a bank draws 54.3 mW at SS and 58.6 mW at
+FF, 47.3 mW of it in its eight macros, and the whole checker 222 to 242 mW.
+
+The first grid runs, at the typical corner, measured 0.16 % inside the bank
+and 2.36 % at the top. The bank's drop is small because each macro's
+current is drawn under the bank's own M5 straps. The top's is larger,
+because the drop analysis draws each bank's whole current at one point in
+the middle of its M6 supply pins, and the drop gathers in the M8 and M9 mesh
+around those four points. The share is therefore 0.3 % inside each bank and
+2.7 % at the top level. At SS the same macro power at 0.63 V draws more
+current than at 0.7 V, so the slow corner is the top's worse one, and the
+fast corner is the bank's, whose logic draws most there.
+
+With the first mesh (a pair of 1.6 um M8 and M9 straps every 10.8 um) the
+top dropped 2.83 % on VSS at SS. The pairs now stand every 5.4 um, and the
+drops are as follows (run record "Static IR drop at both corners").
+
+.. list-table:: Static IR drop, worse rail
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Bank
+     - Top
+     - Sum
+     - Limit
+   * - SS
+     - 0.155 %
+     - 1.69 %
+     - 1.85 %
+     - 3 %
+   * - FF
+     - 0.172 %
+     - 1.22 %
+     - 1.39 %
+     - 3 %
+
+The macros draw 189 of the 222 mW at SS (85 %). The static drop is linear
+in the currents, and its worst points are where a bank's current is drawn,
+so the macros' Liberty power and the 1.2 mW above it account for about
+85 % of the drop at both levels. With 1.2 mW for each macro alone, the
+top's drop would scale to about a third. Every IR figure rests on the
+register file's typical-only view and is an estimate.
 
 
 Sizing
@@ -528,23 +570,29 @@ clear of rule 5 then added about 1,200 cells.
      - bank sign-off, 756b96e
    * - Bank outline
      - 100 um x 77 um
-     - 116.64 um x 86.40 um
-     - floorplan of 756b96e
+     - 122.256 um x 88.56 um
+     - RTL freeze
    * - Top-level cells, bank as black box
      - 13,000
-     - 9,893
-     - top placement, bd34ca7
+     - 9,889
+     - synthesis of the frozen RTL
    * - Checker cells, four banks and the top
-     - 93,000
+     - 93,000, corrected to 96,000
      - 96,221
      - the two rows above
    * - Outline
      - 250 um x 165 um
-     - 282.96 um x 187.92 um
-     - floorplan of bd34ca7
+     - 294.192 um x 192.24 um
+     - RTL freeze
 
 The bank came out at about 0.15 um2 of cell area a cell against the 0.114
-that the plan's outline implies, so the outline grew. The record of each run
+that the plan's outline implies, so the outline grew. With ``WAYS`` at 8
+the checker synthesizes to 4 x 21,583 + 9,889 cells, 3.5 % over the
+planned 93,000, so the planned size is corrected to about 96,000 rather
+than the function padded or cut. In the closure run, after placement and routing, the two
+levels hold 114,735 logic cells, the clock trees, repair, hold and tie cells
+included, and 174,975 physical-only cells (taps, decaps and fillers).
+``make cell-report`` counts them from the routed levels. The record of each run
 is in ``runs/``.
 
 
@@ -778,6 +826,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit bd34ca7, the last commit that changed
-``rtl/``. The layout and sign-off runs that followed asked for no RTL
+``rtl/``. The outline is fixed with it: 294.192 um x 192.24 um for the
+checker and 122.256 um x 88.56 um for a bank, which the sign-off limits
+hold to at most 56,600 um2 and 10,850 um2. The layout and sign-off runs that followed asked for no RTL
 change. A later change needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit.

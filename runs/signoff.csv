@@ -3,19 +3,19 @@ shakuhachi,bench_insert_throughput_pct,100
 shakuhachi,bench_insert_to_result_cycles,7
 shakuhachi,bench_probe_throughput_pct,100
 shakuhachi,bench_probe_to_squash_cycles,8
-shakuhachi,cell_area_um2,2179.51
+shakuhachi,cell_area_um2,2197.75
 shakuhachi,core_area_um2,54472.7
 shakuhachi,die_area_um2,56555.5
 shakuhachi,excepted_endpoints,236
 shakuhachi,exceptions,16
-shakuhachi,hold_slack_ns,0.014869
+shakuhachi,hold_slack_ns,0.013214
 shakuhachi,max_delays_ns,1.176
 shakuhachi,period_ns,1.176
-shakuhachi,power_mw,230.567
-shakuhachi,setup_slack_ns,0.048934
+shakuhachi,power_mw,222.341
+shakuhachi,setup_slack_ns,0.053739
 shakuhachi,synth_cells,9889
 shakuhachi,timed_endpoints,9982
-shakuhachi,wire_length_um,141519
+shakuhachi,wire_length_um,140361
 shakuhachi_bank,bench_insert_throughput_pct,100
 shakuhachi_bank,bench_insert_to_result_cycles,7
 shakuhachi_bank,bench_probe_throughput_pct,100
@@ -27,8 +27,24 @@ shakuhachi_bank,excepted_endpoints,0
 shakuhachi_bank,exceptions,4
 shakuhachi_bank,hold_slack_ns,0.011866
 shakuhachi_bank,period_ns,1.176
-shakuhachi_bank,power_mw,56.0762
+shakuhachi_bank,power_mw,58.5708
 shakuhachi_bank,setup_slack_ns,0.081348
 shakuhachi_bank,synth_cells,21583
 shakuhachi_bank,timed_endpoints,17202
 shakuhachi_bank,wire_length_um,175506
+shakuhachi_bank-SS,bench_insert_throughput_pct,100
+shakuhachi_bank-SS,bench_insert_to_result_cycles,7
+shakuhachi_bank-SS,bench_probe_throughput_pct,100
+shakuhachi_bank-SS,bench_probe_to_squash_cycles,8
+shakuhachi_bank-SS,cell_area_um2,3680.76
+shakuhachi_bank-SS,core_area_um2,10376.3
+shakuhachi_bank-SS,die_area_um2,10827
+shakuhachi_bank-SS,excepted_endpoints,0
+shakuhachi_bank-SS,exceptions,4
+shakuhachi_bank-SS,hold_slack_ns,0.011866
+shakuhachi_bank-SS,period_ns,1.176
+shakuhachi_bank-SS,power_mw,54.3215
+shakuhachi_bank-SS,setup_slack_ns,0.081348
+shakuhachi_bank-SS,synth_cells,21583
+shakuhachi_bank-SS,timed_endpoints,17202
+shakuhachi_bank-SS,wire_length_um,175506
