@@ -820,6 +820,17 @@ runs the checks that it does not make, on the routed layouts of both levels.
    * - ``check-macro-pin-markers``
      - A marker of rule M4.W.3 in the top's sign-off DRC that lies off the
        SRAMs' M4 supply pins
+   * - ``check-ir``
+     - A sum of the bank's and the top's static IR drop over 3 % on either
+       rail at SS or FF, or a drop report that is missing, unread or of
+       another corner
+   * - ``check-top-views``
+     - A port arc of the checker's own timing views that differs from the
+       routed top's timing at the same corner by more than 8 ps, or a port
+       that stands on one side only
+   * - ``cell-report``
+     - A routed netlist and DEF of a level that disagree on its logic cells,
+       or a missing section (it reports the counts against the planned size)
 
 
 RTL freeze

@@ -12,7 +12,8 @@ The pictures ``bank_routed.png``, ``top_routed.png`` and
 no overflow on any layer, 27.6 % of the routing resources used) were drawn
 by ``make pictures`` from the layout of 88f5735, which the release run
 rebuilt with the same timing figures. ``signoff.csv`` holds the figures of
-the release run.
+the closure run, which ``make signoff`` compares with. ``top_ir_drop.png``
+shows the top's static IR drop at SS in the closure run.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +170,47 @@ the release run.
      - 812 M4.W.3 (pending, tool)
      - SIGNOFF OPEN; flat +34.1 / +12.3 ps; IR 1.99 % / 2.36 %
 
+   * - `ir_corners`_ (trial)
+     - fa69482
+     - top
+     - power and IR drop at SS and FF, first mesh (10.8 um)
+     -
+     -
+     -
+     -
+     -
+     - IR VSS 2.83 % at SS over 2.7 %
+   * - `ir_corners`_ (trial)
+     - 6ef5ec4
+     - top
+     - power and IR drop at SS and FF, mesh at 5.4 um
+     -
+     -
+     -
+     -
+     -
+     - IR 1.03 % / 1.69 % at SS, 0.74 % / 1.22 % at FF
+   * - `closure`_
+     - 5154243
+     - bank
+     - clean checkout, GDS, whole sign-off at FF and at SS
+     - +81.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - SIGNOFF PASS at both; IR 0.172 % (FF)
+   * - `closure`_
+     - 5154243
+     - top
+     - clean checkout, GDS, whole sign-off at SS, IR at FF, own checks
+     - +53.7
+     - 0
+     - +13.2
+     - 0
+     - 812 M4.W.3 (pending, tool)
+     - SIGNOFF OPEN; flat +29.4 / +8.4 ps; IR 1.69 % (SS)
+
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
 .. _top_place: top_place.rst
@@ -177,3 +219,5 @@ the release run.
 .. _bank_grid: bank_grid.rst
 .. _first_pass: first_pass.rst
 .. _release: release.rst
+.. _ir_corners: ir_corners.rst
+.. _closure: closure.rst

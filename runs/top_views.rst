@@ -149,6 +149,19 @@ last buffer drives a wire of about 5 ps to the pin.
 
 The whole table is ``build/checks/top_views/table.txt``.
 
+The closure run (commit 5154243, empty build folder, the top rebuilt with
+its denser M8 and M9 mesh) wrote the views again and repeated the check as
+part of ``make checks``::
+
+   slow: 2512 arcs judged, worst |view - top| 6.00, mean -0.27
+   typical: 2512 arcs judged, worst |view - top| 4.01, mean -0.24
+   fast: 2512 arcs judged, worst |view - top| 3.31, mean -0.22
+   verdict: PASS, 7536 arcs judged, 0 problems
+
+Its worst arc at slow is the hold of ``core1_reject_ready`` (+6.00 ps), and
+at typical and fast the earliest clock to output of ``core2_squash_age[4]``
+and ``scan_out[27]`` (-4.01 and -3.31 ps).
+
 Resets
 ------
 

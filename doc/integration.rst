@@ -1,0 +1,551 @@
+Integration
+===========
+
+``shakuhachi`` reaches the chip as one hard block, the assembled top level
+with its four ``shakuhachi_bank`` partitions and their 32 register-file
+macros (``fakeregfile_64x64``) inside. A processor carries eight of them, one
+beside the shared L2 of each four-core cluster, chained on one register ring.
+This guide gives what you need to place, power, clock, reset and test the
+block, and what you must run again once real memories replace the register
+file. The behaviour at the ports is given in the interface specification and
+the design in the specification.
+
+Every figure names the run that made it. Most come from the closure run, a
+clean checkout of commit 5154243 built to GDS and signed off at both levels
+(run record "Closure run").
+
+
+Outline and orientation
+-----------------------
+
+The die is 294.192 um wide and 192.24 um tall (56,555 um2), and
+the core lies 2.16 um inside it on every side. The banks, 122.256 um by
+88.56 um each, fill the four quadrants. ``u_bank1`` (north-east) and
+``u_bank3`` (south-east) are placed R0, and ``u_bank0`` and ``u_bank2`` on
+the west are their MY mirrors. The spine between them is 45.36 um wide, and a
+10.8 um channel separates the north and the south bank on each side. How the
+outline follows from the bank size is shown in the specification, section
+Floorplan.
+
+The layout is fixed in the frame of the block. You may place the block in any
+orientation that keeps the kit's layer directions, and the orientation then
+decides which edge each pin group faces.
+
+.. list-table:: Orientations
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Orientation
+     - Allowed
+     - Pin edges
+   * - R0
+     - yes
+     - Probe ports north, core ports south, ring west, test east
+   * - MX
+     - yes
+     - Probe ports south and core ports north. Ring and test stay west and
+       east.
+   * - MY
+     - yes
+     - Ring east and test west. Along the north and south edges the pin
+       order is reversed, so probe port 0 and core 0 are at the east end.
+   * - R180
+     - yes
+     - Both of the above
+   * - R90, R270, MXR90, MYR90
+     - no
+     - The kit fixes the direction of the gates and of every metal layer, and
+       its rules (M4.W.3 among them) depend on that direction.
+
+A mirrored orientation also moves two things that the layout depends on.
+
+* Pins lie on the kit's M4 and M5 tracks (0.048 um pitch, 0.012 um offset)
+  in the block's frame. The die is a whole number of tracks wide and tall,
+  so along a mirrored axis they land at an offset of 0.036 um instead. On
+  the kit's track grid, place the block's lower-left corner on a multiple of
+  0.048 um along an axis that is not mirrored and 0.024 um past one along an
+  axis that is.
+* The bump positions of section "Power" are given in the block's frame. Your
+  bumps must follow the block's orientation, so that each one lies over the
+  same M9 straps as in the analysis.
+
+You must not route across the block on any layer from M1 to M9, and you must
+not move, merge or leave out bumps over the outline without running the
+static IR analysis again.
+
+
+Pins
+----
+
+The ports, with their widths, clocks and edges, are listed in the interface
+specification, section Ports. They take 632 pins. In the block's frame every
+pin group is one row centred on its edge. The north and south rows sit over
+the spine, and the west and east rows at the mouths of the channels between
+the north and south banks, from where they are routed along the channel to
+the spine.
+
+.. list-table:: Pins by edge (R0)
+   :header-rows: 1
+   :widths: 10 40 8 8 10 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Pitch
+     - Row
+   * - North
+     - ``probe0`` to ``probe3``, port 0 at the west end
+     - 180
+     - M5
+     - 0.192 um
+     - 34.4 um, centred at x = 147.096 um
+   * - South
+     - ``core0``, ``core1``, ``clk``, ``rst_n``, ``core2``, ``core3``, west
+       to east
+     - 330
+     - M5
+     - 0.096 um
+     - 31.6 um, centred at x = 147.096 um
+   * - West
+     - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - 24
+     - M4
+     - 0.384 um
+     - 8.8 um, centred at y = 96.12 um
+   * - East
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 98
+     - M4
+     - 0.096 um
+     - 9.3 um, centred at y = 96.12 um
+
+Place the block so that its probe ports face the L2 slice pipelines and its
+core ports face the cores, in whichever orientation gives that.
+
+
+Layers
+------
+
+Signals route on M1 to M7 at the top level and on M1 to M6 inside the banks.
+M7 is vertical, so top-level wires cross a bank only from north to south.
+M8 and M9 carry the supply mesh over the whole outline.
+
+.. list-table:: Layers
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - Layer
+     - Direction
+     - Top level
+     - Banks
+   * - M1, M2
+     - V, H
+     - Signals, cell rails
+     - Signals, cell rails
+   * - M3, M4
+     - V, H
+     - Signals
+     - Signals. The register file has its pins on M4 and blocks M1 to M4.
+   * - M5, M6
+     - V, H
+     - Signals, supply straps
+     - Signals, supply straps. The bank's supply pins are M6 straps.
+   * - M7
+     - V
+     - Signals, supply straps that join the banks' M6 supplies
+     - Not used
+   * - M8, M9
+     - H, V
+     - Supply mesh, a pair of 1.6 um straps (``VDD`` and ``VSS``) every
+       5.4 um. The block's supply pins are the M9 straps.
+     - Not used
+   * - Pad
+     - H
+     - Free for your bumps
+     - Free
+
+No routing layer over the outline is left to you for signals. Only the Pad
+layer above M9 is free, and it takes your bumps and their connection to the
+M9 straps.
+
+
+Power
+-----
+
+The block has one supply domain with the rails ``VDD`` and ``VSS``, both fed
+from bumps over the outline onto the M9 straps. At the workload of the
+testbench the whole checker draws an estimated 222.3 mW at SS and 242.3 mW
+at FF, and each bank 54.3 mW and 58.6 mW, 47.3 mW of it in its register
+files (closure run).
+
+The IR figures assume the bumps below. Each bump is modelled as the strap
+length under its pad rather than as one point, and the analysis takes every
+feed point as an ideal supply. Before each top-level sign-off run the bump
+map is checked against the routed top's M9 straps.
+
+.. list-table:: Bumps, in the block's frame (R0)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Arrangement
+     - Checkerboard on a 25 um step, so each rail has a 50 um pitch along
+       rows and columns
+   * - Centres
+     - x = 22 + 25 i um (i = 0 to 10), y = 21 + 25 j um (j = 0 to 6)
+   * - Rails
+     - ``VDD`` where i + j is even (39 bumps), ``VSS`` where it is odd (38
+       bumps)
+   * - Feed
+     - Every M9 strap of the bump's rail under its 16 um pad, at points 2 um
+       apart along the strap (1,026 points on ``VDD``, 990 on ``VSS``)
+
+Each rail may drop 3 % in all (specification, section Budgets). Of that,
+0.3 % is the bank's and 2.7 % the top level's. The drops of the two levels
+add, so the drop of the checker is the sum of the worst drop at each level.
+What is left of the 3 % is the margin for everything that the analysis takes
+as ideal: your bumps, the package and the supply. Only static drop was
+analysed, and every figure is an estimate (see "The register file's
+typical-only view").
+
+.. list-table:: Static IR drop per rail, in percent
+   :header-rows: 1
+   :widths: 10 16 10 10 10 11 11 11 11
+
+   * - Corner
+     - Run
+     - Bank, worse rail
+     - Top ``VDD``
+     - Top ``VSS``
+     - Checker ``VDD``
+     - Checker ``VSS``
+     - Left to the chip, ``VDD``
+     - Left to the chip, ``VSS``
+   * - Limit
+     -
+     - 0.3
+     - 2.7
+     - 2.7
+     - 3
+     - 3
+     -
+     -
+   * - SS
+     - closure run, 5154243
+     - 0.155
+     - 1.03
+     - 1.69
+     - 1.18
+     - 1.84
+     - 1.82
+     - 1.16
+   * - FF
+     - closure run, 5154243
+     - 0.172
+     - 0.74
+     - 1.22
+     - 0.92
+     - 1.38
+     - 2.08
+     - 1.62
+
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 8 26 22 15 15
+
+   * - Clock
+     - Edge
+     - Frequency
+     - Relation
+     - Insertion, SS
+     - Insertion, FF
+   * - ``clk``
+     - south
+     - 850 MHz (1.176 ns), uncertainty 35 ps setup and 8 ps hold
+     - Main clock
+     - 392.0 ps
+     - 209.8 ps
+   * - ``ring_clk``
+     - west
+     - 200 MHz (5 ns)
+     - Asynchronous to ``clk``
+     - 149.4 ps
+     - 86.6 ps
+   * - Scan shift
+     - south, west
+     - 100 MHz (10 ns) on ``clk`` and ``ring_clk``
+     - Two tester clocks with no phase relation
+     - as above
+     - as above
+
+The insertion delay is the mean arrival of the clock at the registers of the
+top level, midway between early and late, counted from the clock pin
+(figures ``clock_arrival_clk_func_SS_ns`` and ``_FF_ns`` and their
+``ring_clk`` twins in the top's sign-off report of the closure run).
+Inside, the tree's skew is bounded at 25 ps at both levels. In the closure
+run the top's skew was 7.0 ps at SS and every bank's registers were clocked
+within 33.6 ps of the spine's (``check-clock-top``).
+
+The port budgets of the interface specification, section Ports (765 ps outside
+on the core ports, 530 ps on the probe ports, 2.5 ns on the ring ports), count
+from the mean clock arrival at the registers and not from the clock pin
+(design review, case S3). Your clock tree must therefore take the ``clk`` pin
+as a sink with the insertion delay above, so that it reaches the pin earlier
+than your own registers by that delay at each corner. A tree that balances to
+the pin instead clocks the checker's port registers 392.0 ps late at SS, which
+no port budget allows. The same holds for ``ring_clk`` on the links between
+checkers (see "Register ring"). Only the lateness of a port register behind
+the mean counts against the budgets inside, and in the closure run the top's
+port registers lay within 5.0 ps of the mean at SS.
+
+The two domains cross only through synchronized handshakes inside, so you
+need no relation between ``clk`` and ``ring_clk``.
+
+
+Resets
+------
+
+``rst_n`` (main domain) and ``ring_rst_n`` (ring domain) are active low and
+asynchronous at the pins. Each is synchronized by two flip-flops in its own
+domain and in the other one. Hold ``test_mode`` and ``scan_en`` low in
+operation, because ``test_mode`` holds both synchronized resets inactive and
+``scan_en`` selects the scan path and holds every clock gate open.
+
+Both reset pins are bounded in the checker's constraints by a maximum delay
+to their first synchronizer stage that ignores clock latency. A Liberty arc
+can't carry such a bound, so the checker's timing views give each reset a
+plain setup arc on its clocks instead, which is optimistic by the clock
+insertion (about 350 ps at SS, run record "Timing views of the top",
+section Resets). Bound both resets in your own constraints with an exception
+that counts the path from your reset source to the pin.
+
+A main reset clears every entry, so the cores must take part in it (design
+review, case S2). The exact edges are given in the interface specification,
+section "Main reset alone".
+
+1. Every core stops retiring registered loads before ``rst_n`` is asserted.
+2. Requests accepted shortly before the reset may be lost, and a lost insert
+   gets no reject. Every ready is low from the cycle in which the
+   synchronized reset takes effect.
+3. After ``rst_n`` is released, each core receives a squash at its retire
+   pointer, at the latest 8 edges after the first edge with ``rst_n`` high.
+4. The core takes that squash, which re-executes every load that the reset
+   may have lost, and only then resumes retiring.
+
+The configuration and the ring survive a main reset, and the counters are
+cleared. Counter reads made while the main domain is in reset are answered at
+once with status bit 0 set and data 0.
+
+A ring reset returns every register to its reset value in both domains and
+drops the packet in flight, while the main domain keeps running and the
+counters keep their values (interface specification, section "Ring reset
+alone"). ``CONTROL`` returns to scrubbing enabled, so rewrite the
+configuration afterwards. The ring finds the next packet by its first-byte
+marker (design review, case S4). After a ring reset the checker discards
+bytes until one with ``ring_in_first`` high, and a marked byte abandons any
+unfinished packet. Whatever issues requests on the ring must mark byte 0 of
+every packet and send again every request whose response did not come back.
+
+
+Register ring
+-------------
+
+The eight checkers of a processor form one daisy chain. Connect
+``ring_out_valid``, ``ring_out_first`` and ``ring_out_data`` of each checker
+to ``ring_in_valid``, ``ring_in_first`` and ``ring_in_data`` of the next, and
+``ring_in_ready`` back to the previous checker's ``ring_out_ready``. Close the
+ring through the agent that issues requests. A checker forwards a request
+with a nonzero hop count after decreasing it and consumes one whose count is
+0, so the checker k places downstream of the agent (k = 0 to 7) is reached
+with hop count k and needs no strap pin. Responses pass every later checker
+unchanged and return to the agent. The packets and the register map are
+given in the interface specification, section "Register ring".
+
+The links are synchronous, so the eight checkers and the agent must take the
+same ``ring_clk``. Every ready is driven from flip-flops (interface
+specification, section Conventions), so no path runs combinationally through a
+checker from one link to the next. Each link is timed against the 2.5 ns that
+each checker leaves outside its ring ports, so the wire between two checkers
+and the difference of their ``ring_clk`` arrivals must fit in the slack that
+the two checkers leave on those ports. A link that is too long can take a
+valid/ready register slice that passes ``first`` with the data, because every
+byte moves by a handshake.
+
+
+Scan
+----
+
+The block has 48 scan chains, 18,152 flops in all (closure run). Each
+domain has its own chains, so none crosses between clocks and none needs a
+lockup latch. The chains are stitched after placement, so in the RTL
+``scan_out`` is tied to zero and the chains exist only in the netlists.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 22 22 14 18 24
+
+   * - Chains (``scan_in``, ``scan_out``)
+     - Group
+     - Clock
+     - Flops per chain
+     - Run
+   * - 0 to 39, bank b at 10b to 10b + 9
+     - 10 in each bank, 4,009 flops a bank
+     - ``clk``
+     - 400 or 401
+     - closure run
+   * - 40 to 46
+     - Spine, main domain
+     - ``clk``
+     - 290 or 291
+     - closure run
+   * - 47
+     - Ring domain
+     - ``ring_clk``
+     - 82
+     - closure run
+
+To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at
+100 MHz. The scan ports are timed with half the shift period (5 ns) outside,
+from the mean clock arrival of the chain's domain. The kit's scan flop has
+only an inverting output, so a chain inverts the data once per flop.
+``make checks`` traces every chain of the routed netlists and shifts a
+pattern through it. In the closure run the shift mode had +446.5 ps of setup
+slack at SS at the top and +434.8 ps flat across both levels.
+
+
+The register file's typical-only view
+-------------------------------------
+
+``fakeregfile_64x64`` has a typical timing view, a LEF and no layout. The
+same typical view serves the slow and the fast corner, with a 10 % derate
+against 5 % on cells and wires. Everything that rests on it is an estimate.
+
+* Power at both levels, with each bank's power counted at the top from the
+  bank run.
+* Static IR drop at both levels.
+* Every timing path through a register file, such as the read into the read
+  data register between edges 2 and 3 (specification, section "Bank
+  partition").
+
+Because the register file has no layout, the GDS holds each of the 32
+instances as an empty cell, and the top's DRC around their M4 supply pins
+is open (see "What is not signed off"). Once your memories replace it, run
+again with their views and layout: timing at SS and FF in both modes,
+flat across both levels, power and static IR drop at both levels, DRC and
+LVS with the memory's layout merged, and the gate-level simulations with
+the memory's model.
+
+
+What is not signed off
+----------------------
+
+The bank is signed off. The top is open on one item of the sign-off pending
+list (closure run, 28 checks passed). Rule M4.W.3 marks the 0.216 um by
+0.096 um M4 pads of the bank grid's V4 vias where they land on the register
+files' M4 supply pins (812 markers). At the top the sign-off command draws
+no LEF pins for the register file inside the hardened bank, and the register
+file has no layout, so each pad stands alone. The pads are as tall as the
+pins that the kit's LEF draws, and the bank's own runs, where those pins are
+drawn, report no such marker. ``make checks`` stands in with
+``check-macro-pin-markers``, which found all 988 entries of the window
+reports on register-file supply pins. Your DRC with the memory's layout
+decides the item.
+
+These weaknesses are not sign-off items. They are listed in the overview
+(section "What is closed and what is open") and in the run record "Release
+run from a clean checkout" (section "What was not checked").
+
+* The register file has only a typical view (see above).
+* Flat timing reads each level's SPEF as extracted alone, with no coupling
+  between the top's M7 and the banks' wires.
+* The DRC deck ran on a sample of windows, 36 of the bank's 117 and 120 of
+  the top's 600.
+* The gate-level scan and reset simulations run without cell delays, so
+  shift timing rests on static timing alone.
+* Two top mutants and one bank mutant survive, on a clock gate's test pin
+  and an idle register-file read enable. The equivalence checker reached no
+  answer on whether they change an output (run record "Mutant proofs"), so
+  they stay listed with the reasoning that they change none.
+* Equivalence was checked with ``scan_en`` low only (closure run).
+* The kit has no antenna rules, so no antenna check was made.
+
+
+Hand-off
+--------
+
+``make handoff`` writes one folder for each level,
+``build/handoff/shakuhachi/`` and ``build/handoff/shakuhachi_bank/``, and the
+results of both in ``build/handoff/results/``. In the table, LEVEL is the name
+of the folder.
+
+.. list-table:: Hand-off
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - Routed layout. The top's includes the banks, and the register files
+       are empty cells.
+   * - ``LEVEL.lef``
+     - Abstract of the routed level
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views at SS, TT and FF
+   * - ``LEVEL.v``
+     - Routed netlist with the scan chains
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the sign-off extraction. The kit has one set of
+       extraction rules, so the corners carry the same wire capacitance
+       (21.78 pF at the top in the closure run).
+   * - ``LEVEL_func.sdc`` and ``scan_off.sdc``, ``LEVEL_shift.sdc``
+     - Functional mode, read in this order, and scan shift mode
+   * - ``shakuhachi_bank_budgets.csv``,
+       ``shakuhachi_bank_clock_latency.csv``
+     - In the bank's folder, the delay outside every bank port by mode
+       (706 ps in the functional mode) and the arrival of ``clk`` at each
+       bank's clock pin in the routed top at SS and FF
+   * - ``results/``
+     - Flat timing across both levels at SS and FF in both modes, static IR
+       drop at SS and FF at both levels, each level's sign-off report and
+       the pending list, with a summary that marks the estimates
+
+The SDC files take their port delays from ``at_mean_arrival``, a procedure of
+the sign-off command that places each delay against the mean clock arrival
+at the registers. Provide that procedure, or replace it by a reference pin,
+before you read the constraints with other tools.
+
+In the closure run flat timing across both levels gave +29.4 ps of setup at
+SS and +8.4 ps of hold at FF in the functional mode. The bank was signed
+off (SIGNOFF PASS) and the top was open on the item above (SIGNOFF OPEN).
+
+The abstract of the checker (``build/handoff/shakuhachi/shakuhachi.lef``)
+and timing views (``shakuhachi_slow.lib``, ``shakuhachi_typical.lib`` and
+``shakuhachi_fast.lib`` in the same folder) are written from the routed top.
+Use them as follows.
+
+* Place the block with the LEF. Its supply pins are the M9 straps.
+* Time setup with the slow view (SS, 0.63 V, 100 C) and hold with the fast
+  view, the corner of the least hold slack in the closure run. Check hold
+  with the slow view as well, as the sign-off of the checker does at all
+  corners. Use the typical view for typical-corner analysis.
+* Load one view for each analysis corner. Each view was written in a session
+  of its own, because with several corners loaded every view takes the slow
+  corner's clock to output.
+* The views were written from the functional constraints without their
+  derates and input drivers, so the arcs hold neither. Apply your own
+  derates, and set the drivers and loads of your design.
+* The clock insertion to the port registers is part of the arcs. Give the
+  ``clk`` and ``ring_clk`` pins to your clock tree as sinks with that
+  insertion (see "Clocks") and add no latency for it.
+* Every input and output of the main domain is registered next to its pin,
+  so no arc passes through a register file. The slow and fast views were
+  still written with the register file's typical view loaded, so the paths
+  inside that the views hide rest on it, and you must time the block again
+  with your memories' views.
