@@ -62,7 +62,7 @@ def signoff_section(levels, results, pending):
     for level in levels:
         report = load_json(results / "signoff" / f"{level}.json")
         verdict = report.get("verdict")
-        if verdict not in ("PASS", "FAIL", "PARTIAL"):
+        if verdict not in ("PASS", "OPEN", "FAIL", "PARTIAL"):
             raise SummaryError(f"signoff/{level}.json: verdict {verdict!r} not understood")
         failed = [name for name, check in report["checks"].items() if check.get("status") not in ("pass", "n/a")]
         notes = []
