@@ -152,8 +152,10 @@ def check_json(path, level):
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         return f"not JSON: {error}"
-    if report.get("name") != level:
-        return f"report of {report.get('name')}, {level} expected"
+    # a run of a variant is named LEVEL-VARIANT, such as the bank's run at the slow corner
+    name = str(report.get("name"))
+    if name != level and not name.startswith(level + "-"):
+        return f"report of {name}, {level} expected"
     if "verdict" not in report or "checks" not in report:
         return "no verdict or checks"
     return None
