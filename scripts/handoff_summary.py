@@ -175,8 +175,11 @@ def ir_section(levels, results):
             if not total or not re.search(rf"\bcorner {corner}\b", total[0]):
                 raise SummaryError(f"{name}: the power check does not show that the run was at corner {corner}")
             stated = [re.search(r"the power of (\S+) is only what", note) for note in power.get("notes", [])]
-            stated = [match.group(1) for match in stated if match]
-            basis = f"estimate, power of {', '.join(stated)} as its views state" if stated else "routed netlist"
+            phrases = [f"power of {match.group(1)} as its views state" for match in stated if match]
+            # a hardened block counts with its own run's power, which rests on the register file's view
+            blocks = [re.search(r"each (\S+) counts with the", note) for note in power.get("notes", [])]
+            phrases += [f"power of each {match.group(1)} from its own run" for match in blocks if match]
+            basis = f"estimate, {', '.join(phrases)}" if phrases else "routed netlist"
             for item in ir.get("items", []):
                 rail = item["name"].split("/", 1)[1] if item["name"].startswith("drop/") else None
                 match = DROP_TEXT.match(item.get("text", ""))
