@@ -460,7 +460,7 @@ decides the item.
 
 These weaknesses are not sign-off items. They are listed in the overview
 (section "What is closed and what is open") and in the run record "Release
-run from a clean checkout" (section "What was not checked").
+1.0" (section "What was not checked").
 
 * The register file has only a typical view (see above).
 * Flat timing reads each level's SPEF as extracted alone, with no coupling

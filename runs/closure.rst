@@ -28,7 +28,7 @@ Verdicts
 
 The record check wrote the figures rather than comparing them, as a
 recording run does. The top's only open item is still the pending tool row:
-812 markers of rule M4.W.3, the same count as in the release run, and the
+812 markers of rule M4.W.3, the same count as in the first release run, and the
 check that stands in passed:
 
 ::
@@ -42,7 +42,7 @@ Every check of ``make checks`` passed, ``check-ir`` and
 Before and after
 ----------------
 
-The release run of commit 8182ea1 is the run before. It judged power and IR
+The first release run, of commit 8182ea1, is the run before. It judged power and IR
 drop at the typical corner, against the earlier split of 0.5 % and 2.5 %.
 
 .. list-table::

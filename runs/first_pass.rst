@@ -6,7 +6,7 @@ signed off whole with ``make signoff-bank`` and ``signoff-top``. Two layouts
 were signed off: the first with the tree builder's own skew (layout of
 commit bb5dd7e, sign-off configuration of 9327e1c), the second with the skew
 bounded at 25 ps at both levels (layout of 88f5735). The record of the
-release run from a clean checkout is ``release``.
+release run from a clean checkout is ``release_candidate``.
 
 First layout, free skew
 -----------------------

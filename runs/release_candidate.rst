@@ -1,7 +1,8 @@
-Release run from a clean checkout
-=================================
+First release run from a clean checkout
+=======================================
 
-A clean clone of commit 8182ea1, with an empty build folder, was built to
+This run came before release 1.0, whose record is "Release 1.0". A clean clone
+of commit 8182ea1, with an empty build folder, was built to
 GDS at both levels with ``make route-top`` and then signed off with
 ``make signoff`` on 8 threads. The clone was built at d45b14a and brought to
 8182ea1 before sign-off; the two commits differ only in the pending list, the

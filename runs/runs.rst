@@ -7,13 +7,13 @@ hold unless the record says otherwise. Placed figures use ideal clocks and
 estimated parasitics. SRAM paths rest on the macro's typical-only view, so
 every figure that touches an SRAM is an estimate.
 
-The pictures ``bank_routed.png``, ``top_routed.png`` and
+The pictures ``bank_routed.png``, ``top_routed.png``,
 ``bank_congestion.png`` (with its overflow table ``bank_congestion.txt``:
-no overflow on any layer, 27.6 % of the routing resources used) were drawn
-by ``make pictures`` from the layout of 88f5735, which the release run
-rebuilt with the same timing figures. ``signoff.csv`` holds the figures of
-the closure run, which ``make signoff`` compares with. ``top_ir_drop.png``
-shows the top's static IR drop at SS in the closure run.
+no overflow on any layer, 27.6 % of the routing resources used) and
+``top_ir_drop.png`` (the top's static IR drop at SS) were drawn by
+``make pictures`` in the release 1.0 run. ``signoff.csv`` holds the figures
+of the closure run, which ``make signoff`` compares with and the release
+run repeated.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ shows the top's static IR drop at SS in the closure run.
      - 0
      - 0 (router)
      - 668 hold buffers, 2,114 nets routed again
-   * - `release`_
+   * - `release_candidate`_
      - 8182ea1
      - bank
      - clean checkout, GDS, whole sign-off
@@ -159,7 +159,7 @@ shows the top's static IR drop at SS in the closure run.
      - 0
      - 0
      - SIGNOFF PASS; 24,506 placed cells, 54.2 %
-   * - `release`_
+   * - `release_candidate`_
      - 8182ea1
      - top
      - clean checkout, GDS, whole sign-off, own checks
@@ -211,6 +211,27 @@ shows the top's static IR drop at SS in the closure run.
      - 812 M4.W.3 (pending, tool)
      - SIGNOFF OPEN; flat +29.4 / +8.4 ps; IR 1.69 % (SS)
 
+   * - `release`_
+     - ed696fa, released as a125db2
+     - bank
+     - clean checkout, GDS, whole sign-off at FF and SS, and with the release bars
+     - +81.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - SIGNOFF PASS at all three; record compared
+   * - `release`_
+     - ed696fa, released as a125db2
+     - top
+     - clean checkout, GDS, whole sign-off at SS, IR at FF, own checks, hand-off
+     - +53.7
+     - 0
+     - +13.2
+     - 0
+     - 812 M4.W.3 (pending, tool)
+     - SIGNOFF OPEN, 29 passed; record compared; hand-off complete
+
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
 .. _top_place: top_place.rst
@@ -218,6 +239,7 @@ shows the top's static IR drop at SS in the closure run.
 .. _top_route_trial: top_route_trial.rst
 .. _bank_grid: bank_grid.rst
 .. _first_pass: first_pass.rst
+.. _release_candidate: release_candidate.rst
 .. _release: release.rst
 .. _ir_corners: ir_corners.rst
 .. _closure: closure.rst
