@@ -299,7 +299,7 @@ The file sources.txt names the build file that each delivered file was copied fr
 
 Notes
 
-The files LEVEL_func.sdc and LEVEL_shift.sdc source the sign-off helper
+The files LEVEL_func.sdc and LEVEL_shift.sdc source the sign-off command's procedures in
 /opt/signoff/sdc.tcl for at_mean_arrival, which places the port delays against the mean clock
 arrival of the registers. You must provide that procedure, or replace it by a
 reference pin, before you read the constraints in another environment.
