@@ -16,7 +16,8 @@ as estimates in the hand-off summary. The clone was brought to a125db2 and
 ``make handoff`` and ``make pictures`` ran again on the same build. The
 commits after ed696fa change the hand-off scripts, their tests, the
 documents and the records, none of which the layout or the sign-off runs
-read, so the build was not redone.
+read, so the build was not redone. Commit 569e05e, after the release,
+rewords one line of the notes that the hand-off summary writes.
 
 Verdicts
 --------
