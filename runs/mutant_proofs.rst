@@ -5,7 +5,10 @@ The last whole sign-off run left three mutants alive: two in the top's draw and
 one in the bank's. All three change one pin of a cell inside the bank. This
 record gives why no testbench run can catch them, what was tried to prove that
 they change no bank output, and what the tries returned. None of the proofs
-ended with an answer, so all three stay survivors.
+ended with an answer, so all three stay survivors. The tries ran with the
+scripts of commit 74a3c37 (``make mutant-proofs``) on the bank RTL as frozen
+at bd34ca7, and the closure and release runs left the same three
+survivors.
 
 The survivors
 -------------
