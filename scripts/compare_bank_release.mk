@@ -1,0 +1,21 @@
+# Bank of this build against the bank of the previous release
+
+RELEASE_BUILD ?=
+BANK_RELEASE_OUT ?= $(BUILD)/checks/bank_release
+BANK_RELEASE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+.PHONY: check-bank-release test-bank-release
+
+# The check reads both builds and never starts the flow. The GDS is compared by
+# a flat XOR of every layer, which takes a few minutes on the routed bank.
+check-bank-release:
+	@test -n "$(RELEASE_BUILD)" || { echo "check-bank-release: set RELEASE_BUILD to the previous release's build folder" ; exit 1 ; }
+	@mkdir -p $(BANK_RELEASE_OUT)
+	$(BANK_RELEASE_PYTHON) scripts/compare_bank_release.py --release $(RELEASE_BUILD) --build $(BUILD) --bank $(BANK) \
+	  --summary $(BANK_RELEASE_OUT)/summary.txt > $(BANK_RELEASE_OUT)/compare.log 2>&1 \
+	  || { tail -30 $(BANK_RELEASE_OUT)/compare.log ; exit 1 ; }
+	@tail -1 $(BANK_RELEASE_OUT)/summary.txt
+
+# The comparison's own tests
+test-bank-release:
+	PYTHON_EXE=$(BANK_RELEASE_PYTHON) $(BANK_RELEASE_PYTHON) tests/test_compare_bank_release.py
