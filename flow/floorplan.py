@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bank and top outlines"""
+"""Top outline from the fixed bank"""
 
 import argparse
 import math
@@ -29,8 +29,34 @@ TOP_MARGIN = 2.16
 LAYOUT_GROWTH = 1.068
 TAP_SHARE = 0.0070
 
-# Core port pins on the south edge: clk, rst_n and four cores of 82 pins each
+# Pin rows over the spine: clk, rst_n and four cores of 82 pins on the south edge, four probe
+# ports of 45 pins on the north edge
 SOUTH_PINS = 2 + 4 * 82
+NORTH_PINS = 4 * 45
+
+# Pin layers of the rows: track origin and pitch, and the pin pitch that keeps the cuts below
+# the pins apart (V4 and V6 want 0.034 um, so pins stand on every other track)
+PIN_LAYERS = {
+    "M5": {"origin": 0.012, "track": 0.048, "pitch": 0.096, "width": 0.024, "clearance": 0.036},
+    "M7": {"origin": 0.016, "track": 0.064, "pitch": 0.128, "width": 0.032, "clearance": 0.064},
+}
+SOUTH_LAYERS = ("M5", "M7")
+NORTH_LAYERS = ("M5",)
+
+# Pins keep the bank halo's distance from the spine edges
+PIN_EDGE_CLEARANCE = 1.08
+
+# Vertical routing of the spine, measured on the global route of release 1.0 (commit a125db2):
+# nets that cross the busiest horizontal cut of the spine on each vertical layer, and the share
+# of each layer's tracks that the global router keeps after its derating there
+CUT_NETS = {"M3": 324, "M5": 202, "M7": 139}
+LAYER_TRACKS = {"M3": 0.036, "M5": 0.048, "M7": 0.064}
+DERATED_SHARE = {"M3": 0.744, "M5": 0.738, "M7": 0.675}
+CUT_USAGE = 0.75
+
+# Placed logic of the spine in release 1.0 (routed top of commit a125db2), placed at the
+# flow's density
+SPINE_LOGIC_AREA = 2197.7
 
 
 def snap_up(value, step):
@@ -97,16 +123,57 @@ def netlist_area(netlist, sizes, skip=()):
     return area, cells, flops
 
 
-def solve_bank(core_area, spine, channel, aspect):
-    """Bank core height and width whose top outline has the target aspect ratio."""
-    # Top width over top height equals the aspect ratio: a quadratic in the bank height.
-    outer = 2 * (BANK_MARGIN * 2) + spine + 2 * TOP_MARGIN
-    inner = 2 * (BANK_MARGIN * 2) + channel + 2 * TOP_MARGIN
-    a = 2 * aspect
-    b = aspect * inner - outer
-    c = -2 * core_area
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    return height, core_area / height
+def read_settings(path):
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*=\s*(.*?)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def strap_centers(settings, layer, low, high):
+    """Centers of the top grid's supply straps on one layer between two x positions."""
+    width, spacing, pitch, offset = (float(value) for value in settings[f"TOP_STRAPS_{layer}"].split())
+    first = TOP_MARGIN + offset
+    centers = []
+    index = math.floor((low - first) / pitch) - 1
+    while first + index * pitch <= high + pitch:
+        centers += [first + index * pitch, first + index * pitch + width + spacing]
+        index += 1
+    return width, centers
+
+
+def pin_sites(settings, layer, low, high):
+    """Pin positions on one layer between two x positions, clear of the layer's straps."""
+    rule = PIN_LAYERS[layer]
+    strap_width, centers = strap_centers(settings, layer, low, high)
+    keep = strap_width / 2 + rule["width"] / 2 + rule["clearance"]
+    sites = []
+    last = None
+    index = math.ceil(round((low - rule["origin"]) / rule["track"], 6))
+    while rule["origin"] + index * rule["track"] <= high + 1e-9:
+        x = rule["origin"] + index * rule["track"]
+        clear = all(abs(x - center) >= keep - 1e-9 for center in centers)
+        if clear and (last is None or x - last >= rule["pitch"] - 1e-9):
+            sites.append((round(x, 4), layer))
+            last = x
+        index += 1
+    return sites
+
+
+def pin_row(settings, count, layers, center):
+    """Span of the row of pin sites that holds count pins and is centered nearest to center."""
+    sites = sorted(site for layer in layers for site in pin_sites(settings, layer, center - 40, center + 40))
+    best = None
+    for first in range(len(sites) - count + 1):
+        low, high = sites[first][0], sites[first + count - 1][0]
+        offset = abs((low + high) / 2 - center)
+        if best is None or offset < best[0]:
+            best = (offset, low, high, sites[first:first + count])
+    if best is None:
+        sys.exit(f"floorplan: no room for {count} pins on {', '.join(layers)}")
+    return best[1], best[2], best[3]
 
 
 def main():
@@ -121,14 +188,13 @@ def main():
                         help="routed bank utilization (cells, taps and SRAMs over the core), percent")
     parser.add_argument("--growth", type=float, default=LAYOUT_GROWTH,
                         help="routed over synthesized cell area")
-    parser.add_argument("--spine", type=float, default=45.0, help="spine routing width, um")
     parser.add_argument("--channel", type=float, default=10.8, help="channel between north and south banks, um")
-    parser.add_argument("--pin-channel", type=float, default=6.04, help="channel in front of each SRAM column, um")
-    parser.add_argument("--strap-pitch", type=float, default=3.6, help="bank M5 supply strap pitch, um")
-    parser.add_argument("--aspect", type=float, default=1.5, help="top width over height")
     parser.add_argument("--out", default=str(ROOT / "flow"), help="folder that holds the .mk files")
     args = parser.parse_args()
 
+    out = Path(args.out)
+    bank_file = out / "shakuhachi_bank" / "floorplan.mk"
+    top_config = read_settings(out / "shakuhachi" / "config.mk")
     sizes = read_lef_sizes(platform_lefs())
     sram_width, sram_height = sizes[SRAM_MASTER]
     macro_area = WAYS * sram_width * sram_height
@@ -149,56 +215,75 @@ def main():
         top_cell_area = args.top_cell_area
         top_source = f"--top-cell-area {top_cell_area:g}"
 
-    # Columns a whole number of strap pitches apart, so that every SRAM gets its straps at the same place
-    column_steps = (sram_width + args.pin_channel) / args.strap_pitch
-    if abs(column_steps - round(column_steps)) > 1e-6:
-        sys.exit(f"floorplan: SRAM column pitch {sram_width + args.pin_channel:.3f} um is not a multiple "
-                 f"of the {args.strap_pitch} um strap pitch")
+    # Bank outline, fixed since release 1.0: its height is read, its width follows from the
+    # routed area at the target utilization, and the settings must come out unchanged
+    bank_settings = read_settings(bank_file)
+    bank_die = [float(value) for value in bank_settings["DIE_AREA"].split()]
+    bank_die_height = bank_die[3] - bank_die[1]
+    utilization = args.utilization / 100.0
+    routed_cell_area = bank_cell_area * args.growth
+    core_area = (routed_cell_area + macro_area) / (utilization - TAP_SHARE)
+    width = core_area / (bank_die_height - 2 * BANK_MARGIN)
+    bank_die_width = snap_up(width + 2 * BANK_MARGIN, WIDTH_STEP)
+    bank_core = (BANK_MARGIN, BANK_MARGIN, bank_die_width - BANK_MARGIN, bank_die_height - BANK_MARGIN)
+    bank_core_area = (bank_core[2] - bank_core[0]) * (bank_core[3] - bank_core[1])
+    bank_util = 100.0 * (routed_cell_area + macro_area) / bank_core_area + 100.0 * TAP_SHARE
+
+    def fmt(values):
+        return " ".join(f"{value:.3f}" for value in values)
+
+    expected = {"DIE_AREA": fmt((0, 0, bank_die_width, bank_die_height)), "CORE_AREA": fmt(bank_core)}
+    changed = [f"{name} {bank_settings.get(name)} would become {value}" for name, value in expected.items()
+               if bank_settings.get(name) != value]
+    if changed:
+        sys.exit(f"floorplan: the bank outline is fixed, but {bank_file}: {'; '.join(changed)}")
+    print(f"bank: die {bank_die_width:.3f} x {bank_die_height:.3f} um as in {bank_file.name}, "
+          f"{bank_util:.1f} % utilization once routed")
 
     # Channel limit
     if args.channel > 12.0:
         sys.exit(f"floorplan: channel {args.channel} um is over the 12 um limit")
     channel = snap_down(args.channel, HEIGHT_STEP)
 
-    # Spine width: routing width, south pins at two M5 tracks each
-    spine = max(args.spine, SOUTH_PINS * 2 * M5_PITCH)
-    spine = snap_up(spine, WIDTH_STEP)
+    # Spine minimum for each need. The pin rows are centered on the spine and skip the straps'
+    # tracks, so each width on the grid is tried until both rows fit with the halo's clearance.
+    spine_left = TOP_MARGIN + bank_die_width
+    spine_height = 2 * bank_die_height + channel
+    needs = {}
+    width = WIDTH_STEP
+    while width < 100:
+        center = spine_left + width / 2
+        south = pin_row(top_config, SOUTH_PINS, SOUTH_LAYERS, center)
+        north = pin_row(top_config, NORTH_PINS, NORTH_LAYERS, center)
+        low = min(south[0], north[0]) - PIN_EDGE_CLEARANCE
+        high = max(south[1], north[1]) + PIN_EDGE_CLEARANCE
+        if low >= spine_left - 1e-9 and high <= spine_left + width + 1e-9:
+            break
+        width += WIDTH_STEP
+    south_layers = {layer: sum(1 for _, used in south[2] if used == layer) for layer in SOUTH_LAYERS}
+    needs["pins"] = width
+    tracks_per_um = sum(DERATED_SHARE[layer] / LAYER_TRACKS[layer] for layer in CUT_NETS)
+    needs["routing"] = sum(CUT_NETS.values()) / (CUT_USAGE * tracks_per_um)
+    place_density = float(read_settings(out / "shakuhachi" / "config.mk").get("PLACE_DENSITY", "0"))
+    if not 0 < place_density < 1:
+        sys.exit("floorplan: PLACE_DENSITY missing from the top's config.mk")
+    needs["logic"] = SPINE_LOGIC_AREA / (place_density * spine_height)
+    needs["straps"] = float(top_config["TOP_STRAPS_M7"].split()[2])
+    binding = max(needs, key=needs.get)
+    spine = snap_up(needs[binding], WIDTH_STEP)
 
-    # Bank core from the routed area and the aspect ratio
-    utilization = args.utilization / 100.0
-    routed_cell_area = bank_cell_area * args.growth
-    core_area = (routed_cell_area + macro_area) / (utilization - TAP_SHARE)
-    height, width = solve_bank(core_area, spine, channel, args.aspect)
-    column_height = 2 * sram_height
-    column_width = SRAM_COLUMNS * (sram_width + args.pin_channel)
-    if height < column_height + 2 * 5.0:
-        sys.exit(f"floorplan: bank core {height:.1f} um tall leaves under 5 um above and below the SRAMs")
-    if width < column_width + 10.0:
-        sys.exit(f"floorplan: bank core {width:.1f} um wide leaves under 10 um of logic beside the SRAMs")
+    for name, value in needs.items():
+        print(f"spine need {name:8s} {value:7.3f} um" + ("  <- binds" if name == binding else ""))
+    print(f"south row: {south[1] - south[0]:.3f} um, " + ", ".join(f"{n} on {l}" for l, n in south_layers.items())
+          + f"; north row: {north[1] - north[0]:.3f} um on M5")
 
-    # Snap the height to the grid, then widen the core to the target utilization
-    bank_die_height = round((height + 2 * BANK_MARGIN) / HEIGHT_STEP) * HEIGHT_STEP
-    width = core_area / (bank_die_height - 2 * BANK_MARGIN)
-    bank_die_width = snap_up(width + 2 * BANK_MARGIN, WIDTH_STEP)
-    bank_core = (BANK_MARGIN, BANK_MARGIN, bank_die_width - BANK_MARGIN, bank_die_height - BANK_MARGIN)
-    bank_core_area = (bank_core[2] - bank_core[0]) * (bank_core[3] - bank_core[1])
-    synth_util = 100.0 * (bank_cell_area + macro_area) / bank_core_area
-    bank_util = 100.0 * (routed_cell_area + macro_area) / bank_core_area + 100.0 * TAP_SHARE
-
-    # Top outline: four banks, spine, channel and margin
+    # Top outline
     top_width = 2 * bank_die_width + spine + 2 * TOP_MARGIN
     top_height = 2 * bank_die_height + channel + 2 * TOP_MARGIN
     spine_area = spine * (top_height - 2 * TOP_MARGIN) + 2 * channel * bank_die_width
     top_util = 100.0 * top_cell_area / spine_area
-
-    # Report
-    print(f"SRAMs: {WAYS} x {sram_width} x {sram_height} um = {macro_area:.1f} um2")
-    print(f"bank: cells {bank_cell_area:.1f} um2 synthesized, {routed_cell_area:.1f} um2 routed "
-          f"(growth {args.growth:g}), core {bank_core[2] - bank_core[0]:.3f} x "
-          f"{bank_core[3] - bank_core[1]:.3f} um, die {bank_die_width:.3f} x {bank_die_height:.3f} um")
-    print(f"bank utilization: {synth_util:.1f} % synthesized, {bank_util:.1f} % routed with taps")
-    print(f"top: {top_width:.3f} x {top_height:.3f} um (aspect {top_width / top_height:.2f}), "
-          f"spine {spine:.3f} um, channel {channel:.3f} um, "
+    print(f"top: {top_width:.3f} x {top_height:.3f} um = {top_width * top_height:.0f} um2 "
+          f"(aspect {top_width / top_height:.2f}), spine {spine:.3f} um, channel {channel:.3f} um, "
           f"own cells {top_cell_area:.1f} um2 at {top_util:.1f} % of spine and channels")
 
     command = f"flow/floorplan.py {bank_source} {top_source}"
@@ -206,32 +291,13 @@ def main():
         command += f" --utilization {args.utilization:g}"
     if args.growth != LAYOUT_GROWTH:
         command += f" --growth {args.growth:g}"
-
-    def fmt(values):
-        return " ".join(f"{value:.3f}" for value in values)
-
-    out = Path(args.out)
-    (out / "shakuhachi_bank").mkdir(parents=True, exist_ok=True)
-    (out / "shakuhachi").mkdir(parents=True, exist_ok=True)
-
-    # Bank settings
-    bank_text = f"""# Generated by flow/floorplan.py, do not edit: {command}
-# Cells {bank_cell_area:.1f} um2 synthesized and {routed_cell_area:.1f} um2 routed (growth {args.growth:g}),
-# SRAMs {macro_area:.1f} um2, taps {100 * TAP_SHARE:.2f} %: {bank_util:.1f} % of the core once routed
-
-export DIE_AREA = {fmt((0, 0, bank_die_width, bank_die_height))}
-export CORE_AREA = {fmt(bank_core)}
-export SRAM_PIN_CHANNEL = {args.pin_channel:.3f}
-export BANK_STRAP_PITCH = {args.strap_pitch:.3f}
-export MACRO_ROWS_HALO_X = 0.540
-export MACRO_ROWS_HALO_Y = 0.540
-export MACRO_PLACE_HALO = 0.54 0.54
-"""
-    (out / "shakuhachi_bank" / "floorplan.mk").write_text(bank_text)
+    if args.channel != 10.8:
+        command += f" --channel {args.channel:g}"
 
     # Top settings
     top_text = f"""# Generated by flow/floorplan.py, do not edit: {command}
 # Banks {bank_die_width:.3f} x {bank_die_height:.3f} um, own cells {top_cell_area:.1f} um2
+# Spine needs (um): {", ".join(f"{name} {value:.2f}" for name, value in needs.items())}; {binding} binds
 
 export DIE_AREA = {fmt((0, 0, top_width, top_height))}
 export CORE_AREA = {fmt((TOP_MARGIN, TOP_MARGIN, top_width - TOP_MARGIN, top_height - TOP_MARGIN))}
@@ -241,8 +307,9 @@ export MACRO_ROWS_HALO_X = 1.080
 export MACRO_ROWS_HALO_Y = 0.540
 export MACRO_PLACE_HALO = 1.08 0.54
 """
+    (out / "shakuhachi").mkdir(parents=True, exist_ok=True)
     (out / "shakuhachi" / "floorplan.mk").write_text(top_text)
-    print(f"wrote {out / 'shakuhachi_bank' / 'floorplan.mk'} and {out / 'shakuhachi' / 'floorplan.mk'}")
+    print(f"wrote {out / 'shakuhachi' / 'floorplan.mk'}")
 
 
 if __name__ == "__main__":

@@ -108,13 +108,22 @@ def read_def(path):
             match = re.match(r"\s*-\s+(\S+)", item)
             if not match or "+ SPECIAL" in item:
                 continue
-            layer = re.search(r"\+ LAYER (\S+)", item)
+            layer = re.search(r"\+ LAYER (\S+)(?:\s+\(\s*(-?\d+)\s+-?\d+\s*\)\s*\(\s*(-?\d+)\s+-?\d+\s*\))?", item)
             place = re.search(r"\+ (PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
             design["pins"][match.group(1).replace("\\", "")] = {
                 "layer": layer.group(1) if layer else None,
+                "width": (int(layer.group(3)) - int(layer.group(2))) / dbu if layer and layer.group(2) else None,
                 "x": int(place.group(2)) / dbu if place else None,
                 "y": int(place.group(3)) / dbu if place else None,
             }
+
+    design["stripes"] = {}
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        stripe = r"(M\d+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)"
+        for layer, width, x1, _y1, x2, _y2 in re.findall(stripe, section.group(1)):
+            if x2 in ("*", x1):
+                design["stripes"].setdefault(layer, set()).add((int(x1) / dbu, int(width) / dbu))
 
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if section:
@@ -416,6 +425,10 @@ def check_bank(report, design, masters, limits):
 
 # Top
 
+# Clearance of a pin's edge from a supply strap's edge on the pin layers (um)
+PIN_STRAP_CLEARANCE = {"M5": 0.036, "M7": 0.064}
+
+
 def check_top(report, design, masters, settings, limits):
     die = design["die"]
     banks = {name: c for name, c in design["components"].items() if c["master"] == BANK_MASTER}
@@ -504,6 +517,41 @@ def check_top(report, design, masters, settings, limits):
                      f"others: {', '.join(wrong[:6]) or 'none'}")
     other = sorted(set(placed) - claimed)
     report.check("other top pins", not other, f"pins in no group: {', '.join(other[:6]) or 'none'}")
+
+    # Spine pin rows: their layers, every other track so that the cuts below the pins stay
+    # apart, and clear of the layer's straps
+    for side, pattern, layers in (("north", r"probe\d", ("M5",)), ("south", r"(core\d|clk$|rst_n$)", ("M5", "M7"))):
+        row = {n: p for n, p in placed.items() if re.match(pattern, n)}
+        wrong_layer = sorted(n for n, p in row.items() if p["layer"] not in layers)
+        report.check(f"{side} pin layers", row and not wrong_layer,
+                     f"{len(row) - len(wrong_layer)} of {len(row)} on {' or '.join(layers)}, "
+                     f"others: {', '.join(wrong_layer[:6]) or 'none'}")
+        problems = []
+        for layer in layers:
+            members = sorted((p["x"], n, p["width"]) for n, p in row.items() if p["layer"] == layer)
+            if not members:
+                continue
+            track = design["tracks"].get((layer, "X"))
+            stripes = design["stripes"].get(layer)
+            if not track:
+                problems.append(f"no {layer} X tracks in the DEF")
+                continue
+            if not stripes:
+                problems.append(f"no {layer} supply straps in the DEF")
+                continue
+            start, step = track
+            clearance = PIN_STRAP_CLEARANCE[layer]
+            for index, (x, name, width) in enumerate(members):
+                if abs((x - start) / step - round((x - start) / step)) > 1e-3:
+                    problems.append(f"{name} off the {layer} tracks")
+                if index and x - members[index - 1][0] < 2 * step - 1e-6:
+                    problems.append(f"{name} {x - members[index - 1][0]:.3f} um from {members[index - 1][1]}")
+                for center, strap in stripes:
+                    if abs(x - center) < strap / 2 + (width or 0) / 2 + clearance - 1e-6:
+                        problems.append(f"{name} on the {layer} strap at {center:.3f}")
+        report.check(f"{side} pin sites", row and not problems,
+                     f"{len(row)} pins on tracks, two tracks apart and clear of the straps"
+                     if not problems else f"{len(problems)} problems: {', '.join(problems[:6])}")
 
 
 def main():

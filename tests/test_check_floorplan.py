@@ -187,10 +187,21 @@ def test_good_top_passes():
     result = run_check(STATIC / "top_good.def", *TOP_ARGS, "--netlist", str(STATIC / "top_chains.v"))
     assert result.returncode == 0
     assert "PASS bank channels: west 10.800 um, east 10.800 um" in result.stdout
-    assert "PASS spine width: north 45.360 um, south 45.360 um" in result.stdout
+    assert "PASS spine width: north 23.760 um, south 23.760 um" in result.stdout
     assert "PASS scan chain count: 2 own chains (2 to 3)" in result.stdout
     assert "PASS partition scan chains: 2 scan_in ports reach a partition first: u_bank0 0 to 1" in result.stdout
     assert "PASS scan chain length: 1 to 2 flops" in result.stdout
+
+
+def test_bad_pin_sites_fail():
+    print("test: a probe pin on M7, a core pin on a strap and M7 pins one track apart fail")
+    result = run_check(STATIC / "top_bad_pins.def", *TOP_ARGS, "--netlist", str(STATIC / "top_chains.v"))
+    assert result.returncode == 1
+    assert "FAIL north pin layers: 0 of 1 on M5, others: probe0_valid" in result.stdout
+    assert "FAIL south pin sites:" in result.stdout
+    assert "core0_insert_valid on the M5 strap at 137.160" in result.stdout
+    assert "rst_n 0.064 um from clk" in result.stdout
+    assert "PASS south pin layers" in result.stdout
 
 
 def test_wide_channel_fails():
@@ -219,7 +230,7 @@ def test_missing_chain_plan_fails():
 
 
 TESTS = (test_good_bank_passes, test_netlist_chains, test_bad_bank_fails, test_bad_top_fails, test_missing_file_fails,
-         test_fill_not_counted, test_utilization_outside_fails, test_good_top_passes, test_wide_channel_fails,
+         test_fill_not_counted, test_utilization_outside_fails, test_good_top_passes, test_bad_pin_sites_fail, test_wide_channel_fails,
          test_unstitched_chain_fails, test_missing_chain_plan_fails)
 
 

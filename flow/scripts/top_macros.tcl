@@ -55,3 +55,4 @@ foreach name $banks {
   puts [format "%-8s %9.3f %9.3f %s" $name [expr {[$box xMin] / double($dbu)}] \
     [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
 }
+

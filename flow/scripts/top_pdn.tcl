@@ -18,9 +18,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_pdn_grid -name top_grid -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.096 -pitch 4.32 -offset 1.08
+lassign $::env(TOP_STRAPS_M5) width spacing pitch offset
+add_pdn_stripe -grid top_grid -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 1.62
-add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.224 -pitch 5.76 -offset 2.88
+lassign $::env(TOP_STRAPS_M7) width spacing pitch offset
+add_pdn_stripe -grid top_grid -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.2
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.2
 add_pdn_connect -grid top_grid -layers {M1 M2}

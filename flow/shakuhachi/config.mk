@@ -29,7 +29,11 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*
 include flow/shakuhachi/floorplan.mk
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
+export POST_MACRO_PLACE_TCL = flow/scripts/top_blockages.tcl
 export PDN_TCL = flow/scripts/top_pdn.tcl
+# Spine straps as width, spacing, pitch and offset (um); the pin rows skip their tracks
+export TOP_STRAPS_M5 = 0.12 0.096 4.32 1.08
+export TOP_STRAPS_M7 = 0.544 0.224 5.76 2.88
 export FOOTPRINT_TCL = flow/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
 export SCAN_ENABLE = scan_en
