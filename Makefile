@@ -68,7 +68,7 @@ BANK_FLOORPLAN_INPUTS = $(BANK_BUILD)/synth/netlist.v constraints/$(BANK)_func.s
   flow/$(BANK)/floorplan.mk flow/scripts/bank_macros.tcl flow/scripts/bank_pins.tcl flow/scripts/bank_pdn.tcl \
   flow/scripts/scan_replace.tcl tools/tools.mk
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/netlist.v constraints/$(TOP)_func.sdc constraints/$(TOP)_flow.sdc flow/$(TOP)/config.mk \
-  flow/$(TOP)/floorplan.mk flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
+  flow/$(TOP)/floorplan.mk flow/scripts/top_macros.tcl flow/scripts/top_blockages.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl \
   flow/scripts/scan_replace.tcl tools/tools.mk $(BANK_BUILD)/views/$(BANK).lef \
   $(BANK_BUILD)/views/$(BANK)_slow.lib $(BANK_BUILD)/views/$(BANK)_fast.lib
 
@@ -175,6 +175,7 @@ test:
 	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-test
 	python3 tests/test_reference.py
 	python3 tests/test_check_floorplan.py
+	python3 tests/test_bumps.py
 	python3 tests/test_static_checks.py
 	python3 tests/test_scan_shift.py
 	python3 tests/test_four_state.py
@@ -185,6 +186,8 @@ test:
 	python3 tests/test_ir_budget.py
 	python3 tests/test_handoff_check.py
 	python3 tests/test_compare_views.py
+	python3 tests/test_compare_bank_release.py
+	python3 tests/test_worst_paths.py
 	python3 tests/test_mutant_proofs.py
 
 ci: test synth-bank place-bank check-floorplan equivalence synth-top early
@@ -202,6 +205,8 @@ include scripts/pictures.mk
 include scripts/bench_figures.mk
 include scripts/top_views.mk
 include scripts/mutant_proofs.mk
+include scripts/compare_bank_release.mk
+include scripts/worst_paths.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \
@@ -307,9 +312,11 @@ signoff-bank-ss: $(SIGNOFF_INPUTS)
 $(BUILD)/signoff/$(BANK)_SS/report.json:
 	$(MAKE) --no-print-directory signoff-bank-ss
 
-# The bump model follows the top's M9 straps, so check it against the routed top first
+# The bump model follows the top's outline and M9 straps, so check it against the routed top first
+TOP_DIE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/$(TOP)/floorplan.mk))
+
 signoff-top: $(BUILD)/signoff/$(BANK)_SS/report.json $(SIGNOFF_INPUTS)
-	python3 flow/bumps.py --def $(TOP_RESULTS)/6_final.def --check signoff/$(TOP)_bumps.toml
+	python3 flow/bumps.py --def $(TOP_RESULTS)/6_final.def --die $(TOP_DIE) --check signoff/$(TOP)_bumps.toml
 	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
 # Power and static IR drop at both corners. Three of the four runs are whole
@@ -333,6 +340,11 @@ check-ir:
 	@mkdir -p $(BUILD)/checks/ir
 	python3 scripts/ir_budget.py --total 3.0 --summary $(BUILD)/checks/ir/summary.txt \
 	  $(foreach corner,$(IR_CORNERS),$(foreach level,$(BANK) $(TOP),--run $(level) $(corner) $(IR_REPORT_$(level)_$(corner))))
+
+# Bump model of the routed top, written again after a change of outline or mesh
+.PHONY: bumps
+bumps: $(TOP_BUILD)/$(TOP)_routed.def
+	python3 flow/bumps.py --def $(TOP_RESULTS)/6_final.def --die $(TOP_DIE) --output signoff/$(TOP)_bumps.toml
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -31,6 +31,17 @@ def strap_centers(def_path, layer, width):
     return {net: sorted(values) for net, values in centers.items()}
 
 
+def die_area(def_path):
+    """Die width and height of a DEF, um."""
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                x1, y1, x2, y2 = (int(value) / 1000.0 for value in match.groups())
+                return x2 - x1, y2 - y1
+    sys.exit(f"bumps: no DIEAREA in {def_path}")
+
+
 def bumps(width, height, step, first_x, first_y):
     """Yield (net, x, y) for a checkerboard of bumps, each rail on twice the step."""
     row = 0
@@ -49,7 +60,8 @@ def bumps(width, height, step, first_x, first_y):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="DEF with the top's supply straps")
-    parser.add_argument("--die", type=float, nargs=2, default=(294.192, 192.24), help="die width and height, um")
+    parser.add_argument("--die", type=float, nargs=2, default=(294.192, 192.24),
+                        help="die width and height of the floorplan, um")
     parser.add_argument("--step", type=float, default=25.0, help="bump step, um; each rail is on twice this pitch")
     parser.add_argument("--first", type=float, nargs=2, default=(22.0, 21.0), help="first bump center, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
@@ -59,6 +71,12 @@ def main():
     parser.add_argument("--output", help="TOML file to write")
     parser.add_argument("--check", help="TOML file that must equal what the DEF gives")
     args = parser.parse_args()
+
+    # Outline of the plan against the layout's
+    width, height = die_area(args.def_path)
+    if abs(width - args.die[0]) > 1e-3 or abs(height - args.die[1]) > 1e-3:
+        sys.exit(f"bumps: the die is {args.die[0]:g} x {args.die[1]:g} um in the plan but "
+                 f"{width:g} x {height:g} um in {args.def_path}")
 
     # Find the straps
     centers = strap_centers(args.def_path, args.layer, args.strap_width)
@@ -73,6 +91,8 @@ def main():
     half = args.pad / 2
     points = int(round(args.pad / args.point_step))
     for net, x, y in bumps(*args.die, args.step, *args.first):
+        if x - half < 0 or y - half < 0 or x + half > width or y + half > height:
+            sys.exit(f"bumps: the {net} bump at ({x}, {y}) reaches past the die edge")
         under = [center for center in centers[net] if abs(center - x) <= half]
         if not under:
             sys.exit(f"bumps: no {net} strap under the bump at ({x}, {y})")

@@ -73,5 +73,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
+# Outline of release 1.1: the banks and channels as in release 1.0, the spine narrowed to what
+# its pin rows need, 7 % under the outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 52600
+
 [power]
 corner = "$pcorner"
