@@ -2,6 +2,7 @@
 
 # Usage: CONGESTION_DEF=placed.def CONGESTION_PNG=out.png CONGESTION_REPORT=out.txt
 #   [CONGESTION_LAYERS=M2-M6] [CONGESTION_WIDTH=800] [CONGESTION_LEFS="a.lef b.lef"]
+#   [CONGESTION_EXTRA_LEFS="block.lef"]
 #   QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/congestion_picture.tcl
 # The map is OpenROAD's own global route on the cells as placed, not the router's.
 
@@ -24,6 +25,7 @@ set lefs [list $platform/asap7_tech_1x_201209.lef]
 lappend lefs {*}[lsort [glob $platform/asap7sc7p5t_28_*_1x_220121a.lef]]
 lappend lefs $platform/fakeregfile_64x64.lef
 set lefs [setting CONGESTION_LEFS $lefs]
+lappend lefs {*}[setting CONGESTION_EXTRA_LEFS {}]
 set layers [setting CONGESTION_LAYERS M2-M6]
 set width [setting CONGESTION_WIDTH 800]
 set report $::env(CONGESTION_REPORT)

@@ -18,7 +18,7 @@ PICTURE_TOP_HIDE = M6 M7 M8 M9
 # These targets read what the flow left and never start it, so that a picture
 # cannot set off a new route. A missing file fails the picture.
 pictures: $(PICTURES)/bank_routed.png $(PICTURES)/top_routed.png $(PICTURES)/top_routed_banks.png \
-  $(PICTURES)/bank_congestion.png $(PICTURES)/top_ir_drop.png
+  $(PICTURES)/bank_congestion.png $(PICTURES)/top_congestion.png $(PICTURES)/top_ir_drop.png
 
 $(PICTURES)/bank_routed.png: FORCE
 	@mkdir -p $(PICTURES)
@@ -63,6 +63,21 @@ $(PICTURES)/bank_congestion.png $(PICTURES)/bank_congestion.txt &: FORCE
 	  $(PICTURE_RUN) scripts/congestion_picture.tcl > $(PICTURES)/bank_congestion_run.log 2>&1 \
 	  || { tail -5 $(PICTURES)/bank_congestion_run.log ; exit 1 ; }
 	@grep "^congestion: \(Total\|wrote\)" $(PICTURES)/bank_congestion_run.log
+
+# OpenROAD's own global route of the top on the top's layers, the banks as blocks
+PICTURE_TOP_CONGESTION_DEF ?= $(PICTURE_TOP_DEF)
+
+$(PICTURES)/top_congestion.png $(PICTURES)/top_congestion.txt &: FORCE
+	@mkdir -p $(PICTURES)
+	@echo "pictures: $(TOP) routing congestion"
+	@test -f $(PICTURE_TOP_CONGESTION_DEF) || { echo "pictures: no $(PICTURE_TOP_CONGESTION_DEF)" ; exit 1 ; }
+	@test -f $(PICTURE_BANK_LEF) || { echo "pictures: no $(PICTURE_BANK_LEF)" ; exit 1 ; }
+	@CONGESTION_DEF=$(PICTURE_TOP_CONGESTION_DEF) CONGESTION_PNG=$(PICTURES)/top_congestion.png \
+	  CONGESTION_REPORT=$(PICTURES)/top_congestion.txt CONGESTION_LAYERS=M2-M7 CONGESTION_WIDTH=1100 \
+	  CONGESTION_EXTRA_LEFS=$(PICTURE_BANK_LEF) \
+	  $(PICTURE_RUN) scripts/congestion_picture.tcl > $(PICTURES)/top_congestion_run.log 2>&1 \
+	  || { tail -5 $(PICTURES)/top_congestion_run.log ; exit 1 ; }
+	@grep "^congestion: \(Total\|wrote\)" $(PICTURES)/top_congestion_run.log
 
 # Static IR drop of the top's whole sign-off run, at its corner (SS, 0.63 V), on a
 # scale that ends at the top's 2.7 % share
