@@ -16,11 +16,22 @@ PHYSICAL = {
 }
 
 
+# Cells that placement and routing add, by the names that the flow gives them; tie cells by master
+ADDED = (
+    ("clock", "clock tree buffers", re.compile(r"^clkbuf|^clkload|^cts")),
+    ("hold", "hold buffers", re.compile(r"^hold")),
+    ("repair", "timing and design repair buffers", re.compile(r"^(rebuffer|load_slew|wire|max_length|max_cap|split|remap|place)\d")),
+    ("ports", "port buffers", re.compile(r"^(input|output)\d")),
+    ("scan", "scan buffers", re.compile(r"^scan_(in|out)_buffer")),
+)
+TIE = re.compile(r"^TIE(HI|LO)")
+
+
 class ReportError(Exception):
     pass
 
 
-def netlist_cells(path, module):
+def netlist_cells(path, module, names=None):
     cells = Counter()
     found = False
     inside = False
@@ -37,6 +48,8 @@ def netlist_cells(path, module):
             match = INSTANCE.match(line)
             if inside and match and match.group(1) not in NOT_CELLS:
                 cells[match.group(1)] += 1
+                if names is not None:
+                    names[match.group(2).lstrip("\\")] = match.group(1)
     if not found:
         raise ReportError(f"{path}: no module {module}")
     if not cells:
@@ -77,8 +90,10 @@ def physical_kind(master):
 def level_counts(name, synth, routed_netlist, routed_def, blocks):
     print(f"cell_report: reading {name}")
     skip = set(blocks) | {"fakeregfile_64x64"}
-    synthesized = netlist_cells(synth, name)
-    routed = netlist_cells(routed_netlist, name)
+    synthesized_names = {}
+    routed_names = {}
+    synthesized = netlist_cells(synth, name, synthesized_names)
+    routed = netlist_cells(routed_netlist, name, routed_names)
     components = def_components(routed_def)
 
     counts = {
@@ -90,6 +105,26 @@ def level_counts(name, synth, routed_netlist, routed_def, blocks):
     for kind in PHYSICAL:
         counts[kind] = sum(n for cell, n in components.items() if physical_kind(cell) == kind)
     counts["physical_only"] = counts["tap"] + counts["fill"] + counts["decap"]
+
+    # Growth from synthesis to the routed level, by kind
+    for key, _label, _pattern in ADDED:
+        counts[key] = 0
+    counts["tie"] = 0
+    counts["other_added"] = 0
+    for instance, master in routed_names.items():
+        if instance in synthesized_names or master in skip or physical_kind(master):
+            continue
+        if TIE.match(master):
+            counts["tie"] += 1
+            continue
+        kind = next((key for key, _label, pattern in ADDED if pattern.match(instance)), "other_added")
+        counts[kind] += 1
+    counts["removed"] = sum(1 for instance, master in synthesized_names.items()
+                            if instance not in routed_names and master not in skip)
+    added = sum(counts[key] for key, _label, _pattern in ADDED) + counts["tie"] + counts["other_added"]
+    if counts["synthesized"] + added - counts["removed"] != counts["placed_logic"]:
+        raise ReportError(f"{name}: {counts['synthesized']} synthesized + {added} added - {counts['removed']} removed "
+                          f"is not the {counts['placed_logic']} placed logic cells")
 
     # the DEF must hold exactly the netlist's cells besides the physical-only ones
     logic_in_def = sum(n for cell, n in components.items() if cell not in skip and not physical_kind(cell))
@@ -131,6 +166,12 @@ def main():
     for key, label in rows:
         total = copies * bank[key] + top[key]
         lines.append(f"{label:64s} {bank[key]:9d} {top[key]:9d} {total:9d}")
+    lines.append("growth from synthesis to the routed levels:")
+    growth = [(key, label) for key, label, _pattern in ADDED]
+    growth += [("tie", "tie cells"), ("other_added", "other added cells"), ("removed", "synthesized cells removed by repair")]
+    for key, label in growth:
+        total = copies * bank[key] + top[key]
+        lines.append(f"{'  ' + label:64s} {bank[key]:9d} {top[key]:9d} {total:9d}")
     lines.append(f"{'SRAM macros':64s} {bank['macros']:9d} {top['macros']:9d} {copies * bank['macros'] + top['macros']:9d}")
     for key, label in (("synthesized", "synthesized"), ("placed_logic", "placed logic")):
         total = copies * bank[key] + top[key]

@@ -36,6 +36,12 @@ def main():
         print(f"FAIL good: exit {status}, rows '{line}' and '{placed}'")
         failures += 1
 
+    # the bank's added cell is a hold buffer, so each bank copy adds one
+    hold = next((row for row in text.splitlines() if row.strip().startswith("hold buffers")), "")
+    if hold.split()[-3:] != ["1", "0", "2"]:
+        print(f"FAIL good: hold buffer row '{hold}'")
+        failures += 1
+
     for case, bank_def, top_synth in (("miscounted", "bank_miscounted.def", "top_synth.v"),
                                       ("no components", "bank_no_components.def", "top_synth.v"),
                                       ("lost cell", "bank_lost_cell.def", "top_synth.v"),
