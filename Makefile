@@ -176,6 +176,7 @@ test:
 	python3 tests/test_reference.py
 	python3 tests/test_check_floorplan.py
 	python3 tests/test_bumps.py
+	python3 tests/test_floorplan_script.py
 	python3 tests/test_static_checks.py
 	python3 tests/test_scan_shift.py
 	python3 tests/test_four_state.py

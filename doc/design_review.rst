@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before any design work.
 Findings R1 to R9 come from the plan review and S1 to S4 from a second review
-of the plan. Each fix is part of the specification or the interface
+of the plan. P1 to P5 come from a reading of the plan of release 1.1 (a
+narrower spine and hand-off constraints that stand alone) before its work
+began. Each fix is part of the specification or the interface
 specification. Bench runs are named by their ``+test`` argument, model
 properties by name and layout runs by their record in ``runs/``.
 
@@ -144,3 +146,43 @@ properties by name and layout runs by their record in ``runs/``.
      - The merge loads the retire pointer whenever a bank result has been
        passed.
      - ``+test=random`` with seeds 4, 5 and 14 (not in the bench's list)
+   * - P1
+     - The floorplan script solves the bank from the spine, the channel and
+       an aspect ratio, so any change of the spine would change the bank.
+     - serious
+     - The script reads the bank's outline of release 1.0, never writes the
+       bank's settings and fails if they would differ. Only the top is
+       solved.
+     - ``tests/test_floorplan_script.py``, ``make check-bank-release`` in
+       the release 1.1 record
+   * - P2
+     - At the pitches of release 1.0 the south pin row (31.6 um) and the
+       north row (34.4 um) are wider than the spine that the target allows.
+     - serious
+     - Probe row on M5 every 0.096 um, core row on M5 and M7 over one span,
+       each pin on every other track and clear of the straps' tracks.
+     - Floorplan check (``north pin sites``, ``south pin sites``) on the
+       routed top, ``tests/static_checks/top_bad_pins.def``
+   * - P3
+     - A spine sized for one need alone can be too narrow for another.
+     - serious
+     - The spine is the widest of the pin rows, the vertical routing at the
+       busiest cut of the 1.0 global route, the placed logic at the flow's
+       density and the M7 straps. The script names the need that binds.
+     - Specification, section Floorplan, and the global route of the
+       release 1.1 top (run record "Spine of release 1.1")
+   * - P4
+     - A check of stand-alone constraints that compares only the block's
+       worst slack passes an SDC that drops a probe input delay, since those
+       paths have hundreds of picoseconds to spare.
+     - serious
+     - The check compares every port's delays and the worst slack from each
+       input and to each output, within 1 ps, at each corner and mode.
+     - ``tests/test_handoff_sdc.py`` (a dropped probe delay)
+   * - P5
+     - A GDS written again carries a new time stamp, so its checksum can't
+       show that the bank is unchanged.
+     - serious
+     - The bank's GDS is compared with release 1.0's by a layout XOR of
+       every layer, its LEF and netlists by checksum.
+     - ``tests/test_compare_bank_release.py``, ``make check-bank-release``

@@ -13,7 +13,7 @@ is rejected and the core re-executes that load in order. A probe accepted
 after an insert must see it.
 
 The checker is built in ASAP7 for a main clock of 850 MHz. It holds about
-96,000 cells at synthesis and 32 SRAM macros. The processor carries eight clusters with
+115,000 logic cells as placed (96,000 at synthesis) and 32 SRAM macros. The processor carries eight clusters with
 one checker each, chained on one register ring.
 
 The ports, registers and every rule that you can observe at them are given
@@ -371,36 +371,91 @@ A chain holds at most about 500 flops.
 Floorplan
 ---------
 
-The outline is about 250 um wide and 165 um tall, about 1.5 times as wide as
-tall, and is recomputed from the first synthesis. The banks sit in the four
-quadrants, each about 100 um by 77 um at 54 % utilization. ``u_bank1``
-(north-east) and ``u_bank3`` (south-east) are placed R0, and ``u_bank0``
-(north-west) and ``u_bank2`` (south-west) are their MY mirrors, from one
-netlist and one abstract. One set of bank budgets must therefore hold in both
-orientations. The spine between them is about 45 um wide, because the
-crossbar buses run north to south through it. A plain channel of at most
-12 um separates the north and the south bank on each side. The outline
-follows as 100 + 45 + 100 um plus margins by 77 + 12 + 77 um.
+The outline is 272.592 um wide and 192.24 um tall (52,403 um2), 1.42 times
+as wide as tall. The banks sit in the four quadrants, each 122.256 um by
+88.56 um at 54 % utilization. ``u_bank1`` (north-east) and ``u_bank3``
+(south-east) are placed R0, and ``u_bank0`` (north-west) and ``u_bank2``
+(south-west) are their MY mirrors, from one netlist and one abstract. One set
+of bank budgets must therefore hold in both orientations. The spine between
+them is 23.76 um wide and carries the crossbar buses north to south. A plain
+channel of 10.8 um (at most 12 um) separates the north and the south bank on
+each side, and 2.16 um of margin surrounds the core. The outline follows as
+2 x 122.256 + 23.76 + 2 x 2.16 um by 2 x 88.56 + 10.8 + 2 x 2.16 um.
 
 .. list-table:: Pins
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 28 56
 
    * - Edge
      - Ports
      - Placement
    * - North
      - ``probe*`` (180 pins)
-     - Across the north end of the spine
+     - On M5 every 0.096 um across the north end of the spine (18.72 um)
    * - South
      - ``core*``, ``clk``, ``rst_n`` (330 pins)
-     - Across the south end of the spine
+     - On M5 every 0.096 um and on M7 every 0.128 um over one span of
+       21.38 um across the south end of the spine, 202 and 128 pins
    * - West
      - ``ring*``, ``ring_clk``, ``ring_rst_n`` (24 pins)
      - At the mouth of the west channel, routed along it to the spine
    * - East
      - ``scan_*``, ``test_mode`` (98 pins)
      - At the mouth of the east channel, routed along it to the spine
+
+The pins of the north and south rows stand on every other track of their
+layer, so that the V4 and V6 cuts below neighbouring pins keep the kit's
+0.034 um spacing, and they skip the tracks of the M5 and M7 supply straps, so
+that each net can leave its pin on the pin's own layer.
+
+Spine width
+~~~~~~~~~~~
+
+The bank outline has been fixed since release 1.0, and the spine is as wide
+as the largest of four needs, rounded up to the 0.432 um grid on which sites
+and M5 tracks meet. ``flow/floorplan.py`` computes each need, names the one
+that binds and fails if the bank's settings would change.
+
+.. list-table:: Spine needs
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Need
+     - Width
+     - Basis
+   * - Pin rows
+     - 23.76 um
+     - The south row of 330 pins spans 21.38 um on M5 and M7, with 1.08 um
+       to each bank edge. The width is the least on the grid at which both
+       rows, centered on the spine, fit.
+   * - Vertical routing
+     - 19.03 um
+     - 665 nets cross the busiest horizontal cut of the spine in the global
+       route of release 1.0 (324 on M3, 202 on M5, 139 on M7). They must fit
+       in 75 % of the tracks that the global router keeps after its derating
+       (74 % of M3 and M5, 68 % of M7), which leaves the rest to the spine's
+       own local nets.
+   * - Placed logic
+     - 21.26 um
+     - 2,197.7 um2 of placed logic in release 1.0, at the flow's placement
+       density of 0.55 over the spine's 187.92 um height
+   * - Supply straps
+     - 5.76 um
+     - One pitch of the M7 straps, so that both rails cross every row
+
+The pin rows bind. Release 1.0 had the core row on M5 alone (31.6 um) and the
+probe row at twice the pitch (34.4 um) in a 45.36 um spine, whose logic then
+filled a strip about 15 um wide in its middle, the tightest spot of that
+global route (98 %).
+
+The macro placer puts a 6.3 um soft blockage in front of each bank's pin
+edge. In the narrow spine those two blockages would leave the logic an 11 um
+strip, so they are removed, and the rows still stop 1.08 um short of each
+bank. Soft blockages over the channels keep the logic in the spine, because
+the placer otherwise moves logic that it finds crowded into the nearest free
+rows, 50 um away from the core port pins. The logic then spreads over the
+spine's width, and the tightest spot of the global route falls to 86 % (run
+record "Spine of release 1.1").
 
 Every bank pin (212 pins) is on the bank's west edge in its own frame, which
 faces the spine in both orientations. Pins are ordered so that the request
@@ -576,24 +631,79 @@ clear of rule 5 then added about 1,200 cells.
      - 13,000
      - 9,889
      - synthesis of the frozen RTL
-   * - Checker cells, four banks and the top
-     - 93,000, corrected to 96,000
+   * - Checker cells at synthesis, four banks and the top
+     - about 96,000
      - 96,221
      - the two rows above
+   * - Checker logic cells as placed
+     - 93,000, corrected to 115,000
+     - 114,735
+     - release 1.0 build, ``make cell-report``
    * - Outline
      - 250 um x 165 um
-     - 294.192 um x 192.24 um
-     - RTL freeze
+     - 294.192 um x 192.24 um at RTL freeze, 272.592 um x 192.24 um from
+       release 1.1
+     - RTL freeze, release 1.1
 
 The bank came out at about 0.15 um2 of cell area a cell against the 0.114
-that the plan's outline implies, so the outline grew. With ``WAYS`` at 8
-the checker synthesizes to 4 x 21,583 + 9,889 cells, 3.5 % over the
-planned 93,000, so the planned size is corrected to about 96,000 rather
-than the function padded or cut. In the closure run, after placement and routing, the two
-levels hold 114,735 logic cells, the clock trees, repair, hold and tie cells
-included, and 174,975 physical-only cells (taps, decaps and fillers).
-``make cell-report`` counts them from the routed levels. The record of each run
-is in ``runs/``.
+that the plan's outline implies, so the outline grew. The requirements give
+the size as about 93,000 cells as placed. With ``WAYS`` at 8 the checker
+synthesizes to 4 x 21,583 + 9,889 = 96,221 cells, and placement and routing
+then add the cells in the table below (release 1.0 build, counted by
+``make cell-report``), so the checker holds 114,735 logic cells as placed,
+23 % over the plan. The planned size is corrected to about 115,000 placed
+logic cells rather than the function cut. ``WAYS`` stays 8, because it also
+sets the 32 SRAM macros and the capacity of 2,048 entries. The placed count
+leaves out 174,975 physical-only cells (taps, decaps and fillers).
+
+.. list-table:: Growth from synthesis to placement, release 1.0
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells
+     - Bank
+     - Top
+     - Checker
+   * - Synthesized
+     - 21,583
+     - 9,889
+     - 96,221
+   * - Timing and design repair buffers
+     - 1,510
+     - 5,262
+     - 11,302
+   * - Hold buffers
+     - 731
+     - 957
+     - 3,881
+   * - Tie cells (SRAM inputs held constant)
+     - 622
+     - 0
+     - 2,488
+   * - Port buffers
+     - 190
+     - 529
+     - 1,289
+   * - Clock tree buffers
+     - 173
+     - 118
+     - 810
+   * - Scan buffers
+     - 20
+     - 7
+     - 87
+   * - Removed by repair
+     - 323
+     - 51
+     - 1,343
+   * - Placed logic
+     - 24,506
+     - 16,711
+     - 114,735
+
+Most of the top's repair buffers (3,692 of 5,262) drive the long crossbar
+wires between the port pins and the bank pins for slew. The record of each
+run is in ``runs/``.
 
 
 Model checking
@@ -837,8 +947,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit bd34ca7, the last commit that changed
-``rtl/``. The outline is fixed with it: 294.192 um x 192.24 um for the
+``rtl/``. The outline was fixed with it: 294.192 um x 192.24 um for the
 checker and 122.256 um x 88.56 um for a bank, which the sign-off limits
-hold to at most 56,600 um2 and 10,850 um2. The layout and sign-off runs that followed asked for no RTL
+hold to at most 56,600 um2 and 10,850 um2. Release 1.1 keeps the bank and
+narrows the spine, so the checker is 272.592 um x 192.24 um, and the top's
+own sign-off configuration holds it to at most 52,600 um2. The layout and sign-off runs that followed asked for no RTL
 change. A later change needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit.
