@@ -231,7 +231,18 @@ run repeated.
      - 0
      - 812 M4.W.3 (pending, tool)
      - SIGNOFF OPEN, 29 passed; record compared; hand-off complete
+   * - `spine`_
+     - 75b9f01
+     - top
+     - placement, global route, routing
+     - +56.6 (router)
+     - 0
+     - +14.3 (router)
+     - 0
+     - 0 (router)
+     - die 272.592 x 192.24 um, 52,403 um2
 
+.. _spine: spine.rst
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
 .. _top_place: top_place.rst
