@@ -186,6 +186,7 @@ test:
 	python3 tests/test_cell_report.py
 	python3 tests/test_ir_budget.py
 	python3 tests/test_handoff_check.py
+	python3 tests/test_handoff_sdc.py
 	python3 tests/test_compare_views.py
 	python3 tests/test_compare_bank_release.py
 	python3 tests/test_worst_paths.py

@@ -18,11 +18,11 @@ clean checkout of commit 5154243 built to GDS and signed off at both levels
 Outline and orientation
 -----------------------
 
-The die is 294.192 um wide and 192.24 um tall (56,555 um2), and
+The die is 272.592 um wide and 192.24 um tall (52,403 um2), and
 the core lies 2.16 um inside it on every side. The banks, 122.256 um by
 88.56 um each, fill the four quadrants. ``u_bank1`` (north-east) and
 ``u_bank3`` (south-east) are placed R0, and ``u_bank0`` and ``u_bank2`` on
-the west are their MY mirrors. The spine between them is 45.36 um wide, and a
+the west are their MY mirrors. The spine between them is 23.76 um wide, and a
 10.8 um channel separates the north and the south bank on each side. How the
 outline follows from the bank size is shown in the specification, section
 Floorplan.
@@ -60,11 +60,15 @@ decides which edge each pin group faces.
 A mirrored orientation also moves two things that the layout depends on.
 
 * Pins lie on the kit's M4 and M5 tracks (0.048 um pitch, 0.012 um offset)
-  in the block's frame. The die is a whole number of tracks wide and tall,
-  so along a mirrored axis they land at an offset of 0.036 um instead. On
-  the kit's track grid, place the block's lower-left corner on a multiple of
-  0.048 um along an axis that is not mirrored and 0.024 um past one along an
-  axis that is.
+  and M7 tracks (0.064 um pitch, 0.016 um offset) in the block's frame. The
+  die is a whole number of M4 and M5 tracks wide and tall, so along a
+  mirrored axis those pins land at an offset of 0.036 um instead. In R0 and
+  MX, place the block's lower-left corner on a multiple of 0.192 um along x,
+  so that the M5 and the M7 pins of the south row land on the kit's tracks,
+  and on a multiple of 0.048 um along y (MX: 0.024 um past one). In MY and
+  R180 no x position puts both the M5 and the M7 pins on the kit's tracks:
+  with the M5 pins on track (0.024 um past a multiple of 0.048 um) the M7
+  pins lie 0.008 um off theirs, so your router must reach them off track.
 * The bump positions of section "Power" are given in the block's frame. Your
   bumps must follow the block's orientation, so that each one lies over the
   same M9 straps as in the analysis.
@@ -98,15 +102,15 @@ the spine.
      - ``probe0`` to ``probe3``, port 0 at the west end
      - 180
      - M5
-     - 0.192 um
-     - 34.4 um, centred at x = 147.096 um
+     - 0.096 um
+     - x = 126.924 to 145.644 um
    * - South
      - ``core0``, ``core1``, ``clk``, ``rst_n``, ``core2``, ``core3``, west
        to east
      - 330
-     - M5
-     - 0.096 um
-     - 31.6 um, centred at x = 147.096 um
+     - M5 (202), M7 (128)
+     - 0.096 um on M5, 0.128 um on M7
+     - x = 125.584 to 146.960 um
    * - West
      - ``ring_*``, ``ring_clk``, ``ring_rst_n``
      - 24
@@ -194,13 +198,13 @@ map is checked against the routed top's M9 straps.
      - Checkerboard on a 25 um step, so each rail has a 50 um pitch along
        rows and columns
    * - Centres
-     - x = 22 + 25 i um (i = 0 to 10), y = 21 + 25 j um (j = 0 to 6)
+     - x = 22 + 25 i um (i = 0 to 9), y = 21 + 25 j um (j = 0 to 6)
    * - Rails
-     - ``VDD`` where i + j is even (39 bumps), ``VSS`` where it is odd (38
+     - ``VDD`` where i + j is even (35 bumps), ``VSS`` where it is odd (35
        bumps)
    * - Feed
      - Every M9 strap of the bump's rail under its 16 um pad, at points 2 um
-       apart along the strap (1,026 points on ``VDD``, 990 on ``VSS``)
+       apart along the strap (918 points on ``VDD``, 909 on ``VSS``)
 
 Each rail may drop 3 % in all (specification, section Budgets). Of that,
 0.3 % is the bank's and 2.7 % the top level's. The drops of the two levels
@@ -504,8 +508,10 @@ of the folder.
      - Parasitics of the sign-off extraction. The kit has one set of
        extraction rules, so the corners carry the same wire capacitance
        (21.78 pF at the top in the closure run).
-   * - ``LEVEL_func.sdc`` and ``scan_off.sdc``, ``LEVEL_shift.sdc``
-     - Functional mode, read in this order, and scan shift mode
+   * - ``LEVEL_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc`` and ``scan_off.sdc``
+     - Functional mode at each corner, the corner's file read first
+   * - ``LEVEL_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+     - Scan shift mode at each corner
    * - ``shakuhachi_bank_budgets.csv``,
        ``shakuhachi_bank_clock_latency.csv``
      - In the bank's folder, the delay outside every bank port by mode
@@ -516,10 +522,39 @@ of the folder.
        drop at SS and FF at both levels, each level's sign-off report and
        the pending list, with a summary that marks the estimates
 
-The SDC files take their port delays from ``at_mean_arrival``, a procedure of
-the sign-off command that places each delay against the mean clock arrival
-at the registers. Provide that procedure, or replace it by a reference pin,
-before you read the constraints with other tools.
+The constraints stand alone. They source no other file and call no
+procedure, so you can read them with the level's netlist, SPEF and Liberty
+alone. Each port delay counts from the mean clock arrival at the registers
+(see "Clocks"). Sign-off places it there with a procedure of its own, which
+picks the register clock pin nearest the mean on the routed level, and
+writes the constraints it timed with. The hand-off takes the pin that
+sign-off picked at each corner and mode from those constraints and writes it
+into the project's SDC as ``-reference_pin``. The pin is a different
+register at each corner, so each corner has its own file. Time each corner
+with its own file, SPEF and views. The reference pins lie inside the level,
+so the files serve timing of the level's netlist, and at the chip level the
+timing views carry the same budgets in their arcs.
+
+Each hand-off reads every delivered file in a timer session of its own, with
+only the hand-off's files and the kit's Liberty, and compares it with a
+session that reads the project's constraints with sign-off's pins on the
+same netlist and SPEF, at SS, TT and FF in both modes. The hand-off fails
+unless every port has the same input and output delays (minimum and
+maximum, rise and fall, clock and reference pin), the worst setup and hold
+slack through every port agree within 1 ps, and the delivered files leave
+no endpoint unconstrained that the sign-off constraints constrain.
+``make check-handoff-sdc`` runs this check again on an existing hand-off.
+
+Two kinds of endpoint are unconstrained in a plain OpenSTA session with
+either set of constraints, and the check lists them. The resets
+``rst_n`` and ``ring_rst_n`` have no input delay, since a
+``set_max_delay`` of one cycle bounds them (see "Resets"). In the bank's
+shift mode the 760 registers behind clock gates, whose test enable the mode
+holds at 1, get no clock edge in OpenSTA, which passes none through such a
+gate, so neither their inputs nor the shift paths that start at them are
+timed there (1,192 endpoints), while sign-off times them. Time shift mode in
+a tool that passes the clock through a gate whose enable is held at 1, or
+take those paths from the sign-off reports.
 
 In the closure run flat timing across both levels gave +29.4 ps of setup at
 SS and +8.4 ps of hold at FF in the functional mode. The bank was signed
