@@ -251,6 +251,6 @@ run repeated.
 .. _bank_grid: bank_grid.rst
 .. _first_pass: first_pass.rst
 .. _release_candidate: release_candidate.rst
-.. _release: release.rst
+.. _release: release_1_0.rst
 .. _ir_corners: ir_corners.rst
 .. _closure: closure.rst
