@@ -16,7 +16,7 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review table is [doc/design_review.rst](doc/design_review.rst). The RTL is
 frozen at commit bd34ca7 (see "RTL freeze" in the specification).
 
-**Release 1.0 is commit a125db2. The bank is signed off; the top is not.** The bank passes all 29 sign-off checks, and its release bars too. The top passes 29 and is open on one: rule M4.W.3 marks the via pads on the SRAMs' M4 supply pins, because the sign-off command draws no pins for the register file inside the hardened bank. That item is pending as a tool limit, and a check of the project's own stands in for it. The figures below come from the release run of `make signoff` on a clean checkout ([runs/release.rst](runs/release.rst), signed off at ed696fa, whose layout and sign-off inputs a125db2 keeps), unless a row names another run of [runs/runs.rst](runs/runs.rst).
+**Release 1.0 is commit a125db2. The bank is signed off; the top is not.** The bank passes all 29 sign-off checks, and its release bars too. The top passes 29 and is open on one: rule M4.W.3 marks the via pads on the SRAMs' M4 supply pins, because the sign-off command draws no pins for the register file inside the hardened bank. That item is pending as a tool limit, and a check of the project's own stands in for it. The figures below come from the release run of `make signoff` on a clean checkout ([runs/release_1_0.rst](runs/release_1_0.rst), signed off at ed696fa, whose layout and sign-off inputs a125db2 keeps), unless a row names another run of [runs/runs.rst](runs/runs.rst).
 
 The chip team's guide to placing, powering, clocking and testing the block is [doc/integration.rst](doc/integration.rst), and `make handoff` writes what it describes.
 
