@@ -25,7 +25,8 @@ def level_manifest(level):
     files = [(f"{level}.gds", "gds", level), (f"{level}.lef", "lef", level), (f"{level}.v", "verilog", level)]
     files += [(f"{level}_{corner}.lib", "liberty", corner) for corner in VIEW_CORNERS]
     files += [(f"{level}_{corner}.spef", "spef", level) for corner in SPEF_CORNERS]
-    files += [(f"{level}_func.sdc", "sdc", None), ("scan_off.sdc", "sdc", None), (f"{level}_shift.sdc", "sdc", None)]
+    files += [(f"{level}_{mode}_{corner}.sdc", "sdc", None) for mode in ("func", "shift") for corner in SPEF_CORNERS]
+    files += [("scan_off.sdc", "sdc", None)]
     if level == "shakuhachi_bank":
         files += [(f"{level}_budgets.csv", "csv", BUDGET_COLUMNS), (f"{level}_clock_latency.csv", "csv", LATENCY_COLUMNS)]
     return files

@@ -272,8 +272,8 @@ where LEVEL is the folder's name.
   LEVEL_fast.lib                  timing view at 0.77 V and 0 C (FF)
   LEVEL.v                         routed netlist
   LEVEL_SS.spef, _TT, _FF         parasitics of the sign-off extraction, by corner
-  LEVEL_func.sdc + scan_off.sdc   functional mode, read in this order
-  LEVEL_shift.sdc                 scan shift mode
+  LEVEL_func_SS.sdc + scan_off.sdc  functional mode at SS, read in this order (_TT, _FF alike)
+  LEVEL_shift_SS.sdc, _TT, _FF      scan shift mode, by corner
   manifest.txt                    sha256 and size of every file above
 
 The bank folder also contains its budgets, which the top level was built to.
@@ -299,10 +299,12 @@ The file sources.txt names the build file that each delivered file was copied fr
 
 Notes
 
-The files LEVEL_func.sdc and LEVEL_shift.sdc source the sign-off command's procedures in
-/opt/signoff/sdc.tcl for at_mean_arrival, which places the port delays against the mean clock
-arrival of the registers. You must provide that procedure, or replace it by a
-reference pin, before you read the constraints in another environment.
+The constraints stand alone: they source no file and call no procedure.
+Each port delay counts from the clock pin of the register that sign-off
+found nearest the mean clock arrival at that corner, named with
+-reference_pin, so each corner has its own file. make check-handoff-sdc
+compared every file with sign-off's own constraints on the delivered
+netlist and SPEF.
 
 The kit gives one set of extraction rules, so the SPEF files of the three
 corners can be identical. The corner then comes from the Liberty views alone.
