@@ -247,6 +247,8 @@ def main():
 
     # Spine minimum for each need. The pin rows are centered on the spine and skip the straps'
     # tracks, so each width on the grid is tried until both rows fit with the halo's clearance.
+    # The pin rows bind: 23.76 um, against 21.26 um for the placed logic, 19.03 um for the
+    # vertical routing and 5.76 um for the M7 straps.
     spine_left = TOP_MARGIN + bank_die_width
     spine_height = 2 * bank_die_height + channel
     needs = {}
