@@ -3,19 +3,19 @@ shakuhachi,bench_insert_throughput_pct,100
 shakuhachi,bench_insert_to_result_cycles,7
 shakuhachi,bench_probe_throughput_pct,100
 shakuhachi,bench_probe_to_squash_cycles,8
-shakuhachi,cell_area_um2,2197.75
-shakuhachi,core_area_um2,54472.7
-shakuhachi,die_area_um2,56555.5
+shakuhachi,cell_area_um2,2193.09
+shakuhachi,core_area_um2,50413.7
+shakuhachi,die_area_um2,52403.1
 shakuhachi,excepted_endpoints,236
 shakuhachi,exceptions,16
-shakuhachi,hold_slack_ns,0.013214
+shakuhachi,hold_slack_ns,0.014083
 shakuhachi,max_delays_ns,1.176
 shakuhachi,period_ns,1.176
-shakuhachi,power_mw,222.341
-shakuhachi,setup_slack_ns,0.053739
+shakuhachi,power_mw,222.203
+shakuhachi,setup_slack_ns,0.054432
 shakuhachi,synth_cells,9889
 shakuhachi,timed_endpoints,9982
-shakuhachi,wire_length_um,140361
+shakuhachi,wire_length_um,123981
 shakuhachi_bank,bench_insert_throughput_pct,100
 shakuhachi_bank,bench_insert_to_result_cycles,7
 shakuhachi_bank,bench_probe_throughput_pct,100
