@@ -10,9 +10,9 @@ block, and what you must run again once real memories replace the register
 file. The behaviour at the ports is given in the interface specification and
 the design in the specification.
 
-Every figure names the run that made it. Most come from the closure run, a
-clean checkout of commit 5154243 built to GDS and signed off at both levels
-(run record "Closure run").
+Every figure names the run that made it. Most come from the release 1.1
+run, a clean checkout of commit a875933 built to GDS and signed off at both
+levels (run record "Release 1.1").
 
 
 Outline and orientation
@@ -179,9 +179,9 @@ Power
 
 The block has one supply domain with the rails ``VDD`` and ``VSS``, both fed
 from bumps over the outline onto the M9 straps. At the workload of the
-testbench the whole checker draws an estimated 222.3 mW at SS and 242.3 mW
+testbench the whole checker draws an estimated 222.2 mW at SS and 242.1 mW
 at FF, and each bank 54.3 mW and 58.6 mW, 47.3 mW of it in its register
-files (closure run).
+files (release 1.1 run).
 
 The IR figures assume the bumps below. Each bump is modelled as the strap
 length under its pad rather than as one point, and the analysis takes every
@@ -237,23 +237,23 @@ typical-only view").
      -
      -
    * - SS
-     - closure run, 5154243
+     - release 1.1 run, a875933
      - 0.155
-     - 1.03
-     - 1.69
-     - 1.18
-     - 1.84
-     - 1.82
-     - 1.16
+     - 1.91
+     - 1.96
+     - 2.07
+     - 2.11
+     - 0.93
+     - 0.89
    * - FF
-     - closure run, 5154243
+     - release 1.1 run, a875933
      - 0.172
-     - 0.74
-     - 1.22
-     - 0.92
      - 1.38
-     - 2.08
-     - 1.62
+     - 1.42
+     - 1.55
+     - 1.58
+     - 1.45
+     - 1.42
 
 
 Clocks
@@ -273,14 +273,14 @@ Clocks
      - south
      - 850 MHz (1.176 ns), uncertainty 35 ps setup and 8 ps hold
      - Main clock
-     - 392.0 ps
-     - 209.8 ps
+     - 381.6 ps
+     - 197.7 ps
    * - ``ring_clk``
      - west
      - 200 MHz (5 ns)
      - Asynchronous to ``clk``
-     - 149.4 ps
-     - 86.6 ps
+     - 152.1 ps
+     - 83.1 ps
    * - Scan shift
      - south, west
      - 100 MHz (10 ns) on ``clk`` and ``ring_clk``
@@ -291,10 +291,10 @@ Clocks
 The insertion delay is the mean arrival of the clock at the registers of the
 top level, midway between early and late, counted from the clock pin
 (figures ``clock_arrival_clk_func_SS_ns`` and ``_FF_ns`` and their
-``ring_clk`` twins in the top's sign-off report of the closure run).
-Inside, the tree's skew is bounded at 25 ps at both levels. In the closure
-run the top's skew was 7.0 ps at SS and every bank's registers were clocked
-within 33.6 ps of the spine's (``check-clock-top``).
+``ring_clk`` twins in the top's sign-off report of the release 1.1 run).
+Inside, the tree's skew is bounded at 25 ps at both levels. In the release
+1.1 run the top's skew was 5.5 ps at SS and every bank's registers were
+clocked within 41.2 ps of the spine's (``check-clock-top``).
 
 The port budgets of the interface specification, section Ports (765 ps outside
 on the core ports, 530 ps on the probe ports, 2.5 ns on the ring ports), count
@@ -302,11 +302,11 @@ from the mean clock arrival at the registers and not from the clock pin
 (design review, case S3). Your clock tree must therefore take the ``clk`` pin
 as a sink with the insertion delay above, so that it reaches the pin earlier
 than your own registers by that delay at each corner. A tree that balances to
-the pin instead clocks the checker's port registers 392.0 ps late at SS, which
+the pin instead clocks the checker's port registers 381.6 ps late at SS, which
 no port budget allows. The same holds for ``ring_clk`` on the links between
 checkers (see "Register ring"). Only the lateness of a port register behind
-the mean counts against the budgets inside, and in the closure run the top's
-port registers lay within 5.0 ps of the mean at SS.
+the mean counts against the budgets inside, and in the release 1.1 run the
+top's port registers lay within 3.9 ps of the mean at SS.
 
 The two domains cross only through synchronized handshakes inside, so you
 need no relation between ``clk`` and ``ring_clk``.
@@ -385,7 +385,7 @@ byte moves by a handshake.
 Scan
 ----
 
-The block has 48 scan chains, 18,152 flops in all (closure run). Each
+The block has 48 scan chains, 18,152 flops in all (release 1.1 run). Each
 domain has its own chains, so none crosses between clocks and none needs a
 lockup latch. The chains are stitched after placement, so in the RTL
 ``scan_out`` is tied to zero and the chains exist only in the netlists.
@@ -403,25 +403,25 @@ lockup latch. The chains are stitched after placement, so in the RTL
      - 10 in each bank, 4,009 flops a bank
      - ``clk``
      - 400 or 401
-     - closure run
+     - release 1.1 run
    * - 40 to 46
      - Spine, main domain
      - ``clk``
      - 290 or 291
-     - closure run
+     - release 1.1 run
    * - 47
      - Ring domain
      - ``ring_clk``
      - 82
-     - closure run
+     - release 1.1 run
 
 To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at
 100 MHz. The scan ports are timed with half the shift period (5 ns) outside,
 from the mean clock arrival of the chain's domain. The kit's scan flop has
 only an inverting output, so a chain inverts the data once per flop.
 ``make checks`` traces every chain of the routed netlists and shifts a
-pattern through it. In the closure run the shift mode had +446.5 ps of setup
-slack at SS at the top and +434.8 ps flat across both levels.
+pattern through it. In the release 1.1 run the shift mode had +489.8 ps of
+setup slack at SS at the top and +480.9 ps flat across both levels.
 
 
 The register file's typical-only view
@@ -451,33 +451,37 @@ What is not signed off
 ----------------------
 
 The bank is signed off. The top is open on one item of the sign-off pending
-list (closure run, 28 checks passed). Rule M4.W.3 marks the 0.216 um by
-0.096 um M4 pads of the bank grid's V4 vias where they land on the register
-files' M4 supply pins (812 markers). At the top the sign-off command draws
+list (release 1.1 run, 28 checks passed). Rule M4.W.3 marks the 0.216 um
+by 0.096 um M4 pads of the bank grid's V4 vias where they land on the
+register files' M4 supply pins (760 markers in the 112 windows that the deck
+sampled). At the top the sign-off command draws
 no LEF pins for the register file inside the hardened bank, and the register
 file has no layout, so each pad stands alone. The pads are as tall as the
 pins that the kit's LEF draws, and the bank's own runs, where those pins are
 drawn, report no such marker. ``make checks`` stands in with
-``check-macro-pin-markers``, which found all 988 entries of the window
-reports on register-file supply pins. Your DRC with the memory's layout
+``check-macro-pin-markers``, which found every entry of the window reports
+on register-file supply pins. Your DRC with the memory's layout
 decides the item.
 
 These weaknesses are not sign-off items. They are listed in the overview
 (section "What is closed and what is open") and in the run record "Release
-1.0" (section "What was not checked").
+1.1" (section "What was not checked").
 
 * The register file has only a typical view (see above).
 * Flat timing reads each level's SPEF as extracted alone, with no coupling
   between the top's M7 and the banks' wires.
-* The DRC deck ran on a sample of windows, 36 of the bank's 117 and 120 of
-  the top's 600.
+* The DRC deck ran on a sample of windows, 36 of the bank's 117 and 112 of
+  the top's 560.
+* In a plain OpenSTA session the bank's shift mode leaves the registers
+  behind clock gates untimed, so the check of the delivered constraints
+  can't compare those paths (see "Hand-off").
 * The gate-level scan and reset simulations run without cell delays, so
   shift timing rests on static timing alone.
 * Two top mutants and one bank mutant survive, on a clock gate's test pin
   and an idle register-file read enable. The equivalence checker reached no
   answer on whether they change an output (run record "Mutant proofs"), so
   they stay listed with the reasoning that they change none.
-* Equivalence was checked with ``scan_en`` low only (closure run).
+* Equivalence was checked with ``scan_en`` low only (release 1.1 run).
 * The kit has no antenna rules, so no antenna check was made.
 
 
@@ -507,7 +511,7 @@ of the folder.
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics of the sign-off extraction. The kit has one set of
        extraction rules, so the corners carry the same wire capacitance
-       (21.78 pF at the top in the closure run).
+       (18.37 pF at the top in the release 1.1 run).
    * - ``LEVEL_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc`` and ``scan_off.sdc``
      - Functional mode at each corner, the corner's file read first
    * - ``LEVEL_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
@@ -548,7 +552,8 @@ no endpoint unconstrained that the sign-off constraints constrain.
 Two kinds of endpoint are unconstrained in a plain OpenSTA session with
 either set of constraints, and the check lists them. The resets
 ``rst_n`` and ``ring_rst_n`` have no input delay, since a
-``set_max_delay`` of one cycle bounds them (see "Resets"). In the bank's
+``set_max_delay`` of one cycle bounds them (see "Resets"), and the first
+stages of the four reset synchronizers have no timed input. In the bank's
 shift mode the 760 registers behind clock gates, whose test enable the mode
 holds at 1, get no clock edge in OpenSTA, which passes none through such a
 gate, so neither their inputs nor the shift paths that start at them are
@@ -556,8 +561,8 @@ timed there (1,192 endpoints), while sign-off times them. Time shift mode in
 a tool that passes the clock through a gate whose enable is held at 1, or
 take those paths from the sign-off reports.
 
-In the closure run flat timing across both levels gave +29.4 ps of setup at
-SS and +8.4 ps of hold at FF in the functional mode. The bank was signed
+In the release 1.1 run flat timing across both levels gave +56.8 ps of
+setup at SS and +12.3 ps of hold at FF in the functional mode. The bank was signed
 off (SIGNOFF PASS) and the top was open on the item above (SIGNOFF OPEN).
 
 The abstract of the checker (``build/handoff/shakuhachi/shakuhachi.lef``)
@@ -567,7 +572,7 @@ Use them as follows.
 
 * Place the block with the LEF. Its supply pins are the M9 straps.
 * Time setup with the slow view (SS, 0.63 V, 100 C) and hold with the fast
-  view, the corner of the least hold slack in the closure run. Check hold
+  view, the corner of the least hold slack in the release 1.1 run. Check hold
   with the slow view as well, as the sign-off of the checker does at all
   corners. Use the typical view for typical-corner analysis.
 * Load one view for each analysis corner. Each view was written in a session

@@ -559,27 +559,32 @@ current than at 0.7 V, so the slow corner is the top's worse one, and the
 fast corner is the bank's, whose logic draws most there.
 
 With the first mesh (a pair of 1.6 um M8 and M9 straps every 10.8 um) the
-top dropped 2.83 % on VSS at SS. The pairs now stand every 5.4 um, and the
-drops are as follows (run record "Static IR drop at both corners").
+top dropped 2.83 % on VSS at SS. The pairs now stand every 5.4 um. Release
+1.1 narrows the outline by 21.6 um, which leaves 35 bumps a rail instead of
+39 and 38 for the same current, so the top's drop rises. The drops are as
+follows (run records "Static IR drop at both corners" and "Release 1.1").
 
 .. list-table:: Static IR drop, worse rail
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 16 16 16 16
 
    * - Corner
      - Bank
-     - Top
-     - Sum
+     - Top, 1.0
+     - Top, 1.1
+     - Sum, 1.1
      - Limit
    * - SS
      - 0.155 %
      - 1.69 %
-     - 1.85 %
+     - 1.96 %
+     - 2.11 %
      - 3 %
    * - FF
      - 0.172 %
      - 1.22 %
-     - 1.39 %
+     - 1.42 %
+     - 1.58 %
      - 3 %
 
 The macros draw 189 of the 222 mW at SS (85 %). The static drop is linear

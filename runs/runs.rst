@@ -8,12 +8,13 @@ estimated parasitics. SRAM paths rest on the macro's typical-only view, so
 every figure that touches an SRAM is an estimate.
 
 The pictures ``bank_routed.png``, ``top_routed.png``,
-``bank_congestion.png`` (with its overflow table ``bank_congestion.txt``:
-no overflow on any layer, 27.6 % of the routing resources used) and
+``bank_congestion.png`` (with its overflow table ``bank_congestion.txt``),
+``top_congestion.png`` (with ``top_congestion.txt``) and
 ``top_ir_drop.png`` (the top's static IR drop at SS) were drawn by
-``make pictures`` in the release 1.0 run. ``signoff.csv`` holds the figures
-of the closure run, which ``make signoff`` compares with and the release
-run repeated.
+``make pictures`` in the release 1.1 run, and ``top_ir_drop_first_mesh.png``
+in the IR runs of release 1.0. ``signoff.csv`` holds the figures of the
+renewal run of the narrowed top, which ``make signoff`` compares with and
+the release 1.1 run repeated.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +242,19 @@ run repeated.
      - 0
      - 0 (router)
      - die 272.592 x 192.24 um, 52,403 um2
+   * - `release_1_1`_
+     - a875933
+     - both
+     - clean checkout, GDS, whole sign-off at SS, IR at FF, own checks, hand-off
+     - bank +81.3, top +54.4
+     - 0
+     - +11.9, +14.1
+     - 0
+     - 760 M4.W.3 (pending, tool)
+     - bank SIGNOFF PASS, top SIGNOFF OPEN, 29 passed each; die 52,403 um2
 
 .. _spine: spine.rst
+.. _release_1_1: release.rst
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
 .. _top_place: top_place.rst

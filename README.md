@@ -16,44 +16,47 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review table is [doc/design_review.rst](doc/design_review.rst). The RTL is
 frozen at commit bd34ca7 (see "RTL freeze" in the specification).
 
-**Release 1.0 is commit a125db2. The bank is signed off; the top is not.** The bank passes all 29 sign-off checks, and its release bars too. The top passes 29 and is open on one: rule M4.W.3 marks the via pads on the SRAMs' M4 supply pins, because the sign-off command draws no pins for the register file inside the hardened bank. That item is pending as a tool limit, and a check of the project's own stands in for it. The figures below come from the release run of `make signoff` on a clean checkout ([runs/release_1_0.rst](runs/release_1_0.rst), signed off at ed696fa, whose layout and sign-off inputs a125db2 keeps), unless a row names another run of [runs/runs.rst](runs/runs.rst).
+**Release 1.1 is commit a875933. The bank is signed off; the top is not.** Release 1.1 keeps the bank of release 1.0 unchanged and narrows the top's spine from 45.36 um to 23.76 um, which takes the die from 56,555 um2 to 52,403 um2 (7.3 % less, under its target of 52,600 um2). The bank passes all 29 sign-off checks and its release bars. The top passes 29 and is open on one: rule M4.W.3 marks the via pads on the SRAMs' M4 supply pins, because the sign-off command draws no pins for the register file inside the hardened bank. That item is pending as a tool limit, and a check of the project's own stands in for it. The figures below come from the release run on a clean checkout of a875933 itself ([runs/release.rst](runs/release.rst)), unless a row names another run of [runs/runs.rst](runs/runs.rst). Release 1.0 is commit a125db2 ([runs/release_1_0.rst](runs/release_1_0.rst)); it is still built from its own checkout.
 
 The chip team's guide to placing, powering, clocking and testing the block is [doc/integration.rst](doc/integration.rst), and `make handoff` writes what it describes.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack at least 0 | bank +81.3 ps, top +53.7 ps; flat across both levels +29.4 ps | release |
-| Hold at FF (worst corner) | slack at least 0 | bank +11.9 ps, top +13.2 ps; flat +8.4 ps | release |
-| Scan shift, 10 ns | slack at least 0 | bank +4611 ps, top +446 ps setup at SS; hold as above | release |
-| Probe to squash, every bank, no contention | at most 10 cycles | 8 at every bank | release (bench, `check-bench-figures`) |
-| Insert to accept or reject | at most 7 cycles | 7 at every bank | release (bench, `check-bench-figures`) |
-| Throughput, spread addresses | 4 probes and 4 inserts a cycle (100 %) | 100 % and 100 % | release (bench) |
-| SLVT share of cells | at most 35 % | bank 2.7 %, top 3.4 %, whole design 2.8 % | release (`check-slvt`) |
-| Partition utilization | 54 % | 54.2 % | release |
-| Channel between north and south banks | at most 12 um | 10.8 um west and east | release (`check-utilization`) |
-| Die outline, fixed at RTL freeze | bank at most 10,850 um2, top 56,600 um2 | bank 122.256 x 88.56 um (10,827 um2), top 294.192 x 192.24 um (56,555 um2) | release |
-| Static IR drop, bank share, SS and FF | at most 0.3 % | 0.155 % at SS, 0.172 % at FF (estimate) | release |
-| Static IR drop, top share, bumps on a 50 um pitch | at most 2.7 % | 1.03 % VDD / 1.69 % VSS at SS, 0.74 % / 1.22 % at FF (estimate) | release |
-| Static IR drop, both levels together | at most 3 % per rail | 1.84 % at SS, 1.38 % at FF, worse rail (`check-ir`) | release |
-| Clock skew, bank and top, SS | no limit in the plan; 60 ps in `scripts/static_limits.toml` | 12.5 ps and 7.0 ps; bank registers within 33.6 ps of the spine's | release (`check-clock-*`) |
-| Coverage, lines and branches | at least 90 % | 100 % and 100 % at both levels | release |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 29 and 20, top 28 and 20 | release |
-| Checker cells | planned about 93,000, corrected to 96,000 | 96,221 synthesized (4 x 21,583 + 9,889); 114,735 placed logic cells and 174,975 physical-only cells | release (`cell-report`) |
-| Bank cells | about 20,000 and 8 SRAMs (ceiling 40,000) | 21,583 at synthesis, 24,506 placed logic cells | release |
-| Top cells | about 13,000 (ceiling 26,000) | 9,889 at synthesis, 16,711 placed logic cells, banks as macros | release |
-| Power at the workload | none | bank 54.3 mW at SS and 58.6 mW at FF, checker 222.3 and 242.3 mW (estimates) | release |
-| Checker views against the routed top | within 8 ps a port arc | 7,536 arcs, worst 6.0 ps (`check-top-views`) | release |
-| DRC, LVS, routing | no error beyond a stock block's | bank clean; top 812 M4.W.3 markers on SRAM supply pins (pending, tool); LVS and routing clean at both | release |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack at least 0 | bank +81.3 ps, top +54.4 ps; flat across both levels +56.8 ps | +81.3, +53.7; flat +29.4 ps |
+| Hold at FF (worst corner) | slack at least 0 | bank +11.9 ps, top +14.1 ps; flat +12.3 ps | +11.9, +13.2; flat +8.4 ps |
+| Scan shift, 10 ns | slack at least 0 | bank +4611 ps, top +490 ps setup at SS; hold as above | +4611, +446 ps |
+| Port budgets of the limits | every port constrained and met | met at both levels (sign-off `sdc`, `constrained`, `slack`) | met |
+| Probe to squash, every bank, no contention | at most 10 cycles | 8 at every bank | 8 |
+| Insert to accept or reject | at most 7 cycles | 7 at every bank | 7 |
+| Throughput, spread addresses | 4 probes and 4 inserts a cycle (100 %) | 100 % and 100 % | 100 %, 100 % |
+| SLVT share of cells | at most 35 % | bank 2.7 %, top 3.0 %, whole design 2.7 % | 2.7, 3.4, 2.8 % |
+| Partition utilization | 54 % | 54.2 % | 54.2 % |
+| Channel between north and south banks | at most 12 um | 10.8 um west and east | 10.8 um |
+| Die outline | top at most 52,600 um2 (release 1.1), 56,600 um2 at RTL freeze; bank at most 10,850 um2 | top 272.592 x 192.24 um (52,403 um2), bank 122.256 x 88.56 um (10,827 um2) | top 294.192 x 192.24 um (56,555 um2), same bank |
+| Bank unchanged from release 1.0 | same netlist, layout, abstract and views | LEF, netlists and views equal by sha256, GDS equal by a layout XOR (`check-bank-release`) | |
+| Static IR drop, bank share, SS and FF | at most 0.3 % | 0.155 % at SS, 0.172 % at FF (estimate) | same |
+| Static IR drop, top share, bumps on a 50 um pitch | at most 2.7 % | 1.91 % VDD / 1.96 % VSS at SS, 1.38 % / 1.42 % at FF (estimate) | 1.03 / 1.69 %, 0.74 / 1.22 % |
+| Static IR drop, both levels together | at most 3 % per rail | 2.11 % at SS, 1.58 % at FF, worse rail (`check-ir`) | 1.84 %, 1.38 % |
+| Clock skew, bank and top, SS | no limit in the plan; 60 ps in `scripts/static_limits.toml` | 12.5 ps and 5.5 ps; bank registers within 41.2 ps of the spine's | 12.5, 7.0 ps; 33.6 ps |
+| Coverage, lines and branches | at least 90 % | 100 % and 100 % at both levels | same |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 29 and 20, top 28 and 20 | same |
+| Checker cells | planned about 93,000 as placed, corrected to 115,000 | 114,661 placed logic cells (96,221 synthesized) and 164,695 physical-only cells (`cell-report`) | 114,735 and 174,975 |
+| Bank cells | about 20,000 and 8 SRAMs (ceiling 40,000) | 21,583 at synthesis, 24,506 placed logic cells | same |
+| Top cells | about 13,000 (ceiling 26,000) | 9,889 at synthesis, 16,637 placed logic cells, banks as macros | 9,889, 16,711 |
+| Power at the workload | none | bank 54.3 mW at SS and 58.6 mW at FF, checker 222.2 and 242.1 mW (estimates) | 222.3, 242.3 mW |
+| Checker views against the routed top | within 8 ps a port arc | 7,536 arcs, worst 5.5 ps (`check-top-views`) | worst 6.0 ps |
+| Hand-off constraints read alone | same delays and per-port slack within 1 ps as sign-off's | 12 runs pass (`check-handoff-sdc`) | sourced the sign-off command's procedures |
+| DRC, LVS, routing | no error beyond a stock block's | bank clean; top 760 M4.W.3 markers on SRAM supply pins in 112 sampled windows (pending, tool); LVS and routing clean at both | 812 markers in 120 windows |
 
-Power and IR drop rest on the SRAM's typical-only view, and at the top on each bank's power from its own run, so they are estimates. The sign-off command counts each SRAM with its Liberty power plus the 1.2 mW of the limits (about 5.9 mW a macro at the workload), so the SRAMs draw 85 % of the power and account for about that share of the drop. Timing through the SRAMs uses that view with a 10 % derate at both corners.
+Power and IR drop rest on the SRAM's typical-only view, and at the top on each bank's power from its own run, so they are estimates. The sign-off command counts each SRAM with its Liberty power plus the 1.2 mW of the limits (about 5.9 mW a macro at the workload), so the SRAMs draw 85 % of the power and account for about that share of the drop. Timing through the SRAMs uses that view with a 10 % derate at both corners. The narrower outline carries 35 bumps a rail instead of 39 and 38, which is why the top's drop rose.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the Murphi models and the Python reference model; the full-size RTL of both levels, frozen at bd34ca7 with the outline; the self-checking testbench, whose twelve runs pass with 100 % of lines and branches covered at both levels; both levels through scan, clock tree, routing, the timing ECO stage, fill and GDS; power and IR drop at SS and FF at both levels, the top's mesh doubled to meet its share ([runs/ir_corners.rst](runs/ir_corners.rst)); the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off views of both levels, the checker's own compared with its routed timing ([runs/top_views.rst](runs/top_views.rst)); the integration notes.
+Closed: the specification, interface and review table; the Murphi models and the Python reference model; the full-size RTL of both levels, frozen at bd34ca7; the self-checking testbench, whose twelve runs pass with 100 % of lines and branches covered at both levels; both levels through scan, clock tree, routing, the timing ECO stage, fill and GDS; the top's spine sized from its pin rows, routing, logic and straps ([runs/spine.rst](runs/spine.rst), specification section Floorplan), with the bank unchanged; power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the checker's own views compared with its routed timing; the placed size, corrected in the specification with the cell report's breakdown; the worst paths of each level in the release record.
 
-Open, each listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers (a tool item; the closure and release runs count 812, and `check-macro-pin-markers` finds every one on an SRAM supply pin). Weaknesses that are not sign-off items: the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays; two top mutants and one bank mutant survive (a clock gate's test pin and an idle SRAM read enable), and the equivalence checker reached no answer on whether they change an output ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)), so they stay listed with the reasoning that they do not; the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; the hand-off SDCs use a procedure of the sign-off command (`at_mean_arrival`).
+Open, each listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers (a tool item, tried again with signoff 1.6d; the release 1.1 run counts 760 in its sampled windows, and `check-macro-pin-markers` finds every one on an SRAM supply pin). Weaknesses that are not sign-off items: the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays; two top mutants and one bank mutant survive (a clock gate's test pin and an idle SRAM read enable), and the equivalence checker reached no answer on whether they change an output ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)), so they stay listed with the reasoning that they do not; the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; in a plain OpenSTA session the bank's shift mode leaves the registers behind clock gates untimed, so the hand-off check compares those paths only as sign-off's own constraints leave them (listed in the check's summary); under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks.
 
 ## Using it
 
@@ -75,13 +78,17 @@ versions and the step each one runs, are listed in
 | `make signoff-record` | The same, writing the figures to `runs/signoff.csv` (commit it after a change that moves them) |
 | `make checks` | The project's own checks of the routed layouts (listed in the specification) |
 | `make handoff` | The hand-off folders of both levels, in `build/handoff` (below) |
-| `make pictures` | The layout pictures, the bank's congestion map and the top's IR drop, in `build/pictures` |
+| `make pictures` | The layout pictures, the congestion maps of both levels and the top's IR drop, in `build/pictures` |
+| `make check-handoff-sdc` | The hand-off's constraints read alone and compared with sign-off's, on an existing hand-off |
+| `make check-bank-release RELEASE_BUILD=...` | The bank's LEF, netlists and views by sha256 and its GDS by a layout XOR against a build of the previous release |
+| `make worst-paths` | Excerpts of the worst setup and hold paths of each level and of flat timing, in `build/checks/worst_paths.rst` |
+| `make bumps` | The bump model for sign-off, written again from the routed top's outline and M9 straps |
 | `make mutant-proofs` | The equivalence checker on each surviving mutant (outside CI, up to 30 minutes a mutant) |
 
 Build results go to `build/`. Keep that folder outside the checkout (for
 example a link to a folder under `/var/cache`), so that a clean checkout
 starts empty. On 8 threads both levels reach GDS in about 5 minutes, and
-`make signoff` takes about 75 minutes.
+`make signoff` takes about 75 to 90 minutes.
 
 ## Hand-off
 
@@ -94,6 +101,6 @@ starts empty. On 8 threads both levels reach GDS in about 5 minutes, and
 | `LEVEL_slow.lib`, `_typical.lib`, `_fast.lib` | Timing views, each corner written in a session of its own |
 | `LEVEL.v` | Routed netlist |
 | `LEVEL_SS.spef`, `_TT.spef`, `_FF.spef` | Parasitics of the sign-off extraction |
-| `LEVEL_func.sdc` with `scan_off.sdc`, `LEVEL_shift.sdc` | Constraints of the functional and the shift mode |
+| `LEVEL_func_SS.sdc` with `scan_off.sdc`, `LEVEL_shift_SS.sdc`, and the same for TT and FF | Constraints of the functional and the shift mode at each corner, every port delay resolved against the register clock pin that sign-off chose, so they stand alone |
 
-The bank's folder also holds its port budgets and the clock latency that the top balanced it to. `results/` holds flat timing across both levels at SS and FF in both modes, static IR drop at SS and FF at both levels, each level's sign-off report and the pending list, and `results/summary.txt` marks the figures that are estimates. The target builds the layout and views if they are out of date but never starts a sign-off run: run `make signoff` first, since a missing or empty report stops the hand-off with the name of the target that writes it. It then takes about 10 seconds. It fails if a file is missing or empty, if a view names the wrong cell or corner, or if a delivered file differs from the one that sign-off judged.
+The bank's folder also holds its port budgets and the clock latency that the top balanced it to. `results/` holds flat timing across both levels at SS and FF in both modes, static IR drop at SS and FF at both levels, each level's sign-off report and the pending list, and `results/summary.txt` marks the figures that are estimates. The target builds the layout and views if they are out of date but never starts a sign-off run: run `make signoff` first, since a missing or empty report stops the hand-off with the name of the target that writes it. It then takes about 6 minutes, most of it in the check of the constraints, which reads each delivered SDC in a fresh OpenSTA session with only the hand-off's files and the kit's Liberty and compares every port's delays and worst slack with sign-off's own constraints. It fails if a file is missing or empty, if a view names the wrong cell or corner, if a delivered file differs from the one that sign-off judged, or if a constraint file differs from sign-off's.
