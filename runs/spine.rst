@@ -88,10 +88,12 @@ empty band at the channels.
 
 Try 3 was clean at global route and was routed with no violations of the
 router's rules. ``top_congestion.png`` shows OpenROAD's own global route of
-its placed top on M2 to M7 (``top_congestion.txt``: no overflow, 16.3 % of
-the resources used), drawn with the congestion target of ``make pictures``.
-The spine reads 60 to 90 % in its middle, around the channels, where the
-crossbar buses of all four banks meet.
+the placed top on M2 to M7, drawn with the congestion target of
+``make pictures``: for try 3 on its placed DEF no overflow and 16.3 % of the
+resources used, and for the routed top of the release 1.1 run (the picture
+committed, ``top_congestion.txt``) no overflow and 17.1 %. The spine reads
+60 to 90 % in its middle, around the channels, where the crossbar buses of
+all four banks meet.
 
 What the run didn't show
 ------------------------

@@ -16,7 +16,7 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review table is [doc/design_review.rst](doc/design_review.rst). The RTL is
 frozen at commit bd34ca7 (see "RTL freeze" in the specification).
 
-**Release 1.1 is commit a875933. The bank is signed off; the top is not.** Release 1.1 keeps the bank of release 1.0 unchanged and narrows the top's spine from 45.36 um to 23.76 um, which takes the die from 56,555 um2 to 52,403 um2 (7.3 % less, under its target of 52,600 um2). The bank passes all 29 sign-off checks and its release bars. The top passes 29 and is open on one: rule M4.W.3 marks the via pads on the SRAMs' M4 supply pins, because the sign-off command draws no pins for the register file inside the hardened bank. That item is pending as a tool limit, and a check of the project's own stands in for it. The figures below come from the release run on a clean checkout of a875933 itself ([runs/release.rst](runs/release.rst)), unless a row names another run of [runs/runs.rst](runs/runs.rst). Release 1.0 is commit a125db2 ([runs/release_1_0.rst](runs/release_1_0.rst)); it is still built from its own checkout.
+**Release 1.1 is commit a875933. The bank is signed off; the top is not.** Release 1.1 keeps the bank of release 1.0 unchanged and narrows the top's spine from 45.36 um to 23.76 um, which takes the die from 56,555 um2 to 52,403 um2 (7.3 % less, under its target of 52,600 um2). The bank passes all 29 sign-off checks and its release bars. The top passes 29 and is open on one: rule M4.W.3 marks the via pads on the SRAMs' M4 supply pins, because the sign-off command draws no pins for the register file inside the hardened bank. That item is pending as a tool limit, and a check of the project's own stands in for it. The figures below come from the release run on a clean checkout of a875933 itself ([runs/release.rst](runs/release.rst)), unless a row names another run of [runs/runs.rst](runs/runs.rst). CI (`.ci/run` with an empty HOME) passed on a clean clone of a875933. Release 1.0 is commit a125db2 ([runs/release_1_0.rst](runs/release_1_0.rst)); it is still built from its own checkout.
 
 The chip team's guide to placing, powering, clocking and testing the block is [doc/integration.rst](doc/integration.rst), and `make handoff` writes what it describes.
 
