@@ -945,7 +945,19 @@ runs the checks that it does not make, on the routed layouts of both levels.
        that stands on one side only
    * - ``cell-report``
      - A routed netlist and DEF of a level that disagree on its logic cells,
-       or a missing section (it reports the counts against the planned size)
+       added and removed cells that don't add up to the placed count, or a
+       missing section (it reports the counts against the planned size and
+       the growth from synthesis by kind)
+   * - ``check-handoff-sdc`` (run by ``make handoff``)
+     - A delivered SDC that sources a file or calls a procedure, or that,
+       read alone, differs from sign-off's constraints in any port's delays,
+       in any other constraint, or by more than 1 ps in the worst setup or
+       hold slack through any port, at SS, TT or FF in either mode, or that
+       leaves an endpoint unconstrained which sign-off's constraints time
+   * - ``check-bank-release`` (release runs)
+     - A bank LEF, netlist or view whose sha256 differs from the previous
+       release's build, or a GDS whose layout XOR with it is not empty on
+       every layer
 
 
 RTL freeze
