@@ -439,9 +439,11 @@ that binds and fails if the bank's settings would change.
      - 21.26 um
      - 2,197.7 um2 of placed logic in release 1.0, at the flow's placement
        density of 0.55 over the spine's 187.92 um height
-   * - Supply straps
+   * - Supply straps and bumps
      - 5.76 um
-     - One pitch of the M7 straps, so that both rails cross every row
+     - One pitch of the M7 straps, so that both rails cross every row. The
+       M8 and M9 mesh and the bumps, on a 25 um step, cover the whole
+       outline, banks included, so they ask nothing more of the spine.
 
 The pin rows bind. Release 1.0 had the core row on M5 alone (31.6 um) and the
 probe row at twice the pitch (34.4 um) in a 45.36 um spine, whose logic then
