@@ -109,9 +109,18 @@ Release 1.0 and 1.1
    * - Top's placed logic cells, physical-only cells
      - 16,711, 35,687
      - 16,637, 25,407
-   * - Checker's placed logic cells
-     - 114,735
-     - 114,661
+   * - Checker's placed logic cells, physical-only cells
+     - 114,735, 174,975
+     - 114,661, 164,695
+   * - Synthesized cells, bank and top; bank's placed logic cells
+     - 21,583 and 9,889; 24,506
+     - 21,583 and 9,889; 24,506
+   * - Power of a bank at SS and FF
+     - 54.3 mW, 58.6 mW
+     - 54.3 mW, 58.6 mW
+   * - Coverage, lines and branches, both levels
+     - 100 %, 100 %
+     - 100 %, 100 %
    * - M4.W.3 markers at the top (sampled windows)
      - 812 (120 of 600)
      - 760 (112 of 560)
