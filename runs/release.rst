@@ -88,6 +88,9 @@ Release 1.0 and 1.1
    * - Static IR drop of the top, VDD / VSS at FF
      - 0.74 % / 1.22 %
      - 1.38 % / 1.42 %
+   * - Static IR drop of the bank, worse rail at SS and FF
+     - 0.155 %, 0.172 %
+     - 0.155 %, 0.172 %
    * - Both levels together, worse rail, SS and FF
      - 1.84 %, 1.38 %
      - 2.11 %, 1.58 %
