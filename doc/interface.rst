@@ -344,6 +344,39 @@ accepted after it. Until then the core must keep the load open. Because
 rejects come in acceptance order, a core that keeps its accepted inserts in
 that order can match each reject to the oldest open insert with the same age.
 
+In-order mode
+~~~~~~~~~~~~~
+
+``CONTROL`` bit 4 + c puts core c in in-order mode (release 1.2 and later,
+``VERSION`` 0x0101). While the main domain's copy of the bit is 1, every insert
+accepted from core c is rejected. Such an insert requests no bank and writes
+no entry, but it takes its slot in the core's delay line, and its reject is
+presented like any other: at cycle 7 with ``coreN_reject_ready`` high, in
+acceptance order, with its own age, through the same 8-entry queue. The rules
+of ``coreN_insert_ready`` are unchanged. The core then re-executes each of
+these loads in order, which is how you work around a suspected ordering
+fault of one core in the field.
+
+In-order rejects are not counted. ``FULL_REJECT`` and ``TIMEOUT_REJECT`` count
+only the inserts that reached a full set or timed out, so you must use the
+bits that you wrote to tell how many inserts were sent back in order. Probes
+are not affected, and the entries that the core wrote before the bit was set
+stay live until they retire and still cause squashes.
+
+A write of ``CONTROL`` reaches the main domain through the configuration
+toggle, whose two-flop synchronizer takes it at one of two edges. Let edge w
+be the first rising edge of ``clk`` after the ``ring_clk`` edge that takes
+the last byte of the write. For an insert of core c:
+
+* accepted at edge w + 2 or earlier, the old value of the bit applies;
+* accepted at edge w + 3, either value may apply;
+* accepted at edge w + 4 or later, the new value applies.
+
+In each case the insert is judged once, by one value, at the edge that
+accepts it, so across a change in either direction no insert is lost or
+answered twice. An insert accepted under the old value of 0 completes as
+usual, and one accepted under the new value of 1 is rejected at cycle 7.
+
 
 Latency and throughput
 ----------------------
@@ -495,8 +528,9 @@ Main reset alone
 A main reset clears every valid bit, the port buffers, the delay lines and
 reject queues, the squashes and rejects held, the counters and an armed
 injection that has not fired (``INJECT_CONTROL`` bit 0 then reads 0 and bit 8
-keeps its value). It keeps the configuration. The ring keeps working
-throughout.
+keeps its value). It keeps the configuration, including the in-order bits of
+``CONTROL`` in both domains, so an insert accepted in the first cycle after
+the reset is judged by them. The ring keeps working throughout.
 
 ``rst_n`` is synchronized by two flip-flops. Let edge k be the first rising
 edge of ``clk`` at which ``rst_n`` is low, and edge m the first at which it is
@@ -536,8 +570,22 @@ running, and the counters keep their values.
   unfinished, and the next checker abandons it at the next marked byte.
 * An injection already passed to a bank before the ring reset may still be
   applied to a write. Bit 8 of ``INJECT_CONTROL`` stays 0 until the next arm.
-* ``CONTROL`` returns to scrubbing enabled in the main domain within 5 edges
-  of ``clk`` after ``ring_rst_n`` falls.
+* ``CONTROL`` returns to scrubbing enabled and every in-order bit to 0 in the
+  main domain within 5 edges of ``clk`` after ``ring_rst_n`` falls. An insert
+  accepted later, including one in the first cycle after the reset, is
+  handled as usual.
+
+Minimum reset pulse
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are each sampled by both clocks, without an
+asynchronous path, so each must stay low for at least three periods of the
+slower clock, ``ring_clk`` (15 ns at 200 MHz). A shorter pulse can be seen
+by one domain's synchronizer and missed by the other's. A ``ring_rst_n``
+pulse shorter than a ``ring_clk`` period, for example, can clear the main
+domain's copy of ``CONTROL`` while the ring domain keeps its own, so that
+``CONTROL`` reads an in-order bit as set while the checker acts as if it
+were clear.
 
 
 Register ring
@@ -613,13 +661,14 @@ ignored.
    * - 0x00
      - ``VERSION``
      - read
-     - 0x0100
-     - Version of the checker
+     - 0x0101
+     - Version of the checker (0x0100 in releases 1.0 and 1.1)
    * - 0x01
      - ``CONTROL``
      - read, write
      - 0x0001
-     - Bit 0: scrubber enabled
+     - Bit 0: scrubber enabled. Bits 7:4: in-order mode of cores 0 to 3
+       (bit 4 + c for core c), see "In-order mode". Other bits read 0.
    * - 0x02
      - ``INJECT_BITS``
      - read, write
