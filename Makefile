@@ -209,6 +209,7 @@ include scripts/top_views.mk
 include scripts/mutant_proofs.mk
 include scripts/compare_bank_release.mk
 include scripts/worst_paths.mk
+include scripts/eco.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \
