@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before any design work.
 Findings R1 to R9 come from the plan review and S1 to S4 from a second review
 of the plan. P1 to P5 come from a reading of the plan of release 1.1 (a
 narrower spine and hand-off constraints that stand alone) before its work
-began. Each fix is part of the specification or the interface
-specification. Bench runs are named by their ``+test`` argument, model
+began. E1 to E4 come from a review of the plan of release 1.2, the in-order
+mode and the ECO that adds it. Each fix is part of the specification or the
+interface specification, except those of E1 and E4, which are in the ECO's
+sign-off configuration. Bench runs are named by their ``+test`` argument, model
 properties by name and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -186,3 +188,38 @@ properties by name and layout runs by their record in ``runs/``.
      - The bank's GDS is compared with release 1.0's by a layout XOR of
        every layer, its LEF and netlists by checksum.
      - ``tests/test_compare_bank_release.py``, ``make check-bank-release``
+   * - E1
+     - The ``[frozen]`` exceptions as first planned fail both ways. Fillers
+       are not compared, so an exception entry for them matches no change
+       and fails. The gates of release 1.1 that drive nothing once a changed
+       register's cone is copied in (for example those ahead of
+       ``queue_tail[1]`` of core 3) are removed cells that no entry names.
+     - serious
+     - No entry for fill, decap and tap cells. The swept gates are listed by
+       name from the list that the ECO script writes.
+     - The ECO's sign-off (``frozen`` check and goals)
+   * - E2
+     - A new value of the in-order bits can't take effect at one fixed edge,
+       because the configuration toggle's synchronizer takes it at one of
+       two edges.
+     - minor
+     - A window in the interface specification: the old value up to edge
+       w + 2, either value at w + 3 and the new value from w + 4.
+     - Window cases of ``+test=in_order``
+   * - E3
+     - A ``ring_rst_n`` pulse shorter than a ``ring_clk`` period can clear
+       the main domain's copy of the configuration and leave the ring
+       domain's, so an in-order bit reads as set while it acts as clear.
+     - minor
+     - Minimum low time of three ``ring_clk`` periods in the interface
+       specification.
+     - Ring reset case of ``+test=in_order``, with ``ring_rst_n`` low for
+       three ``ring_clk`` periods
+   * - E4
+     - The mutant draw seldom reaches the few dozen new lines of the ECO.
+     - minor
+     - ``[[fault]]`` entries in the ECO's sign-off configuration: the
+       in-order bit never set, the delay line slot's in-order mark lost, a
+       ring reset that leaves the main domain's copy set, and in-order
+       rejects counted as timeouts.
+     - ``faults`` check of the ECO's sign-off

@@ -357,6 +357,10 @@ of ``coreN_insert_ready`` are unchanged. The core then re-executes each of
 these loads in order, which is how you work around a suspected ordering
 fault of one core in the field.
 
+The rule that an insert whose age is already retired is neither written nor
+rejected applies only at the bank, so an insert taken in order is rejected
+even when its age is retired.
+
 In-order rejects are not counted. ``FULL_REJECT`` and ``TIMEOUT_REJECT`` count
 only the inserts that reached a full set or timed out, so you must use the
 bits that you wrote to tell how many inserts were sent back in order. Probes

@@ -850,8 +850,38 @@ last line and has a watchdog. The clock period comes from ``+period_ns``
      - Retire pointers moving during contended probes
    * - ``+test=cases``
      - Vectors from the reference model in ``tests/cases/*.mem``
+   * - ``+test=in_order``
+     - In-order mode of release 1.2, the cases listed below
    * - ``+test=random +seed=1``
      - Random traffic
+
+``+test=in_order`` writes ``CONTROL`` over the ring and passes each write and
+reset to the reference model, because the vector files have no kind for a
+register access. Its cases are:
+
+* ``VERSION`` reads 0x0101, and ``CONTROL`` reads back only bits 0 and 7:4.
+* Each of bits 4 to 7 set alone, with an insert of every core in the same
+  cycle. Only the core of that bit is rejected, at cycle 7 with its own age.
+* An insert of the core accepted at edges w + 2, w + 3 and w + 4 of a write
+  that sets its bit, and again of a write that clears it. At w + 3 both
+  outcomes pass, and a later probe may or may not report that insert.
+* Entries written before the bit is set, still squashed by a probe while the
+  core is in order, and a new entry squashed again after the bit is cleared.
+* Rejects in order with ``coreN_reject_ready`` low, through the queue and
+  with ``coreN_insert_ready`` falling as for any reject.
+* In-order inserts to a set with one free way, which an insert of another
+  core takes afterwards. ``FULL_REJECT`` and ``TIMEOUT_REJECT`` of every core
+  are unchanged by the in-order rejects.
+* An in-order insert and an insert of another core to one bank in the same
+  cycle. The in-order insert requests no bank, so the other one is not
+  contended and is written.
+* A ring reset with ``ring_rst_n`` low for three ``ring_clk`` periods while a
+  bit is set. Let edge f be the first edge of ``clk`` after ``ring_rst_n``
+  falls. An insert accepted at edge f is rejected, either outcome passes from
+  f + 1 to f + 4, and from f + 5 on the insert is handled as usual.
+* A main reset while a bit is set. The first insert after it is rejected in
+  order. An in-order insert whose reject is due after edge k may lose it like
+  any other insert.
 
 ``tests/gen_cases.py`` runs the reference model and writes the vectors in
 ``tests/cases/``. Each file is read with ``$readmemh`` and holds one 128-bit

@@ -17,6 +17,22 @@ JUDGE_EDGE = 3
 LONGEST_WAIT = 9
 FREE_AFTER_QUARTER = 3
 
+RELEASE = "1.2"
+VERSIONS = {"1.0": 0x0100, "1.1": 0x0100, "1.2": 0x0101}
+REGISTER_VERSION = 0x00
+REGISTER_CONTROL = 0x01
+CONTROL_RESET = 0x0001
+IN_ORDER_SHIFT = 4
+COUNTER_MAX = 0xFFFF
+COUNTERS = {"full": "FULL_REJECT", "timeout": "TIMEOUT_REJECT"}
+
+# First edge of acceptance at which a new configuration may judge an insert, and the first at which it must, counted
+# from edge w of a write or from the first edge of clk after ring_rst_n falls
+WRITE_EITHER = 3
+WRITE_NEW = 4
+RING_RESET_EITHER = 1
+RING_RESET_NEW = 5
+
 
 def distance(age: int, pointer: int) -> int:
     return (age - pointer) % AGES
@@ -37,6 +53,11 @@ def covers(taken: int, age: int, pointer: int) -> bool:
 def named(age: int, pointer: int) -> int:
     """Age that a squash names: a retired offender is replaced by the retire pointer."""
     return age if live(age, pointer) else pointer
+
+
+def control_bits(release: str) -> int:
+    """Bits of CONTROL that a write sets. The others read 0."""
+    return 0x0001 if VERSIONS[release] < 0x0101 else 0x00F1
 
 
 def bank_of(addr: int) -> int:
@@ -65,9 +86,12 @@ class Probe:
 
 @dataclass
 class InsertOutcome:
+    """Outcome at the port. `causes` names what a reject may come from: full, timeout, in_order or lost."""
+
     insert: Insert
     outcome: str
     result_cycle: int
+    causes: frozenset[str] = frozenset()
 
 
 @dataclass
@@ -139,6 +163,97 @@ class RetireTrace:
         return None
 
 
+@dataclass(frozen=True)
+class MainReset:
+    """Edge k, the first edge of clk with rst_n low, and edge m, the first with it high again."""
+
+    low: int
+    high: int
+
+    def holds(self, cycle: int) -> bool:
+        return self.low < cycle <= self.high
+
+
+@dataclass(frozen=True)
+class _Change:
+    edge: int
+    control: int
+    either_from: int
+    new_from: int
+
+
+class Configuration:
+    """CONTROL as the ring writes it and the main domain applies it, and the main resets of a run.
+
+    Edges are edges of clk. A write is given by edge w of the interface specification, the first edge of clk after
+    the ring_clk edge that takes its last byte. A ring reset is given by the first edge of clk after ring_rst_n falls,
+    and its pulse is taken to meet the minimum.
+    """
+
+    def __init__(self, release: str = RELEASE):
+        if release not in VERSIONS:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.changes: list[_Change] = []
+        self.main_resets: list[MainReset] = []
+
+    @property
+    def version(self) -> int:
+        return VERSIONS[self.release]
+
+    def write_control(self, edge: int, value: int) -> None:
+        self._add(_Change(edge, value & control_bits(self.release), edge + WRITE_EITHER, edge + WRITE_NEW))
+
+    def ring_reset(self, edge: int) -> None:
+        self._add(_Change(edge, CONTROL_RESET, edge + RING_RESET_EITHER, edge + RING_RESET_NEW))
+
+    def main_reset(self, low: int, high: int) -> None:
+        if high <= low:
+            raise ValueError(f"main reset ends at edge {high}, not after it starts at edge {low}")
+        self.main_resets.append(MainReset(low, high))
+
+    def _add(self, change: _Change) -> None:
+        if self.changes and change.edge < self.changes[-1].edge:
+            raise ValueError(f"configuration goes back in time at edge {change.edge}")
+        self.changes.append(change)
+
+    def read(self, address: int, edge: int) -> int:
+        """Value that a read of VERSION or CONTROL returns after the changes given up to `edge`."""
+        if address == REGISTER_VERSION:
+            return self.version
+        if address != REGISTER_CONTROL:
+            raise ValueError(f"register {address:#04x} is not modelled")
+        value = CONTROL_RESET
+        for change in self.changes:
+            if change.edge <= edge:
+                value = change.control
+        return value
+
+    def in_order(self, core: int, cycle: int) -> set[bool]:
+        """Values of the in-order bit of `core` that may judge an insert accepted at `cycle`."""
+        bit = 1 << (IN_ORDER_SHIFT + core)
+        values = {False}
+        for change in self.changes:
+            if cycle >= change.new_from:
+                values = {bool(change.control & bit)}
+            elif cycle >= change.either_from:
+                values = values | {bool(change.control & bit)}
+        return values
+
+    def check_accepted(self, kind: str, cycle: int) -> None:
+        for reset in self.main_resets:
+            if reset.holds(cycle):
+                raise ValueError(f"{kind} accepted at cycle {cycle}, while the main reset holds every ready low")
+
+    def cleared(self, written: int, cycle: int) -> bool:
+        """True when a main reset clears, before `cycle`, what was accepted at `written`."""
+        return any(written <= reset.low < cycle for reset in self.main_resets)
+
+    def may_lose(self, accepted: int, result: int) -> bool:
+        """True when a main reset may lose the result of a request accepted at `accepted`."""
+        return any(accepted <= reset.low < result for reset in self.main_resets)
+
+
 @dataclass
 class _Entry:
     insert: Insert
@@ -149,7 +264,8 @@ class Checker:
     """Expected outcomes for accepted requests.
 
     longest_wait is the longest number of cycles that a probe can wait for its bank. Zero describes runs without
-    contention, where the outcome of every probe is exact.
+    contention, where the outcome of every probe is exact. Without a Configuration the run is one of the current
+    release with CONTROL at its reset value and no main reset.
     """
 
     def __init__(self, ways: int = WAYS, longest_wait: int = LONGEST_WAIT):
@@ -158,15 +274,54 @@ class Checker:
 
     # Inserts
 
-    def insert_outcomes(self, inserts: list[Insert], retire: RetireTrace) -> list[InsertOutcome]:
+    def insert_outcomes(self, inserts: list[Insert], retire: RetireTrace,
+                        config: Configuration | None = None) -> list[InsertOutcome]:
+        config = config or Configuration()
+        for insert in inserts:
+            config.check_accepted("insert", insert.cycle)
+
+        # Inserts that surely go in order request no bank, so they wait for none and delay none
+        requesting = [insert for insert in inserts if config.in_order(insert.core, insert.cycle) != {True}]
+
         outcomes = []
         written: list[_Entry] = []
         for insert in sorted(inserts, key=lambda item: item.cycle):
-            outcome = self._insert_outcome(insert, written, inserts, retire)
-            outcomes.append(InsertOutcome(insert, outcome, insert.cycle + INSERT_TO_RESULT))
+            written = [entry for entry in written if not config.cleared(entry.insert.cycle, insert.cycle)]
+            modes = config.in_order(insert.core, insert.cycle)
+            if modes == {True}:
+                outcome, causes = "reject", frozenset({"in_order"})
+            else:
+                outcome, causes = self._insert_outcome(insert, written, requesting, retire)
+                if True in modes:
+                    causes |= {"in_order"}
+                    outcome = "either" if outcome == "accept" else outcome
+
+            result_cycle = insert.cycle + INSERT_TO_RESULT
+            if config.may_lose(insert.cycle, result_cycle) and outcome != "accept":
+                outcome, causes = "either", causes | {"lost"}
+            outcomes.append(InsertOutcome(insert, outcome, result_cycle, frozenset(causes)))
             if outcome != "reject":
                 written.append(_Entry(insert, outcome == "accept"))
         return outcomes
+
+    @staticmethod
+    def counters(outcomes: list[InsertOutcome], config: Configuration | None = None) -> dict[tuple[str, int],
+                                                                                              tuple[int, int]]:
+        """Least and most value of each reject counter once every listed result has been presented."""
+        config = config or Configuration()
+        last = max(config.main_resets, key=lambda reset: reset.low, default=None)
+        least = {(name, core): 0 for name in COUNTERS.values() for core in range(CORES)}
+        most = dict(least)
+        for result in outcomes:
+            if result.outcome == "accept" or (last and result.result_cycle <= last.low):
+                continue
+            names = {COUNTERS[cause] for cause in result.causes if cause in COUNTERS}
+            for name in names:
+                most[(name, result.insert.core)] += 1
+            single = len(result.causes) == 1 and next(iter(result.causes)) in COUNTERS
+            if result.outcome == "reject" and single:
+                least[(names.pop(), result.insert.core)] += 1
+        return {key: (min(least[key], COUNTER_MAX), min(most[key], COUNTER_MAX)) for key in least}
 
     @staticmethod
     def _contended(insert: Insert, inserts: list[Insert]) -> bool:
@@ -180,10 +335,10 @@ class Checker:
         return backlog > 0 or arrivals[insert.cycle] > 1
 
     def _insert_outcome(self, insert: Insert, written: list[_Entry], inserts: list[Insert],
-                        retire: RetireTrace) -> str:
+                        retire: RetireTrace) -> tuple[str, frozenset[str]]:
         # An insert that can wait for its bank can time out, so its outcome is free here
         if self._contended(insert, inserts):
-            return "either"
+            return "either", frozenset({"full", "timeout"})
 
         occupied = 0
         maybe = 0
@@ -202,21 +357,27 @@ class Checker:
                 maybe += 1
 
         if occupied >= self.ways:
-            return "reject"
+            return "reject", frozenset({"full"})
         if occupied + maybe < self.ways:
-            return "accept"
-        return "either"
+            return "accept", frozenset()
+        return "either", frozenset({"full"})
 
     # Probes
 
-    def probe_outcomes(self, probes: list[Probe], inserts: list[Insert],
-                       retire: RetireTrace) -> list[ProbeOutcome]:
-        outcomes = self.insert_outcomes(inserts, retire)
-        return [self._probe_outcome(probe, outcomes, retire) for probe in sorted(probes, key=lambda item: item.cycle)]
+    def probe_outcomes(self, probes: list[Probe], inserts: list[Insert], retire: RetireTrace,
+                       config: Configuration | None = None) -> list[ProbeOutcome]:
+        config = config or Configuration()
+        for probe in probes:
+            config.check_accepted("probe", probe.cycle)
+        outcomes = self.insert_outcomes(inserts, retire, config)
+        return [self._probe_outcome(probe, outcomes, retire, config)
+                for probe in sorted(probes, key=lambda item: item.cycle)]
 
-    def _probe_outcome(self, probe: Probe, outcomes: list[InsertOutcome], retire: RetireTrace) -> ProbeOutcome:
+    def _probe_outcome(self, probe: Probe, outcomes: list[InsertOutcome], retire: RetireTrace,
+                       config: Configuration) -> ProbeOutcome:
         first_judge = probe.cycle + JUDGE_EDGE
         last_judge = first_judge + self.longest_wait
+        lost = config.may_lose(probe.cycle, probe.cycle + PROBE_TO_SQUASH + self.longest_wait)
         reports = {}
         for core in range(CORES):
             if probe.src == core:
@@ -226,6 +387,8 @@ class Checker:
             for result in outcomes:
                 insert = result.insert
                 if insert.core != core or insert.addr != probe.addr or result.outcome == "reject":
+                    continue
+                if config.cleared(insert.cycle, probe.cycle):
                     continue
 
                 # Order of insert and probe
@@ -241,7 +404,7 @@ class Checker:
                 # Liveness against the judging pointer
                 if retire.retired_by(core, insert.age, insert.cycle, first_judge):
                     continue
-                if retire.retired_by(core, insert.age, insert.cycle, last_judge) or seen == "may":
+                if retire.retired_by(core, insert.age, insert.cycle, last_judge) or seen == "may" or lost:
                     may.append(insert.age)
                 else:
                     must.append(insert.age)
@@ -261,13 +424,17 @@ class Checker:
 
     # Squashes with squash_ready held high
 
-    def squashes(self, probes: list[Probe], inserts: list[Insert], retire: RetireTrace) -> list[Squash]:
+    def squashes(self, probes: list[Probe], inserts: list[Insert], retire: RetireTrace,
+                 config: Configuration | None = None) -> list[Squash]:
         """Squashes presented with every squash_ready high and no contention.
 
         Raises ValueError where the outcome is not exact, because a directed case must not depend on it.
         """
+        config = config or Configuration()
+        if config.main_resets:
+            raise ValueError("the squash that follows a main reset has no exact cycle")
         arrivals: dict[tuple[int, int], list[Report]] = {}
-        for outcome in self.probe_outcomes(probes, inserts, retire):
+        for outcome in self.probe_outcomes(probes, inserts, retire, config):
             for core, report in outcome.reports.items():
                 if not report.allowed:
                     continue
