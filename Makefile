@@ -191,6 +191,7 @@ test:
 	python3 tests/test_compare_bank_release.py
 	python3 tests/test_worst_paths.py
 	python3 tests/test_mutant_proofs.py
+	python3 tests/test_check_lef_tracks.py
 
 ci: test synth-bank place-bank check-floorplan equivalence synth-top early
 
@@ -210,6 +211,7 @@ include scripts/mutant_proofs.mk
 include scripts/compare_bank_release.mk
 include scripts/worst_paths.mk
 include scripts/eco.mk
+include scripts/lef_tracks.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \

@@ -59,19 +59,85 @@ decides which edge each pin group faces.
 
 A mirrored orientation also moves two things that the layout depends on.
 
-* Pins lie on the kit's M4 and M5 tracks (0.048 um pitch, 0.012 um offset)
-  and M7 tracks (0.064 um pitch, 0.016 um offset) in the block's frame. The
-  die is a whole number of M4 and M5 tracks wide and tall, so along a
-  mirrored axis those pins land at an offset of 0.036 um instead. In R0 and
-  MX, place the block's lower-left corner on a multiple of 0.192 um along x,
-  so that the M5 and the M7 pins of the south row land on the kit's tracks,
-  and on a multiple of 0.048 um along y (MX: 0.024 um past one). In MY and
-  R180 no x position puts both the M5 and the M7 pins on the kit's tracks:
-  with the M5 pins on track (0.024 um past a multiple of 0.048 um) the M7
-  pins lie 0.008 um off theirs, so your router must reach them off track.
+* The pins. In the block's frame every pin lies on a kit track: the M4 and
+  M5 pins on a 0.048 um pitch at a 0.012 um offset, and the M7 pins on a
+  0.064 um pitch at a 0.016 um offset. Mirroring moves them off those
+  residues, so the grid on which you place the block depends on its
+  orientation, as shown in the table "Placement grid" below.
 * The bump positions of section "Power" are given in the block's frame. Your
   bumps must follow the block's orientation, so that each one lies over the
   same M9 straps as in the analysis.
+
+.. list-table:: Placement grid on the kit's tracks (release 1.1 LEF)
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Orientation
+     - x of the lower-left corner
+     - y of the lower-left corner
+   * - R0
+     - Multiple of 0.192 um
+     - Multiple of 0.048 um
+   * - MX
+     - Multiple of 0.192 um
+     - 0.024 um past a multiple of 0.048 um
+   * - MY
+     - None. At best the M5 or the M7 pins lie 0.008 um off track.
+     - Multiple of 0.048 um
+   * - R180
+     - None, as for MY
+     - 0.024 um past a multiple of 0.048 um
+
+The corner is that of the placed block, in a chip frame whose tracks start
+at the origin with the kit's offsets. Every signal pin lands on a track on
+these grids. The supply pins, 1.6 um M9 straps that are wider than a track,
+are not counted.
+
+The die is 272.592 um wide, which is 5,679 M5 pitches and 4,259.25 M7
+pitches, and 192.24 um tall, which is 4,005 M4 pitches. Mirrored about the
+y axis, a pin at x moves to 272.592 - x. The M5 pins then lie 0.036 um past
+a multiple of 0.048 um from the block's corner, and the M7 pins on a
+multiple of 0.064 um. The M5 pins need the corner 0.024 um past a multiple
+of 0.048 um, and the M7 pins 0.016 um past a multiple of 0.064 um. The two
+pitches share a 0.016 um step. The first set lies 0.008 um past that step
+and the second on it, so no x satisfies both. The die width cancels out of
+this. For a width W, the M5 pins want the corner at twice their offset less
+W, modulo 0.048 um, and the M7 pins at twice theirs less W, modulo 0.064 um.
+These differ by 2 x (0.016 - 0.012) = 0.008 um modulo 0.016 um whatever W
+is, so a different outline would not help.
+
+Under MY or R180 you can either let your router reach the pins of one layer
+0.008 um off track, or move the M7 or the M5 tracks of your chip. The
+offsets below put every pin on track, with the other layers at the kit's
+offsets.
+
+.. list-table:: Chip track offsets for MY and R180 (release 1.1 LEF)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Chip tracks
+     - x of the lower-left corner
+   * - M7 at 0.024 um
+     - 0.024 um past a multiple of 0.192 um
+   * - M7 at 0.008 um
+     - 0.072 um past a multiple of 0.192 um
+   * - M7 at 0.040 um
+     - 0.168 um past a multiple of 0.192 um
+   * - M7 at 0.056 um
+     - 0.120 um past a multiple of 0.192 um
+   * - M5 at 0.004 um
+     - 0.016 um past a multiple of 0.192 um
+   * - M5 at 0.020 um
+     - 0.080 um past a multiple of 0.192 um
+   * - M5 at 0.036 um
+     - 0.144 um past a multiple of 0.192 um
+
+A moved layer moves every track of that layer on your chip, so check any
+other block with pins on it. It also leaves R0 and MX copies of this block
+off track. No pair of M5 and M7 offsets puts an upright and a mirrored copy
+on track together, so on a chip that needs both, one group must be reached
+off track. ``make check-lef-tracks`` derives these grids from the delivered
+LEF and the kit's track file (run record "LEF pins on the kit's tracks").
 
 You must not route across the block on any layer from M1 to M9, and you must
 not move, merge or leave out bumps over the outline without running the
