@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bank release comparison tests"""
+"""Bank and top release comparison tests"""
 
 import hashlib
 import os
@@ -26,6 +26,27 @@ PLACES = {
 }
 GDS_PLACE = f"{BANK}/results/asap7/{BANK}/base/6_final.gds"
 
+# Places of the top's fixtures
+TOP = "shakuhachi"
+TOP_CASES = ROOT / "tests" / "top_release"
+TOP_RESULTS = f"{TOP}/results/asap7/{TOP}/base"
+TOP_PLACES = {
+    "netlist.v": f"{TOP}/synth/netlist.v",
+    "shakuhachi_routed.v": f"{TOP}/{TOP}_routed.v",
+    "6_final.v": f"{TOP_RESULTS}/6_final.v",
+    "shakuhachi_routed.def": f"{TOP}/{TOP}_routed.def",
+    "6_final.def": f"{TOP_RESULTS}/6_final.def",
+    "shakuhachi.lef": f"{TOP}/views/{TOP}.lef",
+    "shakuhachi_slow.lib": f"{TOP}/views/{TOP}_slow.lib",
+    "shakuhachi_typical.lib": f"{TOP}/views/{TOP}_typical.lib",
+    "shakuhachi_fast.lib": f"{TOP}/views/{TOP}_fast.lib",
+}
+TOP_GDS_PLACE = f"{TOP_RESULTS}/6_final.gds"
+TOP_ODB_PLACE = f"{TOP_RESULTS}/6_final.odb"
+
+# Stand-in for the routed database, which the comparison reads only as bytes
+ODB_BYTES = bytes(range(256)) * 4
+
 
 def make_build(folder, gds="reference.gds", **replaced):
     """A build folder of the reference fixtures, with some replaced by those of another folder."""
@@ -39,8 +60,21 @@ def make_build(folder, gds="reference.gds", **replaced):
     return folder
 
 
-def run_check(release, build, summary=None):
+def make_top_build(folder, gds="reference.gds", **replaced):
+    """A build folder of the top's reference fixtures, with some replaced by those of another folder."""
+    for name, place in TOP_PLACES.items():
+        target = folder / place
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(TOP_CASES / replaced.get(name, "reference") / name, target)
+    shutil.copy(TOP_CASES / "gds" / gds, folder / TOP_GDS_PLACE)
+    (folder / TOP_ODB_PLACE).write_bytes(ODB_BYTES)
+    return folder
+
+
+def run_check(release, build, summary=None, level=None):
     command = [PYTHON, str(SCRIPT), "--release", str(release), "--build", str(build)]
+    if level:
+        command += ["--level", level]
     if summary:
         command += ["--summary", str(summary)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=60)
@@ -167,9 +201,106 @@ def test_missing_release_fails():
     assert "verdict: FAIL, 0 of 7 files equal" in result.stdout
 
 
+def compare_top_with_reference(gds="reference.gds", **replaced):
+    with tempfile.TemporaryDirectory() as folder:
+        release = make_top_build(Path(folder) / "release")
+        build = make_top_build(Path(folder) / "build", gds, **replaced)
+        return run_check(release, build, level="top")
+
+
+def test_same_top_written_again_passes():
+    print("test: the same top written again, with new GDS time stamps, passes")
+    first = hashlib.sha256((TOP_CASES / "gds" / "reference.gds").read_bytes()).hexdigest()
+    second = hashlib.sha256((TOP_CASES / "gds" / "rewritten.gds").read_bytes()).hexdigest()
+    assert first != second, "the rewritten GDS has the same bytes, so it tests nothing"
+    with tempfile.TemporaryDirectory() as folder:
+        release = make_top_build(Path(folder) / "release")
+        build = make_top_build(Path(folder) / "build", "rewritten.gds")
+        summary = Path(folder) / "checks" / "summary.txt"
+        result = run_check(release, build, summary, level="top")
+        assert summary.is_file(), "no summary written"
+        text = summary.read_text()
+    assert result.returncode == 0, "the same top rejected"
+    assert "verdict: PASS, 11 of 11 files equal" in result.stdout
+    assert text.startswith("Top release comparison")
+    assert f"{first}  {second}  PASS equal by XOR" in text
+    assert "shakuhachi/results/asap7/shakuhachi/base/6_final.odb" in text
+    assert "top cell shakuhachi in both" in text
+
+
+def test_top_shape_moved_fails():
+    print("test: a top GDS with its M4 strap moved by one database unit fails")
+    result = compare_top_with_reference("moved.gds")
+    assert result.returncode == 1
+    assert "FAIL: layer 40/0: XOR has 2 polygons" in result.stdout
+    assert "verdict: FAIL, 10 of 11 files equal" in result.stdout
+
+
+def test_shape_moved_in_placed_bank_fails():
+    print("test: a top GDS with one M2 shape moved inside the bank cell fails in all four banks")
+    result = compare_top_with_reference("moved_in_bank.gds")
+    assert result.returncode == 1
+    assert "FAIL: layer 20/0: XOR has 8 polygons" in result.stdout
+
+
+def test_top_netlist_one_character_fails():
+    print("test: a routed top netlist that differs by one character fails")
+    result = compare_top_with_reference(**{f"{TOP}_routed.v": "changed"})
+    assert result.returncode == 1
+    assert "first difference at line 19: release 'INVx1_ASAP7_75t_SL _10053_ (.A(_02293_),'" in result.stdout
+    assert f"verdict: FAIL, 10 of 11 files equal (differ or missing: {TOP}/{TOP}_routed.v)" in result.stdout
+
+
+def test_top_def_one_unit_fails():
+    print("test: a final top DEF with one wire end moved by one unit fails")
+    result = compare_top_with_reference(**{"6_final.def": "changed"})
+    assert result.returncode == 1
+    assert "first difference at line 37" in result.stdout
+    assert f"(differ or missing: {TOP_RESULTS}/6_final.def)" in result.stdout
+
+
+def test_top_database_one_byte_fails():
+    print("test: a routed top database that differs in one byte fails")
+    with tempfile.TemporaryDirectory() as folder:
+        release = make_top_build(Path(folder) / "release")
+        build = make_top_build(Path(folder) / "build")
+        changed = bytearray(ODB_BYTES)
+        changed[700] ^= 0x01
+        (build / TOP_ODB_PLACE).write_bytes(bytes(changed))
+        result = run_check(release, build, level="top")
+    assert result.returncode == 1
+    assert "first difference at byte 700, 1024 bytes in the release, 1024 in the build" in result.stdout
+    assert f"(differ or missing: {TOP_ODB_PLACE})" in result.stdout
+
+
+def test_top_database_missing_fails():
+    print("test: a top build without its routed database fails")
+    with tempfile.TemporaryDirectory() as folder:
+        release = make_top_build(Path(folder) / "release")
+        build = make_top_build(Path(folder) / "build")
+        (build / TOP_ODB_PLACE).unlink()
+        result = run_check(release, build, level="top")
+    assert result.returncode == 1
+    assert "FAIL missing" in result.stdout
+    assert "verdict: FAIL, 10 of 11 files equal" in result.stdout
+
+
+def test_bank_fixtures_fail_at_top_level():
+    print("test: a top comparison of builds that hold only the bank fails")
+    with tempfile.TemporaryDirectory() as folder:
+        release = make_build(Path(folder) / "release")
+        build = make_build(Path(folder) / "build")
+        result = run_check(release, build, level="top")
+    assert result.returncode == 1
+    assert "verdict: FAIL, 0 of 11 files equal" in result.stdout
+
+
 TESTS = (test_same_bank_written_again_passes, test_shape_moved_by_one_unit_fails, test_text_moved_fails,
          test_extra_layer_fails, test_renamed_top_fails, test_unreadable_gds_fails, test_changed_lef_fails,
-         test_changed_netlist_fails, test_changed_liberty_fails, test_missing_file_fails, test_missing_release_fails)
+         test_changed_netlist_fails, test_changed_liberty_fails, test_missing_file_fails, test_missing_release_fails,
+         test_same_top_written_again_passes, test_top_shape_moved_fails, test_shape_moved_in_placed_bank_fails,
+         test_top_netlist_one_character_fails, test_top_def_one_unit_fails, test_top_database_one_byte_fails,
+         test_top_database_missing_fails, test_bank_fixtures_fail_at_top_level)
 
 
 if __name__ == "__main__":
