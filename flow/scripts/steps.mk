@@ -28,3 +28,11 @@ ECO_HOLD_MARGIN ?= 0
 eco:
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)eco.tcl
+
+# Functional ECO on the routed database, from a patch script
+.PHONY: eco-function
+ECO_FUNCTION_SETUP_MARGIN ?= 60
+ECO_FUNCTION_HOLD_MARGIN ?= 15
+eco-function:
+	ECO_PATCH_TCL=$(ECO_PATCH_TCL) ECO_FUNCTION_SETUP_MARGIN=$(ECO_FUNCTION_SETUP_MARGIN) \
+	  ECO_FUNCTION_HOLD_MARGIN=$(ECO_FUNCTION_HOLD_MARGIN) $(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)eco_function.tcl
