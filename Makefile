@@ -20,6 +20,14 @@ TOP_BUILD := $(BUILD)/$(TOP)
 BANK_RESULTS := $(BANK_BUILD)/results/asap7/$(BANK)/base
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 
+# The top that sign-off, the checks and the hand-off judge: release 1.2, which
+# is the routed top of release 1.1 after the in-order ECO of scripts/eco.mk
+SIGNOFF_TOP_BUILD = $(BUILD)/eco
+SIGNOFF_TOP_VARIANT = eco
+SIGNOFF_TOP_RESULTS = $(TOP_BUILD)/results/asap7/$(TOP)/$(SIGNOFF_TOP_VARIANT)
+SIGNOFF_TOP_SYNTH = $(BUILD)/eco/synth/netlist.v
+SIGNOFF_TOP_CONFIG = signoff/$(TOP)_eco.toml
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/scripts/steps.mk \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) $(FLOW_TOOL_ARGS)
 FLOW_KEEP = -o $(abspath $(1))/1_2_yosys.v -o $(abspath $(1))/1_2_yosys.sdc
@@ -173,6 +181,8 @@ check-floorplan: $(BANK_BUILD)/$(BANK)_placed.def
 # Tests
 test:
 	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-test
+	$(MAKE) --no-print-directory eco-sources
+	signoff run -j $(THREADS) signoff/$(TOP)_eco.toml --only design,bench --out $(BUILD)/signoff-test-eco
 	python3 tests/test_reference.py
 	python3 tests/test_check_floorplan.py
 	python3 tests/test_bumps.py
@@ -192,6 +202,7 @@ test:
 	python3 tests/test_worst_paths.py
 	python3 tests/test_mutant_proofs.py
 	python3 tests/test_check_lef_tracks.py
+	python3 tests/test_eco_frozen.py
 
 ci: test synth-bank place-bank check-floorplan equivalence synth-top early
 
@@ -221,16 +232,16 @@ checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-to
 PLANNED_CELLS := 93000
 
 .PHONY: cell-report
-cell-report: $(BANK_BUILD)/$(BANK)_routed.def $(TOP_BUILD)/$(TOP)_routed.def
+cell-report: $(BANK_BUILD)/$(BANK)_routed.def $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def
 	@mkdir -p $(BUILD)/checks/cells
 	python3 scripts/cell_report.py --plan $(PLANNED_CELLS) --summary $(BUILD)/checks/cells/summary.txt \
 	  --bank $(BANK_BUILD)/synth/netlist.v $(BANK_BUILD)/$(BANK)_routed.v $(BANK_BUILD)/$(BANK)_routed.def \
-	  --top $(TOP_BUILD)/synth/netlist.v $(TOP_BUILD)/$(TOP)_routed.v $(TOP_BUILD)/$(TOP)_routed.def
+	  --top $(SIGNOFF_TOP_SYNTH) $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.v $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def
 
 # The markers of rule M4.W.3 in the top's sign-off DRC must all lie on the SRAMs' supply pins
 .PHONY: check-macro-pin-markers
 check-macro-pin-markers:
-	python3 scripts/check_macro_pin_markers.py --drc $(BUILD)/signoff/$(TOP)/drc --top-def $(TOP_BUILD)/$(TOP)_routed.def \
+	python3 scripts/check_macro_pin_markers.py --drc $(BUILD)/signoff/$(TOP)/drc --top-def $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def \
 	  --bank-def $(BANK_BUILD)/$(BANK)_routed.def --sram-lef $(SRAM_LEF)
 
 # Clock tree, routing and the final database
@@ -292,9 +303,10 @@ include scripts/handoff.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPLIT_THREADS ?= 4
 SIGNOFF_INPUTS = $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v $(BANK_BUILD)/views/$(BANK).lef \
-  $(TOP_BUILD)/$(TOP)_routed.def $(TOP_BUILD)/synth/netlist.v $(TOP_VIEWS)/$(TOP).lef
+  $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def $(SIGNOFF_TOP_SYNTH) $(TOP_VIEWS)/$(TOP).lef
 
 signoff: $(SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory check-eco-frozen
 	$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_SPLIT_THREADS) signoff-bank signoff-bank-ss
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-ir
@@ -321,8 +333,8 @@ $(BUILD)/signoff/$(BANK)_SS/report.json:
 TOP_DIE = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/$(TOP)/floorplan.mk))
 
 signoff-top: $(BUILD)/signoff/$(BANK)_SS/report.json $(SIGNOFF_INPUTS)
-	python3 flow/bumps.py --def $(TOP_RESULTS)/6_final.def --die $(TOP_DIE) --check signoff/$(TOP)_bumps.toml
-	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	python3 flow/bumps.py --def $(SIGNOFF_TOP_RESULTS)/6_final.def --die $(TOP_DIE) --check signoff/$(TOP)_bumps.toml
+	signoff run -j $(THREADS) $(SIGNOFF_TOP_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
 # Power and static IR drop at both corners. Three of the four runs are whole
 # runs above; the top at the fast corner runs power and IR drop alone, with
@@ -336,7 +348,7 @@ IR_REPORT_$(TOP)_FF := $(BUILD)/signoff/ir_$(TOP)_FF/report.json
 
 .PHONY: signoff-ir check-ir
 signoff-ir: $(IR_REPORT_$(BANK)_FF) $(SIGNOFF_INPUTS)
-	signoff run -j $(THREADS) signoff/$(TOP).toml -D build=$(BUILD) -D pcorner=FF -D bank_signoff=signoff/$(BANK) \
+	signoff run -j $(THREADS) $(SIGNOFF_TOP_CONFIG) -D build=$(BUILD) -D pcorner=FF -D bank_signoff=signoff/$(BANK) \
 	  --only power,ir --out $(BUILD)/signoff/ir_$(TOP)_FF
 	$(MAKE) --no-print-directory check-ir
 

@@ -6,8 +6,8 @@ FLAT_PATHS ?= 5
 FLAT_TIMEOUT ?= 600
 
 # Inputs: the routed netlists and their parasitics, and the bank's views for the comparison
-FLAT_TOP_NETLIST ?= $(TOP_BUILD)/$(TOP)_routed.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.v
+FLAT_TOP_SPEF ?= $(SIGNOFF_TOP_RESULTS)/6_final.spef
 FLAT_BANK_NETLIST ?= $(BANK_BUILD)/$(BANK)_routed.v
 FLAT_BANK_SPEF ?= $(BANK_RESULTS)/6_final.spef
 FLAT_BANK_VIEWS ?= $(BANK_BUILD)/views

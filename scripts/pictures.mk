@@ -6,7 +6,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(PICTURE_T
 
 # Inputs: the routed levels and the bank's abstract
 PICTURE_BANK_DEF ?= $(BANK_BUILD)/$(BANK)_routed.def
-PICTURE_TOP_DEF ?= $(TOP_BUILD)/$(TOP)_routed.def
+PICTURE_TOP_DEF ?= $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def
 PICTURE_BANK_LEF ?= $(BANK_BUILD)/views/$(BANK).lef
 PICTURE_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
 

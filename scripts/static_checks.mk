@@ -18,7 +18,7 @@ check-slvt:
 	@mkdir -p $(CHECKS)
 	python3 scripts/slvt_share.py --limits $(CHECK_LIMITS) \
 	  --bank $(BANK_BUILD)/$(BANK)_routed.v --bank-def $(BANK_BUILD)/$(BANK)_routed.def \
-	  --top $(TOP_BUILD)/$(TOP)_routed.v --top-def $(TOP_BUILD)/$(TOP)_routed.def --report $(CHECKS)/slvt.txt
+	  --top $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.v --top-def $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def --report $(CHECKS)/slvt.txt
 
 # Utilization, channels and scan chains of both routed levels
 check-utilization:
@@ -28,8 +28,8 @@ check-utilization:
 	  --settings flow/$(BANK)/config.mk flow/$(BANK)/floorplan.mk --netlist $(BANK_BUILD)/$(BANK)_routed.v \
 	  > $(CHECKS)/floorplan_bank.txt 2>&1 || status=1 ; \
 	cat $(CHECKS)/floorplan_bank.txt ; \
-	python3 scripts/check_floorplan.py $(TOP_BUILD)/$(TOP)_routed.def --level top --limits $(CHECK_LIMITS) \
-	  --settings flow/$(TOP)/config.mk flow/$(TOP)/floorplan.mk --netlist $(TOP_BUILD)/$(TOP)_routed.v \
+	python3 scripts/check_floorplan.py $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def --level top --limits $(CHECK_LIMITS) \
+	  --settings flow/$(TOP)/config.mk flow/$(TOP)/floorplan.mk --netlist $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.v \
 	  --lef $(CHECK_VIEWS)/$(BANK).lef > $(CHECKS)/floorplan_top.txt 2>&1 || status=1 ; \
 	cat $(CHECKS)/floorplan_top.txt ; \
 	exit $$status
@@ -56,8 +56,8 @@ check-clock-bank:
 # Skew and insertion delay at the top, and the balance of each bank against the spine
 check-clock-top:
 	@mkdir -p $(CHECKS)
-	$(call CLOCK_SINKS,top,slow,$(CHECK_LIBS_slow) $(CHECK_VIEWS)/$(BANK)_slow.lib,$(TOP_RESULTS),constraints/$(TOP)_func.sdc,$(BANK))
-	$(call CLOCK_SINKS,top,fast,$(CHECK_LIBS_fast) $(CHECK_VIEWS)/$(BANK)_fast.lib,$(TOP_RESULTS),constraints/$(TOP)_func.sdc,$(BANK))
+	$(call CLOCK_SINKS,top,slow,$(CHECK_LIBS_slow) $(CHECK_VIEWS)/$(BANK)_slow.lib,$(SIGNOFF_TOP_RESULTS),constraints/$(TOP)_func.sdc,$(BANK))
+	$(call CLOCK_SINKS,top,fast,$(CHECK_LIBS_fast) $(CHECK_VIEWS)/$(BANK)_fast.lib,$(SIGNOFF_TOP_RESULTS),constraints/$(TOP)_func.sdc,$(BANK))
 	python3 scripts/clock_check.py --limits $(CHECK_LIMITS) --report $(CHECKS)/clock_top.txt \
 	  --view slow=$(CHECK_VIEWS)/$(BANK)_slow.lib --view fast=$(CHECK_VIEWS)/$(BANK)_fast.lib \
 	  $(CHECKS)/clock_top_slow.sinks $(CHECKS)/clock_top_fast.sinks

@@ -1,6 +1,6 @@
 # Views of the routed top, and their check against the top's own timing
 
-TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEWS := $(SIGNOFF_TOP_BUILD)/views
 TOP_VIEWS_SDC := constraints/$(TOP)_views.sdc
 BANK_VIEW_LIBS := $(foreach corner,slow typical fast,$(BANK_BUILD)/views/$(BANK)_$(corner).lib)
 
@@ -14,13 +14,13 @@ TOP_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(BANK_VIEWS)/$(BAN
 abstract-top: $(TOP_VIEWS)/$(TOP).lef
 
 $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_slow.lib $(TOP_VIEWS)/$(TOP)_typical.lib $(TOP_VIEWS)/$(TOP)_fast.lib &: \
-    $(TOP_BUILD)/$(TOP)_routed.def $(BANK_VIEW_LIBS) $(TOP_VIEWS_SDC) flow/scripts/write_views.tcl
+    $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def $(BANK_VIEW_LIBS) $(TOP_VIEWS_SDC) flow/scripts/write_views.tcl
 	@echo "abstract: $(TOP)"
 	@mkdir -p $(TOP_VIEWS)
-	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) VIEWS_OUT=$(abspath $(TOP_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_STAGE=6_final views-slow
-	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) VIEWS_OUT=$(abspath $(TOP_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_STAGE=6_final \
+	$(call FLOW,$(TOP)) FLOW_VARIANT=$(SIGNOFF_TOP_VARIANT) VIEWS_OUT=$(abspath $(TOP_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_STAGE=6_final views-slow
+	$(call FLOW,$(TOP)) FLOW_VARIANT=$(SIGNOFF_TOP_VARIANT) VIEWS_OUT=$(abspath $(TOP_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_STAGE=6_final \
 	  $(TOP_TYPICAL_LIBS) views-typical
-	$(call FLOW,$(TOP)) $(call FLOW_KEEP,$(TOP_RESULTS)) VIEWS_OUT=$(abspath $(TOP_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_STAGE=6_final views-fast
+	$(call FLOW,$(TOP)) FLOW_VARIANT=$(SIGNOFF_TOP_VARIANT) VIEWS_OUT=$(abspath $(TOP_VIEWS)) VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_STAGE=6_final views-fast
 
 # Comparison of the views with the routed top, port by port
 TOP_VIEWS_OUT = $(BUILD)/checks/top_views
@@ -57,8 +57,8 @@ $(TOP_VIEWS_OUT)/$(1).status: FORCE
 	@echo "top views: timing the routed top at the $(1) corner"
 	@rm -f $(TOP_VIEWS_OUT)/$(1).rpt
 	@VIEWS_CORNER=$(1) VIEWS_TOP=$(TOP) VIEWS_SLEW=$(TOP_VIEWS_SLEW) VIEWS_LOAD=$(TOP_VIEWS_LOAD) \
-	  VIEWS_LIBS="$(TOP_VIEWS_LIBS_$(1))" VIEWS_NETLIST=$(TOP_BUILD)/$(TOP)_routed.v \
-	  VIEWS_SPEF=$(TOP_RESULTS)/6_final.spef VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_REPORT=$(TOP_VIEWS_OUT)/$(1).rpt \
+	  VIEWS_LIBS="$(TOP_VIEWS_LIBS_$(1))" VIEWS_NETLIST=$(SIGNOFF_TOP_BUILD)/$(TOP)_routed.v \
+	  VIEWS_SPEF=$(SIGNOFF_TOP_RESULTS)/6_final.spef VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_REPORT=$(TOP_VIEWS_OUT)/$(1).rpt \
 	  timeout $(TOP_VIEWS_TIMEOUT) $(PNR_RUN) scripts/compare_views.tcl > $(TOP_VIEWS_OUT)/$(1).log 2>&1 ; \
 	  echo $$$$? > $$@
 	@grep "^compare_views:" $(TOP_VIEWS_OUT)/$(1).log || true
