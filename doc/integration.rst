@@ -487,7 +487,9 @@ from the mean clock arrival of the chain's domain. The kit's scan flop has
 only an inverting output, so a chain inverts the data once per flop.
 ``make checks`` traces every chain of the routed netlists and shifts a
 pattern through it. In the release 1.1 run the shift mode had +489.8 ps of
-setup slack at SS at the top and +480.9 ps flat across both levels.
+setup slack at SS at the top and +480.9 ps flat across both levels. The
+bank's delivered shift constraints leave ``scan_en`` without case analysis
+(see "Hand-off").
 
 
 The register file's typical-only view
@@ -538,9 +540,6 @@ These weaknesses are not sign-off items. They are listed in the overview
   between the top's M7 and the banks' wires.
 * The DRC deck ran on a sample of windows, 36 of the bank's 117 and 112 of
   the top's 560.
-* In a plain OpenSTA session the bank's shift mode leaves the registers
-  behind clock gates untimed, so the check of the delivered constraints
-  can't compare those paths (see "Hand-off").
 * The gate-level scan and reset simulations run without cell delays, so
   shift timing rests on static timing alone.
 * Two top mutants and one bank mutant survive, on a clock gate's test pin
@@ -581,7 +580,7 @@ of the folder.
    * - ``LEVEL_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc`` and ``scan_off.sdc``
      - Functional mode at each corner, the corner's file read first
    * - ``LEVEL_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
-     - Scan shift mode at each corner
+     - Scan shift mode at each corner. The bank's leave ``scan_en`` free.
    * - ``shakuhachi_bank_budgets.csv``,
        ``shakuhachi_bank_clock_latency.csv``
      - In the bank's folder, the delay outside every bank port by mode
@@ -606,26 +605,44 @@ so the files serve timing of the level's netlist, and at the chip level the
 timing views carry the same budgets in their arcs.
 
 Each hand-off reads every delivered file in a timer session of its own, with
-only the hand-off's files and the kit's Liberty, and compares it with a
-session that reads the project's constraints with sign-off's pins on the
-same netlist and SPEF, at SS, TT and FF in both modes. The hand-off fails
-unless every port has the same input and output delays (minimum and
-maximum, rise and fall, clock and reference pin), the worst setup and hold
-slack through every port agree within 1 ps, and the delivered files leave
-no endpoint unconstrained that the sign-off constraints constrain.
+only the hand-off's files and the kit's Liberty, at SS, TT and FF in both
+modes, and compares it twice. Against a session that reads the project's
+constraints with sign-off's pins on the same netlist and SPEF, every port
+must have the same input and output delays (minimum and maximum, rise and
+fall, clock and reference pin), the worst setup and hold slack through every
+port must agree within 1 ps, and the delivered files must leave no endpoint
+unconstrained that those constraints constrain. Against sign-off's own
+report, every endpoint that sign-off times must have the same setup and hold
+slack within 1 ps, an endpoint that only the delivered files time must not
+fail, and every clock gate must pass a rising clock edge.
 ``make check-handoff-sdc`` runs this check again on an existing hand-off.
 
-Two kinds of endpoint are unconstrained in a plain OpenSTA session with
-either set of constraints, and the check lists them. The resets
+The bank's clock gates take ``scan_en`` on their test pins. OpenSTA disables
+an arc without a condition whenever a conditional arc between the same pins
+has its condition true, and in the kit's clock gate the arc without a
+condition is the only one that carries a rising edge. With ``scan_en`` held
+at 1, the 760 registers behind the 16 gates therefore get no rising edge in a
+plain OpenSTA session, and 1,192 endpoints are unconstrained, while sign-off
+times them. The bank's shift files leave ``scan_en`` without case analysis
+for this reason, so both inputs of every scan multiplexer and the paths from
+``scan_en`` to the scan enable pins are timed at the shift period. On the
+release 1.1 build the delivered files then gave every setup and hold slack
+of sign-off's report within 0.01 ps (17,202 endpoint checks at each corner,
+3,040 of them behind clock gates), and the paths from ``scan_en`` added
+8,050 endpoint checks with at least +4,578.7 ps of setup at SS and +18.5 ps
+of hold at FF (run record "Registers behind clock gates in shift mode").
+The worst setup slack of the bank's shift mode is therefore +4,578.7 ps at
+SS in the delivered files, against +4,611.3 ps in sign-off's report. The top
+has no clock gates and keeps ``scan_en`` at 1. Left free there, ``scan_en``
+would be timed into the scan flops of the ring domain across the 1,176 ps
+bound between the two shift clocks, which it misses by 5.1 ns.
+
+The timer's setup check lists two findings at the top with either set of
+constraints, and the check reports them in its summary. The resets
 ``rst_n`` and ``ring_rst_n`` have no input delay, since a
 ``set_max_delay`` of one cycle bounds them (see "Resets"), and the first
-stages of the four reset synchronizers have no timed input. In the bank's
-shift mode the 760 registers behind clock gates, whose test enable the mode
-holds at 1, get no clock edge in OpenSTA, which passes none through such a
-gate, so neither their inputs nor the shift paths that start at them are
-timed there (1,192 endpoints), while sign-off times them. Time shift mode in
-a tool that passes the clock through a gate whose enable is held at 1, or
-take those paths from the sign-off reports.
+stages of the four reset synchronizers are listed as unconstrained,
+although that bound times them with the slack that sign-off reports.
 
 In the release 1.1 run flat timing across both levels gave +56.8 ps of
 setup at SS and +12.3 ps of hold at FF in the functional mode. The bank was signed

@@ -29,7 +29,8 @@ HANDOFF_NEEDS = $(BANK_RESULTS)/6_final.gds@route-bank $(BANK_BUILD)/$(BANK)_rou
   $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(run).rpt@flat-timing) \
   $(HANDOFF_CLOCKS)/clock_top_slow.sinks@check-clock-top $(HANDOFF_CLOCKS)/clock_top_fast.sinks@check-clock-top \
   $(foreach level,$(BANK) $(TOP),$(foreach mode,func shift,$(foreach corner,SS TT FF,\
-    $(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/effective.sdc@$(HANDOFF_MAKER_$(level)))))
+    $(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/effective.sdc@$(HANDOFF_MAKER_$(level)) \
+    $(HANDOFF_SIGNOFF)/$(level)/timing/$(mode)/$(corner)/sta.tsv@$(HANDOFF_MAKER_$(level)))))
 
 # Copy one file into the hand-off and record where it came from: $(1) source, $(2) name in the hand-off
 define HANDOFF_COPY

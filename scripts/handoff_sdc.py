@@ -2,6 +2,8 @@
 """Stand-alone hand-off constraints"""
 
 import argparse
+import functools
+import gzip
 import os
 import re
 import subprocess
@@ -14,6 +16,16 @@ SCRIPT = ROOT / "scripts" / "handoff_sdc.tcl"
 CALL = re.compile(r"\[at_mean_arrival\s+([^\s\]]+)\]")
 PROCEDURES_LINE = re.compile(r"^[ \t]*source[ \t]+(\S+)[ \t]*\n(?:[ \t]*\n)?", re.M)
 FORBIDDEN = re.compile(r"\bat_mean_arrival\b|\bmean_clock_arrival\b|\bclock_arrival::|^\s*(source|read_sdc|include)\b", re.M)
+CASE = re.compile(r"^[ \t]*set_case_analysis[ \t]+(\S+)[ \t]+\[get_ports[ \t]+(\{[^{}]*\}|[^\s\[\]]+)\][ \t]*\n", re.M)
+LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", re.M)
+LIBERTY_PIN = re.compile(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(", re.M)
+RELEASES = ["shift=scan_en"]
+RELEASE_NOTE = """\
+# {ports} left without case analysis in the hand-off. OpenSTA disables the rising
+# clock arc of a clock gate whose test pin is held at 1, which would leave every
+# register behind the gate untimed. The paths through {them} are timed instead.
+"""
 
 
 class Fault(Exception):
@@ -117,6 +129,62 @@ def resolve(text, answers, source):
     return text
 
 
+@functools.lru_cache(maxsize=None)
+def clock_gate_cells(libraries):
+    """Integrated clock gates of a tuple of Liberty files: cell name to its clock and output pin"""
+    gates = {}
+    for path in libraries:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        try:
+            with opener(path, "rt", errors="replace") as handle:
+                text = handle.read()
+        except OSError as error:
+            raise Fault(f"{path}: {error}")
+        starts = [(match.start(), match.group(1)) for match in LIBERTY_CELL.finditer(text)] + [(len(text), None)]
+        for (start, name), (end, _) in zip(starts, starts[1:]):
+            body = text[start:end]
+            if "clock_gating_integrated_cell" not in body:
+                continue
+            pins = {}
+            marks = list(LIBERTY_PIN.finditer(body)) + [None]
+            for mark, following in zip(marks, marks[1:]):
+                block = body[mark.end():following.start() if following else len(body)]
+                for role in ("clock", "out"):
+                    if re.search(rf"clock_gate_{role}_pin\s*:\s*true", block):
+                        pins[role] = mark.group(1)
+            if set(pins) != {"clock", "out"}:
+                raise Fault(f"{path}: clock gate {name} marks no clock or no output pin")
+            gates[name] = (pins["clock"], pins["out"])
+    return gates
+
+
+def gates_in(netlist, libraries):
+    """The clock gate cells that the netlist instantiates, with their pins"""
+    path = Path(netlist)
+    if not path.is_file():
+        raise Fault(f"{path}: missing")
+    used = set(INSTANCE.findall(path.read_text(errors="replace")))
+    return {name: pins for name, pins in clock_gate_cells(tuple(libraries)).items() if name in used}
+
+
+def release(text, ports, source):
+    """The SDC text with the case analysis on the given ports replaced by a note, and the ports it held"""
+    held = set()
+
+    def replace(match):
+        names = match.group(2).strip("{}").split()
+        chosen = [name for name in names if name in ports]
+        if not chosen:
+            return match.group(0)
+        if len(chosen) != len(names):
+            raise Fault(f"{source}: the case analysis on {' '.join(names)} holds other ports beside {' '.join(chosen)}")
+        held.update(chosen)
+        words = " and ".join(chosen)
+        return RELEASE_NOTE.format(ports=words + (" is" if len(chosen) == 1 else " are"), them=words)
+
+    return CASE.sub(replace, text), held
+
+
 def corner_list(corners):
     return corners[0] if len(corners) == 1 else ", ".join(corners[:-1]) + " and " + corners[-1]
 
@@ -136,6 +204,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--tool", default="openroad")
+    parser.add_argument("--release-case", action="append", help="MODE=PORT[,PORT], a case analysis left out at a level "
+                        f"that holds integrated clock gates (default {' '.join(RELEASES)})")
     parser.add_argument("--signoff-timing", help="sign-off's timing folder of the level (MODE/CORNER/effective.sdc); "
                         "the reference pins are taken from it instead of a session of the procedures")
     args = parser.parse_args()
@@ -149,6 +219,17 @@ def main():
             raise Fault(f"--liberty names the corners {sorted(libraries)}, --spef {sorted(corners)}")
         work = Path(args.work)
         work.mkdir(parents=True, exist_ok=True)
+
+        # Leave out the case analysis that would stop the clock at a clock gate
+        gates = gates_in(args.netlist, [path for corner in corners for path in libraries[corner]])
+        releases = pairs(args.release_case or RELEASES, "--release-case") if gates else {}
+        unknown = sorted(set(releases) - set(modes))
+        if unknown and args.release_case:
+            raise Fault(f"--release-case names the modes {unknown}, which --mode does not")
+        if gates:
+            say(f"handoff_sdc: {args.level} holds the clock gates {' '.join(sorted(gates))}")
+        for mode, ports in releases.items():
+            say(f"handoff_sdc: {args.level} {mode}: leaving {' '.join(ports)} without case analysis")
 
         # Run one session for each mode and corner
         runs = [(mode, corner) for mode in modes for corner in corners]
@@ -183,39 +264,55 @@ def main():
             with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
                 answers = dict(zip(runs, pool.map(session, runs)))
 
-        # Resolve each file, once for all corners where the answers agree
-        out = Path(args.out)
-        out.mkdir(parents=True, exist_ok=True)
-        done = set()
+        # Leave out the released case analysis of each file
+        texts = {}
+        left = {}
+        held = {mode: set() for mode in releases}
         for mode, files in modes.items():
             for name in files:
-                if name in done:
+                if name in texts:
                     continue
-                done.add(name)
                 source = Path(args.root) / name
                 if not source.is_file():
                     raise Fault(f"{source}: missing")
-                text = source.read_text()
                 users = [other for other, names in modes.items() if name in names]
-                resolved = {}
-                for corner in corners:
-                    merged = {}
-                    for user in users:
-                        for clock, pin in answers[(user, corner)].items():
-                            if merged.setdefault(clock, pin) != pin:
-                                raise Fault(f"{name}: {clock} has {merged[clock]} in one mode and {pin} in another at {corner}")
-                    resolved[corner] = resolve(text, merged, name)
-                    for clock in CALL.findall(text):
-                        say(f"handoff_sdc: {args.level} {Path(name).name} {corner}: {clock} against {merged[clock]}")
+                freed = {tuple(sorted(releases.get(user, []))) for user in users}
+                if len(freed) > 1:
+                    raise Fault(f"{name}: serves modes that release different case analysis")
+                texts[name], left[name] = release(source.read_text(), set(freed.pop()), name)
+                for user in users:
+                    if user in held:
+                        held[user] |= left[name]
+        for mode, ports in releases.items():
+            missing = sorted(set(ports) - held[mode])
+            if missing:
+                raise Fault(f"mode {mode} holds no case analysis on {' '.join(missing)} to leave out")
 
-                if len(set(resolved.values())) == 1:
-                    outputs = {Path(name).name: corners}
-                else:
-                    outputs = {f"{Path(name).stem}_{corner}.sdc": [corner] for corner in corners}
-                for output, served in outputs.items():
-                    header = f"# Generated by scripts/handoff_sdc.py from {name}, with the port delays resolved at {corner_list(served)}\n\n"
-                    (out / output).write_text(header + resolved[served[0]])
-                    say(f"handoff_sdc: wrote {out / output}")
+        # Resolve each file, once for all corners where the answers agree
+        out = Path(args.out)
+        out.mkdir(parents=True, exist_ok=True)
+        for name, text in texts.items():
+            users = [other for other, names in modes.items() if name in names]
+            resolved = {}
+            for corner in corners:
+                merged = {}
+                for user in users:
+                    for clock, pin in answers[(user, corner)].items():
+                        if merged.setdefault(clock, pin) != pin:
+                            raise Fault(f"{name}: {clock} has {merged[clock]} in one mode and {pin} in another at {corner}")
+                resolved[corner] = resolve(text, merged, name)
+                for clock in CALL.findall(text):
+                    say(f"handoff_sdc: {args.level} {Path(name).name} {corner}: {clock} against {merged[clock]}")
+
+            if len(set(resolved.values())) == 1:
+                outputs = {Path(name).name: corners}
+            else:
+                outputs = {f"{Path(name).stem}_{corner}.sdc": [corner] for corner in corners}
+            note = f" and the case analysis on {' and '.join(sorted(left[name]))} left out" if left[name] else ""
+            for output, served in outputs.items():
+                header = f"# Generated by scripts/handoff_sdc.py from {name}, with the port delays resolved at {corner_list(served)}{note}\n\n"
+                (out / output).write_text(header + resolved[served[0]])
+                say(f"handoff_sdc: wrote {out / output}")
     except Fault as fault:
         say(f"handoff_sdc: FAIL {fault}")
         return 1

@@ -7,7 +7,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from handoff_sdc import FORBIDDEN, ROOT, Fault, pairs, run_session, say, signoff_pins
+from handoff_sdc import FORBIDDEN, RELEASES, ROOT, Fault, gates_in, pairs, run_session, say, signoff_pins
 
 SCRIPT = ROOT / "scripts" / "handoff_sdc_check.tcl"
 SLACK_TOLERANCE = 1.0
@@ -122,10 +122,19 @@ def read_facts(path):
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise Fault(f"{path}: cut short, no end line")
-    facts = {"setup": [], "ports": {}, "worst": {}, "written": None, "setup_done": False}
+    facts = {"setup": [], "ports": {}, "worst": {}, "written": None, "setup_done": False, "released": set(), "gates": {},
+             "behind": set(), "ends": {}}
     for line in lines[:-1]:
         fields = line.split("\t")
-        if fields[0] == "written" and len(fields) == 2:
+        if fields[0] == "endpoint" and len(fields) == 6 and fields[1] in ("max", "min"):
+            facts["ends"].setdefault((fields[1], fields[2], fields[3]), []).append(float(fields[4]))
+        elif fields[0] == "gate" and len(fields) == 4 and fields[2] in ("passes", "blocked"):
+            facts["gates"][fields[1]] = (fields[2], fields[3])
+        elif fields[0] == "behind" and len(fields) == 3:
+            facts["behind"].add(fields[2])
+        elif fields[0] == "released" and len(fields) == 3:
+            facts["released"].add(fields[1])
+        elif fields[0] == "written" and len(fields) == 2:
             facts["written"] = fields[1]
         elif fields[0] == "setup" and len(fields) == 2:
             facts["setup"].append(fields[1])
@@ -143,6 +152,7 @@ def read_facts(path):
         raise Fault(f"{path}: no ports")
     if set(facts["worst"]) != {"max", "min"}:
         raise Fault(f"{path}: no worst slack for both setup and hold")
+    facts["ends"] = {key: sorted(values) for key, values in facts["ends"].items()}
     if not facts["written"] or not Path(facts["written"]).is_file() or Path(facts["written"]).stat().st_size == 0:
         raise Fault(f"{path}: the written constraints {facts['written']} are missing")
 
@@ -173,7 +183,7 @@ def read_facts(path):
 
 
 def slack_text(value):
-    return value if value == "none" else f"{float(value):+.3f} ps"
+    return "none" if value in ("none", None) else f"{float(value):+.3f} ps"
 
 
 def compare(label, reference, delivered, limit):
@@ -235,6 +245,79 @@ def compare(label, reference, delivered, limit):
     return faults, notes
 
 
+def signoff_slacks(path):
+    """Endpoint slacks in ps of sign-off's own session, by side, check and pin, one for each path group"""
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise Fault(f"{path}: missing or empty")
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise Fault(f"{path}: cut short, no end line")
+    slacks = {}
+    for line in lines:
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7 or fields[1] not in ("max", "min") or not re.fullmatch(r"-?[0-9.]+(e[+-]?[0-9]+)?", fields[4]):
+            raise Fault(f"{path}: unparsed slack line {line!r}")
+        slacks.setdefault((fields[1], fields[2], fields[5]), []).append(float(fields[4]) * 1000)
+    if not slacks:
+        raise Fault(f"{path}: no endpoint slacks")
+    return {key: sorted(values) for key, values in slacks.items()}
+
+
+def compare_endpoints(label, signoff, delivered, limit):
+    """Faults of the delivered session's endpoints against sign-off's, and the figures of the comparison"""
+    faults = []
+    ends = delivered["ends"]
+
+    def gated(key):
+        return key[2].rsplit("/", 1)[0] in delivered["behind"]
+
+    def listed(keys, text, total):
+        for key in keys[:limit]:
+            faults.append(f"{label}: {key[2]} {key[1]} {text(key)}")
+        if len(keys) > limit:
+            faults.append(f"{label}: {len(keys)} {total} in all")
+
+    def text(values):
+        return " and ".join(f"{value:+.3f} ps" for value in values)
+
+    def agree(key):
+        return len(ends[key]) == len(signoff[key]) and all(abs(have - want) <= SLACK_TOLERANCE
+                                                             for have, want in zip(ends[key], signoff[key]))
+
+    # Endpoints that sign-off times, with one slack for each path group
+    untimed = sorted(key for key in signoff if key not in ends)
+    apart = sorted(key for key in signoff if key in ends and not agree(key))
+    listed(untimed, lambda key: f"is untimed with the delivered constraints, sign-off gives {text(signoff[key])}",
+           f"endpoints that sign-off times are untimed ({sum(1 for key in untimed if gated(key))} behind clock gates)")
+    listed(apart, lambda key: f"slack {text(ends[key])}, sign-off gives {text(signoff[key])}", "endpoints differ from sign-off")
+
+    # Endpoints that only the delivered constraints time
+    beyond = {key: values[0] for key, values in ends.items() if key not in signoff}
+    failing = sorted(key for key, value in beyond.items() if value < 0)
+    listed(failing, lambda key: f"slack {beyond[key]:+.3f} ps, on a path that sign-off does not time",
+           "failing endpoints that sign-off does not time")
+
+    # Clock gates that stop the clock
+    blocked = sorted(name for name, (state, _) in delivered["gates"].items() if state == "blocked")
+    for name in blocked[:limit]:
+        faults.append(f"{label}: clock gate {name} passes no rising edge, held by {delivered['gates'][name][1] or 'an exception'}")
+    if len(blocked) > limit:
+        faults.append(f"{label}: {len(blocked)} clock gates pass no rising edge in all")
+
+    compared = [key for key in signoff if key in ends]
+    largest = max((abs(have - want) for key in compared if len(ends[key]) == len(signoff[key])
+                   for have, want in zip(ends[key], signoff[key])), default=0.0)
+    worst = {side: min((value for key, value in beyond.items() if key[0] == side), default=None) for side in ("max", "min")}
+    behind = f" ({sum(1 for key in compared if gated(key))} behind {len(delivered['gates'])} clock gates)" if delivered["gates"] else ""
+    figures = (f"{len(compared) - len(apart)} of {len(signoff)} sign-off endpoints within {SLACK_TOLERANCE:g} ps{behind}, "
+               f"largest difference {largest:.3f} ps, "
+               f"{len(beyond)} more timed (worst setup {slack_text(worst['max'])}, worst hold {slack_text(worst['min'])})")
+    return faults, figures
+
+
 def delivered_file(folder, name, corner):
     """The delivered file that stands for a project SDC at a corner"""
     stem = Path(name).stem
@@ -270,7 +353,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--limit", type=int, default=20, help="faults listed per kind and run")
     parser.add_argument("--signoff-timing", action="append", default=[],
-                        help="LEVEL=DIR, sign-off's timing folder, whose reference pins the sessions with its constraints take")
+                        help="LEVEL=DIR, sign-off's timing folder: the reference pins of the sessions with its constraints, "
+                        "and the endpoint slacks that the delivered session must reproduce")
+    parser.add_argument("--release-case", action="append", help="MODE=PORT[,PORT], a case analysis that the delivered files "
+                        f"leave out at a level that holds integrated clock gates (default {' '.join(RELEASES)})")
     args = parser.parse_args()
 
     faults = []
@@ -285,6 +371,10 @@ def main():
         macros = {level: names for level, names in pairs(args.macro, "--macro").items()}
         modes = pairs(args.mode, "--mode")
         timing = {level: folders[0] for level, folders in pairs(args.signoff_timing, "--signoff-timing").items()}
+        releases = pairs(args.release_case or RELEASES, "--release-case")
+        unknown = sorted(set(releases) - set(modes))
+        if unknown and args.release_case:
+            raise Fault(f"--release-case names the modes {unknown}, which --mode does not")
         if set(libraries) != set(views):
             raise Fault(f"--liberty names the corners {sorted(libraries)}, --corner {sorted(views)}")
         for path in args.lef + [name for names in libraries.values() for name in names] + [args.procedures]:
@@ -315,7 +405,12 @@ def main():
         level, mode, corner = run
         label = f"{level} {mode} {corner}"
         try:
+            if level not in timing:
+                raise Fault(f"{label}: no sign-off timing folder, so no endpoint can be compared with sign-off")
             files, lefs, extra = inputs(level, corner)
+            gates = gates_in(files["netlist"], libraries[corner] + extra)
+            released = releases.get(mode, []) if gates else []
+            signoff = signoff_slacks(Path(timing[level]) / mode / corner / "sta.tsv")
             sources = [name.replace("{level}", level) for name in modes[mode]]
             delivered = [delivered_file(handoff / level, name, corner) for name in sources]
             common = {
@@ -325,15 +420,16 @@ def main():
                 "HANDOFF_SDC_SPEF": str(files["spef"].resolve()),
             }
             stem = work / f"{level}_{mode}_{corner}"
-            pins = ""
-            if level in timing:
-                chosen = signoff_pins(Path(timing[level]) / mode / corner / "effective.sdc")
-                pins = " ".join(f"{clock} {{{pin}}}" for clock, pin in sorted(chosen.items()))
+            chosen = signoff_pins(Path(timing[level]) / mode / corner / "effective.sdc")
+            pins = " ".join(f"{clock} {{{pin}}}" for clock, pin in sorted(chosen.items()))
             sessions = {
                 "reference": ("openroad", dict(common, HANDOFF_SDC_LEFS=" ".join(args.lef + [str(path.resolve()) for path in lefs]),
                                                HANDOFF_SDC_PROCEDURES=args.procedures, HANDOFF_SDC_ROOT=str(Path(args.root).resolve()),
-                                               HANDOFF_SDC_FILES=" ".join(sources), HANDOFF_SDC_PINS=pins)),
-                "delivered": ("sta", dict(common, HANDOFF_SDC_ROOT=str((handoff / level).resolve()), HANDOFF_SDC_FILES=" ".join(delivered))),
+                                               HANDOFF_SDC_FILES=" ".join(sources), HANDOFF_SDC_PINS=pins,
+                                               HANDOFF_SDC_RELEASE=" ".join(released))),
+                "delivered": ("sta", dict(common, HANDOFF_SDC_ROOT=str((handoff / level).resolve()), HANDOFF_SDC_FILES=" ".join(delivered),
+                                          HANDOFF_SDC_GATES=" ".join(f"{cell} {clock} {out}" for cell, (clock, out) in sorted(gates.items())),
+                                          HANDOFF_SDC_ENDPOINTS="yes")),
             }
             facts = {}
             for side, (tool, settings) in sessions.items():
@@ -346,13 +442,18 @@ def main():
                     raise Fault(f"{label}: {side} session: {failure}")
                 facts[side] = read_facts(f"{stem}_{side}.facts")
             found, notes = compare(label, facts["reference"], facts["delivered"], args.limit)
+            unreleased = sorted(set(released) - facts["reference"]["released"])
+            found += [f"{label}: the project's constraints hold no case analysis on {port} to leave out" for port in unreleased]
+            ended, figures = compare_endpoints(label, signoff, facts["delivered"], args.limit)
+            found += ended
             delays = sum(len(entries) for entries in facts["delivered"]["delays"].values())
             verdict = "FAIL" if found else "PASS"
             summary = (f"{label}: {verdict}, {' + '.join(delivered)}, {len(facts['delivered']['ports'])} ports, "
                        f"{len(facts['delivered']['delays'])} with {delays} delays, worst setup {slack_text(facts['delivered']['worst']['max'])}, "
                        f"worst hold {slack_text(facts['delivered']['worst']['min'])}, "
                        f"{len([line for line in facts['delivered']['setup'] if line in facts['reference']['setup']])} "
-                       f"check_setup lines shared with sign-off's constraints")
+                       f"check_setup lines shared with sign-off's constraints, {figures}"
+                       + (f", the project's case analysis on {' '.join(released)} left out" if released else ""))
             return summary, found, notes
         except Fault as fault:
             return f"{label}: FAIL", [str(fault)], []

@@ -66,6 +66,26 @@ if {$pins ne "none"} {
   trace add execution ::source leave ::handoff_replace
 }
 
+# Leave the released ports without case analysis, as the delivered files do
+set released [setting HANDOFF_SDC_RELEASE none]
+if {$released ne "none"} {
+  rename ::set_case_analysis ::handoff_set_case_analysis
+  proc ::set_case_analysis {value objects} {
+    set names [lmap object $objects { get_full_name $object }]
+    set held [lmap name $names { if {$name in $::released} { set name } else continue }]
+    if {![llength $held]} {
+      return [::handoff_set_case_analysis $value $objects]
+    }
+    if {[llength $held] != [llength $names]} {
+      puts "handoff_sdc_check: the case analysis on $names holds other ports beside $held"
+      exit 2
+    }
+    foreach name $held {
+      emit released $name $value
+    }
+  }
+}
+
 # Read the constraints, with the procedures after the tree where they are wanted
 if {$procedures ne "none"} {
   source [require "procedures file" $procedures]
@@ -117,6 +137,53 @@ foreach port [get_ports *] {
 }
 emit worst max [slack [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 emit worst min [slack [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Report whether each clock gate passes a rising edge, and the registers behind it
+proc out_edges {pin} {
+  set edges {}
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex out_edge_iterator]
+    while {[$iterator has_next]} {
+      lappend edges [$iterator next]
+    }
+    $iterator finish
+  }
+  return $edges
+}
+foreach {cell clock_pin out_pin} [setting HANDOFF_SDC_GATES none] {
+  if {$cell eq "none"} break
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $cell" *] {
+    set out [$gate find_pin $out_pin]
+    set passes 0
+    set holding {}
+    foreach edge [out_edges [$gate find_pin $clock_pin]] {
+      if {[$edge to_pin] ne $out} continue
+      if {[$edge is_disabled_constant] || [$edge is_disabled_cond_default] || [$edge is_disabled_constraint]} {
+        lappend holding {*}[lmap pin [$edge disabled_constant_pins] { get_full_name $pin }]
+      } elseif {"rise" in [lmap arc [$edge timing_arcs] { $arc to_edge_name }]} {
+        set passes 1
+      }
+    }
+    emit gate [get_full_name $gate] [expr {$passes ? "passes" : "blocked"}] [join [lsort -unique $holding]]
+    foreach pin [get_fanout -from $out -flat -trace_arcs all] {
+      if {[get_property $pin is_register_clock]} {
+        emit behind [get_full_name $gate] [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+}
+
+# Report the slack of every endpoint, in ps, as sign-off lists them
+if {[setting HANDOFF_SDC_ENDPOINTS no] eq "yes"} {
+  foreach side {max min} {
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000] {
+      set value [$end slack]
+      if {abs($value) > 1e-3} continue
+      set start [get_full_name [get_property $end startpoint]]
+      emit endpoint $side [$end check_role] [get_full_name [$end pin]] [format %.3f [expr {$value * 1e12}]] $start
+    }
+  }
+}
 
 emit end
 close $facts

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
-"""Sample parasitics"""
+"""Parasitics of the test blocks"""
 
 import re
 import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-OUTPUTS = {"Y", "QN"}
+OUTPUTS = {"Y", "QN", "GCLK"}
 
 
 def main():
-    text = (HERE / "sample" / "sample.v").read_text()
+    block = sys.argv[1] if len(sys.argv) > 1 else "sample"
+    text = (HERE / block / f"{block}.v").read_text()
     directions = {}
     for direction, names in re.findall(r"^\s*(input|output) ([^;]+);", text, re.M):
         for name in names.split(","):
@@ -25,7 +26,7 @@ def main():
             nets.setdefault(net, []).append(("*I", f"{instance}:{pin}", "O" if pin in OUTPUTS else "I", f" *D {cell}"))
 
     # Write a star of one segment per load, 0.4 fF and 25 ohm each
-    lines = ['*SPEF "ieee 1481-1999"', '*DESIGN "sample"', '*DATE ""', '*VENDOR ""', '*PROGRAM "tests/handoff_sdc/make_sample_spef.py"',
+    lines = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{block}"', '*DATE ""', '*VENDOR ""', '*PROGRAM "tests/handoff_sdc/make_sample_spef.py"',
              '*VERSION ""', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []",
              "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
     for net, pins in nets.items():
@@ -45,8 +46,8 @@ def main():
             lines.append(f"{2 * index + 1} {source} {node} 25")
             lines.append(f"{2 * index + 2} {node} {load[1]} 25")
         lines += ["*END", ""]
-    (HERE / "sample" / "sample.spef").write_text("\n".join(lines))
-    print(f"make_sample_spef: {len(nets)} nets")
+    (HERE / block / f"{block}.spef").write_text("\n".join(lines))
+    print(f"make_sample_spef: {block}: {len(nets)} nets")
 
 
 if __name__ == "__main__":
