@@ -289,7 +289,9 @@ class Netlist:
         if match is None:
             raise ValueError(f"{self.path}: can't read '{statement[:80]}'")
         master, name, body = match.groups()
-        name = name.lstrip("\\")
+        if name.startswith("\\"):
+            name = name[1:]
+            ESCAPED.add(name)
         pins = {}
         for pin, value in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body):
             value = value.strip()
@@ -338,10 +340,21 @@ def split_statements(text):
     return statements
 
 
+ESCAPED = set()
+
+
+def database_name(name):
+    """Name as the database holds it: an escaped identifier keeps its brackets escaped"""
+    if name in ESCAPED:
+        return name.replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
 def net_name(text):
     text = text.strip()
     if text.startswith("\\"):
         text = text[1:].split()[0]
+        ESCAPED.add(text)
     text = re.sub(r"\s+", "", text)
     if re.fullmatch(r"1'b[01]|1'h[01]", text):
         return "1'b" + text[-1]
@@ -423,7 +436,9 @@ class Model:
         netlist = self.netlist
         for port, direction in netlist.ports.items():
             if direction == "input":
-                if port in ("scan_en", "test_mode"):
+                # Scan shift is held off, as sign-off's equivalence holds it;
+                # test_mode stays free, since that comparison leaves it free
+                if port == "scan_en":
                     self.value[port] = 0
                     self.symbolic[port] = ("const", "false")
                 else:
@@ -491,7 +506,8 @@ def driver_rank(old, old_model, net):
         return (9, 0)
     name, pin = driver
     if name == "port":
-        return (2, len(old.loads[net]))
+        # A port net only as a last resort, since every port has its own buffer
+        return (8, len(old.loads[net]))
     if name in old_model.registers:
         return (0, len(old.loads[net]))
     master = old.instances[name][0]
@@ -692,7 +708,7 @@ def main():
         handle.write(f"# against {arguments.old}; regenerate rather than edit\n\n")
         handle.write("# New registers, clocked from the leaf of the named released register\n")
         for name, master, anchor in registers_out:
-            handle.write(f"eco_cell {{{name}}} {master}\n")
+            handle.write(f"eco_cell {{{database_name(name)}}} {master}\n")
         handle.write("\n# Gates of the changed cones, each a copy of the synthesized gate named after it\n")
         for cell, master, gate in cells_out:
             handle.write(f"eco_cell {cell} {master} ;# {gate}\n")
@@ -701,13 +717,13 @@ def main():
             handle.write(f"eco_net {net}\n")
         handle.write("\n# Connections of the new cells\n")
         for cell, pin, net in connections:
-            handle.write(f"eco_connect {{{cell}}} {pin} {{{net}}}\n")
+            handle.write(f"eco_connect {{{database_name(cell)}}} {pin} {{{database_name(net)}}}\n")
         handle.write("\n# Changed registers take their new next state\n")
         for instance, pin, net in reconnect:
-            handle.write(f"eco_reconnect {{{instance}}} {pin} {{{net}}}\n")
+            handle.write(f"eco_reconnect {{{database_name(instance)}}} {pin} {{{database_name(net)}}}\n")
         handle.write("\n# Released gates that drive nothing any more\n")
         for name in swept:
-            handle.write(f"eco_remove {{{name}}}\n")
+            handle.write(f"eco_remove {{{database_name(name)}}}\n")
 
     with open(arguments.swept, "w") as handle:
         for name in sorted(swept):
