@@ -220,7 +220,7 @@ where it was, so a comparison of the worst slack alone would have passed:
 Worst paths
 -----------
 
-``make worst-paths`` wrote the excerpts in ``release_worst_paths.rst``
+``make worst-paths`` wrote the excerpts in ``release_1_1_worst_paths.rst``
 beside this record. What limits each:
 
 .. list-table::
@@ -256,7 +256,7 @@ beside this record. What limits each:
      - The same scan hop inside ``u_bank1`` as in the bank's own run, 40 ps
        of clock to output
 
-.. include:: release_worst_paths.rst
+.. include:: release_1_1_worst_paths.rst
 
 Pictures
 --------

@@ -254,7 +254,7 @@ the release 1.1 run repeated.
      - bank SIGNOFF PASS, top SIGNOFF OPEN, 29 passed each; die 52,403 um2
 
 .. _spine: spine.rst
-.. _release_1_1: release.rst
+.. _release_1_1: release_1_1.rst
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
 .. _top_place: top_place.rst
