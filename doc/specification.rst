@@ -855,33 +855,32 @@ last line and has a watchdog. The clock period comes from ``+period_ns``
    * - ``+test=random +seed=1``
      - Random traffic
 
-``+test=in_order`` writes ``CONTROL`` over the ring and passes each write and
-reset to the reference model, because the vector files have no kind for a
-register access. Its cases are:
+``+test=in_order`` runs in release 1.2's testbench (``eco/tb.patch``), with
+``+test=window,cases`` in one run so that the list stays at twelve runs. It
+writes ``CONTROL`` over the ring and judges each insert by the window of the
+interface specification: the old value up to edge w + 2, either value at
+w + 3 and the new value from w + 4. Its cases are:
 
-* ``VERSION`` reads 0x0101, and ``CONTROL`` reads back only bits 0 and 7:4.
-* Each of bits 4 to 7 set alone, with an insert of every core in the same
-  cycle. Only the core of that bit is rejected, at cycle 7 with its own age.
-* An insert of the core accepted at edges w + 2, w + 3 and w + 4 of a write
-  that sets its bit, and again of a write that clears it. At w + 3 both
-  outcomes pass, and a later probe may or may not report that insert.
-* Entries written before the bit is set, still squashed by a probe while the
-  core is in order, and a new entry squashed again after the bit is cleared.
-* Rejects in order with ``coreN_reject_ready`` low, through the queue and
+* Each of bits 4 to 7 set alone and cleared again in mid-traffic, with every
+  core inserting in every cycle, the core's retire pointer held and about a
+  third of the probes hitting the core's older entries, which must still be
+  squashed. Inserts of the core at edges w + 2, w + 3 and w + 4 of each write.
+* Rejects in order with ``coreN_reject_ready`` low, through the 8-entry queue,
   with ``coreN_insert_ready`` falling as for any reject.
-* In-order inserts to a set with one free way, which an insert of another
-  core takes afterwards. ``FULL_REJECT`` and ``TIMEOUT_REJECT`` of every core
-  are unchanged by the in-order rejects.
-* An in-order insert and an insert of another core to one bank in the same
-  cycle. The in-order insert requests no bank, so the other one is not
-  contended and is written.
-* A ring reset with ``ring_rst_n`` low for three ``ring_clk`` periods while a
-  bit is set. Let edge f be the first edge of ``clk`` after ``ring_rst_n``
-  falls. An insert accepted at edge f is rejected, either outcome passes from
-  f + 1 to f + 4, and from f + 5 on the insert is handled as usual.
-* A main reset while a bit is set. The first insert after it is rejected in
-  order. An in-order insert whose reject is due after edge k may lose it like
-  any other insert.
+* A ring reset with ``ring_rst_n`` low for 15 ns, three ``ring_clk`` periods,
+  in mid-traffic with two bits set, and inserts at the first edge after it.
+* A main reset with two bits set, and an insert and a probe on every port in
+  the first cycle after it. The bits still apply.
+* ``VERSION`` reads 0x0101, and ``CONTROL`` reads back only bits 0 and 7:4.
+* Probes of lines whose inserts were sent back find no entry, and
+  ``FULL_REJECT`` plus ``TIMEOUT_REJECT`` of each core equals the bench's count
+  of its full-set and timeout rejects after each part.
+
+The reference model's tests (``tests/test_reference.py``) cover the same mode
+case by case, and also an in-order insert beside an insert of another core to
+one bank (the in-order one requests no bank, so the other is not contended),
+in-order inserts to a set with one free way, which a later insert of another
+core takes, and counter saturation.
 
 ``tests/gen_cases.py`` runs the reference model and writes the vectors in
 ``tests/cases/``. Each file is read with ``$readmemh`` and holds one 128-bit
@@ -1003,3 +1002,80 @@ narrows the spine, so the checker is 272.592 um x 192.24 um, and the top's
 own sign-off configuration holds it to at most 52,600 um2. The layout and sign-off runs that followed asked for no RTL
 change. A later change needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit.
+
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the in-order mode of the interface specification ("In-order
+mode") as a functional ECO on the routed top of release 1.1. The RTL, the
+testbench, the constraints and the scripts of release 1.1 stay as they are,
+so ``make`` still rebuilds release 1.1 exactly (``make check-top-release``
+compares the rebuilt top with a release build). The RTL and testbench
+changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which
+``make eco-sources`` applies to a copy in the build folder. The bank is not
+changed.
+
+The change is placed so that the reject queue's push logic, whose cone holds
+the top's tightest path in release 1.1 (``core3_reject_ready`` into the
+queue of core 3, +54.4 ps at SS), is left alone. An insert accepted while
+its core's bit is set is not pushed into the insert port buffer, so it
+requests no bank. It is marked in a new 7-slot shift register beside the
+delay line, and that mark sets the slot's timeout flag at slot 4, so the
+insert leaves the delay line as a reject through the unchanged queue logic.
+The timeout counter leaves out slots that carry the mark.
+
+.. list-table:: Registers whose next state changes
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - Registers
+     - Count
+     - Change
+   * - ``g_insert[c].u_buffer.ready_q``, ``head_valid``, ``tail_valid``,
+       ``head_request[3:0]``
+     - 28
+     - The buffer's push leaves out inserts taken in order
+   * - ``g_core[c].u_reject.slot_timeout[4]``
+     - 4
+     - Also set by the in-order mark of slot 3
+   * - ``u_counters.g_counter[12..15].u_counter.value[15:0]``
+     - 64
+     - ``TIMEOUT_REJECT`` leaves out in-order rejects
+   * - ``u_ring.packet[16]``, ``packet[23:20]``
+     - 5
+     - Response byte 2: ``VERSION`` bit 0 and ``CONTROL`` bits 7:4
+
+.. list-table:: New registers
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - Registers
+     - Count
+     - Use
+   * - ``u_ring.in_order[3:0]``
+     - 4
+     - ``CONTROL`` bits 7:4 in the ring domain
+   * - ``u_config.in_order[3:0]``
+     - 4
+     - Main domain copy, taken with the configuration word
+   * - ``g_core[c].u_reject.slot_in_order[6:0]``
+     - 28
+     - In-order mark of each delay line slot
+
+``eco/changed_registers.txt`` lists the changed registers. The patch script
+(``scripts/eco_patch.py``) finds the changed registers itself, by simulation
+signatures and a proof of each unchanged one with an SMT solver, and stops
+when they differ from the list. The new registers are plain flip-flops and
+are not stitched into a scan chain. Stitching them would rewire released
+chains and change the chain lengths that a test program of release 1.1
+uses. The 36 registers hold configuration bits and their one-hot marks,
+which the functional tests and the sign-off faults reach. The scan shift
+check covers the released chains unchanged.
+
+The ECO's own sign-off configuration holds these counts. The whole fan-in
+cones of the changed and new registers synthesize to 977 cells, so at most
+1,954 cells may be added. The patch script copies only the gates whose
+function changed, 330 gates and the 36 registers, and removes the 245
+released gates that then drive nothing, which is the bound on removed cells.
+No released cell may move.
