@@ -415,8 +415,8 @@ once with status bit 0 set and data 0.
 A ring reset returns every register to its reset value in both domains and
 drops the packet in flight, while the main domain keeps running and the
 counters keep their values (interface specification, section "Ring reset
-alone"). ``CONTROL`` returns to scrubbing enabled, so rewrite the
-configuration afterwards. The ring finds the next packet by its first-byte
+alone"). ``CONTROL`` returns to scrubbing enabled with every in-order bit
+clear, so rewrite the configuration afterwards. The ring finds the next packet by its first-byte
 marker (design review, case S4). After a ring reset the checker discards
 bytes until one with ``ring_in_first`` high, and a marked byte abandons any
 unfinished packet. Whatever issues requests on the ring must mark byte 0 of
@@ -446,6 +446,19 @@ and the difference of their ``ring_clk`` arrivals must fit in the slack that
 the two checkers leave on those ports. A link that is too long can take a
 valid/ready register slice that passes ``first`` with the data, because every
 byte moves by a handshake.
+
+Release 1.2 reads ``VERSION`` as 0x0101 (releases 1.0 and 1.1 read 0x0100),
+so software can tell whether the checker has the in-order mode. ``CONTROL``
+bits 7:4 put cores 0 to 3 in that mode (bit 4 + c for core c, reset value 0,
+read back like bit 0). While a core's bit is set, the checker rejects every
+insert of that core at cycle 7, so the core re-executes each of those loads
+in order. Use it to work around a suspected ordering fault of one core in the
+field. The rejects are not counted in ``FULL_REJECT`` or ``TIMEOUT_REJECT``.
+A write takes effect in the main domain at one of two edges, and the
+interface specification (section "In-order mode") gives the window. Hold
+``rst_n`` and ``ring_rst_n`` low for at least three ``ring_clk`` periods
+(15 ns), or a short ring reset can clear the bits in the main domain while
+``CONTROL`` still reads them as set.
 
 
 Scan
