@@ -60,7 +60,7 @@ shakuhachi_eco,exceptions,16
 shakuhachi_eco,hold_slack_ns,0.010889
 shakuhachi_eco,max_delays_ns,1.176
 shakuhachi_eco,period_ns,1.176
-shakuhachi_eco,power_mw,5.01576
+shakuhachi_eco,power_mw,222.302
 shakuhachi_eco,setup_slack_ns,0.035234
 shakuhachi_eco,synth_cells,9900
 shakuhachi_eco,timed_endpoints,10054

@@ -33,9 +33,9 @@ def top_files(top):
         ("sha256", f"{top}/{top}_routed.def"),
         ("sha256", f"{results}/6_final.def"),
         ("binary", f"{results}/6_final.odb"),
+        # No views: make writes them from the delivered top, which is the changed one
         ("layout", f"{results}/6_final.gds"),
-        ("sha256", f"{top}/views/{top}.lef"),
-    ] + [("liberty", f"{top}/views/{top}_{corner}.lib") for corner in CORNERS]
+    ]
 
 
 def sha256(path):

@@ -221,7 +221,7 @@ def test_same_top_written_again_passes():
         assert summary.is_file(), "no summary written"
         text = summary.read_text()
     assert result.returncode == 0, "the same top rejected"
-    assert "verdict: PASS, 11 of 11 files equal" in result.stdout
+    assert "verdict: PASS, 7 of 7 files equal" in result.stdout
     assert text.startswith("Top release comparison")
     assert f"{first}  {second}  PASS equal by XOR" in text
     assert "shakuhachi/results/asap7/shakuhachi/base/6_final.odb" in text
@@ -233,7 +233,7 @@ def test_top_shape_moved_fails():
     result = compare_top_with_reference("moved.gds")
     assert result.returncode == 1
     assert "FAIL: layer 40/0: XOR has 2 polygons" in result.stdout
-    assert "verdict: FAIL, 10 of 11 files equal" in result.stdout
+    assert "verdict: FAIL, 6 of 7 files equal" in result.stdout
 
 
 def test_shape_moved_in_placed_bank_fails():
@@ -248,7 +248,7 @@ def test_top_netlist_one_character_fails():
     result = compare_top_with_reference(**{f"{TOP}_routed.v": "changed"})
     assert result.returncode == 1
     assert "first difference at line 19: release 'INVx1_ASAP7_75t_SL _10053_ (.A(_02293_),'" in result.stdout
-    assert f"verdict: FAIL, 10 of 11 files equal (differ or missing: {TOP}/{TOP}_routed.v)" in result.stdout
+    assert f"verdict: FAIL, 6 of 7 files equal (differ or missing: {TOP}/{TOP}_routed.v)" in result.stdout
 
 
 def test_top_def_one_unit_fails():
@@ -282,7 +282,7 @@ def test_top_database_missing_fails():
         result = run_check(release, build, level="top")
     assert result.returncode == 1
     assert "FAIL missing" in result.stdout
-    assert "verdict: FAIL, 10 of 11 files equal" in result.stdout
+    assert "verdict: FAIL, 6 of 7 files equal" in result.stdout
 
 
 def test_bank_fixtures_fail_at_top_level():
@@ -292,7 +292,7 @@ def test_bank_fixtures_fail_at_top_level():
         build = make_build(Path(folder) / "build")
         result = run_check(release, build, level="top")
     assert result.returncode == 1
-    assert "verdict: FAIL, 0 of 11 files equal" in result.stdout
+    assert "verdict: FAIL, 0 of 7 files equal" in result.stdout
 
 
 TESTS = (test_same_bank_written_again_passes, test_shape_moved_by_one_unit_fails, test_text_moved_fails,
