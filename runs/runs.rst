@@ -11,7 +11,8 @@ The pictures ``bank_routed.png``, ``top_routed.png``,
 ``bank_congestion.png`` (with its overflow table ``bank_congestion.txt``),
 ``top_congestion.png`` (with ``top_congestion.txt``) and
 ``top_ir_drop.png`` (the top's static IR drop at SS) were drawn by
-``make pictures`` in the release 1.1 run, and ``top_ir_drop_first_mesh.png``
+``make pictures`` in the release 1.1 run (the top's three in the release 1.2
+run), and ``top_ir_drop_first_mesh.png``
 in the IR runs of release 1.0. ``signoff.csv`` holds the figures of the
 renewal run of the narrowed top, which ``make signoff`` compares with and
 the release 1.1 run repeated.
@@ -253,8 +254,73 @@ the release 1.1 run repeated.
      - 760 M4.W.3 (pending, tool)
      - bank SIGNOFF PASS, top SIGNOFF OPEN, 29 passed each; die 52,403 um2
 
+   * - `eco`_ A
+     - before 6a4b62a (stage without repair)
+     - top
+     - ECO patch, placement, global and detailed route, no repair
+     - -474.2 (plain session)
+     - -58.7 ns
+     - not judged
+     - 46, cleared
+     - 0 (router)
+     - 366 cells added, 245 removed, no released cell moved
+   * - `eco`_ D
+     - 2661929
+     - top
+     - ECO with repair of new cells only; sign-off equiv, frozen, electrical, parasitics, slack
+     - +35.2
+     - 0
+     - +10.9
+     - 0
+     - 0 (router); 760 M4.W.3 in the drc run
+     - 442 cells added, 245 removed, 0 moved, 1,492 nets rerouted
+   * - `eco`_ E
+     - experiment on a copy
+     - top
+     - ECO with a 100 ps repair margin
+     - -49.0 (plain session)
+     - -0.45 ns
+     - +7.1 (plain session)
+     - 0
+     - not run
+     - margin left at 60 ps
+   * - `shift_gated_registers`_
+     - release 1.1 build
+     - bank
+     - hand-off shift constraints in a plain timing session
+     - +4578.7 (shift)
+     - 0
+     - +13.4 (shift, gated)
+     - n/a
+     - n/a
+     - 1,192 untimed endpoints before, 0 after
+   * - `lef_tracks`_
+     - release 1.1 build
+     - both
+     - LEF pins against the kit's tracks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - MY and R180 of the top have no grid
+   * - `release_1_2`_
+     - ef8a1f3
+     - both
+     - clean checkout, GDS, ECO, sign-off of the bank (FF, SS, release) and of the changed top at SS; stopped there
+     - bank +81.3, top +35.2
+     - 0
+     - +11.9, +10.9
+     - 0
+     - 760 M4.W.3 (pending, tool)
+     - bank SIGNOFF PASS 29; changed top SIGNOFF FAIL on record only (recorded power from a trial run), open drc; run not complete
+
 .. _spine: spine.rst
 .. _release_1_1: release_1_1.rst
+.. _eco: eco.rst
+.. _shift_gated_registers: shift_gated_registers.rst
+.. _lef_tracks: lef_tracks.rst
+.. _release_1_2: release.rst
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
 .. _top_place: top_place.rst

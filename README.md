@@ -16,17 +16,19 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review table is [doc/design_review.rst](doc/design_review.rst). The RTL is
 frozen at commit bd34ca7 (see "RTL freeze" in the specification).
 
-**Release 1.1 is commit a875933. The bank is signed off; the top is not.** Release 1.1 keeps the bank of release 1.0 unchanged and narrows the top's spine from 45.36 um to 23.76 um, which takes the die from 56,555 um2 to 52,403 um2 (7.3 % less, under its target of 52,600 um2). The bank passes all 29 sign-off checks and its release bars. The top passes 29 and is open on one: rule M4.W.3 marks the via pads on the SRAMs' M4 supply pins, because the sign-off command draws no pins for the register file inside the hardened bank. That item is pending as a tool limit, and a check of the project's own stands in for it. The figures below come from the release run on a clean checkout of a875933 itself ([runs/release.rst](runs/release.rst)), unless a row names another run of [runs/runs.rst](runs/runs.rst). CI (`.ci/run` with an empty HOME) passed on a clean clone of a875933. Release 1.0 is commit a125db2 ([runs/release_1_0.rst](runs/release_1_0.rst)); it is still built from its own checkout.
+**Release 1.2 is not signed off, and its release run is not complete.** Release 1.2 adds a per-core in-order mode (`CONTROL` bits 7:4, `VERSION` 0x0101) as a functional ECO on the routed top of release 1.1: the patches in [eco/](eco) change a copy of the RTL and testbench, and `make eco` copies only the changed logic into the rebuilt 1.1 database, with no released cell moved (442 cells added, 245 removed, [runs/eco.rst](runs/eco.rst)). The release run on a clean clone of ef8a1f3 ([runs/release.rst](runs/release.rst)) signed off the bank (SIGNOFF PASS at FF and SS and with `--release`) and ran the changed top's sign-off: 30 checks passed, drc is the pending tool row of release 1.1, and `record` failed because the recorded power had come from a trial run that counted the banks at their views' power (fixed in 9fed617). Make stopped there, so the top's IR drop at FF, `make checks` and `make handoff` did not run in that run; they passed in the working build on the same layout, except the IR drop at FF, which was not measured validly there. A clean run of the final commit is still to be made.
+
+**Release 1.1 is commit a875933, the frozen design, which make still rebuilds exactly** (`make check-top-release`: netlists, DEFs and database equal by sha256, GDS by a layout XOR). Its bank is signed off and its top is open only on the drc tool row ([runs/release_1_1.rst](runs/release_1_1.rst)). The table below gives release 1.2's figures in its first eight rows and release 1.1's below them, since the release 1.2 run stopped before the checks, IR drop at FF and hand-off. Release 1.0 is commit a125db2 ([runs/release_1_0.rst](runs/release_1_0.rst)); it is still built from its own checkout.
 
 The chip team's guide to placing, powering, clocking and testing the block is [doc/integration.rst](doc/integration.rst), and `make handoff` writes what it describes.
 
 ## Targets and results
 
-| Target | Limit | Release 1.1 | Release 1.0 |
+| Target | Limit | Release 1.2 run (ef8a1f3) in the first eight rows, release 1.1 run below | Earlier release: 1.1 in the first eight rows, 1.0 below |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack at least 0 | bank +81.3 ps, top +54.4 ps; flat across both levels +56.8 ps | +81.3, +53.7; flat +29.4 ps |
-| Hold at FF (worst corner) | slack at least 0 | bank +11.9 ps, top +14.1 ps; flat +12.3 ps | +11.9, +13.2; flat +8.4 ps |
-| Scan shift, 10 ns | slack at least 0 | bank +4611 ps, top +490 ps setup at SS; hold as above | +4611, +446 ps |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack at least 0 | bank +81.3 ps, changed top +35.2 ps; flat not run in the release run | +81.3, +54.4; flat +56.8 ps |
+| Hold at FF (worst corner) | slack at least 0 | bank +11.9 ps, changed top +10.9 ps | +11.9, +14.1; flat +12.3 ps |
+| Scan shift, 10 ns | slack at least 0 | bank +4611 ps, top +434 ps setup at SS; hold as above | +4611, +490 ps |
 | Port budgets of the limits | every port constrained and met | met at both levels (sign-off `sdc`, `constrained`, `slack`) | met |
 | Probe to squash, every bank, no contention | at most 10 cycles | 8 at every bank | 8 |
 | Insert to accept or reject | at most 7 cycles | 7 at every bank | 7 |
@@ -54,9 +56,9 @@ Power and IR drop rest on the SRAM's typical-only view, and at the top on each b
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the Murphi models and the Python reference model; the full-size RTL of both levels, frozen at bd34ca7; the self-checking testbench, whose twelve runs pass with 100 % of lines and branches covered at both levels; both levels through scan, clock tree, routing, the timing ECO stage, fill and GDS; the top's spine sized from its pin rows, routing, logic and straps ([runs/spine.rst](runs/spine.rst), specification section Floorplan), with the bank unchanged; power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the checker's own views compared with its routed timing; the placed size, corrected in the specification with the cell report's breakdown; the worst paths of each level in the release record.
+Closed: the specification, interface and review table; the Murphi models and the Python reference model; the full-size RTL of both levels, frozen at bd34ca7; the self-checking testbench, whose twelve runs pass with 100 % of lines and branches covered at both levels; both levels through scan, clock tree, routing, the timing ECO stage, fill and GDS; the top's spine sized from its pin rows, routing, logic and straps ([runs/spine.rst](runs/spine.rst), specification section Floorplan), with the bank unchanged; power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the checker's own views compared with its routed timing; the placed size, corrected in the specification with the cell report's breakdown; the worst paths of each level in the release record. For release 1.2: the in-order mode specified (interface, specification, reference model with its tests, review findings E1 to E4), the RTL and testbench patches with the in_order run and four faults that sign-off plants (caught), the ECO stage, its frozen table and goals (all met in the release run), the rebuilt release 1.1 top shown equal to release 1.1, the bank shift constraints that now time the clock-gated registers in a plain session ([runs/shift_gated_registers.rst](runs/shift_gated_registers.rst)), and the LEF track check per orientation ([runs/lef_tracks.rst](runs/lef_tracks.rst)).
 
-Open, each listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers (a tool item, tried again with signoff 1.6d; the release 1.1 run counts 760 in its sampled windows, and `check-macro-pin-markers` finds every one on an SRAM supply pin). Weaknesses that are not sign-off items: the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays; two top mutants and one bank mutant survive (a clock gate's test pin and an idle SRAM read enable), and the equivalence checker reached no answer on whether they change an output ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)), so they stay listed with the reasoning that they do not; the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; in a plain OpenSTA session the bank's shift mode leaves the registers behind clock gates untimed, so the hand-off check compares those paths only as sign-off's own constraints leave them (listed in the check's summary); under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks.
+Open: a complete release run of release 1.2 on a clean clone of the final commit (`make signoff`, `make handoff`, `make pictures`, the bank's `--release` run and `make check-top-release`), since the run of ef8a1f3 stopped at the record check and the rerun was stopped (see [runs/release.rst](runs/release.rst)). Listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers, for release 1.1 and the changed top alike (a tool item, tried again with signoff 1.6d; 760 in the sampled windows in both releases, and `check-macro-pin-markers` finds every one on an SRAM supply pin). Weaknesses that are not sign-off items: the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays; two top mutants and one bank mutant survive (a clock gate's test pin and an idle SRAM read enable), and the equivalence checker reached no answer on whether they change an output ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)), so they stay listed with the reasoning that they do not; the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks, whatever the die width, unless the chip moves its M7 or M5 track offset (integration notes); in the ECO the window's late case (the synchronizer taking the toggle one edge later) is accepted by the bench but never seen in simulation; the 36 new registers are not on a scan chain (reason in the specification); the changed top's setup slack is +35.2 ps against release 1.1's +54.4 ps, on a port buffer cone that the ECO had to change.
 
 ## Using it
 
@@ -68,19 +70,24 @@ versions and the step each one runs, are listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, mutant and coverage checks on the top, and the tests of the project's own scripts |
+| `make test` | The test command: sign-off's lock, design, bench, mutant and coverage checks on the frozen top, the design and bench checks of the changed top of release 1.2, and the tests of the project's own scripts |
 | `make ci` | What CI runs: `make test`, then synthesis, placement, floorplan check and equivalence of the bank, synthesis of the top and sign-off's early checks of both levels |
 | `make bench` | The twelve testbench runs alone |
 | `make model` | The Murphi models (outside CI) |
-| `make route-top` | Both levels to GDS, through the timing ECO stage |
-| `make abstract-top` | The checker's own LEF and Liberty at three corners, from the routed top |
-| `make signoff` | Both levels to GDS, the bank's sign-off at FF and SS, the top's at SS, power and IR drop of the top at FF, then `make checks`; the record check compares with `runs/signoff.csv` |
+| `make route-top` | Both levels of release 1.1 to GDS, through the timing ECO stage |
+| `make eco-sources` | A copy of `rtl/` and `tb/` with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco` | The in-order ECO of release 1.2 on the rebuilt routed top of release 1.1: synthesis of the patched RTL, the patch script, placement, repair and routing of the new cells only, extraction and GDS |
+| `make eco-frozen` | The frozen table and goals of the ECO's sign-off (`signoff/shakuhachi_eco_frozen.toml`), written from the patch; `make signoff` checks that the committed file matches |
+| `make abstract-top` | The checker's own LEF and Liberty at three corners, from the routed top of release 1.2 |
+| `make signoff` | Both levels to GDS, the ECO, the bank's sign-off at FF and SS, the changed top's at SS (`signoff/shakuhachi_eco.toml`), power and IR drop of the top at FF, then `make checks` on the changed top; the record check compares with `runs/signoff.csv` |
 | `make signoff-record` | The same, writing the figures to `runs/signoff.csv` (commit it after a change that moves them) |
 | `make checks` | The project's own checks of the routed layouts (listed in the specification) |
 | `make handoff` | The hand-off folders of both levels, in `build/handoff` (below) |
 | `make pictures` | The layout pictures, the congestion maps of both levels and the top's IR drop, in `build/pictures` |
 | `make check-handoff-sdc` | The hand-off's constraints read alone and compared with sign-off's, on an existing hand-off |
 | `make check-bank-release RELEASE_BUILD=...` | The bank's LEF, netlists and views by sha256 and its GDS by a layout XOR against a build of the previous release |
+| `make check-top-release RELEASE_BUILD=...` | The same for the top of release 1.1 that make rebuilds, before the ECO (about 20 minutes, most in the XOR) |
+| `make check-lef-tracks` | Whether the delivered LEF pins land on the kit's tracks in each orientation, and the grid that places them there |
 | `make worst-paths` | Excerpts of the worst setup and hold paths of each level and of flat timing, in `build/checks/worst_paths.rst` |
 | `make bumps` | The bump model for sign-off, written again from the routed top's outline and M9 straps |
 | `make mutant-proofs` | The equivalence checker on each surviving mutant (outside CI, up to 30 minutes a mutant) |
