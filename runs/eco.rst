@@ -4,7 +4,11 @@ In-order ECO on the routed top
 Release 1.2 adds the in-order mode as a functional ECO on the routed top of
 release 1.1 (the specification's "Release 1.2 ECO" section). These runs were
 made in the working build with ``make eco``, on a release 1.1 top that make
-had rebuilt from a clean build folder. Timing figures marked "sign-off" come
+had rebuilt from a clean build folder. Runs A to C ran the scripts as they
+stood before commit 6a4b62a (A, without the repair step) and at 6a4b62a (B,
+C); run D ran those of commit 2661929, which ef8a1f3 and the release run
+kept; run E was D with the margin changed on a copy of the build, not
+committed. Timing figures marked "sign-off" come
 from ``signoff run signoff/shakuhachi_eco.toml --only ...`` on that build;
 the others from a plain timing session on the final database with the
 flow's constraints, which the table names as such.

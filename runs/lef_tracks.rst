@@ -3,8 +3,8 @@ LEF pins on the kit's tracks
 
 The integration guide said that under MY and R180 the top's M5 and M7 south
 pins can't both land on the kit's tracks. ``scripts/check_lef_tracks.py``
-was run on the delivered LEFs of the release 1.1 hand-off (built from commit
-a875933), with the kit's track file for pitches and offsets and the kit's
+as of commit 42a11b4 was run on the delivered LEFs of the release 1.1
+hand-off (built from commit a875933), with the kit's track file for pitches and offsets and the kit's
 technology LEF for layer directions. The check finds, for each orientation,
 every position of the block's lower-left corner that puts the centre line of
 every signal pin on its layer's track. Supply pins are left out. The

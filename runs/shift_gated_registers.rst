@@ -11,7 +11,8 @@ times them. This run finds the cause, shows sign-off's own paths through the
 gates and changes the hand-off so that a plain OpenSTA session times them
 too.
 
-Every figure below comes from the release 1.1 build (commit a875933): its
+Every figure below comes from the release 1.1 build (commit a875933), read by
+the scripts of commit befdc3a: its
 routed bank and top, the hand-off's netlists, SPEF and views, and sign-off's
 timing folders, copied to a build folder of this run. The hand-off's
 constraints were generated and checked with the options that
