@@ -14,7 +14,9 @@ MODES = ("func", "shift")
 FLAT_ROW = re.compile(r"^(slow|fast)\s+(func|shift)\s+(setup|hold)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+"
                       r"(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(.*)$")
 DROP_TEXT = re.compile(r"^(-?[\d.]+) % \(at most ([\d.]+)\), (-?[\d.]+) mV at (\S+)")
-PENDING_ROW = re.compile(r"^(\w+):(\w+)\s+(\S.*)$")
+# A row names level:check for a sign-off item, or a key without a colon for one
+# of the project's own checks, and then its reason
+PENDING_ROW = re.compile(r"^(\w+)(?::(\w+))?\s+(\S.*)$")
 
 
 class SummaryError(Exception):
@@ -52,7 +54,8 @@ def read_pending(path):
         match = PENDING_ROW.match(line)
         if not match:
             raise SummaryError(f"{path}:{number}: row not understood: {line[:60]!r}")
-        rows.append({"level": match.group(1), "check": match.group(2), "reason": match.group(3)})
+        rows.append({"level": match.group(1), "check": match.group(2), "reason": match.group(3),
+                     "key": match.group(1) + (f":{match.group(2)}" if match.group(2) else "")})
     return rows
 
 
@@ -79,7 +82,7 @@ def signoff_section(levels, results, pending):
                     rows.append(["", "", lines_item.strip()])
     lines += table(["level", "verdict", "failed checks"], rows)
     lines += ["", "Pending rows of the sign-off configuration", ""]
-    lines += [f"  {row['level']}:{row['check']}  {row['reason']}" for row in pending] or ["  none"]
+    lines += [f"  {row['key']}  {row['reason']}" for row in pending] or ["  none"]
     return lines
 
 

@@ -86,6 +86,28 @@ def main():
         print(f"FAIL summary: exit {status}, expected 1 naming {BANK}.json")
         failures += 1
 
+    # Pending rows: sign-off items and the project's own keys are read, a row without a reason is not
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import handoff_summary
+    with tempfile.TemporaryDirectory() as scratch:
+        pending = Path(scratch) / "pending"
+        pending.write_text("# Known misses\n\nshakuhachi:drc  tool: a reason\nown_check  a figure and its cause\n")
+        print("test: pending rows of both kinds")
+        rows = handoff_summary.read_pending(pending)
+        if [row["key"] for row in rows] != ["shakuhachi:drc", "own_check"] or rows[1]["check"] is not None:
+            print(f"FAIL pending rows: {rows}")
+            failures += 1
+        pending.write_text("shakuhachi:drc  tool: a reason\nshakuhachi:record\n")
+        print("test: pending row without a reason, expecting an error")
+        try:
+            handoff_summary.read_pending(pending)
+            print("FAIL pending row without a reason: read without an error")
+            failures += 1
+        except handoff_summary.SummaryError as error:
+            if "pending:2: row not understood" not in str(error):
+                print(f"FAIL pending row without a reason: {error}")
+                failures += 1
+
     print("hand-off check tests: " + ("PASS" if failures == 0 else f"FAIL, {failures} cases"))
     sys.exit(1 if failures else 0)
 
