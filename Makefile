@@ -204,7 +204,19 @@ test:
 	python3 tests/test_check_lef_tracks.py
 	python3 tests/test_eco_frozen.py
 
-ci: test synth-bank place-bank check-floorplan equivalence synth-top early
+# CI: the tests beside the flow through placement. Each side is a make of
+# its own without parallel jobs, and the two build no common target; on 15
+# cores the tests' sign-off takes 7 threads beside the flow's 8.
+CI_TEST_THREADS ?= 7
+.PHONY: ci-test ci-flow
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-test ci-flow
+
+ci-test:
+	$(MAKE) --no-print-directory -j 1 test THREADS=$(CI_TEST_THREADS)
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 synth-bank place-bank check-floorplan equivalence synth-top early
 
 # Models and benches of their own
 -include model/model.mk

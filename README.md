@@ -71,7 +71,7 @@ versions and the step each one runs, are listed in
 | Command | What it does |
 |---|---|
 | `make test` | The test command: sign-off's lock, design, bench, mutant and coverage checks on the frozen top, the design and bench checks of the changed top of release 1.2, and the tests of the project's own scripts |
-| `make ci` | What CI runs: `make test`, then synthesis, placement, floorplan check and equivalence of the bank, synthesis of the top and sign-off's early checks of both levels |
+| `make ci` | What CI runs: `make test` (its sign-off on 7 threads) beside a make of synthesis, placement, floorplan check and equivalence of the bank, synthesis of the top and sign-off's early checks of both levels (8 threads) |
 | `make bench` | The twelve testbench runs alone |
 | `make model` | The Murphi models (outside CI) |
 | `make route-top` | Both levels of release 1.1 to GDS, through the timing ECO stage |
