@@ -27,6 +27,8 @@ SIGNOFF_TOP_VARIANT = eco
 SIGNOFF_TOP_RESULTS = $(TOP_BUILD)/results/asap7/$(TOP)/$(SIGNOFF_TOP_VARIANT)
 SIGNOFF_TOP_SYNTH = $(BUILD)/eco/synth/netlist.v
 SIGNOFF_TOP_CONFIG = signoff/$(TOP)_eco.toml
+# The name that the changed top's sign-off reports carry, that of its configuration
+SIGNOFF_TOP_NAME = $(TOP)_eco
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/scripts/steps.mk \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) $(FLOW_TOOL_ARGS)

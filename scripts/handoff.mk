@@ -131,7 +131,7 @@ handoff: $(BANK_BUILD)/$(BANK)_routed.def $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def
 	  --sram $(HANDOFF_SRAM) --bank-netlist $(HANDOFF)/$(BANK)/$(BANK).v
 
 	@echo "handoff: completeness"
-	python3 scripts/handoff_check.py $(HANDOFF) --level $(BANK) --level $(TOP) --manifest
+	python3 scripts/handoff_check.py $(HANDOFF) --level $(BANK) --level $(TOP) --report-name $(TOP)=$(SIGNOFF_TOP_NAME) --manifest
 	@du -sh $(HANDOFF)
 
 # Tests of the completeness check, without a build

@@ -64,6 +64,20 @@ def main():
             print(f"FAIL manifest: exit {status}, {len(lines)} lines in {manifest}")
             failures += 1
 
+        # Reports of the top under its configuration's name: read only with --report-name
+        print("test: reports named after the changed top's configuration")
+        for path in [copy / "results/signoff/shakuhachi.json"] + sorted((copy / "results/ir").glob("shakuhachi_[SF]*.json")):
+            path.write_text(path.read_text().replace('"name": "shakuhachi"', '"name": "shakuhachi_eco"', 1))
+        for options, expected, message in (
+                ([], 1, "report of shakuhachi_eco, shakuhachi expected"),
+                (["--report-name", "shakuhachi=shakuhachi_eco"], 0, "PASS, 53 files"),
+                (["--report-name", "shakuhachi=shakuhachi_other"], 1, "report of shakuhachi_eco, shakuhachi_other expected"),
+                (["--report-name", "shakuhachi"], 2, "LEVEL=NAME expected")):
+            status, output = run([str(ROOT / "scripts/handoff_check.py"), str(copy)] + options)
+            if status != expected or message not in output:
+                print(f"FAIL report names {options}: exit {status}, expected {expected} with '{message}'")
+                failures += 1
+
         # Budgets against the sign-off configuration
         for config, sinks, expected, message in BUDGET_CASES:
             print(f"test: budgets with {config} and {sinks}, expecting exit {expected}")
