@@ -12,7 +12,8 @@ The pictures ``bank_routed.png``, ``top_routed.png``,
 ``top_congestion.png`` (with ``top_congestion.txt``) and
 ``top_ir_drop.png`` (the top's static IR drop at SS) were drawn by
 ``make pictures`` in the release 1.1 run (the top's three in the release 1.2
-run), and ``top_ir_drop_first_mesh.png``
+run of ef8a1f3; the release run of b90d37b drew all five again, byte for
+byte the same), and ``top_ir_drop_first_mesh.png``
 in the IR runs of release 1.0. ``signoff.csv`` holds the figures of the
 renewal run of the narrowed top, which ``make signoff`` compares with and
 the release 1.1 run repeated.
@@ -314,6 +315,26 @@ the release 1.1 run repeated.
      - 0
      - 760 M4.W.3 (pending, tool)
      - bank SIGNOFF PASS 29; changed top SIGNOFF FAIL on record only (recorded power from a trial run), open drc; run not complete
+   * - `release_1_2`_
+     - 0e3eb29, 0a93eec
+     - both
+     - clean checkout, make signoff complete; make handoff stopped on its own scripts (pending row key, report name)
+     - bank +81.3, top +35.2
+     - 0
+     - +11.9, +10.9
+     - 0
+     - 760 M4.W.3 (pending, tool)
+     - the same verdicts and figures as the release run of b90d37b
+   * - `release_1_2`_
+     - b90d37b
+     - both
+     - release run: clean checkout, make signoff, bank --release, handoff, pictures, worst paths, LEF tracks, release 1.1 comparisons
+     - bank +81.3, top +35.2, flat +41.9
+     - 0
+     - +11.9, +10.9, flat +11.6
+     - 0
+     - 760 M4.W.3 (pending, tool)
+     - bank SIGNOFF PASS 29 (FF, SS, release); changed top SIGNOFF OPEN, 31 passed, open drc only
 
 .. _spine: spine.rst
 .. _release_1_1: release_1_1.rst
