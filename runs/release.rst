@@ -71,7 +71,9 @@ Verdicts
    signoff run signoff/shakuhachi_bank.toml --release
    SIGNOFF PASS shakuhachi_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The bank is signed off, and also passes the release bars. The changed top is
+The two lines under ``mutants`` are that check's items in the top's
+report. The bank is signed off, and also passes the release bars. The
+changed top is
 open on the pending tool row alone, as release 1.1's top is: the same 760
 M4.W.3 markers in the same 112 sampled windows, tried again with signoff
 1.6d. The check that stands in for it passed:
@@ -84,7 +86,9 @@ M4.W.3 markers in the same 112 sampled windows, tried again with signoff
 
 The record check compared every figure with ``runs/signoff.csv`` in all
 three whole runs and passed. Every check of ``make checks`` passed: the scan
-shift of every chain at gate level (8 top and 10 bank chains), the
+shift through all 48 chains of the checker (18,152 flops, the 36 new
+registers left out as the specification says) and the bank's 10 at gate
+level, the
 four-state reset check of both levels, the static checks (pins, layers,
 chains, utilization, channels, clock skew and balance, SLVT share), flat
 timing (8 of 8 runs), the bench figures of the changed design (12 runs), the
@@ -101,7 +105,8 @@ The ECO
    * - Figure (sign-off ``frozen`` and ``goals``)
      - Release 1.2 run
    * - Cells added (goal: at most 1,954, twice the patch's own cones)
-     - 442: 366 from the patch, the rest buffers of the repair
+     - 442: 366 from the patch, the rest added by the repair of the new cells
+       and touched nets
    * - Cells removed (goal: at most the 245 that the patch script swept)
      - 245
    * - Cells resized
@@ -109,8 +114,8 @@ The ECO
    * - Cells moved (goal: at most 0)
      - 0
    * - Nets rerouted
-     - 1,492 (the router routed 1,158 again; sign-off counts every net whose
-       wires differ)
+     - 1,492 counted by sign-off as rerouted; the router routed 1,158 nets
+       again
    * - Frozen: ports, pins, pin order, outline, placement, clock tree, M8,
        V8, M9
      - 10 of 10 items passed; the except entries (245 removed cells, 36 new
