@@ -180,6 +180,10 @@ Release 1.1 and 1.2
        spine's
      - 5.5 ps; within 41.2 ps
      - 17.6 ps; within 54.5 ps (limit 60 ps)
+   * - Bank utilization, channels between north and south banks, bank
+       clock skew at SS (``make checks``)
+     - 54.2 %, 10.8 um, 12.5 ps
+     - 54.2 %, 10.8 um west and east, 12.5 ps
    * - Top's wire length, wire capacitance
      - 123,981 um, 18.37 pF
      - 133,923 um, 20.76 pF
