@@ -96,7 +96,7 @@ versions and the step each one runs, are listed in
 Build results go to `build/`. Keep that folder outside the checkout (for
 example a link to a folder under `/var/cache`), so that a clean checkout
 starts empty. On 8 threads both levels reach GDS in about 5 minutes, and
-`make signoff` takes 50 to 90 minutes (49 in the release 1.2 run, with the bank's `--release` run beside it). CI (`.ci/run`, which calls `make ci`) passed on a clean clone of 9f4064a with an empty HOME in 9 minutes (520 s) on 15 cores.
+`make signoff` takes 50 to 90 minutes (49 in the release 1.2 run, with the bank's `--release` run beside it). CI (`.ci/run`, which calls `make ci`) passed on clean clones with an empty HOME in 9 minutes on 15 cores (520 s at 9f4064a, 531 s at 3637110).
 
 ## Hand-off
 
