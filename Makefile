@@ -20,15 +20,13 @@ TOP_BUILD := $(BUILD)/$(TOP)
 BANK_RESULTS := $(BANK_BUILD)/results/asap7/$(BANK)/base
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 
-# The top that sign-off, the checks and the hand-off judge: release 1.2, which
-# is the routed top of release 1.1 after the in-order ECO of scripts/eco.mk
-SIGNOFF_TOP_BUILD = $(BUILD)/eco
-SIGNOFF_TOP_VARIANT = eco
-SIGNOFF_TOP_RESULTS = $(TOP_BUILD)/results/asap7/$(TOP)/$(SIGNOFF_TOP_VARIANT)
-SIGNOFF_TOP_SYNTH = $(BUILD)/eco/synth/netlist.v
-SIGNOFF_TOP_CONFIG = signoff/$(TOP)_eco.toml
-# The name that the changed top's sign-off reports carry, that of its configuration
-SIGNOFF_TOP_NAME = $(TOP)_eco
+# The top that sign-off, the checks and the hand-off judge
+SIGNOFF_TOP_BUILD = $(TOP_BUILD)
+SIGNOFF_TOP_VARIANT = base
+SIGNOFF_TOP_RESULTS = $(TOP_RESULTS)
+SIGNOFF_TOP_SYNTH = $(TOP_BUILD)/synth/netlist.v
+SIGNOFF_TOP_CONFIG = signoff/$(TOP).toml
+SIGNOFF_TOP_NAME = $(TOP)
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/scripts/steps.mk \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) $(FLOW_TOOL_ARGS)
@@ -183,8 +181,6 @@ check-floorplan: $(BANK_BUILD)/$(BANK)_placed.def
 # Tests
 test:
 	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-test
-	$(MAKE) --no-print-directory eco-sources
-	signoff run -j $(THREADS) signoff/$(TOP)_eco.toml --only design,bench --out $(BUILD)/signoff-test-eco
 	python3 tests/test_reference.py
 	python3 tests/test_check_floorplan.py
 	python3 tests/test_bumps.py
@@ -235,7 +231,6 @@ include scripts/top_views.mk
 include scripts/mutant_proofs.mk
 include scripts/compare_bank_release.mk
 include scripts/worst_paths.mk
-include scripts/eco.mk
 include scripts/lef_tracks.mk
 
 .PHONY: checks
@@ -320,7 +315,6 @@ SIGNOFF_INPUTS = $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v 
   $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def $(SIGNOFF_TOP_SYNTH) $(TOP_VIEWS)/$(TOP).lef
 
 signoff: $(SIGNOFF_INPUTS)
-	$(MAKE) --no-print-directory check-eco-frozen
 	$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_SPLIT_THREADS) signoff-bank signoff-bank-ss
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-ir

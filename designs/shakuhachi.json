@@ -73,9 +73,9 @@
       "+test=squash",
       "+test=main_reset",
       "+test=ring_reset",
-      "+test=window",
-      "+test=cases",
-      "+test=random +seed=1"
+      "+test=window,cases",
+      "+test=random +seed=1",
+      "+test=in_order"
     ]
   },
   "spec": "doc/specification.rst",

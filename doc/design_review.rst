@@ -8,7 +8,9 @@ narrower spine and hand-off constraints that stand alone) before its work
 began. E1 to E4 come from a review of the plan of release 1.2, the in-order
 mode and the ECO that adds it. Each fix is part of the specification or the
 interface specification, except those of E1 and E4, which are in the ECO's
-sign-off configuration. Bench runs are named by their ``+test`` argument, model
+sign-off configuration. F1 to F8 come from a reading of the plan of release
+1.3 (the in-order mode in the RTL, spare cells at both levels, release 1.2's
+footprint kept) before its work began. Bench runs are named by their ``+test`` argument, model
 properties by name and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -223,3 +225,74 @@ properties by name and layout runs by their record in ``runs/``.
        ring reset that leaves the main domain's copy set, and in-order
        rejects counted as timeouts.
      - ``faults`` check of the ECO's sign-off
+   * - F1
+     - The commit that folds the patches into ``rtl/`` and ``tb/`` breaks CI
+       and ``make signoff``: ``make eco-sources`` applies the patches again
+       to a patched copy, ``patch`` skips every hunk and exits 1, and the
+       frozen table's check, the bench figures and the hand-off still point
+       at the ECO's build.
+     - serious
+     - The fold commit takes the ECO's patches, configuration, design file,
+       frozen table and make targets off the tree, and points sign-off, the
+       checks and the hand-off at the base top.
+     - CI on a clean clone of the fold commit, and ``make -n signoff checks
+       handoff``, which names no target of the ECO's build
+   * - F2
+     - The folded top's configuration lacks what the ECO's had: a
+       thirteenth bench run fails the design check (twelve at most), and the
+       crossing from ``u_ring.in_order`` into ``u_config.in_order`` is not
+       listed.
+     - serious
+     - The top's design file takes the ECO's run list (``window`` and
+       ``cases`` in one run), the qualified crossing lists
+       ``u_ring.in_order``, and the four faults move into the top's
+       configuration, rebased onto the RTL.
+     - CI's design and bench checks, and sign-off's ``crossings`` and
+       ``faults``
+   * - F3
+     - Spare scan flip-flops collide with the scan stitch and the scan
+       checks: they are stitched if inserted before it, and counted as flops
+       off a chain if inserted after it.
+     - serious
+     - Spares are inserted after the stitch in the same hook, and the stitch
+       and the scan checks skip their name prefix.
+     - The scan check's test with an unstitched spare flip-flop, and
+       ``check-scan-bank`` and ``check-scan-top`` on the routed levels
+   * - F4
+     - The top's distance rule can't pass with clusters kept out of the
+       channels, because the ring and test pins' port buffers stand about
+       120 um from the spine.
+     - serious
+     - The specification's section on spare cells states how the channel
+       mouths are treated.
+     - The spare check's distance rule on release 1.2's top before spares,
+       and on release 1.3
+   * - F5
+     - A false path on the reset ports would remove the one-cycle bound that
+       sign-off times and the integration notes promise.
+     - serious
+     - The bound's maximum delay names the reset synchronizers' first
+       stages as endpoints, so a plain timing session leaves none
+       unconstrained.
+     - ``check-handoff-sdc`` in both modes at three corners, and its test
+       with a copy of the constraints without the endpoints
+   * - F6
+     - A ``ring_clk`` phase in a zero-delay simulation can't show the
+       window's late case, because it only moves edge w.
+     - minor
+     - A gate-level sweep with cell delays, or the case stays listed with
+       that cause.
+     - The window sweep's run record
+   * - F7
+     - A rebuild of release 1.2 by ``make route-top`` gives release 1.1's
+       top, and the footprint comparison left out the supply grid.
+     - minor
+     - The start is built by release 1.2's own ``make eco`` at its commit,
+       and the top's comparison includes M8, V8 and M9.
+     - The ``frozen`` reports' start and layer items
+   * - F8
+     - "Holds or improves" had no tolerance.
+     - minor
+     - A slack more than 5 ps below release 1.2's, or an IR drop more than
+       0.05 points above it, is reported with its path or cause.
+     - The release record's table of release 1.2 against 1.3

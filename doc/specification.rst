@@ -851,14 +851,13 @@ last line and has a watchdog. The clock period comes from ``+period_ns``
    * - ``+test=cases``
      - Vectors from the reference model in ``tests/cases/*.mem``
    * - ``+test=in_order``
-     - In-order mode of release 1.2, the cases listed below
+     - In-order mode, the cases listed below
    * - ``+test=random +seed=1``
      - Random traffic
 
-``+test=in_order`` runs in release 1.2's testbench (``eco/tb.patch``), with
-``+test=window,cases`` in one run so that the list stays at twelve runs. It
-writes ``CONTROL`` over the ring and judges each insert by the window of the
-interface specification: the old value up to edge w + 2, either value at
+``+test=in_order`` runs with ``+test=window,cases`` in one run, so that the
+list stays at twelve runs. It writes ``CONTROL`` over the ring and judges
+each insert by the window of the interface specification: the old value up to edge w + 2, either value at
 w + 3 and the new value from w + 4. Its cases are:
 
 * Each of bits 4 to 7 set alone and cleared again in mid-traffic, with every
@@ -1004,28 +1003,24 @@ change. A later change needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit.
 
 
-Release 1.2 ECO
----------------
+In-order logic
+--------------
 
-Release 1.2 adds the in-order mode of the interface specification ("In-order
-mode") as a functional ECO on the routed top of release 1.1. The RTL, the
-testbench, the constraints and the scripts of release 1.1 stay as they are,
-so ``make`` still rebuilds release 1.1 exactly (``make check-top-release``
-compares the rebuilt top with a release build). The RTL and testbench
-changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which
-``make eco-sources`` applies to a copy in the build folder. The bank is not
-changed.
+The in-order mode of the interface specification ("In-order mode") came
+into release 1.2 as a functional ECO on the routed top of release 1.1. From
+release 1.3 it is part of the RTL, and both levels are implemented again
+from it. The bank is not changed by the mode.
 
-The change is placed so that the reject queue's push logic, whose cone holds
-the top's tightest path in release 1.1 (``core3_reject_ready`` into the
-queue of core 3, +54.4 ps at SS), is left alone. An insert accepted while
-its core's bit is set is not pushed into the insert port buffer, so it
-requests no bank. It is marked in a new 7-slot shift register beside the
-delay line, and that mark sets the slot's timeout flag at slot 4, so the
-insert leaves the delay line as a reject through the unchanged queue logic.
-The timeout counter leaves out slots that carry the mark.
+The change leaves the reject queue's push logic alone, because its cone
+holds the top's tightest path of release 1.1 (``core3_reject_ready`` into the
+queue of core 3). An insert accepted while its core's bit is set is not
+pushed into the insert port buffer, so it requests no bank. It is marked in
+a 7-slot shift register beside the delay line, and that mark sets the
+slot's timeout flag at slot 4, so the insert leaves the delay line as a
+reject through the unchanged queue logic. The timeout counter leaves out
+slots that carry the mark.
 
-.. list-table:: Registers whose next state changes
+.. list-table:: Registers whose next state the mode changes
    :header-rows: 1
    :widths: 45 10 45
 
@@ -1046,7 +1041,7 @@ The timeout counter leaves out slots that carry the mark.
      - 5
      - Response byte 2: ``VERSION`` bit 0 and ``CONTROL`` bits 7:4
 
-.. list-table:: New registers
+.. list-table:: Registers of the mode
    :header-rows: 1
    :widths: 45 10 45
 
@@ -1063,19 +1058,15 @@ The timeout counter leaves out slots that carry the mark.
      - 28
      - In-order mark of each delay line slot
 
-``eco/changed_registers.txt`` lists the changed registers. The patch script
-(``scripts/eco_patch.py``) finds the changed registers itself, by simulation
-signatures and a proof of each unchanged one with an SMT solver, and stops
-when they differ from the list. The new registers are plain flip-flops and
-are not stitched into a scan chain. Stitching them would rewire released
-chains and change the chain lengths that a test program of release 1.1
-uses. The 36 registers hold configuration bits and their one-hot marks,
-which the functional tests and the sign-off faults reach. The scan shift
-check covers the released chains unchanged.
+In release 1.2 the 36 registers were plain flip-flops off the scan chains,
+so that the released chains kept their lengths. From release 1.3 they are
+scan flops like every other register and are stitched with the rest (see
+"Clocks, resets and test").
 
-The ECO's own sign-off configuration holds these counts. The whole fan-in
-cones of the changed and new registers synthesize to 977 cells, so at most
-1,954 cells may be added. The patch script copies only the gates whose
-function changed, 330 gates and the 36 registers, and removes the 245
-released gates that then drive nothing, which is the bound on removed cells.
-No released cell may move.
+Release 1.2 is still built from its own commit, b90d37b, with ``make eco``
+there: the patches and the ECO's sign-off configuration, frozen table and
+bounds live in that commit. The ECO's general scripts stay in this tree for
+a later change (``scripts/eco_patch.py``, which copies the changed
+registers' fan-in cones into a routed database and proves every unchanged
+register with an SMT solver, ``flow/scripts/eco_function.tcl`` and
+``scripts/eco_frozen.py``).

@@ -273,6 +273,9 @@ module shakuhachi
   logic [2*CORES-1:0][BANK_BITS-1:0] waiting_bank;
   logic [2*CORES-1:0][1:0]           waiting_wait;
 
+  // Cores whose inserts are all rejected, from the configuration
+  logic [CORES-1:0]                  in_order;
+
   for (genvar c = 0; c < CORES; c++) begin : g_insert
     logic [1:0] unused_head_next_wait;
 
@@ -282,7 +285,7 @@ module shakuhachi
     ) u_buffer (
       .clk            (clk),
       .rst_n          (main_rst_n),
-      .in_valid       (insert_valid[c]),
+      .in_valid       (insert_valid[c] & !in_order[c]),
       .in_ready       (insert_ready[c]),
       .in_data        ({insert_age[c], insert_addr[c]}),
       .room           (insert_room[c]),
@@ -560,6 +563,7 @@ module shakuhachi
       .accept        (insert_valid[c] & insert_ready[c]),
       .accept_age    (insert_age[c]),
       .timeout       (insert_timeout[c]),
+      .in_order      (in_order[c]),
       .outcome_full  (outcome_full),
       .outcome_core  (outcome_core),
       .outcome_wait  (outcome_wait),
@@ -610,6 +614,7 @@ module shakuhachi
   // injection that has already fired.
   logic       config_toggle;
   logic       word_scrub_enable;
+  logic [3:0] word_in_order;
   logic [5:0] word_bit_a;
   logic [5:0] word_bit_b;
   logic       word_double;
@@ -622,12 +627,14 @@ module shakuhachi
     .rst_n             (ring_rst_main_n),
     .config_toggle     (config_toggle),
     .word_scrub_enable (word_scrub_enable),
+    .word_in_order     (word_in_order),
     .word_bit_a        (word_bit_a),
     .word_bit_b        (word_bit_b),
     .word_double       (word_double),
     .word_bank         (word_bank),
     .word_arm          (word_arm),
     .scrub_enable      (scrub_enable),
+    .in_order          (in_order),
     .inject_bit_a      (inject_bit_a),
     .inject_bit_b      (inject_bit_b),
     .inject_double     (inject_double),
@@ -651,6 +658,7 @@ module shakuhachi
     .ring_out_data    (ring_out_data),
     .config_toggle    (config_toggle),
     .scrub_enable     (word_scrub_enable),
+    .in_order         (word_in_order),
     .inject_bit_a     (word_bit_a),
     .inject_bit_b     (word_bit_b),
     .inject_double    (word_double),

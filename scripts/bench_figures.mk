@@ -2,14 +2,11 @@
 
 .PHONY: check-bench-figures
 
-# Run the changed design's bench (release 1.2, from the ECO's patched copy),
-# then check its figures at every bank
-ECO_BENCH_DIR = $(BUILD)/bench_eco
-ECO_BENCH_TESTS = workload latency ordering full wrap ecc squash main_reset ring_reset window,cases random in_order
+# Run the bench's list with the in-order test, then check its figures at every bank.
+# The window and reference-case tests share one run, as in the sign-off design file.
+FIGURES_BENCH_DIR = $(BUILD)/bench_figures
+FIGURES_BENCH_TESTS = workload latency ordering full wrap ecc squash main_reset ring_reset window,cases random in_order
 
-check-bench-figures: eco-sources
-	$(MAKE) bench BUILD=$(BUILD) BENCH_DIR=$(ECO_BENCH_DIR) BENCH_TESTS="$(ECO_BENCH_TESTS)" \
-	  BENCH_RTL="$(addprefix $(ECO_SRC)/,$(BENCH_RTL))" \
-	  BENCH_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_RTL) tb/fakeregfile_64x64.v tb/shakuhachi_tb.sv) $(BENCH_CELLS)" \
-	  BENCH_DEPENDS="$(ECO_SRC)/applied"
-	python3 scripts/bench_figures.py $(ECO_BENCH_DIR)
+check-bench-figures:
+	$(MAKE) bench BUILD=$(BUILD) BENCH_DIR=$(FIGURES_BENCH_DIR) BENCH_TESTS="$(FIGURES_BENCH_TESTS)"
+	python3 scripts/bench_figures.py $(FIGURES_BENCH_DIR)

@@ -19,7 +19,7 @@ HANDOFF_MAKER_$(TOP) := signoff-top
 
 # Reports that the hand-off collects but never starts, each as file@target that writes it
 HANDOFF_NEEDS = $(BANK_RESULTS)/6_final.gds@route-bank $(BANK_BUILD)/$(BANK)_routed.v@route-bank \
-  $(SIGNOFF_TOP_RESULTS)/6_final.gds@eco $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.v@eco \
+  $(SIGNOFF_TOP_RESULTS)/6_final.gds@route-top $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.v@route-top \
   $(HANDOFF_BANK_VIEWS)/$(BANK).lef@abstract-bank $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_BANK_VIEWS)/$(BANK)_$(view).lib@abstract-bank) \
   $(HANDOFF_TOP_VIEWS)/$(TOP).lef@abstract-top $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_TOP_VIEWS)/$(TOP)_$(view).lib@abstract-top) \
   $(foreach level,$(BANK) $(TOP),$(HANDOFF_SIGNOFF)/$(level)/report.json@$(HANDOFF_MAKER_$(level)) \

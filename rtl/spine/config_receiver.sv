@@ -9,6 +9,7 @@ module config_receiver
   // Held word and its toggle from the ring domain
   input  logic             config_toggle,
   input  logic             word_scrub_enable,
+  input  logic [CORES-1:0] word_in_order,
   input  logic [5:0]       word_bit_a,
   input  logic [5:0]       word_bit_b,
   input  logic             word_double,
@@ -17,6 +18,7 @@ module config_receiver
 
   // Bank controls
   output logic             scrub_enable,
+  output logic [CORES-1:0] in_order,
   output logic [5:0]       inject_bit_a,
   output logic [5:0]       inject_bit_b,
   output logic             inject_double,
@@ -47,6 +49,7 @@ module config_receiver
     if (!rst_n) begin
       toggle_seen <= 1'b0;
       scrub_enable <= 1'b1;
+      in_order <= '0;
       inject_bit_a <= '0;
       inject_bit_b <= '0;
       inject_double <= 1'b0;
@@ -55,6 +58,7 @@ module config_receiver
       toggle_seen <= toggle_sync;
       if (change) begin
         scrub_enable <= word_scrub_enable;
+        in_order <= word_in_order;
         inject_bit_a <= word_bit_a;
         inject_bit_b <= word_bit_b;
         inject_double <= word_double;

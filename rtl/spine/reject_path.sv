@@ -12,6 +12,7 @@ module reject_path
   input  logic                            accept,
   input  logic [AGE_BITS-1:0]             accept_age,
   input  logic                            timeout,
+  input  logic                            in_order,
 
   // Full-set rejects from the insert crossbar
   input  logic [BANKS-1:0]                outcome_full,
@@ -36,6 +37,7 @@ module reject_path
   logic [SLOTS-1:0][AGE_BITS-1:0]  slot_age;
   logic [SLOTS-1:4]                slot_full;
   logic [SLOTS-1:4]                slot_timeout;
+  logic [SLOTS-1:0]                slot_in_order;
   logic [SLOTS-1:3]                full_hit;
   logic                            exit_full;
   logic                            exit_reject;
@@ -77,10 +79,12 @@ module reject_path
       slot_valid <= '0;
       slot_full <= '0;
       slot_timeout <= '0;
+      slot_in_order <= '0;
     end else begin
       slot_valid <= {slot_valid[SLOTS-2:0], accept};
+      slot_in_order <= {slot_in_order[SLOTS-2:0], accept & in_order};
       slot_full[4] <= full_hit[3];
-      slot_timeout[4] <= timeout;
+      slot_timeout[4] <= timeout | slot_in_order[3];
       for (int s = 5; s < SLOTS; s++) begin
         slot_full[s] <= slot_full[s-1] | full_hit[s-1];
         slot_timeout[s] <= slot_timeout[s-1];
@@ -92,11 +96,13 @@ module reject_path
     slot_age <= {slot_age[SLOTS-2:0], accept_age};
   end
 
-  // Leave the delay line seven cycles after acceptance
+  // Leave the delay line seven cycles after acceptance. An insert taken in
+  // order is marked as a timeout in slot 4, so it leaves as a reject, but is
+  // not counted as one.
   assign exit_full = slot_full[SLOTS-1] | full_hit[SLOTS-1];
   assign exit_reject = slot_valid[SLOTS-1] & (exit_full | slot_timeout[SLOTS-1]);
   assign full_event = slot_valid[SLOTS-1] & exit_full;
-  assign timeout_event = slot_valid[SLOTS-1] & slot_timeout[SLOTS-1];
+  assign timeout_event = slot_valid[SLOTS-1] & slot_timeout[SLOTS-1] & !slot_in_order[SLOTS-1];
 
   // Queue behind the output register
   assign queue_empty = queue_count == 4'd0;

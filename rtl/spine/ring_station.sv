@@ -18,6 +18,7 @@ module ring_station (
   // Held configuration word and its toggle
   output logic        config_toggle,
   output logic        scrub_enable,
+  output logic [3:0]  in_order,
   output logic [5:0]  inject_bit_a,
   output logic [5:0]  inject_bit_b,
   output logic        inject_double,
@@ -39,7 +40,7 @@ module ring_station (
     SEND
   } state_t;
 
-  localparam logic [15:0] VERSION = 16'h0100;
+  localparam logic [15:0] VERSION = 16'h0101;
 
   state_t          state;
   logic            ready_q;
@@ -89,7 +90,7 @@ module ring_station (
   always_comb begin
     case (address[1:0])
       2'd0: register_value = VERSION;
-      2'd1: register_value = {15'd0, scrub_enable};
+      2'd1: register_value = {8'd0, in_order, 3'd0, scrub_enable};
       2'd2: register_value = {2'd0, inject_bit_b, 2'd0, inject_bit_a};
       default: register_value = {7'd0, fired, 2'd0, inject_bank, 2'd0, inject_double, armed};
     endcase
@@ -227,6 +228,7 @@ module ring_station (
     if (!rst_n) begin
       config_toggle <= 1'b0;
       scrub_enable <= 1'b1;
+      in_order <= '0;
       inject_bit_a <= '0;
       inject_bit_b <= '0;
       inject_double <= 1'b0;
@@ -250,6 +252,7 @@ module ring_station (
         case (address[1:0])
           2'd1: begin
             scrub_enable <= packet[2][0];
+            in_order <= packet[2][7:4];
           end
           2'd2: begin
             inject_bit_a <= packet[2][5:0];

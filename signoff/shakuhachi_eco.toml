@@ -1,110 +1,0 @@
-# Checker top level sign-off after the in-order ECO of release 1.2
-
-include = ["signoff/shakuhachi.limits.toml", "signoff/shakuhachi_bumps.toml", "signoff/shakuhachi_eco_frozen.toml"]
-design = "designs/shakuhachi_eco.json"
-
-# Build folder and layout stage, which a trial run may point elsewhere
-[vars]
-build = "build"
-stage = "routed"
-# Power and static IR drop are judged at the slow corner, the worse one for the top, with
-# each bank counted at its own run's power at that corner
-pcorner = "SS"
-bank_signoff = "signoff/shakuhachi_bank_SS"
-
-# The changed RTL's synthesized netlist, against which equivalence proves the changed layout
-[files]
-synth = "$build/eco/synth/netlist.v"
-def = "$build/eco/shakuhachi_$stage.def"
-gds = "$build/shakuhachi/results/asap7/shakuhachi/eco/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/shakuhachi_func.sdc", "constraints/scan_off.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shakuhachi_shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/fakeregfile_64x64.v"]
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-
-# Hardened bank, its abstract and a timing view for each corner
-[[macro]]
-name = "shakuhachi_bank"
-lef = "$build/shakuhachi_bank/views/shakuhachi_bank.lef"
-gds = "$build/shakuhachi_bank/results/asap7/shakuhachi_bank/base/6_final.gds"
-lib = { slow = "$build/shakuhachi_bank/views/shakuhachi_bank_slow.lib", typical = "$build/shakuhachi_bank/views/shakuhachi_bank_typical.lib", fast = "$build/shakuhachi_bank/views/shakuhachi_bank_fast.lib" }
-report = "$build/$bank_signoff/report.json"
-
-# Crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "both resets are asynchronous at the pins, and each is synchronized in the main and in the ring domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.config_toggle", "u_ring.read_request", "u_config.fired_toggle", "u_counters.read_acknowledge"]
-reason = "toggles and request and acknowledge levels that qualify the held words, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.scrub_enable", "u_ring.in_order", "u_ring.inject_double", "u_ring.inject_bit_a", "u_ring.inject_bit_b", "u_ring.inject_bank", "u_ring.arm_toggle"]
-reason = "configuration word held in the ring domain and taken in the main domain when the synchronized configuration toggle moves"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_counters.read_data"]
-to = ["u_ring.packet"]
-reason = "counter snapshot held in the main domain from the request until the synchronized acknowledge reaches the ring domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.packet"]
-to = ["u_counters.read_data"]
-reason = "register address of a counter read, held in the ring domain while the synchronized request is up"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
-
-# Outline of release 1.1, which the ECO keeps
-[[goal]]
-figure = "die_area_um2"
-max = 52600
-
-# No released cell moves. The bounds on removed and added cells follow the
-# patch, so they stand in the generated file with the [frozen] table.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Faults of the new logic, which the mutant draw seldom reaches
-[[fault]]
-patch = "tests/faults/eco_never_set.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_mark_lost.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_ring_reset_keeps.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/eco_counted_as_timeout.patch"
-build = "make eco-sources"
-fails = "bench"
-
-[power]
-corner = "$pcorner"

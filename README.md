@@ -13,10 +13,11 @@ It is built in ASAP7 for 850 MHz.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-review table is [doc/design_review.rst](doc/design_review.rst). The RTL is
-frozen at commit bd34ca7 (see "RTL freeze" in the specification).
+review table is [doc/design_review.rst](doc/design_review.rst).
 
-**Release 1.2 is commit b90d37b.** It adds a per-core in-order mode (`CONTROL` bits 7:4, `VERSION` 0x0101) as a functional ECO on the routed top of release 1.1: the patches in [eco/](eco) change a copy of the RTL and testbench, and `make eco` copies only the changed logic into the rebuilt 1.1 database, with no released cell moved (442 cells added, 245 removed, none resized or moved, 1,492 nets rerouted; [runs/eco.rst](runs/eco.rst)). The release run on a clean clone of b90d37b with an empty build folder ([runs/release.rst](runs/release.rst)) signed off the bank (SIGNOFF PASS at FF and SS and with `--release`, 29 checks each) and left the changed top open only on the drc tool row, as release 1.1's top is (SIGNOFF OPEN shakuhachi_eco, 31 checks passed; frozen 10 of 10, goals 9 of 9, faults 4 of 4, record 19 of 19). `make checks`, `make handoff`, `make pictures`, `make worst-paths`, `make check-lef-tracks`, `make check-bank-release` and `make check-top-release` passed in the same run.
+**The head of main is release 1.3 in progress**: the in-order mode of release 1.2 is now part of the RTL and testbench, and both levels are implemented again from them on release 1.2's footprint. The figures below are still those of release 1.2 until release 1.3's release run is recorded.
+
+**Release 1.2 is commit b90d37b**, built there with `make eco`. It adds a per-core in-order mode (`CONTROL` bits 7:4, `VERSION` 0x0101) as a functional ECO on the routed top of release 1.1: the patches in `eco/` of that commit change a copy of the RTL and testbench, and `make eco` copies only the changed logic into the rebuilt 1.1 database, with no released cell moved (442 cells added, 245 removed, none resized or moved, 1,492 nets rerouted; [runs/eco.rst](runs/eco.rst)). The release run on a clean clone of b90d37b with an empty build folder ([runs/release.rst](runs/release.rst)) signed off the bank (SIGNOFF PASS at FF and SS and with `--release`, 29 checks each) and left the changed top open only on the drc tool row, as release 1.1's top is (SIGNOFF OPEN shakuhachi_eco, 31 checks passed; frozen 10 of 10, goals 9 of 9, faults 4 of 4, record 19 of 19). `make checks`, `make handoff`, `make pictures`, `make worst-paths`, `make check-lef-tracks`, `make check-bank-release` and `make check-top-release` passed in the same run.
 
 **Release 1.1 is commit a875933, the frozen design, which make still rebuilds exactly** (`make check-top-release` in the release 1.2 run: netlists, DEFs and database equal by sha256, GDS by a layout XOR). Its bank is signed off and its top is open only on the drc tool row ([runs/release_1_1.rst](runs/release_1_1.rst)). The table below gives release 1.2's figures from its release run of b90d37b beside release 1.1's. Release 1.0 is commit a125db2 ([runs/release_1_0.rst](runs/release_1_0.rst)); it is still built from its own checkout.
 
@@ -71,16 +72,13 @@ versions and the step each one runs, are listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, mutant and coverage checks on the frozen top, the design and bench checks of the changed top of release 1.2, and the tests of the project's own scripts |
+| `make test` | The test command: sign-off's lock, design, bench, mutant, coverage and fault checks on the top, and the tests of the project's own scripts |
 | `make ci` | What CI runs: `make test` (its sign-off on 7 threads) beside a make of synthesis, placement, floorplan check and equivalence of the bank, synthesis of the top and sign-off's early checks of both levels (8 threads) |
 | `make bench` | The twelve testbench runs alone |
 | `make model` | The Murphi models (outside CI) |
-| `make route-top` | Both levels of release 1.1 to GDS, through the timing ECO stage |
-| `make eco-sources` | A copy of `rtl/` and `tb/` with the patches of `eco/` applied, in `build/eco/src` |
-| `make eco` | The in-order ECO of release 1.2 on the rebuilt routed top of release 1.1: synthesis of the patched RTL, the patch script, placement, repair and routing of the new cells only, extraction and GDS |
-| `make eco-frozen` | The frozen table and goals of the ECO's sign-off (`signoff/shakuhachi_eco_frozen.toml`), written from the patch; `make signoff` checks that the committed file matches |
-| `make abstract-top` | The checker's own LEF and Liberty at three corners, from the routed top of release 1.2 |
-| `make signoff` | Both levels to GDS, the ECO, the bank's sign-off at FF and SS, the changed top's at SS (`signoff/shakuhachi_eco.toml`), power and IR drop of the top at FF, then `make checks` on the changed top; the record check compares with `runs/signoff.csv` |
+| `make route-top` | Both levels to GDS, through the timing ECO stage |
+| `make abstract-top` | The checker's own LEF and Liberty at three corners, from the routed top |
+| `make signoff` | Both levels to GDS, the bank's sign-off at FF and SS, the top's at SS (`signoff/shakuhachi.toml`), power and IR drop of the top at FF, then `make checks`; the record check compares with `runs/signoff.csv` |
 | `make signoff-record` | The same, writing the figures to `runs/signoff.csv` (commit it after a change that moves them) |
 | `make checks` | The project's own checks of the routed layouts (listed in the specification) |
 | `make handoff` | The hand-off folders of both levels, in `build/handoff` (below) |
