@@ -114,6 +114,38 @@ def read_markers(folder, rule):
     return markers
 
 
+def on_stripes(points, stripes):
+    """Whether every point of a marker lies on one of the supply pin shapes."""
+    return all(any(x0 - TOLERANCE <= x <= x1 + TOLERANCE and y0 - TOLERANCE <= y <= y1 + TOLERANCE
+                   for x0, y0, x1, y1 in stripes) for x, y in points)
+
+
+def edge_key(points):
+    """A marker's points, rounded to the grid and ordered, so that one edge compares equal in both files."""
+    return tuple(sorted((round(x, 3), round(y, 3)) for x, y in points))
+
+
+def read_listed_markers(folder, rule):
+    """Return the markers of one rule in sign-off's merged list (violations.txt), as (file, points)."""
+    path = os.path.join(folder, "violations.txt")
+    if not os.path.isfile(path):
+        fail(f"no marker list {path}")
+    markers = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0] != rule:
+                continue
+            if len(fields) != 5:
+                fail(f"unparsed line {number} of {path}: {line.strip()}")
+            try:
+                x0, y0, x1, y1 = (float(field) for field in fields[1:])
+            except ValueError:
+                fail(f"unparsed line {number} of {path}: {line.strip()}")
+            markers.append(("violations.txt", [(x0, y0), (x1, y1)]))
+    return markers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--drc", required=True, help="sign-off DRC folder of the top")
@@ -141,22 +173,29 @@ def main():
                 stripes.append(place(in_bank, bank_x, bank_y, bank_width, bank_orient))
     print(f"macro pin markers: {len(stripes)} {args.layer} supply pin shapes of {len(srams)} SRAMs in {len(banks)} banks")
 
-    # Judge every marker of the rule
+    # Judge the markers of sign-off's own list, then every window report's
+    listed = read_listed_markers(args.drc, args.rule)
     markers = read_markers(args.drc, args.rule)
-    if not markers:
-        print(f"macro pin markers: PASS, no {args.rule} marker")
-        return
-    outside = []
-    for source, points in markers:
-        inside = all(any(x0 - TOLERANCE <= x <= x1 + TOLERANCE and y0 - TOLERANCE <= y <= y1 + TOLERANCE
-                         for x0, y0, x1, y1 in stripes) for x, y in points)
-        if not inside:
-            outside.append((source, points))
-    print(f"macro pin markers: {len(markers)} {args.rule} markers, {len(markers) - len(outside)} on SRAM supply pins")
-    if outside:
+    failures = []
+    for label, found in (("sign-off's list", listed), ("the window reports", markers)):
+        outside = [(source, points) for source, points in found if not on_stripes(points, stripes)]
+        print(f"macro pin markers: {len(found)} {args.rule} markers in {label}, {len(found) - len(outside)} on SRAM supply pins")
         for source, points in outside[:10]:
             print(f"  off the pins: {points} in {source}")
-        fail(f"{len(outside)} {args.rule} markers lie off the SRAM supply pins")
+        if outside:
+            failures.append(f"{len(outside)} {args.rule} markers in {label} lie off the SRAM supply pins")
+
+    # Sign-off lists a marker once, and only where it falls in a sampled window's own
+    # area; the window reports also hold the margin that each window's clip adds
+    distinct = {edge_key(points) for _, points in markers}
+    missing = [points for _, points in listed if edge_key(points) not in distinct]
+    print(f"macro pin markers: the window reports hold {len(distinct)} distinct markers "
+          f"({len(markers) - len(distinct)} repeated where windows overlap), "
+          f"{len(distinct) - (len(listed) - len(missing))} of them outside sign-off's list")
+    if missing:
+        failures.append(f"{len(missing)} markers of sign-off's list are in no window report")
+    if failures:
+        fail("; ".join(failures))
     print(f"macro pin markers: PASS, every {args.rule} marker lies on an SRAM {args.layer} supply pin")
 
 

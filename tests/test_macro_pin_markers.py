@@ -24,7 +24,7 @@ def main():
         print(f"macro pin marker tests: FAIL, no SRAM LEF at {LEF}")
         sys.exit(1)
     failures = 0
-    for folder, expected in (("good", 0), ("bad", 1), ("cut", 1), ("absent", 1)):
+    for folder, expected in (("good", 0), ("bad", 1), ("cut", 1), ("absent", 1), ("no_list", 1), ("not_in_windows", 1)):
         print(f"test: {folder}, expecting exit {expected}")
         status = run(folder)
         if status != expected:
