@@ -1,0 +1,40 @@
+# Start of the next release: release 1.2 built from its own commit
+
+RELEASE_START_COMMIT := b90d37b
+RELEASE_START := $(BUILD)/release_1_2
+RELEASE_START_SOURCE := $(RELEASE_START)/source
+RELEASE_START_BUILD := $(RELEASE_START)/build
+RELEASE_START_DONE := $(RELEASE_START)/built
+RELEASE_START_THREADS ?= $(THREADS)
+
+# Routed DEFs of release 1.2: the bank, and the top after the in-order ECO
+RELEASE_START_BANK_DEF := $(RELEASE_START_BUILD)/$(BANK)/$(BANK)_routed.def
+RELEASE_START_TOP_DEF := $(RELEASE_START_BUILD)/eco/$(TOP)_routed.def
+
+# The inner make must not inherit this make's flags, jobs or variables on the command line
+RELEASE_START_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make --no-print-directory
+
+.PHONY: release-start
+release-start: $(RELEASE_START_DONE)
+
+# Record the commit's tree and the inner make's goals, so that the build is
+# redone only when either changes
+RELEASE_START_GOALS := eco route-bank
+
+$(RELEASE_START)/stamp: FORCE
+	@mkdir -p $(dir $@)
+	@{ git rev-parse --verify $(RELEASE_START_COMMIT)^{tree} && echo '$(RELEASE_START_GOALS)' ; } > $@.new
+	@if cmp -s $@.new $@ ; then rm -f $@.new ; else mv -f $@.new $@ ; echo "stamp: release 1.2 ($(RELEASE_START_COMMIT)) changed" ; fi
+
+# Extract the commit's files alone, then build with its own Makefile
+$(RELEASE_START_DONE): $(RELEASE_START)/stamp
+	@echo "release 1.2: build commit $(RELEASE_START_COMMIT) in $(RELEASE_START) on $(RELEASE_START_THREADS) threads"
+	rm -rf $(RELEASE_START_SOURCE) $(RELEASE_START_BUILD) $@
+	mkdir -p $(RELEASE_START_SOURCE) $(RELEASE_START_BUILD)
+	git archive --format=tar $(RELEASE_START_COMMIT) | tar -x -C $(RELEASE_START_SOURCE)
+	$(RELEASE_START_MAKE) -C $(RELEASE_START_SOURCE) BUILD=$(abspath $(RELEASE_START_BUILD)) \
+	  THREADS=$(RELEASE_START_THREADS) $(RELEASE_START_GOALS) > $(RELEASE_START)/build.log 2>&1 \
+	  || { tail -30 $(RELEASE_START)/build.log ; exit 1 ; }
+	test -s $(RELEASE_START_BANK_DEF) && test -s $(RELEASE_START_TOP_DEF)
+	sha256sum $(RELEASE_START_BANK_DEF) $(RELEASE_START_TOP_DEF) | tee $(RELEASE_START)/routed.sha256
+	touch $@
