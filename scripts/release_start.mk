@@ -38,3 +38,20 @@ $(RELEASE_START_DONE): $(RELEASE_START)/stamp
 	test -s $(RELEASE_START_BANK_DEF) && test -s $(RELEASE_START_TOP_DEF)
 	sha256sum $(RELEASE_START_BANK_DEF) $(RELEASE_START_TOP_DEF) | tee $(RELEASE_START)/routed.sha256
 	touch $@
+
+# SRAM places in the bank and the top's bump model, both as in release 1.2
+FOOTPRINT_OUT ?= $(BUILD)/checks/footprint
+FOOTPRINT_SRAM := $(basename $(notdir $(SRAM_LEF)))
+FOOTPRINT_SRAMS := 8
+
+.PHONY: check-footprint test-footprint
+check-footprint: $(BANK_BUILD)/$(BANK)_routed.def $(RELEASE_START_DONE)
+	@mkdir -p $(FOOTPRINT_OUT)
+	python3 scripts/check_footprint.py --release-def $(RELEASE_START_BANK_DEF) --def $(BANK_BUILD)/$(BANK)_routed.def \
+	  --cell $(FOOTPRINT_SRAM) --count $(FOOTPRINT_SRAMS) \
+	  --release-bumps $(RELEASE_START_SOURCE)/signoff/$(TOP)_bumps.toml --bumps signoff/$(TOP)_bumps.toml \
+	  --summary $(FOOTPRINT_OUT)/summary.txt
+
+# The check's own tests
+test-footprint:
+	python3 tests/test_check_footprint.py
