@@ -201,6 +201,7 @@ test:
 	python3 tests/test_mutant_proofs.py
 	python3 tests/test_check_lef_tracks.py
 	python3 tests/test_eco_frozen.py
+	python3 tests/test_check_footprint.py
 
 # CI: the tests beside the flow through placement. Each side is a make of
 # its own without parallel jobs, and the two build no common target; on 15
@@ -232,10 +233,11 @@ include scripts/mutant_proofs.mk
 include scripts/compare_bank_release.mk
 include scripts/worst_paths.mk
 include scripts/lef_tracks.mk
+include scripts/release_start.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \
-  check-macro-pin-markers cell-report check-ir check-top-views
+  check-macro-pin-markers cell-report check-ir check-top-views check-footprint
 
 # Cell counts of both levels against the planned size of the checker
 PLANNED_CELLS := 93000
@@ -312,7 +314,7 @@ include scripts/handoff.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPLIT_THREADS ?= 4
 SIGNOFF_INPUTS = $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v $(BANK_BUILD)/views/$(BANK).lef \
-  $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def $(SIGNOFF_TOP_SYNTH) $(TOP_VIEWS)/$(TOP).lef
+  $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def $(SIGNOFF_TOP_SYNTH) $(TOP_VIEWS)/$(TOP).lef $(RELEASE_START_DONE)
 
 signoff: $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_SPLIT_THREADS) signoff-bank signoff-bank-ss
