@@ -993,14 +993,20 @@ runs the checks that it does not make, on the routed layouts of both levels.
 RTL freeze
 ----------
 
-The RTL is frozen at commit bd34ca7, the last commit that changed
-``rtl/``. The outline was fixed with it: 294.192 um x 192.24 um for the
-checker and 122.256 um x 88.56 um for a bank, which the sign-off limits
-hold to at most 56,600 um2 and 10,850 um2. Release 1.1 keeps the bank and
-narrows the spine, so the checker is 272.592 um x 192.24 um, and the top's
-own sign-off configuration holds it to at most 52,600 um2. The layout and sign-off runs that followed asked for no RTL
-change. A later change needs a reason from a sign-off report, a review
-finding or a failing test, named in its commit.
+The RTL was first frozen at commit bd34ca7. The outline was fixed with it:
+294.192 um x 192.24 um for the checker and 122.256 um x 88.56 um for a bank,
+which the sign-off limits hold to at most 56,600 um2 and 10,850 um2.
+Release 1.1 keeps the bank and narrows the spine, so the checker is
+272.592 um x 192.24 um, and the top's own sign-off configuration holds it to
+at most 52,600 um2. Release 1.2 changed the RTL only through its ECO's
+patches.
+
+The RTL is now frozen at commit c1daa3b, which applies release 1.2's
+released in-order patches to ``rtl/`` and ``tb/`` unchanged. The reason for
+the change is that released ECO: release 1.3 implements both levels again
+from the RTL that release 1.2 shipped, on release 1.2's footprint. A later
+RTL change needs a reason from a sign-off report, a review finding or a
+failing test, named in its commit.
 
 
 In-order logic
