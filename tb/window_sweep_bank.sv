@@ -1,0 +1,49 @@
+// Quiet bank for the window sweep
+
+// Every output is held low, so an insert that reaches the bank is accepted
+// and never reported full, and no probe result or injection comes back.
+module shakuhachi_bank (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        test_mode,
+  input  wire [9:0]  scan_in,
+  output wire [9:0]  scan_out,
+
+  input  wire        probe_valid,
+  input  wire [5:0]  probe_set,
+  input  wire [31:0] probe_tag,
+  input  wire [2:0]  probe_src,
+
+  input  wire        insert_valid,
+  input  wire [5:0]  insert_set,
+  input  wire [31:0] insert_tag,
+  input  wire [1:0]  insert_core,
+  input  wire [8:0]  insert_age,
+  output wire        insert_done,
+  output wire        insert_reject,
+
+  input  wire [35:0] retire_age,
+  output wire [3:0]  result_valid,
+  output wire [35:0] result_age,
+
+  input  wire        scrub_enable,
+  input  wire        inject_arm,
+  input  wire [5:0]  inject_bit_a,
+  input  wire [5:0]  inject_bit_b,
+  input  wire        inject_double,
+  output wire        inject_done,
+  output wire        event_corrected,
+  output wire        event_uncorrectable
+);
+
+  assign scan_out = '0;
+  assign insert_done = 1'b0;
+  assign insert_reject = 1'b0;
+  assign result_valid = '0;
+  assign result_age = '0;
+  assign inject_done = 1'b0;
+  assign event_corrected = 1'b0;
+  assign event_uncorrectable = 1'b0;
+
+endmodule
