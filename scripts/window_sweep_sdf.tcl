@@ -31,6 +31,9 @@ foreach sdc [setting SWEEP_SDC] {
 }
 read_spef [require parasitics [setting SWEEP_SPEF]]
 
+# Propagate the clocks, so that the routed trees' cells are timed with their real slews
+set_propagated_clock [all_clocks]
+
 # Fail on a driver that the extraction left out
 # A driver whose net has no load is never extracted, so it is counted apart.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
