@@ -245,6 +245,7 @@ module window_sweep_tb;
     longint unused;
     longint clock_latency;
     longint margin;
+    int w_register;
     int w;
     int effect;
     string inserts;
@@ -255,7 +256,8 @@ module window_sweep_tb;
 
     reset_all();
     if (!set) begin
-      write_control(8'h11, 0, 0, unused);
+      // Set the bit half a period away from the swept edge, where the synchronizer's setup and hold are met
+      write_control(8'h11, 1, CLK_PERIOD / 2, unused);
       repeat (SETTLE_RING_CYCLES) ring_cycle();
       if (control_state !== 1'b1) $fatal(1, "window_sweep: in-order bit of core 0 is %b after it was set", control_state);
     end
@@ -308,11 +310,15 @@ module window_sweep_tb;
       clock_latency = meta_clock_times[index] - edge_time(w);
       margin = meta_clock_times[index] - toggle_arrival;
     end
-    if (clock_latency < 0 || toggle_clock_time < 0 || toggle_output_time < 0 || toggle_arrival < 0)
+    // Count w again at the registers: the first clk edge at the synchronizer after the ring edge at the toggle flop
+    w_register = NO_EDGE;
+    foreach (meta_clock_times[index]) if (w_register == NO_EDGE && meta_clock_times[index] > toggle_clock_time)
+      w_register = edge_before(meta_clock_times[index]);
+    if (w_register == NO_EDGE || clock_latency < 0 || toggle_clock_time < 0 || toggle_output_time < 0 || toggle_arrival < 0)
       $fatal(1, "window_sweep: step %0d offset %0d: crossing not seen (clock %0d, toggle %0d %0d %0d)", step, offset,
              clock_latency, toggle_clock_time, toggle_output_time, toggle_arrival);
-    $display("window_sweep: step %0d offset %0d direction %s ring_edge %0d w %0d ring_latency %0d clock_to_output %0d wire %0d latency %0d margin %0d meta %s sync %s control %s effect %s inserts %s",
-             step, offset, set ? "set" : "clear", ring_edge, w, toggle_clock_time - ring_edge,
+    $display("window_sweep: step %0d offset %0d direction %s ring_edge %0d w %0d w_register %s ring_latency %0d clock_to_output %0d wire %0d latency %0d margin %0d meta %s sync %s control %s effect %s inserts %s",
+             step, offset, set ? "set" : "clear", ring_edge, w, signed_text(w_register - w), toggle_clock_time - ring_edge,
              toggle_output_time - toggle_clock_time, toggle_arrival - toggle_output_time, clock_latency, margin,
              meta_text, sync_text, control_text, effect == NO_EDGE ? "none" : signed_text(effect), inserts);
   endtask
