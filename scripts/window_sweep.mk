@@ -3,13 +3,14 @@
 WINDOW_SWEEP_NETLIST ?= $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.v
 WINDOW_SWEEP_SPEF ?= $(SIGNOFF_TOP_RESULTS)/6_final.spef
 WINDOW_SWEEP_SDC ?= constraints/$(TOP)_func.sdc constraints/scan_off.sdc
-WINDOW_SWEEP_LIBS ?= $(SLOW_CELL_LIBS) $(SRAM_LIB)
-WINDOW_SWEEP_BANK_VIEW ?= $(BANK_BUILD)/views/$(BANK)_slow.lib
-WINDOW_SWEEP_SDF = $(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_slow.sdf
+WINDOW_SWEEP_CORNERS ?= slow fast
+WINDOW_SWEEP_LIBS_slow = $(SLOW_CELL_LIBS) $(SRAM_LIB)
+WINDOW_SWEEP_LIBS_fast = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(SRAM_LIB)
 
-# Offsets (ps) of the ring edge before a clk edge; the step must stay below the toggle's clock-to-output delay
-WINDOW_SWEEP_FIRST ?= -200
-WINDOW_SWEEP_LAST ?= 300
+# Offsets (ps) of the ring edge before a clk edge, one clk period in all; the step must stay below the
+# toggle's clock-to-output delay
+WINDOW_SWEEP_FIRST ?= -588
+WINDOW_SWEEP_LAST ?= 586
 WINDOW_SWEEP_STEP ?= 2
 
 # Run the simulator with the cells' timing paths and checks on
@@ -17,18 +18,28 @@ WINDOW_SWEEP_SIM_RUN = $(filter-out -nospecify,$(SIM_RUN))
 
 .PHONY: window-sweep window-sweep-sdf
 
-window-sweep-sdf: $(WINDOW_SWEEP_SDF)
+window-sweep: $(foreach corner,$(WINDOW_SWEEP_CORNERS),window-sweep-$(corner))
+window-sweep-sdf: $(foreach corner,$(WINDOW_SWEEP_CORNERS),$(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(corner).sdf)
 
-$(WINDOW_SWEEP_SDF): $(WINDOW_SWEEP_NETLIST) $(WINDOW_SWEEP_BANK_VIEW) scripts/window_sweep_sdf.tcl
-	@mkdir -p $(dir $@)
-	@echo "window sweep: delays of $(TOP) at the slow corner"
-	@SWEEP_LIBS="$(WINDOW_SWEEP_LIBS)" SWEEP_BANK_VIEW=$(WINDOW_SWEEP_BANK_VIEW) SWEEP_NETLIST=$(WINDOW_SWEEP_NETLIST) \
-	  SWEEP_TOP=$(TOP) SWEEP_SDC="$(WINDOW_SWEEP_SDC)" SWEEP_SPEF=$(WINDOW_SWEEP_SPEF) SWEEP_SDF=$@.new \
-	  $(PNR_RUN) scripts/window_sweep_sdf.tcl > $(dir $@)sdf.log 2>&1 || { tail -20 $(dir $@)sdf.log ; exit 1 ; }
-	@grep "^window_sweep_sdf" $(dir $@)sdf.log
-	@mv $@.new $@
+# Delays and sweep at one corner: $(1) slow or fast
+define WINDOW_SWEEP_CORNER
+.PHONY: window-sweep-$(1)
 
-window-sweep: $(WINDOW_SWEEP_SDF)
-	$(call SIM_CHECK,window-sweep,python3 scripts/window_sweep.py --netlist $(WINDOW_SWEEP_NETLIST) --top $(TOP) \
-	  --sdf $(WINDOW_SWEEP_SDF) --cell-models $(SIM_CELL_MODELS) --bank-model tb/window_sweep_bank.sv --bench tb/window_sweep_tb.sv \
+$(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(1).sdf: $(WINDOW_SWEEP_NETLIST) $(BANK_BUILD)/views/$(BANK)_$(1).lib \
+    scripts/window_sweep_sdf.tcl
+	@mkdir -p $$(dir $$@)
+	@echo "window sweep: delays of $(TOP) at the $(1) corner"
+	@SWEEP_LIBS="$(WINDOW_SWEEP_LIBS_$(1))" SWEEP_BANK_VIEW=$(BANK_BUILD)/views/$(BANK)_$(1).lib \
+	  SWEEP_NETLIST=$(WINDOW_SWEEP_NETLIST) SWEEP_TOP=$(TOP) SWEEP_SDC="$(WINDOW_SWEEP_SDC)" SWEEP_SPEF=$(WINDOW_SWEEP_SPEF) \
+	  SWEEP_SDF=$$@.new $(PNR_RUN) scripts/window_sweep_sdf.tcl > $$(dir $$@)sdf_$(1).log 2>&1 \
+	  || { tail -20 $$(dir $$@)sdf_$(1).log ; exit 1 ; }
+	@grep "^window_sweep_sdf" $$(dir $$@)sdf_$(1).log
+	@mv $$@.new $$@
+
+window-sweep-$(1): $(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(1).sdf
+	$$(call SIM_CHECK,window-sweep-$(1),python3 scripts/window_sweep.py --netlist $(WINDOW_SWEEP_NETLIST) --top $(TOP) \
+	  --sdf $$< --cell-models $(SIM_CELL_MODELS) --bank-model tb/window_sweep_bank.sv --bench tb/window_sweep_tb.sv \
 	  --simulator '$(WINDOW_SWEEP_SIM_RUN)' --first $(WINDOW_SWEEP_FIRST) --last $(WINDOW_SWEEP_LAST) --step $(WINDOW_SWEEP_STEP))
+endef
+
+$(foreach corner,$(WINDOW_SWEEP_CORNERS),$(eval $(call WINDOW_SWEEP_CORNER,$(corner))))

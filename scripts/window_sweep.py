@@ -29,7 +29,7 @@ UNIT_PS = {"ps": 1.0, "ns": 1000.0, "us": 1.0e6}
 
 HEADER = re.compile(r"^window_sweep: sweep first (-?\d+) last (-?\d+) step (\d+) clk (\d+) ring (\d+)$")
 STEP = re.compile(
-    r"^window_sweep: step (\d+) offset (-?\d+) direction (set|clear) ring_edge (\d+) w (\d+)"
+    r"^window_sweep: step (\d+) offset (-?\d+) direction (set|clear) ring_edge (\d+) w (\d+) w_register ([+-]\d+)"
     r" ring_latency (-?\d+) clock_to_output (-?\d+) wire (-?\d+) latency (-?\d+) margin (-?\d+)"
     r" meta (\S+) sync (\S+) control (\S+) effect (\S+) inserts ([-onx]+)$")
 STAGE = re.compile(r"^(?:([+-]\d+)(?:x([+-]\d+))?|none)$")
@@ -179,15 +179,15 @@ def read_log(log):
         if not match:
             raise SweepError(f"log line {number} can't be parsed: {line}")
         values = match.groups()
-        if not EFFECT.match(values[13]):
-            raise SweepError(f"log line {number}: effect '{values[13]}' is not an edge")
+        if not EFFECT.match(values[14]):
+            raise SweepError(f"log line {number}: effect '{values[14]}' is not an edge")
         steps.append({
             "step": int(values[0]), "offset": int(values[1]), "direction": values[2], "w": int(values[4]),
-            "ring_latency": int(values[5]), "clock_to_output": int(values[6]), "wire": int(values[7]),
-            "latency": int(values[8]), "margin": int(values[9]),
-            "meta": stage_edges(values[10], "meta", number), "sync": stage_edges(values[11], "sync", number),
-            "control": stage_edges(values[12], "control", number),
-            "effect": None if values[13] == "none" else int(values[13]), "inserts": values[14],
+            "w_register": int(values[5]), "ring_latency": int(values[6]), "clock_to_output": int(values[7]),
+            "wire": int(values[8]), "latency": int(values[9]), "margin": int(values[10]),
+            "meta": stage_edges(values[11], "meta", number), "sync": stage_edges(values[12], "sync", number),
+            "control": stage_edges(values[13], "control", number),
+            "effect": None if values[14] == "none" else int(values[14]), "inserts": values[15],
             "line": number,
         })
     if header is None:
@@ -210,6 +210,19 @@ def edge_text(stage):
     return f"w{first:+d}"
 
 
+def capture_runs(chosen, origin):
+    """Runs of consecutive offsets with one capture edge, counted from w at the pins or at the registers."""
+    runs = []
+    for step in chosen:
+        first, unknown, _settled = step["meta"]
+        kind = "unknown" if unknown else f"w{first - (step['w_register'] if origin == 'registers' else 0):+d}"
+        if runs and runs[-1][0] == kind:
+            runs[-1][2] = step["offset"]
+        else:
+            runs.append([kind, step["offset"], step["offset"]])
+    return runs
+
+
 def judge(header, steps, delays, report):
     """Print the table and check the sweep; the list of failures."""
     failures = []
@@ -226,12 +239,13 @@ def judge(header, steps, delays, report):
             missing = sorted(expected - seen)
             failures.append(f"{direction}: offsets missing from the log: {missing[:8]}")
 
-    report("window_sweep: offset(ps) direction w meta sync control effect inserts(w-2..w+8) margin(ps)")
+    # Judge every write at the pins, where the interface counts w
+    report("window_sweep: offset(ps) direction w w_register meta sync control effect inserts(w-2..w+8) margin(ps)")
     for step in sorted(steps, key=lambda item: (item["direction"] != "set", -item["offset"])):
         effect = "none" if step["effect"] is None else f"w{step['effect']:+d}"
-        report(f"window_sweep: {step['offset']:5d} {step['direction']:5s} {step['w']:6d} {edge_text(step['meta']):10s}"
-               f" {edge_text(step['sync']):10s} {edge_text(step['control']):10s} {effect:6s} {step['inserts']}"
-               f" {step['margin']:5d}")
+        report(f"window_sweep: {step['offset']:5d} {step['direction']:5s} {step['w']:6d} w{step['w_register']:+d}"
+               f" {edge_text(step['meta']):10s} {edge_text(step['sync']):10s} {edge_text(step['control']):10s}"
+               f" {effect:6s} {step['inserts']} {step['margin']:5d}")
 
         # A synchronizer that went unknown stays unknown in four states, so its write is listed, not judged
         meta_first, meta_unknown, _meta_settled = step["meta"]
@@ -249,28 +263,30 @@ def judge(header, steps, delays, report):
         if re.fullmatch(r"o*n+", step["inserts"]) is None:
             failures.append(f"offset {step['offset']} {step['direction']}: inserts {step['inserts']} do not change once")
 
-    # The late band: the offsets at which the synchronizer takes the toggle at w + 1, or goes unknown first
+    # Capture edges by offset, with w counted at the pins and at the registers
     for direction in ("set", "clear"):
         chosen = sorted((step for step in steps if step["direction"] == direction), key=lambda item: item["offset"])
-        early = [step["offset"] for step in chosen if step["meta"] == (0, False, 0)]
-        late = [step["offset"] for step in chosen if step["meta"] == (1, False, 1)]
+        for origin in ("pins", "registers"):
+            runs = capture_runs(chosen, origin)
+            report(f"window_sweep: {direction}, w at the {origin}: capture "
+                   + ", ".join(f"{kind} at {low} to {high} ps" for kind, low, high in runs))
+        late = [step["offset"] for step in chosen if not step["meta"][1] and step["meta"][0] - step["w_register"] == 1]
+        early = [step["offset"] for step in chosen if not step["meta"][1] and step["meta"][0] - step["w_register"] == 0]
         unknown = [step["offset"] for step in chosen if step["meta"][1]]
+        if unknown:
+            report(f"window_sweep: {direction}: synchronizer unknown at {len(unknown)} offsets from {min(unknown)} to"
+                   f" {max(unknown)} ps, where the port is not judged")
         if not early or not late:
-            failures.append(f"{direction}: the sweep never saw both capture edges"
-                            f" ({len(early)} steps at w, {len(late)} at w + 1)")
-            continue
-        low, high = min(late + unknown), max(late + unknown)
-        inside = [step for step in chosen if low <= step["offset"] <= high]
-        if any(step["offset"] in early for step in inside):
-            failures.append(f"{direction}: captures at w lie inside the late band {low} to {high} ps")
-        above = [offset for offset in early if offset > high]
-        report(f"window_sweep: {direction}: capture at w + 1 for offsets {min(late)} to {max(late)} ps"
-               + (f", unknown for {min(unknown)} to {max(unknown)} ps" if unknown else ", never unknown")
-               + (f", at w again from {min(above)} ps" if above else ""))
-        for name, selected in (("w", (0, False, 0)), ("w + 1", (1, False, 1))):
-            effects = sorted({step["effect"] for step in chosen if step["meta"] == selected and step["effect"] is not None})
-            report(f"window_sweep: {direction}: taken at {name}, new value at the port from "
-                   + ", ".join(f"w{effect:+d}" for effect in effects))
+            failures.append(f"{direction}: the sweep never saw both capture edges, w and w + 1 at the registers"
+                            f" ({len(early)} writes at w, {len(late)} at w + 1)")
+        else:
+            report(f"window_sweep: {direction}: late case, taken at w + 1 at the registers, at {len(late)} offsets"
+                   f" from {min(late)} to {max(late)} ps")
+        for kind in sorted({f"w{step['meta'][0]:+d}" for step in chosen if not step["meta"][1]}):
+            effects = sorted({step["effect"] for step in chosen
+                              if not step["meta"][1] and f"w{step['meta'][0]:+d}" == kind and step["effect"] is not None})
+            report(f"window_sweep: {direction}: taken at {kind} (pins), new value at the port from "
+                   + (", ".join(f"w{effect:+d}" for effect in effects) or "no edge"))
     return failures
 
 
