@@ -43,3 +43,10 @@ window-sweep-$(1): $(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(1).sdf
 endef
 
 $(foreach corner,$(WINDOW_SWEEP_CORNERS),$(eval $(call WINDOW_SWEEP_CORNER,$(corner))))
+
+# The sweep script's tests, on small fixtures, run with the other tests
+.PHONY: test-window-sweep
+test: test-window-sweep
+
+test-window-sweep:
+	python3 tests/test_window_sweep.py
