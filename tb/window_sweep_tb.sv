@@ -165,12 +165,15 @@ module window_sweep_tb;
     ring_byte(8'h00, 0, placed, offset, taken_at);
   endtask
 
-  // Both resets for a few ring cycles, then wait for the ring input
+  // Both resets for a few ring cycles, then wait for the ring input. The resets change at a falling edge of
+  // clk, so that the reset synchronizers of the main domain never see them inside their setup and hold.
   task automatic reset_all();
     inserting = 0;
+    @(negedge clk);
     rst_n = 0;
     ring_rst_n = 0;
     repeat (RESET_RING_CYCLES) ring_cycle();
+    @(negedge clk);
     rst_n = 1;
     ring_rst_n = 1;
     repeat (SETTLE_RING_CYCLES) ring_cycle();
