@@ -1,0 +1,241 @@
+Configuration window with routed delays
+=======================================
+
+A write of ``CONTROL`` reaches the main domain through the configuration
+toggle ``u_ring.config_toggle``, clocked by ``ring_clk``, and its two-flop
+synchronizer ``u_config.u_toggle_sync`` on ``clk``. The main copy of the
+in-order bits, ``u_config.in_order``, takes the held word one edge after the
+synchronizer's second stage. The interface specification ("In-order mode")
+counts edge w as the first rising edge of ``clk`` after the ``ring_clk`` edge
+that takes the last byte of the write, and allows the old value up to an
+insert accepted at w + 2, either value at w + 3 and the new value from
+w + 4. The late case is the synchronizer taking the toggle at w + 1, so that
+the new value is first seen at w + 4. A zero-delay simulation can't show it,
+because moving the ``ring_clk`` phase only moves w.
+
+This run simulates the routed top of release 1.2 with its cell and wire
+delays and moves the ``ring_clk`` edge that takes the last byte across a
+whole period of ``clk`` in 2 ps steps. The result is that the late case
+occurs when w is counted at the registers' clock pins, but never when w is
+counted at the checker's pins. Counted at the pins, the synchronizer takes
+the toggle one edge early instead, and the new value reaches the insert port
+at w + 2, which the interface does not allow. ``make window-sweep`` therefore
+fails at both corners.
+
+
+How it was run
+--------------
+
+The build was made in an empty build folder from the sources of commit
+f65f924 with ``make eco THREADS=4``, and the sweep was run from commit
+56bdff4 with::
+
+    make window-sweep THREADS=4
+
+The make include is ``scripts/window_sweep.mk``. For each corner it takes
+these steps:
+
+#. ``scripts/window_sweep_sdf.tcl`` reads the kit's Liberty of the corner
+   (SS for slow, FF for fast), the bank's view of the same corner, the
+   routed netlist ``build/eco/shakuhachi_routed.v``, the functional
+   constraints and the routed SPEF of the ECO database, propagates both
+   clocks and writes an SDF. Every loaded driver was annotated (0
+   unannotated, 10 without a load).
+#. ``scripts/window_sweep.py`` finds the four registers in the netlist,
+   reads the toggle flop's clock-to-output delay from the SDF, drops the
+   banks' cells and the wires to their pins from a copy of the SDF, and
+   runs the simulator with timing paths and checks on. The kit's cell models
+   are copied to the run folder with their precision raised from 10 ps to
+   1 ps, so that the annotated delays are not rounded to more than the step.
+#. The testbench ``tb/window_sweep_tb.sv`` instantiates the routed top with
+   ``tb/window_sweep_bank.sv`` in place of each bank. That stand-in holds
+   every output low, so an insert that reaches a bank is never reported
+   full. For each offset the bench resets both domains, sends core 0's
+   inserts one a cycle to the four banks in turn, and writes ``CONTROL``
+   with bit 4 set (``set``). It then resets again, sets the bit half a
+   period away from the swept edge, and clears it at the swept offset
+   (``clear``), so that the toggle moves in both directions.
+#. The script judges every write and prints the capture edges by offset.
+
+The offset is the time by which the rising edge of ``ring_clk`` at its pin
+precedes the chosen rising edge of ``clk`` at its pin. A negative offset
+places the ring edge after that clock edge, and w is then the next one. The
+sweep ran from -588 ps to +586 ps in steps of 2 ps, 588 offsets and 1,176
+writes at each corner, in about 10 s of simulation each.
+
+The run's outputs are in ``build/checks/window-sweep-slow/`` and
+``window-sweep-fast/`` (``simulation.log``, ``summary.txt``) with the make
+logs ``window-sweep-slow.log`` and ``window-sweep-fast.log``.
+
+
+Delays of the crossing
+----------------------
+
+The simulation measured these delays in every write, the same at every
+offset. A separate timing report at SS, read from the same netlist,
+constraints and SPEF, gives 175 ps from the toggle's clock pin to the
+synchronizer's D pin with the constraints' 5 % late derate (166 ps
+simulated), and 361 ps from the ``clk`` pin to the synchronizer's clock pin
+with the 5 % early derate (394 ps simulated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Delay (set / clear)
+     - SS
+     - FF
+   * - ``ring_clk`` pin to the toggle flop's clock pin
+     - 150 ps
+     - 81 ps
+   * - Toggle clock to output (SDF, rise / fall)
+     - 84.4 / 85.9 ps
+     - 40.8 / 39.7 ps
+   * - Toggle clock to output (simulated)
+     - 86 / 84 ps
+     - 40 / 41 ps
+   * - Toggle output to the synchronizer's D pin
+     - 80 / 76 ps
+     - 36 / 37 ps
+   * - ``ring_clk`` pin to the synchronizer's D pin
+     - 316 / 310 ps
+     - 157 / 159 ps
+   * - ``clk`` pin to the synchronizer's clock pin
+     - 394 ps
+     - 202 ps
+
+The step of 2 ps is well below the toggle's clock-to-output delay at both
+corners, which the script checks.
+
+
+Capture edges
+-------------
+
+The table gives the edge at which the synchronizer's first stage took the
+new toggle, by offset, with w counted at the pins as the interface counts it.
+At every offset outside the unknown band, the new value reached the insert
+port exactly three edges after the synchronizer took the toggle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Run
+     - Taken at w (new value from w + 3)
+     - Taken at w - 1 (new value from w + 2)
+     - Unknown
+   * - SS set
+     - -588 to -80, +2 to +586 ps
+     - -78, -54 to 0 ps
+     - -76 to -56 ps
+   * - SS clear
+     - -588 to -98, +2 to +586 ps
+     - -72 to 0 ps
+     - -96 to -74 ps
+   * - FF set
+     - -588 to -46, +2 to +586 ps
+     - -30 to 0 ps
+     - -44 to -32 ps
+   * - FF clear
+     - -588 to -52, +2 to +586 ps
+     - -36 to 0 ps
+     - -50 to -38 ps
+
+With w counted at the registers instead, as the first edge of ``clk`` at the
+synchronizer's clock pin after the ``ring_clk`` edge at the toggle flop's
+clock pin, the same writes show the late case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Taken at w + 1 (the late case)
+     - Taken at w
+   * - SS set
+     - -242 to -80 ps (82 offsets)
+     - -588 to -244, -78, -54 to +586 ps
+   * - SS clear
+     - -242 to -98 ps (73 offsets)
+     - -588 to -244, -72 to +586 ps
+   * - FF set
+     - -120 to -46 ps (38 offsets)
+     - -588 to -122, -30 to +586 ps
+   * - FF clear
+     - -120 to -52 ps (35 offsets)
+     - -588 to -122, -36 to +586 ps
+
+Some lines of the SS log show each case. ``w_register`` is w at the
+registers less w at the pins, the edges are counted from w at the pins,
+and ``inserts`` marks each insert accepted from w - 2 to w + 8 as judged by
+the old (``o``) or the new value (``n``)::
+
+    offset -244 set w 52039 w_register +0 ... latency 394 meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn
+    offset -242 set w 52341 w_register -1 ... latency 394 meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn
+    offset  -80 set w 76747 w_register -1 ... latency 394 meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn
+    offset  -76 set w 77347 w_register -1 ... latency 394 meta -1x+0 sync +0x+1 control none effect none inserts xxxxxxxxxxx
+    offset  -54 set w 80647 w_register -1 ... latency 394 meta -1 sync +0 control +1 effect +2 inserts oooonnnnnnn
+    offset    0 set w 88764 w_register -1 ... latency 394 meta -1 sync +0 control +1 effect +2 inserts oooonnnnnnn
+    offset    2 set w 89064 w_register +0 ... latency 394 meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn
+
+The summary of the SS run ends::
+
+    window_sweep: set: late case, taken at w + 1 at the registers, at 82 offsets from -242 to -80 ps
+    window_sweep: set: taken at w+0 (pins), new value at the port from w+3
+    window_sweep: set: taken at w-1 (pins), new value at the port from w+2
+    window_sweep: FAIL, 132 failures
+
+The 132 failures at SS (70 at FF) are the 66 writes (35 at FF) taken at
+w - 1, each failing on its capture edge and on its port edge.
+
+
+Cause
+-----
+
+``clk`` reaches the synchronizer 394 ps after its pin at SS, while the
+toggle reaches the synchronizer's D pin 310 to 316 ps after the ``ring_clk``
+pin. A ``ring_clk`` edge that comes up to 78 to 84 ps after a ``clk`` edge
+at the pins, less the synchronizer's setup time, therefore still meets that
+edge at the synchronizer, which by the interface's count is w - 1. At FF the
+difference is 43 to 45 ps. The cross-domain
+constraints bound the toggle's path with ``-ignore_clock_latency``, as is
+usual for a synchronizer, so nothing limits this difference of insertion
+delays.
+
+For the same reason the late case at the pins, capture at w + 1 with the new
+value first at w + 4, can't occur in this layout: it needs the toggle to
+reach the synchronizer after the clock edge of w although the ring edge
+came before that edge at the pins, and the ring path is shorter than the
+main clock's insertion delay at both corners.
+
+The interface's window holds when w is counted at the registers, where the
+sweep shows both edges and the port edges w + 3 and w + 4. Counted at the
+pins, the window must allow either value at w + 2 as well, or the main
+clock's insertion delay at the synchronizer must not exceed the ring path
+to its D pin. Neither the specification nor the layout was changed here.
+
+
+Not covered
+-----------
+
+* Within the unknown band (22 to 24 ps wide at SS, 14 ps at FF) the
+  simulator reported setup and hold violations at the synchronizer's first
+  stage (41 at SS and 26 at FF, and none at any other register). The
+  four-state models then hold X, which reaches the in-order bits and the
+  rejects, so those writes are listed and not judged. A real flop resolves
+  to one of the two neighbouring edges.
+* Only the slow and fast corners were swept. The SDF holds the delay
+  calculator's values, and whether the constraints' derates entered them
+  was not checked. The clock nets' wires have zero delay in the SDF, while
+  the clock buffers' delays include their loads.
+* Only ``CONTROL`` bit 4 (core 0) was written. The other in-order bits and
+  the scrub and injection fields cross with the same toggle and
+  synchronizer, but their registers after the synchronizer were not
+  observed.
+* The banks were replaced by a stand-in that accepts every insert, so the
+  port judgement covers in-order rejects against accepted inserts only.
+* Only the routed top of release 1.2 was swept. Release 1.1 has the same
+  ring and synchronizers but no in-order bits, and the script needs them.
+* The tests of the script (``tests/test_window_sweep.py``) feed the judge
+  logs and SDFs of their own. The simulation step itself is exercised only
+  by this run.
