@@ -25,8 +25,8 @@ window-sweep-sdf: $(foreach corner,$(WINDOW_SWEEP_CORNERS),$(SIM_CHECKS_DIR)/win
 define WINDOW_SWEEP_CORNER
 .PHONY: window-sweep-$(1)
 
-$(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(1).sdf: $(WINDOW_SWEEP_NETLIST) $(BANK_BUILD)/views/$(BANK)_$(1).lib \
-    scripts/window_sweep_sdf.tcl
+$(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(1).sdf: $(WINDOW_SWEEP_NETLIST) $(WINDOW_SWEEP_SPEF) $(WINDOW_SWEEP_SDC) \
+    $(BANK_BUILD)/views/$(BANK)_$(1).lib scripts/window_sweep_sdf.tcl
 	@mkdir -p $$(dir $$@)
 	@echo "window sweep: delays of $(TOP) at the $(1) corner"
 	@SWEEP_LIBS="$(WINDOW_SWEEP_LIBS_$(1))" SWEEP_BANK_VIEW=$(BANK_BUILD)/views/$(BANK)_$(1).lib \
