@@ -234,6 +234,7 @@ include scripts/compare_bank_release.mk
 include scripts/worst_paths.mk
 include scripts/lef_tracks.mk
 include scripts/release_start.mk
+include scripts/window_sweep.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \

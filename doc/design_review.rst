@@ -10,7 +10,8 @@ mode and the ECO that adds it. Each fix is part of the specification or the
 interface specification, except those of E1 and E4, which are in the ECO's
 sign-off configuration. F1 to F8 come from a reading of the plan of release
 1.3 (the in-order mode in the RTL, spare cells at both levels, release 1.2's
-footprint kept) before its work began. Bench runs are named by their ``+test`` argument, model
+footprint kept) before its work began, and F9 from the window sweep that F6
+called for. Bench runs are named by their ``+test`` argument, model
 properties by name and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -282,7 +283,8 @@ properties by name and layout runs by their record in ``runs/``.
      - minor
      - A gate-level sweep with cell delays, or the case stays listed with
        that cause.
-     - The window sweep's run record
+     - The window sweep (``make window-sweep``) and its run record, which
+       found F9
    * - F7
      - A rebuild of release 1.2 by ``make route-top`` gives release 1.1's
        top, and the footprint comparison left out the supply grid.
@@ -296,3 +298,15 @@ properties by name and layout runs by their record in ``runs/``.
      - A slack more than 5 ps below release 1.2's, or an IR drop more than
        0.05 points above it, is reported with its path or cause.
      - The release record's table of release 1.2 against 1.3
+   * - F9
+     - Counted at the pins, the configuration window of the interface
+       specification (old value up to w + 2) does not hold in the layout:
+       ``clk`` reaches the toggle's synchronizer 78 to 84 ps (SS) later than
+       the toggle arrives from the ``ring_clk`` pin, so a write whose ring
+       edge comes shortly before a ``clk`` edge is taken one edge early and
+       an insert at w + 2 gets the new value.
+     - serious
+     - The interface specification counts w at the pins and allows either
+       value at w + 2 and w + 3. No RTL or layout change.
+     - ``make window-sweep`` at SS and FF on the routed top, judged against
+       the new window, and ``tests/test_window_sweep.py``

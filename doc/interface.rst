@@ -369,12 +369,20 @@ stay live until they retire and still cause squashes.
 
 A write of ``CONTROL`` reaches the main domain through the configuration
 toggle, whose two-flop synchronizer takes it at one of two edges. Let edge w
-be the first rising edge of ``clk`` after the ``ring_clk`` edge that takes
-the last byte of the write. For an insert of core c:
+be the first rising edge of ``clk`` at the checker's pin after the
+``ring_clk`` edge at its pin that takes the last byte of the write. For an
+insert of core c:
 
-* accepted at edge w + 2 or earlier, the old value of the bit applies;
-* accepted at edge w + 3, either value may apply;
+* accepted at edge w + 1 or earlier, the old value of the bit applies;
+* accepted at edge w + 2 or w + 3, either value may apply;
 * accepted at edge w + 4 or later, the new value applies.
+
+The window is three edges wide at the pins, although the synchronizer takes
+the toggle at one of two edges, because the ``clk`` tree reaches the
+synchronizer later than the ``ring_clk`` tree and the toggle flop reach its
+input. In the routed layout of release 1.2 this difference was 78 to 84 ps
+at SS and 43 to 45 ps at FF, so a write whose ``ring_clk`` edge comes
+shortly before a ``clk`` edge at the pins is taken one edge early.
 
 In each case the insert is judged once, by one value, at the edge that
 accepts it, so across a change in either direction no insert is lost or

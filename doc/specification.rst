@@ -857,8 +857,11 @@ last line and has a watchdog. The clock period comes from ``+period_ns``
 
 ``+test=in_order`` runs with ``+test=window,cases`` in one run, so that the
 list stays at twelve runs. It writes ``CONTROL`` over the ring and judges
-each insert by the window of the interface specification: the old value up to edge w + 2, either value at
-w + 3 and the new value from w + 4. Its cases are:
+each insert by the window that the RTL gives with both clocks at their
+registers: the old value up to edge w + 2, either value at w + 3 and the new
+value from w + 4. That window is one edge narrower than the interface
+specification's, which also allows for the clock trees of the layout (see
+the window sweep below). Its cases are:
 
 * Each of bits 4 to 7 set alone and cleared again in mid-traffic, with every
   core inserting in every cycle, the core's retire pointer held and about a
@@ -880,6 +883,20 @@ case by case, and also an in-order insert beside an insert of another core to
 one bank (the in-order one requests no bank, so the other is not contended),
 in-order inserts to a set with one free way, which a later insert of another
 core takes, and counter saturation.
+
+``make window-sweep`` (outside CI) simulates the routed top with its cell and
+wire delays from an SDF of each corner, and moves the ``ring_clk`` edge that
+takes the last byte of a ``CONTROL`` write across a whole ``clk`` period in
+2 ps steps, below the toggle flop's clock-to-output delay. For each write it
+logs the edge at which the synchronizer's first stage takes the toggle and
+the edge at which the new value first applies at the insert port, with w
+counted at the pins and at the registers' clock pins, and it fails on a
+write outside the interface specification's window. Counted at the
+registers, it shows the late case (the toggle taken one edge later, the new
+value first at w + 4). Counted at the pins, the late case does not occur,
+and the toggle can be taken one edge early instead (runs record "Configuration
+window with routed delays"). Writes inside the synchronizer's setup and hold
+window go unknown in the four-state cell models and are listed, not judged.
 
 ``tests/gen_cases.py`` runs the reference model and writes the vectors in
 ``tests/cases/``. Each file is read with ``$readmemh`` and holds one 128-bit

@@ -208,11 +208,16 @@ reach the synchronizer after the clock edge of w although the ring edge
 came before that edge at the pins, and the ring path is shorter than the
 main clock's insertion delay at both corners.
 
-The interface's window holds when w is counted at the registers, where the
+The interface's window held when w was counted at the registers, where the
 sweep shows both edges and the port edges w + 3 and w + 4. Counted at the
 pins, the window must allow either value at w + 2 as well, or the main
 clock's insertion delay at the synchronizer must not exceed the ring path
-to its D pin. Neither the specification nor the layout was changed here.
+to its D pin. The second would tie the ring's tree to the main tree across
+every corner, for a window that software never depends on to the edge, so
+the interface specification ("In-order mode") was changed after this run:
+it now counts w at the pins and allows either value at w + 2 and w + 3. The
+sweep's script judges that window since, and this run, judged against the
+old one, is kept as it failed.
 
 
 Not covered

@@ -36,9 +36,10 @@ STAGE = re.compile(r"^(?:([+-]\d+)(?:x([+-]\d+))?|none)$")
 EFFECT = re.compile(r"^(?:[+-]\d+|none)$")
 DONE = "window_sweep: done"
 
-# The interface's window of a CONTROL write: the new value from edge w + 3 or w + 4
-EFFECT_EDGES = (3, 4)
-CAPTURE_EDGES = (0, 1)
+# The interface's window of a CONTROL write at the pins: the new value from edge w + 2, w + 3 or
+# w + 4, since clk's tree reaches the synchronizer later than ring_clk's reaches the toggle
+EFFECT_EDGES = (2, 3, 4)
+CAPTURE_EDGES = (-1, 0, 1)
 
 
 class SweepError(Exception):
@@ -253,10 +254,10 @@ def judge(header, steps, delays, report):
             continue
         if meta_first not in CAPTURE_EDGES:
             failures.append(f"offset {step['offset']} {step['direction']}: synchronizer took the toggle at w{meta_first:+d},"
-                            f" outside w and w + 1")
+                            f" outside w - 1 to w + 1")
         if step["effect"] not in EFFECT_EDGES:
             failures.append(f"offset {step['offset']} {step['direction']}: new value first at the port at {effect},"
-                            f" outside w + 3 and w + 4")
+                            f" outside w + 2 to w + 4")
         elif step["effect"] != meta_first + 3:
             failures.append(f"offset {step['offset']} {step['direction']}: new value at the port at {effect},"
                             f" not three edges after the synchronizer took the toggle at w{meta_first:+d}")

@@ -115,8 +115,8 @@ def test_one_capture_edge_fails():
         in result.stdout
 
 
-def test_early_capture_fails():
-    print("test: a synchronizer that takes the toggle before w, so the port sees the new value at w + 2, fails")
+def test_early_capture_passes():
+    print("test: a synchronizer that takes the toggle at w - 1, so the port sees the new value at w + 2, passes")
     with tempfile.TemporaryDirectory() as folder:
         log = edited_log(folder, lambda text: text.replace(
             "offset -10 direction set ring_edge 104086 w 90 w_register +0",
@@ -124,9 +124,21 @@ def test_early_capture_fails():
             "margin 1141 meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn",
             "margin -35 meta -1 sync +0 control +1 effect +2 inserts oooonnnnnnn", 1))
         result = run_check(log)
+    assert result.returncode == 0, result.stdout
+
+
+def test_early_capture_fails():
+    print("test: a synchronizer that takes the toggle at w - 2, so the port sees the new value at w + 1, fails")
+    with tempfile.TemporaryDirectory() as folder:
+        log = edited_log(folder, lambda text: text.replace(
+            "offset -10 direction set ring_edge 104086 w 90 w_register +0",
+            "offset -10 direction set ring_edge 104086 w 90 w_register -2").replace(
+            "margin 1141 meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn",
+            "margin -35 meta -2 sync -1 control +0 effect +1 inserts ooonnnnnnnn", 1))
+        result = run_check(log)
     assert result.returncode == 1
-    assert "FAIL offset -10 set: synchronizer took the toggle at w-1, outside w and w + 1" in result.stdout
-    assert "FAIL offset -10 set: new value first at the port at w+2, outside w + 3 and w + 4" in result.stdout
+    assert "FAIL offset -10 set: synchronizer took the toggle at w-2, outside w - 1 to w + 1" in result.stdout
+    assert "FAIL offset -10 set: new value first at the port at w+1, outside w + 2 to w + 4" in result.stdout
 
 
 def test_port_behind_synchronizer_fails():
@@ -164,7 +176,7 @@ def test_unknown_capture_is_listed():
 if __name__ == "__main__":
     for test in (test_late_case_passes, test_missing_sdf_fails, test_sdf_without_toggle_fails, test_missing_register_fails,
                  test_unparsed_line_fails, test_unparsed_edge_fails, test_cut_log_fails, test_missing_offset_fails,
-                 test_one_capture_edge_fails, test_early_capture_fails, test_port_behind_synchronizer_fails,
+                 test_one_capture_edge_fails, test_early_capture_passes, test_early_capture_fails, test_port_behind_synchronizer_fails,
                  test_coarse_step_fails, test_unknown_capture_is_listed):
         test()
     print("test_window_sweep: all passed")
