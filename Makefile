@@ -109,6 +109,9 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/stamps/floorplan
 # Placement, with the scan chains stitched after global placement
 BANK_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/$(BANK)/config.mk
 TOP_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/$(TOP)/config.mk
+SPARE_SCRIPTS = flow/scripts/post_global_place.tcl flow/scripts/spare_cells.tcl
+BANK_PLACE_INPUTS += $(SPARE_SCRIPTS)
+TOP_PLACE_INPUTS += $(SPARE_SCRIPTS)
 
 $(BANK_BUILD)/stamps/place: $(BANK_PLACE_INPUTS) FORCE
 	$(call stamp,$(BANK_PLACE_INPUTS))

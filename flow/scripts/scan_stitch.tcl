@@ -159,12 +159,17 @@ proc output_net {flop} {
   return $net
 }
 
-# Group the scan flops by clock domain
+# Group the scan flops by clock domain. Spare flops stay off the chains, so
+# that a metal-only change can use one without a new scan test program.
 array unset ::roots
 array set ::roots {}
 set domains {}
+set spares [expr {[info exists ::env(SPARE_PREFIX)] ? "$::env(SPARE_PREFIX)*" : ""}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {$spares ne "" && [string match $spares [$inst getName]]} {
     continue
   }
   set clock [clock_root [[$inst findITerm CLK] getNet]]
@@ -268,6 +273,9 @@ global_connect
 
 # Every SI must be on a chain now
 foreach inst [$block getInsts] {
+  if {$spares ne "" && [string match $spares [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     utl::error FLW 920 "scan flop [$inst getName] is on no chain"
   }

@@ -39,13 +39,29 @@ export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
 export SCAN_ENABLE = scan_en
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 export SCAN_CHAINS = clk:40-46 ring_clk:47
 export SCAN_SYNCHRONIZERS = *.meta*
 export SCAN_BUFFER = BUFx2_ASAP7_75t_R
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Spare cells, inserted after the scan stitch and kept off the chains. Every
+# tile of SPARE_PITCH um that holds SPARE_TILE_CELLS logic cells gets one
+# cluster; each further clock gets its flops once, in the cluster nearest it.
+export SPARE_PREFIX = spare_
+export SPARE_CELLS = INVx2_ASAP7_75t_L:6 BUFx2_ASAP7_75t_L:3 NAND2x1_ASAP7_75t_L:4 NOR2x1_ASAP7_75t_L:4 \
+  AOI21x1_ASAP7_75t_L:3 OAI21x1_ASAP7_75t_L:3 AOI22x1_ASAP7_75t_L:2 OAI22x1_ASAP7_75t_L:2 \
+  XOR2x2_ASAP7_75t_L:1 XNOR2x2_ASAP7_75t_L:1 AO22x2_ASAP7_75t_L:2 SDFHx1_ASAP7_75t_R:4
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT = 12
+export SPARE_CLOCKS = clk ring_clk
+export SPARE_PITCH = 20
+export SPARE_TILE_CELLS = 40
+export SPARE_DISTANCE = 25
+export SPARE_STRAP_LAYERS = M5
+export SPARE_PLAN = $(WORK_HOME)/spares/plan.txt
 
 # Clock tree
 # Bound the skew, counted with each bank pin's own tree latency from the views.
