@@ -368,11 +368,11 @@ foreach cluster $plan {
     lassign $gate inst clock
     foreach pin [$inst getITerms] {
       set mterm [$pin getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
-        continue
-      }
       if {$clock ne "" && [$mterm getName] eq "CLK"} {
         $pin connect [[$block findBTerm $clock] getNet]
+        continue
+      }
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
         continue
       }
       if {$tie_net eq "" || $tie_load >= $tie_fanout} {
