@@ -269,6 +269,10 @@ def check_chains(tracer, order, expected, args, report):
         chains = tracer.trace(name)
         local_flops = {instance.name for instance in module.instances
                        if instance.master not in tracer.modules and tracer.scan_flop(instance.master)}
+        spares = {name for name in local_flops if args.spare_prefix and name.startswith(args.spare_prefix)}
+        local_flops -= spares
+        if args.spare_prefix:
+            report.note(f"{name}: {len(spares)} spare flops named {args.spare_prefix}* left off the chains")
         children = [instance for instance in module.instances
                     if instance.master in tracer.modules and tracer.trace(instance.master)]
         if not chains:
@@ -508,6 +512,8 @@ def main():
     parser.add_argument("--max-flops", type=int, default=500, help="longest chain allowed")
     parser.add_argument("--synchronizer", action="append", default=[],
                         help="name pattern of a synchronizer's first stage, which must not end a chain")
+    parser.add_argument("--spare-prefix", default="",
+                        help="name prefix of spare flops, which stay off the chains and are not counted")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--timeout", type=int, default=1800, help="simulation time limit (s)")

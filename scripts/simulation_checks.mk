@@ -21,8 +21,10 @@ endef
 # Scan shift with both clocks at 10 ns. ring_clk runs a quarter period late,
 # because the two clocks are asynchronous and should share no edge.
 SIM_SYNCHRONIZERS = $(shell sed -n 's/^export SCAN_SYNCHRONIZERS *= *//p' flow/$(BANK)/config.mk)
+# Spare flops stay off the chains (specification, "Spare cells")
+SIM_SPARE_PREFIX = $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/$(BANK)/config.mk)
 SCAN_SHIFT = python3 scripts/scan_shift.py $(SIM_MODELS) --period 10 --hold scan_en=1 --hold test_mode=1 \
-  $(foreach pattern,$(SIM_SYNCHRONIZERS),--synchronizer '$(pattern)')
+  $(foreach pattern,$(SIM_SYNCHRONIZERS),--synchronizer '$(pattern)') --spare-prefix $(SIM_SPARE_PREFIX)
 
 # Reset with data inputs at X, valids low and readies high
 SIM_CORES = 0 1 2 3

@@ -111,6 +111,22 @@ def test_unparsed_line_fails():
     assert "unparsed.v:40: unparsed text" in result.stdout
 
 
+def test_spare_flop_with_prefix_passes():
+    print("test: an unstitched spare flop passes when its prefix is left off the chains")
+    result = run_check(["spare.v"], BANK_PLAN, extra=("--spare-prefix", "spare_"))
+    assert result.returncode == 0
+    assert "tiny_bank: 1 spare flops named spare_* left off the chains" in result.stdout
+    assert "PASS tiny_bank flops covered: 7 of 7 scan flops on a chain" in result.stdout
+
+
+def test_spare_flop_without_prefix_fails():
+    print("test: the same spare flop fails without the prefix rule")
+    result = run_check(["spare.v"], BANK_PLAN)
+    assert result.returncode == 1
+    assert "FAIL tiny_bank flops covered: 7 of 8 scan flops on a chain, not on a chain: spare_c00_sdfh_1" \
+        in result.stdout
+
+
 def test_missing_netlist_fails():
     print("test: a missing netlist fails")
     result = run_check(["none.v"], BANK_PLAN)
@@ -121,6 +137,7 @@ def test_missing_netlist_fails():
 if __name__ == "__main__":
     for test in (test_good_bank_passes, test_good_top_passes, test_broken_chain_fails, test_miscounted_chain_fails,
                  test_wrong_polarity_fails, test_unknown_output_fails, test_scan_enable_tied_low_fails,
-                 test_synchronizer_end_fails, test_unparsed_line_fails, test_missing_netlist_fails):
+                 test_synchronizer_end_fails, test_unparsed_line_fails, test_spare_flop_with_prefix_passes,
+                 test_spare_flop_without_prefix_fails, test_missing_netlist_fails):
         test()
     print("test_scan_shift: all passed")
