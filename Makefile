@@ -208,6 +208,7 @@ test:
 	python3 tests/test_mutant_proofs.py
 	python3 tests/test_check_lef_tracks.py
 	python3 tests/test_eco_frozen.py
+	python3 tests/test_check_spares.py
 
 # CI: the tests beside the flow through placement. Each side is a make of
 # its own without parallel jobs, and the two build no common target; on 15
@@ -244,6 +245,8 @@ include scripts/lef_tracks.mk
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \
   check-macro-pin-markers cell-report check-ir check-top-views
+include scripts/spares.mk
+checks: check-spares
 
 # Cell counts of both levels against the planned size of the checker
 PLANNED_CELLS := 93000

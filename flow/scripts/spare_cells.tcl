@@ -71,10 +71,31 @@ foreach inst [$block getInsts] {
     lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
+set blocked {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+lappend obstacles {*}$blocked
+
+# Leave out the logic under a blockage, which at the top is the port buffers in
+# the channels; the distance rule names them
+set free {}
+foreach point $logic {
+  lassign $point x y
+  set inside 0
+  foreach box $blocked {
+    if {[spare_overlap [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $box]} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    lappend free $point
+  }
+}
+utl::info FLW 940 "spares: [expr {[llength $logic] - [llength $free]}] logic cells under blockages get no cluster"
+set logic $free
 
 # Read the vertical supply straps whose vias drop to the rails
 set straps {}

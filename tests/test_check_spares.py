@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Spare check tests"""
+
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "check_spares.py"
+LIST = ROOT / "scripts" / "spare_list.py"
+CASES = ROOT / "tests" / "spares"
+SETTINGS = CASES / "config.mk"
+GOOD = (CASES / "good.def").read_text()
+
+
+def run(text=None, path=None, settings=SETTINGS, extra=("--channel-buffers",)):
+    with tempfile.TemporaryDirectory() as folder:
+        if path is None:
+            path = Path(folder) / "layout.def"
+            path.write_text(text)
+        command = [sys.executable, str(CHECK), str(path), "--settings", str(settings), *extra]
+        result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    print(result.stdout, end="")
+    print(result.stderr, end="", file=sys.stderr)
+    return result
+
+
+def edit(old, new, text=GOOD):
+    assert old in text, old
+    return text.replace(old, new)
+
+
+def test_good_layout_passes():
+    print("test: a cluster that holds every kind, tied and open, passes")
+    result = run(GOOD)
+    assert result.returncode == 0
+    assert "PASS distance rule: 3 of 3 logic cells within 25 um" in result.stdout
+    assert "9 passed, 0 failed" in result.stdout
+
+
+def test_channel_buffer_needs_its_rule():
+    print("test: the buffer under the blockage fails the distance rule without the channel rule")
+    result = run(GOOD, extra=())
+    assert result.returncode == 1
+    assert "FAIL distance rule: 3 of 4 logic cells within 25 um" in result.stdout
+    assert "channel_buffer at 59.10 um" in result.stdout
+
+
+def test_logic_under_blockage_fails():
+    print("test: a gate under a blockage is no channel buffer")
+    text = edit("- channel_buffer BUFx2_ASAP7_75t_R", "- channel_buffer NAND2x1_ASAP7_75t_R")
+    text = edit("( channel_buffer A ) + USE", "( channel_buffer A ) ( channel_buffer B ) + USE", text)
+    result = run(text)
+    assert result.returncode == 1
+    assert "FAIL channel cells: 0 buffers and inverters under 1 placement blockages, and 1 other cells" in result.stdout
+
+
+def test_removed_spare_fails():
+    print("test: a layout with a spare removed fails")
+    text = edit("    - spare_c00_nand2_1 NAND2x1_ASAP7_75t_L + FIXED ( 10216 10000 ) N ;\n", "")
+    text = edit("COMPONENTS 9 ;", "COMPONENTS 8 ;", text)
+    text = edit("( spare_c00_nand2_1 A )\n      ( spare_c00_nand2_1 B ) ", "\n      ", text)
+    result = run(text)
+    assert result.returncode == 1
+    assert "FAIL cluster contents: 1 short: c00 (nand2 0 of 1)" in result.stdout
+    assert "FAIL distance rule: 3 logic cells and no cluster that holds every kind" in result.stdout
+
+
+def test_input_on_logic_net_fails():
+    print("test: a spare input tied to a logic net fails")
+    text = edit("( spare_c00_inv_1 A ) ", "")
+    text = edit("- n1 ( logic_a Y ) ( logic_b A )", "- n1 ( logic_a Y ) ( logic_b A ) ( spare_c00_inv_1 A )", text)
+    result = run(text)
+    assert result.returncode == 1
+    assert "FAIL spare inputs tied: 1 not: spare_c00_inv_1/A on n1" in result.stdout
+
+
+def test_driven_output_fails():
+    print("test: a spare output that drives logic fails")
+    text = edit("- n2 ( logic_b Y ) ( reg_q D )", "- n2 ( spare_c00_nand2_1 Y ) ( reg_q D )")
+    text = edit("- n1 ( logic_a Y ) ( logic_b A )", "- n1 ( logic_a Y ) ( logic_b A ) ( logic_b Y )", text)
+    result = run(text)
+    assert result.returncode == 1
+    assert "FAIL spare outputs open: 1 driven: spare_c00_nand2_1/Y drives reg_q/D" in result.stdout
+
+
+def test_spare_on_scan_chain_fails():
+    print("test: a spare flop whose SI follows a logic net fails")
+    text = edit("( spare_c00_sdfh_1 SE ) ( spare_c00_sdfh_1 SI )", "( spare_c00_sdfh_1 SE )")
+    text = edit("- n2 ( logic_b Y ) ( reg_q D )", "- n2 ( logic_b Y ) ( reg_q D ) ( spare_c00_sdfh_1 SI )", text)
+    result = run(text)
+    assert result.returncode == 1
+    assert "FAIL spares off the scan chains: 1 not: spare_c00_sdfh_1 SI on n2" in result.stdout
+
+
+def test_far_cell_fails():
+    print("test: a logic cell beyond the distance fails")
+    result = run(edit("- logic_b INVx1_ASAP7_75t_R + PLACED ( 25000 15000 )", "- logic_b INVx1_ASAP7_75t_R + PLACED ( 40000 15000 )"))
+    assert result.returncode == 1
+    assert "1 beyond, such as logic_b at 34.04 um" in result.stdout
+
+
+def test_missing_input_fails():
+    print("test: a missing layout or settings file fails")
+    result = run(path=CASES / "none.def")
+    assert result.returncode == 1
+    assert "FAIL spare check: DEF" in result.stdout and "none.def is missing" in result.stdout
+    result = run(GOOD, settings=CASES / "none.mk")
+    assert result.returncode == 1
+    assert "none.mk are missing" in result.stdout
+
+
+def test_unparsable_input_fails():
+    print("test: a layout cut short or with a garbled component fails")
+    result = run(GOOD[:GOOD.index("END COMPONENTS")])
+    assert result.returncode == 1
+    assert "FAIL spare check: " in result.stdout and "has no COMPONENTS section" in result.stdout
+    result = run(edit("- logic_a NAND2x1_ASAP7_75t_R + PLACED ( 20000 10000 ) N ;", "- logic_a NAND2x1_ASAP7_75t_R + ;"))
+    assert result.returncode == 1
+    assert "component logic_a has no place" in result.stdout
+    result = run(edit("COMPONENTS 9 ;", "COMPONENTS 10 ;"))
+    assert result.returncode == 1
+    assert "COMPONENTS declares 10 items and holds 9" in result.stdout
+
+
+def test_plan_mode():
+    print("test: the distance rule against a plan, before any spare exists")
+    text = edit("    - spare_c00_inv_1 INVx2_ASAP7_75t_L + FIXED ( 10000 10000 ) N ;\n", "")
+    text = edit("COMPONENTS 9 ;", "COMPONENTS 8 ;", text)
+    with tempfile.TemporaryDirectory() as folder:
+        near = Path(folder) / "near.txt"
+        near.write_text("# plan\nc00 11.0 10.1 42\n")
+        far = Path(folder) / "far.txt"
+        far.write_text("# plan\nc00 50.0 5.0 42\n")
+        result = run(text, extra=("--channel-buffers", "--plan", str(near)))
+        assert result.returncode == 1
+        assert "FAIL no spares yet: 3 cells named spare_*" in result.stdout
+        text = text.replace("spare_c00", "kept_c00")
+        result = run(text, extra=("--channel-buffers", "--plan", str(near)))
+        assert result.returncode == 0
+        assert "PASS distance rule: 5 of 5 logic cells within 25 um of one of 1 complete clusters" in result.stdout
+        result = run(text, extra=("--channel-buffers", "--plan", str(far)))
+        assert result.returncode == 1
+        assert "FAIL distance rule" in result.stdout
+
+
+def test_spare_list():
+    print("test: the spare list names every spare with its cluster and place, and fails on a missing layout")
+    with tempfile.TemporaryDirectory() as folder:
+        layout = Path(folder) / "layout.def"
+        layout.write_text(GOOD)
+        output = Path(folder) / "spares.txt"
+        command = [sys.executable, str(LIST), str(layout), "--settings", str(SETTINGS), "--output", str(output)]
+        result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+        print(result.stdout, end="")
+        assert result.returncode == 0, result.stderr
+        lines = output.read_text().splitlines()
+        assert lines[0].startswith("# Generated by scripts/spare_list.py from ")
+        rows = [line.split() for line in lines if line and not line.startswith("#")]
+        assert [row[0] for row in rows] == ["spare_c00_inv_1", "spare_c00_nand2_1", "spare_c00_sdfh_1",
+                                            "spare_c00_tielo_1"]
+        assert rows[2][1:6] == ["SDFHx1_ASAP7_75t_R", "sdfh", "c00", "10.540", "10.000"]
+        result = subprocess.run([sys.executable, str(LIST), str(Path(folder) / "none.def"), "--settings",
+                                 str(SETTINGS), "--output", str(output)], capture_output=True, text=True, timeout=60)
+        assert result.returncode == 1 and "none.def is missing" in result.stdout + result.stderr
+
+
+if __name__ == "__main__":
+    for test in (test_good_layout_passes, test_channel_buffer_needs_its_rule, test_logic_under_blockage_fails,
+                 test_removed_spare_fails, test_input_on_logic_net_fails, test_driven_output_fails,
+                 test_spare_on_scan_chain_fails, test_far_cell_fails, test_missing_input_fails,
+                 test_unparsable_input_fails, test_plan_mode, test_spare_list):
+        test()
+    print("test_check_spares: all passed")
