@@ -2,12 +2,14 @@
 
 # Usage: LAYOUT_DEF=placed.def LAYOUT_PNG=out.png [LAYOUT_LEFS="a.lef b.lef"] [LAYOUT_BLOCK_LEFS="block.lef"]
 #   [LAYOUT_BLOCK_DEFS="master=block.def"] [LAYOUT_LABELS="u_a u_b"] [LAYOUT_WIDTH=1200]
-#   [LAYOUT_HIDE="M7 M8 M9"] [LAYOUT_OBSTRUCTIONS=1] QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
+#   [LAYOUT_HIDE="M7 M8 M9"] [LAYOUT_OBSTRUCTIONS=1] [LAYOUT_SPARES=spare_]
+#   QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
 # Without LAYOUT_LEFS the kit's technology, cell and SRAM LEFs are read; LAYOUT_BLOCK_LEFS come
 # after them. LAYOUT_BLOCK_DEFS draws the cells of each instance of a hardened block from the
 # block's own DEF, placed only, without its wires. The top's M7 to M9 mesh covers the whole
 # outline, so it is hidden unless LAYOUT_HIDE says otherwise. Macros are filled with their
 # obstructions unless LAYOUT_OBSTRUCTIONS=0, which leaves a hardened block as an outline.
+# LAYOUT_SPARES marks each cluster of the cells with that name prefix.
 
 proc setting { name default } {
   if { [info exists ::env($name)] } {
@@ -236,6 +238,39 @@ foreach name [setting LAYOUT_LABELS {}] {
   set box [$inst getBBox]
   add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -color white -size 24 $name
+}
+
+# Mark the spare clusters
+set spare_prefix [setting LAYOUT_SPARES {}]
+if { $spare_prefix != "" } {
+  array set spare_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match $spare_prefix* $name] } {
+      continue
+    }
+    set cluster [lindex [split [string range $name [string length $spare_prefix] end] _] 0]
+    set box [$inst getBBox]
+    if { [info exists spare_boxes($cluster)] } {
+      lassign $spare_boxes($cluster) x0 y0 x1 y1
+      set spare_boxes($cluster) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      set spare_boxes($cluster) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if { [array size spare_boxes] == 0 } {
+    puts "layout: no cell named $spare_prefix* to mark"
+    exit 1
+  }
+  foreach cluster [lsort [array names spare_boxes]] {
+    lassign $spare_boxes($cluster) x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    add_label -position [list $x $y] -color magenta -size 16 "\u25A0"
+    add_label -position [list $x [expr {$y - 2.5}]] -color yellow -size 9 $cluster
+  }
+  puts "layout: marked [array size spare_boxes] spare clusters"
 }
 gui::fit
 

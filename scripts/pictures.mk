@@ -18,7 +18,8 @@ PICTURE_TOP_HIDE = M6 M7 M8 M9
 # These targets read what the flow left and never start it, so that a picture
 # cannot set off a new route. A missing file fails the picture.
 pictures: $(PICTURES)/bank_routed.png $(PICTURES)/top_routed.png $(PICTURES)/top_routed_banks.png \
-  $(PICTURES)/bank_congestion.png $(PICTURES)/top_congestion.png $(PICTURES)/top_ir_drop.png
+  $(PICTURES)/bank_congestion.png $(PICTURES)/top_congestion.png $(PICTURES)/top_ir_drop.png \
+  $(PICTURES)/bank_spares.png $(PICTURES)/top_spares.png
 
 $(PICTURES)/bank_routed.png: FORCE
 	@mkdir -p $(PICTURES)
@@ -39,6 +40,29 @@ $(PICTURES)/top_routed.png: FORCE
 	  $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/top_routed.log 2>&1 \
 	  || { tail -5 $(PICTURES)/top_routed.log ; exit 1 ; }
 	@grep "^layout: wrote" $(PICTURES)/top_routed.log
+
+# Each level with its spare clusters marked
+PICTURE_SPARES = $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/$(BANK)/config.mk)
+
+$(PICTURES)/bank_spares.png: FORCE
+	@mkdir -p $(PICTURES)
+	@echo "pictures: $(BANK) spare clusters"
+	@test -f $(PICTURE_BANK_DEF) || { echo "pictures: no $(PICTURE_BANK_DEF)" ; exit 1 ; }
+	@LAYOUT_DEF=$(PICTURE_BANK_DEF) LAYOUT_PNG=$@ LAYOUT_WIDTH=1200 LAYOUT_SPARES=$(PICTURE_SPARES) \
+	  $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/bank_spares.log 2>&1 \
+	  || { tail -5 $(PICTURES)/bank_spares.log ; exit 1 ; }
+	@grep "^layout: \(marked [0-9]* spare\|wrote\)" $(PICTURES)/bank_spares.log
+
+$(PICTURES)/top_spares.png: FORCE
+	@mkdir -p $(PICTURES)
+	@echo "pictures: $(TOP) spare clusters, banks as outlines"
+	@test -f $(PICTURE_TOP_DEF) || { echo "pictures: no $(PICTURE_TOP_DEF)" ; exit 1 ; }
+	@test -f $(PICTURE_BANK_LEF) || { echo "pictures: no $(PICTURE_BANK_LEF)" ; exit 1 ; }
+	@LAYOUT_DEF=$(PICTURE_TOP_DEF) LAYOUT_PNG=$@ LAYOUT_WIDTH=1400 LAYOUT_BLOCK_LEFS=$(PICTURE_BANK_LEF) \
+	  LAYOUT_LABELS="$(PICTURE_BANKS)" LAYOUT_OBSTRUCTIONS=0 LAYOUT_HIDE="$(PICTURE_TOP_HIDE)" LAYOUT_SPARES=$(PICTURE_SPARES) \
+	  $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/top_spares.log 2>&1 \
+	  || { tail -5 $(PICTURES)/top_spares.log ; exit 1 ; }
+	@grep "^layout: \(marked [0-9]* spare\|wrote\)" $(PICTURES)/top_spares.log
 
 # The banks' cells come from the bank's own DEF, placed, without the bank's wires
 $(PICTURES)/top_routed_banks.png: FORCE
