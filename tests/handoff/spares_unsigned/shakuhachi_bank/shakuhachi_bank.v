@@ -1,0 +1,3 @@
+module shakuhachi_bank (clk);
+  input clk;
+endmodule
