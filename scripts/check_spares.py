@@ -133,6 +133,10 @@ def read_def(path):
         nets[name] = members
         for instance, pin in members:
             pins[(instance, pin)] = name
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+ ;", text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        rows.append((x / scale, y / scale, (x + count * step) / scale))
     blockages = []
     found = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if found:
@@ -145,7 +149,7 @@ def read_def(path):
     if chains:
         scan = set(chains.group(1).split())
     return {"components": components, "nets": nets, "pins": pins, "scan": scan, "scan_section": bool(chains),
-            "blockages": blockages}
+            "blockages": blockages, "rows": rows}
 
 
 def read_settings(path):
@@ -218,6 +222,40 @@ def channel_buffers(design, masters):
                     logic.append(name)
                 break
     return exempt, logic
+
+
+def utilization(report, design, masters, prefix):
+    """Cells, taps and macros over the core, with and without the spares, fill and decap left out."""
+    rows = design["rows"]
+    if not rows:
+        raise InputError("the DEF has no rows")
+    heights = sorted({row[1] for row in rows})
+    pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0.27)
+    core = (max(row[2] for row in rows) - min(row[0] for row in rows)) * (heights[-1] + pitch - heights[0])
+    areas = {"cells": 0.0, "spares": 0.0, "macros": 0.0}
+    count = 0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None or not master["size"]:
+            raise InputError(f"no LEF size for {component['master']}")
+        if re.match(r"^(FILLER|DECAP)", component["master"]):
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            areas["macros"] += area
+        elif name.startswith(prefix):
+            areas["spares"] += area
+            count += 1
+        else:
+            areas["cells"] += area
+    with_spares = 100.0 * (areas["cells"] + areas["spares"] + areas["macros"]) / core
+    without = 100.0 * (areas["cells"] + areas["macros"]) / core
+    row_area = sum((row[2] - row[0]) * pitch for row in rows)
+    report.note(f"utilization: {with_spares:.2f} % with spares, {without:.2f} % without, core {core:.1f} um2, "
+                f"cells and taps {areas['cells']:.1f} um2, spares {areas['spares']:.1f} um2 in {count} cells, "
+                f"macros {areas['macros']:.1f} um2")
+    report.note(f"rows: {row_area:.1f} um2, {100.0 * (areas['cells'] + areas['spares']) / row_area:.2f} % with spares, "
+                f"{100.0 * areas['cells'] / row_area:.2f} % without")
 
 
 def check_distance(report, design, masters, centres, complete, limit, exempt, farthest, prefix):
@@ -357,6 +395,7 @@ def main():
         report.note(f"reading: {args.def_file}")
         design = read_def(args.def_file)
         report.note(f"read: {len(design['components'])} components, {len(design['nets'])} nets")
+        utilization(report, design, masters, prefix)
         exempt = {}
         if args.channel_buffers:
             exempt, blocked_logic = channel_buffers(design, masters)

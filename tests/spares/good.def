@@ -4,6 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN tiny ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 60000 30000 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 N DO 1111 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 0 270 FS DO 1111 BY 1 STEP 54 0 ;
 COMPONENTS 9 ;
     - spare_c00_inv_1 INVx2_ASAP7_75t_L + FIXED ( 10000 10000 ) N ;
     - spare_c00_nand2_1 NAND2x1_ASAP7_75t_L + FIXED ( 10216 10000 ) N ;
