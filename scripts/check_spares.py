@@ -186,10 +186,11 @@ def centre(component, masters):
     return x + width / 2, y + height / 2
 
 
-def spare_clusters(design, masters, prefix):
-    """Spares by cluster, from their names: PREFIX<cluster>_<kind>_<n>."""
+def spare_clusters(design, masters, prefix, used=frozenset()):
+    """Spares by cluster, from their names: PREFIX<cluster>_<kind>_<n>; the used ones apart."""
     pattern = re.compile(rf"^{re.escape(prefix)}(c\d+)_([a-z0-9]+)_(\d+)$")
     clusters = {}
+    members = {}
     unnamed = []
     for name, component in design["components"].items():
         if not name.startswith(prefix):
@@ -199,10 +200,12 @@ def spare_clusters(design, masters, prefix):
             unnamed.append(name)
             continue
         cluster, kind, _ = match.groups()
-        clusters.setdefault(cluster, []).append(name)
+        members.setdefault(cluster, []).append(name)
+        if name not in used:
+            clusters.setdefault(cluster, []).append(name)
         if kind != kind_of(component["master"]):
             unnamed.append(name)
-    return clusters, unnamed
+    return clusters, members, unnamed
 
 
 def channel_buffers(design, masters):
@@ -298,14 +301,14 @@ def check_distance(report, design, masters, centres, complete, limit, exempt, fa
                  + (f"; {len(over)} beyond, such as {over[0][1]} at {over[0][0]:.2f} um" if over else ""))
 
 
-def check_connections(report, design, masters, clusters, prefix):
+def check_connections(report, design, masters, clusters, members):
     """Inputs on the cluster's own ties, outputs open, and no spare on a scan chain."""
     components = design["components"]
     nets = design["nets"]
     pins = design["pins"]
     untied, driven, chained, clockless = [], [], [], []
     for cluster, names in sorted(clusters.items()):
-        own = set(names)
+        own = set(members[cluster])
         for name in names:
             master = components[name]["master"]
             lef = masters.get(master)
@@ -383,6 +386,7 @@ def main():
     parser.add_argument("--plan", help="cluster plan to judge the distance rule against, in a layout without spares")
     parser.add_argument("--channel-buffers", action="store_true",
                         help="leave buffers and inverters under placement blockages out of the distance rule")
+    parser.add_argument("--used", help="file of spares that a metal-only change has wired into the logic, one a line")
     parser.add_argument("--farthest", type=int, default=10, help="farthest cells to print")
     parser.add_argument("--report", help="file to write the report to")
     args = parser.parse_args()
@@ -396,6 +400,16 @@ def main():
         design = read_def(args.def_file)
         report.note(f"read: {len(design['components'])} components, {len(design['nets'])} nets")
         utilization(report, design, masters, prefix)
+        used = set()
+        if args.used:
+            path = Path(args.used)
+            if not path.is_file():
+                raise InputError(f"used spare list {path} is missing")
+            used = {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
+            unknown = sorted(used - set(design["components"]))
+            if unknown:
+                raise InputError(f"{path} names {unknown[0]}, which the layout does not hold")
+            report.note(f"used: {len(used)} spares wired into the logic, left out of the clusters and their checks")
         exempt = {}
         if args.channel_buffers:
             exempt, blocked_logic = channel_buffers(design, masters)
@@ -411,7 +425,7 @@ def main():
             report.check("no spares yet", not spares, f"{len(spares)} cells named {prefix}*")
             check_distance(report, design, masters, centres, sorted(centres), limit, exempt, args.farthest, prefix)
         else:
-            clusters, unnamed = spare_clusters(design, masters, prefix)
+            clusters, members, unnamed = spare_clusters(design, masters, prefix, used)
             report.check("spares present", bool(clusters), f"{sum(map(len, clusters.values()))} cells named "
                          f"{prefix}* in {len(clusters)} clusters")
             report.check("spare names", not unnamed, f"every spare named {prefix}<cluster>_<kind>_<n> and placed"
@@ -438,7 +452,7 @@ def main():
                          "every kind as SPARE_CELLS lists" if not short
                          else f"{len(short)} short: {'; '.join(short[:5])}")
             check_distance(report, design, masters, centres, complete, limit, exempt, args.farthest, prefix)
-            check_connections(report, design, masters, clusters, prefix)
+            check_connections(report, design, masters, clusters, members)
     except InputError as error:
         report.check("spare check", False, str(error))
 

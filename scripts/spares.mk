@@ -5,6 +5,10 @@ SPARE_BANK_DEF ?= $(BANK_BUILD)/$(BANK)_routed.def
 SPARE_TOP_DEF ?= $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def
 SPARE_BANK_LEF ?= $(BANK_BUILD)/views/$(BANK).lef
 
+# Spares that a metal-only change wired into the logic, one name a line
+SPARE_BANK_USED ?=
+SPARE_TOP_USED ?=
+
 # The top's ring and test ports stand at the channel mouths, and their port
 # buffers and repeaters in the channels, under soft blockages that keep the
 # logic out; the distance rule leaves those buffers out
@@ -17,9 +21,9 @@ check-spares:
 	@mkdir -p $(SPARE_CHECKS)
 	@status=0 ; \
 	python3 scripts/check_spares.py $(SPARE_BANK_DEF) --settings flow/$(BANK)/config.mk \
-	  --report $(SPARE_CHECKS)/bank.txt || status=1 ; \
+	  $(if $(SPARE_BANK_USED),--used $(SPARE_BANK_USED)) --report $(SPARE_CHECKS)/bank.txt || status=1 ; \
 	python3 scripts/check_spares.py $(SPARE_TOP_DEF) --settings flow/$(TOP)/config.mk --lef $(SPARE_BANK_LEF) \
-	  $(SPARE_TOP_RULES) --report $(SPARE_CHECKS)/top.txt || status=1 ; \
+	  $(SPARE_TOP_RULES) $(if $(SPARE_TOP_USED),--used $(SPARE_TOP_USED)) --report $(SPARE_CHECKS)/top.txt || status=1 ; \
 	exit $$status
 
 # The distance rule on the routed levels of another build, such as a release's,

@@ -94,6 +94,28 @@ def test_spare_on_scan_chain_fails():
     assert "FAIL spares off the scan chains: 1 not: spare_c00_sdfh_1 SI on n2" in result.stdout
 
 
+def test_used_spare():
+    print("test: a spare that a metal-only change wired into the logic passes only when it is listed as used")
+    text = edit("- n2 ( logic_b Y ) ( reg_q D )", "- n2 ( spare_c00_inv_1 Y ) ( reg_q D )")
+    text = edit("- n1 ( logic_a Y ) ( logic_b A )", "- n1 ( logic_a Y ) ( logic_b A ) ( logic_b Y )", text)
+    text = edit("( spare_c00_inv_1 A ) ", "", text)
+    text = edit("- n0 ( channel_buffer Y )", "- n0 ( channel_buffer Y ) ( spare_c00_inv_1 A )", text)
+    result = run(text)
+    assert result.returncode == 1
+    assert "FAIL spare outputs open: 1 driven: spare_c00_inv_1/Y drives reg_q/D" in result.stdout
+    with tempfile.TemporaryDirectory() as folder:
+        used = Path(folder) / "used.txt"
+        used.write_text("# spares of the change\nspare_c00_inv_1\n")
+        result = run(text, extra=("--channel-buffers", "--used", str(used)))
+        assert result.returncode == 1
+        assert "FAIL cluster contents: 1 short: c00 (inv 0 of 1)" in result.stdout
+        assert "PASS spare outputs open" in result.stdout and "PASS spare inputs tied" in result.stdout
+        used.write_text("spare_c00_inv_9\n")
+        result = run(text, extra=("--channel-buffers", "--used", str(used)))
+        assert result.returncode == 1
+        assert "names spare_c00_inv_9, which the layout does not hold" in result.stdout
+
+
 def test_far_cell_fails():
     print("test: a logic cell beyond the distance fails")
     result = run(edit("- logic_b INVx1_ASAP7_75t_R + PLACED ( 25000 15000 )", "- logic_b INVx1_ASAP7_75t_R + PLACED ( 40000 15000 )"))
@@ -169,7 +191,7 @@ def test_spare_list():
 if __name__ == "__main__":
     for test in (test_good_layout_passes, test_channel_buffer_needs_its_rule, test_logic_under_blockage_fails,
                  test_removed_spare_fails, test_input_on_logic_net_fails, test_driven_output_fails,
-                 test_spare_on_scan_chain_fails, test_far_cell_fails, test_missing_input_fails,
+                 test_spare_on_scan_chain_fails, test_used_spare, test_far_cell_fails, test_missing_input_fails,
                  test_unparsable_input_fails, test_plan_mode, test_spare_list):
         test()
     print("test_check_spares: all passed")
