@@ -275,7 +275,7 @@ def check_distance(report, design, masters, centres, complete, limit, exempt, fa
         cells.append(name)
     if not complete:
         ruled = len([name for name in cells if name not in exempt])
-        report.check("distance rule", False, f"{ruled} logic cells and no cluster that holds every kind")
+        report.check("distance rule", False, f"{ruled} logic cells and no cluster that holds every kind unused")
         return
     points = [centres[cluster] for cluster in complete]
     distances = []
@@ -287,7 +287,7 @@ def check_distance(report, design, masters, centres, complete, limit, exempt, fa
     distances.sort(reverse=True)
     ruled = [item for item in distances if item[1] not in exempt]
     over = [item for item in ruled if item[0] > limit]
-    report.note(f"farthest logic cells from a complete cluster (Manhattan, um), {len(ruled)} under the rule:")
+    report.note(f"farthest logic cells from a cluster with every kind unused (Manhattan, um), {len(ruled)} under the rule:")
     for distance, name, cluster, x, y in ruled[:farthest]:
         report.note(f"  {distance:7.2f}  {name} ({design['components'][name]['master']}) at ({x:.2f}, {y:.2f}), "
                     f"nearest {cluster}")
@@ -433,11 +433,14 @@ def main():
             complete = []
             short = []
             centres = {}
-            for cluster, names in sorted(clusters.items()):
+            for cluster, names in sorted(members.items()):
                 kinds = {}
+                free = {}
                 for name in names:
-                    kinds[kind_of(design["components"][name]["master"])] = \
-                        kinds.get(kind_of(design["components"][name]["master"]), 0) + 1
+                    kind = kind_of(design["components"][name]["master"])
+                    kinds[kind] = kinds.get(kind, 0) + 1
+                    if name not in used:
+                        free[kind] = free.get(kind, 0) + 1
                 missing = [f"{kind} {kinds.get(kind, 0)} of {count}" for kind, count in contents.items()
                            if kinds.get(kind, 0) < count]
                 points = [centre(design["components"][name], masters) for name in names]
@@ -446,11 +449,13 @@ def main():
                 centres[cluster] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
                 if missing:
                     short.append(f"{cluster} ({', '.join(missing[:3])})")
-                else:
+                if all(free.get(kind, 0) for kind in contents):
                     complete.append(cluster)
-            report.check("cluster contents", not short, f"{len(complete)} of {len(clusters)} clusters hold "
-                         "every kind as SPARE_CELLS lists" if not short
+            report.check("cluster contents", not short, f"{len(members) - len(short)} of {len(members)} clusters "
+                         "hold every kind as SPARE_CELLS lists, used spares included" if not short
                          else f"{len(short)} short: {'; '.join(short[:5])}")
+            if used:
+                report.note(f"used: {len(members) - len(complete)} clusters have given up every spare of a kind")
             check_distance(report, design, masters, centres, complete, limit, exempt, args.farthest, prefix)
             check_connections(report, design, masters, clusters, members)
     except InputError as error:

@@ -64,7 +64,7 @@ def test_removed_spare_fails():
     result = run(text)
     assert result.returncode == 1
     assert "FAIL cluster contents: 1 short: c00 (nand2 0 of 1)" in result.stdout
-    assert "FAIL distance rule: 3 logic cells and no cluster that holds every kind" in result.stdout
+    assert "FAIL distance rule: 3 logic cells and no cluster that holds every kind unused" in result.stdout
 
 
 def test_input_on_logic_net_fails():
@@ -108,7 +108,8 @@ def test_used_spare():
         used.write_text("# spares of the change\nspare_c00_inv_1\n")
         result = run(text, extra=("--channel-buffers", "--used", str(used)))
         assert result.returncode == 1
-        assert "FAIL cluster contents: 1 short: c00 (inv 0 of 1)" in result.stdout
+        assert "PASS cluster contents: 1 of 1 clusters hold every kind" in result.stdout
+        assert "FAIL distance rule: 3 logic cells and no cluster that holds every kind unused" in result.stdout
         assert "PASS spare outputs open" in result.stdout and "PASS spare inputs tied" in result.stdout
         used.write_text("spare_c00_inv_9\n")
         result = run(text, extra=("--channel-buffers", "--used", str(used)))
