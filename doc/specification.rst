@@ -367,6 +367,13 @@ Each domain has its own scan chains, so no lockup latches are needed.
 
 A chain holds at most about 500 flops.
 
+Spare flops (named ``spare_``, see "Spare cells") are left off the chains,
+and the stitch and the scan checks skip that prefix. A spare used by a
+metal-only change takes a new D and drives logic from its output. Were it on
+a chain, that change would have to keep or rewire its SI and QN in the
+chain, and the chains' lengths and the test program would depend on which
+spares a release uses.
+
 
 Floorplan
 ---------
@@ -979,6 +986,11 @@ runs the checks that it does not make, on the routed layouts of both levels.
        added and removed cells that don't add up to the placed count, or a
        missing section (it reports the counts against the planned size and
        the growth from synthesis by kind)
+   * - ``check-spares``
+     - A placed logic cell farther than 25 um from a cluster that holds
+       every spare type (channel buffers aside), a cluster short of a type,
+       a spare input off its cluster's tie cells, a driven spare output, or
+       a spare flop on a scan chain
    * - ``check-handoff-sdc`` (run by ``make handoff``)
      - A delivered SDC that sources a file or calls a procedure, or that,
        read alone, differs from sign-off's constraints in any port's delays,
@@ -1079,3 +1091,226 @@ cones of the changed and new registers synthesize to 977 cells, so at most
 function changed, 330 gates and the 36 registers, and removes the 245
 released gates that then drive nothing, which is the bound on removed cells.
 No released cell may move.
+
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later release can make
+a fix in metal alone, on the base layers of the release before it. The
+flow inserts them after global placement and after the scan stitch, in the
+same hook (``flow/scripts/spare_cells.tcl``). Every spare, and every tie
+cell that holds its inputs, is named ``spare_<cluster>_<type>_<n>``, such as
+``spare_c07_nand2_2``. The prefix ``spare_`` is reserved for them, and the
+checks find the spares by it.
+
+Contents
+~~~~~~~~
+
+A cluster holds enough for a whole fix of about 30 gates and 4 registers,
+so that a fix draws on its nearest cluster alone and a larger one on the
+next cluster as well. The mix follows the one sample that the project has,
+the in-order patch of release 1.2 (``make eco-patch``), whose 330 gates
+break down as follows.
+
+.. list-table:: Gates of the release 1.2 patch
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Gate types
+     - Gates
+     - Built in a metal-only fix from
+   * - AO21, AO221, AO32, AO33, AO331, AO332, MAJ
+     - 120
+     - AOI21, AOI22 and NAND2, with an inverter
+   * - OA21, OA211, OA33, OA331, OAI21
+     - 39
+     - OAI21, OAI22 and NOR2, with an inverter
+   * - AND2 to AND5, OR2 to OR5
+     - 80
+     - NAND2 and NOR2 with an inverter
+   * - NAND2, NOR2
+     - 31
+     - NAND2, NOR2
+   * - INV
+     - 55
+     - INV
+   * - XOR2, XNOR2
+     - 5
+     - XOR2, XNOR2
+
+Scaled to 30 gates, that is about 14 and-or gates, 10 NAND2 and NOR2, 5
+inverters and 1 exclusive-or, with 36 registers to 330 gates, or about 4
+registers to 30 gates. The and-or and or-and gates are kept even, although
+the sample has three times as many of the first, because one sample is
+little to go on and each family builds the other with inverters on its
+inputs. Buffers are added, which the patch did not need, since a fix wired
+to a spare some microns away may need a repeater or a hold delay.
+
+ASAP7 has no multiplexer cell. A 2-input multiplexer is built from AO22 and
+one inverter on the select (``Y = A S + B S'``), so each cluster holds two
+AO22 for it.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 16 34 10 40
+
+   * - Type
+     - Cell
+     - Count
+     - Use
+   * - inv
+     - ``INVx2_ASAP7_75t_L``
+     - 6
+     - Inverters, and the inputs of the and-or forms
+   * - buf
+     - ``BUFx2_ASAP7_75t_L``
+     - 3
+     - Repeaters and hold delays
+   * - nand2, nor2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 4 each
+     - AND and OR with an inverter, wider gates as trees
+   * - aoi21, oai21
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 3 each
+     - And-or and or-and terms
+   * - aoi22, oai22
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 2 each
+     - Wider terms
+   * - xor2, xnor2
+     - ``XOR2x2_ASAP7_75t_L``, ``XNOR2x2_ASAP7_75t_L``
+     - 1 each
+     - Parity and compare bits
+   * - ao22
+     - ``AO22x2_ASAP7_75t_L``
+     - 2
+     - 2-input multiplexers
+   * - sdfh
+     - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - Registers
+   * - tielo
+     - ``TIELOx1_ASAP7_75t_R``
+     - 7
+     - Ties, at most 12 inputs each
+
+That is 31 gates, 4 registers and 7 ties, 42 cells and about 4.9 um2. The
+gates are LVT at drive x1 or x2, the sizes that synthesis chose for most of
+the patch, with the inverter and buffer one size up for a longer wire. LVT
+is chosen because a fix usually lands in a cone with little slack, and a
+metal-only change can't change a cell's threshold later. The registers are
+RVT, as every register of the design is, so that the tree and the hold
+margins see the same flop. LVT has no share limit, and the SLVT share is
+unchanged.
+
+Every input is tied low through a tie cell of the cluster's own. No spare
+needs a particular idle value, and one tie type keeps the tie nets alike.
+Every output is left open. The gates, the tie cells and the tie nets are
+``dont_touch``, so that the repair steps leave them as placed. The spare
+flops are not, because the tree builder stops on a ``dont_touch`` sink
+(ODB-0370).
+
+Each spare flop's clock pin is on its domain's clock, so the tree builder
+balances it as a sink like any register. A metal-only change then uses a
+spare flop by moving its D, SE and SI and its output alone. A flop whose
+clock pin were tied off would need a new connection to a clock leaf, which
+adds a sink to that leaf without a new tree and shifts the leaf's arrival.
+The cost is the clock pin load and the flop's internal clock power, 108
+sinks in a bank and 84 at the top. At the top the first clock, ``clk``,
+has 4 spare flops in every cluster, and ``ring_clk`` has 4 more in the
+cluster nearest the loads of its port (cluster ``c10``, beside the ring
+logic in the middle of the spine).
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+The clusters stand on a grid of 20 um tiles over the core. Each tile that
+holds at least 40 placed logic cells gets one cluster, as near the centre
+of that logic as a free spot allows. A spot is free when it lies on rows,
+clear of the SRAM halos, the placement blockages, the fixed cells (taps)
+and the M5 supply straps, whose via stacks drop to the rails. A cluster is
+laid out row by row in one gap between two M5 strap pairs (about 3.3 um
+wide in a bank and 4 um at the top) and placed FIXED, so the legalizer
+moves the placed logic around it and its base layers don't move again.
+
+The grid therefore follows the logic. In a bank, 27 tiles hold enough of
+it: five rows of tiles across the logic between the pins and the SRAMs, and
+the channels in front of the SRAM columns and the rows above and below
+them. Tiles that the SRAMs fill get none. At the top, the spine spans two tile columns, which gives 20 clusters
+along its length, two every 20 um.
+
+The distance rule is that every placed logic cell lies within 25 um of the
+centre of a cluster that holds every type, counted as the Manhattan
+distance from the cell's centre. A cell at the corner of a tile is 20 um
+from the tile's centre. The other 5 um allow for a cluster that stands off
+the tile's centre, at the centre of its logic or at the nearest free gap.
+Tap, fill, decap and tie cells are not logic cells.
+
+The top's ring and test pins stand at the mouths of the channels between
+the north and south banks, about 120 um from the spine, and their port
+buffers and repeaters stand in the channels, under the soft blockages that
+keep the logic out. No cluster is put there. The channel buffer rule leaves
+out of the distance rule the buffers and inverters under a placement
+blockage: they carry no function, and a change to a port's function is made
+in the spine logic behind them, which the rule covers. Any other cell under
+a blockage fails the check.
+
+On release 1.2's routed levels, before any spare exists, the same grid
+meets the rule in the bank (farthest cell 24.62 um). At the changed top two
+gates of the release 1.2 ECO, which its placement put in the west channel,
+lie 30.70 and 28.75 um from the nearest cluster, and every other cell lies
+within 22.73 um. A build with spares starts from release 1.1's logic, which
+has no logic in the channels (run record "Spare cells").
+
+Scan, equivalence, timing and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops are on no scan chain (see "Clocks, resets and test"). The scan
+stitch, the scan shift check and the spare check leave out and look for
+the prefix.
+
+A spare reaches no output and no register, so equivalence has nothing to
+compare it with and needs no setting for it. The project's equivalence
+check of the placed bank passes with the spares in, and sign-off's
+``equiv`` and ``rtl`` count the same 4,009 registers of the bank as without
+them. Nor does sign-off's ``structure`` check ask for a listing of their
+constant outputs. Timing sees the spares' inputs as constants, so a spare
+flop is no timed endpoint (17,202 in the bank, as without spares), and the
+spare gates' outputs are unloaded. The spares reach timing only through
+the clock pins that the tree drives and the room they take from the placed
+logic. The bank's setup slack at SS fell from +81.3 to +71.9 ps and its
+hold slack at FF rose from +11.9 to +12.1 ps.
+
+Power counts the spares like any cell. In the bank at FF the total rose by
+0.46 mW to 59.03 mW, 0.38 mW of it in the clock tree, which drives the 108
+spare flops, and 0.17 mW in the flops, while leakage stayed at 1.04 mW. The
+figures are from the runs of the run record "Spare cells".
+
+Utilization
+~~~~~~~~~~~
+
+.. list-table:: Utilization, routed
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Without spares
+     - With spares
+     - Spares
+   * - Bank, cells, taps and SRAMs over the core (54 % +/- 2 points)
+     - 54.2 %
+     - 55.5 %
+     - 1,134 cells, 133.1 um2
+   * - Top, cells and taps over the rows of the spine and channels
+     - 34.7 %
+     - 35.1 % (logic 33.5 %)
+     - 845 cells, 100.1 um2
+
+The bank stays within its 54 % +/- 2 points on its present outline. The
+figures without spares are those of release 1.2's release run (for the top,
+its rebuilt release 1.1 top, before the ECO), and those with spares come
+from the routed levels of the spare build (run record
+"Spare cells", ``make check-spares``). Pins, outlines, SRAM places and the
+top's power grid are unchanged.
