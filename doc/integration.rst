@@ -505,6 +505,53 @@ bank's delivered shift constraints leave ``scan_en`` without case analysis
 (see "Hand-off").
 
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for a later change in metal alone:
+27 clusters in each bank and 20 along the top's spine, each with 31 LVT
+gates (inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,
+XNOR2 and AO22 for multiplexers), 4 scan flops and 7 tie cells. Every
+placed logic cell lies within 25 um (Manhattan) of a whole cluster, the
+buffers in the top's channels aside. The specification's section "Spare
+cells" derives the contents, the count and the spread.
+
+Every spare is named ``spare_<cluster>_<type>_<n>``. Its inputs are tied low
+through tie cells of its own cluster, its outputs are open, and it is
+placed FIXED. The gates and tie cells are ``dont_touch``. The spare flops
+are clocked by their domain's clock through the tree, like the other
+registers, and are on no scan chain, so you will see them as clock sinks in
+the timing views and the clock reports, but never in a chain. At the top
+the ring domain's 4 spare flops are in cluster ``c10``. Each level's
+hand-off folder lists its spares in ``LEVEL_spares.txt`` with cell, type,
+cluster, lower-left corner, orientation and clock net.
+
+A change in metal alone uses the spares as follows.
+
+1. Pick, from the list, spares of the types that the fix needs in the
+   cluster nearest the logic that it changes, and for a register in the
+   cluster on the right clock.
+2. In a copy of the routed database, disconnect each chosen input from its
+   tie net, which keeps its tie cell and its other loads, and connect the
+   spare's pins to the logic nets. A spare flop keeps SE and SI on the tie
+   and takes a new D, and its QN drives the logic. Leave the spare's name
+   as it is, so that the base layers compare equal.
+3. Reroute only the nets whose pins changed: incremental global routing,
+   the wires of those nets removed, then detailed routing, fill and the
+   supply connections again. Every cell stays where it is.
+4. List the used spares, one name a line, and give the file to
+   ``make check-spares`` as ``SPARE_BANK_USED`` or ``SPARE_TOP_USED``. The
+   check then counts them as logic, and the remaining spares of their
+   cluster must still be tied and open.
+5. Sign the change off with ``[frozen]`` keeping ``base_layers``, which
+   allows no cell to be added, removed or moved.
+
+A cluster that has given up every spare of one type no longer counts
+towards the distance rule. The check then fails where a logic cell is more
+than 25 um from a cluster with every type left, and its list of the
+farthest cells shows where a next change would have to reach farther.
+
+
 The register file's typical-only view
 -------------------------------------
 
@@ -586,6 +633,9 @@ of the folder.
      - Timing views at SS, TT and FF
    * - ``LEVEL.v``
      - Routed netlist with the scan chains
+   * - ``LEVEL_spares.txt``
+     - The level's spare cells, each with its cell, type, cluster, place
+       and clock net (see "Spare cells")
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - Parasitics of the sign-off extraction. The kit has one set of
        extraction rules, so the corners carry the same wire capacitance
