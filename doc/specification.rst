@@ -1280,8 +1280,9 @@ constant outputs. Timing sees the spares' inputs as constants, so a spare
 flop is no timed endpoint (17,202 in the bank, as without spares), and the
 spare gates' outputs are unloaded. The spares reach timing only through
 the clock pins that the tree drives and the room they take from the placed
-logic. The bank's setup slack at SS fell from +81.3 to +71.9 ps and its
-hold slack at FF rose from +11.9 to +12.1 ps.
+logic, which places the rest of the logic a little differently. In the
+spare build the bank's setup slack at SS is +71.9 ps (+81.3 ps without
+spares) and its hold slack at FF +12.1 ps (+11.9 ps).
 
 Power counts the spares like any cell. In the bank at FF the total rose by
 0.46 mW to 59.03 mW, 0.38 mW of it in the clock tree, which drives the 108
