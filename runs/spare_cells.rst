@@ -187,9 +187,23 @@ CI's run of 00:06 passed the lock, so the locked copy changed outside this
 work. The other early checks of the placed bank passed (placement,
 exceptions, constrained, sdc; 17,202 timed endpoints), and the top's early
 run, started by hand with the same command, failed on the same lock item and
-passed placement (not applicable), exceptions, constrained and sdc.
+passed exceptions, constrained and sdc. The top's early run reads the
+synthesized netlist, which holds no spare.
 
 Not run: the whole sign-off of either level, the top's power and IR drop,
 DRC and LVS with spares, flat timing, the hand-off (which needs a sign-off
-run), ``check-bank-release`` (the bank now differs from release 1.1's by
-design), and a functional ECO of release 1.2 on the top with spares.
+run), and ``check-bank-release`` (the bank now differs from release 1.1's
+by design).
+
+``make eco``, the functional ECO of release 1.2, stops on the top with
+spares in its patch script, which takes the spare flops for released
+registers that the new netlist lost:
+
+::
+
+   eco_patch: registers of the release missing in the new netlist: ['spare_c00_sdfh_1', 'spare_c00_sdfh_2', ...
+
+The patch script needs the spare prefix rule too before a functional ECO
+can start from a layout with spares. It is unchanged here, so the changed
+top, which sign-off, the checks and the hand-off judge, can't yet be built
+with spares.
