@@ -6,7 +6,9 @@ alone (the specification's "Spare cells" section). The flow in these runs
 is that of release 1.1, so the top is release 1.1's logic with spares, not
 the changed top of release 1.2. All runs are of the branch's build folder on
 4 threads, with the scripts of commit f2e079c to 1705d8d for the layout
-(``flow/scripts/spare_cells.tcl`` has not changed since 1705d8d).
+(``flow/scripts/spare_cells.tcl`` has changed since 1705d8d only in its
+comments and one unused line, and plans the same clusters on release 1.2's
+bank).
 
 Distance rule before any spare
 ------------------------------

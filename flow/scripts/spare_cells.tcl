@@ -1,11 +1,6 @@
 # Spare cell clusters
 
-# Clusters stand on a grid of square tiles over the core. A tile that holds
-# placed logic gets one cluster, as near the centre of that logic as a free
-# spot allows: on rows, out of macro halos and blockages, between the straps
-# whose via stacks reach the rails, and clear of fixed cells. Each cluster is
-# FIXED, so that the legalizer moves the placed logic around it and the base
-# layers of the cluster never move again.
+# Read the settings
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -78,8 +73,8 @@ foreach blockage [$block getBlockages] {
 }
 lappend obstacles {*}$blocked
 
-# Leave out the logic under a blockage, which at the top is the port buffers in
-# the channels; the distance rule names them
+# Give no cluster to the logic under a blockage. At the top that is the
+# buffers in the channels, which the distance rule leaves out.
 set free {}
 foreach point $logic {
   lassign $point x y
@@ -174,7 +169,6 @@ proc spare_inputs {master} {
 }
 
 # Sum the logic of each tile
-set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($pitch)))}]
 set tiles {}
 foreach point $logic {
@@ -227,7 +221,8 @@ proc spare_layout {masters x0 x1 y0 row_spans row_height obstacles} {
   return $boxes
 }
 
-# Aim a cluster at the centre of the logic of each tile that holds enough of it
+# Aim a cluster at the centre of the logic of each tile that holds enough of it,
+# so that the grid follows the logic
 set targets {}
 foreach key [lsort -integer [dict keys $tiles]] {
   lassign [dict get $tiles $key] count sum_x sum_y
@@ -377,11 +372,14 @@ foreach cluster $plan {
     set inst [odb::dbInst_create $block $master [format "%s%s_%s_%d" $prefix $name $kind [dict get $counters $kind]]]
     $inst setOrient [lindex $box 4]
     $inst setLocation [lindex $box 0] [lindex $box 1]
+
+    # Fix the cell, so that the legalizer moves the placed logic around the
+    # cluster and no later step moves the spare's base layers
     $inst setPlacementStatus FIRM
     lappend gates [list $inst $clock]
   }
 
-  # Tie each input low through the cluster's own tie cells, each with at most SPARE_TIE_FANOUT loads
+  # Tie each input low through the cluster's own tie cells, at most SPARE_TIE_FANOUT loads a tie
   set tie_index 0
   set tie_net ""
   set tie_load 0
@@ -407,7 +405,8 @@ foreach cluster $plan {
       incr tie_load
     }
 
-    # Keep the gates as they are; a flop stays free, because the tree builder stops on a dont_touch sink
+    # Keep the gates as they are. A flop stays free, because the tree builder
+    # stops on a dont_touch sink (ODB-0370).
     if {$clock ne ""} {
       incr flops
     } else {
