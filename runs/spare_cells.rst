@@ -116,6 +116,24 @@ every chain traced and shifted:
    PASS shakuhachi flops covered: 2116 of 2116 scan flops on a chain
    PASS shift through every chain: 48 chains, 100 pattern bits each after the flush
 
+With the top of this build named for the checks (``SIGNOFF_TOP_BUILD=build/shakuhachi
+SIGNOFF_TOP_VARIANT=base SIGNOFF_TOP_SYNTH=build/shakuhachi/synth/netlist.v``),
+``make static-checks``, ``check-four-state-bank``, ``check-four-state-top``
+and ``cell-report`` passed. The clock check counts the spare flops as
+registers (4,117 in the bank, 108 of them spares; 86 on the top's
+``ring_clk``, 4 of them spares), and the tree balances them with the rest:
+
+::
+
+   clock bank slow: PASS; clk skew 15.5 ps, registers 242.6 to 257.8 ps, SRAM clock pins 242.2 to 250.9 ps
+   clock top slow: PASS; clk skew 5.1 ps, registers 370.5 to 375.6 ps, bank clock pins 134.8 to 135.8 ps, worst balance -28.4 ps; ring_clk skew 1.4 ps, registers 146.0 to 147.4 ps
+
+In release 1.2's run the bank's skew at SS was 12.5 ps. The cell report
+has no row of its own for spares: it counts the spare gates and flops among
+"other added cells" and their ties among "tie cells", and the checker's
+placed logic cells rise to 119,197. The SLVT share is 1.0 % in the bank and
+2.7 % at the top.
+
 ``make check-floorplan`` passed 21 of 21 on the placed bank (54.6 % at
 placement). ``make equivalence`` proved the placed bank, spares included,
 equal to the RTL (``Verdict: EQUIVALENT (exit 0)``); its log names no spare.
@@ -193,7 +211,9 @@ passed exceptions, constrained and sdc. The top's early run reads the
 synthesized netlist, which holds no spare.
 
 Not run: the whole sign-off of either level, the top's power and IR drop,
-DRC and LVS with spares, flat timing, the hand-off (which needs a sign-off
+DRC and LVS with spares, flat timing, ``check-bench-figures``,
+``check-macro-pin-markers``, ``check-ir`` and ``check-top-views`` (all of
+which read sign-off reports or the changed top's views), the hand-off (which needs a sign-off
 run), and ``check-bank-release`` (the bank now differs from release 1.1's
 by design).
 
