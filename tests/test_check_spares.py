@@ -76,6 +76,22 @@ def test_input_on_logic_net_fails():
     assert "FAIL spare inputs tied: 1 not: spare_c00_inv_1/A on n1" in result.stdout
 
 
+def test_tie_feeding_logic_fails():
+    print("test: a spare tie net that also feeds a logic cell fails")
+    text = edit("- n0 ( channel_buffer Y ) ( logic_a A ) ( logic_a B )", "- n0 ( channel_buffer Y ) ( logic_a A )")
+    text = edit("( spare_c00_sdfh_1 SI ) + USE SIGNAL", "( spare_c00_sdfh_1 SI ) ( logic_a B ) + USE SIGNAL", text)
+    result = run(text)
+    assert result.returncode == 1
+    assert "FAIL spare inputs tied: 7 not: spare_c00_inv_1/A on spare_c00_tielo_1_net" in result.stdout
+
+
+def test_open_clock_fails():
+    print("test: a spare flop with its clock pin open fails")
+    result = run(edit("( PIN clk ) ( spare_c00_sdfh_1 CLK ) ( reg_q CLK )", "( PIN clk ) ( reg_q CLK )"))
+    assert result.returncode == 1
+    assert "FAIL spare flop clocks: 1 open: spare_c00_sdfh_1/CLK" in result.stdout
+
+
 def test_driven_output_fails():
     print("test: a spare output that drives logic fails")
     text = edit("- n2 ( logic_b Y ) ( reg_q D )", "- n2 ( spare_c00_nand2_1 Y ) ( reg_q D )")
@@ -191,7 +207,8 @@ def test_spare_list():
 
 if __name__ == "__main__":
     for test in (test_good_layout_passes, test_channel_buffer_needs_its_rule, test_logic_under_blockage_fails,
-                 test_removed_spare_fails, test_input_on_logic_net_fails, test_driven_output_fails,
+                 test_removed_spare_fails, test_input_on_logic_net_fails, test_tie_feeding_logic_fails,
+                 test_open_clock_fails, test_driven_output_fails,
                  test_spare_on_scan_chain_fails, test_used_spare, test_far_cell_fails, test_missing_input_fails,
                  test_unparsable_input_fails, test_plan_mode, test_spare_list):
         test()
