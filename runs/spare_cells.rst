@@ -84,6 +84,13 @@ with that version was stopped after its bank placement. A second ``make route-to
 the blockage rule of 1705d8d changed the script's stamp) gave routed DEFs of
 both levels equal to the first, line for line.
 
+The routed DEFs of both levels hold the same PINS and SPECIALNETS sections,
+die area, rows and macro places as release 1.1's levels that the release
+1.2 run rebuilt (compared section by section by sha256), so pins, outlines,
+SRAM places and both power grids are unchanged. ``scripts/spare_list.py``
+wrote the lists of 1,134 and 845 spares from them, and the hand-off check's
+spare list test accepts both.
+
 The pictures ``bank_spares.png`` and ``top_spares.png`` mark each cluster
 (``make pictures``, which draws them with the others).
 
