@@ -1201,8 +1201,8 @@ gates are LVT at drive x1 or x2, the sizes that synthesis chose for most of
 the patch, with the inverter and buffer one size up for a longer wire. LVT
 is chosen because a fix usually lands in a cone with little slack, and a
 metal-only change can't change a cell's threshold later. The registers are
-RVT, as every register of the design is, so that the tree and the hold
-margins see the same flop. LVT has no share limit, and the SLVT share is
+RVT, as nearly every register of the design is (3,976 of 4,009 in a bank),
+so that the tree and the hold margins see the same flop. LVT has no share limit, and the SLVT share is
 unchanged.
 
 Every input is tied low through a tie cell of the cluster's own. No spare
@@ -1214,7 +1214,7 @@ flops are not, because the tree builder stops on a ``dont_touch`` sink
 
 Each spare flop's clock pin is on its domain's clock, so the tree builder
 balances it as a sink like any register. A metal-only change then uses a
-spare flop by moving its D, SE and SI and its output alone. A flop whose
+spare flop by connecting its D and its output alone. A flop whose
 clock pin were tied off would need a new connection to a clock leaf, which
 adds a sink to that leaf without a new tree and shifts the leaf's arrival.
 The cost is the clock pin load and the flop's internal clock power, 108
@@ -1238,8 +1238,8 @@ moves the placed logic around it and its base layers don't move again.
 The grid therefore follows the logic. In a bank, 27 tiles hold enough of
 it: five rows of tiles across the logic between the pins and the SRAMs, and
 the channels in front of the SRAM columns and the rows above and below
-them. Tiles that the SRAMs fill get none. At the top, the spine spans two tile columns, which gives 20 clusters
-along its length, two every 20 um.
+them. Tiles that the SRAMs fill get none. At the top, the spine spans two
+tile columns, which gives 20 clusters along its length, two every 20 um.
 
 The distance rule is that every placed logic cell lies within 25 um of the
 centre of a cluster that holds every type, counted as the Manhattan
@@ -1314,4 +1314,4 @@ figures without spares are those of release 1.2's release run (for the top,
 its rebuilt release 1.1 top, before the ECO), and those with spares come
 from the routed levels of the spare build (run record
 "Spare cells", ``make check-spares``). Pins, outlines, SRAM places and the
-top's power grid are unchanged.
+power grids of both levels are unchanged.
