@@ -1286,8 +1286,9 @@ spares) and its hold slack at FF +12.1 ps (+11.9 ps).
 
 Power counts the spares like any cell. In the bank at FF the total rose by
 0.46 mW to 59.03 mW, 0.38 mW of it in the clock tree, which drives the 108
-spare flops, and 0.17 mW in the flops, while leakage stayed at 1.04 mW. The
-figures are from the runs of the run record "Spare cells".
+spare flops, and 0.17 mW in the flops, while leakage stayed at 1.04 mW.
+The bank's static IR drop at FF rose from 0.172 % to 0.205 %, within its
+0.3 % share. The figures are from the runs of the run record "Spare cells".
 
 Utilization
 ~~~~~~~~~~~

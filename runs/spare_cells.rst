@@ -204,6 +204,26 @@ build/signoff_spares_bank_power``: 59.03 mW against 58.57 mW in the release
 1.2 run, clock tree +0.38 mW, flops +0.17 mW, leakage 1.04 mW in both.
 ``structure`` passed with no entry for the spares.
 
+A whole sign-off run of the bank with spares, ``signoff run -j 4
+signoff/shakuhachi_bank.toml -D build=build --out
+build/signoff_spares_bank_full``, passed 27 checks, DRC (0 violations in
+the 36 sampled windows), LVS, routing, IR drop, gate-level simulation,
+crossings, bench, coverage and mutants among them, and failed two:
+
+::
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 6 locked files are missing or changed: tb/shakuhachi_tb.sv
+   FAIL  record       17 of 18 items passed, 0 s
+           fail cell_area_um2: 3815.5, recorded as 3680.8 (within 73.6)
+   SIGNOFF FAIL shakuhachi_bank (not signed off): 27 passed; failed: lock, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check fails because the spares add 133 um2 of cells, 3.7 % of
+the recorded cell area against its 2 %. ``runs/signoff.csv`` is not renewed
+here, since it also holds the changed top, which can't yet be built with
+spares. The bank's static IR drop at FF is 0.205 % with spares (0.172 %
+without), within its 0.3 % share.
+
 Not run or not passed
 ---------------------
 
@@ -217,7 +237,7 @@ run, started by hand with the same command, failed on the same lock item and
 passed exceptions, constrained and sdc. The top's early run reads the
 synthesized netlist, which holds no spare.
 
-Not run: the whole sign-off of either level, the top's power and IR drop,
+Not run: the whole sign-off of the top, the top's power and IR drop,
 DRC and LVS with spares, flat timing, ``check-bench-figures``,
 ``check-macro-pin-markers``, ``check-ir`` and ``check-top-views`` (all of
 which read sign-off reports or the changed top's views), the hand-off (which needs a sign-off
