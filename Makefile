@@ -107,6 +107,9 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/stamps/floorplan
 # Placement, with the scan chains stitched after global placement
 BANK_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/$(BANK)/config.mk
 TOP_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/$(TOP)/config.mk
+SPARE_SCRIPTS = flow/scripts/post_global_place.tcl flow/scripts/spare_cells.tcl
+BANK_PLACE_INPUTS += $(SPARE_SCRIPTS)
+TOP_PLACE_INPUTS += $(SPARE_SCRIPTS)
 
 $(BANK_BUILD)/stamps/place: $(BANK_PLACE_INPUTS) FORCE
 	$(call stamp,$(BANK_PLACE_INPUTS))
@@ -202,6 +205,7 @@ test:
 	python3 tests/test_check_lef_tracks.py
 	python3 tests/test_eco_frozen.py
 	python3 tests/test_check_footprint.py
+	python3 tests/test_check_spares.py
 
 # CI: the tests beside the flow through placement. Each side is a make of
 # its own without parallel jobs, and the two build no common target; on 15
@@ -239,6 +243,8 @@ include scripts/window_sweep.mk
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \
   check-macro-pin-markers cell-report check-ir check-top-views check-footprint
+include scripts/spares.mk
+checks: check-spares
 
 # Cell counts of both levels against the planned size of the checker
 PLANNED_CELLS := 93000
