@@ -13,6 +13,7 @@ SCRIPT = ROOT / "scripts" / "handoff_sdc_check.tcl"
 SLACK_TOLERANCE = 1.0
 OBJECT = re.compile(r"\[get_(\w+) \{([^{}]*)\}\]|\[get_(\w+) ([^\[\]\s]+)\]")
 DELAY = re.compile(r"^set_(input|output)_delay ")
+UNCONSTRAINED = re.compile(r"Warning: There (?:is|are) (\d+) unconstrained endpoints?\.")
 
 
 def tokens(line):
@@ -123,7 +124,8 @@ def read_facts(path):
     if not lines or lines[-1] != "end":
         raise Fault(f"{path}: cut short, no end line")
     facts = {"setup": [], "ports": {}, "worst": {}, "written": None, "setup_done": False, "released": set(), "gates": {},
-             "behind": set(), "ends": {}}
+             "behind": set(), "ends": {}, "unconstrained": None}
+    listing = []
     for line in lines[:-1]:
         fields = line.split("\t")
         if fields[0] == "endpoint" and len(fields) == 6 and fields[1] in ("max", "min"):
@@ -140,6 +142,10 @@ def read_facts(path):
             facts["setup"].append(fields[1])
         elif fields[0] == "setup_done" and len(fields) == 1:
             facts["setup_done"] = True
+        elif fields[0] == "unconstrained" and len(fields) == 2:
+            listing.append(fields[1])
+        elif fields[0] == "unconstrained_done" and len(fields) == 1:
+            facts["unconstrained"] = unconstrained_endpoints(listing, path)
         elif fields[0] == "port" and len(fields) == 5:
             facts["ports"][fields[1]] = (fields[2], fields[3], fields[4])
         elif fields[0] == "worst" and len(fields) == 3 and fields[1] in ("max", "min"):
@@ -148,6 +154,8 @@ def read_facts(path):
             raise Fault(f"{path}: unparsed line {line!r}")
     if not facts["setup_done"]:
         raise Fault(f"{path}: no setup report section")
+    if facts["unconstrained"] is None:
+        raise Fault(f"{path}: no unconstrained endpoint section")
     if not facts["ports"]:
         raise Fault(f"{path}: no ports")
     if set(facts["worst"]) != {"max", "min"}:
@@ -182,6 +190,33 @@ def read_facts(path):
     return facts
 
 
+def unconstrained_endpoints(lines, path):
+    """Pins of the timer's unconstrained endpoint report: a count line, then one pin a line"""
+    if not lines:
+        return []
+    match = UNCONSTRAINED.fullmatch(lines[0])
+    if not match:
+        raise Fault(f"{path}: unparsed unconstrained endpoint line {lines[0]!r}")
+    pins = lines[1:]
+    if len(pins) != int(match.group(1)) or any(" " in pin for pin in pins):
+        raise Fault(f"{path}: the timer counts {match.group(1)} unconstrained endpoints and lists {len(pins)}")
+    return pins
+
+
+def compare_unconstrained(label, reference, delivered, limit):
+    """Faults for every unconstrained endpoint of either session, marked by the constraints that leave it"""
+    faults = []
+    have = set(delivered["unconstrained"])
+    want = set(reference["unconstrained"])
+    for pins, text in ((sorted(have & want), "with the delivered and with sign-off's constraints"),
+                       (sorted(have - want), "with the delivered constraints alone"),
+                       (sorted(want - have), "with sign-off's constraints alone")):
+        faults += [f"{label}: {pin} is unconstrained {text}" for pin in pins[:limit]]
+        if len(pins) > limit:
+            faults.append(f"{label}: {len(pins)} endpoints are unconstrained {text} in all")
+    return faults
+
+
 def slack_text(value):
     return "none" if value in ("none", None) else f"{float(value):+.3f} ps"
 
@@ -210,8 +245,9 @@ def compare(label, reference, delivered, limit):
     if len(missing) + len(extra) > 2 * limit:
         faults.append(f"{label}: {len(missing)} constraints missing and {len(extra)} added in all")
 
-    # Unconstrained endpoints and other setup faults. Those that sign-off's own constraints
-    # leave in the same session are listed, not failed: the timer then can't tell them apart.
+    # Other setup faults. Those that sign-off's own constraints leave in the same session are
+    # listed, not failed, since the timer then can't tell them apart. Unconstrained endpoints
+    # fail on their own in compare_unconstrained.
     notes = []
     shared = [line for line in delivered["setup"] if line in reference["setup"]]
     only = [line for line in delivered["setup"] if line not in reference["setup"]]
@@ -442,6 +478,7 @@ def main():
                     raise Fault(f"{label}: {side} session: {failure}")
                 facts[side] = read_facts(f"{stem}_{side}.facts")
             found, notes = compare(label, facts["reference"], facts["delivered"], args.limit)
+            found += compare_unconstrained(label, facts["reference"], facts["delivered"], args.limit)
             unreleased = sorted(set(released) - facts["reference"]["released"])
             found += [f"{label}: the project's constraints hold no case analysis on {port} to leave out" for port in unreleased]
             ended, figures = compare_endpoints(label, signoff, facts["delivered"], args.limit)
@@ -452,7 +489,9 @@ def main():
                        f"{len(facts['delivered']['delays'])} with {delays} delays, worst setup {slack_text(facts['delivered']['worst']['max'])}, "
                        f"worst hold {slack_text(facts['delivered']['worst']['min'])}, "
                        f"{len([line for line in facts['delivered']['setup'] if line in facts['reference']['setup']])} "
-                       f"check_setup lines shared with sign-off's constraints, {figures}"
+                       f"check_setup lines shared with sign-off's constraints, "
+                       f"{len(facts['delivered']['unconstrained'])} unconstrained endpoints with the delivered constraints and "
+                       f"{len(facts['reference']['unconstrained'])} with sign-off's, {figures}"
                        + (f", the project's case analysis on {' '.join(released)} left out" if released else ""))
             return summary, found, notes
         except Fault as fault:

@@ -124,6 +124,17 @@ foreach line [split $text \n] {
 }
 emit setup_done
 
+# Report the unconstrained endpoints on their own, in every mode and at every corner
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set text [sta::redirect_string_end]
+foreach line [split $text \n] {
+  if {[string trim $line] ne ""} {
+    emit unconstrained [string trim $line]
+  }
+}
+emit unconstrained_done
+
 # Report the worst slack through every port and of the whole level
 proc slack {value} {
   if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e20} {

@@ -92,6 +92,23 @@ def expect(name, status, output, want_status, messages):
     return not failures
 
 
+def reset_copy(text, *cuts):
+    """The reset constraints with the given pieces cut out, each of which must be there"""
+    for cut in cuts:
+        if cut not in text:
+            raise SystemExit(f"test_handoff_sdc: '{cut.strip()}' is not in the reset constraints")
+        text = text.replace(cut, "")
+    return text
+
+
+def reset_root(parent, text):
+    """A project root whose reset constraints are the given text"""
+    root = Path(parent)
+    (root / "tests" / "handoff_sdc").mkdir(parents=True)
+    (root / "tests" / "handoff_sdc" / "resets_func.sdc").write_text(text)
+    return root
+
+
 def main():
     passed = []
     valid_pins = [("clk", "r_valid/CLK", "addr_in"), ("side_clk", "r_side/CLK", "side_in")]
@@ -121,8 +138,13 @@ def main():
         passed.append(expect("sign-off's pins", status, output, 0, ["clk against r_side/CLK"]))
         passed.append(expect("sign-off's pins in the text", 0 if "r_valid" not in text and text else 1, text, 0,
                              ["[list -clock clk -reference_pin [get_pins {r_side/CLK}]]"]))
+        # That pin carries side_clk, so the inputs on clk get no clocked arrival, and their
+        # registers are listed as unconstrained with either set of constraints
         status, output = check(folder.parent, temporary / "signoff_check", timing)
-        passed.append(expect("sign-off's pins checked", status, output, 0, ["PASS in 2 runs"]))
+        passed.append(expect("sign-off's pins checked", status, output, 1,
+                             ["8 of 8 sign-off endpoints within 1 ps",
+                              "r_addr/D is unconstrained with the delivered and with sign-off's constraints",
+                              "r_data/D is unconstrained with the delivered and with sign-off's constraints", "FAIL, 4 faults in 2 runs"]))
 
         # Effective constraints that name two reference pins for one clock
         print("test_handoff_sdc: resolving against effective constraints with two pins for clk")
@@ -237,6 +259,75 @@ def main():
         text = (folder / "sample_func.sdc").read_text() if (folder / "sample_func.sdc").exists() else ""
         passed.append(expect("case analysis kept", 0 if status == 0 and "leaving" not in output else 1, output + text, 0,
                              ["set_case_analysis 0 [get_ports valid_in]"]))
+
+        # A block with reset synchronizers, the reset bounded by set_max_delay alone
+        print("test_handoff_sdc: checking the reset constraints of a block with reset synchronizers")
+        resets_mode = "func=tests/handoff_sdc/resets_func.sdc"
+        resets_pins = [("clk", "r_data/CLK", "data_in"), ("ring_clk", "r_ring/CLK", "ring_in")]
+        good = (CASES / "resets_func.sdc").read_text()
+        arrival = "set_input_delay -max 0 -clock clk [get_ports rst_n]\n"
+        endpoints = " -to $reset_stages"
+        folder = handoff_folder(temporary / "resets", "resets")
+        timing = signoff_timing(temporary / "resets", resets_pins, "resets", "resets")
+        status, output = generate(folder, temporary / "resets_work", timing, "resets", resets_mode)
+        passed.append(expect("resets resolved", status, output, 0, ["clk against r_data/CLK", "ring_clk against r_ring/CLK"]))
+        status, output = check(folder.parent, temporary / "resets_check", timing, "resets", resets_mode)
+        passed.append(expect("resets checked", status, output, 0,
+                             ["0 unconstrained endpoints with the delivered constraints and 0 with sign-off's",
+                              "14 of 14 sign-off endpoints within 1 ps", "PASS in 2 runs"]))
+
+        # The same without the reset's arrival and endpoints, as the bound was first written
+        print("test_handoff_sdc: checking reset constraints without the reset's arrival and endpoints")
+        root = reset_root(temporary / "unclocked_root", reset_copy(good, arrival, endpoints))
+        folder = handoff_folder(temporary / "unclocked", "resets")
+        status, output = generate(folder, temporary / "unclocked_work", timing, "resets", resets_mode, ["--root", root])
+        passed.append(expect("unclocked reset resolved", status, output, 0, ["wrote"]))
+        status, output = check(folder.parent, temporary / "unclocked_check", timing, "resets", resets_mode, ["--root", root])
+        passed.append(expect("unclocked reset", status, output, 1,
+                             ["r_main_meta/D is unconstrained with the delivered and with sign-off's constraints",
+                              "r_ring_meta/D is unconstrained with the delivered and with sign-off's constraints",
+                              "2 unconstrained endpoints with the delivered constraints and 2 with sign-off's",
+                              "14 of 14 sign-off endpoints within 1 ps", "FAIL, 4 faults in 2 runs"]))
+
+        # Endpoints named without the arrival: the timer still lists them
+        print("test_handoff_sdc: checking reset constraints with the endpoints named and no arrival")
+        root = reset_root(temporary / "named_root", reset_copy(good, arrival))
+        folder = handoff_folder(temporary / "named", "resets")
+        status, output = generate(folder, temporary / "named_work", timing, "resets", resets_mode, ["--root", root])
+        status, output = check(folder.parent, temporary / "named_check", timing, "resets", resets_mode, ["--root", root])
+        passed.append(expect("named reset endpoints", status, output, 1,
+                             ["r_main_meta/D is unconstrained with the delivered and with sign-off's constraints",
+                              "r_ring_meta/D is unconstrained with the delivered and with sign-off's constraints", "FAIL, 4 faults in 2 runs"]))
+
+        # A delivered file that lost the arrival, checked against the good constraints
+        print("test_handoff_sdc: checking a delivered file without the reset's arrival")
+        folder = handoff_folder(temporary / "lost", "resets")
+        status, output = generate(folder, temporary / "lost_work", timing, "resets", resets_mode)
+        delivered = folder / "resets_func.sdc"
+        delivered.write_text(reset_copy(delivered.read_text() if delivered.exists() else "", arrival))
+        status, output = check(folder.parent, temporary / "lost_check", timing, "resets", resets_mode)
+        passed.append(expect("lost reset arrival", status, output, 1,
+                             ["r_main_meta/D is unconstrained with the delivered constraints alone",
+                              "r_ring_meta/D is unconstrained with the delivered constraints alone",
+                              "rst_n lacks the max input delay 0 on clk"]))
+
+    # The listing of unconstrained endpoints is read strictly
+    print("test_handoff_sdc: reading unconstrained endpoint listings")
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from handoff_sdc import Fault
+    from handoff_sdc_check import unconstrained_endpoints
+    listings = [("empty listing", [], []),
+                ("two endpoints", ["Warning: There are 2 unconstrained endpoints.", "a/D", "b/D"], ["a/D", "b/D"]),
+                ("one endpoint", ["Warning: There is 1 unconstrained endpoint.", "a/D"], ["a/D"]),
+                ("count above the pins", ["Warning: There are 3 unconstrained endpoints.", "a/D", "b/D"], None),
+                ("unknown line", ["Warning: There are 2 unclocked endpoints.", "a/D", "b/D"], None)]
+    for name, lines, want in listings:
+        try:
+            have = unconstrained_endpoints(lines, "listing")
+        except Fault as fault:
+            have = None
+            print(f"  {fault}")
+        passed.append(expect(name, 0 if have == want else 1, str(have), 0, []))
 
     print(f"test_handoff_sdc: {sum(passed)} of {len(passed)} passed")
     return 0 if all(passed) else 1
