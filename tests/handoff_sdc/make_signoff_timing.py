@@ -27,11 +27,18 @@ def gated(text):
     return text.replace("set_case_analysis 1 [get_ports scan_en]\n", "")
 
 
+def resets(text):
+    text = text.replace("source /opt/signoff/sdc.tcl\n", "")
+    text = text.replace("[at_mean_arrival clk]", "[list -clock clk -reference_pin [get_pins {r_data/CLK}]]")
+    return text.replace("[at_mean_arrival ring_clk]", "[list -clock ring_clk -reference_pin [get_pins {r_ring/CLK}]]")
+
+
 # Case: block, mode, source SDC, how the stand-in's constraints are made from it, pins left out
 CASES = {
     "sample_valid": ("sample", "func", "resolved.sdc", lambda text: text, ()),
     "sample_side": ("sample", "func", "resolved.sdc", sample_side, ()),
     "gated": ("gated", "shift", "gated_shift.sdc", gated, ("SE",)),
+    "resets": ("resets", "func", "resets_func.sdc", resets, ()),
 }
 
 
