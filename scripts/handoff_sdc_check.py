@@ -32,7 +32,7 @@ def object_names(word):
 
 
 def parse_delay(line):
-    """Port names and one delay entry of a set_input_delay or set_output_delay line"""
+    """Port names and the delay entries of a set_input_delay or set_output_delay line, one for each of -min and -max"""
     words = tokens(line)
     kind = words[0][4:-6]
     entry = {"kind": kind, "clock": None, "clock_fall": False, "edge": "rise_fall", "side": None, "reference": None,
@@ -79,10 +79,13 @@ def parse_delay(line):
             at += 1
         else:
             return None
-    if value is None or not ports or entry["side"] is None:
+    if value is None or not ports:
         return None
     entry["value"] = value
-    return ports, entry
+
+    # A line without -min or -max sets both, as write_sdc writes a delay whose two sides agree
+    sides = [entry["side"]] if entry["side"] else ["min", "max"]
+    return ports, [dict(entry, side=side) for side in sides]
 
 
 def delay_key(entry):
@@ -175,12 +178,13 @@ def read_facts(path):
             parsed = parse_delay(line)
             if parsed is None:
                 raise Fault(f"{facts['written']}:{number}: unparsed delay {line!r}")
-            ports, entry = parsed
+            ports, entries = parsed
             for port in ports:
-                key = delay_key(entry)
-                if key in delays.setdefault(port, {}) and delays[port][key] != entry["value"]:
-                    raise Fault(f"{facts['written']}:{number}: {port} has two values for {describe(key, entry['value'])}")
-                delays[port][key] = entry["value"]
+                for entry in entries:
+                    key = delay_key(entry)
+                    if key in delays.setdefault(port, {}) and delays[port][key] != entry["value"]:
+                        raise Fault(f"{facts['written']}:{number}: {port} has two values for {describe(key, entry['value'])}")
+                    delays[port][key] = entry["value"]
         else:
             rest.append(line)
     if not delays:
