@@ -93,11 +93,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Each reset pin is asserted and released with no relation to either clock and reaches only
 # the first stages of its reset synchronizers, one in each domain.
 set reset_stages [get_pins {u_main_reset.meta*/D u_main_reset_ring.meta*/D u_ring_reset.meta*/D u_ring_reset_main.meta*/D}]
-# Give each reset a late arrival at 0 ps on its own domain's clock. It is no port budget, since
-# the bound below replaces the check, but OpenSTA's setup check lists every endpoint that has
-# no clocked arrival as unconstrained, even one that the bound times. No early arrival is set.
-set_input_delay -max 0 -clock clk [get_ports rst_n]
-set_input_delay -max 0 -clock ring_clk [get_ports ring_rst_n]
+# Give each reset an arrival at 0 ps on its own domain's clock. It is no port budget, since the
+# bound below replaces the setup check and the hold is cut, but OpenSTA's setup check lists every
+# endpoint that has no clocked arrival as unconstrained, even one that the bound times.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # Bound the wire to the first stages by one main clock period
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_stages
 # No hold requirement, since the pins have no relation to either clock

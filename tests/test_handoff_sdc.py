@@ -265,7 +265,7 @@ def main():
         resets_mode = "func=tests/handoff_sdc/resets_func.sdc"
         resets_pins = [("clk", "r_data/CLK", "data_in"), ("ring_clk", "r_ring/CLK", "ring_in")]
         good = (CASES / "resets_func.sdc").read_text()
-        arrival = "set_input_delay -max 0 -clock clk [get_ports rst_n]\n"
+        arrival = "set_input_delay 0 -clock clk [get_ports rst_n]\n"
         endpoints = " -to $reset_stages"
         folder = handoff_folder(temporary / "resets", "resets")
         timing = signoff_timing(temporary / "resets", resets_pins, "resets", "resets")
@@ -309,7 +309,7 @@ def main():
         passed.append(expect("lost reset arrival", status, output, 1,
                              ["r_main_meta/D is unconstrained with the delivered constraints alone",
                               "r_ring_meta/D is unconstrained with the delivered constraints alone",
-                              "rst_n lacks the max input delay 0 on clk"]))
+                              "rst_n lacks the max input delay 0 on clk", "rst_n lacks the min input delay 0 on clk"]))
 
     # The listing of unconstrained endpoints is read strictly
     print("test_handoff_sdc: reading unconstrained endpoint listings")

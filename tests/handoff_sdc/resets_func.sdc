@@ -33,9 +33,9 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out]
 # Asynchronous reset
 # The reset pin reaches only the first stages of its synchronizers, one in each domain.
 set reset_stages [get_pins {r_main_meta/D r_ring_meta/D}]
-# Give the reset a late arrival at 0 ps on the main clock, so that the timer's setup check
-# counts the first stages as constrained. No early arrival is set.
-set_input_delay -max 0 -clock clk [get_ports rst_n]
+# Give the reset an arrival at 0 ps on the main clock, so that the timer's setup check counts
+# the first stages as constrained
+set_input_delay 0 -clock clk [get_ports rst_n]
 # Bound the wire to the first stages by one main clock period
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n] -to $reset_stages
 # No hold requirement, since the pin has no relation to either clock
