@@ -387,13 +387,21 @@ domain and in the other one. Hold ``test_mode`` and ``scan_en`` low in
 operation, because ``test_mode`` holds both synchronized resets inactive and
 ``scan_en`` selects the scan path and holds every clock gate open.
 
-Both reset pins are bounded in the checker's constraints by a maximum delay
-to their first synchronizer stage that ignores clock latency. A Liberty arc
-can't carry such a bound, so the checker's timing views give each reset a
-plain setup arc on its clocks instead, which is optimistic by the clock
-insertion (about 350 ps at SS, run record "Timing views of the top",
-section Resets). Bound both resets in your own constraints with an exception
-that counts the path from your reset source to the pin.
+In the checker's constraints both reset pins are bounded by one main clock
+period (1,176 ps) to the first stages of the four synchronizers in both
+modes, by a ``set_max_delay -ignore_clock_latency`` that names those four
+data pins, and their hold is cut. Each reset also has an input delay of 0 ps
+on its own domain's clock (``rst_n`` on ``clk``, ``ring_rst_n`` on
+``ring_clk``). That delay is no port budget, since the bound replaces the
+setup check and the hold is cut, but without it OpenSTA lists the four first
+stages as unconstrained endpoints. Sign-off gives every reset path the same
+slack with and without it (run record "Reset constraints").
+
+A Liberty arc can't carry such a bound, so the checker's timing views give
+each reset a plain setup arc on its clocks instead, which is optimistic by
+the clock insertion (about 350 ps at SS, run record "Timing views of the
+top", section Resets). Bound both resets in your own constraints with an
+exception that counts the path from your reset source to the pin.
 
 A main reset clears every entry, so the cores must take part in it (design
 review, case S2). The exact edges are given in the interface specification,
@@ -623,8 +631,8 @@ modes, and compares it twice. Against a session that reads the project's
 constraints with sign-off's pins on the same netlist and SPEF, every port
 must have the same input and output delays (minimum and maximum, rise and
 fall, clock and reference pin), the worst setup and hold slack through every
-port must agree within 1 ps, and the delivered files must leave no endpoint
-unconstrained that those constraints constrain. Against sign-off's own
+port must agree within 1 ps, and neither set of constraints may leave an
+endpoint unconstrained in the timer's setup check. Against sign-off's own
 report, every endpoint that sign-off times must have the same setup and hold
 slack within 1 ps, an endpoint that only the delivered files time must not
 fail, and every clock gate must pass a rising clock edge.
@@ -650,12 +658,12 @@ has no clock gates and keeps ``scan_en`` at 1. Left free there, ``scan_en``
 would be timed into the scan flops of the ring domain across the 1,176 ps
 bound between the two shift clocks, which it misses by 5.1 ns.
 
-The timer's setup check lists two findings at the top with either set of
-constraints, and the check reports them in its summary. The resets
-``rst_n`` and ``ring_rst_n`` have no input delay, since a
-``set_max_delay`` of one cycle bounds them (see "Resets"), and the first
-stages of the four reset synchronizers are listed as unconstrained,
-although that bound times them with the slack that sign-off reports.
+The timer's setup check finds nothing at either level with either set of
+constraints, in both modes at SS, TT and FF. Before the resets had their
+input delay (see "Resets"), it listed both reset pins at the top as missing
+one and the first stages of the four synchronizers as unconstrained,
+although the bound timed them with the slack that sign-off reports (run
+record "Reset constraints").
 
 In the release 1.1 run flat timing across both levels gave +56.8 ps of
 setup at SS and +12.3 ps of hold at FF in the functional mode. The bank was signed

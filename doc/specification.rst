@@ -522,6 +522,9 @@ farthest bank is estimated at 520 to 610 ps.
      - 530 ps in and out (611 ps left inside)
    * - Ring port delays
      - 2.5 ns
+   * - Reset pins
+     - 1.176 ns from ``rst_n`` and ``ring_rst_n`` to the first stages of
+       their synchronizers, without clock latency, and no hold requirement
    * - Bank pins
      - about 60 % of the cycle outside the bank, given by the spine
    * - OCV
@@ -983,8 +986,9 @@ runs the checks that it does not make, on the routed layouts of both levels.
      - A delivered SDC that sources a file or calls a procedure, or that,
        read alone, differs from sign-off's constraints in any port's delays,
        in any other constraint, or by more than 1 ps in the worst setup or
-       hold slack through any port, at SS, TT or FF in either mode, or that
-       leaves an endpoint unconstrained which sign-off's constraints time
+       hold slack through any port, at SS, TT or FF in either mode, or any
+       endpoint that the timer lists as unconstrained with the delivered or
+       with sign-off's constraints
    * - ``check-bank-release`` (release runs)
      - A bank LEF, netlist or view whose sha256 differs from the previous
        release's build, or a GDS whose layout XOR with it is not empty on
