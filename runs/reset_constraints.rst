@@ -256,11 +256,12 @@ What was not run
   above) and not through ``scripts/handoff.mk``. ``runs/signoff.csv`` still
   holds 236 and 252 excepted endpoints, and ``make signoff`` will fail its
   record check on them until ``make signoff-record`` renews the file.
-* Of ``make test``, only ``tests/test_handoff_sdc.py`` was run (31 of 31
-  passed). With the scripts of commit f65f924 the same file fails 5 of its
-  cases: the old check passes both copies without the input delay, and stops
-  on the good reset constraints at the delay line without ``-min`` or
-  ``-max``.
+* Of ``make test``, the 20 test files of the project's scripts were run and
+  passed (``tests/test_handoff_sdc.py`` 31 of 31), but not its sign-off
+  runs. With the scripts of commit f65f924, ``tests/test_handoff_sdc.py``
+  fails 5 of its cases: the old check passes both copies without the input
+  delay, and stops on the good reset constraints at the delay line without
+  ``-min`` or ``-max``.
 * The listing of the top after the ECO before the change was not made. Its
   views were written again by ``make abstract-top``, and
   ``make check-top-views`` passed on them (7,536 arcs, worst 5.97 ps at slow),
