@@ -315,7 +315,7 @@ def main():
     print("test_handoff_sdc: reading unconstrained endpoint listings")
     sys.path.insert(0, str(ROOT / "scripts"))
     from handoff_sdc import Fault
-    from handoff_sdc_check import unconstrained_endpoints
+    from handoff_sdc_check import read_facts, unconstrained_endpoints
     listings = [("empty listing", [], []),
                 ("two endpoints", ["Warning: There are 2 unconstrained endpoints.", "a/D", "b/D"], ["a/D", "b/D"]),
                 ("one endpoint", ["Warning: There is 1 unconstrained endpoint.", "a/D"], ["a/D"]),
@@ -328,6 +328,17 @@ def main():
             have = None
             print(f"  {fault}")
         passed.append(expect(name, 0 if have == want else 1, str(have), 0, []))
+
+    # A session that wrote no listing at all fails instead of counting none
+    with tempfile.TemporaryDirectory() as temporary:
+        facts = Path(temporary) / "cut.facts"
+        facts.write_text("setup\tWarning: There is 1 unconstrained endpoint.\nsetup_done\nend\n")
+        try:
+            read_facts(facts)
+            output = "read without a fault"
+        except Fault as fault:
+            output = str(fault)
+        passed.append(expect("no listing section", 0, output, 0, ["no unconstrained endpoint section"]))
 
     print(f"test_handoff_sdc: {sum(passed)} of {len(passed)} passed")
     return 0 if all(passed) else 1
