@@ -14,8 +14,8 @@ one.
 
 Unless a paragraph says otherwise, every figure below comes from the routed
 base top of this branch (not the top after the in-order ECO), built with
-``make route-top`` on 4 threads, and
-from ``signoff run -j 4 signoff/shakuhachi.toml -D build=build --only timing``.
+``make route-top`` on 4 threads, and from
+``signoff run -j 4 signoff/shakuhachi.toml -D build=build --only timing``.
 The plain sessions are those of ``scripts/handoff_sdc.py`` and
 ``scripts/handoff_sdc_check.py`` with the options of ``scripts/handoff.mk``,
 run on a hand-off folder of the top alone (the routed netlist, sign-off's
@@ -84,8 +84,9 @@ f65f924).
 Plain session
 -------------
 
-Before, each of the six runs (mode and corner) failed on the same four pins
-with both sets of constraints::
+With the constraints of commit f65f924, the check of this branch failed
+each of the six runs (mode and corner) on the same four pins, with both sets
+of constraints::
 
     handoff_sdc_check: shakuhachi func SS: FAIL, shakuhachi_func_SS.sdc + scan_off.sdc, 632 ports, 628 with 1256 delays,
       worst setup +54.432 ps, worst hold +41.367 ps, 8 check_setup lines shared with sign-off's constraints,
@@ -256,9 +257,12 @@ What was not run
   above) and not through ``scripts/handoff.mk``. ``runs/signoff.csv`` still
   holds 236 and 252 excepted endpoints, and ``make signoff`` will fail its
   record check on them until ``make signoff-record`` renews the file.
-* Of ``make test``, the 20 test files of the project's scripts were run and
-  passed (``tests/test_handoff_sdc.py`` 31 of 31), but not its sign-off
-  runs. With the scripts of commit f65f924, ``tests/test_handoff_sdc.py``
+* Of ``make test``, the 20 test files of the project's scripts passed
+  (``tests/test_handoff_sdc.py`` 32 of 32). Its sign-off run of the base
+  top (``--out build/signoff-test``) passed design, bench, coverage and
+  mutants, and failed lock on ``tb/shakuhachi_tb.sv``, which no commit of
+  this branch changes. Its sign-off run of the changed top was not made.
+  With the scripts of commit f65f924, ``tests/test_handoff_sdc.py``
   fails 5 of its cases: the old check passes both copies without the input
   delay, and stops on the good reset constraints at the delay line without
   ``-min`` or ``-max``.
