@@ -261,11 +261,10 @@ passed exceptions, constrained and sdc. The top's early run reads the
 synthesized netlist, which holds no spare.
 
 Not run: the whole sign-off of the top, the top's power and IR drop, flat
-timing, ``check-bench-figures``,
-``check-macro-pin-markers``, ``check-ir`` and ``check-top-views`` (all of
-which read sign-off reports or the changed top's views), the hand-off (which needs a sign-off
-run), and ``check-bank-release`` (the bank now differs from release 1.1's
-by design).
+timing, ``check-bench-figures``, ``check-ir`` and ``check-top-views`` (all
+of which read sign-off reports or the changed top's views), the hand-off
+(which needs a sign-off run), and ``check-bank-release`` (the bank now
+differs from release 1.1's by design).
 
 ``make eco``, the functional ECO of release 1.2, stops on the top with
 spares in its patch script, which takes the spare flops for released
