@@ -346,26 +346,34 @@ Each domain has its own scan chains, so no lockup latches are needed.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 30 10 12 24 24
 
    * - Group
      - Chains
      - Clock
      - Ports
+     - Flops a chain
    * - Each bank, on its spine edge
      - 10
      - ``clk``
      - 0 to 39, bank b at 10b to 10b + 9
+     - 400 or 401 (4,009 a bank)
    * - Spine, main domain
      - 7
      - ``clk``
      - 40 to 46
+     - 295 or 296 (2,066)
    * - Ring domain
      - 1
      - ``ring_clk``
      - 47
+     - 86
 
-A chain holds at most about 500 flops.
+A chain holds at most about 500 flops. The counts are those of the stitch in
+the layout of release 1.3. The 36 registers of the in-order mode are on the
+chains since release 1.3 (32 in the spine's main domain, 4 in the ring
+domain), so the spine's chains are 5 flops and the ring's chain 4 flops
+longer than in releases 1.0 to 1.2 (290 or 291, and 82).
 
 Spare flops (named ``spare_``, see "Spare cells") are left off the chains,
 and the stitch and the scan checks skip that prefix. A spare used by a
