@@ -372,7 +372,7 @@ Each domain has its own scan chains, so no lockup latches are needed.
 A chain holds at most about 500 flops. The counts are those of the stitch in
 the layout of release 1.3. The 36 registers of the in-order mode are on the
 chains since release 1.3 (32 in the spine's main domain, 4 in the ring
-domain), so the spine's chains are 5 flops and the ring's chain 4 flops
+domain), so the spine's chains are 4 or 5 flops and the ring's chain 4 flops
 longer than in releases 1.0 to 1.2 (290 or 291, and 82).
 
 Spare flops (named ``spare_``, see "Spare cells") are left off the chains,
