@@ -341,7 +341,7 @@ the release 1.1 run repeated.
 .. _eco: eco.rst
 .. _shift_gated_registers: shift_gated_registers.rst
 .. _lef_tracks: lef_tracks.rst
-.. _release_1_2: release.rst
+.. _release_1_2: release_1_2.rst
 .. _first_synthesis: first_synthesis.rst
 .. _bank_place: bank_place.rst
 .. _top_place: top_place.rst

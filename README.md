@@ -17,7 +17,7 @@ review table is [doc/design_review.rst](doc/design_review.rst).
 
 **The head of main is release 1.3 in progress**: the in-order mode of release 1.2 is now part of the RTL and testbench, and both levels are implemented again from them on release 1.2's footprint. The figures below are still those of release 1.2 until release 1.3's release run is recorded.
 
-**Release 1.2 is commit b90d37b**, built there with `make eco`. It adds a per-core in-order mode (`CONTROL` bits 7:4, `VERSION` 0x0101) as a functional ECO on the routed top of release 1.1: the patches in `eco/` of that commit change a copy of the RTL and testbench, and `make eco` copies only the changed logic into the rebuilt 1.1 database, with no released cell moved (442 cells added, 245 removed, none resized or moved, 1,492 nets rerouted; [runs/eco.rst](runs/eco.rst)). The release run on a clean clone of b90d37b with an empty build folder ([runs/release.rst](runs/release.rst)) signed off the bank (SIGNOFF PASS at FF and SS and with `--release`, 29 checks each) and left the changed top open only on the drc tool row, as release 1.1's top is (SIGNOFF OPEN shakuhachi_eco, 31 checks passed; frozen 10 of 10, goals 9 of 9, faults 4 of 4, record 19 of 19). `make checks`, `make handoff`, `make pictures`, `make worst-paths`, `make check-lef-tracks`, `make check-bank-release` and `make check-top-release` passed in the same run.
+**Release 1.2 is commit b90d37b**, built there with `make eco`. It adds a per-core in-order mode (`CONTROL` bits 7:4, `VERSION` 0x0101) as a functional ECO on the routed top of release 1.1: the patches in `eco/` of that commit change a copy of the RTL and testbench, and `make eco` copies only the changed logic into the rebuilt 1.1 database, with no released cell moved (442 cells added, 245 removed, none resized or moved, 1,492 nets rerouted; [runs/eco.rst](runs/eco.rst)). The release run on a clean clone of b90d37b with an empty build folder ([runs/release_1_2.rst](runs/release_1_2.rst)) signed off the bank (SIGNOFF PASS at FF and SS and with `--release`, 29 checks each) and left the changed top open only on the drc tool row, as release 1.1's top is (SIGNOFF OPEN shakuhachi_eco, 31 checks passed; frozen 10 of 10, goals 9 of 9, faults 4 of 4, record 19 of 19). `make checks`, `make handoff`, `make pictures`, `make worst-paths`, `make check-lef-tracks`, `make check-bank-release` and `make check-top-release` passed in the same run.
 
 **Release 1.1 is commit a875933, the frozen design, which make still rebuilds exactly** (`make check-top-release` in the release 1.2 run: netlists, DEFs and database equal by sha256, GDS by a layout XOR). Its bank is signed off and its top is open only on the drc tool row ([runs/release_1_1.rst](runs/release_1_1.rst)). The table below gives release 1.2's figures from its release run of b90d37b beside release 1.1's. Release 1.0 is commit a125db2 ([runs/release_1_0.rst](runs/release_1_0.rst)); it is still built from its own checkout.
 
@@ -58,7 +58,7 @@ Power and IR drop rest on the SRAM's typical-only view, and at the top on each b
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the Murphi models and the Python reference model; the full-size RTL of both levels, frozen at c1daa3b with the in-order mode (first at bd34ca7); the self-checking testbench, whose twelve runs pass with 100 % of lines and branches covered at both levels; both levels through scan, clock tree, routing, the timing ECO stage, fill and GDS; the top's spine sized from its pin rows, routing, logic and straps ([runs/spine.rst](runs/spine.rst), specification section Floorplan), with the bank unchanged; power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the checker's own views compared with its routed timing; the placed size, corrected in the specification with the cell report's breakdown; the worst paths of each level in the release record. For release 1.2: the in-order mode specified (interface, specification, reference model with its tests, review findings E1 to E4), the RTL and testbench patches with the in_order run and four faults that sign-off plants (caught), the ECO stage, its frozen table and goals (all met in the release run), the rebuilt release 1.1 top shown equal to release 1.1, the bank shift constraints that now time the clock-gated registers in a plain session ([runs/shift_gated_registers.rst](runs/shift_gated_registers.rst)), the LEF track check per orientation ([runs/lef_tracks.rst](runs/lef_tracks.rst)), and the release run of b90d37b on a clean clone: `make signoff`, the bank's `--release` run, `make handoff`, `make pictures`, `make worst-paths` and the comparisons with a clean build of release 1.1 ([runs/release.rst](runs/release.rst)).
+Closed: the specification, interface and review table; the Murphi models and the Python reference model; the full-size RTL of both levels, frozen at c1daa3b with the in-order mode (first at bd34ca7); the self-checking testbench, whose twelve runs pass with 100 % of lines and branches covered at both levels; both levels through scan, clock tree, routing, the timing ECO stage, fill and GDS; the top's spine sized from its pin rows, routing, logic and straps ([runs/spine.rst](runs/spine.rst), specification section Floorplan), with the bank unchanged; power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the checker's own views compared with its routed timing; the placed size, corrected in the specification with the cell report's breakdown; the worst paths of each level in the release record. For release 1.2: the in-order mode specified (interface, specification, reference model with its tests, review findings E1 to E4), the RTL and testbench patches with the in_order run and four faults that sign-off plants (caught), the ECO stage, its frozen table and goals (all met in the release run), the rebuilt release 1.1 top shown equal to release 1.1, the bank shift constraints that now time the clock-gated registers in a plain session ([runs/shift_gated_registers.rst](runs/shift_gated_registers.rst)), the LEF track check per orientation ([runs/lef_tracks.rst](runs/lef_tracks.rst)), and the release run of b90d37b on a clean clone: `make signoff`, the bank's `--release` run, `make handoff`, `make pictures`, `make worst-paths` and the comparisons with a clean build of release 1.1 ([runs/release_1_2.rst](runs/release_1_2.rst)).
 
 Open, listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers, for release 1.1 and the changed top alike (a tool item, tried again with signoff 1.6d; 760 in the sampled windows in both releases, and `check-macro-pin-markers` finds every one on an SRAM supply pin). Weaknesses that are not sign-off items: the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays; one top mutant survives in the release 1.2 run (an idle SRAM read enable, listed with the reasoning that it changes no output); sign-off proved the two clock gate test pin mutants (bank 11, top 23) equivalent in that run, while its proof of top 23 did not finish in the run of 0a93eec (28 of 30 there) and the project's own equivalence runs reached no answer on them ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)); the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks, whatever the die width, unless the chip moves its M7 or M5 track offset (integration notes); in the ECO the window's late case (the synchronizer taking the toggle one edge later) is accepted by the bench but never seen in simulation; the 36 new registers are not on a scan chain (reason in the specification); the changed top's setup slack is +35.2 ps against release 1.1's +54.4 ps, on a port buffer cone that the ECO had to change.
 
