@@ -68,5 +68,11 @@ export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export TIMING_SDC = constraints/shakuhachi_bank_func.sdc
 export HOLD_SLACK_MARGIN = 15
 
+# Timing ECO on the routed bank
+# Repair setup up to 90 ps in the flow's own timing. The spare clusters took 9 ps
+# from the worst path at sign-off (the age check into valid_s2), and the ECO
+# stage resizes about 80 cells to win it back with margin.
+export ECO_SETUP_MARGIN = 90
+
 # Reports
 export SKIP_REPORT_METRICS = 1
