@@ -1136,7 +1136,8 @@ Contents
 A cluster holds enough for a whole fix of about 30 gates and 4 registers,
 so that a fix draws on its nearest cluster alone and a larger one on the
 next cluster as well. The mix follows the one sample that the project has,
-the in-order patch of release 1.2 (``make eco-patch``), whose 330 gates
+the in-order patch of release 1.2 (built by ``make eco`` at its commit),
+whose 330 gates
 break down as follows.
 
 .. list-table:: Gates of the release 1.2 patch
@@ -1287,8 +1288,8 @@ On release 1.2's routed levels, before any spare exists, the same grid
 meets the rule in the bank (farthest cell 24.62 um). At the changed top two
 gates of the release 1.2 ECO, which its placement put in the west channel,
 lie 30.70 and 28.75 um from the nearest cluster, and every other cell lies
-within 22.73 um. A build with spares starts from release 1.1's logic, which
-has no logic in the channels (run record "Spare cells").
+within 22.73 um. Release 1.3 implements the top again from the RTL, and its
+placement puts no logic in the channels (run record "Spare cells").
 
 Scan, equivalence, timing and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1307,8 +1308,11 @@ flop is no timed endpoint (17,202 in the bank, as without spares), and the
 spare gates' outputs are unloaded. The spares reach timing only through
 the clock pins that the tree drives and the room they take from the placed
 logic, which places the rest of the logic a little differently. In the
-spare build the bank's setup slack at SS is +71.9 ps (+81.3 ps without
-spares) and its hold slack at FF +12.1 ps (+11.9 ps).
+first spare build the bank's setup slack at SS fell to +71.9 ps (+81.3 ps
+without spares), on the age check into ``valid_s2``, and its hold slack at
+FF was +12.1 ps (+11.9 ps). The bank's timing ECO stage therefore repairs
+setup up to a 90 ps margin of the flow's own timing, which took the bank to
++99.2 ps at sign-off with the spares in place.
 
 Power counts the spares like any cell. In the bank at FF the total rose by
 0.46 mW to 59.03 mW, 0.38 mW of it in the clock tree, which drives the 108
