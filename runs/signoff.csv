@@ -3,65 +3,48 @@ shakuhachi,bench_insert_throughput_pct,100
 shakuhachi,bench_insert_to_result_cycles,7
 shakuhachi,bench_probe_throughput_pct,100
 shakuhachi,bench_probe_to_squash_cycles,8
-shakuhachi,cell_area_um2,2193.09
+shakuhachi,cell_area_um2,2239.07
 shakuhachi,core_area_um2,50413.7
 shakuhachi,die_area_um2,52403.1
-shakuhachi,excepted_endpoints,236
+shakuhachi,excepted_endpoints,260
 shakuhachi,exceptions,16
-shakuhachi,hold_slack_ns,0.014083
+shakuhachi,hold_slack_ns,0.011234
 shakuhachi,max_delays_ns,1.176
 shakuhachi,period_ns,1.176
-shakuhachi,power_mw,222.203
-shakuhachi,setup_slack_ns,0.054432
-shakuhachi,synth_cells,9889
-shakuhachi,timed_endpoints,9982
-shakuhachi,wire_length_um,123981
+shakuhachi,power_mw,223.296
+shakuhachi,setup_slack_ns,0.053975
+shakuhachi,synth_cells,9900
+shakuhachi,timed_endpoints,10126
+shakuhachi,wire_length_um,127042
 shakuhachi_bank,bench_insert_throughput_pct,100
 shakuhachi_bank,bench_insert_to_result_cycles,7
 shakuhachi_bank,bench_probe_throughput_pct,100
 shakuhachi_bank,bench_probe_to_squash_cycles,8
-shakuhachi_bank,cell_area_um2,3680.76
+shakuhachi_bank,cell_area_um2,3815.63
 shakuhachi_bank,core_area_um2,10376.3
 shakuhachi_bank,die_area_um2,10827
 shakuhachi_bank,excepted_endpoints,0
 shakuhachi_bank,exceptions,4
-shakuhachi_bank,hold_slack_ns,0.011866
+shakuhachi_bank,hold_slack_ns,0.012126
 shakuhachi_bank,period_ns,1.176
-shakuhachi_bank,power_mw,58.5708
-shakuhachi_bank,setup_slack_ns,0.081348
+shakuhachi_bank,power_mw,59.0358
+shakuhachi_bank,setup_slack_ns,0.09918
 shakuhachi_bank,synth_cells,21583
 shakuhachi_bank,timed_endpoints,17202
-shakuhachi_bank,wire_length_um,175506
+shakuhachi_bank,wire_length_um,177067
 shakuhachi_bank-SS,bench_insert_throughput_pct,100
 shakuhachi_bank-SS,bench_insert_to_result_cycles,7
 shakuhachi_bank-SS,bench_probe_throughput_pct,100
 shakuhachi_bank-SS,bench_probe_to_squash_cycles,8
-shakuhachi_bank-SS,cell_area_um2,3680.76
+shakuhachi_bank-SS,cell_area_um2,3815.63
 shakuhachi_bank-SS,core_area_um2,10376.3
 shakuhachi_bank-SS,die_area_um2,10827
 shakuhachi_bank-SS,excepted_endpoints,0
 shakuhachi_bank-SS,exceptions,4
-shakuhachi_bank-SS,hold_slack_ns,0.011866
+shakuhachi_bank-SS,hold_slack_ns,0.012126
 shakuhachi_bank-SS,period_ns,1.176
-shakuhachi_bank-SS,power_mw,54.3215
-shakuhachi_bank-SS,setup_slack_ns,0.081348
+shakuhachi_bank-SS,power_mw,54.5586
+shakuhachi_bank-SS,setup_slack_ns,0.09918
 shakuhachi_bank-SS,synth_cells,21583
 shakuhachi_bank-SS,timed_endpoints,17202
-shakuhachi_bank-SS,wire_length_um,175506
-shakuhachi_eco,bench_insert_throughput_pct,100
-shakuhachi_eco,bench_insert_to_result_cycles,7
-shakuhachi_eco,bench_probe_throughput_pct,100
-shakuhachi_eco,bench_probe_to_squash_cycles,8
-shakuhachi_eco,cell_area_um2,2216.29
-shakuhachi_eco,core_area_um2,50413.7
-shakuhachi_eco,die_area_um2,52403.1
-shakuhachi_eco,excepted_endpoints,252
-shakuhachi_eco,exceptions,16
-shakuhachi_eco,hold_slack_ns,0.010889
-shakuhachi_eco,max_delays_ns,1.176
-shakuhachi_eco,period_ns,1.176
-shakuhachi_eco,power_mw,222.302
-shakuhachi_eco,setup_slack_ns,0.035234
-shakuhachi_eco,synth_cells,9900
-shakuhachi_eco,timed_endpoints,10054
-shakuhachi_eco,wire_length_um,133923
+shakuhachi_bank-SS,wire_length_um,177067
