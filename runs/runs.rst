@@ -336,6 +336,81 @@ the release 1.1 run repeated.
      - 760 M4.W.3 (pending, tool)
      - bank SIGNOFF PASS 29 (FF, SS, release); changed top SIGNOFF OPEN, 31 passed, open drc only
 
+   * - `release_1_3`_
+     - c1daa3b
+     - top
+     - make test on the folded RTL, then sign-off's faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lock, design, bench 16 of 16, coverage, mutants 29 of 30 and 20 of 20, faults 4 of 4; CI on a clean clone passed in 573 s
+   * - `footprint`_
+     - 0eb4c30
+     - both
+     - release 1.2 built from b90d37b (242 s), sign-off's frozen check against it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 7 of 7 kept; the bank's check refused, its layout being release 1.2's own
+   * - `window_sweep`_
+     - 56bdff4
+     - top
+     - gate-level sweep with routed delays, release 1.2's changed top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL on the window as then written: 66 writes at SS and 35 at FF taken one edge early at the pins
+   * - `spare_cells`_
+     - 3f1425e
+     - both
+     - spares at both levels on release 1.1's logic, to GDS, bank sign-off
+     - bank +71.9, top +60.2
+     - 0
+     - +12.1, +13.7
+     - 0
+     - top 812 M4.W.3 (pending, tool)
+     - bank 27 checks passed (lock and record failed); utilization 55.5 % bank
+   * - `reset_constraints`_
+     - 1652e3e
+     - top
+     - plain timing sessions of the delivered constraints, SS, TT, FF, both modes
+     - unchanged
+     - 0
+     - unchanged
+     - n/a
+     - n/a
+     - 4 unconstrained endpoints in each session before, none after
+   * - `release_1_3`_
+     - 145d680
+     - both
+     - folded RTL with spares to GDS, sign-off's slack alone
+     - bank +71.9, top +80.7
+     - 0
+     - +12.1, +13.1
+     - 0
+     - n/a
+     - bank below release 1.2 by 9.4 ps
+   * - `release_1_3`_
+     - 358548a
+     - both
+     - the same with the bank's ECO setup margin of 90 ps, slack alone
+     - bank +99.2, top +54.0
+     - 0
+     - +12.1, +11.2
+     - 0
+     - n/a
+     - 80 bank cells resized, 192 nets rerouted, no routing violation
+.. _release_1_3: release.rst
+.. _footprint: footprint.rst
+.. _window_sweep: window_sweep.rst
+.. _spare_cells: spare_cells.rst
+.. _reset_constraints: reset_constraints.rst
 .. _spine: spine.rst
 .. _release_1_1: release_1_1.rst
 .. _eco: eco.rst
