@@ -51,7 +51,12 @@ foreach line [split $annotation \n] {
   if {$driver eq ""} {
     continue
   }
-  with_output_to_variable net_report { report_net [get_nets -of_objects $driver] }
+  # An output left open, as on every spare cell and some full adders, has no net and counts as unloaded
+  if {[catch {get_nets -of_objects $driver} driver_net] || $driver_net in {"" NULL}} {
+    incr unloaded
+    continue
+  }
+  with_output_to_variable net_report { report_net $driver_net }
   if {[regexp {Number of loads: 0\M} $net_report]} {
     incr unloaded
   } else {
