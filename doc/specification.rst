@@ -1323,7 +1323,7 @@ The bank's static IR drop at FF rose from 0.172 % to 0.205 %, within its
 Utilization
 ~~~~~~~~~~~
 
-.. list-table:: Utilization, routed
+.. list-table:: Utilization, routed (release 1.3 run)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -1336,13 +1336,12 @@ Utilization
      - 55.5 %
      - 1,134 cells, 133.1 um2
    * - Top, cells and taps over the rows of the spine and channels
-     - 34.7 %
-     - 35.1 % (logic 33.5 %)
+     - 33.8 %
+     - 35.4 %
      - 845 cells, 100.1 um2
 
-The bank stays within its 54 % +/- 2 points on its present outline. The
-figures without spares are those of release 1.2's release run (for the top,
-its rebuilt release 1.1 top, before the ECO), and those with spares come
-from the routed levels of the spare build (run record
-"Spare cells", ``make check-spares``). Pins, outlines, SRAM places and the
-power grids of both levels are unchanged.
+The bank stays within its 54 % +/- 2 points on release 1.2's outline. The
+figures are those of ``make check-spares`` in the release 1.3 run, which
+counts the level with and without its spares. Pins, outlines, SRAM places
+and the top's supply grid are release 1.2's (sign-off's ``frozen`` check and
+``make check-footprint`` in the same run).

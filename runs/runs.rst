@@ -7,16 +7,14 @@ hold unless the record says otherwise. Placed figures use ideal clocks and
 estimated parasitics. SRAM paths rest on the macro's typical-only view, so
 every figure that touches an SRAM is an estimate.
 
-The pictures ``bank_routed.png``, ``top_routed.png``,
-``bank_congestion.png`` (with its overflow table ``bank_congestion.txt``),
-``top_congestion.png`` (with ``top_congestion.txt``) and
-``top_ir_drop.png`` (the top's static IR drop at SS) were drawn by
-``make pictures`` in the release 1.1 run (the top's three in the release 1.2
-run of ef8a1f3; the release run of b90d37b drew all five again, byte for
-byte the same), and ``top_ir_drop_first_mesh.png``
-in the IR runs of release 1.0. ``signoff.csv`` holds the figures of the
-renewal run of the narrowed top, which ``make signoff`` compares with and
-the release 1.1 run repeated.
+The pictures ``bank_routed.png``, ``top_routed.png``, ``bank_spares.png``,
+``top_spares.png``, ``bank_congestion.png`` (with its overflow table
+``bank_congestion.txt``), ``top_congestion.png`` (with
+``top_congestion.txt``) and ``top_ir_drop.png`` (the top's static IR drop at
+SS) were drawn by ``make pictures`` in the release 1.3 run of e36f0a8, and
+``top_ir_drop_first_mesh.png`` in the IR runs of release 1.0.
+``signoff.csv`` holds the figures of the renewal run of 358548a, which the
+release 1.3 run repeated within the record check's 2 %.
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +404,27 @@ the release 1.1 run repeated.
      - 0
      - n/a
      - 80 bank cells resized, 192 nets rerouted, no routing violation
+   * - `release_1_3`_
+     - 358548a
+     - both
+     - make signoff-record: renewal of signoff.csv; make checks stopped in flat timing on the spares' open outputs
+     - bank +99.2, top +54.0
+     - 0
+     - +12.1, +11.2
+     - 0
+     - 760 M4.W.3 (pending, tool)
+     - bank SIGNOFF PASS 29 (FF, SS); top SIGNOFF OPEN, 30 passed, open drc only
+   * - `release_1_3`_
+     - e36f0a8
+     - both
+     - release run: clean checkout, make signoff, bank --release, handoff, pictures, worst paths, window sweep, LEF tracks
+     - bank +99.2, top +54.0, flat +53.2
+     - 0
+     - +12.1, +11.2, flat +11.0
+     - 0
+     - 760 M4.W.3 (pending, tool)
+     - bank SIGNOFF PASS 30 (FF, SS, release); top SIGNOFF OPEN, 31 passed, open drc only
+
 .. _release_1_3: release.rst
 .. _footprint: footprint.rst
 .. _window_sweep: window_sweep.rst
