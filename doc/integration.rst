@@ -472,7 +472,7 @@ interface specification (section "In-order mode") gives the window. Hold
 Scan
 ----
 
-The block has 48 scan chains, 18,152 flops in all (release 1.1 run). Each
+The block has 48 scan chains, 18,188 flops in all (release 1.3 run). Each
 domain has its own chains, so none crosses between clocks and none needs a
 lockup latch. The chains are stitched after placement, so in the RTL
 ``scan_out`` is tied to zero and the chains exist only in the netlists.
@@ -490,25 +490,26 @@ lockup latch. The chains are stitched after placement, so in the RTL
      - 10 in each bank, 4,009 flops a bank
      - ``clk``
      - 400 or 401
-     - release 1.1 run
+     - release 1.3 run
    * - 40 to 46
      - Spine, main domain
      - ``clk``
-     - 290 or 291
-     - release 1.1 run
+     - 295 or 296
+     - release 1.3 run
    * - 47
      - Ring domain
      - ``ring_clk``
-     - 82
-     - release 1.1 run
+     - 86
+     - release 1.3 run
 
 To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at
 100 MHz. The scan ports are timed with half the shift period (5 ns) outside,
 from the mean clock arrival of the chain's domain. The kit's scan flop has
 only an inverting output, so a chain inverts the data once per flop.
 ``make checks`` traces every chain of the routed netlists and shifts a
-pattern through it. In the release 1.1 run the shift mode had +489.8 ps of
-setup slack at SS at the top and +480.9 ps flat across both levels. The
+pattern through it. In the release 1.3 run the shift mode had +482.0 ps of
+setup slack at SS at the top and +471.5 ps flat across both levels. Spare
+flops are on no chain (see "Spare cells"). The
 bank's delivered shift constraints leave ``scan_en`` without case analysis
 (see "Hand-off").
 
