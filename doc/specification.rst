@@ -1018,6 +1018,10 @@ runs the checks that it does not make, on the routed layouts of both levels.
        every spare type (channel buffers aside), a cluster short of a type,
        a spare input off its cluster's tie cells, a driven spare output, or
        a spare flop on a scan chain
+   * - ``check-footprint``
+     - A bank SRAM whose name, cell, place or orientation differs from
+       release 1.2's routed bank, a count of SRAMs other than 8, or a bump
+       model that differs from release 1.2's
    * - ``check-handoff-sdc`` (run by ``make handoff``)
      - A delivered SDC that sources a file or calls a procedure, or that,
        read alone, differs from sign-off's constraints in any port's delays,
