@@ -62,9 +62,17 @@ The lines under the first ``SIGNOFF`` lines are the top's. The bank's
 frozen check passed 4 of 4 items at each corner. The bank is signed off at both corners and passes the release bars. The top
 is open on the pending tool row alone, as the tops of releases 1.1 and 1.2
 are: the same 760 M4.W.3 markers in the same 112 sampled windows, with
-signoff 1.6d. ``check-macro-pin-markers`` stands in and passed: every marker
-of sign-off's list (760) and of the window reports lies on an SRAM supply
-pin.
+signoff 1.6d. ``check-macro-pin-markers`` stands in and passed:
+
+::
+
+   macro pin markers: 760 M4.W.3 markers in sign-off's list, 760 on SRAM supply pins
+   macro pin markers: 928 M4.W.3 markers in the window reports, 928 on SRAM supply pins
+   macro pin markers: the window reports hold 906 distinct markers (22 repeated where windows overlap), 146 of them outside sign-off's list
+
+Sign-off lists a marker once, and only where it falls in a sampled window's
+own area, while each window's report also holds the margin that its clip
+adds around that area. The README quotes sign-off's 760.
 
 Footprint of release 1.2
 ------------------------
