@@ -9,7 +9,9 @@ the places of its eight SRAMs. Sign-off's ``frozen`` check holds the first
 group, with a ``[frozen]`` table in ``signoff/shakuhachi_bank.toml`` and in
 ``signoff/shakuhachi.toml``, and ``make check-footprint`` holds the SRAM
 places and the bump model. Both compare with release 1.2 as built from its
-own commit, never with files of the working tree.
+own commit, never with files of the working tree. The runs below were made
+with the scripts of commits 0221d00 to 3f7ab5e on the tree of f65f924,
+whose top is release 1.1's, rebuilt, with release 1.2's footprint.
 
 Release 1.2 from its commit
 ---------------------------
@@ -165,3 +167,7 @@ What is not covered
   same bumps but another number format or comment fails.
 * Whether the changed top of this 4-thread build equals the release run's
   file byte for byte (above).
+
+In the release run of e36f0a8, whose bank carries spare cells and so is no
+longer release 1.2's own layout, the bank's check passed 4 of 4 items and
+the top's 7 of 7 against the same starts (run record "Release 1.3").

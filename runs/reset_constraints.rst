@@ -13,7 +13,7 @@ only noted the listing, because sign-off's own constraints gave the same
 one.
 
 Unless a paragraph says otherwise, every figure below comes from the routed
-base top of this branch (not the top after the in-order ECO), built with
+base top of commit eafc888 (not the top after the in-order ECO), built with
 ``make route-top`` on 4 threads, and from
 ``signoff run -j 4 signoff/shakuhachi.toml -D build=build --only timing``.
 The plain sessions are those of ``scripts/handoff_sdc.py`` and
@@ -84,7 +84,7 @@ f65f924).
 Plain session
 -------------
 
-With the constraints of commit f65f924, the check of this branch failed
+With the constraints of commit f65f924, the check of commit b1f77d3 failed
 each of the six runs (mode and corner) on the same four pins, with both sets
 of constraints::
 
@@ -222,7 +222,7 @@ is 3.4 %, above the 2 % that sign-off's record check allows against
 ``make signoff-record`` before ``make signoff`` can pass again.
 
 The top after the in-order ECO, which ``signoff/shakuhachi_eco.toml``
-judges, was built on this branch with ``make eco`` after the change (442
+judges, was built from commit eafc888 with ``make eco`` after the change (442
 cells after repair, and ``make check-eco-frozen`` found the committed frozen
 table equal to the patch). Only its timing was run, with the new constraints
 (``--out build/signoff_resets_eco``). The eight timing checks passed, with
@@ -260,8 +260,9 @@ What was not run
 * Of ``make test``, the 20 test files of the project's scripts passed
   (``tests/test_handoff_sdc.py`` 32 of 32). Its sign-off run of the base
   top (``--out build/signoff-test``) passed design, bench, coverage and
-  mutants, and failed lock on ``tb/shakuhachi_tb.sv``, which no commit of
-  this branch changes. Its sign-off run of the changed top was not made.
+  mutants, and failed lock on ``tb/shakuhachi_tb.sv``, which none of the commits from
+  f65f924 to b1f77d3 changes: the locked testbench had become release 1.2's
+  patched one, which the RTL freeze at c1daa3b then took into ``tb/``. Its sign-off run of the changed top was not made.
   With the scripts of commit f65f924, ``tests/test_handoff_sdc.py``
   fails 5 of its cases: the old check passes both copies without the input
   delay, and stops on the good reset constraints at the delay line without

@@ -4,7 +4,7 @@ Spare cells
 Both levels were built with spare clusters for a later change in metal
 alone (the specification's "Spare cells" section). The flow in these runs
 is that of release 1.1, so the top is release 1.1's logic with spares, not
-the changed top of release 1.2. All runs are of the branch's build folder on
+the changed top of release 1.2. All runs are of a build folder of their own on
 4 threads, with the scripts of commit f2e079c to 1705d8d for the layout
 (``flow/scripts/spare_cells.tcl`` has changed since 1705d8d only in its
 comments and one unused line, and plans the same clusters on release 1.2's
@@ -252,9 +252,9 @@ Not run or not passed
 
 ``make early`` stopped on its first run, the bank's: sign-off's ``lock``
 check fails, because ``tb/shakuhachi_tb.sv`` differs from the locked copy.
-This branch does not change ``tb/`` (its diff against f65f924 is empty), and
-CI's run of 00:06 passed the lock, so the locked copy changed outside this
-work. The other early checks of the placed bank passed (placement,
+The commits of these runs leave ``tb/`` as at f65f924. The locked
+testbench had become release 1.2's patched one, which the RTL freeze at
+c1daa3b took into ``tb/``, and the lock passes from then on. The other early checks of the placed bank passed (placement,
 exceptions, constrained, sdc; 17,202 timed endpoints), and the top's early
 run, started by hand with the same command, failed on the same lock item and
 passed exceptions, constrained and sdc. The top's early run reads the
