@@ -1,16 +1,18 @@
-diff --git a/rtl/shakuhachi.sv b/rtl/shakuhachi.sv
-index 9b9229e..06ad80f 100644
---- a/rtl/shakuhachi.sv
-+++ b/rtl/shakuhachi.sv
-@@ -247,6 +247,7 @@ module shakuhachi
+diff -ruN a/rtl/shakuhachi.sv b/rtl/shakuhachi.sv
+--- a/rtl/shakuhachi.sv	2026-12-24 07:09:26.452063999 +0000
++++ b/rtl/shakuhachi.sv	2026-12-24 07:09:26.455277315 +0000
+@@ -247,8 +247,9 @@
        .in_ready       (probe_ready[p]),
        .in_data        ({probe_src[p], probe_addr[p]}),
        .room           (1'b1),
 +      .drop_key       ('0),
        .pop            (probe_pop[p]),
-       .head_valid     (unused_head_valid),
+-      .head_valid     (unused_head_valid),
++      .head_live      (unused_head_valid),
        .head_data      ({probe_head_src[p], probe_head_addr[p]}),
-@@ -276,12 +277,17 @@ module shakuhachi
+       .head_wait      (unused_head_wait),
+       .tail_valid     (unused_tail_valid),
+@@ -276,12 +277,17 @@
    // Cores whose inserts are all rejected, from the configuration
    logic [CORES-1:0]                  in_order;
  
@@ -29,15 +31,18 @@ index 9b9229e..06ad80f 100644
      ) u_buffer (
        .clk            (clk),
        .rst_n          (main_rst_n),
-@@ -289,6 +295,7 @@ module shakuhachi
+@@ -289,8 +295,9 @@
        .in_ready       (insert_ready[c]),
        .in_data        ({insert_age[c], insert_addr[c]}),
        .room           (insert_room[c]),
 +      .drop_key       (map_out),
        .pop            (insert_granted[c] | insert_timeout[c]),
-       .head_valid     (insert_head_valid[c]),
+-      .head_valid     (insert_head_valid[c]),
++      .head_live      (insert_head_valid[c]),
        .head_data      ({insert_head_age[c], insert_head_addr[c]}),
-@@ -301,6 +308,9 @@ module shakuhachi
+       .head_wait      (insert_head_wait[c]),
+       .tail_valid     (waiting_stay[2*c+1]),
+@@ -301,6 +308,9 @@
        .head_request   (insert_head_request[c])
      );
  
@@ -47,7 +52,7 @@ index 9b9229e..06ad80f 100644
      // Give up on a head not granted by its fourth cycle
      assign insert_timeout[c] = insert_head_valid[c] & (insert_head_wait[c] == 2'd3) & !insert_granted[c];
  
-@@ -564,6 +574,7 @@ module shakuhachi
+@@ -564,6 +574,7 @@
        .accept_age    (insert_age[c]),
        .timeout       (insert_timeout[c]),
        .in_order      (in_order[c]),
@@ -55,7 +60,7 @@ index 9b9229e..06ad80f 100644
        .outcome_full  (outcome_full),
        .outcome_core  (outcome_core),
        .outcome_wait  (outcome_wait),
-@@ -615,6 +626,7 @@ module shakuhachi
+@@ -615,6 +626,7 @@
    logic       config_toggle;
    logic       word_scrub_enable;
    logic [3:0] word_in_order;
@@ -63,7 +68,7 @@ index 9b9229e..06ad80f 100644
    logic [5:0] word_bit_a;
    logic [5:0] word_bit_b;
    logic       word_double;
-@@ -628,6 +640,7 @@ module shakuhachi
+@@ -628,6 +640,7 @@
      .config_toggle     (config_toggle),
      .word_scrub_enable (word_scrub_enable),
      .word_in_order     (word_in_order),
@@ -71,7 +76,7 @@ index 9b9229e..06ad80f 100644
      .word_bit_a        (word_bit_a),
      .word_bit_b        (word_bit_b),
      .word_double       (word_double),
-@@ -635,6 +648,7 @@ module shakuhachi
+@@ -635,6 +648,7 @@
      .word_arm          (word_arm),
      .scrub_enable      (scrub_enable),
      .in_order          (in_order),
@@ -79,7 +84,7 @@ index 9b9229e..06ad80f 100644
      .inject_bit_a      (inject_bit_a),
      .inject_bit_b      (inject_bit_b),
      .inject_double     (inject_double),
-@@ -659,6 +673,7 @@ module shakuhachi
+@@ -659,6 +673,7 @@
      .config_toggle    (config_toggle),
      .scrub_enable     (word_scrub_enable),
      .in_order         (word_in_order),
@@ -87,11 +92,10 @@ index 9b9229e..06ad80f 100644
      .inject_bit_a     (word_bit_a),
      .inject_bit_b     (word_bit_b),
      .inject_double    (word_double),
-diff --git a/rtl/spine/config_receiver.sv b/rtl/spine/config_receiver.sv
-index 7773423..daa2e8d 100644
---- a/rtl/spine/config_receiver.sv
-+++ b/rtl/spine/config_receiver.sv
-@@ -10,6 +10,7 @@ module config_receiver
+diff -ruN a/rtl/spine/config_receiver.sv b/rtl/spine/config_receiver.sv
+--- a/rtl/spine/config_receiver.sv	2026-12-24 07:09:26.452601726 +0000
++++ b/rtl/spine/config_receiver.sv	2026-12-24 07:09:26.455178680 +0000
+@@ -10,6 +10,7 @@
    input  logic             config_toggle,
    input  logic             word_scrub_enable,
    input  logic [CORES-1:0] word_in_order,
@@ -99,7 +103,7 @@ index 7773423..daa2e8d 100644
    input  logic [5:0]       word_bit_a,
    input  logic [5:0]       word_bit_b,
    input  logic             word_double,
-@@ -19,6 +20,7 @@ module config_receiver
+@@ -19,6 +20,7 @@
    // Bank controls
    output logic             scrub_enable,
    output logic [CORES-1:0] in_order,
@@ -107,7 +111,7 @@ index 7773423..daa2e8d 100644
    output logic [5:0]       inject_bit_a,
    output logic [5:0]       inject_bit_b,
    output logic             inject_double,
-@@ -50,6 +52,7 @@ module config_receiver
+@@ -50,6 +52,7 @@
        toggle_seen <= 1'b0;
        scrub_enable <= 1'b1;
        in_order <= '0;
@@ -115,7 +119,7 @@ index 7773423..daa2e8d 100644
        inject_bit_a <= '0;
        inject_bit_b <= '0;
        inject_double <= 1'b0;
-@@ -59,6 +62,7 @@ module config_receiver
+@@ -59,6 +62,7 @@
        if (change) begin
          scrub_enable <= word_scrub_enable;
          in_order <= word_in_order;
@@ -123,10 +127,9 @@ index 7773423..daa2e8d 100644
          inject_bit_a <= word_bit_a;
          inject_bit_b <= word_bit_b;
          inject_double <= word_double;
-diff --git a/rtl/spine/port_buffer.sv b/rtl/spine/port_buffer.sv
-index 10d7c45..f119eb5 100644
---- a/rtl/spine/port_buffer.sv
-+++ b/rtl/spine/port_buffer.sv
+diff -ruN a/rtl/spine/port_buffer.sv b/rtl/spine/port_buffer.sv
+--- a/rtl/spine/port_buffer.sv	2026-12-24 07:09:26.452632374 +0000
++++ b/rtl/spine/port_buffer.sv	2026-12-24 07:09:26.455199148 +0000
 @@ -3,7 +3,9 @@
  module port_buffer #(
    parameter int WIDTH = 8,
@@ -138,7 +141,7 @@ index 10d7c45..f119eb5 100644
  ) (
    input  logic                clk,
    input  logic                rst_n,
-@@ -13,6 +15,7 @@ module port_buffer #(
+@@ -13,10 +15,11 @@
    output logic                in_ready,
    input  logic [WIDTH-1:0]    in_data,
    input  logic                room,
@@ -146,25 +149,44 @@ index 10d7c45..f119eb5 100644
  
    // Crossbar side
    input  logic                pop,
-@@ -44,6 +47,8 @@ module port_buffer #(
+-  output logic                head_valid,
++  output logic                head_live,
+   output logic [WIDTH-1:0]    head_data,
+   output logic [1:0]          head_wait,
+   output logic                tail_valid,
+@@ -30,6 +33,7 @@
+ );
+ 
+   logic             ready_q;
++  logic             head_valid;
+   logic             push;
+   logic             head_free;
+   logic [WIDTH-1:0] tail_data;
+@@ -44,11 +48,12 @@
    logic [KEYS-1:0]  tail_request;
    logic [KEYS-1:0]  held_request;
    logic [KEYS-1:0]  head_request_next;
-+  logic             head_drop_next;
 +  logic [KEYS-1:0]  drop_request;
  
    // Gate with the synchronized reset, so that ready is low in the first cycle of reset
    assign in_ready = ready_q & rst_n;
-@@ -98,6 +103,37 @@ module port_buffer #(
+   assign push = in_valid & in_ready;
+-  assign head_free = pop | !head_valid;
++  assign head_free = pop | !head_live;
+ 
+   // Age both entries, saturating at three cycles
+   assign head_wait_step = (head_wait == 2'd3) ? 2'd3 : head_wait + 2'd1;
+@@ -98,6 +103,38 @@
      end
    end
  
 +  // Map-out. An entry is judged by the mapped-out keys at the edge that
 +  // accepts it: one that goes straight to the head by the key's own bit, one
 +  // that waits in the tail by the flag that it takes with it. A dropped entry
-+  // never becomes a valid head, so it requests no bank and holds back no
-+  // probe, and its place is free again at once. The push and the ready flop
-+  // do not see the map-out.
++  // reaches the head without a request, so it is no live head: it holds back
++  // no probe, can't time out, and its place is free again at once. The push
++  // and the pins' paths into the ready and request flops don't see the
++  // map-out.
 +  if (DROP) begin : g_drop
 +    logic in_drop;
 +    logic tail_drop;
@@ -178,7 +200,7 @@ index 10d7c45..f119eb5 100644
 +      end
 +    end
 +
-+    assign head_drop_next = head_free & (tail_valid ? tail_drop : in_drop);
++    assign head_live = head_valid & |head_request;
 +    for (genvar k = 0; k < KEYS; k++) begin : g_key
 +      assign drop_request[k] = head_free & (tail_valid ? tail_drop : drop_key[k]);
 +    end
@@ -186,29 +208,26 @@ index 10d7c45..f119eb5 100644
 +    logic [KEYS-1:0] unused_drop_key;
 +
 +    assign unused_drop_key = drop_key;
-+    assign head_drop_next = 1'b0;
++    assign head_live = head_valid;
 +    assign drop_request = '0;
 +  end
 +
    // Control flops
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -109,8 +145,8 @@ module port_buffer #(
-       tail_wait <= 2'd0;
+@@ -110,7 +147,7 @@
      end else begin
        ready_q <= !tail_next_valid & room;
--      head_valid <= head_next_valid;
+       head_valid <= head_next_valid;
 -      head_request <= head_request_next & allow;
-+      head_valid <= head_next_valid & !head_drop_next;
 +      head_request <= head_request_next & allow & ~drop_request;
        tail_valid <= tail_next_valid;
        head_wait <= head_next_wait;
        tail_wait <= tail_next_wait;
-diff --git a/rtl/spine/reject_path.sv b/rtl/spine/reject_path.sv
-index ba7fda4..cd34d49 100644
---- a/rtl/spine/reject_path.sv
-+++ b/rtl/spine/reject_path.sv
-@@ -13,6 +13,7 @@ module reject_path
+diff -ruN a/rtl/spine/reject_path.sv b/rtl/spine/reject_path.sv
+--- a/rtl/spine/reject_path.sv	2026-12-24 07:09:26.452657521 +0000
++++ b/rtl/spine/reject_path.sv	2026-12-24 07:09:26.455229095 +0000
+@@ -13,6 +13,7 @@
    input  logic [AGE_BITS-1:0]             accept_age,
    input  logic                            timeout,
    input  logic                            in_order,
@@ -216,7 +235,7 @@ index ba7fda4..cd34d49 100644
  
    // Full-set rejects from the insert crossbar
    input  logic [BANKS-1:0]                outcome_full,
-@@ -58,6 +59,7 @@ module reject_path
+@@ -58,6 +59,7 @@
    logic [2:0]                      taken_tail;
    logic [2:0]                      held_tail;
    logic [3:0]                      later_slots;
@@ -224,7 +243,7 @@ index ba7fda4..cd34d49 100644
  
    // Match full-set rejects to the slot of their insert. An insert granted
    // k cycles after acceptance has its outcome here while it sits in slot
-@@ -82,7 +84,7 @@ module reject_path
+@@ -82,7 +84,7 @@
        slot_in_order <= '0;
      end else begin
        slot_valid <= {slot_valid[SLOTS-2:0], accept};
@@ -233,7 +252,7 @@ index ba7fda4..cd34d49 100644
        slot_full[4] <= full_hit[3];
        slot_timeout[4] <= timeout | slot_in_order[3];
        for (int s = 5; s < SLOTS; s++) begin
-@@ -96,6 +98,13 @@ module reject_path
+@@ -96,6 +98,13 @@
      slot_age <= {slot_age[SLOTS-2:0], accept_age};
    end
  
@@ -247,11 +266,10 @@ index ba7fda4..cd34d49 100644
    // Leave the delay line seven cycles after acceptance. An insert taken in
    // order is marked as a timeout in slot 4, so it leaves as a reject, but is
    // not counted as one.
-diff --git a/rtl/spine/ring_station.sv b/rtl/spine/ring_station.sv
-index 8ce033d..4280a09 100644
---- a/rtl/spine/ring_station.sv
-+++ b/rtl/spine/ring_station.sv
-@@ -19,6 +19,7 @@ module ring_station (
+diff -ruN a/rtl/spine/ring_station.sv b/rtl/spine/ring_station.sv
+--- a/rtl/spine/ring_station.sv	2026-12-24 07:09:26.452683539 +0000
++++ b/rtl/spine/ring_station.sv	2026-12-24 07:09:26.455253189 +0000
+@@ -19,6 +19,7 @@
    output logic        config_toggle,
    output logic        scrub_enable,
    output logic [3:0]  in_order,
@@ -259,7 +277,7 @@ index 8ce033d..4280a09 100644
    output logic [5:0]  inject_bit_a,
    output logic [5:0]  inject_bit_b,
    output logic        inject_double,
-@@ -40,7 +41,7 @@ module ring_station (
+@@ -40,7 +41,7 @@
      SEND
    } state_t;
  
@@ -268,7 +286,7 @@ index 8ce033d..4280a09 100644
  
    state_t          state;
    logic            ready_q;
-@@ -90,7 +91,7 @@ module ring_station (
+@@ -90,7 +91,7 @@
    always_comb begin
      case (address[1:0])
        2'd0: register_value = VERSION;
@@ -277,7 +295,7 @@ index 8ce033d..4280a09 100644
        2'd2: register_value = {2'd0, inject_bit_b, 2'd0, inject_bit_a};
        default: register_value = {7'd0, fired, 2'd0, inject_bank, 2'd0, inject_double, armed};
      endcase
-@@ -229,6 +230,7 @@ module ring_station (
+@@ -229,6 +230,7 @@
        config_toggle <= 1'b0;
        scrub_enable <= 1'b1;
        in_order <= '0;
@@ -285,7 +303,7 @@ index 8ce033d..4280a09 100644
        inject_bit_a <= '0;
        inject_bit_b <= '0;
        inject_double <= 1'b0;
-@@ -253,6 +255,7 @@ module ring_station (
+@@ -253,6 +255,7 @@
            2'd1: begin
              scrub_enable <= packet[2][0];
              in_order <= packet[2][7:4];

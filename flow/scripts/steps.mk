@@ -36,3 +36,9 @@ ECO_FUNCTION_HOLD_MARGIN ?= 15
 eco-function:
 	ECO_PATCH_TCL=$(ECO_PATCH_TCL) ECO_FUNCTION_SETUP_MARGIN=$(ECO_FUNCTION_SETUP_MARGIN) \
 	  ECO_FUNCTION_HOLD_MARGIN=$(ECO_FUNCTION_HOLD_MARGIN) $(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)eco_function.tcl
+
+# Trial of a metal-only change at global route, on the released parasitics
+.PHONY: eco-trial
+eco-trial:
+	ECO_EDIT_TCL=$(ECO_EDIT_TCL) ECO_NETS=$(ECO_NETS) ECO_KEPT_SPEF=$(ECO_KEPT_SPEF) ECO_TRIAL_EXTRA=$(ECO_TRIAL_EXTRA) \
+	  $(OPENROAD_EXE) -no_splash -threads $(NUM_CORES) -exit $(STEPS_DIR)eco_trial.tcl
