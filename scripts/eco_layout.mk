@@ -1,0 +1,54 @@
+# Release 1.4: the bank map-out in release 1.3's spare cells, on its routed top
+
+ECO_START := $(RELEASE_START_BUILD)/$(TOP)
+ECO_START_RESULTS := $(ECO_START)/results/asap7/$(TOP)/base
+ECO_MAP := $(ECO_BUILD)/map
+ECO_EDIT := $(ECO_BUILD)/edit
+ECO_VARIANT := eco
+ECO_RESULTS := $(ECO_BUILD)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_START_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/scripts/steps.mk \
+  DESIGN_CONFIG=$(abspath flow/$(TOP)/config.mk) WORK_HOME=$(abspath $(ECO_START)) $(FLOW_TOOL_ARGS)
+ECO_LIBERTY = $(SLOW_CELL_LIBS) $(SRAM_LIB) $(RELEASE_START_BUILD)/$(BANK)/views/$(BANK)_slow.lib
+
+.PHONY: eco eco-map eco-trial eco-edit check-used-spares
+
+# Gates and registers of the change, bound to spares, with every register
+# proved against the patched RTL's synthesis
+eco-map: $(ECO_MAP)/edit.tcl
+
+$(ECO_MAP)/edit.tcl: $(RELEASE_START_DONE) $(ECO_BUILD)/synth/netlist.v scripts/eco_mapout.py scripts/eco_patch.py
+	@echo "ECO map: the map-out in release 1.3's spares"
+	@mkdir -p $(ECO_MAP)
+	python3 scripts/eco_mapout.py --old $(ECO_START_RESULTS)/6_final.v --def $(ECO_START_RESULTS)/6_final.def \
+	  --new $(ECO_BUILD)/synth/netlist.v --liberty $(ECO_LIBERTY) --tcl $@.new --used $(ECO_MAP)/used_spares.txt \
+	  --nets $(ECO_MAP)/changed_nets.txt > $(ECO_MAP)/map.log 2>&1 || { tail -20 $(ECO_MAP)/map.log ; exit 1 ; }
+	@grep -v "^eco_mapout:   found\|^eco_mapout: group" $(ECO_MAP)/map.log
+	mv $@.new $@
+
+# The committed list of used spares must be the one that the stage writes
+check-used-spares: $(ECO_MAP)/edit.tcl
+	@diff eco/used_spares.txt $(ECO_MAP)/used_spares.txt > /dev/null \
+	  || { echo "eco/used_spares.txt differs from $(ECO_MAP)/used_spares.txt: copy the generated list" ; exit 1 ; }
+	@echo "used spares: eco/used_spares.txt is the stage's list"
+
+# Timing of the change at global route on release 1.3's parasitics, before
+# the router runs
+eco-trial: $(ECO_MAP)/edit.tcl flow/scripts/eco_trial.tcl scripts/spef_without.py
+	@mkdir -p $(ECO_BUILD)/trial
+	python3 scripts/spef_without.py --spef $(ECO_START_RESULTS)/6_final.spef --nets $(ECO_MAP)/changed_nets.txt \
+	  --output $(ECO_BUILD)/trial/kept.spef
+	$(ECO_START_FLOW) ECO_EDIT_TCL=$(abspath $(ECO_MAP)/edit.tcl) \
+	  ECO_NETS=$(abspath $(ECO_MAP)/changed_nets.txt) ECO_KEPT_SPEF=$(abspath $(ECO_BUILD)/trial/kept.spef) \
+	  eco-trial > $(ECO_BUILD)/trial/trial.log 2>&1 || { tail -20 $(ECO_BUILD)/trial/trial.log ; exit 1 ; }
+	@grep "^trial" $(ECO_BUILD)/trial/trial.log | grep -v "none, hold none"
+
+# Connectivity edits on a copy of release 1.3's routed top; no cell moves
+eco-edit: $(ECO_EDIT)/edited.odb
+
+$(ECO_EDIT)/edited.odb: $(ECO_MAP)/edit.tcl flow/scripts/eco_edit.tcl
+	@echo "ECO edit: $(TOP)"
+	@mkdir -p $(ECO_EDIT)
+	ECO_START_DB=$(ECO_START_RESULTS)/6_final.odb ECO_EDIT_TCL=$(ECO_MAP)/edit.tcl ECO_EDITED_DB=$@.new \
+	  $(PNR_RUN) flow/scripts/eco_edit.tcl > $(ECO_EDIT)/edit.log 2>&1 || { tail -20 $(ECO_EDIT)/edit.log ; exit 1 ; }
+	@grep "^eco_edit" $(ECO_EDIT)/edit.log
+	mv $@.new $@
