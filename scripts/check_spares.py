@@ -2,7 +2,6 @@
 """Spare cell check"""
 
 import argparse
-import fnmatch
 import os
 import re
 import sys
@@ -121,6 +120,13 @@ def read_def(path):
             raise InputError(f"{path}: component {name} has no place: {statement[:80]}")
         components[name] = {"master": master, "place": None if not place else
                             (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))}
+    ports = {}
+    found = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if found:
+        for statement in found.group(1).split(";"):
+            match = re.search(r"^\s*-\s+(\S+).*?\+\s+DIRECTION\s+(\w+)", statement, re.S)
+            if match:
+                ports[match.group(1)] = match.group(2)
     nets = {}
     pins = {}
     for statement in section(text, "NETS", path):
@@ -148,8 +154,8 @@ def read_def(path):
     chains = re.search(r"^SCANCHAINS \d+ ;(.*?)^END SCANCHAINS", text, re.M | re.S)
     if chains:
         scan = set(chains.group(1).split())
-    return {"components": components, "nets": nets, "pins": pins, "scan": scan, "scan_section": bool(chains),
-            "blockages": blockages, "rows": rows}
+    return {"components": components, "nets": nets, "pins": pins, "ports": ports, "scan": scan,
+            "scan_section": bool(chains), "blockages": blockages, "rows": rows}
 
 
 def read_settings(path):
@@ -173,6 +179,34 @@ def read_settings(path):
             raise InputError(f"SPARE_CELLS item {item} is not CELL:COUNT")
         contents[kind_of(cell)] = contents.get(kind_of(cell), 0) + int(count)
     return settings["SPARE_PREFIX"], contents, float(settings["SPARE_DISTANCE"])
+
+
+def read_used(path, prefix):
+    """Spares that a metal-only change wired into the logic: instance, type, cluster and function a line."""
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"used spare list {path} is missing")
+    pattern = re.compile(rf"^{re.escape(prefix)}(c\d+)_([a-z0-9]+)_(\d+)$")
+    used = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split(None, 3)
+        if len(words) < 4:
+            raise InputError(f"{path}:{number}: not 'instance type cluster function': {line.strip()}")
+        name, kind, cluster, function = words
+        match = pattern.match(name)
+        if not match:
+            raise InputError(f"{path}:{number}: {name} is not named {prefix}<cluster>_<type>_<n>")
+        if (cluster, kind) != match.group(1, 2):
+            raise InputError(f"{path}:{number}: {name} is listed as {kind} in {cluster}, "
+                             f"its name says {match.group(2)} in {match.group(1)}")
+        if name in used:
+            raise InputError(f"{path}:{number}: {name} is listed twice")
+        used[name] = {"kind": kind, "cluster": cluster, "function": function.strip()}
+    if not used:
+        raise InputError(f"{path} lists no spare")
+    return used
 
 
 def centre(component, masters):
@@ -261,21 +295,27 @@ def utilization(report, design, masters, prefix):
                 f"{100.0 * areas['cells'] / row_area:.2f} % without")
 
 
-def check_distance(report, design, masters, centres, complete, limit, exempt, farthest, prefix):
-    """Every placed logic cell within the limit of a complete cluster, by Manhattan distance."""
+def logic_cells(design, masters, prefix, used):
+    """Placed core cells besides tap, fill, decap, tie cells and unused spares."""
     cells = []
     for name, component in design["components"].items():
         master = masters.get(component["master"])
-        if name.startswith(prefix) or component["place"] is None or PHYSICAL.match(component["master"]):
+        if (name.startswith(prefix) and name not in used) or component["place"] is None \
+                or PHYSICAL.match(component["master"]):
             continue
         if master is None:
             raise InputError(f"no LEF for {component['master']} of {name}")
         if not (master["class"] or "").startswith("CORE"):
             continue
         cells.append(name)
+    return cells
+
+
+def check_distance(report, design, masters, centres, complete, limit, exempt, farthest, cells, which):
+    """Every placed logic cell within the limit of a complete cluster, by Manhattan distance."""
     if not complete:
         ruled = len([name for name in cells if name not in exempt])
-        report.check("distance rule", False, f"{ruled} logic cells and no cluster that holds every kind unused")
+        report.check("distance rule", False, f"{ruled} logic cells and no cluster {which}")
         return
     points = [centres[cluster] for cluster in complete]
     distances = []
@@ -287,7 +327,7 @@ def check_distance(report, design, masters, centres, complete, limit, exempt, fa
     distances.sort(reverse=True)
     ruled = [item for item in distances if item[1] not in exempt]
     over = [item for item in ruled if item[0] > limit]
-    report.note(f"farthest logic cells from a cluster with every kind unused (Manhattan, um), {len(ruled)} under the rule:")
+    report.note(f"farthest logic cells from a cluster {which} (Manhattan, um), {len(ruled)} under the rule:")
     for distance, name, cluster, x, y in ruled[:farthest]:
         report.note(f"  {distance:7.2f}  {name} ({design['components'][name]['master']}) at ({x:.2f}, {y:.2f}), "
                     f"nearest {cluster}")
@@ -297,11 +337,11 @@ def check_distance(report, design, masters, centres, complete, limit, exempt, fa
                     f"{len(design['blockages'])} placement blockages, farthest "
                     + (f"{left[0][0]:.2f} um ({left[0][1]})" if left else "none"))
     report.check("distance rule", not over, f"{len(ruled) - len(over)} of {len(ruled)} logic cells within {limit:g} um "
-                 f"of one of {len(complete)} complete clusters, farthest {ruled[0][0] if ruled else 0:.2f} um"
+                 f"of one of {len(complete)} clusters {which}, farthest {ruled[0][0] if ruled else 0:.2f} um"
                  + (f"; {len(over)} beyond, such as {over[0][1]} at {over[0][0]:.2f} um" if over else ""))
 
 
-def check_connections(report, design, masters, clusters, members):
+def check_connections(report, design, masters, clusters, members, listed=False):
     """Inputs on the cluster's own ties, outputs open, and no spare on a scan chain."""
     components = design["components"]
     nets = design["nets"]
@@ -349,16 +389,286 @@ def check_connections(report, design, masters, clusters, members):
                 if not drivers or loads:
                     chained.append(f"{name} SI on {scan_in or 'no net'}" + (", output loaded" if loads else ""))
     total = sum(len(names) for names in clusters.values())
-    report.check("spare inputs tied", not untied, f"every input of {total} spares on a tie cell of its own cluster"
-                 if not untied else f"{len(untied)} not: {'; '.join(untied[:5])}")
-    report.check("spare outputs open", not driven, "no spare output drives a net" if not driven
-                 else f"{len(driven)} driven: {'; '.join(driven[:5])}")
+    outside = " outside the used list" if listed else ""
+    report.check("spare inputs tied", not untied, f"every input of {total} spares{outside} on a tie cell of its own "
+                 "cluster" if not untied else f"{len(untied)} not{outside}: {'; '.join(untied[:5])}")
+    report.check("spare outputs open", not driven, f"no output of a spare{outside} drives a net" if not driven
+                 else f"{len(driven)} driven{outside}: {'; '.join(driven[:5])}")
     report.check("spare flop clocks", not clockless, "every spare flop's CLK connected" if not clockless
                  else f"{len(clockless)} open: {', '.join(clockless[:5])}")
     report.check("spares off the scan chains", not chained,
                  ("no spare in the DEF's SCANCHAINS, " if design["scan_section"] else "no SCANCHAINS in the DEF, ")
                  + "every spare flop's SI on a tie of its cluster and its output open" if not chained
                  else f"{len(chained)} not: {'; '.join(chained[:5])}")
+
+
+def drivers_of(design, masters, net, skip):
+    """Cell outputs and input ports on a net, other than the pin skip."""
+    found = []
+    for instance, pin in design["nets"].get(net, []):
+        if (instance, pin) == skip:
+            continue
+        if instance == "PIN":
+            if design["ports"].get(pin) == "INPUT":
+                found.append(("PIN", pin, None))
+            continue
+        master = design["components"].get(instance, {}).get("master")
+        info = (masters.get(master) or {}).get("pins", {}).get(pin)
+        if info and info["direction"] == "OUTPUT":
+            found.append((instance, pin, master))
+    return found
+
+
+def check_used(report, design, masters, used):
+    """Used spares as logic: inputs on driven logic nets off every tie cell, an output that drives a load."""
+    components = design["components"]
+    pins = design["pins"]
+    tied, undriven, unloaded, clockless, scan_mixed = [], [], [], [], []
+    flops = {"stitched": [], "off": []}
+    for name in sorted(used):
+        lef = masters.get(components[name]["master"])
+        if lef is None:
+            raise InputError(f"no LEF for {components[name]['master']} of {name}")
+        loads = 0
+        scan = {}
+        for pin, info in lef["pins"].items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = pins.get((name, pin))
+            others = [member for member in design["nets"].get(net, []) if member != (name, pin)]
+            if info["direction"] == "OUTPUT":
+                loads += len(others)
+                continue
+            if info["direction"] != "INPUT":
+                continue
+            if pin == "CLK":
+                if not drivers_of(design, masters, net, (name, pin)):
+                    clockless.append(f"{name}/CLK")
+                continue
+            sources = drivers_of(design, masters, net, (name, pin))
+            on_tie = any(master and TIE.match(master) for _, _, master in sources)
+            if pin in ("SE", "SI") and "SI" in lef["pins"]:
+                scan[pin] = on_tie
+                if not on_tie and not sources:
+                    undriven.append(f"{name}/{pin} on {net or 'no net'}")
+                continue
+            if on_tie:
+                tied.append(f"{name}/{pin} on tie net {net}")
+            elif not sources:
+                undriven.append(f"{name}/{pin} on {net or 'no net'}")
+        if not loads:
+            unloaded.append(name)
+        if scan:
+            if len(set(scan.values())) > 1:
+                states = ", ".join(f"{pin} {'tied' if on else 'wired'}" for pin, on in sorted(scan.items()))
+                scan_mixed.append(f"{name} ({states})")
+            else:
+                flops["off" if all(scan.values()) else "stitched"].append(name)
+    report.check("used spare inputs", not tied and not undriven,
+                 f"every input of {len(used)} used spares on a driven logic net, off the tie cells"
+                 if not tied and not undriven else
+                 f"{len(tied)} still tied, {len(undriven)} undriven: {'; '.join((tied + undriven)[:5])}")
+    report.check("used spare outputs", not unloaded, f"each of {len(used)} used spares drives a load"
+                 if not unloaded else f"{len(unloaded)} drive nothing: {', '.join(unloaded[:5])}")
+    count = len(flops["stitched"]) + len(flops["off"]) + len(scan_mixed)
+    if count or clockless:
+        report.check("used spare flops", not clockless and not scan_mixed,
+                     f"{count} flops, CLK driven, SE and SI both wired on {len(flops['stitched'])} and both on the "
+                     f"tie on {len(flops['off'])}" + (f"; CLK open: {', '.join(clockless[:5])}" if clockless else "")
+                     + (f"; SE and SI apart: {'; '.join(scan_mixed[:5])}" if scan_mixed else ""))
+    return flops
+
+
+def check_release(report, design, release, prefix):
+    """The same spares as the release, each with its cell and place."""
+    now = {name: component for name, component in design["components"].items() if name.startswith(prefix)}
+    then = {name: component for name, component in release["components"].items() if name.startswith(prefix)}
+    differ = sorted(f"{name} missing" for name in set(then) - set(now))
+    differ += sorted(f"{name} added" for name in set(now) - set(then))
+    differ += sorted(f"{name} {then[name]['master']} at {then[name]['place']} now {now[name]['master']} "
+                     f"at {now[name]['place']}" for name in set(now) & set(then)
+                     if (now[name]["master"], now[name]["place"]) != (then[name]["master"], then[name]["place"]))
+    report.check("spares as released", not differ, f"{len(now)} spares with the cells and places of the release"
+                 if not differ else f"{len(differ)} differ: {'; '.join(differ[:5])}")
+
+
+def cluster_centres(design, masters, prefix, contents):
+    """Centre of each cluster's spares, and the clusters that hold every kind."""
+    _, members, _ = spare_clusters(design, masters, prefix)
+    centres, complete = {}, []
+    for cluster, names in sorted(members.items()):
+        points = [centre(design["components"][name], masters) for name in names]
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        centres[cluster] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+        kinds = {kind_of(design["components"][name]["master"]) for name in names}
+        if all(kind in kinds for kind in contents):
+            complete.append(cluster)
+    return centres, complete
+
+
+def clock_root(design, masters, net, memo):
+    """The input port that a clock net comes from, through buffers, inverters and clock gates, or None."""
+    path = []
+    root = None
+    for _ in range(200):
+        if net is None:
+            break
+        if net in memo:
+            root = memo[net]
+            break
+        path.append(net)
+        sources = drivers_of(design, masters, net, None)
+        if len(sources) != 1:
+            break
+        instance, _, master = sources[0]
+        if instance == "PIN":
+            root = sources[0][1]
+            break
+        follow = "CLK" if master.startswith("ICG") else "A" if re.match(r"^(BUF|INV|CKINV|HB)", master) else None
+        if follow is None:
+            break
+        net = design["pins"].get((instance, follow))
+    for item in path:
+        memo[item] = root
+    return root
+
+
+def nearest(places, spares):
+    """The place farthest from its nearest spare, with that distance and spare."""
+    unique = sorted(set(point for point, _ in spares))
+    worst = (-1.0, None, None)
+    for name, (x, y) in places:
+        distance, point = min((abs(px - x) + abs(py - y), (px, py)) for px, py in unique)
+        if distance > worst[0]:
+            worst = (distance, name, point)
+    if worst[1] is None:
+        return None, None, None
+    return worst[0], worst[1], min(spare for point, spare in spares if point == worst[2])
+
+
+def room_left(design, masters, contents, members, used, cells):
+    """Free spares by type and cluster, and the logic cell farthest from a free spare of each type."""
+    components = design["components"]
+    memo = {}
+
+    def root_of(name):
+        return clock_root(design, masters, design["pins"].get((name, "CLK")), memo) or "unknown clock"
+
+    def is_flop(master):
+        return "CLK" in (masters.get(master) or {}).get("pins", {}) and not master.startswith("ICG")
+
+    spares = {}
+    clocks = {}
+    for cluster, names in sorted(members.items()):
+        for name in names:
+            kind = kind_of(components[name]["master"])
+            if kind not in contents:
+                continue
+            keys = [(kind, None)]
+            if is_flop(components[name]["master"]):
+                keys.append((kind, root_of(name)))
+                clocks.setdefault(kind, set()).add(keys[-1][1])
+            for key in keys:
+                spares.setdefault(key, {}).setdefault(cluster, []).append(name)
+    # Take spare flops per clock as well, since a register can only use a spare flop of its own clock
+    columns, table = [], []
+    for kind in contents:
+        columns.append((kind, None))
+        columns += [(kind, clock) for clock in sorted(clocks.get(kind, ()))]
+        if len(clocks.get(kind, ())) > 1:
+            table += [(kind, clock) for clock in sorted(clocks[kind])]
+        else:
+            table.append((kind, None))
+
+    # Farthest logic cell, or register of the clock, from a free spare
+    places = {name: centre(components[name], masters) for name in cells}
+    registers = {}
+    for name in cells:
+        if is_flop(components[name]["master"]):
+            registers.setdefault(root_of(name), []).append(name)
+    rows = []
+    for key in columns:
+        kind, clock = key
+        held = spares.get(key, {})
+        free = [(centre(components[name], masters), name) for names in held.values() for name in names
+                if name not in used]
+        measured = cells if clock is None else registers.get(clock, [])
+        distance, cell, spare = nearest([(name, places[name]) for name in measured], free) if free else (None,) * 3
+        rows.append({"kind": kind, "clock": clock, "free": len(free), "total": sum(map(len, held.values())),
+                     "distance": distance, "cell": cell, "spare": spare, "measured": len(measured)})
+    clusters = {}
+    for cluster in sorted(members):
+        held = {}
+        for key in columns:
+            names = spares.get(key, {}).get(cluster, [])
+            held[key] = (len([name for name in names if name not in used]), len(names))
+        clusters[cluster] = {"held": {key: held[key] for key in table},
+                             "whole": all(held[(kind, None)][0] for kind in contents)}
+    domains = {clock: len(names) for clock, names in sorted(registers.items())}
+    return rows, clusters, domains
+
+
+def label(kind, clock):
+    return kind if clock is None else f"{kind} {clock}"
+
+
+def report_room(report, design, rows, clusters, domains):
+    report.note("registers by clock: " + ", ".join(f"{count} on {clock}" for clock, count in domains.items()))
+    report.note("room left, by type: free spares and the logic cell farthest from a free one (Manhattan, um), "
+                "spare flops also by clock against that clock's registers")
+    for row in rows:
+        text = f"  {label(row['kind'], row['clock']):16} {row['free']:3} of {row['total']:3} free"
+        if row["cell"] is None:
+            report.note(text + (", none left" if not row["free"] else ", no register on that clock"))
+            continue
+        master = design["components"][row["cell"]]["master"]
+        report.note(f"{text}, farthest {row['distance']:6.2f}  {row['cell']} ({master}) from {row['spare']}")
+    spent = [cluster for cluster, item in clusters.items()
+             if any(free < total for free, total in item["held"].values())]
+    empty = [cluster for cluster, item in clusters.items() if not item["whole"]]
+    report.note(f"room left, by cluster: {len(spent)} of {len(clusters)} clusters have given spares, "
+                f"{len(empty)} have none left of some type" + (f" ({', '.join(empty[:8])})" if empty else ""))
+
+
+def write_summary(path, args, report, used, flops, rows, clusters):
+    """Readable tables of the used spares and the room left, beside the check results."""
+    lines = [f"Spare cells of {args.def_file}, generated by scripts/check_spares.py", ""]
+    lines += [f"Used spare list: {args.used or 'none'}",
+              f"Clusters of the distance rule: {args.release_def or args.plan or 'as they stand in the layout'}", ""]
+    lines += [f"Result: {report.passed} passed, {report.failed} failed", ""]
+    lines += [line for line in report.lines if line.startswith(("PASS", "FAIL"))]
+    if used:
+        lines += ["", f"Used spares ({len(used)})", ""]
+        width = max(len(name) for name in used)
+        lines.append(f"{'instance':{width}}  {'type':6}  {'cluster':7}  {'scan':8}  function")
+        for name, item in sorted(used.items()):
+            scan = "stitched" if name in flops["stitched"] else "off" if name in flops["off"] else "-"
+            lines.append(f"{name:{width}}  {item['kind']:6}  {item['cluster']:7}  {scan:8}  {item['function']}")
+    if rows:
+        lines += ["", "Room left by type: free spares, and the Manhattan distance (um) from the farthest logic cell",
+                  "to a free spare of the type; spare flops also by clock, from the registers of that clock", ""]
+        width = max(len(label(row["kind"], row["clock"])) for row in rows)
+        lines.append(f"{'type':{width}}  {'free':>4}  {'of':>4}  {'farthest':>8}  cell, nearest free spare")
+        for row in rows:
+            far = "-" if row["distance"] is None else f"{row['distance']:.2f}"
+            cell = ("none left" if not row["free"] else "no register") if row["cell"] is None \
+                else f"{row['cell']}, {row['spare']}"
+            lines.append(f"{label(row['kind'], row['clock']):{width}}  {row['free']:>4}  {row['total']:>4}  "
+                         f"{far:>8}  {cell}")
+    if clusters:
+        keys = list(next(iter(clusters.values()))["held"])
+        lines += ["", "Room left by cluster: free spares of each type, * where some were used", ""]
+        widths = [max(5, len(label(*key))) for key in keys]
+        lines.append(f"{'cluster':7}  " + "  ".join(f"{label(*key):>{size}}" for key, size in zip(keys, widths))
+                     + "  every type left")
+        for cluster, item in clusters.items():
+            cells = [f"{free}{'*' if free < total else ''}" for free, total in item["held"].values()]
+            whole = "yes" if item["whole"] else "no"
+            lines.append(f"{cluster:7}  " + "  ".join(f"{cell:>{size}}" for cell, size in zip(cells, widths))
+                         + f"  {whole}")
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def read_plan(path):
@@ -386,12 +696,17 @@ def main():
     parser.add_argument("--plan", help="cluster plan to judge the distance rule against, in a layout without spares")
     parser.add_argument("--channel-buffers", action="store_true",
                         help="leave buffers and inverters under placement blockages out of the distance rule")
-    parser.add_argument("--used", help="file of spares that a metal-only change has wired into the logic, one a line")
+    parser.add_argument("--used", help="spares that a metal-only change wired into the logic, a line each: "
+                        "instance type cluster function")
+    parser.add_argument("--release-def", help="routed DEF of the release that placed the spares, whose clusters "
+                        "the distance rule is judged on")
     parser.add_argument("--farthest", type=int, default=10, help="farthest cells to print")
     parser.add_argument("--report", help="file to write the report to")
+    parser.add_argument("--summary", help="file to write the tables of used spares and room left to")
     args = parser.parse_args()
 
     report = Report()
+    used, flops, rows, clusters = {}, {"stitched": [], "off": []}, [], {}
     try:
         prefix, contents, limit = read_settings(args.settings)
         report.note(f"settings: prefix {prefix}, {len(contents)} kinds a cluster, distance {limit:g} um")
@@ -400,16 +715,18 @@ def main():
         design = read_def(args.def_file)
         report.note(f"read: {len(design['components'])} components, {len(design['nets'])} nets")
         utilization(report, design, masters, prefix)
-        used = set()
         if args.used:
-            path = Path(args.used)
-            if not path.is_file():
-                raise InputError(f"used spare list {path} is missing")
-            used = {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
-            unknown = sorted(used - set(design["components"]))
+            if not args.release_def:
+                raise InputError("a used spare list needs the routed DEF of the release that placed the spares "
+                                 "(--release-def), since a used cluster is no longer complete")
+            used = read_used(args.used, prefix)
+            unknown = sorted(set(used) - set(design["components"]))
             if unknown:
-                raise InputError(f"{path} names {unknown[0]}, which the layout does not hold")
-            report.note(f"used: {len(used)} spares wired into the logic, left out of the clusters and their checks")
+                raise InputError(f"{args.used} names {unknown[0]}, which the layout does not hold")
+            ties = sorted(name for name in used if TIE.match(design["components"][name]["master"]))
+            if ties:
+                raise InputError(f"{args.used} names the tie cell {ties[0]}, which no change uses as logic")
+            report.note(f"used: {len(used)} spares wired into the logic, judged as logic cells, from {args.used}")
         exempt = {}
         if args.channel_buffers:
             exempt, blocked_logic = channel_buffers(design, masters)
@@ -423,41 +740,53 @@ def main():
                         "ties, outputs and chains are not judged without spares")
             spares = [name for name in design["components"] if name.startswith(prefix)]
             report.check("no spares yet", not spares, f"{len(spares)} cells named {prefix}*")
-            check_distance(report, design, masters, centres, sorted(centres), limit, exempt, args.farthest, prefix)
+            cells = logic_cells(design, masters, prefix, used)
+            check_distance(report, design, masters, centres, sorted(centres), limit, exempt, args.farthest, cells,
+                           "of the plan")
         else:
-            clusters, members, unnamed = spare_clusters(design, masters, prefix, used)
-            report.check("spares present", bool(clusters), f"{sum(map(len, clusters.values()))} cells named "
-                         f"{prefix}* in {len(clusters)} clusters")
+            free, members, unnamed = spare_clusters(design, masters, prefix, used)
+            report.check("spares present", bool(members), f"{sum(map(len, members.values()))} cells named "
+                         f"{prefix}* in {len(members)} clusters")
             report.check("spare names", not unnamed, f"every spare named {prefix}<cluster>_<kind>_<n> and placed"
                          if not unnamed else f"{len(unnamed)} not: {', '.join(unnamed[:5])}")
-            complete = []
             short = []
-            centres = {}
             for cluster, names in sorted(members.items()):
-                kinds = {}
-                free = {}
+                kinds_held = {}
                 for name in names:
                     kind = kind_of(design["components"][name]["master"])
-                    kinds[kind] = kinds.get(kind, 0) + 1
-                    if name not in used:
-                        free[kind] = free.get(kind, 0) + 1
-                missing = [f"{kind} {kinds.get(kind, 0)} of {count}" for kind, count in contents.items()
-                           if kinds.get(kind, 0) < count]
-                points = [centre(design["components"][name], masters) for name in names]
-                xs = [point[0] for point in points]
-                ys = [point[1] for point in points]
-                centres[cluster] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+                    kinds_held[kind] = kinds_held.get(kind, 0) + 1
+                missing = [f"{kind} {kinds_held.get(kind, 0)} of {count}" for kind, count in contents.items()
+                           if kinds_held.get(kind, 0) < count]
                 if missing:
                     short.append(f"{cluster} ({', '.join(missing[:3])})")
-                if all(free.get(kind, 0) for kind in contents):
-                    complete.append(cluster)
             report.check("cluster contents", not short, f"{len(members) - len(short)} of {len(members)} clusters "
                          "hold every kind as SPARE_CELLS lists, used spares included" if not short
                          else f"{len(short)} short: {'; '.join(short[:5])}")
+
+            # Distance rule on the clusters as released, or as they stand
+            cells = logic_cells(design, masters, prefix, used)
+            if args.release_def:
+                report.note(f"reading: {args.release_def}")
+                release = read_def(args.release_def)
+                check_release(report, design, release, prefix)
+                centres, complete = cluster_centres(release, masters, prefix, contents)
+                report.note(f"release: {len(complete)} of {len(centres)} clusters held every kind")
+                check_distance(report, design, masters, centres, complete, limit, exempt, args.farthest, cells,
+                               "complete in the release")
+            else:
+                centres, _ = cluster_centres(design, masters, prefix, contents)
+                complete = [cluster for cluster in sorted(free) if {kind_of(design["components"][name]["master"])
+                                                                   for name in free[cluster]} >= set(contents)]
+                check_distance(report, design, masters, centres, complete, limit, exempt, args.farthest, cells,
+                               "with every kind unused")
+
+            # Used spares as logic, the others tied and open
+            check_connections(report, design, masters, free, members, bool(used))
             if used:
-                report.note(f"used: {len(members) - len(complete)} clusters have given up every spare of a kind")
-            check_distance(report, design, masters, centres, complete, limit, exempt, args.farthest, prefix)
-            check_connections(report, design, masters, clusters, members)
+                flops = check_used(report, design, masters, used)
+            rows, clusters, domains = room_left(design, masters, contents, members, used,
+                                                [name for name in cells if name not in exempt])
+            report_room(report, design, rows, clusters, domains)
     except InputError as error:
         report.check("spare check", False, str(error))
 
@@ -466,6 +795,8 @@ def main():
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
         Path(args.report).write_text(f"Spare check of {args.def_file}, generated by scripts/check_spares.py\n\n"
                                      + "\n".join(report.lines) + "\n")
+    if args.summary:
+        write_summary(args.summary, args, report, used, flops, rows, clusters)
     return 1 if report.failed or not report.passed else 0
 
 

@@ -64,7 +64,7 @@ def test_removed_spare_fails():
     result = run(text)
     assert result.returncode == 1
     assert "FAIL cluster contents: 1 short: c00 (nand2 0 of 1)" in result.stdout
-    assert "FAIL distance rule: 3 logic cells and no cluster that holds every kind unused" in result.stdout
+    assert "FAIL distance rule: 3 logic cells and no cluster with every kind unused" in result.stdout
 
 
 def test_input_on_logic_net_fails():
@@ -110,27 +110,123 @@ def test_spare_on_scan_chain_fails():
     assert "FAIL spares off the scan chains: 1 not: spare_c00_sdfh_1 SI on n2" in result.stdout
 
 
-def test_used_spare():
-    print("test: a spare that a metal-only change wired into the logic passes only when it is listed as used")
-    text = edit("- n2 ( logic_b Y ) ( reg_q D )", "- n2 ( spare_c00_inv_1 Y ) ( reg_q D )")
-    text = edit("- n1 ( logic_a Y ) ( logic_b A )", "- n1 ( logic_a Y ) ( logic_b A ) ( logic_b Y )", text)
-    text = edit("( spare_c00_inv_1 A ) ", "", text)
-    text = edit("- n0 ( channel_buffer Y )", "- n0 ( channel_buffer Y ) ( spare_c00_inv_1 A )", text)
-    result = run(text)
-    assert result.returncode == 1
-    assert "FAIL spare outputs open: 1 driven: spare_c00_inv_1/Y drives reg_q/D" in result.stdout
+CHANGED = (CASES / "changed.def").read_text()
+USED = (CASES / "used.txt").read_text()
+
+
+def run_used(text=CHANGED, used=USED, release=CASES / "good.def", summary=None):
     with tempfile.TemporaryDirectory() as folder:
-        used = Path(folder) / "used.txt"
-        used.write_text("# spares of the change\nspare_c00_inv_1\n")
-        result = run(text, extra=("--channel-buffers", "--used", str(used)))
-        assert result.returncode == 1
-        assert "PASS cluster contents: 1 of 1 clusters hold every kind" in result.stdout
-        assert "FAIL distance rule: 3 logic cells and no cluster that holds every kind unused" in result.stdout
-        assert "PASS spare outputs open" in result.stdout and "PASS spare inputs tied" in result.stdout
-        used.write_text("spare_c00_inv_9\n")
-        result = run(text, extra=("--channel-buffers", "--used", str(used)))
-        assert result.returncode == 1
-        assert "names spare_c00_inv_9, which the layout does not hold" in result.stdout
+        path = Path(folder) / "used.txt"
+        path.write_text(used)
+        extra = ["--channel-buffers", "--used", str(path)]
+        extra += ["--release-def", str(release)] if release else []
+        extra += ["--summary", str(summary)] if summary else []
+        return run(text, extra=extra)
+
+
+def test_used_spares_pass():
+    print("test: a change that wired a spare gate and a spare flop into the logic passes with its list")
+    with tempfile.TemporaryDirectory() as folder:
+        summary = Path(folder) / "summary.txt"
+        result = run_used(summary=summary)
+        assert result.returncode == 0
+        assert "PASS spares as released: 4 spares with the cells and places of the release" in result.stdout
+        assert "PASS distance rule: 5 of 5 logic cells within 25 um of one of 1 clusters complete in the release" \
+            in result.stdout
+        assert "PASS used spare inputs: every input of 2 used spares on a driven logic net" in result.stdout
+        assert "PASS used spare flops: 1 flops, CLK driven, SE and SI both wired on 0 and both on the tie on 1" \
+            in result.stdout
+        assert "13 passed, 0 failed" in result.stdout
+        lines = summary.read_text().splitlines()
+        assert lines[0].startswith("Spare cells of ") and "Result: 13 passed, 0 failed" in lines
+        rows = {line.split()[0]: line.split() for line in lines if line.startswith(("spare_c00", "inv ", "nand2 ",
+                                                                                    "sdfh", "c00 "))}
+        assert rows["spare_c00_sdfh_1"][1:4] == ["sdfh", "c00", "off"]
+        assert rows["inv"][1:4] == ["0", "1", "-"] and rows["nand2"][1:4] == ["1", "1", "19.70"]
+        assert rows["c00"][1:] == ["0*", "1", "0*", "no"]
+        assert "sdfh clk     0     1         -  none left" in lines
+
+
+def test_used_spares_unlisted_fail():
+    print("test: the same change without its list fails on the wired spares")
+    result = run(CHANGED, extra=("--channel-buffers",))
+    assert result.returncode == 1
+    assert "FAIL spare inputs tied: 2 not: spare_c00_inv_1/A on n1; spare_c00_sdfh_1/D on n2" in result.stdout
+    assert "FAIL spare outputs open: 2 driven: spare_c00_inv_1/Y drives reg_q/D" in result.stdout
+
+
+def test_used_spare_left_tied_fails():
+    print("test: a listed spare that the change left on its tie cell fails")
+    text = edit("- n1 ( logic_a Y ) ( spare_c00_inv_1 A )", "- n1 ( logic_a Y )", CHANGED)
+    text = edit("( spare_c00_tielo_1 L ) ( spare_c00_nand2_1 A )",
+                "( spare_c00_tielo_1 L ) ( spare_c00_inv_1 A ) ( spare_c00_nand2_1 A )", text)
+    result = run_used(text)
+    assert result.returncode == 1
+    assert "FAIL used spare inputs: 1 still tied, 0 undriven: spare_c00_inv_1/A on tie net spare_c00_tielo_1_net" \
+        in result.stdout
+    assert "PASS spare inputs tied" in result.stdout
+    text = edit("- n1 ( logic_a Y ) ( spare_c00_inv_1 A )", "- n1 ( logic_a Y )", CHANGED)
+    text = edit("NETS 8 ;", "NETS 9 ;\n    - floating ( spare_c00_inv_1 A ) + USE SIGNAL ;", text)
+    result = run_used(text)
+    assert result.returncode == 1
+    assert "FAIL used spare inputs: 0 still tied, 1 undriven: spare_c00_inv_1/A on floating" in result.stdout
+    result = run_used(GOOD)
+    assert result.returncode == 1
+    assert "FAIL used spare inputs: 2 still tied" in result.stdout
+    assert "FAIL used spare outputs: 2 drive nothing: spare_c00_inv_1, spare_c00_sdfh_1" in result.stdout
+
+
+def test_unlisted_spare_wired_fails():
+    print("test: a spare outside the list with an input on a logic net, or its output loaded, fails")
+    text = edit("( spare_c00_nand2_1 A )\n      ( spare_c00_nand2_1 B )", "( spare_c00_nand2_1 A )\n     ", CHANGED)
+    text = edit("- n0 ( channel_buffer Y ) ( logic_a A ) ( logic_a B )",
+                "- n0 ( channel_buffer Y ) ( logic_a A ) ( logic_a B ) ( spare_c00_nand2_1 B )", text)
+    result = run_used(text)
+    assert result.returncode == 1
+    assert "FAIL spare inputs tied: 1 not outside the used list: spare_c00_nand2_1/B on n0" in result.stdout
+    result = run_used(used=USED.replace("spare_c00_sdfh_1 sdfh c00 register of n2 (clk)\n", ""))
+    assert result.returncode == 1
+    assert "FAIL spare inputs tied: 1 not outside the used list: spare_c00_sdfh_1/D on n2" in result.stdout
+    assert "FAIL spare outputs open: 1 driven outside the used list: spare_c00_sdfh_1/QN drives logic_b/A" \
+        in result.stdout
+
+
+def test_used_flop_scan_pins_apart_fails():
+    print("test: a used spare flop with SI wired and SE still on the tie fails")
+    text = edit("( spare_c00_sdfh_1 SE ) ( spare_c00_sdfh_1 SI )", "( spare_c00_sdfh_1 SE )", CHANGED)
+    text = edit("- n3 ( spare_c00_inv_1 Y ) ( reg_q D )",
+                "- n3 ( spare_c00_inv_1 Y ) ( reg_q D ) ( spare_c00_sdfh_1 SI )", text)
+    result = run_used(text)
+    assert result.returncode == 1
+    assert "SE and SI apart: spare_c00_sdfh_1 (SE tied, SI wired)" in result.stdout
+
+
+def test_moved_spare_fails():
+    print("test: a changed layout whose spares differ from the release's fails")
+    text = edit("- spare_c00_nand2_1 NAND2x1_ASAP7_75t_L + FIXED ( 10216 10000 )",
+                "- spare_c00_nand2_1 NAND2x1_ASAP7_75t_L + FIXED ( 10270 10000 )", CHANGED)
+    result = run_used(text)
+    assert result.returncode == 1
+    assert "FAIL spares as released: 1 differ: spare_c00_nand2_1 NAND2x1_ASAP7_75t_L at (10.216, 10.0, 'N') now" \
+        in result.stdout
+
+
+def test_bad_used_list_fails():
+    print("test: a used list that is unparsed, wrong, or without the release layout fails")
+    cases = [
+        (USED + "spare_c00_nand2_1 nand2\n", "used.txt:5: not 'instance type cluster function'"),
+        (USED + "spare_c00_nand2_1 nor2 c00 a gate\n", "listed as nor2 in c00, its name says nand2 in c00"),
+        (USED + "spare_c00_inv_1 inv c00 again\n", "spare_c00_inv_1 is listed twice"),
+        (USED + "spare_c00_inv_9 inv c00 a gate\n", "names spare_c00_inv_9, which the layout does not hold"),
+        (USED + "spare_c00_tielo_1 tielo c00 a constant\n", "names the tie cell spare_c00_tielo_1"),
+        (USED + "logic_a nand2 c00 a gate\n", "logic_a is not named spare_<cluster>_<type>_<n>"),
+        ("# nothing used\n", "lists no spare"),
+    ]
+    for used, message in cases:
+        result = run_used(used=used)
+        assert result.returncode == 1 and "FAIL spare check: " in result.stdout and message in result.stdout, message
+    result = run_used(release=None)
+    assert result.returncode == 1 and "a used spare list needs the routed DEF of the release" in result.stdout
 
 
 def test_far_cell_fails():
@@ -178,7 +274,7 @@ def test_plan_mode():
         text = text.replace("spare_c00", "kept_c00")
         result = run(text, extra=("--channel-buffers", "--plan", str(near)))
         assert result.returncode == 0
-        assert "PASS distance rule: 5 of 5 logic cells within 25 um of one of 1 complete clusters" in result.stdout
+        assert "PASS distance rule: 5 of 5 logic cells within 25 um of one of 1 clusters of the plan" in result.stdout
         result = run(text, extra=("--channel-buffers", "--plan", str(far)))
         assert result.returncode == 1
         assert "FAIL distance rule" in result.stdout
@@ -209,7 +305,10 @@ if __name__ == "__main__":
     for test in (test_good_layout_passes, test_channel_buffer_needs_its_rule, test_logic_under_blockage_fails,
                  test_removed_spare_fails, test_input_on_logic_net_fails, test_tie_feeding_logic_fails,
                  test_open_clock_fails, test_driven_output_fails,
-                 test_spare_on_scan_chain_fails, test_used_spare, test_far_cell_fails, test_missing_input_fails,
+                 test_spare_on_scan_chain_fails, test_used_spares_pass, test_used_spares_unlisted_fail,
+                 test_used_spare_left_tied_fails, test_unlisted_spare_wired_fails,
+                 test_used_flop_scan_pins_apart_fails, test_moved_spare_fails, test_bad_used_list_fails,
+                 test_far_cell_fails, test_missing_input_fails,
                  test_unparsable_input_fails, test_plan_mode, test_spare_list):
         test()
     print("test_check_spares: all passed")
