@@ -467,7 +467,7 @@ def check_used(report, design, masters, used):
     report.check("used spare inputs", not tied and not undriven,
                  f"every input of {len(used)} used spares on a driven logic net, off the tie cells"
                  if not tied and not undriven else
-                 f"{len(tied)} still tied, {len(undriven)} undriven: {'; '.join((tied + undriven)[:5])}")
+                 f"{len(tied)} inputs still tied, {len(undriven)} undriven: {'; '.join((tied + undriven)[:5])}")
     report.check("used spare outputs", not unloaded, f"each of {len(used)} used spares drives a load"
                  if not unloaded else f"{len(unloaded)} drive nothing: {', '.join(unloaded[:5])}")
     count = len(flops["stitched"]) + len(flops["off"]) + len(scan_mixed)

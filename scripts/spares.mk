@@ -5,9 +5,17 @@ SPARE_BANK_DEF ?= $(BANK_BUILD)/$(BANK)_routed.def
 SPARE_TOP_DEF ?= $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def
 SPARE_BANK_LEF ?= $(BANK_BUILD)/views/$(BANK).lef
 
-# Spares that a metal-only change wired into the logic, one name a line
-SPARE_BANK_USED ?=
-SPARE_TOP_USED ?=
+# A metal-only change lists the spares that it wired into the logic, a line
+# each: instance, type, cluster and function. With a list, the distance rule
+# is judged on the clusters of the release whose routed level the change was
+# made on, since a cluster that gave up a type is no longer complete.
+SPARES_USED ?=
+SPARES_RELEASE_DEF ?= $(BUILD)/release_1_3/build/$(TOP)/$(TOP)_routed.def
+SPARES_BANK_USED ?=
+SPARES_BANK_RELEASE_DEF ?= $(BUILD)/release_1_3/build/$(BANK)/$(BANK)_routed.def
+
+# Used spare flops kept off the scan chains, a line each: instance and reason
+SPARES_SCAN_EXEMPT ?=
 
 # The top's ring and test ports stand at the channel mouths, and their port
 # buffers and repeaters in the channels, under soft blockages that keep the
@@ -21,9 +29,12 @@ check-spares:
 	@mkdir -p $(SPARE_CHECKS)
 	@status=0 ; \
 	python3 scripts/check_spares.py $(SPARE_BANK_DEF) --settings flow/$(BANK)/config.mk \
-	  $(if $(SPARE_BANK_USED),--used $(SPARE_BANK_USED)) --report $(SPARE_CHECKS)/bank.txt || status=1 ; \
+	  $(if $(SPARES_BANK_USED),--used $(SPARES_BANK_USED) --release-def $(SPARES_BANK_RELEASE_DEF)) \
+	  --report $(SPARE_CHECKS)/bank.txt --summary $(SPARE_CHECKS)/bank_summary.txt || status=1 ; \
 	python3 scripts/check_spares.py $(SPARE_TOP_DEF) --settings flow/$(TOP)/config.mk --lef $(SPARE_BANK_LEF) \
-	  $(SPARE_TOP_RULES) $(if $(SPARE_TOP_USED),--used $(SPARE_TOP_USED)) --report $(SPARE_CHECKS)/top.txt || status=1 ; \
+	  $(SPARE_TOP_RULES) $(if $(SPARES_USED),--used $(SPARES_USED) --release-def $(SPARES_RELEASE_DEF)) \
+	  --report $(SPARE_CHECKS)/top.txt --summary $(SPARE_CHECKS)/top_summary.txt || status=1 ; \
+	echo "summaries: $(SPARE_CHECKS)/bank_summary.txt $(SPARE_CHECKS)/top_summary.txt" ; \
 	exit $$status
 
 # The distance rule on the routed levels of another build, such as a release's,

@@ -162,17 +162,17 @@ def test_used_spare_left_tied_fails():
                 "( spare_c00_tielo_1 L ) ( spare_c00_inv_1 A ) ( spare_c00_nand2_1 A )", text)
     result = run_used(text)
     assert result.returncode == 1
-    assert "FAIL used spare inputs: 1 still tied, 0 undriven: spare_c00_inv_1/A on tie net spare_c00_tielo_1_net" \
+    assert "FAIL used spare inputs: 1 inputs still tied, 0 undriven: spare_c00_inv_1/A on tie net spare_c00_tielo_1_net" \
         in result.stdout
     assert "PASS spare inputs tied" in result.stdout
     text = edit("- n1 ( logic_a Y ) ( spare_c00_inv_1 A )", "- n1 ( logic_a Y )", CHANGED)
     text = edit("NETS 8 ;", "NETS 9 ;\n    - floating ( spare_c00_inv_1 A ) + USE SIGNAL ;", text)
     result = run_used(text)
     assert result.returncode == 1
-    assert "FAIL used spare inputs: 0 still tied, 1 undriven: spare_c00_inv_1/A on floating" in result.stdout
+    assert "FAIL used spare inputs: 0 inputs still tied, 1 undriven: spare_c00_inv_1/A on floating" in result.stdout
     result = run_used(GOOD)
     assert result.returncode == 1
-    assert "FAIL used spare inputs: 2 still tied" in result.stdout
+    assert "FAIL used spare inputs: 2 inputs still tied" in result.stdout
     assert "FAIL used spare outputs: 2 drive nothing: spare_c00_inv_1, spare_c00_sdfh_1" in result.stdout
 
 
