@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gate_level import NetlistError, Report, read_design, run_simulator, tie_off  # noqa: E402
+from check_spares import InputError, read_used  # noqa: E402
 
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -262,6 +263,99 @@ def read_expected(entries, report):
     return expected
 
 
+def module_files(entries, option):
+    files = {}
+    for entry in entries:
+        if "=" not in entry:
+            raise NetlistError(f"{option} {entry} is not MODULE=FILE")
+        module, path = entry.split("=", 1)
+        if module in files:
+            raise NetlistError(f"{option} names {module} twice")
+        files[module] = Path(path)
+    return files
+
+
+def read_spares(args, report):
+    """Used spares and the used spare flops kept off the chains, by module."""
+    used, exempt = {}, {}
+    if (args.spares_used or args.spares_exempt) and not args.spare_prefix:
+        raise NetlistError("a used spare list or exemption needs --spare-prefix")
+    for module, path in module_files(args.spares_used, "--spares-used").items():
+        try:
+            used[module] = read_used(path, args.spare_prefix)
+        except InputError as error:
+            raise NetlistError(str(error))
+        report.note(f"used spares: {module}, {len(used[module])} from {path}")
+    for module, path in module_files(args.spares_exempt, "--spares-exempt").items():
+        if not path.is_file():
+            raise NetlistError(f"scan exemption file {path} is missing")
+        exempt[module] = {}
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            words = line.split(None, 1)
+            if len(words) < 2:
+                raise NetlistError(f"{path}:{number}: {words[0]} has no reason")
+            if words[0] in exempt[module]:
+                raise NetlistError(f"{path}:{number}: {words[0]} is listed twice")
+            exempt[module][words[0]] = words[1].strip()
+        report.note(f"kept off the chains: {module}, {len(exempt[module])} used spare flops from {path}")
+    strays = sorted(set(exempt) - set(used))
+    if strays:
+        raise NetlistError(f"scan exemptions for {strays[0]}, which has no used spare list")
+    return used, exempt
+
+
+def check_spare_flops(tracer, module, chains, spares, used, exempt, report):
+    """Unused spare flops off the chains; each used one on a chain of its own clock, or exempt with a reason."""
+    instances = {instance.name: instance for instance in module.instances}
+    stitched = {step[1]: chain for chain in chains for step in chain.steps if step[0] == "flop"}
+    used_flops = {name for name in spares if name in used}
+    chained = sorted(f"{name} on chain {stitched[name].index}" for name in spares - used_flops if name in stitched)
+    report.check(f"{module.name} unused spare flops", not chained,
+                 f"{len(spares - used_flops)} off the chains" if not chained
+                 else f"{len(chained)} on a chain: {'; '.join(chained[:5])}")
+    if not used:
+        return {}
+    unknown = sorted(name for name in used if name not in instances)
+    report.check(f"{module.name} used spare list", not unknown,
+                 f"{len(used)} used spares, all in the netlist" if not unknown
+                 else f"{len(unknown)} not in the netlist: {', '.join(unknown[:5])}")
+    strays = sorted(name for name in exempt if name not in used_flops)
+    report.check(f"{module.name} scan exemptions", not strays,
+                 f"{len(exempt)} used spare flops kept off the chains" if not strays
+                 else f"{len(strays)} name no used spare flop: {', '.join(strays[:5])}")
+    faults, rows = [], []
+    for name in sorted(used_flops):
+        instance = instances[name]
+        try:
+            clock = tracer.clock_root(module.name, instance.pins["CLK"][0]) if instance.pins.get("CLK") else None
+        except NetlistError as error:
+            clock = None
+            faults.append(f"{name}: {error}")
+        if name in exempt:
+            rows.append((name, clock, None, exempt[name]))
+            if name in stitched:
+                faults.append(f"{name} is kept off the chains by its exemption but is on chain {stitched[name].index}")
+            continue
+        chain = stitched.get(name)
+        rows.append((name, clock, chain.index if chain else None, ""))
+        if chain is None:
+            faults.append(f"{name} on no chain and not exempt")
+        elif clock is None or chain.clocks != {clock}:
+            faults.append(f"{name} on chain {chain.index} of {', '.join(sorted(chain.clocks))}, its own clock "
+                          f"{clock or 'unknown'}")
+    kept = len([row for row in rows if row[2] is None and row[3]])
+    on = len([row for row in rows if row[2] is not None])
+    report.check(f"{module.name} used spare flops", not faults,
+                 f"{on} on a chain of their own clock, {kept} kept off with a reason" if not faults
+                 else f"{len(faults)} not: {'; '.join(faults[:5])}")
+    for name, clock, index, reason in rows:
+        place = f"chain {index}" if index is not None else f"off the chains, {reason}" if reason else "no chain"
+        report.note(f"  {name} on {clock or 'unknown clock'}: {place}")
+    return {name: stitched[name].index for name in used_flops if name in stitched and name not in exempt}
+
+
 def check_chains(tracer, order, expected, args, report):
     """Chain shapes, lengths, clocks and coverage at every level of the hierarchy."""
     for name in reversed(order):
@@ -270,9 +364,12 @@ def check_chains(tracer, order, expected, args, report):
         local_flops = {instance.name for instance in module.instances
                        if instance.master not in tracer.modules and tracer.scan_flop(instance.master)}
         spares = {name for name in local_flops if args.spare_prefix and name.startswith(args.spare_prefix)}
-        local_flops -= spares
+        used = args.used.get(name, {})
+        exempt = args.exempt.get(name, {})
+        local_flops -= {flop for flop in spares if flop not in used or flop in exempt}
         if args.spare_prefix:
-            report.note(f"{name}: {len(spares)} spare flops named {args.spare_prefix}* left off the chains")
+            report.note(f"{name}: {len(spares)} spare flops named {args.spare_prefix}*, "
+                        f"{len([flop for flop in spares if flop in used])} of them used")
         children = [instance for instance in module.instances
                     if instance.master in tracer.modules and tracer.trace(instance.master)]
         if not chains:
@@ -283,6 +380,9 @@ def check_chains(tracer, order, expected, args, report):
             report.check(f"{name} expected lengths", False, "no stitch log or plan names this module")
             continue
         plan = expected[name]
+        if spares or used:
+            for flop, index in check_spare_flops(tracer, module, chains, spares, used, exempt, report).items():
+                args.added[(name, index)] = args.added.get((name, index), 0) + 1
         indexes = {chain.index for chain in chains}
         unknown = sorted(set(plan) - indexes)
         report.check(f"{name} planned chains exist", not unknown,
@@ -295,6 +395,7 @@ def check_chains(tracer, order, expected, args, report):
                 broken.append(f"{chain.index} ({chain.error})")
                 continue
             clock, count = plan.get(chain.index, (None, 0))
+            count += args.added.get((name, chain.index), 0)
             if chain.total == 0:
                 broken.append(f"{chain.index} holds no flop")
             if chain.local != count:
@@ -311,8 +412,10 @@ def check_chains(tracer, order, expected, args, report):
                 polarity.append(f"{chain.index} has {chain.inverters} inverters besides its flops")
         report.check(f"{name} chains connected", not broken, f"{len(chains) - len(broken)} of {len(chains)}"
                      + (f"; broken: {'; '.join(broken[:6])}" if broken else ""))
-        report.check(f"{name} chain lengths", not miscounted, "own flops as planned" if not miscounted
-                     else "; ".join(miscounted[:8]))
+        added = sum(count for (module_name, _), count in args.added.items() if module_name == name)
+        report.check(f"{name} chain lengths", not miscounted,
+                     ("own flops as planned" + (f", with {added} used spare flops stitched" if added else ""))
+                     if not miscounted else "; ".join(miscounted[:8]))
         report.check(f"{name} chain clocks", not mixed, "one clock each" if not mixed else "; ".join(mixed[:8]))
         report.check(f"{name} chain polarity", not polarity, "one inversion per flop" if not polarity
                      else "; ".join(polarity[:8]))
@@ -335,14 +438,17 @@ def check_chains(tracer, order, expected, args, report):
                                                                                if unused else ""))
 
 
-def expected_total(tracer, name, chain, expected):
-    total = expected.get(name, {}).get(chain.index, (None, 0))[1]
+def expected_total(tracer, name, chain, expected, added):
+    """Planned flops of a chain and of the child chains on it, with the used spare flops stitched since."""
+    total = expected.get(name, {}).get(chain.index, (None, 0))[1] + added.get((name, chain.index), 0)
+    spares = added.get((name, chain.index), 0)
     module = tracer.modules[name]
     for step in chain.steps:
         if step[0] == "child":
             master = next(instance.master for instance in module.instances if instance.name == step[1])
-            total += expected.get(master, {}).get(step[2], (None, 0))[1]
-    return total
+            total += expected.get(master, {}).get(step[2], (None, 0))[1] + added.get((master, step[2]), 0)
+            spares += added.get((master, step[2]), 0)
+    return total, spares
 
 
 def write_testbench(path, module, chains, args, domains, cycles):
@@ -457,8 +563,9 @@ def simulate(tracer, library, masters, module, chains, args, report):
             failures.append(f"{chain.index}: {len(wrong)} of {cycles - chain.total} bits wrong, first at cycle "
                             f"{wrong[0]}" + (f"; the pattern appears after {delay[0]} cycles"
                                              f"{', inverted' if delay[1] else ', not inverted'}" if delay else ""))
+    spares = f", {args.spare_total} used spare flops among their flops" if args.spare_total else ""
     report.check("shift through every chain", not failures,
-                 f"{len(chains)} chains, {args.bits} pattern bits each after the flush" if not failures
+                 f"{len(chains)} chains, {args.bits} pattern bits each after the flush{spares}" if not failures
                  else "; ".join(failures[:8]))
 
 
@@ -471,10 +578,10 @@ def best_delay(values, pattern, index, cycles):
     return None
 
 
-def write_report(path, report, tracer, top, chains, expected, started):
+def write_report(path, report, tracer, top, chains, expected, added, started):
     lines = [f"Scan shift report of {top}, generated by scripts/scan_shift.py", ""]
-    lines += [f"{'chain':>5}  {'clock':10}  {'flops':>5}  {'expected':>8}  {'inverters':>9}  {'first data':>10}  "
-              f"{'result':6}  segments"]
+    lines += [f"{'chain':>5}  {'clock':10}  {'flops':>5}  {'expected':>8}  {'spares':>6}  {'inverters':>9}  "
+              f"{'first data':>10}  {'result':6}  segments"]
     for chain in sorted(chains, key=lambda chain: chain.index):
         if chain.error:
             lines.append(f"{chain.index:>5}  broken: {chain.error}")
@@ -486,8 +593,8 @@ def write_report(path, report, tracer, top, chains, expected, started):
         first = chain.first_known
         result = "pass" if chain.simulated else "fail"
         clock = chain.clock or ",".join(sorted(chain.clocks))
-        lines.append(f"{chain.index:>5}  {clock:10}  {chain.total:>5}  "
-                     f"{expected_total(tracer, top, chain, expected):>8}  {chain.inverters:>9}  "
+        total, spares = expected_total(tracer, top, chain, expected, added)
+        lines.append(f"{chain.index:>5}  {clock:10}  {chain.total:>5}  {total:>8}  {spares:>6}  {chain.inverters:>9}  "
                      f"{'-' if first is None else first:>10}  {result:6}  {', '.join(segments)}")
     lines += ["", *report.lines, "", f"{report.passed} passed, {report.failed} failed, "
               f"{time.monotonic() - started:.1f} s"]
@@ -513,7 +620,12 @@ def main():
     parser.add_argument("--synchronizer", action="append", default=[],
                         help="name pattern of a synchronizer's first stage, which must not end a chain")
     parser.add_argument("--spare-prefix", default="",
-                        help="name prefix of spare flops, which stay off the chains and are not counted")
+                        help="name prefix of spare flops, which stay off the chains and are not counted unless used")
+    parser.add_argument("--spares-used", action="append", default=[],
+                        help="MODULE=FILE, the spares that a metal-only change used in the module, a line each: "
+                        "instance type cluster function; a used spare flop is a register")
+    parser.add_argument("--spares-exempt", action="append", default=[],
+                        help="MODULE=FILE, used spare flops kept off the chains, a line each: instance reason")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--timeout", type=int, default=1800, help="simulation time limit (s)")
@@ -526,6 +638,7 @@ def main():
     chains = []
     tracer = None
     expected = {}
+    args.used, args.exempt, args.added, args.spare_total = {}, {}, {}, 0
     try:
         for item in args.hold:
             if "=" not in item:
@@ -539,6 +652,10 @@ def main():
         strays = sorted(set(expected) - set(order))
         if strays:
             raise NetlistError(f"expected chains of {', '.join(strays)}, which is not under {args.top}")
+        args.used, args.exempt = read_spares(args, report)
+        strays = sorted(set(args.used) - set(order))
+        if strays:
+            raise NetlistError(f"used spares of {', '.join(strays)}, which is not under {args.top}")
 
         print("tracing: scan chains from the leaves up", flush=True)
         tracer = Tracer(modules, library, args.scan_in, args.scan_out)
@@ -549,9 +666,13 @@ def main():
             raise NetlistError(f"{args.top} has no scan chain")
         good = [chain for chain in chains if not chain.error]
         lengths = [chain.total for chain in good]
-        totals = [expected_total(tracer, args.top, chain, expected) for chain in good]
+        totals = [expected_total(tracer, args.top, chain, expected, args.added) for chain in good]
+        spares = sum(spare for _, spare in totals)
+        totals = [total for total, _ in totals]
+        args.spare_total = spares
         report.check("chain totals", lengths == totals,
-                     f"{sum(lengths)} flops in {len(good)} chains, {sum(totals)} expected")
+                     f"{sum(lengths)} flops in {len(good)} chains, {sum(totals)} expected"
+                     + (f", {spares} of them used spare flops" if spares else ""))
         longest = max(lengths, default=0)
         report.check("longest chain", 0 < longest <= args.max_flops, f"{longest} flops, at most {args.max_flops}")
         if report.failed:
@@ -562,7 +683,7 @@ def main():
         report.check("scan shift", False, str(error))
 
     report.note(f"{report.passed} passed, {report.failed} failed, {time.monotonic() - started:.1f} s")
-    write_report(work / "report.txt", report, tracer, args.top, chains, expected, started)
+    write_report(work / "report.txt", report, tracer, args.top, chains, expected, args.added, started)
     print(f"report: {work / 'report.txt'}")
     return 1 if report.failed or not report.passed else 0
 

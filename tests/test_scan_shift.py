@@ -115,7 +115,8 @@ def test_spare_flop_with_prefix_passes():
     print("test: an unstitched spare flop passes when its prefix is left off the chains")
     result = run_check(["spare.v"], BANK_PLAN, extra=("--spare-prefix", "spare_"))
     assert result.returncode == 0
-    assert "tiny_bank: 1 spare flops named spare_* left off the chains" in result.stdout
+    assert "tiny_bank: 1 spare flops named spare_*, 0 of them used" in result.stdout
+    assert "PASS tiny_bank unused spare flops: 1 off the chains" in result.stdout
     assert "PASS tiny_bank flops covered: 7 of 7 scan flops on a chain" in result.stdout
 
 
@@ -125,6 +126,87 @@ def test_spare_flop_without_prefix_fails():
     assert result.returncode == 1
     assert "FAIL tiny_bank flops covered: 7 of 8 scan flops on a chain, not on a chain: spare_c00_sdfh_1" \
         in result.stdout
+
+
+SPARE_TOP = ["top_spares.v", "bank.v"]
+SPARE_LISTS = ("--spare-prefix", "spare_", "--spares-used", f"tiny_top={CASES / 'spares_used.txt'}",
+               "--spares-exempt", f"tiny_top={CASES / 'spares_exempt.txt'}")
+
+
+def run_spares(netlists=SPARE_TOP, lists=SPARE_LISTS):
+    return run_check(netlists, TOP_PLANS, top="tiny_top", clocks=TOP_CLOCKS, extra=TOP_HOLDS + lists)
+
+
+def write_case(folder, name, text):
+    path = Path(folder) / name
+    path.write_text(text)
+    return str(path)
+
+
+def test_used_spare_flops_pass():
+    print("test: a used spare flop stitched on a chain of its clock and one kept off with a reason pass")
+    result = run_spares()
+    assert result.returncode == 0
+    assert "PASS tiny_top unused spare flops: 1 off the chains" in result.stdout
+    assert "PASS tiny_top used spare flops: 1 on a chain of their own clock, 1 kept off with a reason" in result.stdout
+    assert "PASS tiny_top chain lengths: own flops as planned, with 1 used spare flops stitched" in result.stdout
+    assert "PASS chain totals: 18 flops in 5 chains, 18 expected, 1 of them used spare flops" in result.stdout
+    assert "PASS shift through every chain: 5 chains, 20 pattern bits each after the flush, 1 used spare flops" \
+        in result.stdout
+
+
+def test_used_spare_flop_unstitched_fails():
+    print("test: a used spare flop that is neither on a chain nor exempt fails")
+    result = run_spares(lists=SPARE_LISTS[:4])
+    assert result.returncode == 1
+    assert "FAIL tiny_top used spare flops: 1 not: spare_c00_sdfh_1 on no chain and not exempt" in result.stdout
+    assert "FAIL tiny_top flops covered: 4 of 5 scan flops on a chain, not on a chain: spare_c00_sdfh_1" \
+        in result.stdout
+
+
+def test_unlisted_spare_flop_stitched_fails():
+    print("test: a spare flop on a chain that no used list names fails")
+    result = run_spares(lists=SPARE_LISTS[:2])
+    assert result.returncode == 1
+    assert "FAIL tiny_top unused spare flops: 1 on a chain: spare_c00_sdfh_2 on chain 4" in result.stdout
+    assert "FAIL tiny_top chain lengths: 4 has 4 own flops, 3 expected" in result.stdout
+
+
+def test_used_spare_flop_other_clock_fails():
+    print("test: a used spare flop stitched on a chain of another clock fails")
+    text = (CASES / "top_spares.v").read_text()
+    old = "spare_c00_sdfh_2 (.CLK(ring_leaf)"
+    assert old in text
+    with tempfile.TemporaryDirectory() as folder:
+        netlist = write_case(folder, "top.v", text.replace(old, "spare_c00_sdfh_2 (.CLK(clk_east)"))
+        result = run_spares([netlist, "bank.v"])
+    assert result.returncode == 1
+    assert "FAIL tiny_top used spare flops: 1 not: spare_c00_sdfh_2 on chain 4 of clk, ring_clk, its own clock clk" \
+        in result.stdout
+    assert "FAIL tiny_top chain clocks: 4 on clk, ring_clk, ring_clk expected" in result.stdout
+
+
+def test_bad_spare_lists_fail():
+    print("test: stale or unparsed used spare lists and exemptions fail")
+    used = (CASES / "spares_used.txt").read_text()
+    with tempfile.TemporaryDirectory() as folder:
+        stale = write_case(folder, "stale.txt", "spare_c00_sdfh_2 kept off\nspare_c00_sdfh_3 not used\n")
+        result = run_spares(lists=SPARE_LISTS[:4] + ("--spares-exempt", f"tiny_top={stale}"))
+        assert result.returncode == 1
+        assert "FAIL tiny_top scan exemptions: 1 name no used spare flop: spare_c00_sdfh_3" in result.stdout
+        assert "spare_c00_sdfh_2 is kept off the chains by its exemption but is on chain 4" in result.stdout
+        bare = write_case(folder, "bare.txt", "spare_c00_sdfh_1\n")
+        result = run_spares(lists=SPARE_LISTS[:4] + ("--spares-exempt", f"tiny_top={bare}"))
+        assert result.returncode == 1 and "bare.txt:1: spare_c00_sdfh_1 has no reason" in result.stdout
+        extra = write_case(folder, "extra.txt", used + "spare_c01_sdfh_1 sdfh c01 not in the netlist\n")
+        result = run_spares(lists=("--spare-prefix", "spare_", "--spares-used", f"tiny_top={extra}")
+                            + SPARE_LISTS[4:])
+        assert result.returncode == 1
+        assert "FAIL tiny_top used spare list: 1 not in the netlist: spare_c01_sdfh_1" in result.stdout
+        result = run_spares(lists=SPARE_LISTS[2:])
+        assert result.returncode == 1 and "a used spare list or exemption needs --spare-prefix" in result.stdout
+        result = run_spares(lists=("--spare-prefix", "spare_") + SPARE_LISTS[4:])
+        assert result.returncode == 1 and "scan exemptions for tiny_top, which has no used spare list" in result.stdout
 
 
 def test_missing_netlist_fails():
@@ -138,6 +220,8 @@ if __name__ == "__main__":
     for test in (test_good_bank_passes, test_good_top_passes, test_broken_chain_fails, test_miscounted_chain_fails,
                  test_wrong_polarity_fails, test_unknown_output_fails, test_scan_enable_tied_low_fails,
                  test_synchronizer_end_fails, test_unparsed_line_fails, test_spare_flop_with_prefix_passes,
-                 test_spare_flop_without_prefix_fails, test_missing_netlist_fails):
+                 test_spare_flop_without_prefix_fails, test_used_spare_flops_pass,
+                 test_used_spare_flop_unstitched_fails, test_unlisted_spare_flop_stitched_fails,
+                 test_used_spare_flop_other_clock_fails, test_bad_spare_lists_fail, test_missing_netlist_fails):
         test()
     print("test_scan_shift: all passed")
