@@ -21,10 +21,15 @@ endef
 # Scan shift with both clocks at 10 ns. ring_clk runs a quarter period late,
 # because the two clocks are asynchronous and should share no edge.
 SIM_SYNCHRONIZERS = $(shell sed -n 's/^export SCAN_SYNCHRONIZERS *= *//p' flow/$(BANK)/config.mk)
-# Spare flops stay off the chains (specification, "Spare cells")
+# Unused spare flops stay off the chains. A spare flop that a metal-only
+# change used (SPARES_USED, SPARES_BANK_USED) is a register and must be on a
+# chain of its own clock, unless SPARES_SCAN_EXEMPT keeps it off with a reason.
 SIM_SPARE_PREFIX = $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/$(BANK)/config.mk)
 SCAN_SHIFT = python3 scripts/scan_shift.py $(SIM_MODELS) --period 10 --hold scan_en=1 --hold test_mode=1 \
   $(foreach pattern,$(SIM_SYNCHRONIZERS),--synchronizer '$(pattern)') --spare-prefix $(SIM_SPARE_PREFIX)
+SCAN_SPARES_BANK = $(if $(SPARES_BANK_USED),--spares-used $(BANK)=$(SPARES_BANK_USED))
+SCAN_SPARES_TOP = $(SCAN_SPARES_BANK) $(if $(SPARES_USED),--spares-used $(TOP)=$(SPARES_USED)) \
+  $(if $(SPARES_SCAN_EXEMPT),--spares-exempt $(TOP)=$(SPARES_SCAN_EXEMPT))
 
 # Reset with data inputs at X, valids low and readies high
 SIM_CORES = 0 1 2 3
@@ -39,12 +44,12 @@ FOUR_STATE = python3 scripts/four_state.py $(SIM_MODELS) --hold scan_en=0 --hold
 
 check-scan-bank:
 	$(call SIM_CHECK,scan-bank,$(SCAN_SHIFT) --top $(BANK) --netlist $(SIM_BANK_NETLIST) \
-	  --expect $(BANK)=$(SIM_BANK_STITCH_LOG) --clock clk --hold rst_n=1)
+	  --expect $(BANK)=$(SIM_BANK_STITCH_LOG) --clock clk --hold rst_n=1 $(SCAN_SPARES_BANK))
 
 check-scan-top:
 	$(call SIM_CHECK,scan-top,$(SCAN_SHIFT) --top $(TOP) --netlist $(SIM_TOP_NETLIST) --netlist $(SIM_BANK_NETLIST) \
 	  --expect $(TOP)=$(SIM_TOP_STITCH_LOG) --expect $(BANK)=$(SIM_BANK_STITCH_LOG) --clock clk --clock ring_clk:2.5 \
-	  --hold rst_n=1 --hold ring_rst_n=1)
+	  --hold rst_n=1 --hold ring_rst_n=1 $(SCAN_SPARES_TOP))
 
 check-four-state-bank:
 	$(call SIM_CHECK,four-state-bank,$(FOUR_STATE) --top $(BANK) --netlist $(SIM_BANK_NETLIST) \
