@@ -166,7 +166,8 @@ def test_used_spare_left_tied_fails():
         in result.stdout
     assert "PASS spare inputs tied" in result.stdout
     text = edit("- n1 ( logic_a Y ) ( spare_c00_inv_1 A )", "- n1 ( logic_a Y )", CHANGED)
-    text = edit("NETS 8 ;", "NETS 9 ;\n    - floating ( spare_c00_inv_1 A ) + USE SIGNAL ;", text)
+    text = edit("( spare_c00_sdfh_1 D ) ( PIN out_a )", "( spare_c00_sdfh_1 D )", text)
+    text = edit("NETS 8 ;", "NETS 9 ;\n    - floating ( spare_c00_inv_1 A ) ( PIN out_a ) + USE SIGNAL ;", text)
     result = run_used(text)
     assert result.returncode == 1
     assert "FAIL used spare inputs: 0 inputs still tied, 1 undriven: spare_c00_inv_1/A on floating" in result.stdout
@@ -191,14 +192,23 @@ def test_unlisted_spare_wired_fails():
         in result.stdout
 
 
-def test_used_flop_scan_pins_apart_fails():
-    print("test: a used spare flop with SI wired and SE still on the tie fails")
+def test_used_flop_scan_pins():
+    print("test: a used spare flop with SI wired and SE still on the tie, or its clock open, fails; stitched passes")
     text = edit("( spare_c00_sdfh_1 SE ) ( spare_c00_sdfh_1 SI )", "( spare_c00_sdfh_1 SE )", CHANGED)
     text = edit("- n3 ( spare_c00_inv_1 Y ) ( reg_q D )",
                 "- n3 ( spare_c00_inv_1 Y ) ( reg_q D ) ( spare_c00_sdfh_1 SI )", text)
     result = run_used(text)
     assert result.returncode == 1
     assert "SE and SI apart: spare_c00_sdfh_1 (SE tied, SI wired)" in result.stdout
+    text = edit("( spare_c00_sdfh_1 SE )", "", text)
+    text = edit("( channel_buffer A )", "( channel_buffer A ) ( spare_c00_sdfh_1 SE )", text)
+    result = run_used(text)
+    assert result.returncode == 0
+    assert "PASS used spare flops: 1 flops, CLK driven, SE and SI both wired on 1 and both on the tie on 0" \
+        in result.stdout
+    result = run_used(edit("( PIN clk ) ( spare_c00_sdfh_1 CLK )", "( PIN clk )", CHANGED))
+    assert result.returncode == 1
+    assert "; CLK open: spare_c00_sdfh_1/CLK" in result.stdout
 
 
 def test_moved_spare_fails():
@@ -209,6 +219,19 @@ def test_moved_spare_fails():
     assert result.returncode == 1
     assert "FAIL spares as released: 1 differ: spare_c00_nand2_1 NAND2x1_ASAP7_75t_L at (10.216, 10.0, 'N') now" \
         in result.stdout
+    with tempfile.TemporaryDirectory() as folder:
+        release = Path(folder) / "release.def"
+        text = edit("    - spare_c00_nand2_1 NAND2x1_ASAP7_75t_L + FIXED ( 10216 10000 ) N ;\n", "")
+        release.write_text(edit("COMPONENTS 9 ;", "COMPONENTS 8 ;", text))
+        result = run_used(release=release)
+        assert result.returncode == 1
+        assert "FAIL spares as released: 1 differ: spare_c00_nand2_1 added" in result.stdout
+        assert "FAIL distance rule: 5 logic cells and no cluster complete in the release" in result.stdout
+        text = edit("COMPONENTS 9 ;", "COMPONENTS 10 ;\n    - spare_c00_nor2_1 NOR2x1_ASAP7_75t_L + FIXED ( 10400 10270 ) N ;")
+        release.write_text(text)
+        result = run_used(release=release)
+        assert result.returncode == 1
+        assert "FAIL spares as released: 1 differ: spare_c00_nor2_1 missing" in result.stdout
 
 
 def test_bad_used_list_fails():
@@ -307,7 +330,7 @@ if __name__ == "__main__":
                  test_open_clock_fails, test_driven_output_fails,
                  test_spare_on_scan_chain_fails, test_used_spares_pass, test_used_spares_unlisted_fail,
                  test_used_spare_left_tied_fails, test_unlisted_spare_wired_fails,
-                 test_used_flop_scan_pins_apart_fails, test_moved_spare_fails, test_bad_used_list_fails,
+                 test_used_flop_scan_pins, test_moved_spare_fails, test_bad_used_list_fails,
                  test_far_cell_fails, test_missing_input_fails,
                  test_unparsable_input_fails, test_plan_mode, test_spare_list):
         test()

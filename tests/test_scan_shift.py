@@ -186,6 +186,25 @@ def test_used_spare_flop_other_clock_fails():
     assert "FAIL tiny_top chain clocks: 4 on clk, ring_clk, ring_clk expected" in result.stdout
 
 
+def test_used_spare_flop_in_partition_passes():
+    print("test: a used spare flop stitched in a partition counts once for each instance of it at the top")
+    text = (CASES / "spare.v").read_text()
+    for old, new in [(" wire spare_zero;", " wire spare_zero, spare_q;"),
+                     ("BUFx2_ASAP7_75t_R out_buffer_0 (.A(q2)", "BUFx2_ASAP7_75t_R out_buffer_0 (.A(spare_q)"),
+                     (".D(spare_zero), .SE(spare_zero), .SI(spare_zero), .QN()",
+                      ".D(in_valid), .SE(scan_en), .SI(q2), .QN(spare_q)")]:
+        assert old in text, old
+        text = text.replace(old, new)
+    with tempfile.TemporaryDirectory() as folder:
+        bank = write_case(folder, "bank.v", text)
+        used = write_case(folder, "used.txt", "spare_c00_sdfh_1 sdfh c00 copy of in_valid\n")
+        result = run_check(["top.v", bank], TOP_PLANS, top="tiny_top", clocks=TOP_CLOCKS,
+                           extra=TOP_HOLDS + ("--spare-prefix", "spare_", "--spares-used", f"tiny_bank={used}"))
+    assert result.returncode == 0
+    assert "PASS tiny_bank chain lengths: own flops as planned, with 1 used spare flops stitched" in result.stdout
+    assert "PASS chain totals: 19 flops in 5 chains, 19 expected, 2 of them used spare flops" in result.stdout
+
+
 def test_bad_spare_lists_fail():
     print("test: stale or unparsed used spare lists and exemptions fail")
     used = (CASES / "spares_used.txt").read_text()
@@ -222,6 +241,7 @@ if __name__ == "__main__":
                  test_synchronizer_end_fails, test_unparsed_line_fails, test_spare_flop_with_prefix_passes,
                  test_spare_flop_without_prefix_fails, test_used_spare_flops_pass,
                  test_used_spare_flop_unstitched_fails, test_unlisted_spare_flop_stitched_fails,
-                 test_used_spare_flop_other_clock_fails, test_bad_spare_lists_fail, test_missing_netlist_fails):
+                 test_used_spare_flop_other_clock_fails, test_used_spare_flop_in_partition_passes,
+                 test_bad_spare_lists_fail, test_missing_netlist_fails):
         test()
     print("test_scan_shift: all passed")
