@@ -323,6 +323,19 @@ def test_spare_list():
                                  str(SETTINGS), "--output", str(output)], capture_output=True, text=True, timeout=60)
         assert result.returncode == 1 and "none.def is missing" in result.stdout + result.stderr
 
+        # Leave out the spares of a change
+        layout.write_text(CHANGED)
+        for used, code in (("used.txt", 0), ("none.txt", 1)):
+            result = subprocess.run(command + ["--used", str(CASES / used)], capture_output=True, text=True,
+                                    timeout=60)
+            print(result.stdout, end="")
+            assert result.returncode == code, result.stderr
+        assert "used spare list" in result.stdout and "none.txt is missing" in result.stdout
+        lines = output.read_text().splitlines()
+        assert "# 2 spares used by a metal-only change are left out, as used.txt lists" in lines
+        rows = [line.split() for line in lines if line and not line.startswith("#")]
+        assert [row[0] for row in rows] == ["spare_c00_nand2_1", "spare_c00_tielo_1"]
+
 
 if __name__ == "__main__":
     for test in (test_good_layout_passes, test_channel_buffer_needs_its_rule, test_logic_under_blockage_fails,
