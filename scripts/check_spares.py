@@ -390,10 +390,11 @@ def check_connections(report, design, masters, clusters, members, listed=False):
                     chained.append(f"{name} SI on {scan_in or 'no net'}" + (", output loaded" if loads else ""))
     total = sum(len(names) for names in clusters.values())
     outside = " outside the used list" if listed else ""
+    among = ", among the spares outside the used list" if listed else ""
     report.check("spare inputs tied", not untied, f"every input of {total} spares{outside} on a tie cell of its own "
-                 "cluster" if not untied else f"{len(untied)} not{outside}: {'; '.join(untied[:5])}")
+                 "cluster" if not untied else f"{len(untied)} not{among}: {'; '.join(untied[:5])}")
     report.check("spare outputs open", not driven, f"no output of a spare{outside} drives a net" if not driven
-                 else f"{len(driven)} driven{outside}: {'; '.join(driven[:5])}")
+                 else f"{len(driven)} driven{among}: {'; '.join(driven[:5])}")
     report.check("spare flop clocks", not clockless, "every spare flop's CLK connected" if not clockless
                  else f"{len(clockless)} open: {', '.join(clockless[:5])}")
     report.check("spares off the scan chains", not chained,

@@ -184,12 +184,14 @@ def test_unlisted_spare_wired_fails():
                 "- n0 ( channel_buffer Y ) ( logic_a A ) ( logic_a B ) ( spare_c00_nand2_1 B )", text)
     result = run_used(text)
     assert result.returncode == 1
-    assert "FAIL spare inputs tied: 1 not outside the used list: spare_c00_nand2_1/B on n0" in result.stdout
+    assert "FAIL spare inputs tied: 1 not, among the spares outside the used list: spare_c00_nand2_1/B on n0" \
+        in result.stdout
     result = run_used(used=USED.replace("spare_c00_sdfh_1 sdfh c00 register of n2 (clk)\n", ""))
     assert result.returncode == 1
-    assert "FAIL spare inputs tied: 1 not outside the used list: spare_c00_sdfh_1/D on n2" in result.stdout
-    assert "FAIL spare outputs open: 1 driven outside the used list: spare_c00_sdfh_1/QN drives logic_b/A" \
+    assert "FAIL spare inputs tied: 1 not, among the spares outside the used list: spare_c00_sdfh_1/D on n2" \
         in result.stdout
+    assert "FAIL spare outputs open: 1 driven, among the spares outside the used list: " \
+        "spare_c00_sdfh_1/QN drives logic_b/A" in result.stdout
 
 
 def test_used_flop_scan_pins():
