@@ -162,8 +162,8 @@ def test_used_spare_left_tied_fails():
                 "( spare_c00_tielo_1 L ) ( spare_c00_inv_1 A ) ( spare_c00_nand2_1 A )", text)
     result = run_used(text)
     assert result.returncode == 1
-    assert "FAIL used spare inputs: 1 inputs still tied, 0 undriven: spare_c00_inv_1/A on tie net spare_c00_tielo_1_net" \
-        in result.stdout
+    assert "FAIL used spare inputs: 1 inputs still tied, 0 undriven: " \
+        "spare_c00_inv_1/A on tie net spare_c00_tielo_1_net" in result.stdout
     assert "PASS spare inputs tied" in result.stdout
     text = edit("- n1 ( logic_a Y ) ( spare_c00_inv_1 A )", "- n1 ( logic_a Y )", CHANGED)
     text = edit("( spare_c00_sdfh_1 D ) ( PIN out_a )", "( spare_c00_sdfh_1 D )", text)
@@ -229,7 +229,8 @@ def test_moved_spare_fails():
         assert result.returncode == 1
         assert "FAIL spares as released: 1 differ: spare_c00_nand2_1 added" in result.stdout
         assert "FAIL distance rule: 5 logic cells and no cluster complete in the release" in result.stdout
-        text = edit("COMPONENTS 9 ;", "COMPONENTS 10 ;\n    - spare_c00_nor2_1 NOR2x1_ASAP7_75t_L + FIXED ( 10400 10270 ) N ;")
+        extra = "\n    - spare_c00_nor2_1 NOR2x1_ASAP7_75t_L + FIXED ( 10400 10270 ) N ;"
+        text = edit("COMPONENTS 9 ;", "COMPONENTS 10 ;" + extra)
         release.write_text(text)
         result = run_used(release=release)
         assert result.returncode == 1
