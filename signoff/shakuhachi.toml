@@ -99,10 +99,10 @@ fails = "bench"
 [power]
 corner = "$pcorner"
 
-# Footprint of release 1.2. The chip has placed the checker by release 1.2's abstract and
+# Footprint of release 1.3. The chip has placed the checker by release 1.3's abstract and
 # feeds its M9 straps from its own bumps, so every later top keeps them.
 [frozen]
-start = "$build/release_1_2/build/eco/shakuhachi_routed.def"
+start = "$build/release_1_3/build/shakuhachi/shakuhachi_routed.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "The chip places the checker by the abstract of release 1.2 (commit b90d37b), the routed top after its in-order ECO, so the top keeps that release's ports, pin shapes, pin order along each edge and die and core outline. Its supply grid on M8, V8 and M9 stays as drawn, because the bump model and the chip's bumps rest on the M9 straps. Cells, their places and the wires below M8 are not kept, since the top is implemented again from its RTL."
+reason = "The chip places the checker by the abstract of release 1.3 (commit e36f0a8), the routed top, so the top keeps that release's ports, pin shapes, pin order along each edge and die and core outline. Its supply grid on M8, V8 and M9 stays as drawn, because the bump model and the chip's bumps rest on the M9 straps. Cells, their places and the wires below M8 are not kept, since the top is implemented again from its RTL."

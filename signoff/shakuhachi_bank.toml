@@ -62,9 +62,9 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 [power]
 corner = "$pcorner"
 
-# Footprint of release 1.2. The chip has placed the bank by release 1.2's abstract, so every
+# Footprint of release 1.3. The chip has placed the bank by release 1.3's abstract, so every
 # later bank must keep its outline and every pin where that abstract has it.
 [frozen]
-start = "$build/release_1_2/build/shakuhachi_bank/shakuhachi_bank_routed.def"
+start = "$build/release_1_3/build/shakuhachi_bank/shakuhachi_bank_routed.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "The chip places the banks by the abstract of release 1.2 (commit b90d37b), so the bank keeps that release's ports, pin shapes, pin order along each edge and die and core outline. Cells, their places, the wires and the bank's own grid are not kept, since the bank is implemented again from its RTL."
+reason = "The chip places the banks by the abstract of release 1.3 (commit e36f0a8), so the bank keeps that release's ports, pin shapes, pin order along each edge and die and core outline. Cells, their places, the wires and the bank's own grid are not kept, since the bank is implemented again from its RTL."
