@@ -1,6 +1,7 @@
 # Bank and top of this build against those of a release build
 
-RELEASE_BUILD ?=
+# Release 1.3 as make release-start builds it, unless another build is named
+RELEASE_BUILD ?= $(RELEASE_START_BUILD)
 RELEASE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 BANK_RELEASE_OUT ?= $(BUILD)/checks/bank_release
 BANK_RELEASE_PYTHON ?= $(RELEASE_PYTHON)
@@ -8,7 +9,8 @@ TOP_RELEASE_OUT ?= $(BUILD)/checks/top_release
 
 .PHONY: check-bank-release check-top-release test-bank-release
 
-# The check reads both builds and never starts the flow. The GDS is compared by
+# The check never starts this build's flow, and starts the release build only
+# when it is the default (see scripts/release_start.mk). The GDS is compared by
 # a flat XOR of every layer, which takes a few minutes on the routed bank.
 check-bank-release:
 	@test -n "$(RELEASE_BUILD)" || { echo "check-bank-release: set RELEASE_BUILD to the previous release's build folder" ; exit 1 ; }

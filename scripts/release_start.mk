@@ -49,6 +49,11 @@ $(RELEASE_START_DONE): $(RELEASE_START)/stamp
 	sha256sum $(RELEASE_START_BANK_DEF) $(RELEASE_START_TOP_DEF)
 	touch $@
 
+# Build release 1.3 first where the release comparisons judge against it
+ifeq ($(abspath $(RELEASE_BUILD)),$(abspath $(RELEASE_START_BUILD)))
+check-bank-release check-top-release: $(RELEASE_START_DONE)
+endif
+
 # SRAM places in the bank and the top's bump model, both as in release 1.3
 FOOTPRINT_OUT ?= $(BUILD)/checks/footprint
 FOOTPRINT_SRAM := $(basename $(notdir $(SRAM_LEF)))
