@@ -70,3 +70,6 @@ check-footprint: $(BANK_BUILD)/$(BANK)_routed.def $(RELEASE_START_DONE)
 # The check's own tests
 test-footprint:
 	python3 tests/test_check_footprint.py
+
+# Clocks of a changed top against release 1.3's
+include scripts/clock_compare.mk
