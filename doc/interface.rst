@@ -389,6 +389,33 @@ accepts it, so across a change in either direction no insert is lost or
 answered twice. An insert accepted under the old value of 0 completes as
 usual, and one accepted under the new value of 1 is rejected at cycle 7.
 
+Bank map-out
+~~~~~~~~~~~~
+
+``CONTROL`` bit 8 + b maps out bank b (release 1.4 and later, ``VERSION``
+0x0102). The bits reset to 0 and read back as written. While the main
+domain's copy of bit 8 + b is 1, every insert accepted from any core whose
+line lies in bank b (address bits 1:0 equal to b) is rejected. Such an
+insert requests no bank and writes no entry, and its reject is presented
+like an in-order reject: at cycle 7 with ``coreN_reject_ready`` high, in
+acceptance order, with its own age, through the same 8-entry queue. The
+rules of ``coreN_insert_ready`` are unchanged, and inserts to the other banks
+are not affected. The cores then re-execute these loads in order.
+
+An insert to bank b is judged by bit 8 + b at the edge that accepts it, in
+the same window after a ``CONTROL`` write as an insert of a core whose
+in-order bit changes (see "In-order mode"). Each insert is judged once, by
+one value, so a change in either direction loses no insert and answers none
+twice.
+
+Map-out rejects are not counted, like in-order rejects, so you must use the
+bits that you wrote to tell how many inserts were sent back. A bank that is
+mapped out keeps working for everything but new inserts: its live entries
+stay live until they retire and still cause squashes, probes to it are
+handled as before, and the scrubber still reads its sets and clears its
+retired ways. "Requests that meet" gives the outcome where a map-out meets
+other requests.
+
 
 Latency and throughput
 ----------------------
@@ -406,14 +433,19 @@ Latency and throughput
    * - Insert accepted to reject presented, or to acceptance
      - 7 cycles
      - exactly 7 cycles, with ``coreN_reject_ready`` high
+   * - Insert to a mapped-out bank accepted to reject presented
+     - 7 cycles
+     - exactly 7 cycles, with ``coreN_reject_ready`` high
+
+Both bounds hold at every bank, whether it is mapped out or not.
 
 Each probe and insert port has a two-entry buffer. Its ready is high when at
 most one entry will be held after the edge, so every port can take a request
 every cycle. Each bank takes one probe and one insert per cycle. The checker
 therefore sustains four probes and four inserts per cycle when, in every
 cycle, the four probes go to four different banks, the four inserts go to
-four different banks, and ``coreN_squash_ready`` and ``coreN_reject_ready``
-are high.
+four different banks, ``coreN_squash_ready`` and ``coreN_reject_ready``
+are high, and no bank is mapped out (``CONTROL`` bits 11:8 at 0).
 
 
 Requests that meet
@@ -457,6 +489,32 @@ free, the insert granted first takes it and the other is rejected.
 Two probes that find offenders of one core are merged as in "Probes and
 squashes", so the core sees the oldest, and the order in which their results
 reach the merge is free.
+
+.. list-table:: Map-out and other requests
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A ``CONTROL`` write changes bit 8 + b while inserts to bank b are in
+       flight
+     - Each insert is judged once, by one value of the bit, at the edge that
+       accepts it, in the window of "Bank map-out". One judged by 0 is
+       written or rejected as usual, even when the bit is 1 by the time it
+       is granted. One judged by 1 is rejected at cycle 7, even when the bit
+       is 0 again by then. Every insert is answered exactly once.
+   * - A core in in-order mode inserts to a mapped-out bank
+     - One reject, at cycle 7.
+   * - Entries already live in a bank when it is mapped out
+     - They stay live until they retire and still cause squashes. The
+       scrubber still reads the bank and clears them once retired.
+   * - A probe to a mapped-out bank
+     - Unchanged. It finds the bank's live entries, waits for the bank and
+       for earlier inserts to it as before, and keeps the bound of 10 cycles.
+   * - A map-out reject
+     - Counted in no counter, like an in-order reject. ``FULL_REJECT`` and
+       ``TIMEOUT_REJECT`` count only the inserts that reached a full set or
+       timed out.
 
 
 Retire-pointer window
@@ -540,9 +598,10 @@ Main reset alone
 A main reset clears every valid bit, the port buffers, the delay lines and
 reject queues, the squashes and rejects held, the counters and an armed
 injection that has not fired (``INJECT_CONTROL`` bit 0 then reads 0 and bit 8
-keeps its value). It keeps the configuration, including the in-order bits of
-``CONTROL`` in both domains, so an insert accepted in the first cycle after
-the reset is judged by them. The ring keeps working throughout.
+keeps its value). It keeps the configuration, including the in-order and
+map-out bits of ``CONTROL`` in both domains, so an insert accepted in the
+first cycle after the reset is judged by them. The ring keeps working
+throughout.
 
 ``rst_n`` is synchronized by two flip-flops. Let edge k be the first rising
 edge of ``clk`` at which ``rst_n`` is low, and edge m the first at which it is
@@ -582,10 +641,10 @@ running, and the counters keep their values.
   unfinished, and the next checker abandons it at the next marked byte.
 * An injection already passed to a bank before the ring reset may still be
   applied to a write. Bit 8 of ``INJECT_CONTROL`` stays 0 until the next arm.
-* ``CONTROL`` returns to scrubbing enabled and every in-order bit to 0 in the
-  main domain within 5 edges of ``clk`` after ``ring_rst_n`` falls. An insert
-  accepted later, including one in the first cycle after the reset, is
-  handled as usual.
+* ``CONTROL`` returns to scrubbing enabled and every in-order and map-out bit
+  to 0 in the main domain within 5 edges of ``clk`` after ``ring_rst_n``
+  falls. An insert accepted later, including one in the first cycle after
+  the reset, is handled as usual.
 
 Minimum reset pulse
 ~~~~~~~~~~~~~~~~~~~
@@ -596,8 +655,8 @@ slower clock, ``ring_clk`` (15 ns at 200 MHz). A shorter pulse can be seen
 by one domain's synchronizer and missed by the other's. A ``ring_rst_n``
 pulse shorter than a ``ring_clk`` period, for example, can clear the main
 domain's copy of ``CONTROL`` while the ring domain keeps its own, so that
-``CONTROL`` reads an in-order bit as set while the checker acts as if it
-were clear.
+``CONTROL`` reads an in-order or map-out bit as set while the checker acts
+as if it were clear.
 
 
 Register ring
@@ -673,14 +732,17 @@ ignored.
    * - 0x00
      - ``VERSION``
      - read
-     - 0x0101
-     - Version of the checker (0x0100 in releases 1.0 and 1.1)
+     - 0x0102
+     - Version of the checker (0x0100 in releases 1.0 and 1.1, 0x0101 in
+       releases 1.2 and 1.3)
    * - 0x01
      - ``CONTROL``
      - read, write
      - 0x0001
      - Bit 0: scrubber enabled. Bits 7:4: in-order mode of cores 0 to 3
-       (bit 4 + c for core c), see "In-order mode". Other bits read 0.
+       (bit 4 + c for core c), see "In-order mode". Bits 11:8: map-out of
+       banks 0 to 3 (bit 8 + b for bank b), see "Bank map-out". Other bits
+       read 0.
    * - 0x02
      - ``INJECT_BITS``
      - read, write
