@@ -37,3 +37,9 @@ $(ECO_BUILD)/synth/netlist.v: $(ECO_BUILD)/stamps/synth
 	  SYNTH_SDC=constraints/$(TOP)_func.sdc $(SYNTH_RUN) > $(dir $@)synth.log 2>&1 \
 	  || { tail -20 $(dir $@)synth.log ; exit 1 ; }
 	@python3 flow/scripts/cell_counts.py $@ | tee $(dir $@)counts.txt
+
+# Every fault of the ECO's sign-off must leave the patches applicable, so that
+# its source build step gives the bench the faulty patched copy
+.PHONY: check-eco-faults
+check-eco-faults:
+	python3 scripts/check_eco_faults.py --config signoff/$(TOP)_eco.toml
