@@ -184,6 +184,8 @@ check-floorplan: $(BANK_BUILD)/$(BANK)_placed.def
 # Tests
 test:
 	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-test
+	$(MAKE) --no-print-directory eco-sources
+	signoff run -j $(THREADS) signoff/$(TOP)_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-test-eco
 	python3 tests/test_reference.py
 	python3 tests/test_check_floorplan.py
 	python3 tests/test_bumps.py
@@ -206,6 +208,7 @@ test:
 	python3 tests/test_eco_frozen.py
 	python3 tests/test_check_footprint.py
 	python3 tests/test_check_spares.py
+	python3 tests/test_check_eco_faults.py
 
 # CI: the tests beside the flow through placement. Each side is a make of
 # its own without parallel jobs, and the two build no common target; on 15
