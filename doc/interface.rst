@@ -400,7 +400,9 @@ insert requests no bank and writes no entry, and its reject is presented
 like an in-order reject: at cycle 7 with ``coreN_reject_ready`` high, in
 acceptance order, with its own age, through the same 8-entry queue. The
 rules of ``coreN_insert_ready`` are unchanged, and inserts to the other banks
-are not affected. The cores then re-execute these loads in order.
+are not affected. The cores then re-execute these loads in order. Such an
+insert never reaches its bank, so it is rejected even when its age is
+already retired.
 
 An insert to bank b is judged by bit 8 + b at the edge that accepts it, in
 the same window after a ``CONTROL`` write as an insert of a core whose
