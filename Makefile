@@ -243,6 +243,7 @@ include scripts/lef_tracks.mk
 include scripts/release_start.mk
 include scripts/window_sweep.mk
 include scripts/eco.mk
+include scripts/eco_layout.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \

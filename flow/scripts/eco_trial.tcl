@@ -27,7 +27,43 @@ proc trial_slack { pin delay corner } {
   return [format %.1f [get_property [lindex $path 0] slack]]
 }
 
+# Worst slack from a core's insert pins into a group of flops
+proc trial_from_pins { core pins delay corner } {
+  if { $pins == "" } {
+    return none
+  }
+  set path [find_timing_paths -from [get_ports core${core}_insert_*] -to $pins -path_delay $delay -corner $corner]
+  if { $path == "" } {
+    return none
+  }
+  return [format %.1f [get_property [lindex $path 0] slack]]
+}
+
+proc trial_flops { prefix pattern } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [string first $prefix $name] == 0 && [string match $pattern $name] } {
+      lappend pins [get_pins "[$inst getName]/D"]
+    }
+  }
+  return $pins
+}
+
 proc trial_report { label endpoints } {
+  foreach core {0 1 2 3} {
+    set requests [trial_flops "g_insert\\\[$core\\\]" *.u_buffer.head_request*]
+    set flags {}
+    foreach pin $endpoints {
+      if { [string match spare_* [get_full_name $pin]] } {
+        lappend flags $pin
+      }
+    }
+    puts "trial $label core $core pins to head_request: setup [trial_from_pins $core $requests max slow],\
+ hold [trial_from_pins $core $requests min fast]"
+    puts "trial $label core $core pins to spare flops: setup [trial_from_pins $core $flags max slow],\
+ hold [trial_from_pins $core $flags min fast]"
+  }
   foreach corner $::env(CORNERS) {
     puts [format "trial %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f" $label $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
@@ -78,6 +114,6 @@ report_checks -path_delay min -corner fast -through [get_nets eco_*] -group_path
 report_checks -path_delay max -corner slow -through [get_nets eco_*] -group_path_count 3
 report_check_types -max_slew -max_capacitance -violators
 
-if { [info exists ::env(ECO_TRIAL_EXTRA)] } {
+if { [info exists ::env(ECO_TRIAL_EXTRA)] && $::env(ECO_TRIAL_EXTRA) ne "" } {
   source $::env(ECO_TRIAL_EXTRA)
 }
