@@ -1,0 +1,112 @@
+# Scratch routing of the changed nets
+
+set out $::env(ECO_ROUTE_OUT)
+foreach lef $::env(ECO_ROUTE_LEFS) {
+  read_lef $lef
+}
+read_def [file join $out edited.def]
+set block [ord::get_db_block]
+
+# Read the changed nets
+set handle [open $::env(ECO_ROUTE_NETS)]
+set changed {}
+foreach line [split [read $handle] \n] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match #* $line]} {
+    dict set changed $line 1
+  }
+}
+close $handle
+
+# Hold every other net as special wires of its own shapes, the clock nets
+# first. The router then neither reroutes nor moves them, and global routing
+# counts their shapes as blockages.
+set clocks {}
+set others {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clocks $net
+  } else {
+    lappend others $net
+  }
+}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set boxes 0
+foreach net [concat $clocks $others] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr boxes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+puts "eco_route: held [llength $clocks] clock nets and [llength $others] other nets as $boxes special shapes"
+
+# Take the changed nets' old wiring out. Their dont_touch keeps the router's
+# antenna cure off them, since a diode would add a cell; the antennas are
+# checked on the routed database instead.
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    utl::error FLW 968 "eco_route: changed net $name is missing or special in the scratch session"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net setDoNotTouch 1
+}
+
+# Route the changed nets
+set started [clock milliseconds]
+set_routing_layers -signal $::env(ECO_ROUTE_SIGNAL_LAYERS) -clock $::env(ECO_ROUTE_CLOCK_LAYERS)
+global_route -congestion_report_file [file join $out scratch_congestion.rpt]
+detailed_route -output_drc [file join $out scratch_drc.rpt] -verbose 1
+set violations [detailed_route_num_drvs]
+set seconds [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+# Count the changed nets that need wiring and have none
+set routed 0
+set unrouted {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  } else {
+    incr routed
+  }
+}
+if {[llength $unrouted]} {
+  puts "eco_route: unrouted: [lrange $unrouted 0 19]"
+}
+
+write_def [file join $out scratch.def]
+set handle [open [file join $out scratch.txt] w]
+puts $handle "changed_nets [dict size $changed]"
+puts $handle "routed_nets $routed"
+puts $handle "unrouted_nets [llength $unrouted]"
+puts $handle "drc_after_detailed_route $violations"
+puts $handle "router_seconds $seconds"
+close $handle
