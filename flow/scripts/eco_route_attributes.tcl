@@ -1,10 +1,14 @@
 # Database attributes beyond DEF
 
 # Return the layers, global connections, cells and nets, one line each, with
-# the flags that a database read from DEF loses
+# the flags and values that a database read from LEF and DEF loses
 proc eco_route_attributes {block} {
   set lines [list [list layers [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
     [$block getMinLayerForClock] [$block getMaxLayerForClock]]]
+  foreach layer [[$block getTech] getLayers] {
+    lappend lines [list layer_rc [$layer getName] [$layer getResistance] [$layer getCapacitance] \
+      [$layer getEdgeCapacitance]]
+  }
   foreach connect [$block getGlobalConnects] {
     if {[$connect getRegion] ne "NULL"} {
       utl::error FLW 970 "eco_route: a global connection to [[$connect getNet] getName] holds a region"
@@ -29,7 +33,8 @@ proc eco_route_write_attributes {block path} {
   close $handle
 }
 
-# Give a database read from DEF the layers, global connections, fixed
+# Give a database read from LEF and DEF the routing layers, the layers' RC
+# values (set_layer_rc on M8 and M9 among them), global connections, fixed
 # states and dont_touch flags of the written lines. What is missing is left
 # for the comparison to find.
 proc eco_route_restore_attributes {block path} {
@@ -44,6 +49,15 @@ proc eco_route_restore_attributes {block path} {
         $block setMaxRoutingLayer $high
         $block setMinLayerForClock $clock_low
         $block setMaxLayerForClock $clock_high
+      }
+      layer_rc {
+        lassign $line - name resistance capacitance edge
+        set layer [[$block getTech] findLayer $name]
+        if {$layer ne "NULL"} {
+          $layer setResistance $resistance
+          $layer setCapacitance $capacitance
+          $layer setEdgeCapacitance $edge
+        }
       }
       global_connect {
         lassign $line - name instances pins
