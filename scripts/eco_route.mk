@@ -34,8 +34,9 @@ endef
 
 # Extract the routed database, and write its netlist, DEF and GDS, as the
 # flow's last stage does: $(1) routed database, $(2) start constraints, $(3)
-# log. The GDS is streamed from the DEF that the stage writes beside the
-# technology file, since one streamed from another folder loses its vias.
+# log. The GDS is streamed from the DEF that the stage writes into the
+# variant's results, for which the flow writes the technology file: a DEF
+# streamed from another folder loses its vias.
 define ECO_ROUTE_FINAL
 	@echo "ECO route: final results of $(1) in $(ECO_ROUTE_RESULTS)"
 	rm -rf $(ECO_ROUTE_RESULTS) $(subst /results/,/logs/,$(ECO_ROUTE_RESULTS)) \
@@ -65,7 +66,7 @@ $(ECO_ROUTE_RESULTS)/6_final.gds: $(ECO_ROUTE_DIR)/checked $(ECO_ROUTE_START_SDC
 	$(call ECO_ROUTE_FINAL,$(ECO_ROUTE_DIR)/routed.odb,$(ECO_ROUTE_START_SDC),$(ECO_ROUTE_DIR)/final_flow.log)
 
 # Trial edits of the start: one spare inverter into a free spare flop, or
-# two hookups in each spare cluster, about 150 nets over the spine
+# two hookups in each spare cluster, 140 nets over the spine
 ECO_ROUTE_TRIAL_PREFIX = $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/$(TOP)/config.mk)
 
 .PHONY: eco-route-trial-small eco-route-trial-large
