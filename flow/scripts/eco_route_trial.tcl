@@ -1,15 +1,15 @@
 # Trial wiring of spare cells
 
-# A synthetic metal-only edit that exercises the ECO routing step. Each
-# cluster's gates take their inputs off the tie cells onto nearby logic nets
-# and drive the D pin of a free spare flop or a load moved off a logic net.
 set prefix $::env(SPARE_PREFIX)
 set size $::env(ECO_TRIAL_SIZE)
 
 read_db $::env(ECO_TRIAL_DB_IN)
 set block [ord::get_db_block]
 
-# Choose the clusters and each cluster's hookups
+# Choose the clusters and each cluster's hookups. The edit only exercises
+# the ECO route: each spare gate takes its inputs off the tie cells onto
+# nearby logic nets and drives the D pin of a free spare flop or a load
+# moved off a logic net.
 if {$size eq "small"} {
   set clusters {c05}
   set hookups {{inv_1 to_flop sdfh_1}}
@@ -144,14 +144,15 @@ foreach cluster $clusters {
       set logic [trial_nearest $spare 2]
     }
     set output ""
+    set first [expr {$logic ne ""}]
     foreach iterm [$spare getITerms] {
       if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
         continue
       }
       if {[$iterm isOutputSignal]} {
         set output $iterm
-      } elseif {$logic ne "" && ![dict exists $::taken first_[$spare getName]]} {
-        dict set ::taken first_[$spare getName] 1
+      } elseif {$first} {
+        set first 0
         trial_connect $iterm $logic
       } else {
         trial_connect $iterm [trial_nearest $spare 1]
