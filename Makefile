@@ -20,13 +20,15 @@ TOP_BUILD := $(BUILD)/$(TOP)
 BANK_RESULTS := $(BANK_BUILD)/results/asap7/$(BANK)/base
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 
-# The top that sign-off, the checks and the hand-off judge
-SIGNOFF_TOP_BUILD = $(TOP_BUILD)
-SIGNOFF_TOP_VARIANT = base
-SIGNOFF_TOP_RESULTS = $(TOP_RESULTS)
-SIGNOFF_TOP_SYNTH = $(TOP_BUILD)/synth/netlist.v
-SIGNOFF_TOP_CONFIG = signoff/$(TOP).toml
-SIGNOFF_TOP_NAME = $(TOP)
+# The top that sign-off, the checks and the hand-off judge: release 1.4, which
+# is the routed top of release 1.3 after the map-out change of scripts/eco_layout.mk
+SIGNOFF_TOP_BUILD = $(BUILD)/eco
+SIGNOFF_TOP_VARIANT = eco
+SIGNOFF_TOP_RESULTS = $(TOP_BUILD)/results/asap7/$(TOP)/$(SIGNOFF_TOP_VARIANT)
+SIGNOFF_TOP_SYNTH = $(BUILD)/eco/synth/netlist.v
+SIGNOFF_TOP_CONFIG = signoff/$(TOP)_eco.toml
+# The name that the changed top's sign-off reports carry, that of its configuration
+SIGNOFF_TOP_NAME = $(TOP)_eco
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/scripts/steps.mk \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) $(FLOW_TOOL_ARGS)

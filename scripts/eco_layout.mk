@@ -52,3 +52,30 @@ $(ECO_EDIT)/edited.odb: $(ECO_MAP)/edit.tcl flow/scripts/eco_edit.tcl
 	  $(PNR_RUN) flow/scripts/eco_edit.tcl > $(ECO_EDIT)/edit.log 2>&1 || { tail -20 $(ECO_EDIT)/edit.log ; exit 1 ; }
 	@grep "^eco_edit" $(ECO_EDIT)/edit.log
 	mv $@.new $@
+
+# Route the changed nets alone, every other net held as drawn, and write the
+# final results as the top's flow variant eco
+ECO_ROUTE_DIR := $(ECO_BUILD)/route
+ECO_ROUTE_START_ODB := $(ECO_START_RESULTS)/6_final.odb
+ECO_ROUTE_START_SDC := $(ECO_START_RESULTS)/6_final.sdc
+ECO_ROUTE_EDITED_ODB := $(ECO_EDIT)/edited.odb
+ECO_ROUTE_NETS := $(ECO_MAP)/changed_nets.txt
+ECO_ROUTE_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(RELEASE_START_BUILD)/$(BANK)/views/$(BANK).lef
+ECO_ROUTE_VARIANT := eco
+include scripts/eco_route.mk
+
+# The final step reads the bank's views and GDS of this build, which equal
+# release 1.3's (make check-bank-release)
+$(ECO_ROUTE_RESULTS)/6_final.gds: $(BANK_BUILD)/views/$(BANK).lef $(BANK_BUILD)/$(BANK)_routed.def
+
+eco: $(ECO_BUILD)/$(TOP)_routed.def
+
+$(ECO_BUILD)/$(TOP)_routed.def: $(ECO_ROUTE_RESULTS)/6_final.gds flow/scripts/write_def.tcl
+	@echo "export: $(TOP) after the map-out change, routed DEF and netlist"
+	@DB_IN=$(ECO_ROUTE_RESULTS)/6_final.odb DEF_OUT=$@ NETLIST_OUT=$(ECO_BUILD)/$(TOP)_routed.v $(PNR_RUN) \
+	  flow/scripts/write_def.tcl > $(ECO_BUILD)/write_routed.log 2>&1 || { tail -5 $(ECO_BUILD)/write_routed.log ; exit 1 ; }
+
+# The checks read the change's used spares, and its clocks are compared with release 1.3's
+SPARES_USED = $(ECO_MAP)/used_spares.txt
+ECO_CLOCKS_RESULTS = $(ECO_ROUTE_RESULTS)
+SIM_TOP_STITCH_LOG = $(ECO_START)/logs/asap7/$(TOP)/base/3_3_place_gp.log

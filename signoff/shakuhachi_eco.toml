@@ -14,8 +14,8 @@ bank_signoff = "signoff/shakuhachi_bank_SS"
 # The changed RTL's synthesized netlist, and the changed top's layout from the ECO's layout stage
 [files]
 synth = "$build/eco/synth/netlist.v"
-def = "$build/eco/results/asap7/shakuhachi/eco/6_final.def"
-gds = "$build/eco/results/asap7/shakuhachi/eco/6_final.gds"
+def = "$build/eco/shakuhachi_routed.def"
+gds = "$build/shakuhachi/results/asap7/shakuhachi/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -83,8 +83,10 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 figure = "die_area_um2"
 max = 52600
 
-# A metal-only change: no cell is added, removed, resized or moved. The bound on rerouted
-# nets is provisional until the ECO's layout stage has run.
+# A metal-only change: no cell is added, removed, resized or moved, and only the nets that
+# the change connects are routed again: the 320 nets of its changed net list (157 new nets
+# on the used spares' outputs, 113 released logic nets that gain or lose a pin, and 50 tie
+# nets that the used spares leave)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -103,7 +105,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 320
 
 # Faults of the in-order logic, planted in rtl/, and of the map-out logic, planted in the
 # ECO's patch. Each runs the ECO's source build, so that the bench reads the faulty
