@@ -166,9 +166,15 @@ class Finder:
         return positive, negative
 
     def rank(self, net):
-        # Prefer a net driven by a logic cell rather than a port, then few loads
-        port = self.netlist.driver.get(net, ("", ""))[0] == "port"
-        return (port, len(self.netlist.loads.get(net, [])), net)
+        # Prefer a net driven by a buffer or inverter, which a new load slows
+        # least, then by a logic cell, a flop and last a port; then few loads
+        driver = self.netlist.driver.get(net, ("", ""))[0]
+        if driver == "port":
+            kind = 3
+        else:
+            master = self.netlist.instances.get(driver, ("", {}))[0]
+            kind = 0 if master.startswith(("BUF", "INV")) else 2 if master.startswith(("SDF", "DFF")) else 1
+        return (kind, len(self.netlist.loads.get(net, [])), net)
 
     def one(self, value, what, polarity=True):
         positive, negative = self.find(value, what)
@@ -368,9 +374,9 @@ def build(change, functions, finder, old, need, cells):
         next_value = change.gate(f"map_out{bit}_next", "ao22", f"map-out bit {bit} next state (main domain)",
                                  A1=take, A2=ring_bits[bit], B1=keep, B2=value)
         register = change.flop(f"map_out{bit}", "clk", f"u_config.map_out[{bit}]", f"map-out of bank {bit} (main domain)", next_value)
-        change.gate(f"map_out{bit}_q", "inv", f"map-out of bank {bit}, true polarity", A=register)
-        map_out.append(value)
-        map_out_n.append(register)
+        map_out.append(change.gate(f"map_out{bit}_q", "inv", f"map-out of bank {bit}, true polarity", A=register))
+        # The bits reach every core: a buffer of the flop's weak output drives them
+        map_out_n.append(change.gate(f"map_out{bit}_n", "buf", f"map-out of bank {bit}, inverted, to the cores", A=register))
 
     # Main reset: every net that carries it, and one that carries its complement
     main_reset_nets = set(finder.find(F.main_reset(), "main reset")[0])
@@ -379,6 +385,7 @@ def build(change, functions, finder, old, need, cells):
     # Each core's insert port
     for core in range(CORES):
         prefix = f"core{core}"
+        change.group = f"core{core}_pins"
         address = []
         address_n = []
         for bit in range(2):
@@ -388,45 +395,54 @@ def build(change, functions, finder, old, need, cells):
             address_n.append(negative)
 
         # The bank of the insert at the pins is mapped out: two stages of
-        # inverting multiplexers, the fastest form on the pins' paths
+        # inverting multiplexers, the fastest form on the pins' paths, from a
+        # local copy of the bits. The second stage gives the complement.
         change.group = f"core{core}_pins"
-        low_n = change.imux(f"{prefix}_drop_low_n", f"core {core}: map-out of bank 0 or 1 by the address, inverted",
-                            address[0], address_n[0], map_out[0], map_out[1])
-        high_n = change.imux(f"{prefix}_drop_high_n", f"core {core}: map-out of bank 2 or 3 by the address, inverted",
-                             address[0], address_n[0], map_out[2], map_out[3])
-        drop = change.imux(f"{prefix}_drop", f"core {core}: the insert's bank is mapped out",
-                           address[1], address_n[1], low_n, high_n)
+        map_out_local = [change.gate(f"{prefix}_map_out{bit}_n", "inv", f"core {core}: map-out of bank {bit}, inverted",
+                                     A=map_out[bit]) for bit in range(BANKS)]
+        for gate in map_out_local:
+            change.by_name[gate[1]]["late"] = True
+        low = change.imux(f"{prefix}_drop_low", f"core {core}: map-out of bank 0 or 1 by the address",
+                          address[0], address_n[0], map_out_local[0], map_out_local[1])
+        high = change.imux(f"{prefix}_drop_high", f"core {core}: map-out of bank 2 or 3 by the address",
+                           address[0], address_n[0], map_out_local[2], map_out_local[3])
+        drop_n = change.imux(f"{prefix}_drop_n", f"core {core}: the insert's bank is not mapped out",
+                             address[1], address_n[1], low, high)
 
         # Tail flag, loaded with the tail's data
-        change.group = f"core{core}_pins"
         head_free = F.head_free(core)
         tail_valid = F.reg(f"g_insert[{core}].u_buffer.tail_valid")
         load_tail = ~(head_free ^ tail_valid) & ep.MASK
         tail_load, tail_load_n = both(load_tail, f"core {core} tail loads", f"{prefix}_tail_load")
-        tail_flag = ("gate", f"{prefix}_tail_drop_q")
         tail_flag_n = ("gate", f"{prefix}_tail_drop")
-        tail_next_n = change.imux(f"{prefix}_tail_drop_next_n", f"core {core}: tail flag next state, inverted",
-                                  tail_load, tail_load_n, tail_flag, drop)
-        tail_next = change.gate(f"{prefix}_tail_drop_next", "inv", f"core {core}: tail flag next state", A=tail_next_n)
+        tail_next = change.imux(f"{prefix}_tail_drop_next", f"core {core}: tail flag next state",
+                                tail_load, tail_load_n, tail_flag_n, drop_n)
         tail_next = change.gate(f"{prefix}_tail_drop_hold", "buf", f"core {core}: hold delay of the tail flag", A=tail_next)
         change.flop(f"{prefix}_tail_drop", "clk", f"g_insert[{core}].u_buffer.g_drop.tail_drop",
                     f"core {core}: tail entry's bank mapped out", tail_next)
-        change.gate(f"{prefix}_tail_drop_q", "inv", f"core {core}: tail flag, true polarity", A=tail_flag_n)
+        tail_flag_n = change.gate(f"{prefix}_tail_drop_n", "buf", f"core {core}: tail flag, inverted, to the requests",
+                                  A=tail_flag_n)
+        change.by_name[tail_flag_n[1]]["late"] = True
 
         # A head is live while it requests a bank: a dropped one has no request
         change.group = f"core{core}_live"
         valid, valid_n = both(tail_valid, f"core {core} tail valid", f"{prefix}_tail_valid")
         head_register, head_valid_n = register_pin(f"g_insert[{core}].u_buffer.head_valid", "QN")
-        # The loads of the flop's output move to the live head, so take the
-        # true polarity from the flop itself
-        head_valid = change.gate(f"{prefix}_head_valid", "inv", f"core {core}: head valid", A=("net", head_valid_n))
-        request_n = [("net", register_pin(f"g_insert[{core}].u_buffer.head_request[{key}]", "QN")[1]) for key in range(BANKS)]
-        low = change.gate(f"{prefix}_request_low", "nand2", f"core {core}: head requests bank 0 or 1",
-                          A=request_n[0], B=request_n[1])
-        high = change.gate(f"{prefix}_request_high", "nand2", f"core {core}: head requests bank 2 or 3",
-                           A=request_n[2], B=request_n[3])
-        live_n = change.gate(f"{prefix}_head_live_n", "oai21", f"core {core}: no live head",
-                             A1=low, A2=high, B=head_valid)
+        # Take the requests from their buffered copies, which drive the
+        # crossbar, rather than load the flops' outputs
+        request = []
+        for key in range(BANKS):
+            net = released(F.reg(f"g_insert[{core}].u_buffer.head_request[{key}]"), f"core {core} head request {key}")
+            if net is None:
+                raise SystemExit(f"eco_mapout: no released net carries core {core}'s head request {key}")
+            request.append(net)
+        low_n = change.gate(f"{prefix}_request_low_n", "nor2", f"core {core}: head requests neither bank 0 nor 1",
+                            A=request[0], B=request[1])
+        high_n = change.gate(f"{prefix}_request_high_n", "nor2", f"core {core}: head requests neither bank 2 nor 3",
+                             A=request[2], B=request[3])
+        live = change.gate(f"{prefix}_head_live", "aoi21", f"core {core}: live head",
+                           A1=low_n, A2=high_n, B=("net", head_valid_n))
+        live_n = change.gate(f"{prefix}_head_live_n", "inv", f"core {core}: no live head", A=live)
         for instance, pin in list(old.loads.get(head_valid_n, [])):
             if instance == "port" or pin == "SI" or instance.startswith("eco_"):
                 continue
@@ -444,6 +460,12 @@ def build(change, functions, finder, old, need, cells):
         if free is None:
             free = change.gate(f"{prefix}_head_free", "inv", f"core {core} head free",
                                A=released(F.inv(head_free), f"core {core} head not free"))
+
+        # The head's free and the tail's valid select the buffer's data, so
+        # the requests take them through local copies, one load each
+        free = change.gate(f"{prefix}_head_free_copy", "buf", f"core {core}: head free, to the requests", A=free)
+        valid, valid_n = (change.gate(f"{prefix}_tail_valid_copy", "inv", f"core {core}: tail valid, to the requests", A=valid_n),
+                          change.gate(f"{prefix}_tail_valid_n_copy", "inv", f"core {core}: tail not valid, to the requests", A=valid))
         for key in range(BANKS):
             change.group = f"core{core}_key{key}"
             name, old_next = register_pin(f"g_insert[{core}].u_buffer.head_request[{key}]", "D")
@@ -477,6 +499,7 @@ def build(change, functions, finder, old, need, cells):
         # Accept flag, and the in-order mark of slot 1
         change.group = f"core{core}_pins"
         # Two buffers hold the pins' short path to the accept flag
+        drop = change.gate(f"{prefix}_drop", "inv", f"core {core}: the insert's bank is mapped out", A=drop_n)
         delayed = change.gate(f"{prefix}_drop_hold1", "buf", f"core {core}: hold delay of the accept flag", A=drop)
         delayed = change.gate(f"{prefix}_drop_hold2", "buf", f"core {core}: hold delay of the accept flag", A=delayed)
         accept_n = change.flop(f"{prefix}_accept_drop", "clk", f"g_core[{core}].u_reject.accept_drop",
@@ -520,8 +543,8 @@ def changed_netlist(old, change, cells):
         pins = {pin: net_of(signal) for pin, signal in gate["pins"].items()}
         pins[OUTPUT_PIN.get(kind, "Y")] = f"eco_{gate['name']}"
         if kind == "sdfh":
-            pins["SE"] = "1'b0"
-            pins["SI"] = "1'b0"
+            pins.setdefault("SE", "1'b0")
+            pins.setdefault("SI", "1'b0")
             pins["CLK"] = CLOCK_NET[gate["clock"]]
             name = gate["register"] + "$_DFF_P_"
         else:
@@ -621,6 +644,18 @@ def bind(change, old, places, free_by_kind, clocks):
                 return (position, group)
         return (len(GROUP_ORDER), group)
 
+    def candidates_of(gate):
+        options = gate.get("alternatives") or [(gate["kind"], gate["pins"])]
+        found = []
+        for kind, pins in options:
+            master = SPARE_MASTERS[kind]
+            found += [(cluster, name, kind, pins) for cluster, name in free_by_kind[(kind, master)]
+                      if kind != "sdfh" or clocks.get(name) == CLOCK_NET[gate["clock"]]]
+        return found
+
+    def distance(name, here):
+        return abs(places[name][0] - here[0]) + abs(places[name][1] - here[1])
+
     binding = {}
     for group in sorted(groups, key=rank):
         members = groups[group]
@@ -628,17 +663,32 @@ def bind(change, old, places, free_by_kind, clocks):
         if not points:
             raise SystemExit(f"eco_mapout: group {group} connects no placed cell")
         here = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+        # Home cluster: the one that can take the most of the group, the
+        # nearest among those, so that a chain of gates shares one cluster
+        clusters = {}
         for gate in members:
-            options = gate.get("alternatives") or [(gate["kind"], gate["pins"])]
-            candidates = []
-            for kind, pins in options:
-                master = SPARE_MASTERS[kind]
-                candidates += [(cluster, name, kind, pins) for cluster, name in free_by_kind[(kind, master)]
-                               if kind != "sdfh" or clocks.get(name) == CLOCK_NET[gate["clock"]]]
+            for cluster, name, _, _ in candidates_of(gate):
+                clusters.setdefault(cluster, name)
+        room = {}
+        for cluster in clusters:
+            taken = set()
+            count = 0
+            for gate in members:
+                spare = [item for item in candidates_of(gate) if item[0] == cluster and item[1] not in taken]
+                if spare:
+                    taken.add(spare[0][1])
+                    count += 1
+            room[cluster] = count
+        home = min(room, key=lambda cluster: (-min(room[cluster], len(members)), distance(clusters[cluster], here), cluster)) \
+            if room else None
+
+        for gate in sorted(members, key=lambda gate: gate.get("late", False)):
+            candidates = candidates_of(gate)
             if not candidates:
                 raise SystemExit(f"eco_mapout: no free spare {gate['kind']} for {gate['name']}")
             cluster, name, kind, pins = min(candidates, key=lambda item: (
-                abs(places[item[1]][0] - here[0]) + abs(places[item[1]][1] - here[1]), item[1]))
+                item[0] != home, distance(item[1], here), item[1]))
             free_by_kind[(kind, SPARE_MASTERS[kind])].remove((cluster, name))
             gate["kind"] = kind
             gate["pins"] = pins
@@ -699,6 +749,36 @@ def main():
         if net:
             clock_nets[name] = "ring_clk" if "ring_clk" in net else "clk"
     binding = bind(change, old, places, free, clock_nets)
+
+    # Stitch each used spare flop into a chain of its own clock, ahead of the
+    # nearest released flop of that clock: it takes that flop's scan input
+    # and enable, and its output becomes that flop's scan input
+    taken = set()
+    for gate in change.gates:
+        if gate["kind"] != "sdfh":
+            continue
+        instance, _ = binding[gate["name"]]
+        here = places[instance]
+        domain = clock_nets[instance]
+        candidates = []
+        for name, (master, pins) in old.instances.items():
+            if not master.startswith("SDFH") or name.startswith("spare_") or name in taken:
+                continue
+            if ".meta" in name or "CLK" not in pins or pins.get("SI", "").startswith("spare_"):
+                continue
+            if ("ring_clk" in pins["CLK"]) != (domain == "ring_clk") or name not in places:
+                continue
+            candidates.append((abs(places[name][0] - here[0]) + abs(places[name][1] - here[1]), name))
+        if not candidates:
+            raise SystemExit(f"eco_mapout: no chain flop of {domain} for {instance}")
+        _, after = min(candidates)
+        taken.add(after)
+        pins = old.instances[after][1]
+        gate["pins"]["SI"] = ("net", pins["SI"])
+        gate["pins"]["SE"] = ("net", pins["SE"])
+        gate["stitched_before"] = after
+        change.rewire(after, "SI", ("gate", gate["name"]))
+        log(f"scan: {instance} stitched ahead of {after}")
 
     # Simulate and prove the changed netlist against the new one
     changed = changed_netlist(old, change, cells)
