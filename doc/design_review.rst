@@ -11,7 +11,9 @@ interface specification, except those of E1 and E4, which are in the ECO's
 sign-off configuration. F1 to F8 come from a reading of the plan of release
 1.3 (the in-order mode in the RTL, spare cells at both levels, release 1.2's
 footprint kept) before its work began, and F9 from the window sweep that F6
-called for. Bench runs are named by their ``+test`` argument, model
+called for. M1 to M5 come from a reading of the plan of release 1.4 (the bank
+map-out as a metal-only change in release 1.3's spare cells) before its work
+began. Bench runs are named by their ``+test`` argument, model
 properties by name and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -310,3 +312,57 @@ properties by name and layout runs by their record in ``runs/``.
        value at w + 2 and w + 3. No RTL or layout change.
      - ``make window-sweep`` at SS and FF on the routed top, judged against
        the new window, and ``tests/test_window_sweep.py``
+   * - M1
+     - Both obvious places for the map-out decision fail. A bank select from
+       the address pins in series with the push lands on the
+       ``coreN_insert_valid`` to ``u_buffer.ready_q`` cone (+54.0 ps in
+       release 1.3) with spare cells' wires. A decision from a registered
+       address lets the bank take the insert, holds back probes through
+       ``waiting_stay`` and moves the window one edge later than the in-order
+       bits'.
+     - serious
+     - The flag is formed at acceptance from the pin address and the main
+       copy. A new head of a mapped-out bank has its request cleared through
+       the reset input of the request flop's last gate, a tail entry carries
+       its flag, and a head without a request is no live head, so it pops at
+       once. The push and the pins' gates into the ready, valid and request
+       flops stay as they are (specification, "Bank map-out").
+     - ``make eco-trial`` on release 1.3's database at global route
+       (pin-to-flag and pin-to-``head_request`` slack), and the window sweep
+       on a map-out bit
+   * - M2
+     - The spare check's distance rule counts only complete clusters, so a
+       correct change that empties the nearest clusters of AO22, AOI22 and
+       OAI22 fails ``make checks``.
+     - serious
+     - The check judges the distance rule on the clusters as placed in
+       release 1.3 and reports, for each type, the farthest logic cell from
+       a free spare of that type on the changed top.
+     - ``make check-spares`` with the used-spare list, and
+       ``tests/test_check_spares.py``
+   * - M3
+     - A router left to reroute moves neighbours and clock trunks, which the
+       top's +11.2 ps hold margin can't afford with three spare buffers a
+       cluster for repair.
+     - serious
+     - Only the changed nets are routed, in a scratch session that holds
+       every other net as special wiring, and their wiring is spliced into
+       the changed DEF.
+     - Sign-off's goal ``nets_rerouted`` bounded by the changed nets,
+       ``check_rerouted.py`` in ``make eco``, and ``make check-eco-clocks``
+       (latency and skew of both clocks against release 1.3 at SS and FF)
+   * - M4
+     - Crossing entries by RTL name match nothing in the changed netlist,
+       whose new registers keep their spare names.
+     - minor
+     - The qualified crossing of the map-out bits names the used ring-domain
+       spare flops from the used-spare list, with their function.
+     - Sign-off's ``crossings`` on the changed top
+   * - M5
+     - The in-order faults without the ECO's build step patch ``rtl/`` while
+       the bench reads the patched copy, so no fault fails.
+     - minor
+     - Every fault of the changed top's configuration runs the ECO's source
+       build, and ``make check-eco-faults`` shows that ``eco/rtl.patch``
+       applies after each fault's patch.
+     - Sign-off's ``faults`` on the changed top, ``make check-eco-faults``

@@ -213,7 +213,7 @@ class Change:
         return result
 
     def flop(self, name, clock, register, function, data):
-        gate = self.gate(name, "sdfh", function, D=data)
+        gate = self.gate(name, "sdfh", f"{register}, {function}", D=data)
         gate = self.by_name[name]
         gate["clock"] = clock
         gate["register"] = register
