@@ -13,12 +13,20 @@ GENERATOR = "scripts/window_sweep.py"
 BENCH_TOP = "window_sweep_tb"
 
 # Registers along the crossing, by the name that synthesis gives them
-REGISTERS = {
+CROSSING = {
     "TOGGLE": "u_ring.config_toggle",
     "META": "u_config.u_toggle_sync.meta",
     "SYNC": "u_config.u_toggle_sync.q",
-    "CONTROL": "u_config.in_order[0]",
 }
+
+# The swept bits: the in-order bit of core 0, and the map-out bit of each bank. A map-out bit's
+# main-domain copy is a spare flop that keeps its spare name, so it is looked up by its function
+# in the change's used-spare list.
+IN_ORDER_BITS = {4: "u_config.in_order[0]"}
+MAP_OUT_BITS = {8 + bank: f"map-out of bank {bank} (main domain)" for bank in range(4)}
+
+BANK_MASTER = "shakuhachi_bank"
+BANK_INSTANCES = [f"u_bank{bank}" for bank in range(4)]
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(")
@@ -27,11 +35,12 @@ SDF_IOPATH = re.compile(r"\(IOPATH\s+(\S+)\s+(\S+)\s+\(([^)]*)\)\s*\(([^)]*)\)")
 SDF_TIMESCALE = re.compile(r"\(TIMESCALE\s+([\d.]+)\s*(ps|ns|us)\)")
 UNIT_PS = {"ps": 1.0, "ns": 1000.0, "us": 1.0e6}
 
-HEADER = re.compile(r"^window_sweep: sweep first (-?\d+) last (-?\d+) step (\d+) clk (\d+) ring (\d+)$")
+HEADER = re.compile(r"^window_sweep: sweep first (-?\d+) last (-?\d+) step (\d+) clk (\d+) ring (\d+) bit (\d+)$")
 STEP = re.compile(
     r"^window_sweep: step (\d+) offset (-?\d+) direction (set|clear) ring_edge (\d+) w (\d+) w_register ([+-]\d+)"
     r" ring_latency (-?\d+) clock_to_output (-?\d+) wire (-?\d+) latency (-?\d+) margin (-?\d+)"
-    r" meta (\S+) sync (\S+) control (\S+) effect (\S+) inserts ([-onx]+)$")
+    r" meta (\S+) sync (\S+) control (\S+) effect (\S+) inserts ([-onx!]+)"
+    r" answers (\d+) wrong (\d+) others (\d+) wrong (\d+) races (\d+)$")
 STAGE = re.compile(r"^(?:([+-]\d+)(?:x([+-]\d+))?|none)$")
 EFFECT = re.compile(r"^(?:[+-]\d+|none)$")
 DONE = "window_sweep: done"
@@ -55,36 +64,81 @@ def unescape(name):
 
 # Netlist
 
-def find_registers(netlist):
+def spare_register(used_spares, function):
+    """The spare instance that the used-spare list gives the function."""
+    if used_spares is None:
+        raise SweepError(f"no used-spare list to find the register of the {function}")
+    path = Path(used_spares)
+    if not path.is_file():
+        raise SweepError(f"missing used-spare list {used_spares}")
+    found = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 3)
+        if len(fields) != 4:
+            raise SweepError(f"used-spare list line {number} can't be parsed: {line}")
+        if fields[3].strip() == function:
+            found.append(fields[0])
+    if len(found) != 1:
+        raise SweepError(f"used-spare list {used_spares}: expected one spare for the {function}, found {len(found)}")
+    return found[0]
+
+
+def register_names(bit, used_spares):
+    """Name of each register along the crossing of one CONTROL bit."""
+    names = dict(CROSSING)
+    if bit in IN_ORDER_BITS:
+        names["CONTROL"] = IN_ORDER_BITS[bit]
+    elif bit in MAP_OUT_BITS:
+        names["CONTROL"] = spare_register(used_spares, MAP_OUT_BITS[bit])
+    else:
+        raise SweepError(f"CONTROL bit {bit} can't be swept, only bits {sorted(IN_ORDER_BITS) + sorted(MAP_OUT_BITS)}")
+    return names
+
+
+def find_registers(netlist, names):
     """The flop of each register, with its clock, data and output pins."""
     text = Path(netlist).read_text()
     found = {}
     for match in INSTANCE.finditer(text):
         master, name, body = match.group(1), unescape(match.group(2)), match.group(3)
-        for key, stem in REGISTERS.items():
+        for key, stem in names.items():
             if name == stem or name.startswith(stem + "$") or name == stem + "_reg":
                 pins = set(PIN.findall(body))
                 output = "QN" if "QN" in pins else "Q" if "Q" in pins else None
                 if output is None or "CLK" not in pins or "D" not in pins:
                     raise SweepError(f"register {stem} is {master} {name}, without CLK, D and Q or QN")
                 found.setdefault(key, []).append((name, master, output))
-    for key, stem in REGISTERS.items():
+    for key, stem in names.items():
         if len(found.get(key, [])) != 1:
             raise SweepError(f"register {stem}: expected one flop in {netlist}, found {len(found.get(key, []))}")
-    return {key: found[key][0] for key in REGISTERS}
+    return {key: found[key][0] for key in names}
 
 
-def probe_defines(registers):
-    """Macros that name each register's pins inside the bench's instance of the top."""
+def find_banks(netlist):
+    """The bank instances, which must carry the names that the bench expects."""
+    names = sorted(unescape(match.group(2)) for match in INSTANCE.finditer(Path(netlist).read_text())
+                   if match.group(1) == BANK_MASTER)
+    if names != BANK_INSTANCES:
+        raise SweepError(f"{netlist}: expected {BANK_MASTER} instances {', '.join(BANK_INSTANCES)}, found"
+                         f" {', '.join(names) or 'none'}")
+    return names
+
+
+def probe_defines(registers, names, banks):
+    """Macros that name each register's pins and each bank inside the bench's instance of the top."""
     lines = [f"// Register probes of the window sweep, generated by {GENERATOR}"]
     for key, (name, master, output) in registers.items():
         path = f"dut.\\{name} "
         state = f"(~{path}.QN)" if output == "QN" else f"{path}.Q"
-        lines.append(f"// {REGISTERS[key]}: {master} {name}")
+        lines.append(f"// {names[key]}: {master} {name}")
         lines.append(f"`define SWEEP_{key}_CLK {path}.CLK")
         lines.append(f"`define SWEEP_{key}_D {path}.D")
         lines.append(f"`define SWEEP_{key}_Q {path}.{output}")
         lines.append(f"`define SWEEP_{key}_STATE {state}")
+    for bank, name in enumerate(banks):
+        lines.append(f"`define SWEEP_BANK{bank} dut.\\{name} ")
     return "\n".join(lines) + "\n"
 
 
@@ -174,7 +228,8 @@ def read_log(log):
             continue
         match = HEADER.match(line)
         if match:
-            header = {name: int(value) for name, value in zip(("first", "last", "step", "clk", "ring"), match.groups())}
+            header = {name: int(value)
+                      for name, value in zip(("first", "last", "step", "clk", "ring", "bit"), match.groups())}
             continue
         match = STEP.match(line)
         if not match:
@@ -189,7 +244,8 @@ def read_log(log):
             "meta": stage_edges(values[11], "meta", number), "sync": stage_edges(values[12], "sync", number),
             "control": stage_edges(values[13], "control", number),
             "effect": None if values[14] == "none" else int(values[14]), "inserts": values[15],
-            "line": number,
+            "answers": int(values[16]), "wrong": int(values[17]), "others": int(values[18]),
+            "others_wrong": int(values[19]), "races": int(values[20]), "line": number,
         })
     if header is None:
         raise SweepError(f"log {log} has no sweep header")
@@ -224,12 +280,15 @@ def capture_runs(chosen, origin):
     return runs
 
 
-def judge(header, steps, delays, report):
+def judge(header, steps, delays, bit, report):
     """Print the table and check the sweep; the list of failures."""
     failures = []
+    if header["bit"] != bit:
+        failures.append(f"the log sweeps CONTROL bit {header['bit']}, not bit {bit}")
     cell, output, rise, fall = delays
     fastest = min(rise, fall)
-    report(f"window_sweep: toggle flop {cell}, CLK to {output} {rise:.1f} ps rise, {fall:.1f} ps fall (SDF)")
+    report(f"window_sweep: CONTROL bit {bit}, toggle flop {cell}, CLK to {output} {rise:.1f} ps rise, {fall:.1f} ps fall"
+           f" (SDF)")
     if header["step"] >= fastest:
         failures.append(f"step {header['step']} ps is not below the toggle's clock-to-output delay {fastest:.1f} ps")
 
@@ -241,17 +300,35 @@ def judge(header, steps, delays, report):
             failures.append(f"{direction}: offsets missing from the log: {missing[:8]}")
 
     # Judge every write at the pins, where the interface counts w
-    report("window_sweep: offset(ps) direction w w_register meta sync control effect inserts(w-2..w+8) margin(ps)")
+    report("window_sweep: offset(ps) direction w w_register meta sync control effect inserts(w-2..w+8) margin(ps)"
+           " answers/wrong others/wrong races")
     for step in sorted(steps, key=lambda item: (item["direction"] != "set", -item["offset"])):
         effect = "none" if step["effect"] is None else f"w{step['effect']:+d}"
         report(f"window_sweep: {step['offset']:5d} {step['direction']:5s} {step['w']:6d} w{step['w_register']:+d}"
                f" {edge_text(step['meta']):10s} {edge_text(step['sync']):10s} {edge_text(step['control']):10s}"
-               f" {effect:6s} {step['inserts']} {step['margin']:5d}")
+               f" {effect:6s} {step['inserts']} {step['margin']:5d}"
+               f" {step['answers']}/{step['wrong']} {step['others']}/{step['others_wrong']} {step['races']}")
 
         # A synchronizer that went unknown stays unknown in four states, so its write is listed, not judged
         meta_first, meta_unknown, _meta_settled = step["meta"]
         if meta_unknown:
             continue
+
+        # Every insert of the write answered once, by a value that the window allows, and the other core's never
+        # rejected; the bank stand-ins' counts hold only without a race at their pins
+        name = f"offset {step['offset']} {step['direction']}"
+        if "!" in step["inserts"]:
+            marked = ", ".join(f"w{index - 2:+d}" for index, mark in enumerate(step["inserts"]) if mark == "!")
+            failures.append(f"{name}: inserts accepted at {marked} were not answered exactly once as either value asks")
+        if step["answers"] == 0 or step["wrong"] > 0:
+            failures.append(f"{name}: {step['wrong']} of {step['answers']} judged inserts not answered exactly once"
+                            f" by a value that the window allows")
+        if step["others"] == 0 or step["others_wrong"] > 0:
+            failures.append(f"{name}: {step['others_wrong']} of {step['others']} inserts of the other core rejected"
+                            f" or not taken once by their bank")
+        if step["races"] > 0:
+            failures.append(f"{name}: {step['races']} insert input changes at a bank within the stand-in's margin"
+                            f" of its clock edge")
         if meta_first not in CAPTURE_EDGES:
             failures.append(f"offset {step['offset']} {step['direction']}: synchronizer took the toggle at w{meta_first:+d},"
                             f" outside w - 1 to w + 1")
@@ -307,21 +384,23 @@ def write_models(netlist, top, cell_models, bank_model, work):
     return [cells] + macros
 
 
-def simulate(args, registers, work):
+def simulate(args, registers, names, work):
+    bank_instances = find_banks(args.netlist)
     sdf = work / "top.sdf"
-    banks, wires = drop_bank(args.sdf, "shakuhachi_bank", sdf)
+    banks, wires = drop_bank(args.sdf, BANK_MASTER, sdf)
     print(f"window_sweep: SDF without {len(banks)} bank cells ({', '.join(banks)}) and {wires} wires of their pins,"
           f" in {sdf}", flush=True)
     probes = work / "probes.sv"
-    probes.write_text(probe_defines(registers))
+    probes.write_text(probe_defines(registers, names, bank_instances))
     models = write_models(args.netlist, args.top, args.cell_models, args.bank_model, work)
     files = [probes] + models + [Path(args.netlist)] + [Path(bench) for bench in args.bench]
     for file in files:
         if not file.is_file():
             raise SweepError(f"missing source {file}")
     command = (f"{args.simulator} +sdf={sdf.resolve()} +first={args.first} +last={args.last}"
-               f" +step={args.step}")
-    print(f"window_sweep: simulating offsets {args.first} to {args.last} ps in steps of {args.step} ps", flush=True)
+               f" +step={args.step} +bit={args.bit}")
+    print(f"window_sweep: simulating CONTROL bit {args.bit} at offsets {args.first} to {args.last} ps in steps of"
+          f" {args.step} ps", flush=True)
     status, _output, seconds = run_simulator(command, BENCH_TOP, files, work, work / "simulation.log", args.timeout,
                                              GENERATOR)
     print(f"window_sweep: simulation exit {status} after {seconds:.0f} s, log {work / 'simulation.log'}", flush=True)
@@ -340,6 +419,8 @@ def main():
     parser.add_argument("--bench", action="append", default=[], help="bench source, repeated")
     parser.add_argument("--simulator", help="simulator command with {top} and {files} fields, timing paths on")
     parser.add_argument("--work", required=True, help="folder for the probes, models, log and summary")
+    parser.add_argument("--bit", type=int, default=4, help="CONTROL bit to sweep: 4, or 8 to 11 for a map-out bit")
+    parser.add_argument("--used-spares", help="used-spare list of the change, which names a map-out bit's register")
     parser.add_argument("--first", type=int, default=-200, help="first offset (ps) of the ring edge before a clk edge")
     parser.add_argument("--last", type=int, default=300, help="last offset (ps)")
     parser.add_argument("--step", type=int, default=5, help="offset step (ps)")
@@ -356,7 +437,8 @@ def main():
         lines.append(text)
 
     try:
-        registers = find_registers(args.netlist)
+        names = register_names(args.bit, args.used_spares)
+        registers = find_registers(args.netlist, names)
         for key, (name, master, output) in registers.items():
             report(f"window_sweep: {key.lower()} register {name} ({master}, {output})")
         delays = sdf_clock_to_output(args.sdf, registers["TOGGLE"][0])
@@ -365,11 +447,11 @@ def main():
         else:
             if not args.cell_models or not args.bank_model or not args.simulator or not args.bench:
                 raise SweepError("a simulation needs --cell-models, --bank-model, --simulator and --bench")
-            log = simulate(args, registers, work)
+            log = simulate(args, registers, names, work)
         header, steps = read_log(log)
         report(f"window_sweep: {len(steps)} writes at offsets {header['first']} to {header['last']} ps,"
                f" step {header['step']} ps, from {log}")
-        failures = judge(header, steps, delays, report)
+        failures = judge(header, steps, delays, args.bit, report)
     except (SweepError, NetlistError, OSError) as error:
         report(f"window_sweep: ERROR {error}")
         (work / "summary.txt").write_text("\n".join(lines) + "\n")

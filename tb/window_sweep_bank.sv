@@ -1,7 +1,8 @@
 // Quiet bank for the window sweep
 
 // Every output is held low, so an insert that reaches the bank is accepted
-// and never reported full, and no probe result or injection comes back.
+// and never reported full, and no probe result or injection comes back. The
+// inserts that reach it are counted by core and age for the bench.
 module shakuhachi_bank (
   input  wire        clk,
   input  wire        rst_n,
@@ -36,6 +37,39 @@ module shakuhachi_bank (
   output wire        event_corrected,
   output wire        event_uncorrectable
 );
+
+  // Changes of the insert inputs closer than this to the clock edge make a count doubtful. The stand-in
+  // samples at its clock pin, without the bank's own clock tree. The file keeps the time unit of the
+  // cell models before it, so times are given with their unit.
+  localparam realtime MARGIN = 20ps;
+
+  int taken [4][512];
+  int races;
+  int unknowns;
+  realtime changed_at = -1us;
+  realtime edge_at = -1us;
+  bit valid_at_edge;
+
+  // Count the inserts taken at each edge
+  always @(posedge clk) begin
+    edge_at = $realtime;
+    valid_at_edge = insert_valid !== 1'b0;
+    if (valid_at_edge && $realtime - changed_at < MARGIN) races++;
+    if (insert_valid === 1'b1 && !$isunknown({insert_core, insert_age})) taken[insert_core][insert_age]++;
+    else if (valid_at_edge) unknowns++;
+  end
+
+  // Flag a change just after an edge, while an insert is offered on either side of it
+  always @(insert_valid or insert_core or insert_age or insert_set or insert_tag) begin
+    if ((valid_at_edge || insert_valid !== 1'b0) && $realtime - edge_at < MARGIN) races++;
+    changed_at = $realtime;
+  end
+
+  function automatic void clear();
+    foreach (taken[core, age]) taken[core][age] = 0;
+    races = 0;
+    unknowns = 0;
+  endfunction
 
   assign scan_out = '0;
   assign insert_done = 1'b0;

@@ -15,6 +15,8 @@ module window_sweep_tb;
   localparam int SHOWN_AFTER = 8;
   localparam int RING_WAIT_LIMIT = 200;
   localparam int NO_EDGE = -1000;
+  localparam int REJECT_CYCLE = 7;
+  localparam int CORES_USED = 2;
 
   // Ports
   logic        clk;
@@ -88,33 +90,103 @@ module window_sweep_tb;
   longint meta_clock_times [$];
   always @(posedge meta_clock) meta_clock_times.push_back($time);
 
-  // Inserts of core 0, one a cycle to the four banks in turn
+  // The swept CONTROL bit: 4 puts core 0 in in-order mode, 8 + b maps out bank b
+  int control_bit;
+
+  // The CONTROL word with the swept bit at a value, scrubbing left on
+  function automatic logic [15:0] control_word(input logic value);
+    return 16'h0001 | (16'(value) << control_bit);
+  endfunction
+
+  // Bank of each insert. Core 0's inserts are the judged ones: to the four banks in turn for the
+  // in-order bit, all to the swept bank for a map-out bit. Core 1's never meet core 0's at a bank
+  // and must never be rejected.
+  function automatic logic [1:0] insert_bank(input int core, input int number);
+    if (control_bit == 4) return 2'(number + 2 * core);
+    if (core == 0) return 2'(control_bit - 8);
+    return 2'(control_bit - 8 + 1 + number % 3);
+  endfunction
+
+  // Inserts of cores 0 and 1, one a cycle each
   bit inserting;
-  int insert_sent;
-  int accepted_edge [512];
-  bit rejected [512];
+  int insert_sent [CORES_USED];
+  int accepted_edge [CORES_USED][512];
+  int rejects [CORES_USED][512];
+  int reject_edge [CORES_USED][512];
   bit reject_unknown;
   initial begin
-    core0_insert_valid = 0;
-    core0_insert_addr = '0;
-    core0_insert_age = '0;
+    {core0_insert_valid, core1_insert_valid} = '0;
+    {core0_insert_addr, core1_insert_addr} = '0;
+    {core0_insert_age, core1_insert_age} = '0;
     forever begin
       @(negedge clk);
       core0_insert_valid = inserting;
-      core0_insert_age = 9'(insert_sent + 1);
-      core0_insert_addr = {32'h5000 + 32'(insert_sent), 6'(insert_sent / 4), 2'(insert_sent)};
+      core0_insert_age = 9'(insert_sent[0] + 1);
+      core0_insert_addr = {32'h5000 + 32'(insert_sent[0]), 6'(insert_sent[0] / 4), insert_bank(0, insert_sent[0])};
+      core1_insert_valid = inserting;
+      core1_insert_age = 9'(insert_sent[1] + 1);
+      core1_insert_addr = {32'h6000 + 32'(insert_sent[1]), 6'(insert_sent[1] / 4), insert_bank(1, insert_sent[1])};
     end
   end
 
   // Take acceptance and rejects at each edge, from the values before it
   always @(posedge clk) begin
     if (core0_insert_valid && core0_insert_ready === 1'b1) begin
-      accepted_edge[core0_insert_age] = edge_before($time);
-      insert_sent++;
+      accepted_edge[0][core0_insert_age] = edge_before($time);
+      insert_sent[0]++;
     end
-    if (core0_reject_valid === 1'b1) rejected[core0_reject_age] = 1;
+    if (core1_insert_valid && core1_insert_ready === 1'b1) begin
+      accepted_edge[1][core1_insert_age] = edge_before($time);
+      insert_sent[1]++;
+    end
+    if (core0_reject_valid === 1'b1 && !$isunknown(core0_reject_age)) begin
+      rejects[0][core0_reject_age]++;
+      reject_edge[0][core0_reject_age] = edge_before($time);
+    end
+    if (core1_reject_valid === 1'b1 && !$isunknown(core1_reject_age)) begin
+      rejects[1][core1_reject_age]++;
+      reject_edge[1][core1_reject_age] = edge_before($time);
+    end
     if (core0_reject_valid === 1'bx || (core0_reject_valid === 1'b1 && $isunknown(core0_reject_age))) reject_unknown = 1;
+    if (core1_reject_valid === 1'bx || (core1_reject_valid === 1'b1 && $isunknown(core1_reject_age))) reject_unknown = 1;
   end
+
+  // Inserts that reached each bank's stand-in
+  function automatic int bank_taken(input int bank, input int core, input int age);
+    case (bank)
+      0: return `SWEEP_BANK0.taken[core][age];
+      1: return `SWEEP_BANK1.taken[core][age];
+      2: return `SWEEP_BANK2.taken[core][age];
+      default: return `SWEEP_BANK3.taken[core][age];
+    endcase
+  endfunction
+
+  function automatic int bank_races();
+    return `SWEEP_BANK0.races + `SWEEP_BANK1.races + `SWEEP_BANK2.races + `SWEEP_BANK3.races;
+  endfunction
+
+  function automatic int bank_unknowns();
+    return `SWEEP_BANK0.unknowns + `SWEEP_BANK1.unknowns + `SWEEP_BANK2.unknowns + `SWEEP_BANK3.unknowns;
+  endfunction
+
+  function automatic void clear_banks();
+    `SWEEP_BANK0.clear();
+    `SWEEP_BANK1.clear();
+    `SWEEP_BANK2.clear();
+    `SWEEP_BANK3.clear();
+  endfunction
+
+  // Whether one insert was answered exactly once, as the value it was judged by asks: by a reject at
+  // cycle 7 that never reached a bank for 1, by its own bank alone and no reject for 0
+  function automatic bit answered(input int core, input int age, input logic judged_by, input logic [1:0] bank);
+    int reached;
+    reached = 0;
+    for (int b = 0; b < 4; b++) reached += bank_taken(b, core, age);
+    if (judged_by)
+      return rejects[core][age] == 1 && reject_edge[core][age] - accepted_edge[core][age] - 1 == REJECT_CYCLE
+             && reached == 0;
+    return rejects[core][age] == 0 && reached == 1 && bank_taken(bank, core, age) == 1;
+  endfunction
 
   // Ring clock under the bench's control: low half, then high half
   task automatic ring_cycle();
@@ -157,12 +229,12 @@ module window_sweep_tb;
   endtask
 
   // Write CONTROL, with the last byte's edge placed when asked
-  task automatic write_control(input logic [7:0] value, input bit placed, input int offset, output longint taken_at);
+  task automatic write_control(input logic [15:0] value, input bit placed, input int offset, output longint taken_at);
     longint unused;
     ring_byte(8'h00, 1, 0, 0, unused);
     ring_byte(8'h81, 0, 0, 0, unused);
-    ring_byte(value, 0, 0, 0, unused);
-    ring_byte(8'h00, 0, placed, offset, taken_at);
+    ring_byte(value[7:0], 0, 0, 0, unused);
+    ring_byte(value[15:8], 0, placed, offset, taken_at);
   endtask
 
   // Both resets for a few ring cycles, then wait for the ring input. The resets change at a falling edge of
@@ -178,6 +250,9 @@ module window_sweep_tb;
     ring_rst_n = 1;
     repeat (SETTLE_RING_CYCLES) ring_cycle();
     if (ring_in_ready !== 1'b1) $fatal(1, "window_sweep: ring_in_ready %b after the reset", ring_in_ready);
+    // Check the probe's polarity on the reset value of the swept bit, which is 0
+    if (control_state !== 1'b0) $fatal(1, "window_sweep: CONTROL bit %0d reads %b in the main domain after the reset",
+                                       control_bit, control_state);
   endtask
 
   function automatic string signed_text(input int value);
@@ -256,19 +331,24 @@ module window_sweep_tb;
     string sync_text;
     string control_text;
     logic new_value;
+    int checked [CORES_USED];
+    int wrong [CORES_USED];
 
     reset_all();
     if (!set) begin
       // Set the bit half a period away from the swept edge, where the synchronizer's setup and hold are met
-      write_control(8'h11, 1, CLK_PERIOD / 2, unused);
+      write_control(control_word(1), 1, CLK_PERIOD / 2, unused);
       repeat (SETTLE_RING_CYCLES) ring_cycle();
-      if (control_state !== 1'b1) $fatal(1, "window_sweep: in-order bit of core 0 is %b after it was set", control_state);
+      if (control_state !== 1'b1) $fatal(1, "window_sweep: CONTROL bit %0d is %b in the main domain after it was set",
+                                         control_bit, control_state);
     end
     new_value = set;
-    insert_sent = 0;
-    foreach (accepted_edge[age]) accepted_edge[age] = 0;
-    foreach (rejected[age]) rejected[age] = 0;
+    insert_sent = '{default: 0};
+    foreach (accepted_edge[core, age]) accepted_edge[core][age] = 0;
+    foreach (rejects[core, age]) rejects[core][age] = 0;
+    foreach (reject_edge[core, age]) reject_edge[core][age] = 0;
     reject_unknown = 0;
+    clear_banks();
     inserting = 1;
     repeat (2) ring_cycle();
 
@@ -283,7 +363,7 @@ module window_sweep_tb;
     toggle_output_time = -1;
     toggle_arrival = -1;
     watching = 1;
-    write_control(set ? 8'h11 : 8'h01, 1, offset, ring_edge);
+    write_control(control_word(set), 1, offset, ring_edge);
     w = edge_before(ring_edge) + 1;
     repeat (2) ring_cycle();
     inserting = 0;
@@ -294,16 +374,39 @@ module window_sweep_tb;
     stage_edges(sync_times, sync_values, new_value, w, sync_text);
     stage_edges(control_times, control_values, new_value, w, control_text);
 
-    // Judge each insert accepted around the write by whether it came back rejected
+    // Judge each insert of core 0 accepted around the write by the value that its answer shows
     inserts = "";
     effect = NO_EDGE;
     for (int number = w - SHOWN_BEFORE; number <= w + SHOWN_AFTER; number++) begin
       string mark;
       mark = "-";
-      foreach (accepted_edge[age]) if (accepted_edge[age] == number) mark = (rejected[age] == new_value) ? "n" : "o";
-      if (reject_unknown) mark = "x";
+      for (int age = 1; age <= insert_sent[0]; age++) if (accepted_edge[0][age] == number) begin
+        if (answered(0, age, new_value, insert_bank(0, age - 1))) mark = "n";
+        else if (answered(0, age, !new_value, insert_bank(0, age - 1))) mark = "o";
+        else mark = "!";
+      end
+      if (reject_unknown || bank_unknowns() > 0) mark = "x";
       if (effect == NO_EDGE && mark == "n") effect = number - w;
       inserts = {inserts, mark};
+    end
+
+    // Check every insert of the write: core 0's by the value that applies outside the window, each
+    // answered once, and core 1's as never rejected
+    checked = '{default: 0};
+    wrong = '{default: 0};
+    for (int age = 1; age <= insert_sent[0]; age++) begin
+      logic judged_by;
+      judged_by = accepted_edge[0][age] < w + 2 ? !new_value : new_value;
+      checked[0]++;
+      if (accepted_edge[0][age] >= w + 2 && accepted_edge[0][age] <= w + 3) begin
+        if (!answered(0, age, 0, insert_bank(0, age - 1)) && !answered(0, age, 1, insert_bank(0, age - 1))) wrong[0]++;
+      end else if (!answered(0, age, judged_by, insert_bank(0, age - 1))) begin
+        wrong[0]++;
+      end
+    end
+    for (int age = 1; age <= insert_sent[1]; age++) begin
+      checked[1]++;
+      if (!answered(1, age, 0, insert_bank(1, age - 1))) wrong[1]++;
     end
 
     // Time the crossing: ring clock latency, clock to output, wire, and the toggle's margin before edge w at the synchronizer
@@ -320,10 +423,11 @@ module window_sweep_tb;
     if (w_register == NO_EDGE || clock_latency < 0 || toggle_clock_time < 0 || toggle_output_time < 0 || toggle_arrival < 0)
       $fatal(1, "window_sweep: step %0d offset %0d: crossing not seen (clock %0d, toggle %0d %0d %0d)", step, offset,
              clock_latency, toggle_clock_time, toggle_output_time, toggle_arrival);
-    $display("window_sweep: step %0d offset %0d direction %s ring_edge %0d w %0d w_register %s ring_latency %0d clock_to_output %0d wire %0d latency %0d margin %0d meta %s sync %s control %s effect %s inserts %s",
+    $display("window_sweep: step %0d offset %0d direction %s ring_edge %0d w %0d w_register %s ring_latency %0d clock_to_output %0d wire %0d latency %0d margin %0d meta %s sync %s control %s effect %s inserts %s answers %0d wrong %0d others %0d wrong %0d races %0d",
              step, offset, set ? "set" : "clear", ring_edge, w, signed_text(w_register - w), toggle_clock_time - ring_edge,
              toggle_output_time - toggle_clock_time, toggle_arrival - toggle_output_time, clock_latency, margin,
-             meta_text, sync_text, control_text, effect == NO_EDGE ? "none" : signed_text(effect), inserts);
+             meta_text, sync_text, control_text, effect == NO_EDGE ? "none" : signed_text(effect), inserts,
+             checked[0], wrong[0], checked[1], wrong[1], bank_races());
   endtask
 
   // Sweep the ring edge across a main clock edge
@@ -334,14 +438,16 @@ module window_sweep_tb;
     if (!$value$plusargs("first=%d", first_offset)) $fatal(1, "window_sweep: no +first=PS given");
     if (!$value$plusargs("last=%d", last_offset)) $fatal(1, "window_sweep: no +last=PS given");
     if (!$value$plusargs("step=%d", offset_step) || offset_step <= 0) $fatal(1, "window_sweep: no positive +step=PS given");
+    if (!$value$plusargs("bit=%d", control_bit) || !(control_bit == 4 || (control_bit >= 8 && control_bit <= 11)))
+      $fatal(1, "window_sweep: no +bit=4 or +bit=8 to 11 given");
 
     // Hold the idle inputs
     {probe0_valid, probe1_valid, probe2_valid, probe3_valid} = '0;
     {probe0_addr, probe1_addr, probe2_addr, probe3_addr} = '0;
     {probe0_src, probe1_src, probe2_src, probe3_src} = '0;
-    {core1_insert_valid, core2_insert_valid, core3_insert_valid} = '0;
-    {core1_insert_addr, core2_insert_addr, core3_insert_addr} = '0;
-    {core1_insert_age, core2_insert_age, core3_insert_age} = '0;
+    {core2_insert_valid, core3_insert_valid} = '0;
+    {core2_insert_addr, core3_insert_addr} = '0;
+    {core2_insert_age, core3_insert_age} = '0;
     {core0_retire_age, core1_retire_age, core2_retire_age, core3_retire_age} = '0;
     {core0_squash_ready, core1_squash_ready, core2_squash_ready, core3_squash_ready} = '1;
     {core0_reject_ready, core1_reject_ready, core2_reject_ready, core3_reject_ready} = '1;
@@ -356,8 +462,8 @@ module window_sweep_tb;
     watching = 0;
     inserting = 0;
 
-    $display("window_sweep: sweep first %0d last %0d step %0d clk %0d ring %0d", first_offset, last_offset, offset_step,
-             CLK_PERIOD, 2 * RING_HALF);
+    $display("window_sweep: sweep first %0d last %0d step %0d clk %0d ring %0d bit %0d", first_offset, last_offset,
+             offset_step, CLK_PERIOD, 2 * RING_HALF, control_bit);
     for (int step = 0, offset = first_offset; offset <= last_offset; step++, offset += offset_step) begin
       sweep_write(step, offset, 1);
       sweep_write(step, offset, 0);

@@ -11,10 +11,10 @@ CHECK = ROOT / "scripts" / "window_sweep.py"
 CASES = ROOT / "tests" / "window_sweep"
 
 
-def run_check(log, sdf=CASES / "delays.sdf", netlist=CASES / "netlist.v"):
+def run_check(log, sdf=CASES / "delays.sdf", netlist=CASES / "netlist.v", extra=()):
     with tempfile.TemporaryDirectory() as folder:
         command = [sys.executable, str(CHECK), "--netlist", str(netlist), "--sdf", str(sdf), "--log", str(log),
-                   "--work", folder]
+                   "--work", folder, *extra]
         result = subprocess.run(command, capture_output=True, text=True, timeout=60)
         summary = (Path(folder) / "summary.txt").read_text() if (Path(folder) / "summary.txt").is_file() else ""
     print(result.stdout, end="")
@@ -23,18 +23,30 @@ def run_check(log, sdf=CASES / "delays.sdf", netlist=CASES / "netlist.v"):
     return result
 
 
-def edited_log(folder, change):
-    """A copy of the good log with one change applied to its text."""
+def edited_log(folder, change, log=CASES / "pass.log"):
+    """A copy of a good log with one change applied to its text."""
     path = Path(folder) / "sweep.log"
-    path.write_text(change((CASES / "pass.log").read_text()))
+    path.write_text(change(log.read_text()))
     return path
+
+
+MAP_OUT = ("--bit", "8", "--used-spares", str(CASES / "used_spares.txt"))
+
+
+def run_map_out(change=None, extra=MAP_OUT):
+    """The map-out sweep's judge on the good map-out log, or on a copy with one change."""
+    if change is None:
+        return run_check(CASES / "mapout.log", extra=extra)
+    with tempfile.TemporaryDirectory() as folder:
+        return run_check(edited_log(folder, change, CASES / "mapout.log"), extra=extra)
 
 
 def test_late_case_passes():
     print("test: a sweep that sees capture at w and at w + 1, each with its port edge, passes")
     result = run_check(CASES / "pass.log")
     assert result.returncode == 0
-    assert "toggle flop SDFHx1_ASAP7_75t_R, CLK to QN 84.4 ps rise, 85.9 ps fall (SDF)" in result.stdout
+    assert "CONTROL bit 4, toggle flop SDFHx1_ASAP7_75t_R, CLK to QN 84.4 ps rise, 85.9 ps fall (SDF)" in result.stdout
+    assert "control register u_config.in_order[0]$_DFFE_PP_ (DFFHQNx2_ASAP7_75t_R, QN)" in result.stdout
     assert "set: late case, taken at w + 1 at the registers, at 2 offsets from 10 to 20 ps" in result.stdout
     assert "clear: taken at w+1 (pins), new value at the port from w+4" in result.stdout
     assert "PASS, 0 failures" in result.stdout
@@ -165,18 +177,139 @@ def test_unknown_capture_is_listed():
     print("test: a write whose synchronizer went unknown is listed and not judged at the port")
     with tempfile.TemporaryDirectory() as folder:
         log = edited_log(folder, lambda text: text.replace(
-            "meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn\nwindow_sweep: step 4 offset 30 direction clear",
-            "meta +0x+1 sync +1x+2 control none effect none inserts xxxxxxxxxxx\n"
-            "window_sweep: step 4 offset 30 direction clear", 1))
+            "meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn answers 34 wrong 0 others 34 wrong 0 races 0\n"
+            "window_sweep: step 4 offset 30 direction clear",
+            "meta +0x+1 sync +1x+2 control none effect none inserts xxxxxxxxxxx answers 27 wrong 2 others 29 wrong 2"
+            " races 0\nwindow_sweep: step 4 offset 30 direction clear", 1))
         result = run_check(log)
     assert result.returncode == 0
     assert "set: synchronizer unknown at 1 offsets from 30 to 30 ps, where the port is not judged" in result.stdout
+
+
+def test_unknown_bit_fails():
+    print("test: a CONTROL bit that the sweep can't judge stops the check")
+    result = run_check(CASES / "pass.log", extra=("--bit", "5"))
+    assert result.returncode == 2
+    assert "ERROR CONTROL bit 5 can't be swept, only bits [4, 8, 9, 10, 11]" in result.stdout
+
+
+def test_map_out_passes():
+    print("test: a map-out sweep whose inserts to the mapped-out bank follow the window, each answered once, passes")
+    result = run_map_out()
+    assert result.returncode == 0, result.stdout
+    assert "control register spare_c08_sdfh_2 (SDFHx1_ASAP7_75t_R, QN)" in result.stdout
+    assert "CONTROL bit 8, toggle flop" in result.stdout
+    assert "set: taken at w-1 (pins), new value at the port from w+2" in result.stdout
+    assert "PASS, 0 failures" in result.stdout
+
+
+def test_map_out_without_list_fails():
+    print("test: a map-out sweep without the used-spare list stops the check")
+    result = run_map_out(extra=("--bit", "8"))
+    assert result.returncode == 2
+    assert "ERROR no used-spare list to find the register of the map-out of bank 0 (main domain)" in result.stdout
+
+
+def test_map_out_register_not_listed_fails():
+    print("test: a used-spare list without the map-out bit's main-domain register stops the check")
+    with tempfile.TemporaryDirectory() as folder:
+        spares = Path(folder) / "used_spares.txt"
+        spares.write_text((CASES / "used_spares.txt").read_text().replace("map-out of bank 0 (main domain)",
+                                                                          "map-out of bank 0 (ring domain)"))
+        result = run_map_out(extra=("--bit", "8", "--used-spares", str(spares)))
+    assert result.returncode == 2
+    assert "expected one spare for the map-out of bank 0 (main domain), found 0" in result.stdout
+
+
+def test_map_out_register_unwired_fails():
+    print("test: a listed map-out register that is an unwired spare in the netlist stops the check")
+    with tempfile.TemporaryDirectory() as folder:
+        log = edited_log(folder, lambda text: text.replace("ring 5000 bit 8", "ring 5000 bit 9"), CASES / "mapout.log")
+        result = run_check(log, extra=("--bit", "9", "--used-spares", str(CASES / "used_spares.txt")))
+    assert result.returncode == 2
+    assert "register spare_c08_sdfh_4 is SDFHx1_ASAP7_75t_R spare_c08_sdfh_4, without CLK, D and Q or QN" in result.stdout
+
+
+def test_map_out_judges_other_bit_fails():
+    print("test: the in-order bit's log judged as a map-out sweep fails")
+    result = run_check(CASES / "pass.log", extra=MAP_OUT)
+    assert result.returncode == 1
+    assert "FAIL the log sweeps CONTROL bit 4, not bit 8" in result.stdout
+
+
+def test_map_out_answered_twice_fails():
+    print("test: a map-out insert judged by the new value that also reached its bank fails")
+    result = run_map_out(lambda text: text.replace(
+        "effect +3 inserts ooooonnnnnn answers 34 wrong 0", "effect +3 inserts ooooon!nnnn answers 34 wrong 1", 1))
+    assert result.returncode == 1
+    assert "FAIL offset -10 set: inserts accepted at w+4 were not answered exactly once as either value asks" \
+        in result.stdout
+    assert "FAIL offset -10 set: 1 of 34 judged inserts not answered exactly once by a value that the window allows" \
+        in result.stdout
+
+
+def test_map_out_wrong_insert_outside_window_fails():
+    print("test: a map-out insert outside the shown edges answered by the wrong value fails")
+    result = run_map_out(lambda text: text.replace("inserts oooonnnnnnn answers 35 wrong 0",
+                                                   "inserts oooonnnnnnn answers 35 wrong 2", 1))
+    assert result.returncode == 1
+    assert "FAIL offset 30 clear: 2 of 35 judged inserts not answered exactly once" in result.stdout
+
+
+def test_map_out_new_value_early_fails():
+    print("test: a map-out bit whose new value reaches the insert port at w + 1 fails")
+    result = run_map_out(lambda text: text.replace(
+        "w_register -1 ring_latency 93 clock_to_output 78 wire 80 latency 226 margin 5 meta -1 sync +0 control +1 effect +2"
+        " inserts oooonnnnnnn answers 34",
+        "w_register -2 ring_latency 93 clock_to_output 78 wire 80 latency 226 margin 5 meta -2 sync -1 control +0 effect +1"
+        " inserts ooonnnnnnnn answers 34", 1))
+    assert result.returncode == 1
+    assert "FAIL offset 30 set: synchronizer took the toggle at w-2, outside w - 1 to w + 1" in result.stdout
+    assert "FAIL offset 30 set: new value first at the port at w+1, outside w + 2 to w + 4" in result.stdout
+
+
+def test_map_out_other_bank_rejected_fails():
+    print("test: a map-out sweep in which an insert of the other core to another bank was rejected fails")
+    result = run_map_out(lambda text: text.replace("answers 35 wrong 0 others 35 wrong 0",
+                                                   "answers 35 wrong 0 others 35 wrong 1", 1))
+    assert result.returncode == 1
+    assert "FAIL offset -10 clear: 1 of 35 inserts of the other core rejected or not taken once by their bank" \
+        in result.stdout
+
+
+def test_map_out_no_answers_fails():
+    print("test: a map-out write that checked no insert fails")
+    result = run_map_out(lambda text: text.replace("answers 34 wrong 0 others 34 wrong 0",
+                                                   "answers 0 wrong 0 others 0 wrong 0", 1))
+    assert result.returncode == 1
+    assert "FAIL offset -10 set: 0 of 0 judged inserts not answered exactly once" in result.stdout
+    assert "FAIL offset -10 set: 0 of 0 inserts of the other core rejected" in result.stdout
+
+
+def test_map_out_bank_race_fails():
+    print("test: a map-out write whose bank stand-in saw its inputs change at its clock edge fails")
+    result = run_map_out(lambda text: text.replace("others 34 wrong 0 races 0", "others 34 wrong 0 races 3", 1))
+    assert result.returncode == 1
+    assert "FAIL offset -10 set: 3 insert input changes at a bank within the stand-in's margin of its clock edge" \
+        in result.stdout
+
+
+def test_map_out_unparsed_mark_fails():
+    print("test: an insert mark that the judge does not know stops the check")
+    result = run_map_out(lambda text: text.replace("inserts ooooonnnnnn answers 34", "inserts ooooonnnnnr answers 34", 1))
+    assert result.returncode == 2
+    assert "can't be parsed" in result.stdout
 
 
 if __name__ == "__main__":
     for test in (test_late_case_passes, test_missing_sdf_fails, test_sdf_without_toggle_fails, test_missing_register_fails,
                  test_unparsed_line_fails, test_unparsed_edge_fails, test_cut_log_fails, test_missing_offset_fails,
                  test_one_capture_edge_fails, test_early_capture_passes, test_early_capture_fails, test_port_behind_synchronizer_fails,
-                 test_coarse_step_fails, test_unknown_capture_is_listed):
+                 test_coarse_step_fails, test_unknown_capture_is_listed, test_unknown_bit_fails, test_map_out_passes,
+                 test_map_out_without_list_fails, test_map_out_register_not_listed_fails,
+                 test_map_out_register_unwired_fails, test_map_out_judges_other_bit_fails, test_map_out_answered_twice_fails,
+                 test_map_out_wrong_insert_outside_window_fails, test_map_out_new_value_early_fails,
+                 test_map_out_other_bank_rejected_fails, test_map_out_no_answers_fails, test_map_out_bank_race_fails,
+                 test_map_out_unparsed_mark_fails):
         test()
     print("test_window_sweep: all passed")

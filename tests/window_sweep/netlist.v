@@ -1,10 +1,12 @@
 // Crossing registers of the window sweep, named as synthesis names them in the top
 
-module shakuhachi (clk, ring_clk, d, q);
+module shakuhachi (clk, ring_clk, d, q, map_out_next, map_out_n);
   input clk;
   input ring_clk;
   input d;
   output q;
+  input map_out_next;
+  output map_out_n;
   wire toggle_n;
   wire meta_n;
   wire sync_n;
@@ -33,4 +35,12 @@ module shakuhachi (clk, ring_clk, d, q);
   DFFHQNx2_ASAP7_75t_R \u_config.in_order[0]$_DFFE_PP_  (.CLK(clk),
     .QN(q),
     .D(sync_n));
+  SDFHx1_ASAP7_75t_R spare_c08_sdfh_2 (.CLK(clk),
+    .QN(map_out_n),
+    .D(map_out_next),
+    .SE(1'b0),
+    .SI(1'b0));
+  SDFHx1_ASAP7_75t_R spare_c08_sdfh_4 (.CLK(clk),
+    .SE(1'b0),
+    .SI(1'b0));
 endmodule
