@@ -13,6 +13,11 @@ WINDOW_SWEEP_FIRST ?= -588
 WINDOW_SWEEP_LAST ?= 586
 WINDOW_SWEEP_STEP ?= 2
 
+# Swept CONTROL bits: the in-order bit of core 0, and the map-out bit of bank 0, whose
+# main-domain copy the used-spare list names
+WINDOW_SWEEP_BITS ?= 4 8
+WINDOW_SWEEP_USED_SPARES ?= $(BUILD)/eco/map/used_spares.txt
+
 # Run the simulator with the cells' timing paths and checks on
 WINDOW_SWEEP_SIM_RUN = $(filter-out -nospecify,$(SIM_RUN))
 
@@ -21,7 +26,7 @@ WINDOW_SWEEP_SIM_RUN = $(filter-out -nospecify,$(SIM_RUN))
 window-sweep: $(foreach corner,$(WINDOW_SWEEP_CORNERS),window-sweep-$(corner))
 window-sweep-sdf: $(foreach corner,$(WINDOW_SWEEP_CORNERS),$(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(corner).sdf)
 
-# Delays and sweep at one corner: $(1) slow or fast
+# Delays at one corner, and the sweep of every bit: $(1) slow or fast
 define WINDOW_SWEEP_CORNER
 .PHONY: window-sweep-$(1)
 
@@ -36,13 +41,23 @@ $(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(1).sdf: $(WINDOW_SWEEP_NETLIST) $(WI
 	@grep "^window_sweep_sdf" $$(dir $$@)sdf_$(1).log
 	@mv $$@.new $$@
 
-window-sweep-$(1): $(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(1).sdf
-	$$(call SIM_CHECK,window-sweep-$(1),python3 scripts/window_sweep.py --netlist $(WINDOW_SWEEP_NETLIST) --top $(TOP) \
-	  --sdf $$< --cell-models $(SIM_CELL_MODELS) --bank-model tb/window_sweep_bank.sv --bench tb/window_sweep_tb.sv \
-	  --simulator '$(WINDOW_SWEEP_SIM_RUN)' --first $(WINDOW_SWEEP_FIRST) --last $(WINDOW_SWEEP_LAST) --step $(WINDOW_SWEEP_STEP))
+window-sweep-$(1): $(foreach bit,$(WINDOW_SWEEP_BITS),window-sweep-bit$(bit)-$(1))
+endef
+
+# One bit at one corner: $(1) bit, $(2) corner
+define WINDOW_SWEEP_RUN
+.PHONY: window-sweep-bit$(1)-$(2)
+
+window-sweep-bit$(1)-$(2): $(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(2).sdf
+	$$(call SIM_CHECK,window-sweep-bit$(1)-$(2),python3 scripts/window_sweep.py --netlist $(WINDOW_SWEEP_NETLIST) \
+	  --top $(TOP) --bit $(1) --used-spares $(WINDOW_SWEEP_USED_SPARES) --sdf $$< --cell-models $(SIM_CELL_MODELS) \
+	  --bank-model tb/window_sweep_bank.sv --bench tb/window_sweep_tb.sv --simulator '$(WINDOW_SWEEP_SIM_RUN)' \
+	  --first $(WINDOW_SWEEP_FIRST) --last $(WINDOW_SWEEP_LAST) --step $(WINDOW_SWEEP_STEP))
 endef
 
 $(foreach corner,$(WINDOW_SWEEP_CORNERS),$(eval $(call WINDOW_SWEEP_CORNER,$(corner))))
+$(foreach bit,$(WINDOW_SWEEP_BITS),$(foreach corner,$(WINDOW_SWEEP_CORNERS),\
+  $(eval $(call WINDOW_SWEEP_RUN,$(bit),$(corner)))))
 
 # The sweep script's tests, on small fixtures, run with the other tests
 .PHONY: test-window-sweep
