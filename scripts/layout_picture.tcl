@@ -2,14 +2,17 @@
 
 # Usage: LAYOUT_DEF=placed.def LAYOUT_PNG=out.png [LAYOUT_LEFS="a.lef b.lef"] [LAYOUT_BLOCK_LEFS="block.lef"]
 #   [LAYOUT_BLOCK_DEFS="master=block.def"] [LAYOUT_LABELS="u_a u_b"] [LAYOUT_WIDTH=1200]
-#   [LAYOUT_HIDE="M7 M8 M9"] [LAYOUT_OBSTRUCTIONS=1] [LAYOUT_SPARES=spare_]
+#   [LAYOUT_HIDE="M7 M8 M9"] [LAYOUT_OBSTRUCTIONS=1] [LAYOUT_SPARES=spare_] [LAYOUT_USED_SPARES=used_spares.txt]
+#   [LAYOUT_USED_CHANGE="the change"]
 #   QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
 # Without LAYOUT_LEFS the kit's technology, cell and SRAM LEFs are read; LAYOUT_BLOCK_LEFS come
 # after them. LAYOUT_BLOCK_DEFS draws the cells of each instance of a hardened block from the
 # block's own DEF, placed only, without its wires. The top's M7 to M9 mesh covers the whole
 # outline, so it is hidden unless LAYOUT_HIDE says otherwise. Macros are filled with their
 # obstructions unless LAYOUT_OBSTRUCTIONS=0, which leaves a hardened block as an outline.
-# LAYOUT_SPARES marks each cluster of the cells with that name prefix.
+# LAYOUT_SPARES marks each cluster of the cells with that name prefix. LAYOUT_USED_SPARES outlines
+# each spare cell that a metal-only change used, from its used-spare list, and adds a caption below
+# the die that says so and names the change by LAYOUT_USED_CHANGE.
 
 proc setting { name default } {
   if { [info exists ::env($name)] } {
@@ -157,6 +160,62 @@ proc write_palette_png { ppm png } {
   close $stream
 }
 
+# Outline boxes in an RGB PPM, each at least a few pixels wide
+# A cell is one or two pixels across in a picture of the whole top, so each outline is drawn
+# into the picture itself, where its size and color are exact.
+proc outline_boxes { ppm area boxes color } {
+  set minimum 9
+  set stream [open $ppm rb]
+  set data [read $stream]
+  close $stream
+  if { ![regexp {^P6\s+(\d+)\s+(\d+)\s+255\s} $data header width height] } {
+    puts "layout: $ppm is not an 8-bit PPM file"
+    exit 1
+  }
+  binary scan [string range $data [string length $header] end] cu* bytes
+  unset data
+  lassign $area x0 y0 x1 y1
+  set x_scale [expr {$width / ($x1 - $x0)}]
+  set y_scale [expr {$height / ($y1 - $y0)}]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    set column0 [expr {int(floor(($left - $x0) * $x_scale))}]
+    set column1 [expr {int(ceil(($right - $x0) * $x_scale))}]
+    set row0 [expr {int(floor(($y1 - $top) * $y_scale))}]
+    set row1 [expr {int(ceil(($y1 - $bottom) * $y_scale))}]
+
+    # Widen a small cell's box about its center
+    foreach {low high} {column0 column1 row0 row1} {
+      set size [expr {[set $high] - [set $low]}]
+      if { $size < $minimum } {
+        set $low [expr {[set $low] - ($minimum - $size) / 2}]
+        set $high [expr {[set $low] + $minimum}]
+      }
+    }
+
+    # Draw the four sides, two pixels thick
+    for { set row $row0 } { $row <= $row1 } { incr row } {
+      for { set column $column0 } { $column <= $column1 } { incr column } {
+        if { $row - $row0 > 1 && $row1 - $row > 1 && $column - $column0 > 1 && $column1 - $column > 1 } {
+          continue
+        }
+        if { $row < 0 || $row >= $height || $column < 0 || $column >= $width } {
+          continue
+        }
+        set index [expr {($row * $width + $column) * 3}]
+        foreach value $color {
+          lset bytes $index $value
+          incr index
+        }
+      }
+    }
+  }
+  set stream [open $ppm wb]
+  puts -nonewline $stream $header
+  puts -nonewline $stream [binary format cu* $bytes]
+  close $stream
+}
+
 # The congestion picture sources this file for its procedures alone
 if { [info exists layout_procedures_only] } {
   return
@@ -272,6 +331,45 @@ if { $spare_prefix != "" } {
   }
   puts "layout: marked [array size spare_boxes] spare clusters"
 }
+
+# Read the spares that a change used
+# Every listed instance must be in the layout, so that no mark is silently left out.
+set used_file [setting LAYOUT_USED_SPARES {}]
+set used_boxes {}
+if { $used_file != "" } {
+  if { ![file isfile $used_file] } {
+    puts "layout: no used-spare list $used_file"
+    exit 1
+  }
+  set stream [open $used_file r]
+  set lines [split [read $stream] \n]
+  close $stream
+  set number 0
+  foreach line $lines {
+    incr number
+    if { [string trim $line] == "" || [string index $line 0] == "#" } {
+      continue
+    }
+    if { [llength [regexp -all -inline {\S+} $line]] < 4 } {
+      puts "layout: $used_file line $number can't be parsed: $line"
+      exit 1
+    }
+    set name [lindex [regexp -all -inline {\S+} $line] 0]
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      puts "layout: used spare $name of $used_file is not in the layout"
+      exit 1
+    }
+    set box [$inst getBBox]
+    lappend used_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  if { $used_boxes == {} } {
+    puts "layout: no used spare in $used_file"
+    exit 1
+  }
+  puts "layout: marked [llength $used_boxes] used spares from $used_file"
+}
 gui::fit
 
 # Write the picture
@@ -279,12 +377,27 @@ set width [setting LAYOUT_WIDTH 1200]
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 set resolution [expr {double([$die dx]) / $dbu / $width}]
+
+# Leave a strip below the die for the caption of the used spares
+set used_color {0 255 0}
+if { $used_boxes != {} } {
+  set strip [expr {40 * $resolution}]
+  lset area 1 [expr {[lindex $area 1] - $strip}]
+  add_label -position [list [expr {[lindex $area 0] + 10 * $resolution}] [expr {[lindex $area 1] + $strip / 2}]] \
+    -anchor "left center" -color [format "#%02x%02x%02x" {*}$used_color] -size 14 \
+    "Green outlines: the [llength $used_boxes] spare cells used by [setting LAYOUT_USED_CHANGE {the change}]\
+ ([file tail $used_file])"
+}
+
 set raw [file rootname $::env(LAYOUT_PNG)].ppm
 file delete $raw $::env(LAYOUT_PNG)
 save_image -area $area -resolution $resolution $raw
 if { ![file exists $raw] } {
   puts "layout: no picture written to $raw"
   exit 1
+}
+if { $used_boxes != {} } {
+  outline_boxes $raw $area $used_boxes $used_color
 }
 write_palette_png $raw $::env(LAYOUT_PNG)
 file delete $raw
