@@ -4,6 +4,10 @@ PICTURES := $(BUILD)/pictures
 PICTURE_THREADS ?= 4
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(PICTURE_THREADS) -gui -exit
 
+# The GUI exits with status 0 even where the script stops on an error, so a
+# picture counts as made only when its log says that it was written; $(1) log, $(2) script's prefix
+PICTURE_WRITTEN = grep -q "^$(2): wrote .* um a pixel" $(1) || { tail -5 $(1) ; exit 1 ; }
+
 # Inputs: the routed levels and the bank's abstract
 PICTURE_BANK_DEF ?= $(BANK_BUILD)/$(BANK)_routed.def
 PICTURE_TOP_DEF ?= $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def
@@ -44,6 +48,7 @@ $(PICTURES)/top_routed.png: FORCE
 	  LAYOUT_LABELS="$(PICTURE_BANKS)" LAYOUT_OBSTRUCTIONS=0 LAYOUT_HIDE="$(PICTURE_TOP_HIDE)" $(PICTURE_USED) \
 	  $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/top_routed.log 2>&1 \
 	  || { tail -5 $(PICTURES)/top_routed.log ; exit 1 ; }
+	@$(call PICTURE_WRITTEN,$(PICTURES)/top_routed.log,layout)
 	@grep "^layout: \(marked [0-9]* used\|wrote\)" $(PICTURES)/top_routed.log
 
 # Each level with its spare clusters marked, and the top with its used spares outlined
@@ -56,6 +61,7 @@ $(PICTURES)/bank_spares.png: FORCE
 	@LAYOUT_DEF=$(PICTURE_BANK_DEF) LAYOUT_PNG=$@ LAYOUT_WIDTH=1200 LAYOUT_SPARES=$(PICTURE_SPARES) \
 	  $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/bank_spares.log 2>&1 \
 	  || { tail -5 $(PICTURES)/bank_spares.log ; exit 1 ; }
+	@$(call PICTURE_WRITTEN,$(PICTURES)/bank_spares.log,layout)
 	@grep "^layout: \(marked [0-9]* spare\|wrote\)" $(PICTURES)/bank_spares.log
 
 $(PICTURES)/top_spares.png: FORCE
@@ -68,6 +74,7 @@ $(PICTURES)/top_spares.png: FORCE
 	  LAYOUT_LABELS="$(PICTURE_BANKS)" LAYOUT_OBSTRUCTIONS=0 LAYOUT_HIDE="$(PICTURE_TOP_HIDE)" LAYOUT_SPARES=$(PICTURE_SPARES) \
 	  $(PICTURE_USED) $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/top_spares.log 2>&1 \
 	  || { tail -5 $(PICTURES)/top_spares.log ; exit 1 ; }
+	@$(call PICTURE_WRITTEN,$(PICTURES)/top_spares.log,layout)
 	@grep "^layout: \(marked [0-9]* \(spare\|used\)\|wrote\)" $(PICTURES)/top_spares.log
 
 # The banks' cells come from the bank's own DEF, placed, without the bank's wires
@@ -81,6 +88,7 @@ $(PICTURES)/top_routed_banks.png: FORCE
 	  LAYOUT_HIDE="$(PICTURE_TOP_HIDE)" \
 	  $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/top_routed_banks.log 2>&1 \
 	  || { tail -5 $(PICTURES)/top_routed_banks.log ; exit 1 ; }
+	@$(call PICTURE_WRITTEN,$(PICTURES)/top_routed_banks.log,layout)
 	@grep "^layout: \(placed\|wrote\)" $(PICTURES)/top_routed_banks.log
 
 # OpenROAD's own global route of the bank on the bank's layers
@@ -92,6 +100,7 @@ $(PICTURES)/bank_congestion.png $(PICTURES)/bank_congestion.txt &: FORCE
 	  CONGESTION_REPORT=$(PICTURES)/bank_congestion.txt CONGESTION_LAYERS=M2-M6 \
 	  $(PICTURE_RUN) scripts/congestion_picture.tcl > $(PICTURES)/bank_congestion_run.log 2>&1 \
 	  || { tail -5 $(PICTURES)/bank_congestion_run.log ; exit 1 ; }
+	@$(call PICTURE_WRITTEN,$(PICTURES)/bank_congestion_run.log,congestion)
 	@grep "^congestion: \(Total\|wrote\)" $(PICTURES)/bank_congestion_run.log
 
 # OpenROAD's own global route of the top on the top's layers, the banks as blocks
@@ -107,6 +116,7 @@ $(PICTURES)/top_congestion.png $(PICTURES)/top_congestion.txt &: FORCE
 	  CONGESTION_EXTRA_LEFS=$(PICTURE_BANK_LEF) \
 	  $(PICTURE_RUN) scripts/congestion_picture.tcl > $(PICTURES)/top_congestion_run.log 2>&1 \
 	  || { tail -5 $(PICTURES)/top_congestion_run.log ; exit 1 ; }
+	@$(call PICTURE_WRITTEN,$(PICTURES)/top_congestion_run.log,congestion)
 	@grep "^congestion: \(Total\|wrote\)" $(PICTURES)/top_congestion_run.log
 
 # Static IR drop of the top's whole sign-off run, at its corner (SS, 0.63 V), on a
