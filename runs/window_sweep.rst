@@ -244,3 +244,224 @@ Not covered
 * The tests of the script (``tests/test_window_sweep.py``) feed the judge
   logs and SDFs of their own. The simulation step itself is exercised only
   by this run.
+
+
+Release 1.4: in-order and map-out bits on the changed top
+---------------------------------------------------------
+
+Release 1.4 adds the map-out bits (``CONTROL`` bits 11:8). They cross with the
+same toggle and synchronizer as the in-order bits, and their main-domain copy
+is loaded on the same edge. In the changed top this copy is four spare flops
+that keep their spare names, so the sweep takes the flop of each map-out bit
+from the change's used-spare list by its function (bank 0's is
+``spare_c08_sdfh_2``, "map-out of bank 0 (main domain)"). The interface
+specification ("Bank map-out") gives these bits the window of "In-order
+mode", which counts w at the pins and allows either value at w + 2 and
+w + 3.
+
+The sweep now runs for each bit in ``WINDOW_SWEEP_BITS`` (4 and 8 by
+default) at each corner, with the results of each in
+``build/checks/window-sweep-bitB-CORNER/``. The bench was extended for the
+map-out case:
+
+* For bit 8 + b, core 0 sends every insert to bank b, so that every edge
+  around the write has an insert that the bit judges. For bit 4 it sends
+  them to the banks in turn, as before.
+* Core 1 sends one insert a cycle, each to a bank other than that of core 0's
+  insert sent with it, and each must reach its own bank once and never be
+  rejected.
+* The bank stand-ins count the inserts that reach them by core and age, and
+  count any change of their insert inputs within 20 ps of their clock edge.
+* Every insert of core 0 must be answered exactly once as the value that
+  judged it asks: a reject at cycle 7 and no bank for the value 1, its own
+  bank once and no reject for 0. Inserts accepted before w + 2 must follow
+  the old value and those from w + 4 the new one. A write passes only with
+  no such fault, no fault of core 1's inserts and no input change at a bank
+  near its edge.
+* After each reset the probe of the main-domain copy must read 0, which
+  checks its polarity.
+
+
+How it was run
+~~~~~~~~~~~~~~
+
+The build folder held release 1.3 built from e36f0a8 and the changed top of
+release 1.4. ``make eco THREADS=4`` at commit fc3f9ae redid the map-out
+stage's map, edit, route and final results (its synthesis was current),
+because the stage copies ``tb/``, which holds the sweep's bench, and so saw
+its sources change. The sweep then ran from the same commit on the changed
+top (``build/eco/shakuhachi_routed.v`` and the eco variant's
+``6_final.spef``) with::
+
+    make window-sweep THREADS=4
+
+Both SDF runs reported ``annotation unannotated 0 unloaded 530`` (the
+unloaded drivers include the open outputs of the unused spares). The four
+sweeps took 40 to 53 s of simulation each and the whole target 3 min 37 s,
+with both SDF files made again. Their step lines were the same as those of a
+run at the same commit before ``make eco``. Bits 9 to 11 were swept
+afterwards with
+``make window-sweep WINDOW_SWEEP_BITS="9 10 11" THREADS=4``.
+
+
+Results
+~~~~~~~
+
+Every run passed. Each swept 588 offsets from -588 to +586 ps in both
+directions, 1,176 writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 18 20 20
+
+   * - Bit
+     - Corner
+     - Writes judged
+     - Unknown (not judged)
+     - Core 0 inserts checked
+     - Result
+   * - 4
+     - SS
+     - 1,149
+     - 27
+     - 39,178
+     - PASS, 0 failures
+   * - 8
+     - SS
+     - 1,149
+     - 27
+     - 39,178
+     - PASS, 0 failures
+   * - 4
+     - FF
+     - 1,161
+     - 15
+     - 39,580
+     - PASS, 0 failures
+   * - 8
+     - FF
+     - 1,161
+     - 15
+     - 39,580
+     - PASS, 0 failures
+   * - 9, 10, 11
+     - SS
+     - 1,149
+     - 27
+     - 39,178
+     - PASS, 0 failures
+   * - 9, 10, 11
+     - FF
+     - 1,161
+     - 15
+     - 39,580
+     - PASS, 0 failures
+
+Core 1 sent as many inserts as core 0 in every judged write, and none was
+rejected or lost. No bank stand-in saw an input change near its edge.
+
+The capture edges were the same for every bit at each corner, counted at the
+pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - Run
+     - Taken at w (new value from w + 3)
+     - Taken at w - 1 (new value from w + 2)
+     - Unknown
+   * - SS set
+     - -588 to -50, +2 to +586 ps
+     - -18 to 0 ps
+     - -48 to -20 ps (15 offsets)
+   * - SS clear
+     - -588 to -60, +2 to +586 ps
+     - -34 to 0 ps
+     - -58 to -36 ps (12 offsets)
+   * - FF set
+     - -588 to -32, +2 to +586 ps
+     - -14 to 0 ps
+     - -30 to -16 ps (8 offsets)
+   * - FF clear
+     - -588 to -38, +2 to +586 ps
+     - -22 to 0 ps
+     - -36 to -24 ps (7 offsets)
+
+Counted at the registers, the late case (taken at w + 1, new value at the
+port from w + 4) occurred at 76 offsets at SS set (-200 to -50 ps), 71 at SS
+clear, 36 at FF set (-102 to -32 ps) and 33 at FF clear. At the port the new
+value came exactly three edges after the synchronizer took the toggle in
+every judged write, so the inserts kept the interface's window at the pins.
+
+The crossing's delays, read in every write, were the same for every bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Delay (set / clear)
+     - SS
+     - FF
+   * - ``ring_clk`` pin to the toggle flop's clock pin
+     - 146 ps
+     - 83 ps
+   * - Toggle clock to output (SDF, rise / fall)
+     - 92.4 / 94.2 ps
+     - 44.8 / 43.9 ps
+   * - Toggle clock to output (simulated)
+     - 94 / 92 ps
+     - 44 / 45 ps
+   * - Toggle output to the synchronizer's D pin
+     - 59 / 59 ps
+     - 28 / 27 ps
+   * - ``ring_clk`` pin to the synchronizer's D pin
+     - 299 / 297 ps
+     - 155 / 155 ps
+   * - ``clk`` pin to the synchronizer's clock pin
+     - 348 ps
+     - 186 ps
+
+The main clock thus reaches the synchronizer 49 to 51 ps after the toggle at
+SS and 31 ps after it at FF, against 78 to 84 ps and 43 to 45 ps in release
+1.2's layout. Some lines of the bit 8 run at SS, where ``answers`` and
+``others`` count the inserts of cores 0 and 1 and ``wrong`` those not
+answered as their judge asks::
+
+    offset -200 set w 58683 w_register -1 ... meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn answers 34 wrong 0 others 34 wrong 0 races 0
+    offset  -48 set w 81547 w_register -1 ... meta -1x+0 sync +0x+1 control none effect none inserts xxxxxxxxxxx answers 27 wrong 2 others 29 wrong 2 races 0
+    offset  -18 set w 86055 w_register -1 ... meta -1 sync +0 control +1 effect +2 inserts oooonnnnnnn answers 34 wrong 0 others 34 wrong 0 races 0
+    offset    2 set w 89064 w_register +0 ... meta +0 sync +1 control +2 effect +3 inserts ooooonnnnnn answers 34 wrong 0 others 34 wrong 0 races 0
+
+To see that the bench's answer check can fail, bit 8 was also swept by hand
+at SS at offsets -100, -50 and 0 ps on a copy of the routed netlist whose
+core 0 acceptance flag (``spare_c04_sdfh_1``, "last insert's bank mapped out
+at acceptance") had its D pin tied low. Inserts to the mapped-out bank then
+lost their reject, and the run failed with 18 failures, such as::
+
+    window_sweep: FAIL offset -100 set: inserts accepted at w+3, w+4, w+5, w+6, w+7, w+8 were not answered exactly once as either value asks
+    window_sweep: FAIL offset -100 set: 8 of 34 judged inserts not answered exactly once by a value that the window allows
+
+The tests in ``tests/test_window_sweep.py`` feed the judge map-out logs with
+an insert answered twice, a wrong answer outside the shown edges, an early
+new value, a rejected insert of core 1, a write with no insert, an input
+change at a bank and a log of another bit, and each fails.
+
+
+Not covered
+~~~~~~~~~~~
+
+* The writes in the unknown band are listed and not judged, as in the
+  release 1.2 run. The simulator reported timing check failures only at the
+  synchronizer's first stage (53 at SS and 29 at FF in each run). In those
+  writes the X of the four-state models reached core 1's inserts too, so
+  their counts are listed and not judged.
+* Only core 0's in-order bit and core 0's inserts to a mapped-out bank were
+  judged. A core in in-order mode inserting to a mapped-out bank, entries
+  already live in a mapped-out bank, probes and the scrubber were not
+  exercised, because the stand-ins hold no entries.
+* The stand-ins sample at their clock pins without the bank's own clock
+  tree, so the bank pins' setup and hold were not judged, only that no input
+  changed within 20 ps of the edge.
+* The typical corner was not swept, and whether the constraints' derates
+  entered the SDF was not checked, as in the release 1.2 run.
