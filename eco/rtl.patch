@@ -1,6 +1,6 @@
 diff -ruN a/rtl/shakuhachi.sv b/rtl/shakuhachi.sv
---- a/rtl/shakuhachi.sv	2026-12-24 07:09:26.452063999 +0000
-+++ b/rtl/shakuhachi.sv	2026-12-24 07:09:26.455277315 +0000
+--- a/rtl/shakuhachi.sv	2026-12-24 08:30:10.273453041 +0000
++++ b/rtl/shakuhachi.sv	2026-12-24 08:31:27.789631043 +0000
 @@ -247,8 +247,9 @@
        .in_ready       (probe_ready[p]),
        .in_data        ({probe_src[p], probe_addr[p]}),
@@ -93,8 +93,8 @@ diff -ruN a/rtl/shakuhachi.sv b/rtl/shakuhachi.sv
      .inject_bit_b     (word_bit_b),
      .inject_double    (word_double),
 diff -ruN a/rtl/spine/config_receiver.sv b/rtl/spine/config_receiver.sv
---- a/rtl/spine/config_receiver.sv	2026-12-24 07:09:26.452601726 +0000
-+++ b/rtl/spine/config_receiver.sv	2026-12-24 07:09:26.455178680 +0000
+--- a/rtl/spine/config_receiver.sv	2026-12-24 08:30:10.275176417 +0000
++++ b/rtl/spine/config_receiver.sv	2026-12-24 08:31:27.789994353 +0000
 @@ -10,6 +10,7 @@
    input  logic             config_toggle,
    input  logic             word_scrub_enable,
@@ -111,25 +111,25 @@ diff -ruN a/rtl/spine/config_receiver.sv b/rtl/spine/config_receiver.sv
    output logic [5:0]       inject_bit_a,
    output logic [5:0]       inject_bit_b,
    output logic             inject_double,
-@@ -50,6 +52,7 @@
-       toggle_seen <= 1'b0;
-       scrub_enable <= 1'b1;
-       in_order <= '0;
-+      map_out <= '0;
+@@ -53,6 +55,7 @@
        inject_bit_a <= '0;
        inject_bit_b <= '0;
        inject_double <= 1'b0;
-@@ -59,6 +62,7 @@
-       if (change) begin
-         scrub_enable <= word_scrub_enable;
-         in_order <= word_in_order;
-+        map_out <= word_map_out;
++      map_out <= '0;
+       arm_seen <= 1'b0;
+     end else begin
+       toggle_seen <= toggle_sync;
+@@ -62,6 +65,7 @@
          inject_bit_a <= word_bit_a;
          inject_bit_b <= word_bit_b;
          inject_double <= word_double;
++        map_out <= word_map_out;
+         arm_seen <= word_arm;
+       end
+     end
 diff -ruN a/rtl/spine/port_buffer.sv b/rtl/spine/port_buffer.sv
---- a/rtl/spine/port_buffer.sv	2026-12-24 07:09:26.452632374 +0000
-+++ b/rtl/spine/port_buffer.sv	2026-12-24 07:09:26.455199148 +0000
+--- a/rtl/spine/port_buffer.sv	2026-12-24 08:30:10.275296041 +0000
++++ b/rtl/spine/port_buffer.sv	2026-12-24 08:31:27.930473656 +0000
 @@ -3,7 +3,9 @@
  module port_buffer #(
    parameter int WIDTH = 8,
@@ -176,17 +176,18 @@ diff -ruN a/rtl/spine/port_buffer.sv b/rtl/spine/port_buffer.sv
  
    // Age both entries, saturating at three cycles
    assign head_wait_step = (head_wait == 2'd3) ? 2'd3 : head_wait + 2'd1;
-@@ -98,6 +103,38 @@
+@@ -98,6 +103,39 @@
      end
    end
  
 +  // Map-out. An entry is judged by the mapped-out keys at the edge that
 +  // accepts it: one that goes straight to the head by the key's own bit, one
 +  // that waits in the tail by the flag that it takes with it. A dropped entry
-+  // reaches the head without a request, so it is no live head: it holds back
-+  // no probe, can't time out, and its place is free again at once. The push
-+  // and the pins' paths into the ready and request flops don't see the
-+  // map-out.
++  // reaches the head without a request, so it is no live head: there it holds
++  // back no probe, can't time out, and its place is free again at once. While
++  // it waits in the tail it holds back probes to its bank as any tail entry
++  // does. The push and the pins' paths into the ready and request flops don't
++  // see the map-out.
 +  if (DROP) begin : g_drop
 +    logic in_drop;
 +    logic tail_drop;
@@ -215,7 +216,7 @@ diff -ruN a/rtl/spine/port_buffer.sv b/rtl/spine/port_buffer.sv
    // Control flops
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -110,7 +147,7 @@
+@@ -110,7 +148,7 @@
      end else begin
        ready_q <= !tail_next_valid & room;
        head_valid <= head_next_valid;
@@ -225,8 +226,8 @@ diff -ruN a/rtl/spine/port_buffer.sv b/rtl/spine/port_buffer.sv
        head_wait <= head_next_wait;
        tail_wait <= tail_next_wait;
 diff -ruN a/rtl/spine/reject_path.sv b/rtl/spine/reject_path.sv
---- a/rtl/spine/reject_path.sv	2026-12-24 07:09:26.452657521 +0000
-+++ b/rtl/spine/reject_path.sv	2026-12-24 07:09:26.455229095 +0000
+--- a/rtl/spine/reject_path.sv	2026-12-24 08:30:10.275371863 +0000
++++ b/rtl/spine/reject_path.sv	2026-12-24 08:31:27.790321125 +0000
 @@ -13,6 +13,7 @@
    input  logic [AGE_BITS-1:0]             accept_age,
    input  logic                            timeout,
@@ -267,8 +268,8 @@ diff -ruN a/rtl/spine/reject_path.sv b/rtl/spine/reject_path.sv
    // order is marked as a timeout in slot 4, so it leaves as a reject, but is
    // not counted as one.
 diff -ruN a/rtl/spine/ring_station.sv b/rtl/spine/ring_station.sv
---- a/rtl/spine/ring_station.sv	2026-12-24 07:09:26.452683539 +0000
-+++ b/rtl/spine/ring_station.sv	2026-12-24 07:09:26.455253189 +0000
+--- a/rtl/spine/ring_station.sv	2026-12-24 08:30:10.275455369 +0000
++++ b/rtl/spine/ring_station.sv	2026-12-24 08:31:27.790490913 +0000
 @@ -19,6 +19,7 @@
    output logic        config_toggle,
    output logic        scrub_enable,

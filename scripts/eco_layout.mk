@@ -30,6 +30,10 @@ check-used-spares: $(ECO_MAP)/edit.tcl
 	@diff eco/used_spares.txt $(ECO_MAP)/used_spares.txt > /dev/null \
 	  || { echo "eco/used_spares.txt differs from $(ECO_MAP)/used_spares.txt: copy the generated list" ; exit 1 ; }
 	@echo "used spares: eco/used_spares.txt is the stage's list"
+	@nets=$$(grep -c . $(ECO_MAP)/changed_nets.txt) ; \
+	  bound=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max = //p}' $(SIGNOFF_TOP_CONFIG)) ; \
+	  test "$$nets" = "$$bound" || { echo "nets_rerouted: the change connects $$nets nets, $(SIGNOFF_TOP_CONFIG) bounds $$bound" ; exit 1 ; } ; \
+	  echo "nets_rerouted: bounded by the $$nets nets that the change connects"
 
 # Timing of the change at global route on release 1.3's parasitics, before
 # the router runs

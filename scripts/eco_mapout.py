@@ -378,9 +378,8 @@ def build(change, functions, finder, old, need, cells):
         # The bits reach every core: a buffer of the flop's weak output drives them
         map_out_n.append(change.gate(f"map_out{bit}_n", "buf", f"map-out of bank {bit}, inverted, to the cores", A=register))
 
-    # Main reset: every net that carries it, and one that carries its complement
+    # Main reset: every net that carries it
     main_reset_nets = set(finder.find(F.main_reset(), "main reset")[0])
-    main_reset_active = both(F.inv(F.main_reset()), "main domain in reset", "main_reset")[0]
 
     # Each core's insert port
     for core in range(CORES):
@@ -448,10 +447,20 @@ def build(change, functions, finder, old, need, cells):
                 continue
             change.rewire(instance, pin, live_n)
 
-        # A buffer of its own for the reset, whose released net also reaches
-        # the ready outputs
-        reset_active = change.gate(f"{prefix}_reset", "buf", f"core {core}: main domain in reset, buffered",
-                                   A=main_reset_active)
+        # The reset's complement from an inverter on the reset branch that
+        # already reaches this core's request flops, so that no released net
+        # takes a far load
+        local_reset = None
+        for key in range(BANKS):
+            _, next_net = register_pin(f"g_insert[{core}].u_buffer.head_request[{key}]", "D")
+            nets = [net for net in old_model_inputs(old, old.driver[next_net][0]).values() if net in main_reset_nets]
+            if nets:
+                local_reset = nets[0]
+                break
+        if local_reset is None:
+            raise SystemExit(f"eco_mapout: no reset branch reaches core {core}'s request flops")
+        need.append((f"core {core} main reset branch", local_reset, True))
+        reset_active = change.gate(f"{prefix}_reset", "inv", f"core {core}: main domain in reset", A=("net", local_reset))
 
         # Drop a new head of a mapped-out key: its request is cleared through
         # the reset input of the request flop's last gate, which keeps the
