@@ -253,6 +253,9 @@ checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-to
 include scripts/spares.mk
 checks: check-spares
 
+# Release 1.4: the change's own checks, and the bank against release 1.3's
+checks: check-used-spares check-eco-faults check-eco-clocks check-bank-release
+
 # Cell counts of both levels against the planned size of the checker
 PLANNED_CELLS := 93000
 

@@ -891,10 +891,29 @@ the window sweep below). Its cases are:
   in mid-traffic with two bits set, and inserts at the first edge after it.
 * A main reset with two bits set, and an insert and a probe on every port in
   the first cycle after it. The bits still apply.
-* ``VERSION`` reads 0x0101, and ``CONTROL`` reads back only bits 0 and 7:4.
+* ``VERSION`` reads 0x0101, and ``CONTROL`` reads back only bits 0 and 7:4
+  (0x0102 and bits 0, 7:4 and 11:8 in the map-out bench below).
 * Probes of lines whose inserts were sent back find no entry, and
   ``FULL_REJECT`` plus ``TIMEOUT_REJECT`` of each core equals the bench's count
   of its full-set and timeout rejects after each part.
+
+The bank map-out of release 1.4 is tested by ``eco/tb.patch`` on the patched
+RTL (``designs/shakuhachi_eco.json``), in the same run as the in-order cases
+(``+test=in_order,map_out``), so the bench keeps twelve runs:
+
+* ``VERSION`` 0x0102, and ``CONTROL`` bits 11:8 from reset and read back.
+* Each bank mapped out alone and all four together, from every core, with
+  in-order mode off and on (one reject for an in-order core's insert to a
+  mapped-out bank).
+* Writes that land while inserts to the bank are in flight, each insert
+  judged by one value and answered exactly once, and random traffic while
+  the bits change.
+* Entries live in a mapped-out bank that still squash and stop once
+  retired, and the scrubber clearing the bank's retired ways.
+* A mapped-out insert behind a crowded bank, and rejects with
+  ``coreN_reject_ready`` low.
+* Map-out rejects within 7 cycles at every bank, probes to mapped-out banks
+  within 10, and throughput 100 % with ``CONTROL`` bits 8 to 11 at 0.
 
 The reference model's tests (``tests/test_reference.py``) cover the same mode
 case by case, and also an in-order insert beside an insert of another core to
@@ -1015,13 +1034,25 @@ runs the checks that it does not make, on the routed layouts of both levels.
        the growth from synthesis by kind)
    * - ``check-spares``
      - A placed logic cell farther than 25 um from a cluster that holds
-       every spare type (channel buffers aside), a cluster short of a type,
-       a spare input off its cluster's tie cells, a driven spare output, or
-       a spare flop on a scan chain
+       every spare type in release 1.3's layout (channel buffers aside), a
+       cluster short of a type, an unused spare with an input off its
+       cluster's tie cells, a driven output or on a scan chain, or a used
+       spare of the change's list still on a tie cell or driving nothing
+   * - ``check-used-spares``
+     - A committed list of used spares that differs from the one the
+       map-out stage writes, or a bound on rerouted nets in the changed
+       top's sign-off that differs from the change's net count
+   * - ``check-eco-faults``
+     - A fault of the changed top's sign-off after which ``eco/rtl.patch``
+       no longer applies, or applies only with fuzz to another result
+   * - ``check-eco-clocks``
+     - A clock latency, skew or sink arrival of ``clk`` or ``ring_clk`` on
+       the changed top that differs from release 1.3's by more than 1 ps at
+       SS or FF, or a sink or report that can't be read
    * - ``check-footprint``
      - A bank SRAM whose name, cell, place or orientation differs from
-       release 1.2's routed bank, a count of SRAMs other than 8, or a bump
-       model that differs from release 1.2's
+       release 1.3's routed bank, a count of SRAMs other than 8, or a bump
+       model that differs from release 1.3's
    * - ``check-handoff-sdc`` (run by ``make handoff``)
      - A delivered SDC that sources a file or calls a procedure, or that,
        read alone, differs from sign-off's constraints in any port's delays,
@@ -1029,7 +1060,7 @@ runs the checks that it does not make, on the routed layouts of both levels.
        hold slack through any port, at SS, TT or FF in either mode, or any
        endpoint that the timer lists as unconstrained with the delivered or
        with sign-off's constraints
-   * - ``check-bank-release`` (release runs)
+   * - ``check-bank-release``
      - A bank LEF, netlist or view whose sha256 differs from the previous
        release's build, or a GDS whose layout XOR with it is not empty on
        every layer
@@ -1051,7 +1082,10 @@ released in-order patches to ``rtl/`` and ``tb/`` unchanged. The reason for
 the change is that released ECO: release 1.3 implements both levels again
 from the RTL that release 1.2 shipped, on release 1.2's footprint. A later
 RTL change needs a reason from a sign-off report, a review finding or a
-failing test, named in its commit.
+failing test, named in its commit. Release 1.4 changes the RTL only through
+``eco/rtl.patch``, for the bank map-out of the processor's reliability plan
+(see "Bank map-out"), so ``rtl/`` stays at c1daa3b and release 1.3 stays
+buildable from it.
 
 
 In-order logic

@@ -387,9 +387,14 @@ def build(change, functions, finder, old, need, cells):
         change.group = f"core{core}_pins"
         address = []
         address_n = []
+        # The address pins' buffer trees feed the request flops, so each bit
+        # is tapped once, at its input buffer, and copied by two inverters
         for bit in range(2):
-            positive, negative = both(F.port(f"core{core}_insert_addr[{bit}]"), f"core{core}_insert_addr[{bit}]",
-                                      f"{prefix}_addr{bit}")
+            tapped = released(F.port(f"core{core}_insert_addr[{bit}]"), f"core{core}_insert_addr[{bit}]")
+            if tapped is None:
+                raise SystemExit(f"eco_mapout: no released net carries core{core}_insert_addr[{bit}]")
+            negative = change.gate(f"{prefix}_addr{bit}_n", "inv", f"core {core}: address bit {bit}, inverted", A=tapped)
+            positive = change.gate(f"{prefix}_addr{bit}", "inv", f"core {core}: address bit {bit}", A=negative)
             address.append(positive)
             address_n.append(negative)
 
@@ -624,7 +629,7 @@ def spare_inventory(old):
     return free
 
 
-GROUP_ORDER = ["pins", "key", "live", "config", "ring", "other"]
+GROUP_ORDER = ["pins", "live", "key", "config", "ring", "other"]
 
 
 def bind(change, old, places, free_by_kind, clocks):

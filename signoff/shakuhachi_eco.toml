@@ -84,8 +84,8 @@ figure = "die_area_um2"
 max = 52600
 
 # A metal-only change: no cell is added, removed, resized or moved, and only the nets that
-# the change connects are routed again: the 368 nets of its changed net list (189 new nets
-# on the used spares' outputs, 114 released logic nets that gain or lose a pin, and 65 tie
+# the change connects are routed again: the 378 nets of its changed net list (202 new nets
+# on the used spares' outputs, 108 released logic nets that gain or lose a pin, and 68 tie
 # nets that the used spares leave)
 [[goal]]
 figure = "cells_added"
@@ -105,7 +105,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 368
+max = 378
 
 # Faults of the in-order logic, planted in rtl/, and of the map-out logic, planted in the
 # ECO's patch. Each runs the ECO's source build, so that the bench reads the faulty
