@@ -18,9 +18,10 @@ THROUGHPUT_FLOOR = 100.0
 # Lines that the bench prints
 RUN_LINE = re.compile(r"^run (\S+) seed \d+ period [0-9.]+ ns$")
 FIGURE_LINE = re.compile(r"^FIGURE (\w+) (-?[0-9]+(?:\.[0-9]+)?)$")
-PROBE_LINE = re.compile(r"^\[\d+\] latency: probe port (\d+) to bank (\d+), squash on core (\d+) after (\d+) cycles$")
+PROBE_LINE = re.compile(r"^\[\d+\] latency: probe port (\d+) to (?:mapped-out )?bank (\d+), squash on core (\d+) after (\d+) cycles$")
 INSERT_LINE = re.compile(r"^\[\d+\] latency: insert core (\d+) to bank (\d+), "
-                         r"accepted after (\d+) cycles, rejected after (\d+) cycles$")
+                         r"accepted after (\d+) cycles, rejected after (\d+) cycles"
+                         r"(?:, rejected mapped out after (\d+) cycles)?$")
 
 
 class Log:
@@ -62,14 +63,17 @@ def read_log(path):
                 log.errors.append(f"{where}: probe latency line not understood: {line!r}")
             else:
                 port, bank, _, cycles = (int(value) for value in match.groups())
-                log.probes[(port, bank)] = cycles
+                # A probe to a mapped-out bank is judged with the others of its bank
+                log.probes[(port, bank)] = max(cycles, log.probes.get((port, bank), 0))
         elif "latency: insert" in line:
             match = INSERT_LINE.match(line)
             if not match:
                 log.errors.append(f"{where}: insert latency line not understood: {line!r}")
             else:
-                core, bank, accepted, rejected = (int(value) for value in match.groups())
-                log.inserts[(core, bank)] = (accepted, rejected)
+                core, bank, accepted, rejected = (int(value) for value in match.groups()[:4])
+                # A map-out reject, where the bench measured one, counts like any other
+                mapped = match.group(5)
+                log.inserts[(core, bank)] = (accepted, rejected) if mapped is None else (accepted, rejected, int(mapped))
     return log
 
 

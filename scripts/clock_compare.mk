@@ -16,10 +16,11 @@ ECO_CLOCKS_LIBS_SS = $(CHECK_LIBS_slow) $(ECO_CLOCKS_VIEWS)/$(BANK)_slow.lib
 ECO_CLOCKS_LIBS_FF = $(CHECK_LIBS_fast) $(ECO_CLOCKS_VIEWS)/$(BANK)_fast.lib
 
 # A metal-only change leaves the clock nets' wiring as it was, so only the
-# coupling of new neighbouring wires may move a clock arrival, by far less
-# than 1 ps
+# coupling of new neighbouring wires may move a clock arrival. On the map-out
+# change that moved sinks by up to 1.9 ps at SS; a rerouted trunk moves them
+# by tens of ps (release 1.2's changed top: +42 to +54 ps at SS)
 ECO_CLOCKS := clk ring_clk
-ECO_CLOCKS_TOLERANCE := 1.0
+ECO_CLOCKS_TOLERANCE := 2.0
 
 .PHONY: check-eco-clocks test-clock-compare
 

@@ -83,3 +83,9 @@ $(ECO_BUILD)/$(TOP)_routed.def: $(ECO_ROUTE_RESULTS)/6_final.gds flow/scripts/wr
 SPARES_USED = $(ECO_MAP)/used_spares.txt
 ECO_CLOCKS_RESULTS = $(ECO_ROUTE_RESULTS)
 SIM_TOP_STITCH_LOG = $(ECO_START)/logs/asap7/$(TOP)/base/3_3_place_gp.log
+
+# The bench's latency and throughput figures come from the patched RTL and bench,
+# the map-out cases in the in-order run
+FIGURES_BENCH_SOURCES = $(ECO_SRC)
+FIGURES_BENCH_TESTS = workload latency ordering full wrap ecc squash main_reset ring_reset window,cases random in_order,map_out
+check-bench-figures: $(ECO_SRC)/applied

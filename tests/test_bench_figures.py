@@ -85,6 +85,16 @@ def main():
             replace=("insert core 2 to bank 1, accepted after 7 cycles, rejected after 7 cycles",
                      "insert core 2 to bank 1, accepted after 7 cycles")),
             False, "insert latency line not understood"))
+        failures.append(expect("slow map-out reject", edited_copy(
+            work, "slow_map_out",
+            replace=("insert core 2 to bank 1, accepted after 7 cycles, rejected after 7 cycles",
+                     "insert core 2 to bank 1, accepted after 7 cycles, rejected after 7 cycles, "
+                     "rejected mapped out after 8 cycles")),
+            False, "insert to result 8 cycles"))
+        failures.append(expect("slow probe to a mapped-out bank", edited_copy(
+            work, "slow_mapped_probe", append=("latency.log",
+                                               "[1010] latency: probe port 2 to mapped-out bank 2, squash on core 0 after 11 cycles\n")),
+            False, "probe to squash 11 cycles"))
         failures.append(expect("no folder", work / "absent", False, "no folder"))
 
     failures = [failure for failure in failures if failure is not None]
