@@ -1383,3 +1383,152 @@ figures are those of ``make check-spares`` in the release 1.3 run, which
 counts the level with and without its spares. Pins, outlines, SRAM places
 and the top's supply grid are release 1.2's (sign-off's ``frozen`` check and
 ``make check-footprint`` in the same run).
+
+
+Bank map-out
+------------
+
+Release 1.4 adds the bank map-out of the interface specification ("Bank
+map-out", ``CONTROL`` bits 11:8, ``VERSION`` 0x0102) to the top as a change
+in metal alone, on the routed top of release 1.3 (commit e36f0a8, built by
+``make release-start`` in ``build/release_1_3``). The processor's
+reliability plan takes a bank out of use when its ``UNCORRECTABLE`` counter
+rises, without a new base-layer mask set. Every cell of both levels keeps
+its master, place and orientation, fill included, and only the wires below
+M8 change. The bank is not changed, and ``make check-bank-release`` compares
+it with release 1.3's.
+
+Function
+~~~~~~~~
+
+The change is written as ``eco/rtl.patch`` against the RTL frozen at
+c1daa3b, and ``eco/tb.patch`` against the bench. ``make eco-sources``
+applies both to a copy in ``build/eco/src``, which the changed top's
+sign-off configuration (``signoff/shakuhachi_eco.toml``) and design file
+(``designs/shakuhachi_eco.json``) read.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+   :widths: 40 10 14 36
+
+   * - RTL register
+     - Count
+     - Clock
+     - Function
+   * - ``u_ring.map_out[3:0]``
+     - 4
+     - ``ring_clk``
+     - ``CONTROL`` bits 11:8, written from the last byte of a ``CONTROL``
+       write
+   * - ``u_config.map_out[3:0]``
+     - 4
+     - ``clk``
+     - Main domain copy, taken with the configuration word
+   * - ``g_insert[c].u_buffer.g_drop.tail_drop``
+     - 4
+     - ``clk``
+     - The tail entry's bank was mapped out when it was accepted
+   * - ``g_core[c].u_reject.accept_drop``
+     - 4
+     - ``clk``
+     - The insert accepted at the last edge went to a mapped-out bank
+
+An insert is judged by the main copy at the edge that accepts it, as the
+in-order bits are. At that edge its bank exists only on the address pins,
+and the push and its ``u_buffer.ready_q`` cone hold the top's worst setup
+path, so the map-out leaves them as they are. An insert that goes straight
+to the head has its request to a mapped-out bank cleared at that edge, one
+that waits in the tail takes its flag with it and has its request cleared
+when it moves up. A head without a request is no live head: it holds back
+no probe (``waiting_stay``), can't time out and is free again at once. While
+it waits in the tail it holds back probes to its bank as any tail entry
+does, within the probe bound. ``accept_drop`` marks the insert in the delay
+line's in-order slot 1, so it leaves as a reject 7 cycles after acceptance
+that no counter counts. Review finding M1 gives the two obvious places that
+fail.
+
+Logic in spares
+~~~~~~~~~~~~~~~
+
+``scripts/eco_mapout.py`` holds the change as gates of the spare types
+alone, on released nets that it finds by their function: each function is
+computed from register and port values over biased random patterns and
+matched against every net of release 1.3's routed netlist. The request of a
+dropped head is cleared through the reset input of the request flop's last
+gate (one AND-OR-INVERT last gate takes it into its OR term instead), so the
+pins' gates into the ready, valid and request flops keep their released
+form. Each address bit is tapped once at its input buffer, and the head's
+free, the tail's valid, the map-out bits and the tail flags reach the
+request logic through local copies, so that no released net on a critical
+path takes a far load. The script then simulates the changed netlist and
+proves every register that the moved pins reach equal to the patched RTL's
+synthesis with an SMT solver (495 proofs in release 1.4, none undecided),
+and sign-off's ``equiv`` compares the whole top again.
+
+.. list-table:: Cells of the change (``eco/used_spares.txt``)
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Type
+     - Used
+     - Use
+   * - inv
+     - 76
+     - Address and local copies, polarities, true outputs of the flops
+   * - aoi22, oai22
+     - 32
+     - Inverting multiplexers: the pins' bank select, the tail flag and the
+       drop of each key
+   * - aoi21
+     - 27
+     - Reset or drop of each request, the live head, read-back
+   * - buf
+     - 24
+     - Local copies and hold delays on the flags
+   * - nor2, nand2
+     - 19
+     - Live head, ring read decode, ``VERSION``, the copy's enables
+   * - ao22
+     - 8
+     - Next state of the ring register and of the main copy
+   * - sdfh
+     - 16
+     - 4 on ``ring_clk`` (cluster ``c10``), 12 on ``clk``
+
+That is 186 gates and 16 registers from clusters ``c02`` to ``c15``. Each
+group of gates (a core's pin path, its live head, each of its request keys,
+the main copy, the ring register) is bound to the cluster that can take most
+of it, nearest the released cells it connects, so that a chain of gates
+shares one cluster. The stage writes the list of used spares (instance,
+type, cluster, function) into ``build/eco/map``, and ``make
+check-used-spares`` compares it with the committed ``eco/used_spares.txt``.
+The new registers keep their spare names in the layout, so the qualified
+crossing of the map-out bits names ``spare_c10_sdfh_5`` to
+``spare_c10_sdfh_8``.
+
+Scan
+~~~~
+
+Each used spare flop is stitched by wiring into a chain of its own clock,
+ahead of the nearest released flop of that clock: it takes that flop's scan
+input and enable, and its output becomes that flop's scan input. The four
+ring-domain flops join chain 47 and the twelve main-domain flops join the
+spine's chains 40 to 46, so those chains are longer than release 1.3's by
+the flops that the scan check reports. ``make check-scan-top`` treats a used
+spare flop as a register, and the shift simulation counts them.
+
+Stages
+~~~~~~
+
+``make eco`` runs the stage on a copy of release 1.3's routed top:
+``eco-map`` (the gates, the proofs and the binding), ``eco-edit`` (the
+connectivity edits, with every cell's master and place held), ``eco-route``
+and the final results of the top's flow variant ``eco``. The router takes
+only the changed nets (378 in release 1.4: 202 new nets, 108 released logic
+nets that gain or lose a pin and 68 tie nets): a scratch session from the
+DEF holds every other net, the clock nets first, as special wiring, routes
+the changed nets and their wiring is spliced into the changed DEF.
+``check_rerouted.py`` then shows that no other net, cell or port changed.
+``make eco-trial`` times the change at global route on release 1.3's
+parasitics before the router runs, including the pin-to-flag and
+pin-to-``head_request`` paths of each core.

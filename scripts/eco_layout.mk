@@ -68,6 +68,12 @@ ECO_ROUTE_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(RELEASE_START_BUILD)/$(BANK)/views/
 ECO_ROUTE_VARIANT := eco
 include scripts/eco_route.mk
 
+# The map writes the changed nets and used spares beside its edit script
+$(ECO_MAP)/changed_nets.txt $(ECO_MAP)/used_spares.txt: $(ECO_MAP)/edit.tcl ;
+
+# Release 1.3's files come from its own build
+$(ECO_ROUTE_START_ODB) $(ECO_ROUTE_START_SDC) $(ECO_START_RESULTS)/6_final.spef $(ECO_START_RESULTS)/6_final.def: $(RELEASE_START_DONE) ;
+
 # The final step reads the bank's views and GDS of this build, which equal
 # release 1.3's (make check-bank-release)
 $(ECO_ROUTE_RESULTS)/6_final.gds: $(BANK_BUILD)/views/$(BANK).lef $(BANK_BUILD)/$(BANK)_routed.def
@@ -78,6 +84,8 @@ $(ECO_BUILD)/$(TOP)_routed.def: $(ECO_ROUTE_RESULTS)/6_final.gds flow/scripts/wr
 	@echo "export: $(TOP) after the map-out change, routed DEF and netlist"
 	@DB_IN=$(ECO_ROUTE_RESULTS)/6_final.odb DEF_OUT=$@ NETLIST_OUT=$(ECO_BUILD)/$(TOP)_routed.v $(PNR_RUN) \
 	  flow/scripts/write_def.tcl > $(ECO_BUILD)/write_routed.log 2>&1 || { tail -5 $(ECO_BUILD)/write_routed.log ; exit 1 ; }
+
+$(ECO_BUILD)/$(TOP)_routed.v: $(ECO_BUILD)/$(TOP)_routed.def ;
 
 # The checks read the change's used spares, and its clocks are compared with release 1.3's
 SPARES_USED = $(ECO_MAP)/used_spares.txt
