@@ -86,6 +86,7 @@ $(ECO_BUILD)/$(TOP)_routed.def: $(ECO_ROUTE_RESULTS)/6_final.gds flow/scripts/wr
 	  flow/scripts/write_def.tcl > $(ECO_BUILD)/write_routed.log 2>&1 || { tail -5 $(ECO_BUILD)/write_routed.log ; exit 1 ; }
 
 $(ECO_BUILD)/$(TOP)_routed.v: $(ECO_BUILD)/$(TOP)_routed.def ;
+$(addprefix $(ECO_ROUTE_RESULTS)/6_final.,odb def v spef sdc): $(ECO_ROUTE_RESULTS)/6_final.gds ;
 
 # The checks read the change's used spares, and its clocks are compared with release 1.3's
 SPARES_USED = $(ECO_MAP)/used_spares.txt
