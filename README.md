@@ -17,7 +17,7 @@ review table is [doc/design_review.rst](doc/design_review.rst).
 
 **Release 1.3 is commit e36f0a8.** Its RTL holds the per-core in-order mode (`CONTROL` bits 7:4, `VERSION` 0x0101) that release 1.2 added by an ECO, frozen at c1daa3b, and both levels were implemented again from it, on release 1.2's footprint, with clusters of spare cells for a later change in metal alone ([runs/top_spares.png](runs/top_spares.png), [runs/bank_spares.png](runs/bank_spares.png); specification section "Spare cells"). The release run on a clean clone of e36f0a8 with an empty build folder ([runs/release.rst](runs/release.rst)) signed off the bank (SIGNOFF PASS at FF and SS and with `--release`, 30 checks each) and left the top open only on the drc tool row, as the tops of releases 1.1 and 1.2 are (SIGNOFF OPEN shakuhachi, 31 checks passed). Sign-off's frozen check found both levels' ports, pins, pin order and outline, and the top's M8 to M9 supply grid, equal to release 1.2's, built from its own commit in the same run. `make checks` (with the spare and footprint checks), `make handoff`, `make pictures`, `make worst-paths`, `make window-sweep` and `make check-lef-tracks` passed on the same build. **The checker is not signed off**: the top's drc item stays open, listed in [signoff/pending](signoff/pending) as a fault of the sign-off command.
 
-**Release 1.4 (bank map-out, `CONTROL` bits 11:8, `VERSION` 0x0102) is in progress and not released.** It is a metal-only change from release 1.3's spare cells on release 1.3's routed top, built by `make eco` (specification section "Bank map-out", review findings M1 to M5). On the working build of commit 8f34733 the stage routed its 378 nets alone (no other net, cell or port changed, router DRC 0), and a partial sign-off of the changed top (`signoff run signoff/shakuhachi_eco.toml --only` equiv, structure, crossings, frozen, placement, macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, size) passed all 17 checks run, frozen with base_layers against release 1.3 included: setup at SS +44.6 ps (release 1.3 +54.0; the worst path, `core1_insert_valid` into `g_insert[1].u_buffer.ready_q`, keeps its gates and wires, and its loss comes from coupling to the change's new wires), hold at FF +11.2 ps (+11.2). The bench, mutants and coverage of the patched design, the faults (9 of 9 apply, `make check-eco-faults`) and the window sweep on bits 4 and 8 at SS and FF passed in the working builds; the release run of the release commit on a clean clone has not been made, so lock, bench, power, IR, drc, faults and record of the changed top, the bank's repeated sign-off, `make checks`, the hand-off and the views of the changed top are not yet recorded for 1.4. Until then release 1.3 below is the current release, buildable from its own commit by `make release-start`.
+**Release 1.4 (bank map-out, `CONTROL` bits 11:8, `VERSION` 0x0102) is in progress and not released.** It is a metal-only change from release 1.3's spare cells on release 1.3's routed top, built by `make eco` (specification section "Bank map-out", review findings M1 to M5). On the working build of commit 8f34733 ([runs/eco_mapout.rst](runs/eco_mapout.rst), not a clean-clone release run) the stage routed its 378 nets alone (no other net, cell or port changed, router DRC 0), and a partial sign-off of the changed top (`signoff run signoff/shakuhachi_eco.toml --only` equiv, structure, crossings, frozen, placement, macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, size) passed all 17 checks run, frozen with base_layers against release 1.3 included: setup at SS +44.6 ps (release 1.3 +54.0; the worst path, `core1_insert_valid` into `g_insert[1].u_buffer.ready_q`, keeps its gates and wires, and its loss comes from coupling to the change's new wires), hold at FF +11.2 ps (+11.2). The bench, mutants and coverage of the patched design, the faults (9 of 9 apply, `make check-eco-faults`) and the window sweep on bits 4 and 8 at SS and FF passed in the working builds; the release run of the release commit on a clean clone has not been made, so lock, bench, power, IR, drc, faults and record of the changed top, the bank's repeated sign-off, `make checks`, the hand-off and the views of the changed top are not yet recorded for 1.4. Until then release 1.3 below is the current release, buildable from its own commit by `make release-start`.
 
 Each earlier release is built from its own commit, with that commit's Makefile, in a checkout and build folder of its own (`git archive COMMIT | tar -x -C DIR`, then `make -C DIR BUILD=DIR/build TARGET`):
 
