@@ -425,7 +425,7 @@ release 1.3 run repeated within the record check's 2 %.
      - 760 M4.W.3 (pending, tool)
      - bank SIGNOFF PASS 30 (FF, SS, release); top SIGNOFF OPEN, 31 passed, open drc only
 
-.. _release_1_3: release.rst
+.. _release_1_3: release_1_3.rst
 .. _footprint: footprint.rst
 .. _window_sweep: window_sweep.rst
 .. _spare_cells: spare_cells.rst

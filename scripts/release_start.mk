@@ -16,17 +16,26 @@ RELEASE_START_FINAL := $(foreach results,$(RELEASE_START_BANK_RESULTS) $(RELEASE
   $(addprefix $(results)/6_final.,odb def v gds spef sdc))
 RELEASE_START_VIEWS := $(RELEASE_START_BUILD)/$(BANK)/views/$(BANK).lef \
   $(foreach corner,slow typical fast,$(RELEASE_START_BUILD)/$(BANK)/views/$(BANK)_$(corner).lib)
-RELEASE_START_FILES := $(RELEASE_START_BANK_DEF) $(RELEASE_START_TOP_DEF) $(RELEASE_START_FINAL) $(RELEASE_START_VIEWS)
+# The bank of release 1.2, which release 1.3's own release start builds from
+# b90d37b: the bank's footprint has been kept since then, and release 1.4's
+# bank is release 1.3's unchanged, so its frozen check starts from 1.2
+RELEASE_START_BANK_1_2_DEF := $(RELEASE_START_BUILD)/release_1_2/build/$(BANK)/$(BANK)_routed.def
+RELEASE_START_FILES := $(RELEASE_START_BANK_DEF) $(RELEASE_START_TOP_DEF) $(RELEASE_START_FINAL) $(RELEASE_START_VIEWS) \
+  $(RELEASE_START_BANK_1_2_DEF)
 
-# The inner make must not inherit this make's flags, jobs or variables on the command line
-RELEASE_START_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make --no-print-directory
+# The inner make must not inherit this make's flags, jobs or variables on the
+# command line. Its own release start reads this repository's history from the
+# extracted tree, which is no checkout, so it gets the repository's folder
+RELEASE_START_GIT_DIR := $(shell git rev-parse --absolute-git-dir)
+RELEASE_START_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES GIT_DIR=$(RELEASE_START_GIT_DIR) \
+  make --no-print-directory
 
 .PHONY: release-start
 release-start: $(RELEASE_START_DONE)
 
 # Record the commit's tree and the inner make's goals, so that the build is
 # redone only when either changes
-RELEASE_START_GOALS := route-bank abstract-bank route-top
+RELEASE_START_GOALS := route-bank abstract-bank route-top release-start
 
 $(RELEASE_START)/stamp: FORCE
 	@mkdir -p $(dir $@)

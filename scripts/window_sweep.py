@@ -78,7 +78,10 @@ def spare_register(used_spares, function):
         fields = line.split(None, 3)
         if len(fields) != 4:
             raise SweepError(f"used-spare list line {number} can't be parsed: {line}")
-        if fields[3].strip() == function:
+        # A register's function follows its RTL name: "u_config.map_out[0], map-out ..."
+        described = fields[3].strip()
+        register, comma, rest = described.partition(", ")
+        if described == function or (comma and " " not in register and rest == function):
             found.append(fields[0])
     if len(found) != 1:
         raise SweepError(f"used-spare list {used_spares}: expected one spare for the {function}, found {len(found)}")

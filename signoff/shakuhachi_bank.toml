@@ -65,6 +65,6 @@ corner = "$pcorner"
 # Footprint of release 1.3. The chip has placed the bank by release 1.3's abstract, so every
 # later bank must keep its outline and every pin where that abstract has it.
 [frozen]
-start = "$build/release_1_3/build/shakuhachi_bank/shakuhachi_bank_routed.def"
+start = "$build/release_1_3/build/release_1_2/build/shakuhachi_bank/shakuhachi_bank_routed.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "The chip places the banks by the abstract of release 1.3 (commit e36f0a8), so the bank keeps that release's ports, pin shapes, pin order along each edge and die and core outline. Cells, their places, the wires and the bank's own grid are not kept, since the bank is implemented again from its RTL."
+reason = "The chip places the banks by the abstract that release 1.2 (commit b90d37b) drew and releases 1.3 and 1.4 kept, so the bank keeps that release's ports, pin shapes, pin order along each edge and die and core outline. Release 1.4's bank is release 1.3's layout unchanged (make check-bank-release compares them), so the check starts from release 1.2's bank, built by release 1.3's own release start inside the release 1.3 build, as release 1.3's sign-off did; against release 1.3 it would have nothing to compare. Cells, their places, the wires and the bank's own grid are not kept, since release 1.3 implemented the bank again from its RTL."

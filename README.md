@@ -15,7 +15,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review table is [doc/design_review.rst](doc/design_review.rst).
 
-**Release 1.3 is commit e36f0a8.** Its RTL holds the per-core in-order mode (`CONTROL` bits 7:4, `VERSION` 0x0101) that release 1.2 added by an ECO, frozen at c1daa3b, and both levels were implemented again from it, on release 1.2's footprint, with clusters of spare cells for a later change in metal alone ([runs/top_spares.png](runs/top_spares.png), [runs/bank_spares.png](runs/bank_spares.png); specification section "Spare cells"). The release run on a clean clone of e36f0a8 with an empty build folder ([runs/release.rst](runs/release.rst)) signed off the bank (SIGNOFF PASS at FF and SS and with `--release`, 30 checks each) and left the top open only on the drc tool row, as the tops of releases 1.1 and 1.2 are (SIGNOFF OPEN shakuhachi, 31 checks passed). Sign-off's frozen check found both levels' ports, pins, pin order and outline, and the top's M8 to M9 supply grid, equal to release 1.2's, built from its own commit in the same run. `make checks` (with the spare and footprint checks), `make handoff`, `make pictures`, `make worst-paths`, `make window-sweep` and `make check-lef-tracks` passed on the same build. **The checker is not signed off**: the top's drc item stays open, listed in [signoff/pending](signoff/pending) as a fault of the sign-off command.
+**Release 1.3 is commit e36f0a8.** Its RTL holds the per-core in-order mode (`CONTROL` bits 7:4, `VERSION` 0x0101) that release 1.2 added by an ECO, frozen at c1daa3b, and both levels were implemented again from it, on release 1.2's footprint, with clusters of spare cells for a later change in metal alone ([runs/top_spares.png](runs/top_spares.png), [runs/bank_spares.png](runs/bank_spares.png); specification section "Spare cells"). The release run on a clean clone of e36f0a8 with an empty build folder ([runs/release_1_3.rst](runs/release_1_3.rst)) signed off the bank (SIGNOFF PASS at FF and SS and with `--release`, 30 checks each) and left the top open only on the drc tool row, as the tops of releases 1.1 and 1.2 are (SIGNOFF OPEN shakuhachi, 31 checks passed). Sign-off's frozen check found both levels' ports, pins, pin order and outline, and the top's M8 to M9 supply grid, equal to release 1.2's, built from its own commit in the same run. `make checks` (with the spare and footprint checks), `make handoff`, `make pictures`, `make worst-paths`, `make window-sweep` and `make check-lef-tracks` passed on the same build. **The checker is not signed off**: the top's drc item stays open, listed in [signoff/pending](signoff/pending) as a fault of the sign-off command.
 
 **Release 1.4 (bank map-out, `CONTROL` bits 11:8, `VERSION` 0x0102) is in progress and not released.** It is a metal-only change from release 1.3's spare cells on release 1.3's routed top, built by `make eco` (specification section "Bank map-out", review findings M1 to M5). On the working build of commit 8f34733 ([runs/eco_mapout.rst](runs/eco_mapout.rst), not a clean-clone release run) the stage routed its 378 nets alone (no other net, cell or port changed, router DRC 0), and a partial sign-off of the changed top (`signoff run signoff/shakuhachi_eco.toml --only` equiv, structure, crossings, frozen, placement, macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, size) passed all 17 checks run, frozen with base_layers against release 1.3 included: setup at SS +44.6 ps (release 1.3 +54.0; the worst path, `core1_insert_valid` into `g_insert[1].u_buffer.ready_q`, keeps its gates and wires, and its loss comes from coupling to the change's new wires), hold at FF +11.2 ps (+11.2). The bench, mutants and coverage of the patched design, the faults (9 of 9 apply, `make check-eco-faults`) and the window sweep on bits 4 and 8 at SS and FF passed in the working builds; the release run of the release commit on a clean clone has not been made, so lock, bench, power, IR, drc, faults and record of the changed top, the bank's repeated sign-off, `make checks`, the hand-off and the views of the changed top are not yet recorded for 1.4. Until then release 1.3 below is the current release, buildable from its own commit by `make release-start`.
 
@@ -23,7 +23,7 @@ Each earlier release is built from its own commit, with that commit's Makefile, 
 
 | Release | Commit | Built by | Record |
 |---|---|---|---|
-| 1.3 | e36f0a8 | `make route-bank abstract-bank route-top`; `make release-start` here does this in `build/release_1_3` | [runs/release.rst](runs/release.rst) |
+| 1.3 | e36f0a8 | `make route-bank abstract-bank route-top`; `make release-start` here does this in `build/release_1_3` | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.2 | b90d37b | `make eco` (the bank, release 1.1's top and the in-order ECO on it), with `route-bank` for the bank's routed DEF; built from its own commit as above | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.1 | a875933 | `make route-top`, or `make signoff` with the whole sign-off | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.0 | a125db2 | `make route-top`, or `make signoff` | [runs/release_1_0.rst](runs/release_1_0.rst) |
@@ -65,7 +65,7 @@ Power and IR drop rest on the SRAM's typical-only view, and at the top on each b
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (findings F1 to F9 of release 1.3 included); the Murphi models and the Python reference model; the full-size RTL of both levels, frozen at c1daa3b with the in-order mode (first at bd34ca7); the self-checking testbench, whose twelve runs pass with 100 % of lines and branches covered at both levels, with four faults of the in-order logic that sign-off plants and the bench catches; both levels through scan (the 36 in-order registers on the chains), spare cells, clock tree, routing, the timing ECO stage, fill and GDS; the footprint of release 1.2 kept and checked by sign-off's frozen check against release 1.2 built from its own commit; the spare check (`make check-spares`, seen failing on a layout with a spare removed and on a spare input tied to a logic net) and each level's spare list in the hand-off; the reset bound that reaches the reset synchronizers' first stages, so that a plain timing session lists no unconstrained endpoint ([runs/reset_constraints.rst](runs/reset_constraints.rst)); the window sweep with routed delays, which shows the late case counted at the registers and led to the interface's wider window counted at the pins ([runs/window_sweep.rst](runs/window_sweep.rst)); power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the checker's own views compared with its routed timing; the worst paths of each level in the release record; the release run of e36f0a8 on a clean clone ([runs/release.rst](runs/release.rst)).
+Closed: the specification, interface and review table (findings F1 to F9 of release 1.3 included); the Murphi models and the Python reference model; the full-size RTL of both levels, frozen at c1daa3b with the in-order mode (first at bd34ca7); the self-checking testbench, whose twelve runs pass with 100 % of lines and branches covered at both levels, with four faults of the in-order logic that sign-off plants and the bench catches; both levels through scan (the 36 in-order registers on the chains), spare cells, clock tree, routing, the timing ECO stage, fill and GDS; the footprint of release 1.2 kept and checked by sign-off's frozen check against release 1.2 built from its own commit; the spare check (`make check-spares`, seen failing on a layout with a spare removed and on a spare input tied to a logic net) and each level's spare list in the hand-off; the reset bound that reaches the reset synchronizers' first stages, so that a plain timing session lists no unconstrained endpoint ([runs/reset_constraints.rst](runs/reset_constraints.rst)); the window sweep with routed delays, which shows the late case counted at the registers and led to the interface's wider window counted at the pins ([runs/window_sweep.rst](runs/window_sweep.rst)); power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the checker's own views compared with its routed timing; the worst paths of each level in the release record; the release run of e36f0a8 on a clean clone ([runs/release_1_3.rst](runs/release_1_3.rst)).
 
 Open, listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers, as in releases 1.1 and 1.2 (a tool item, tried again with signoff 1.6d; 760 in sign-off's list from 112 sampled windows, the figure quoted here, while `check-macro-pin-markers` reads 928 in the window reports of release 1.2's run, 906 distinct, since each window's report also holds the margin around its own area; the stand-in finds every marker of both on an SRAM supply pin). Weaknesses that are not sign-off items: the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays, and the window sweep, the only simulation with routed delays, writes one `CONTROL` bit with the banks replaced by a stand-in; top mutant 24 survives (an idle SRAM read enable, listed with the reasoning that it changes no output), and sign-off's proof of top mutant 23 sits near its CPU limit (equivalent in the release runs of 1.2 and 1.3, undecided in one run of 1.2) while the project's own equivalence runs reached no answer on them ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)); the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks, whatever the die width, unless the chip moves its M7 or M5 track offset (integration notes); the bank's spare check passes with its farthest cell 0.24 um inside the 25 um rule; the bank's setup slack rests on its timing ECO stage's 90 ps margin, without which the spares cost it 9.4 ps.
 
