@@ -254,7 +254,8 @@ include scripts/spares.mk
 checks: check-spares
 
 # Release 1.4: the change's own checks, and the bank against release 1.3's
-checks: check-used-spares check-eco-faults check-eco-clocks check-bank-release
+checks: check-used-spares check-eco-faults check-eco-clocks check-bank-release eco-net-slack
+include scripts/net_slack.mk
 
 # Cell counts of both levels against the planned size of the checker
 PLANNED_CELLS := 93000
