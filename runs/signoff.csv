@@ -48,3 +48,20 @@ shakuhachi_bank-SS,setup_slack_ns,0.09918
 shakuhachi_bank-SS,synth_cells,21583
 shakuhachi_bank-SS,timed_endpoints,17202
 shakuhachi_bank-SS,wire_length_um,177067
+shakuhachi_eco,bench_insert_throughput_pct,100
+shakuhachi_eco,bench_insert_to_result_cycles,7
+shakuhachi_eco,bench_probe_throughput_pct,100
+shakuhachi_eco,bench_probe_to_squash_cycles,8
+shakuhachi_eco,cell_area_um2,2239.07
+shakuhachi_eco,core_area_um2,50413.7
+shakuhachi_eco,die_area_um2,52403.1
+shakuhachi_eco,excepted_endpoints,276
+shakuhachi_eco,exceptions,16
+shakuhachi_eco,hold_slack_ns,0.011247
+shakuhachi_eco,max_delays_ns,1.176
+shakuhachi_eco,period_ns,1.176
+shakuhachi_eco,power_mw,223.302
+shakuhachi_eco,setup_slack_ns,0.044554
+shakuhachi_eco,synth_cells,10220
+shakuhachi_eco,timed_endpoints,10190
+shakuhachi_eco,wire_length_um,135866
