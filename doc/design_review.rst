@@ -339,7 +339,8 @@ properties by name and layout runs by their record in ``runs/``.
        release 1.3 and reports, for each type, the farthest logic cell from
        a free spare of that type on the changed top.
      - ``make check-spares`` with the used-spare list, and
-       ``tests/test_check_spares.py``
+       ``tests/test_check_spares.py``. Release 1.4 run: rule met on release
+       1.3's clusters; 12 clusters have no spare left of some type
    * - M3
      - A router left to reroute moves neighbours and clock trunks, which the
        top's +11.2 ps hold margin can't afford with three spare buffers a
@@ -350,7 +351,9 @@ properties by name and layout runs by their record in ``runs/``.
        the changed DEF.
      - Sign-off's goal ``nets_rerouted`` bounded by the changed nets,
        ``check_rerouted.py`` in ``make eco``, and ``make check-eco-clocks``
-       (latency and skew of both clocks against release 1.3 at SS and FF)
+       (latency and skew of both clocks against release 1.3 at SS and FF).
+       Release 1.4 run: 378 nets rerouted of at most 378, every clock figure
+       within 2 ps
    * - M4
      - Crossing entries by RTL name match nothing in the changed netlist,
        whose new registers keep their spare names.

@@ -468,11 +468,26 @@ interface specification (section "In-order mode") gives the window. Hold
 (15 ns), or a short ring reset can clear the bits in the main domain while
 ``CONTROL`` still reads them as set.
 
+Release 1.4 reads ``VERSION`` as 0x0102 and adds the bank map-out:
+``CONTROL`` bits 11:8 take banks 0 to 3 out of use (bit 8 + b for bank b,
+reset value 0, read back as written). While a bank's bit is set, every
+insert whose line maps to that bank is rejected at cycle 7, whatever the
+core's mode, so the cores execute those loads in order; entries already
+live in the bank stay until they retire, still cause squashes and are still
+scrubbed, and probes to the bank are unchanged. The rejects count in neither
+``FULL_REJECT`` nor ``TIMEOUT_REJECT``. A write takes effect with the window
+of the in-order bits (interface specification, section "Bank map-out"). Use
+it when a bank's ``UNCORRECTABLE`` counter rises. Release 1.4 is a change in
+metal alone on release 1.3's top: cell places, pins and the abstract are
+release 1.3's, so a chip built on release 1.3's views keeps its floorplan,
+and only the views' timing arcs move (the hand-off writes them again).
+
 
 Scan
 ----
 
-The block has 48 scan chains, 18,188 flops in all (release 1.3 run). Each
+The block has 48 scan chains, 18,204 flops in all (release 1.4 run, 16 of
+them spare flops that the map-out change uses; release 1.3 had 18,188). Each
 domain has its own chains, so none crosses between clocks and none needs a
 lockup latch. The chains are stitched after placement, so in the RTL
 ``scan_out`` is tied to zero and the chains exist only in the netlists.
@@ -490,26 +505,27 @@ lockup latch. The chains are stitched after placement, so in the RTL
      - 10 in each bank, 4,009 flops a bank
      - ``clk``
      - 400 or 401
-     - release 1.3 run
+     - release 1.4 run
    * - 40 to 46
      - Spine, main domain
      - ``clk``
-     - 295 or 296
-     - release 1.3 run
+     - 295 to 299
+     - release 1.4 run
    * - 47
      - Ring domain
      - ``ring_clk``
-     - 86
-     - release 1.3 run
+     - 90
+     - release 1.4 run
 
 To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at
 100 MHz. The scan ports are timed with half the shift period (5 ns) outside,
 from the mean clock arrival of the chain's domain. The kit's scan flop has
 only an inverting output, so a chain inverts the data once per flop.
 ``make checks`` traces every chain of the routed netlists and shifts a
-pattern through it. In the release 1.3 run the shift mode had +482.0 ps of
-setup slack at SS at the top and +471.5 ps flat across both levels. Spare
-flops are on no chain (see "Spare cells"). The
+pattern through it. In the release 1.4 run the shift mode had +429.7 ps of
+setup slack at SS at the top and +416.5 ps flat across both levels (release
+1.3: +482.0 and +471.5 ps). Unused spare flops are on no chain (see "Spare
+cells"); the 16 that the map-out change uses are on chains 42 to 45 and 47. The
 bank's delivered shift constraints leave ``scan_en`` without case analysis
 (see "Hand-off").
 
@@ -542,23 +558,35 @@ A change in metal alone uses the spares as follows.
    cluster on the right clock.
 2. In a copy of the routed database, disconnect each chosen input from its
    tie net, which keeps its tie cell and its other loads, and connect the
-   spare's pins to the logic nets. A spare flop keeps SE and SI on the tie
-   and takes a new D, and its QN drives the logic. Leave the spare's name
-   as it is, so that the base layers compare equal.
-3. Reroute only the nets whose pins changed: incremental global routing,
-   the wires of those nets removed, then detailed routing, fill and the
-   supply connections again. Every cell stays where it is.
-4. List the used spares, one name a line, and give the file to
-   ``make check-spares`` as ``SPARE_BANK_USED`` or ``SPARE_TOP_USED``. The
-   check then counts them as logic, and the remaining spares of their
-   cluster must still be tied and open.
+   spare's pins to the logic nets. A spare flop takes a new D, its QN drives
+   the logic, and it is stitched by wiring into a chain of its own clock
+   (it takes a released flop's SI and SE, and its output becomes that
+   flop's SI). Leave the spare's name as it is, so that the base layers
+   compare equal.
+3. Route only the nets whose pins changed, and hold every other net as it
+   is drawn: a router left to reroute also moves neighbours and clock
+   trunks. Release 1.4 held the unchanged nets, the clock nets first, as
+   special wiring in a scratch session read from the DEF, routed the
+   changed nets there and spliced their wiring into the changed DEF. Every
+   cell stays where it is.
+4. Write the list of used spares (instance, type, cluster, function). The
+   spare check reads it: a used spare counts as logic, the remaining spares
+   of its cluster must still be tied, open and off the chains, and the
+   distance rule is judged on the clusters as the release placed them,
+   since a used cluster is no longer complete.
 5. Sign the change off with ``[frozen]`` keeping ``base_layers``, which
-   allows no cell to be added, removed or moved.
+   allows no cell to be added, removed or moved, and goals that hold
+   ``nets_rerouted`` at the number of nets that the change connects.
 
-A cluster that has given up every spare of one type no longer counts
-towards the distance rule. The check then fails where a logic cell is more
-than 25 um from a cluster with every type left, and its list of the
-farthest cells shows where a next change would have to reach farther.
+Release 1.4 used 202 spares of the top (186 gates in 14 clusters, ``c02``
+to ``c15``, and 16 flops, the 4 ring-domain flops of ``c10`` among them).
+The spare check of the changed top reports, for each type, the farthest
+logic cell from a free spare of that type and what each cluster still
+holds: after release 1.4 no ring-domain spare flop is left, the nearest
+free inverter is up to 60 um from a logic cell and the nearest free AOI22
+up to 42 um, so a next change in the spine's middle reaches farther than
+the 25 um of the release (record "Release 1.4"). The banks' spares are all
+unused.
 
 
 The register file's typical-only view

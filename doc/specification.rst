@@ -362,15 +362,20 @@ Each domain has its own scan chains, so no lockup latches are needed.
      - 7
      - ``clk``
      - 40 to 46
-     - 295 or 296 (2,066)
+     - 295 to 299 (2,078)
    * - Ring domain
      - 1
      - ``ring_clk``
      - 47
-     - 86
+     - 90
 
-A chain holds at most about 500 flops. The counts are those of the stitch in
-the layout of release 1.3. The 36 registers of the in-order mode are on the
+A chain holds at most about 500 flops. The counts are those of the changed
+top of release 1.4, whose metal-only change stitched its 16 used spare flops
+into chains of their own clock (see "Bank map-out"): chains 40, 41 and 46
+hold 295, 295 and 296 flops as in release 1.3, chains 42 and 45 four more
+(299), chains 43 and 44 two more (297), and the ring's chain 47 four more
+(90). In release 1.3 the spine's chains held 295 or 296 flops (2,066) and
+the ring's 86. The 36 registers of the in-order mode are on the
 chains since release 1.3 (32 in the spine's main domain, 4 in the ring
 domain), so the spine's chains are 4 or 5 flops and the ring's chain 4 flops
 longer than in releases 1.0 to 1.2 (290 or 291, and 82).
@@ -1513,9 +1518,11 @@ Each used spare flop is stitched by wiring into a chain of its own clock,
 ahead of the nearest released flop of that clock: it takes that flop's scan
 input and enable, and its output becomes that flop's scan input. The four
 ring-domain flops join chain 47 and the twelve main-domain flops join the
-spine's chains 40 to 46, so those chains are longer than release 1.3's by
-the flops that the scan check reports. ``make check-scan-top`` treats a used
-spare flop as a register, and the shift simulation counts them.
+spine's chains 42 to 45 (four each on 42 and 45, two each on 43 and 44), so
+those chains are longer than release 1.3's by those counts (table "Scan
+chains"). ``make check-scan-top`` treats a used spare flop as a register, and
+the shift simulation counts them: 48 chains and 18,204 flops, 16 of them
+used spare flops, in the release 1.4 run.
 
 Stages
 ~~~~~~

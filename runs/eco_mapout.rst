@@ -102,6 +102,7 @@ and +44.6 ps). Not tried: keeping new wires off that cone. Hold at FF is
 moved clock sinks by up to 1.9 ps, also by coupling, with the clock wiring
 unchanged.
 
-The layout picture ``top_eco_spares.png`` marks the used spares in green. It
-was made on the build of the window sweep's branch (commit fc3f9ae), whose
-stage used 189 spares; commit 8f34733's stage uses 202.
+The layout picture of the used spares in this build's place,
+``top_eco_spares.png``, came from an earlier build with 189 used spares and
+was removed; the release 1.4 run drew ``top_spares.png``, which marks the 202
+used spares of the release (record "Release 1.4").

@@ -8,13 +8,16 @@ estimated parasitics. SRAM paths rest on the macro's typical-only view, so
 every figure that touches an SRAM is an estimate.
 
 The pictures ``bank_routed.png``, ``top_routed.png``, ``bank_spares.png``,
-``top_spares.png``, ``bank_congestion.png`` (with its overflow table
-``bank_congestion.txt``), ``top_congestion.png`` (with
-``top_congestion.txt``) and ``top_ir_drop.png`` (the top's static IR drop at
-SS) were drawn by ``make pictures`` in the release 1.3 run of e36f0a8, and
-``top_ir_drop_first_mesh.png`` in the IR runs of release 1.0.
-``signoff.csv`` holds the figures of the renewal run of 358548a, which the
-release 1.3 run repeated within the record check's 2 %.
+``top_spares.png`` (with the used spares of release 1.4 outlined),
+``bank_congestion.png`` (with its overflow table ``bank_congestion.txt``),
+``top_congestion.png`` (with ``top_congestion.txt``) and ``top_ir_drop.png``
+(the top's static IR drop at SS) were drawn by ``make pictures`` in the
+release 1.4 run of 8b1eda3, and ``top_ir_drop_first_mesh.png`` in the IR
+runs of release 1.0. ``signoff.csv`` holds the figures of the renewal run of
+358548a for the bank and release 1.3's top, which the release 1.3 and 1.4
+runs repeated within the record check's 2 %, and those of the changed top
+(``shakuhachi_eco``) from a run of 3455548, which the release 1.4 run
+repeated.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +428,49 @@ release 1.3 run repeated within the record check's 2 %.
      - 760 M4.W.3 (pending, tool)
      - bank SIGNOFF PASS 30 (FF, SS, release); top SIGNOFF OPEN, 31 passed, open drc only
 
+   * - `eco_mapout`_
+     - 8f34733
+     - top
+     - map-out stage in the working build: trial at global route, route of the changed nets, partial sign-off (17 checks)
+     - top +44.6 (trial +46.8)
+     - 0
+     - +11.2 (trial +13.5)
+     - 0
+     - n/a
+     - 202 spares, 378 nets rerouted; SIGNOFF PARTIAL, 17 passed
+   * - `release_1_4`_
+     - 9c30f55
+     - both
+     - release run: stopped in the bank's frozen check (start equal to the final) and the window sweep of bit 8
+     - bank +99.2, top +44.6
+     - 0
+     - +12.1, +11.2
+     - 0
+     - 760 M4.W.3
+     - bank SIGNOFF FAIL (frozen); top FAIL (drc, record)
+   * - `release_1_4`_
+     - 3455548
+     - both
+     - release run: everything but the changed top's record and its drc row name; then ``--record`` of the changed top's figures
+     - bank +99.2, top +44.6, flat +38.3
+     - 0
+     - +12.1, +11.2, flat +9.8
+     - 0
+     - 760 M4.W.3
+     - bank SIGNOFF PASS 30 (FF, SS, release); top FAIL (drc, record)
+   * - `release_1_4`_
+     - 8b1eda3
+     - both
+     - release run: clean checkout, make signoff, bank --release, checks, handoff, pictures, worst paths, window sweep
+     - bank +99.2, top +44.6, flat +38.3
+     - 0
+     - +12.1, +11.2, flat +9.8
+     - 0
+     - 760 M4.W.3 (pending, tool)
+     - bank SIGNOFF PASS 30 (FF, SS, release); changed top SIGNOFF OPEN, 31 passed, open drc only
+
+.. _release_1_4: release.rst
+.. _eco_mapout: eco_mapout.rst
 .. _release_1_3: release_1_3.rst
 .. _footprint: footprint.rst
 .. _window_sweep: window_sweep.rst
