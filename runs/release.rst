@@ -87,7 +87,10 @@ Mutants: top mutant 23 (``scan_en`` stuck at 1 at a bank clock gate's SE)
 survived here, where release 1.3's run proved it equivalent; sign-off's
 proof of it sits near its CPU limit, as "Mutant proofs" records, and was
 undecided in this run. 28 of 30 remain above the bar of 26. Top mutant 24
-survives as before.
+survives as before. The bank's sign-off at FF and SS caught 29 of 30 and
+20 of 20: bank mutant 11 (``scan_en`` inverted at a clock gate's SE, also in
+"Mutant proofs") was left undecided in both, on the same bank for which
+release 1.3's record gives 30 and 20.
 
 Frozen, goals and faults
 ------------------------
@@ -186,9 +189,10 @@ Release 1.3's figures are those of its release run of e36f0a8.
      - 100 %, 100 % (690 lines, 247 branches)
      - 100 %, 100 % (699 lines, 249 branches, patched RTL)
      -
-   * - Mutants, all and control (top)
-     - 29 and 20
-     - 28 and 20 (mutant 23 undecided)
+   * - Mutants, all and control: bank, top
+     - 30 and 20, 29 and 20
+     - 29 and 20 (bank mutant 11 undecided), 28 and 20 (top mutant 23
+       undecided)
      -
    * - Faults
      - 4 of 4
@@ -205,6 +209,15 @@ Release 1.3's figures are those of its release run of e36f0a8.
    * - Placed logic cells: bank, top, checker
      - 25,590, 16,751, 119,111
      - the same (no cell added or removed)
+     -
+   * - Synthesized cells: bank, top, checker
+     - 21,583, 9,900, 96,232
+     - 21,583, 10,220, 96,552 (the top from the patched RTL, for the
+       equivalence check; the layout keeps release 1.3's cells)
+     -
+   * - Bank utilization, channel between north and south banks
+     - 55.5 %, 10.8 um
+     - 55.5 %, 10.8 um (``make checks``)
      -
    * - Checker views against the routed top
      - worst 6.09 ps
@@ -459,6 +472,6 @@ What was not checked
 * The gate-level scan and reset simulations run without cell delays. The
   window sweep, the only simulation with routed delays, covers bits 4 and 8
   with the banks replaced by a stand-in; bits 9 to 11 are not swept.
-* Top mutants 23 (undecided in this run) and 24 survive; see "Mutant
-  proofs".
+* Top mutants 23 (undecided in this run) and 24 and bank mutant 11
+  (undecided in both bank runs) survive; see "Mutant proofs".
 * The two setup losses above were not repaired: the paths meet timing.

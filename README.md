@@ -53,7 +53,7 @@ The chip team's guide to placing, powering, clocking and testing the block is [d
 | Static IR drop, both levels together | at most 3 % per rail | 2.16 % at SS, 1.62 % at FF, worse rail (`check-ir`) | the same |
 | Clock skew, bank and top, SS | no limit in the plan; 60 ps in `scripts/static_limits.toml` | 15.6 ps and 6.0 ps; every latency and skew figure of both clocks within 2 ps of release 1.3's at SS and FF (`check-eco-clocks`) | 15.6, 6.3 ps |
 | Coverage, lines and branches | at least 90 % | 100 % and 100 % at both levels (top 699 lines, 249 branches, patched RTL) | 100 %, 100 % |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 30 and 20, top 28 and 20 (23 undecided, 24 survives); 9 of 9 faults of the in-order and map-out logic | bank 30 and 20, top 29 and 20; 4 of 4 faults |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 29 and 20 (bank mutant 11 undecided in this run), top 28 and 20 (23 undecided, 24 survives); 9 of 9 faults of the in-order and map-out logic | bank 30 and 20, top 29 and 20; 4 of 4 faults |
 | Checker cells | planned about 93,000 as placed, corrected to 115,000 | 119,111 placed logic cells with 5,381 spares (96,552 synthesized) and 160,266 physical-only cells (`cell-report`) | 119,111 (96,232 synthesized) |
 | Bank cells | about 20,000 and 8 SRAMs (ceiling 40,000) | 21,583 at synthesis, 25,590 placed logic cells with 1,134 spares | the same |
 | Top cells | about 13,000 (ceiling 26,000) | 10,220 at synthesis of the patched RTL, 16,751 placed logic cells with 845 spares (202 used), banks as macros | 9,900, 16,751 |
@@ -68,7 +68,7 @@ Power and IR drop rest on the SRAM's typical-only view, and at the top on each b
 
 Closed: the specification, interface and review table (findings F1 to F9 of release 1.3 and M1 to M5 of release 1.4 included); the Murphi models and the Python reference model; the full-size RTL of both levels, frozen at c1daa3b with the in-order mode, and release 1.4's map-out as a patch on it (`eco/rtl.patch`, `eco/tb.patch`); the self-checking testbench, whose twelve runs pass with 100 % of lines and branches covered at both levels, on the patched RTL too, with nine faults of the in-order and map-out logic that sign-off plants and the bench catches; both levels through scan, spare cells, clock tree, routing, the timing ECO stage, fill and GDS; release 1.4's change in metal alone on release 1.3's routed top (`make eco`: map onto spare types with every reachable register proved, binding, edits, scan stitch of the used spare flops, route of the changed nets alone with every other net held, final results), with its own sign-off configuration; the layout of release 1.3 kept and checked by sign-off's frozen check with base_layers, and the bank by `check-bank-release`; the spare check of used and unused spares, with the room left by type and cluster; the clock comparison with release 1.3 at SS and FF; the slack of every changed net; the reset bound that reaches the reset synchronizers' first stages ([runs/reset_constraints.rst](runs/reset_constraints.rst)); the window sweep with routed delays on an in-order bit and a map-out bit ([runs/window_sweep.rst](runs/window_sweep.rst)); power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with the checker's views written again from the changed top and constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the worst paths of each level before and after the change; the release run of 8b1eda3 on a clean clone ([runs/release.rst](runs/release.rst)).
 
-Open, listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers, as in releases 1.1 to 1.3 (a tool item, tried again with signoff 1.6d in the release 1.4 run; 760 in sign-off's list from 112 sampled windows, the figure quoted here, while `check-macro-pin-markers` reads 928 in the window reports, 906 distinct, since each window's report also holds the margin around its own area; the stand-in finds every marker of both on an SRAM supply pin). The row stands under the changed top's configuration name, `shakuhachi_eco`, and under release 1.3's, `shakuhachi`. Reported, not repaired, since the paths meet timing: the top's setup at SS fell 9.4 ps by coupling to the change's new wires, flat setup 14.9 ps on a tapped net of core 1's tail-load enable (a free spare buffer at the tap was not tried), and the shift mode's setup about 52 ps on the ring's address decode (release record). Weaknesses that are not sign-off items: after release 1.4 no ring-domain spare flop is left, and the nearest free inverter and AOI22 are up to 60 and 42 um from some spine cells, so a next change in the spine's middle reaches farther than the 25 um rule; flat timing and the changed nets' report read the flow's extraction, which on the flat worst path gives 11.5 ps less slack than sign-off's top; the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays, and the window sweep, the only simulation with routed delays, sweeps `CONTROL` bits 4 and 8 with the banks replaced by a stand-in (bits 9 to 11 are not swept); top mutant 24 survives (an idle SRAM read enable, listed with the reasoning that it changes no output), and sign-off's proof of top mutant 23 sits near its CPU limit (equivalent in the release runs of 1.2 and 1.3, undecided in the release 1.4 run and in one run of 1.2) while the project's own equivalence runs reached no answer on them ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)); the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks, whatever the die width, unless the chip moves its M7 or M5 track offset (integration notes); the bank's spare check passes with its farthest cell 0.24 um inside the 25 um rule; the bank's setup slack rests on its timing ECO stage's 90 ps margin.
+Open, listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers, as in releases 1.1 to 1.3 (a tool item, tried again with signoff 1.6d in the release 1.4 run; 760 in sign-off's list from 112 sampled windows, the figure quoted here, while `check-macro-pin-markers` reads 928 in the window reports, 906 distinct, since each window's report also holds the margin around its own area; the stand-in finds every marker of both on an SRAM supply pin). The row stands under the changed top's configuration name, `shakuhachi_eco`, and under release 1.3's, `shakuhachi`. Reported, not repaired, since the paths meet timing: the top's setup at SS fell 9.4 ps by coupling to the change's new wires, flat setup 14.9 ps on a tapped net of core 1's tail-load enable (a free spare buffer at the tap was not tried), and the shift mode's setup about 52 ps on the ring's address decode (release record). Weaknesses that are not sign-off items: after release 1.4 no ring-domain spare flop is left, and the nearest free inverter and AOI22 are up to 60 and 42 um from some spine cells, so a next change in the spine's middle reaches farther than the 25 um rule; flat timing and the changed nets' report read the flow's extraction, which on the flat worst path gives 11.5 ps less slack than sign-off's top; the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays, and the window sweep, the only simulation with routed delays, sweeps `CONTROL` bits 4 and 8 with the banks replaced by a stand-in (bits 9 to 11 are not swept); top mutant 24 survives (an idle SRAM read enable, listed with the reasoning that it changes no output), and sign-off's proofs of top mutant 23 and bank mutant 11 sit near their CPU limit (top 23 equivalent in the release runs of 1.2 and 1.3, undecided in the release 1.4 run and in one run of 1.2; bank 11 undecided in the release 1.4 run, whose bank is release 1.3's unchanged) while the project's own equivalence runs reached no answer on them ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)); the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks, whatever the die width, unless the chip moves its M7 or M5 track offset (integration notes); the bank's spare check passes with its farthest cell 0.24 um inside the 25 um rule; the bank's setup slack rests on its timing ECO stage's 90 ps margin.
 
 ## Using it
 
