@@ -20,15 +20,13 @@ TOP_BUILD := $(BUILD)/$(TOP)
 BANK_RESULTS := $(BANK_BUILD)/results/asap7/$(BANK)/base
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/base
 
-# The top that sign-off, the checks and the hand-off judge: release 1.4, which
-# is the routed top of release 1.3 after the map-out change of scripts/eco_layout.mk
-SIGNOFF_TOP_BUILD = $(BUILD)/eco
-SIGNOFF_TOP_VARIANT = eco
-SIGNOFF_TOP_RESULTS = $(TOP_BUILD)/results/asap7/$(TOP)/$(SIGNOFF_TOP_VARIANT)
-SIGNOFF_TOP_SYNTH = $(BUILD)/eco/synth/netlist.v
-SIGNOFF_TOP_CONFIG = signoff/$(TOP)_eco.toml
-# The name that the changed top's sign-off reports carry, that of its configuration
-SIGNOFF_TOP_NAME = $(TOP)_eco
+# The top that sign-off, the checks and the hand-off judge
+SIGNOFF_TOP_BUILD = $(TOP_BUILD)
+SIGNOFF_TOP_VARIANT = base
+SIGNOFF_TOP_RESULTS = $(TOP_RESULTS)
+SIGNOFF_TOP_SYNTH = $(TOP_BUILD)/synth/netlist.v
+SIGNOFF_TOP_CONFIG = signoff/$(TOP).toml
+SIGNOFF_TOP_NAME = $(TOP)
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/scripts/steps.mk \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) $(FLOW_TOOL_ARGS)
@@ -185,9 +183,8 @@ check-floorplan: $(BANK_BUILD)/$(BANK)_placed.def
 
 # Tests
 test:
+	$(MAKE) --no-print-directory bench-sources
 	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-test
-	$(MAKE) --no-print-directory eco-sources
-	signoff run -j $(THREADS) signoff/$(TOP)_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-test-eco
 	python3 tests/test_reference.py
 	python3 tests/test_check_floorplan.py
 	python3 tests/test_bumps.py
@@ -207,10 +204,8 @@ test:
 	python3 tests/test_worst_paths.py
 	python3 tests/test_mutant_proofs.py
 	python3 tests/test_check_lef_tracks.py
-	python3 tests/test_eco_frozen.py
 	python3 tests/test_check_footprint.py
 	python3 tests/test_check_spares.py
-	python3 tests/test_check_eco_faults.py
 
 # CI: the tests beside the flow through placement. Each side is a make of
 # its own without parallel jobs, and the two build no common target; on 15
@@ -230,6 +225,30 @@ ci-flow:
 -include model/model.mk
 -include tb/bench.mk
 
+# The testbench as the design's runs use it: the kept testbench with its patch
+# for the in-order, map-out and later tests, applied to a copy. A patch that
+# fails leaves no copy behind.
+BENCH_SOURCE_DIR := $(BUILD)/bench_sources
+BENCH_TB := $(BENCH_SOURCE_DIR)/tb/shakuhachi_tb.sv
+
+.PHONY: bench-sources
+bench-sources: $(BENCH_TB)
+
+$(BENCH_SOURCE_DIR)/stamp: FORCE
+	$(call stamp,tb/shakuhachi_tb.sv tb/shakuhachi_tb.patch)
+
+$(BENCH_TB): $(BENCH_SOURCE_DIR)/stamp
+	@echo "bench sources: tb/shakuhachi_tb.sv with tb/shakuhachi_tb.patch"
+	rm -rf $(BENCH_SOURCE_DIR)/tb && mkdir -p $(BENCH_SOURCE_DIR)/tb
+	cp tb/shakuhachi_tb.sv tb/fakeregfile_64x64.v $(BENCH_SOURCE_DIR)/tb/
+	patch -p1 --no-backup-if-mismatch -d $(BENCH_SOURCE_DIR) < tb/shakuhachi_tb.patch \
+	  || { rm -rf $(BENCH_SOURCE_DIR)/tb ; exit 1 ; }
+
+# make bench runs the patched testbench, with the in-order and map-out runs
+BENCH_TESTS += in_order map_out
+BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+$(BENCH_BINARY): $(BENCH_TB)
+
 # The project's own checks of the routed levels
 include tools/sim.mk
 include scripts/simulation_checks.mk
@@ -244,8 +263,6 @@ include scripts/worst_paths.mk
 include scripts/lef_tracks.mk
 include scripts/release_start.mk
 include scripts/window_sweep.mk
-include scripts/eco.mk
-include scripts/eco_layout.mk
 
 .PHONY: checks
 checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-top static-checks flat-timing check-bench-figures \
@@ -253,9 +270,8 @@ checks: check-scan-bank check-scan-top check-four-state-bank check-four-state-to
 include scripts/spares.mk
 checks: check-spares
 
-# Release 1.4: the change's own checks, and the bank against release 1.3's
-checks: check-used-spares check-eco-faults check-eco-clocks check-bank-release eco-net-slack
-include scripts/net_slack.mk
+# The bank, unchanged since release 1.3, against that release's bank
+checks: check-bank-release
 
 # Cell counts of both levels against the planned size of the checker
 PLANNED_CELLS := 93000
@@ -332,7 +348,7 @@ include scripts/handoff.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPLIT_THREADS ?= 4
 SIGNOFF_INPUTS = $(BANK_BUILD)/$(BANK)_routed.def $(BANK_BUILD)/synth/netlist.v $(BANK_BUILD)/views/$(BANK).lef \
-  $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def $(SIGNOFF_TOP_SYNTH) $(TOP_VIEWS)/$(TOP).lef $(RELEASE_START_DONE)
+  $(SIGNOFF_TOP_BUILD)/$(TOP)_routed.def $(SIGNOFF_TOP_SYNTH) $(TOP_VIEWS)/$(TOP).lef $(RELEASE_START_DONE) $(BENCH_TB)
 
 signoff: $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_SPLIT_THREADS) signoff-bank signoff-bank-ss

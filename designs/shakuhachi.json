@@ -57,7 +57,7 @@
     "top": "shakuhachi_tb",
     "files": [
       "tb/fakeregfile_64x64.v",
-      "tb/shakuhachi_tb.sv"
+      "build/bench_sources/tb/shakuhachi_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -75,7 +75,7 @@
       "+test=ring_reset",
       "+test=window,cases",
       "+test=random +seed=1",
-      "+test=in_order"
+      "+test=in_order,map_out"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,7 @@
       "rtl/spine/squash_output.sv",
       "rtl/shakuhachi.sv",
       "tb/fakeregfile_64x64.v",
-      "tb/shakuhachi_tb.sv"
+      "build/bench_sources/tb/shakuhachi_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -247,8 +247,9 @@ module shakuhachi
       .in_ready       (probe_ready[p]),
       .in_data        ({probe_src[p], probe_addr[p]}),
       .room           (1'b1),
+      .drop_key       ('0),
       .pop            (probe_pop[p]),
-      .head_valid     (unused_head_valid),
+      .head_live      (unused_head_valid),
       .head_data      ({probe_head_src[p], probe_head_addr[p]}),
       .head_wait      (unused_head_wait),
       .tail_valid     (unused_tail_valid),
@@ -276,12 +277,17 @@ module shakuhachi
   // Cores whose inserts are all rejected, from the configuration
   logic [CORES-1:0]                  in_order;
 
+  // Banks taken out of use: inserts to them are rejected, from the configuration
+  logic [BANKS-1:0]                  map_out;
+  logic [CORES-1:0]                  insert_drop;
+
   for (genvar c = 0; c < CORES; c++) begin : g_insert
     logic [1:0] unused_head_next_wait;
 
     port_buffer #(
       .WIDTH    (AGE_BITS + ADDR_BITS),
-      .KEY_BITS (BANK_BITS)
+      .KEY_BITS (BANK_BITS),
+      .DROP     (1'b1)
     ) u_buffer (
       .clk            (clk),
       .rst_n          (main_rst_n),
@@ -289,8 +295,9 @@ module shakuhachi
       .in_ready       (insert_ready[c]),
       .in_data        ({insert_age[c], insert_addr[c]}),
       .room           (insert_room[c]),
+      .drop_key       (map_out),
       .pop            (insert_granted[c] | insert_timeout[c]),
-      .head_valid     (insert_head_valid[c]),
+      .head_live      (insert_head_valid[c]),
       .head_data      ({insert_head_age[c], insert_head_addr[c]}),
       .head_wait      (insert_head_wait[c]),
       .tail_valid     (waiting_stay[2*c+1]),
@@ -300,6 +307,9 @@ module shakuhachi
       .allow          ('1),
       .head_request   (insert_head_request[c])
     );
+
+    // The insert's bank is mapped out, judged at the edge that accepts it
+    assign insert_drop[c] = map_out[insert_addr[c][BANK_BITS-1:0]];
 
     // Give up on a head not granted by its fourth cycle
     assign insert_timeout[c] = insert_head_valid[c] & (insert_head_wait[c] == 2'd3) & !insert_granted[c];
@@ -564,6 +574,7 @@ module shakuhachi
       .accept_age    (insert_age[c]),
       .timeout       (insert_timeout[c]),
       .in_order      (in_order[c]),
+      .drop          (insert_drop[c]),
       .outcome_full  (outcome_full),
       .outcome_core  (outcome_core),
       .outcome_wait  (outcome_wait),
@@ -615,6 +626,7 @@ module shakuhachi
   logic       config_toggle;
   logic       word_scrub_enable;
   logic [3:0] word_in_order;
+  logic [3:0] word_map_out;
   logic [5:0] word_bit_a;
   logic [5:0] word_bit_b;
   logic       word_double;
@@ -628,6 +640,7 @@ module shakuhachi
     .config_toggle     (config_toggle),
     .word_scrub_enable (word_scrub_enable),
     .word_in_order     (word_in_order),
+    .word_map_out      (word_map_out),
     .word_bit_a        (word_bit_a),
     .word_bit_b        (word_bit_b),
     .word_double       (word_double),
@@ -635,6 +648,7 @@ module shakuhachi
     .word_arm          (word_arm),
     .scrub_enable      (scrub_enable),
     .in_order          (in_order),
+    .map_out           (map_out),
     .inject_bit_a      (inject_bit_a),
     .inject_bit_b      (inject_bit_b),
     .inject_double     (inject_double),
@@ -659,6 +673,7 @@ module shakuhachi
     .config_toggle    (config_toggle),
     .scrub_enable     (word_scrub_enable),
     .in_order         (word_in_order),
+    .map_out          (word_map_out),
     .inject_bit_a     (word_bit_a),
     .inject_bit_b     (word_bit_b),
     .inject_double    (word_double),

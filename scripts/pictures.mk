@@ -17,10 +17,6 @@ PICTURE_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
 # The bank abstract's supply pins are M6 stripes across the whole bank, so the top hides M6 too
 PICTURE_TOP_HIDE = M6 M7 M8 M9
 
-# The spares that the bank map-out change used, outlined in the top's pictures
-PICTURE_USED_SPARES ?= $(BUILD)/eco/map/used_spares.txt
-PICTURE_USED = LAYOUT_USED_SPARES=$(PICTURE_USED_SPARES) LAYOUT_USED_CHANGE="the bank map-out change"
-
 .PHONY: pictures
 
 # These targets read what the flow left and never start it, so that a picture
@@ -43,15 +39,14 @@ $(PICTURES)/top_routed.png: FORCE
 	@echo "pictures: $(TOP) after routing, banks as outlines"
 	@test -f $(PICTURE_TOP_DEF) || { echo "pictures: no $(PICTURE_TOP_DEF)" ; exit 1 ; }
 	@test -f $(PICTURE_BANK_LEF) || { echo "pictures: no $(PICTURE_BANK_LEF)" ; exit 1 ; }
-	@test -f $(PICTURE_USED_SPARES) || { echo "pictures: no $(PICTURE_USED_SPARES)" ; exit 1 ; }
 	@LAYOUT_DEF=$(PICTURE_TOP_DEF) LAYOUT_PNG=$@ LAYOUT_WIDTH=1400 LAYOUT_BLOCK_LEFS=$(PICTURE_BANK_LEF) \
-	  LAYOUT_LABELS="$(PICTURE_BANKS)" LAYOUT_OBSTRUCTIONS=0 LAYOUT_HIDE="$(PICTURE_TOP_HIDE)" $(PICTURE_USED) \
+	  LAYOUT_LABELS="$(PICTURE_BANKS)" LAYOUT_OBSTRUCTIONS=0 LAYOUT_HIDE="$(PICTURE_TOP_HIDE)" \
 	  $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/top_routed.log 2>&1 \
 	  || { tail -5 $(PICTURES)/top_routed.log ; exit 1 ; }
 	@$(call PICTURE_WRITTEN,$(PICTURES)/top_routed.log,layout)
-	@grep "^layout: \(marked [0-9]* used\|wrote\)" $(PICTURES)/top_routed.log
+	@grep "^layout: wrote" $(PICTURES)/top_routed.log
 
-# Each level with its spare clusters marked, and the top with its used spares outlined
+# Each level with its spare clusters marked
 PICTURE_SPARES = $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/$(BANK)/config.mk)
 
 $(PICTURES)/bank_spares.png: FORCE
@@ -69,13 +64,12 @@ $(PICTURES)/top_spares.png: FORCE
 	@echo "pictures: $(TOP) spare clusters, banks as outlines"
 	@test -f $(PICTURE_TOP_DEF) || { echo "pictures: no $(PICTURE_TOP_DEF)" ; exit 1 ; }
 	@test -f $(PICTURE_BANK_LEF) || { echo "pictures: no $(PICTURE_BANK_LEF)" ; exit 1 ; }
-	@test -f $(PICTURE_USED_SPARES) || { echo "pictures: no $(PICTURE_USED_SPARES)" ; exit 1 ; }
 	@LAYOUT_DEF=$(PICTURE_TOP_DEF) LAYOUT_PNG=$@ LAYOUT_WIDTH=1400 LAYOUT_BLOCK_LEFS=$(PICTURE_BANK_LEF) \
 	  LAYOUT_LABELS="$(PICTURE_BANKS)" LAYOUT_OBSTRUCTIONS=0 LAYOUT_HIDE="$(PICTURE_TOP_HIDE)" LAYOUT_SPARES=$(PICTURE_SPARES) \
-	  $(PICTURE_USED) $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/top_spares.log 2>&1 \
+	  $(PICTURE_RUN) scripts/layout_picture.tcl > $(PICTURES)/top_spares.log 2>&1 \
 	  || { tail -5 $(PICTURES)/top_spares.log ; exit 1 ; }
 	@$(call PICTURE_WRITTEN,$(PICTURES)/top_spares.log,layout)
-	@grep "^layout: \(marked [0-9]* \(spare\|used\)\|wrote\)" $(PICTURES)/top_spares.log
+	@grep "^layout: \(marked [0-9]* spare\|wrote\)" $(PICTURES)/top_spares.log
 
 # The banks' cells come from the bank's own DEF, placed, without the bank's wires
 $(PICTURES)/top_routed_banks.png: FORCE

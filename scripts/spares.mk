@@ -41,7 +41,7 @@ check-spares:
 # against the clusters that the flow would plan in them
 SPARE_RELEASE_BUILD ?= $(BUILD)
 SPARE_RELEASE_BANK_DEF ?= $(SPARE_RELEASE_BUILD)/$(BANK)/$(BANK)_routed.def
-SPARE_RELEASE_TOP_DEF ?= $(SPARE_RELEASE_BUILD)/eco/$(TOP)_routed.def
+SPARE_RELEASE_TOP_DEF ?= $(SPARE_RELEASE_BUILD)/$(TOP)/$(TOP)_routed.def
 SPARE_RELEASE_BANK_LEF ?= $(SPARE_RELEASE_BUILD)/$(BANK)/views/$(BANK).lef
 
 spare-plan-release:

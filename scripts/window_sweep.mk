@@ -13,10 +13,8 @@ WINDOW_SWEEP_FIRST ?= -588
 WINDOW_SWEEP_LAST ?= 586
 WINDOW_SWEEP_STEP ?= 2
 
-# Swept CONTROL bits: the in-order bit of core 0, and the map-out bit of bank 0, whose
-# main-domain copy the used-spare list names
+# Swept CONTROL bits: the in-order bit of core 0, and the map-out bit of bank 0
 WINDOW_SWEEP_BITS ?= 4 8
-WINDOW_SWEEP_USED_SPARES ?= $(BUILD)/eco/map/used_spares.txt
 
 # Run the simulator with the cells' timing paths and checks on
 WINDOW_SWEEP_SIM_RUN = $(filter-out -nospecify,$(SIM_RUN))
@@ -50,7 +48,7 @@ define WINDOW_SWEEP_RUN
 
 window-sweep-bit$(1)-$(2): $(SIM_CHECKS_DIR)/window_sweep_sdf/$(TOP)_$(2).sdf
 	$$(call SIM_CHECK,window-sweep-bit$(1)-$(2),python3 scripts/window_sweep.py --netlist $(WINDOW_SWEEP_NETLIST) \
-	  --top $(TOP) --bit $(1) --used-spares $(WINDOW_SWEEP_USED_SPARES) --sdf $$< --cell-models $(SIM_CELL_MODELS) \
+	  --top $(TOP) --bit $(1) --sdf $$< --cell-models $(SIM_CELL_MODELS) \
 	  --bank-model tb/window_sweep_bank.sv --bench tb/window_sweep_tb.sv --simulator '$(WINDOW_SWEEP_SIM_RUN)' \
 	  --first $(WINDOW_SWEEP_FIRST) --last $(WINDOW_SWEEP_LAST) --step $(WINDOW_SWEEP_STEP))
 endef

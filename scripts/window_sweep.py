@@ -19,10 +19,11 @@ CROSSING = {
     "SYNC": "u_config.u_toggle_sync.q",
 }
 
-# The swept bits: the in-order bit of core 0, and the map-out bit of each bank. A map-out bit's
-# main-domain copy is a spare flop that keeps its spare name, so it is looked up by its function
-# in the change's used-spare list.
+# The swept bits: the in-order bit of core 0, and the map-out bit of each bank. In a layout changed
+# in metal alone, a map-out bit's main-domain copy can be a spare flop that keeps its spare name:
+# it is then looked up by its function in the change's used-spare list.
 IN_ORDER_BITS = {4: "u_config.in_order[0]"}
+MAP_OUT_REGISTERS = {8 + bank: f"u_config.map_out[{bank}]" for bank in range(4)}
 MAP_OUT_BITS = {8 + bank: f"map-out of bank {bank} (main domain)" for bank in range(4)}
 
 BANK_MASTER = "shakuhachi_bank"
@@ -66,8 +67,6 @@ def unescape(name):
 
 def spare_register(used_spares, function):
     """The spare instance that the used-spare list gives the function."""
-    if used_spares is None:
-        raise SweepError(f"no used-spare list to find the register of the {function}")
     path = Path(used_spares)
     if not path.is_file():
         raise SweepError(f"missing used-spare list {used_spares}")
@@ -93,6 +92,8 @@ def register_names(bit, used_spares):
     names = dict(CROSSING)
     if bit in IN_ORDER_BITS:
         names["CONTROL"] = IN_ORDER_BITS[bit]
+    elif bit in MAP_OUT_BITS and used_spares is None:
+        names["CONTROL"] = MAP_OUT_REGISTERS[bit]
     elif bit in MAP_OUT_BITS:
         names["CONTROL"] = spare_register(used_spares, MAP_OUT_BITS[bit])
     else:
@@ -423,7 +424,7 @@ def main():
     parser.add_argument("--simulator", help="simulator command with {top} and {files} fields, timing paths on")
     parser.add_argument("--work", required=True, help="folder for the probes, models, log and summary")
     parser.add_argument("--bit", type=int, default=4, help="CONTROL bit to sweep: 4, or 8 to 11 for a map-out bit")
-    parser.add_argument("--used-spares", help="used-spare list of the change, which names a map-out bit's register")
+    parser.add_argument("--used-spares", help="used-spare list of a change in metal alone, which names a map-out bit's register")
     parser.add_argument("--first", type=int, default=-200, help="first offset (ps) of the ring edge before a clk edge")
     parser.add_argument("--last", type=int, default=300, help="last offset (ps)")
     parser.add_argument("--step", type=int, default=5, help="offset step (ps)")

@@ -52,7 +52,7 @@ reason = "toggles and request and acknowledge levels that qualify the held words
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.scrub_enable", "u_ring.in_order", "u_ring.inject_double", "u_ring.inject_bit_a", "u_ring.inject_bit_b", "u_ring.inject_bank", "u_ring.arm_toggle"]
+from = ["u_ring.scrub_enable", "u_ring.in_order", "u_ring.map_out", "u_ring.inject_double", "u_ring.inject_bit_a", "u_ring.inject_bit_b", "u_ring.inject_bank", "u_ring.arm_toggle"]
 reason = "configuration word held in the ring domain and taken in the main domain when the synchronized configuration toggle moves"
 
 [[crossing]]
@@ -79,7 +79,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 figure = "die_area_um2"
 max = 52600
 
-# Faults of the in-order logic, which the mutant draw seldom reaches
+# Faults of the in-order and map-out logic, which the mutant draw seldom reaches
 [[fault]]
 patch = "tests/faults/in_order_never_set.patch"
 fails = "bench"
@@ -94,6 +94,26 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/in_order_counted_as_timeout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/map_out_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/map_out_ring_reset_keeps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/map_out_wrong_byte.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/map_out_mark_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/map_out_tail_flag_lost.patch"
 fails = "bench"
 
 [power]

@@ -203,11 +203,11 @@ def test_map_out_passes():
     assert "PASS, 0 failures" in result.stdout
 
 
-def test_map_out_without_list_fails():
-    print("test: a map-out sweep without the used-spare list stops the check")
+def test_map_out_without_list_looks_for_rtl_register():
+    print("test: a map-out sweep without a used-spare list looks for the RTL register, and stops where it is missing")
     result = run_map_out(extra=("--bit", "8"))
     assert result.returncode == 2
-    assert "ERROR no used-spare list to find the register of the map-out of bank 0 (main domain)" in result.stdout
+    assert "ERROR register u_config.map_out[0]: expected one flop" in result.stdout
 
 
 def test_map_out_register_not_listed_fails():
@@ -306,7 +306,7 @@ if __name__ == "__main__":
                  test_unparsed_line_fails, test_unparsed_edge_fails, test_cut_log_fails, test_missing_offset_fails,
                  test_one_capture_edge_fails, test_early_capture_passes, test_early_capture_fails, test_port_behind_synchronizer_fails,
                  test_coarse_step_fails, test_unknown_capture_is_listed, test_unknown_bit_fails, test_map_out_passes,
-                 test_map_out_without_list_fails, test_map_out_register_not_listed_fails,
+                 test_map_out_without_list_looks_for_rtl_register, test_map_out_register_not_listed_fails,
                  test_map_out_register_unwired_fails, test_map_out_judges_other_bit_fails, test_map_out_answered_twice_fails,
                  test_map_out_wrong_insert_outside_window_fails, test_map_out_new_value_early_fails,
                  test_map_out_other_bank_rejected_fails, test_map_out_no_answers_fails, test_map_out_bank_race_fails,

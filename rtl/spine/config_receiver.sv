@@ -10,6 +10,7 @@ module config_receiver
   input  logic             config_toggle,
   input  logic             word_scrub_enable,
   input  logic [CORES-1:0] word_in_order,
+  input  logic [BANKS-1:0] word_map_out,
   input  logic [5:0]       word_bit_a,
   input  logic [5:0]       word_bit_b,
   input  logic             word_double,
@@ -19,6 +20,7 @@ module config_receiver
   // Bank controls
   output logic             scrub_enable,
   output logic [CORES-1:0] in_order,
+  output logic [BANKS-1:0] map_out,
   output logic [5:0]       inject_bit_a,
   output logic [5:0]       inject_bit_b,
   output logic             inject_double,
@@ -53,6 +55,7 @@ module config_receiver
       inject_bit_a <= '0;
       inject_bit_b <= '0;
       inject_double <= 1'b0;
+      map_out <= '0;
       arm_seen <= 1'b0;
     end else begin
       toggle_seen <= toggle_sync;
@@ -62,6 +65,7 @@ module config_receiver
         inject_bit_a <= word_bit_a;
         inject_bit_b <= word_bit_b;
         inject_double <= word_double;
+        map_out <= word_map_out;
         arm_seen <= word_arm;
       end
     end

@@ -13,6 +13,7 @@ module reject_path
   input  logic [AGE_BITS-1:0]             accept_age,
   input  logic                            timeout,
   input  logic                            in_order,
+  input  logic                            drop,
 
   // Full-set rejects from the insert crossbar
   input  logic [BANKS-1:0]                outcome_full,
@@ -58,6 +59,7 @@ module reject_path
   logic [2:0]                      taken_tail;
   logic [2:0]                      held_tail;
   logic [3:0]                      later_slots;
+  logic                            accept_drop;
 
   // Match full-set rejects to the slot of their insert. An insert granted
   // k cycles after acceptance has its outcome here while it sits in slot
@@ -82,7 +84,7 @@ module reject_path
       slot_in_order <= '0;
     end else begin
       slot_valid <= {slot_valid[SLOTS-2:0], accept};
-      slot_in_order <= {slot_in_order[SLOTS-2:0], accept & in_order};
+      slot_in_order <= {slot_in_order[SLOTS-2:1], slot_in_order[0] | (slot_valid[0] & accept_drop), accept & in_order};
       slot_full[4] <= full_hit[3];
       slot_timeout[4] <= timeout | slot_in_order[3];
       for (int s = 5; s < SLOTS; s++) begin
@@ -94,6 +96,13 @@ module reject_path
 
   always_ff @(posedge clk) begin
     slot_age <= {slot_age[SLOTS-2:0], accept_age};
+  end
+
+  // An insert whose bank is mapped out at the edge that accepts it is marked
+  // in slot 1 as an in-order insert is in slot 0, so it leaves as a reject
+  // that no counter counts
+  always_ff @(posedge clk) begin
+    accept_drop <= drop;
   end
 
   // Leave the delay line seven cycles after acceptance. An insert taken in

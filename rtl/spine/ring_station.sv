@@ -19,6 +19,7 @@ module ring_station (
   output logic        config_toggle,
   output logic        scrub_enable,
   output logic [3:0]  in_order,
+  output logic [3:0]  map_out,
   output logic [5:0]  inject_bit_a,
   output logic [5:0]  inject_bit_b,
   output logic        inject_double,
@@ -40,7 +41,7 @@ module ring_station (
     SEND
   } state_t;
 
-  localparam logic [15:0] VERSION = 16'h0101;
+  localparam logic [15:0] VERSION = 16'h0102;
 
   state_t          state;
   logic            ready_q;
@@ -90,7 +91,7 @@ module ring_station (
   always_comb begin
     case (address[1:0])
       2'd0: register_value = VERSION;
-      2'd1: register_value = {8'd0, in_order, 3'd0, scrub_enable};
+      2'd1: register_value = {4'd0, map_out, in_order, 3'd0, scrub_enable};
       2'd2: register_value = {2'd0, inject_bit_b, 2'd0, inject_bit_a};
       default: register_value = {7'd0, fired, 2'd0, inject_bank, 2'd0, inject_double, armed};
     endcase
@@ -229,6 +230,7 @@ module ring_station (
       config_toggle <= 1'b0;
       scrub_enable <= 1'b1;
       in_order <= '0;
+      map_out <= '0;
       inject_bit_a <= '0;
       inject_bit_b <= '0;
       inject_double <= 1'b0;
@@ -253,6 +255,7 @@ module ring_station (
           2'd1: begin
             scrub_enable <= packet[2][0];
             in_order <= packet[2][7:4];
+            map_out <= ring_in_data[3:0];
           end
           2'd2: begin
             inject_bit_a <= packet[2][5:0];
