@@ -79,7 +79,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 figure = "die_area_um2"
 max = 52600
 
-# Faults of the in-order and map-out logic, which the mutant draw seldom reaches
+# Faults of the in-order and map-out logic, which the mutant draw seldom reaches, and of the
+# merge's pointer test
 [[fault]]
 patch = "tests/faults/in_order_never_set.patch"
 fails = "bench"
@@ -114,6 +115,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/map_out_tail_flag_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/squash_passed_one_sample.patch"
 fails = "bench"
 
 [power]

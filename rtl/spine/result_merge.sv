@@ -13,7 +13,9 @@ module result_merge
 );
 
   logic [BANKS-1:0]              below_retire;
-  logic [BANKS-1:0][AGE_BITS-1:0] offset;
+  logic [2:0][AGE_BITS-1:0]      samples;
+  logic [1:0][AGE_BITS-1:0]      earlier_retire;
+  logic [BANKS-1:0][2:0][AGE_BITS-1:0] offset;
   logic [BANKS-1:0]              passed;
   logic [BANKS-1:0][BANKS-1:0]   older;
   logic [BANKS-1:0]              wins;
@@ -57,13 +59,29 @@ module result_merge
     end
   end
 
+  // Keep the pointer samples of the two edges before this one
+  always_ff @(posedge clk) begin
+    earlier_retire[0] <= retire_age;
+    earlier_retire[1] <= earlier_retire[0];
+  end
+
+  assign samples = {earlier_retire[1], earlier_retire[0], retire_age};
+
   // Find results that the pointer passed after their bank judged them. The bank's
   // select may hide a younger live offender behind such a result, so the pointer
   // is named instead, which covers every live entry of the core.
+  // The bank judged each result against the sample three edges back, and three
+  // steps can move the pointer by up to 381 ages, past the 256 at which the top
+  // bit of the distance wraps. One step moves it by under 128, so each of the
+  // three later samples is tested.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      offset[b] = result_age[b] - retire_age;
-      passed[b] = result_valid[b] & offset[b][AGE_BITS-1];
+      passed[b] = 1'b0;
+      for (int s = 0; s < 3; s++) begin
+        offset[b][s] = result_age[b] - samples[s];
+        passed[b] = passed[b] | offset[b][s][AGE_BITS-1];
+      end
+      passed[b] = passed[b] & result_valid[b];
     end
   end
 
