@@ -80,7 +80,7 @@ figure = "die_area_um2"
 max = 52600
 
 # Faults of the in-order and map-out logic, which the mutant draw seldom reaches, and of the
-# merge's pointer test
+# merge's pointer test and the arm's main-reset gate
 [[fault]]
 patch = "tests/faults/in_order_never_set.patch"
 fails = "bench"
@@ -119,6 +119,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/squash_passed_one_sample.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/inject_arm_in_main_reset.patch"
 fails = "bench"
 
 [power]

@@ -264,7 +264,11 @@ module ring_station (
           default: begin
             inject_double <= packet[2][1];
             inject_bank <= packet[2][5:4];
-            if (packet[2][0]) begin
+
+            // Take no arm while the main domain is seen in reset. The ring sees the end of a
+            // main reset later than the banks do, so an arm taken then would reach a bank
+            // that is already running while the reset below cleared it here.
+            if (packet[2][0] && main_rst_n) begin
               arm_toggle <= !arm_toggle;
               armed <= 1'b1;
               fired <= 1'b0;
