@@ -16,7 +16,7 @@ FLAT_ROW = re.compile(r"^(slow|fast)\s+(func|shift)\s+(setup|hold)\s+(-?[\d.]+|n
 DROP_TEXT = re.compile(r"^(-?[\d.]+) % \(at most ([\d.]+)\), (-?[\d.]+) mV at (\S+)")
 # A row names level:check for a sign-off item, or a key without a colon for one
 # of the project's own checks, and then its reason
-PENDING_ROW = re.compile(r"^(\w+)(?::(\w+))?\s+(\S.*)$")
+PENDING_ROW = re.compile(r"^(\w+)(?::(\w+)(?::(\S+))?)?\s+(\S.*)$")
 
 
 class SummaryError(Exception):
@@ -54,8 +54,8 @@ def read_pending(path):
         match = PENDING_ROW.match(line)
         if not match:
             raise SummaryError(f"{path}:{number}: row not understood: {line[:60]!r}")
-        rows.append({"level": match.group(1), "check": match.group(2), "reason": match.group(3),
-                     "key": match.group(1) + (f":{match.group(2)}" if match.group(2) else "")})
+        rows.append({"level": match.group(1), "check": match.group(2), "item": match.group(3), "reason": match.group(4),
+                     "key": ":".join(part for part in match.groups()[:3] if part)})
     return rows
 
 

@@ -107,10 +107,12 @@ def main():
     import handoff_summary
     with tempfile.TemporaryDirectory() as scratch:
         pending = Path(scratch) / "pending"
-        pending.write_text("# Known misses\n\nshakuhachi:drc  tool: a reason\nown_check  a figure and its cause\n")
-        print("test: pending rows of both kinds")
+        pending.write_text("# Known misses\n\nshakuhachi:drc  tool: a reason\nown_check  a figure and its cause\n"
+                           "shakuhachi:drc:rule/M4.W.3  tool: one rule\n")
+        print("test: pending rows of both kinds, and one keyed to an item")
         rows = handoff_summary.read_pending(pending)
-        if [row["key"] for row in rows] != ["shakuhachi:drc", "own_check"] or rows[1]["check"] is not None:
+        if ([row["key"] for row in rows] != ["shakuhachi:drc", "own_check", "shakuhachi:drc:rule/M4.W.3"]
+                or rows[1]["check"] is not None or rows[2]["check"] != "drc" or rows[2]["item"] != "rule/M4.W.3"):
             print(f"FAIL pending rows: {rows}")
             failures += 1
         pending.write_text("shakuhachi:drc  tool: a reason\nshakuhachi:record\n")
