@@ -374,8 +374,10 @@ checkers (see "Register ring"). Only the lateness of a port register behind
 the mean counts against the budgets inside, and in the release 1.1 run the
 top's port registers lay within 3.9 ps of the mean at SS.
 
-The two domains cross only through synchronized handshakes inside, so you
-need no relation between ``clk`` and ``ring_clk``.
+The two domains cross only through synchronized handshakes inside, so
+``clk`` and ``ring_clk`` need no phase relation. The interface specification
+gives the checker's behaviour at the rated clocks, at which ``ring_clk`` is
+the slower. Do not run ``ring_clk`` above 200 MHz.
 
 
 Resets
@@ -464,9 +466,9 @@ in order. Use it to work around a suspected ordering fault of one core in the
 field. The rejects are not counted in ``FULL_REJECT`` or ``TIMEOUT_REJECT``.
 A write takes effect in the main domain at one of two edges, and the
 interface specification (section "In-order mode") gives the window. Hold
-``rst_n`` and ``ring_rst_n`` low for at least three ``ring_clk`` periods
-(15 ns), or a short ring reset can clear the bits in the main domain while
-``CONTROL`` still reads them as set.
+``rst_n`` and ``ring_rst_n`` low for at least three periods of the slower
+clock (15 ns at the rated clocks), or a short ring reset can clear the bits in
+the main domain while ``CONTROL`` still reads them as set.
 
 Release 1.4 reads ``VERSION`` as 0x0102 and adds the bank map-out:
 ``CONTROL`` bits 11:8 take banks 0 to 3 out of use (bit 8 + b for bank b,

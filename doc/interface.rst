@@ -65,7 +65,9 @@ is registered next to its pin.
      - 1
      -
      - west
-     - Ring clock, 200 MHz, asynchronous to ``clk``
+     - Ring clock, 200 MHz, asynchronous to ``clk``. The checker is
+       specified with ``ring_clk`` at most 200 MHz and ``clk`` at 850 MHz,
+       so ``ring_clk`` is the slower. Do not run ``ring_clk`` faster.
    * - ``ring_rst_n``
      - in
      - 1
@@ -289,11 +291,14 @@ Each core has a squash output register and a merge register behind it.
   same as or older than the merged age.
 * A new offender whose squash would be presented from edge n is merged when
   a squash is held in the cycle before edge n, including one taken at edge
-  n. Otherwise it is presented from edge n, whatever ages were taken before,
-  because it comes from a new probe.
+  n. When the squash is taken at edge n, the offender is merged and moved to
+  the output with the merge register, unless the age taken covers it. With
+  no squash held in that cycle, it is presented from edge n, whatever ages
+  were taken before, because it comes from a new probe.
 
-Age order in the merge is judged against the core's retire pointer as the
-checker holds it at the time. An offender whose age the core has already
+Age order in the merge, and the cover rule on the edge that takes a squash,
+are judged against the retire pointer sampled at the edge before (edge n - 1
+for a squash taken at edge n). An offender whose age the core has already
 retired when it reaches the merge is replaced by the retire pointer, as the
 next paragraph states, so it never hides a live age.
 
@@ -334,9 +339,15 @@ each carries the age of its insert.
 While ``coreN_reject_ready`` is low, rejects wait in an 8-entry queue behind
 the reject output register. ``coreN_reject_valid`` stays high until the
 output register and the queue are both empty. ``coreN_insert_ready`` falls
-while the queue could not take a reject for every insert in flight, so a
-reject is never lost. With ``coreN_reject_ready`` held high, only the port
-buffer limits ``coreN_insert_ready``.
+before they could no longer take a reject for every insert in flight, so a
+reject is never lost. Apart from the port buffer, it is low only while they
+have room for at most one reject beyond those. With ``coreN_reject_ready``
+held low from an empty queue and an insert offered in every cycle, the
+checker takes exactly 9 inserts, one for the output register and 8 for the
+queue. The ready is made from the count at the edge before, so if the core
+offers no insert at the edge that would take the ninth, it falls after 8. With
+``coreN_reject_ready`` held high, only the port buffer limits
+``coreN_insert_ready``.
 
 A core may take an insert accepted at edge 0 as accepted only when, at cycle
 7 or later, ``coreN_reject_valid`` is low or presents the reject of an insert
@@ -583,16 +594,19 @@ nothing except double-bit errors.
 Error injection
 ~~~~~~~~~~~~~~~
 
-Write ``INJECT_BITS`` with the code bits to flip, 0 to 49 (an index of 50
-to 63 flips a bit that is never read), then write ``INJECT_CONTROL`` with bit
-0 set, bit 1 for a double-bit error and bits 5:4 for the bank. The next insert written into
-that bank is stored with bit A flipped, and with bit B flipped too for a
-double-bit error (with A equal to B it gets a single-bit error). Rejected
-inserts and inserts not written do not use the injection. When it has been
-applied, ``INJECT_CONTROL`` bit 0 reads 0 and bit 8 reads 1. The bank takes
-the bits when the injection is armed, so a later write of ``INJECT_BITS``
-applies to the next arm. Do not arm again before an armed injection has
-fired, because whether the second arm replaces the first is free.
+Write ``INJECT_BITS`` with the code bits to flip, 0 to 49 (an index of 50 to
+63 flips a bit that is never read), then write ``INJECT_CONTROL`` with bit 0
+set, bit 1 for a double-bit error and bits 5:4 for the bank. The next insert
+written into that bank is stored with bit A flipped, and with bit B flipped
+too for a double-bit error (with A equal to B it gets a single-bit error). An
+insert to that bank accepted 5 or more edges of ``clk`` after the ``ring_clk``
+edge that takes the last byte of the arming write can take the injection, and
+whether an earlier one takes it is free. Rejected inserts and inserts not
+written do not use the injection. When it has been applied, ``INJECT_CONTROL``
+bit 0 reads 0 and bit 8 reads 1. The bank takes the bits when the injection is
+armed, so a later write of ``INJECT_BITS`` applies to the next arm. Do not arm
+again before an armed injection has fired, because whether the second arm
+replaces the first is free.
 
 Main reset alone
 ~~~~~~~~~~~~~~~~
@@ -604,6 +618,13 @@ keeps its value). It keeps the configuration, including the in-order and
 map-out bits of ``CONTROL`` in both domains, so an insert accepted in the
 first cycle after the reset is judged by them. The ring keeps working
 throughout.
+
+An arm whose write is answered with status bit 0 set is dropped, so
+``INJECT_CONTROL`` bit 0 reads 0 and no insert takes it. The ring side sees
+``rst_n`` through its own two-flop synchronizer on ``ring_clk``. An arm whose
+last byte is taken in the ``ring_clk`` cycle before the ring side sees the
+reset end can be dropped although its answer has status 0, so
+``INJECT_CONTROL`` bit 0 tells whether it stands.
 
 ``rst_n`` is synchronized by two flip-flops. Let edge k be the first rising
 edge of ``clk`` at which ``rst_n`` is low, and edge m the first at which it is
@@ -648,17 +669,29 @@ running, and the counters keep their values.
   falls. An insert accepted later, including one in the first cycle after
   the reset, is handled as usual.
 
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+When ``rst_n`` and ``ring_rst_n`` are asserted together, as at power-up, the
+checker does what each reset does alone, so the configuration returns to its
+reset values and every core receives the squash at its retire pointer after
+the main reset.
+
 Minimum reset pulse
 ~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``ring_rst_n`` are each sampled by both clocks, without an
 asynchronous path, so each must stay low for at least three periods of the
-slower clock, ``ring_clk`` (15 ns at 200 MHz). A shorter pulse can be seen
-by one domain's synchronizer and missed by the other's. A ``ring_rst_n``
+slower of the two clocks (15 ns at the rated clocks). A shorter pulse can be
+seen by one domain's synchronizer and missed by the other's. A ``ring_rst_n``
 pulse shorter than a ``ring_clk`` period, for example, can clear the main
 domain's copy of ``CONTROL`` while the ring domain keeps its own, so that
 ``CONTROL`` reads an in-order or map-out bit as set while the checker acts
-as if it were clear.
+as if it were clear. An injection arm whose last byte is taken up to three
+``ring_clk`` periods after ``rst_n`` falls can reach its bank after the main
+domain's reset has ended when ``rst_n`` is low for less than 25 ns, and the
+bank then keeps an arm that ``INJECT_CONTROL`` reads as dropped. Hold
+``rst_n`` low for at least 25 ns where an arm can be written as it falls.
 
 
 Register ring
@@ -701,7 +734,7 @@ consumes it and sends a 4-byte response.
    * - 1
      - Byte 1 of the request
    * - 2
-     - Data bits 7:0 (the value read, or the value written)
+     - Data bits 7:0 (the value read, or the data of the write request)
    * - 3
      - Data bits 15:8
 
@@ -711,8 +744,8 @@ abandoned is neither forwarded nor answered. A byte with the first marker
 abandons any unfinished packet and starts a new one. A byte without the
 marker where byte 0 is expected is discarded. Forwarded packets and responses
 leave on ``ring_out`` whole and never interleaved, and their order is free.
-With ``ring_out_ready`` high, a response leaves within 32 cycles of
-``ring_clk`` after the last byte of its request.
+With ``ring_out_ready`` high, the last byte of a response leaves within 32
+cycles of ``ring_clk`` after the last byte of its request.
 
 Status bit 0 is set in every response made while the ring side sees the main
 domain in reset. A counter read then completes at once with data 0. A read
@@ -749,14 +782,16 @@ ignored.
      - ``INJECT_BITS``
      - read, write
      - 0x0000
-     - Bits 5:0: code bit A. Bits 13:8: code bit B.
+     - Bits 5:0: code bit A. Bits 13:8: code bit B. Other bits read 0.
    * - 0x03
      - ``INJECT_CONTROL``
      - read, write
      - 0x0000
      - Write: bit 0 arms one injection, bit 1 double-bit error, bits 5:4
-       bank. Read: bit 0 armed and not yet fired, bit 1 double, bits 5:4
-       bank, bit 8 fired since the last arm.
+       bank. A write with bit 0 clear arms nothing and leaves an armed
+       injection with the bits and bank that it was armed with. Read: bit 0
+       armed and not yet fired, bits 1 and 5:4 as last written, bit 8 fired
+       since the last arm. Other bits read 0.
    * - 0x10 + b
      - ``CORRECTED`` bank b
      - read
