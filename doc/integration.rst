@@ -479,17 +479,26 @@ live in the bank stay until they retire, still cause squashes and are still
 scrubbed, and probes to the bank are unchanged. The rejects count in neither
 ``FULL_REJECT`` nor ``TIMEOUT_REJECT``. A write takes effect with the window
 of the in-order bits (interface specification, section "Bank map-out"). Use
-it when a bank's ``UNCORRECTABLE`` counter rises. Release 1.4 is a change in
-metal alone on release 1.3's top: cell places, pins and the abstract are
-release 1.3's, so a chip built on release 1.3's views keeps its floorplan,
-and only the views' timing arcs move (the hand-off writes them again).
+it when a bank's ``UNCORRECTABLE`` counter rises. Release 1.4 was a change
+in metal alone on release 1.3's top.
+
+Release 1.5 implements the top again from its RTL, with the map-out and two
+mends: a squash names the retire pointer when the pointer has passed the
+offender by more than 256 ages since its bank judged it, and an injection
+arm written while the ring side sees the main domain in reset is dropped in
+both domains (interface specification, sections "Probes and squashes" and
+"Main reset alone"). ``VERSION`` stays 0x0102. The top keeps release 1.3's
+ports, pin shapes, pin order, outline and M8 to M9 grid, so a chip built on
+release 1.3's or 1.4's abstract keeps its floorplan and bumps. The cells,
+the wiring below M8, the timing views and the GDS are new, so take all of
+them from the hand-off. The bank is release 1.3's.
 
 
 Scan
 ----
 
-The block has 48 scan chains, 18,204 flops in all (release 1.4 run, 16 of
-them spare flops that the map-out change uses; release 1.3 had 18,188). Each
+The block has 48 scan chains, 18,276 flops in all (release 1.5 record run;
+release 1.3 had 18,188). Each
 domain has its own chains, so none crosses between clocks and none needs a
 lockup latch. The chains are stitched after placement, so in the RTL
 ``scan_out`` is tied to zero and the chains exist only in the netlists.
@@ -507,27 +516,27 @@ lockup latch. The chains are stitched after placement, so in the RTL
      - 10 in each bank, 4,009 flops a bank
      - ``clk``
      - 400 or 401
-     - release 1.4 run
+     - release 1.5 record run
    * - 40 to 46
      - Spine, main domain
      - ``clk``
-     - 295 to 299
-     - release 1.4 run
+     - 307 or 308
+     - release 1.5 record run
    * - 47
      - Ring domain
      - ``ring_clk``
      - 90
-     - release 1.4 run
+     - release 1.5 record run
 
 To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at
 100 MHz. The scan ports are timed with half the shift period (5 ns) outside,
 from the mean clock arrival of the chain's domain. The kit's scan flop has
 only an inverting output, so a chain inverts the data once per flop.
 ``make checks`` traces every chain of the routed netlists and shifts a
-pattern through it. In the release 1.4 run the shift mode had +429.7 ps of
-setup slack at SS at the top and +416.5 ps flat across both levels (release
-1.3: +482.0 and +471.5 ps). Unused spare flops are on no chain (see "Spare
-cells"); the 16 that the map-out change uses are on chains 42 to 45 and 47. The
+pattern through it. In the release 1.5 record run the shift mode had
++474.8 ps of setup slack at SS at the top and +464.4 ps flat across both
+levels (release 1.3: +482.0 and +471.5 ps). Spare flops are on no chain (see
+"Spare cells"). The
 bank's delivered shift constraints leave ``scan_en`` without case analysis
 (see "Hand-off").
 
@@ -580,15 +589,9 @@ A change in metal alone uses the spares as follows.
    allows no cell to be added, removed or moved, and goals that hold
    ``nets_rerouted`` at the number of nets that the change connects.
 
-Release 1.4 used 202 spares of the top (186 gates in 14 clusters, ``c02``
-to ``c15``, and 16 flops, the 4 ring-domain flops of ``c10`` among them).
-The spare check of the changed top reports, for each type, the farthest
-logic cell from a free spare of that type and what each cluster still
-holds: after release 1.4 no ring-domain spare flop is left, the nearest
-free inverter is up to 60 um from a logic cell and the nearest free AOI22
-up to 42 um, so a next change in the spine's middle reaches farther than
-the 25 um of the release (record "Release 1.4"). The banks' spares are all
-unused.
+Release 1.4 used 202 spares of release 1.3's top (record "Release 1.4").
+Release 1.5 lays the top out again, so its spares are new and all unused,
+as are the banks'.
 
 
 The register file's typical-only view

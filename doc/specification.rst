@@ -282,13 +282,20 @@ For each core, the merge at edge 7 keeps the oldest of the four bank results
 and loads the squash output register at edge 8. While a squash is held, new
 offenders are merged into a second register, which is moved to the output
 when the squash is taken unless the age taken covers it. Age order is judged
-against the core's registered retire pointer.
+against the core's registered retire pointer. The bank judged each result
+against the pointer sampled at edge 3, and by edge 6 the pointer can have
+moved by up to 381 ages, past the 256 at which a distance wraps. The merge
+therefore keeps the samples of edges 4 and 5 (two registers a core) and
+replaces a result with the pointer when any of the three later samples has
+passed it. One step moves the pointer by under 128 ages, so each test is
+exact.
 
 Each insert outcome enters the core's delay line at edge 4, including the
 rejects that rule 4 makes. The delay line presents a reject at edge 7 when
 nothing is held in front of it, and otherwise puts it in an 8-entry queue.
-``coreN_insert_ready`` falls while the queue could not take a reject for
-every insert in flight, so no reject is ever dropped.
+``coreN_insert_ready`` falls before the queue could no longer take a reject
+for every insert in flight, so no reject is ever dropped (interface
+specification, "Inserts and rejects", gives the exact count).
 
 The ring stations run on ``ring_clk`` and reach the main domain only through
 the synchronizer wrappers. Configuration crosses as a held word qualified by
@@ -362,23 +369,21 @@ Each domain has its own scan chains, so no lockup latches are needed.
      - 7
      - ``clk``
      - 40 to 46
-     - 295 to 299 (2,078)
+     - 307 or 308 (2,150)
    * - Ring domain
      - 1
      - ``ring_clk``
      - 47
      - 90
 
-A chain holds at most about 500 flops. The counts are those of the changed
-top of release 1.4, whose metal-only change stitched its 16 used spare flops
-into chains of their own clock (see "Bank map-out"): chains 40, 41 and 46
-hold 295, 295 and 296 flops as in release 1.3, chains 42 and 45 four more
-(299), chains 43 and 44 two more (297), and the ring's chain 47 four more
-(90). In release 1.3 the spine's chains held 295 or 296 flops (2,066) and
-the ring's 86. The 36 registers of the in-order mode are on the
-chains since release 1.3 (32 in the spine's main domain, 4 in the ring
-domain), so the spine's chains are 4 or 5 flops and the ring's chain 4 flops
-longer than in releases 1.0 to 1.2 (290 or 291, and 82).
+A chain holds at most about 500 flops. The counts are those of release 1.5
+(2,240 flops of the top's own, 18,276 with the banks'). Its spine has 84 more
+main-domain flops than release 1.3's (2,066): the merge's 72 pointer
+samples (see "Spine") and the 12 main-domain registers of the bank
+map-out. The ring's chain holds the 4 map-out bits more than release 1.3's
+86. The 36 registers of the in-order mode are on the chains since release
+1.3, and release 1.4's 16 map-out registers were used spare flops stitched
+into chains 42 to 45 and 47 (see "Bank map-out").
 
 Spare flops (named ``spare_``, see "Spare cells") are left off the chains,
 and the stitch and the scan checks skip that prefix. A spare used by a
@@ -862,10 +867,13 @@ last line and has a watchdog. The clock period comes from ``+period_ns``
    * - ``+test=ecc``
      - Single- and double-bit errors through the injection registers
    * - ``+test=squash``
-     - Squash back-pressure and merging
+     - Squash back-pressure and merging, and offenders that the pointer
+       passes by 400 to 508 ages (steps of 100, 117 and 127 at edges 4 to 7)
+       at every bank for every core
    * - ``+test=main_reset``
-     - Main reset alone in mid-traffic, and a transfer in the first cycle
-       after it
+     - Main reset alone in mid-traffic, a transfer in the first cycle
+       after it, and an injection arm written as ``rst_n`` rises and after
+       the reset
    * - ``+test=ring_reset``
      - Ring reset alone in mid-traffic and mid-packet, a ring access in the
        first cycle after it, and counter reads during a main reset
@@ -902,9 +910,10 @@ the window sweep below). Its cases are:
   ``FULL_REJECT`` plus ``TIMEOUT_REJECT`` of each core equals the bench's count
   of its full-set and timeout rejects after each part.
 
-The bank map-out of release 1.4 is tested by ``eco/tb.patch`` on the patched
-RTL (``designs/shakuhachi_eco.json``), in the same run as the in-order cases
-(``+test=in_order,map_out``), so the bench keeps twelve runs:
+The bench's patch (``tb/shakuhachi_tb.patch``, applied by ``make
+bench-sources`` to a copy of the bench) adds the bank map-out tests, in the
+same run as the in-order cases (``+test=in_order,map_out``), so the bench
+keeps twelve runs:
 
 * ``VERSION`` 0x0102, and ``CONTROL`` bits 11:8 from reset and read back.
 * Each bank mapped out alone and all four together, from every core, with
@@ -1039,21 +1048,10 @@ runs the checks that it does not make, on the routed layouts of both levels.
        the growth from synthesis by kind)
    * - ``check-spares``
      - A placed logic cell farther than 25 um from a cluster that holds
-       every spare type in release 1.3's layout (channel buffers aside), a
-       cluster short of a type, an unused spare with an input off its
-       cluster's tie cells, a driven output or on a scan chain, or a used
+       every spare type (channel buffers aside), a cluster short of a type,
+       an unused spare with an input off its cluster's tie cells, a driven
+       output or on a scan chain, or, after a change in metal alone, a used
        spare of the change's list still on a tie cell or driving nothing
-   * - ``check-used-spares``
-     - A committed list of used spares that differs from the one the
-       map-out stage writes, or a bound on rerouted nets in the changed
-       top's sign-off that differs from the change's net count
-   * - ``check-eco-faults``
-     - A fault of the changed top's sign-off after which ``eco/rtl.patch``
-       no longer applies, or applies only with fuzz to another result
-   * - ``check-eco-clocks``
-     - A clock latency, skew or sink arrival of ``clk`` or ``ring_clk`` on
-       the changed top that differs from release 1.3's by more than 1 ps at
-       SS or FF, or a sink or report that can't be read
    * - ``check-footprint``
      - A bank SRAM whose name, cell, place or orientation differs from
        release 1.3's routed bank, a count of SRAMs other than 8, or a bump
@@ -1087,10 +1085,14 @@ released in-order patches to ``rtl/`` and ``tb/`` unchanged. The reason for
 the change is that released ECO: release 1.3 implements both levels again
 from the RTL that release 1.2 shipped, on release 1.2's footprint. A later
 RTL change needs a reason from a sign-off report, a review finding or a
-failing test, named in its commit. Release 1.4 changes the RTL only through
+failing test, named in its commit. Release 1.4 changed the RTL only through
 ``eco/rtl.patch``, for the bank map-out of the processor's reliability plan
-(see "Bank map-out"), so ``rtl/`` stays at c1daa3b and release 1.3 stays
-buildable from it.
+(see "Bank map-out"). Release 1.5 applies that patch to ``rtl/`` unchanged,
+together with two faults mended in the spine, each with the failing test
+named in its commit: the merge's test of results that the retire pointer
+passed, and the injection arm at the end of a main reset. The top is
+implemented again from that RTL on release 1.3's footprint, and the bank is
+release 1.3's. Releases 1.3 and 1.4 stay buildable from their commits.
 
 
 In-order logic
@@ -1393,26 +1395,18 @@ and the top's supply grid are release 1.2's (sign-off's ``frozen`` check and
 Bank map-out
 ------------
 
-Release 1.4 adds the bank map-out of the interface specification ("Bank
-map-out", ``CONTROL`` bits 11:8, ``VERSION`` 0x0102) to the top as a change
-in metal alone, on the routed top of release 1.3 (commit e36f0a8, built by
-``make release-start`` in ``build/release_1_3``). The processor's
-reliability plan takes a bank out of use when its ``UNCORRECTABLE`` counter
-rises, without a new base-layer mask set. Every cell of both levels keeps
-its master, place and orientation, fill included, and only the wires below
-M8 change. The bank is not changed, and ``make check-bank-release`` compares
-it with release 1.3's.
+The bank map-out of the interface specification ("Bank map-out",
+``CONTROL`` bits 11:8, ``VERSION`` 0x0102) lets the processor's reliability
+plan take a bank out of use when its ``UNCORRECTABLE`` counter rises. It
+came into release 1.4 as a change in metal alone on the routed top of
+release 1.3, without a new base-layer mask set. From release 1.5 it is part
+of the RTL, and the top is implemented again from it. The bank is not
+changed, and ``make check-bank-release`` compares it with release 1.3's.
 
 Function
 ~~~~~~~~
 
-The change is written as ``eco/rtl.patch`` against the RTL frozen at
-c1daa3b, and ``eco/tb.patch`` against the bench. ``make eco-sources``
-applies both to a copy in ``build/eco/src``, which the changed top's
-sign-off configuration (``signoff/shakuhachi_eco.toml``) and design file
-(``designs/shakuhachi_eco.json``) read.
-
-.. list-table:: Registers of the change
+.. list-table:: Registers of the map-out
    :header-rows: 1
    :widths: 40 10 14 36
 
@@ -1452,8 +1446,20 @@ line's in-order slot 1, so it leaves as a reject 7 cycles after acceptance
 that no counter counts. Review finding M1 gives the two obvious places that
 fail.
 
+Release 1.4 in metal alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is built from its own commit, 8b1eda3, with ``make eco`` there:
+the map-out stage on release 1.3's routed top (commit e36f0a8, built by
+``make release-start``), in which every cell of both levels keeps its
+master, place and orientation, fill included, and only the wires below M8
+change. Its patch (``eco/rtl.patch``), used-spare list, sign-off
+configuration (``signoff/shakuhachi_eco.toml``) and scripts stay in this
+tree, outside the build and CI, for a later change in metal alone. The rest
+of this section describes that change.
+
 Logic in spares
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 ``scripts/eco_mapout.py`` holds the change as gates of the spare types
 alone, on released nets that it finds by their function: each function is
@@ -1512,7 +1518,7 @@ crossing of the map-out bits names ``spare_c10_sdfh_5`` to
 ``spare_c10_sdfh_8``.
 
 Scan
-~~~~
+^^^^
 
 Each used spare flop is stitched by wiring into a chain of its own clock,
 ahead of the nearest released flop of that clock: it takes that flop's scan
@@ -1525,7 +1531,7 @@ the shift simulation counts them: 48 chains and 18,204 flops, 16 of them
 used spare flops, in the release 1.4 run.
 
 Stages
-~~~~~~
+^^^^^^
 
 ``make eco`` runs the stage on a copy of release 1.3's routed top:
 ``eco-map`` (the gates, the proofs and the binding), ``eco-edit`` (the

@@ -469,7 +469,7 @@ repeated.
      - 760 M4.W.3 (pending, tool)
      - bank SIGNOFF PASS 30 (FF, SS, release); changed top SIGNOFF OPEN, 31 passed, open drc only
 
-.. _release_1_4: release.rst
+.. _release_1_4: release_1_4.rst
 .. _eco_mapout: eco_mapout.rst
 .. _release_1_3: release_1_3.rst
 .. _footprint: footprint.rst

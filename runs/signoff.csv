@@ -3,19 +3,19 @@ shakuhachi,bench_insert_throughput_pct,100
 shakuhachi,bench_insert_to_result_cycles,7
 shakuhachi,bench_probe_throughput_pct,100
 shakuhachi,bench_probe_to_squash_cycles,8
-shakuhachi,cell_area_um2,2239.07
+shakuhachi,cell_area_um2,2409.08
 shakuhachi,core_area_um2,50413.7
 shakuhachi,die_area_um2,52403.1
-shakuhachi,excepted_endpoints,260
+shakuhachi,excepted_endpoints,276
 shakuhachi,exceptions,16
-shakuhachi,hold_slack_ns,0.011234
+shakuhachi,hold_slack_ns,0.013277
 shakuhachi,max_delays_ns,1.176
 shakuhachi,period_ns,1.176
-shakuhachi,power_mw,223.296
-shakuhachi,setup_slack_ns,0.053975
-shakuhachi,synth_cells,9900
-shakuhachi,timed_endpoints,10126
-shakuhachi,wire_length_um,127042
+shakuhachi,power_mw,223.402
+shakuhachi,setup_slack_ns,0.048353
+shakuhachi,synth_cells,10486
+shakuhachi,timed_endpoints,10478
+shakuhachi,wire_length_um,129820
 shakuhachi_bank,bench_insert_throughput_pct,100
 shakuhachi_bank,bench_insert_to_result_cycles,7
 shakuhachi_bank,bench_probe_throughput_pct,100
@@ -27,7 +27,7 @@ shakuhachi_bank,excepted_endpoints,0
 shakuhachi_bank,exceptions,4
 shakuhachi_bank,hold_slack_ns,0.012126
 shakuhachi_bank,period_ns,1.176
-shakuhachi_bank,power_mw,59.0358
+shakuhachi_bank,power_mw,59.0058
 shakuhachi_bank,setup_slack_ns,0.09918
 shakuhachi_bank,synth_cells,21583
 shakuhachi_bank,timed_endpoints,17202
@@ -43,7 +43,7 @@ shakuhachi_bank-SS,excepted_endpoints,0
 shakuhachi_bank-SS,exceptions,4
 shakuhachi_bank-SS,hold_slack_ns,0.012126
 shakuhachi_bank-SS,period_ns,1.176
-shakuhachi_bank-SS,power_mw,54.5586
+shakuhachi_bank-SS,power_mw,54.5397
 shakuhachi_bank-SS,setup_slack_ns,0.09918
 shakuhachi_bank-SS,synth_cells,21583
 shakuhachi_bank-SS,timed_endpoints,17202
