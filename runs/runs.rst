@@ -8,16 +8,14 @@ estimated parasitics. SRAM paths rest on the macro's typical-only view, so
 every figure that touches an SRAM is an estimate.
 
 The pictures ``bank_routed.png``, ``top_routed.png``, ``bank_spares.png``,
-``top_spares.png`` (with the used spares of release 1.4 outlined),
-``bank_congestion.png`` (with its overflow table ``bank_congestion.txt``),
-``top_congestion.png`` (with ``top_congestion.txt``) and ``top_ir_drop.png``
-(the top's static IR drop at SS) were drawn by ``make pictures`` in the
-release 1.4 run of 8b1eda3, and ``top_ir_drop_first_mesh.png`` in the IR
-runs of release 1.0. ``signoff.csv`` holds the figures of the renewal run of
-358548a for the bank and release 1.3's top, which the release 1.3 and 1.4
-runs repeated within the record check's 2 %, and those of the changed top
-(``shakuhachi_eco``) from a run of 3455548, which the release 1.4 run
-repeated.
+``top_spares.png``, ``bank_congestion.png`` (with its overflow table
+``bank_congestion.txt``), ``top_congestion.png`` (with ``top_congestion.txt``)
+and ``top_ir_drop.png`` (the top's static IR drop at SS) were drawn by ``make
+pictures`` in the release 1.5 run of 4b9f821, and ``top_ir_drop_first_mesh.png``
+in the IR runs of release 1.0. ``signoff.csv`` holds the figures of release
+1.5's record run, which the release 1.5 run repeated within the record
+check's 2 %, and those of release 1.4's changed top (``shakuhachi_eco``)
+from a run of 3455548.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +466,28 @@ repeated.
      - 0
      - 760 M4.W.3 (pending, tool)
      - bank SIGNOFF PASS 30 (FF, SS, release); changed top SIGNOFF OPEN, 31 passed, open drc only
+   * - `release_1_5`_
+     - fade9c7
+     - both
+     - record run: top laid out again from the mended RTL, ``make signoff-record``; checks stopped in the bench figures (kept testbench), then passed
+     - bank +99.2, top +48.4, flat +26.8
+     - 0
+     - +12.1, +13.3, flat +11.4
+     - 0
+     - 668 M4.W.3 (pending, tool)
+     - bank SIGNOFF PASS 29 (FF, SS, --record); top SIGNOFF OPEN, 30 passed, open drc rule/M4.W.3 only
+   * - `release_1_5`_
+     - 4b9f821
+     - both
+     - release run: clean checkout, make signoff, bank --release, checks, handoff, pictures, worst paths, window sweep
+     - bank +99.2, top +48.4, flat +26.8
+     - 0
+     - +12.1, +13.3, flat +11.4
+     - 0
+     - 668 M4.W.3 (pending, tool, rule/M4.W.3 alone)
+     - bank SIGNOFF PASS 30 (FF, SS, release); top SIGNOFF OPEN, 31 passed, open drc rule/M4.W.3 only
 
+.. _release_1_5: release.rst
 .. _release_1_4: release_1_4.rst
 .. _eco_mapout: eco_mapout.rst
 .. _release_1_3: release_1_3.rst
