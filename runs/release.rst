@@ -198,6 +198,22 @@ sign-off's top times the same path at +81.4 ps. It meets the limit and was
 not repaired. The paths with their stages are in
 ``release_1_5_worst_paths.rst``.
 
+Release 1.4's top under the narrowed row
+----------------------------------------
+
+Release 1.4's changed top was built again from 8b1eda3 in a clone of its
+own (``make eco``, with this commit's ``signoff/pending`` in place of that
+commit's), and sign-off's drc ran on it with ``signoff/shakuhachi_eco.toml``
+(``--only drc``). It is open on ``rule/M4.W.3`` alone, under the row
+``shakuhachi_eco:drc:rule/M4.W.3``, with the 760 markers of the release 1.4
+run:
+
+::
+
+   OPEN  drc          3 of 4 items passed, 820 s
+           fail rule/M4.W.3: 760 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: the changed top of release 1.4 ...]
+           note: the deck ran on 112 of the die's 560 windows; --seed draws others
+
 Checks, hand-off and sweep
 --------------------------
 
@@ -218,7 +234,6 @@ failures, bit 8's main-domain register found by its RTL name.
 Not done
 --------
 
-No timing was repaired by hand: every path meets its limit. Release 1.4's
-changed top was not built again here (it runs at 8b1eda3). The arm race at
+No timing was repaired by hand: every path meets its limit. The arm race at
 the start of a short main reset (above) was reasoned and shown in one
 simulation at equal clocks, and is documented, not mended.
