@@ -46,7 +46,13 @@ before the ring side sees a reset begin, stays consistent only when
 ``rst_n`` is held for 25 ns or more: with a metastable first stage in the
 ring's reset synchronizer, such an arm reaches its bank up to 20.9 ns after
 ``rst_n`` falls, and a 15 ns pulse can have ended the bank's reset by then.
-An RTL simulation with both clocks at 200 MHz showed that case at 15 ns. The
+A probe simulation of the mended RTL with both clocks at 200 MHz showed that
+case at 15 ns: an arm answered with status 0x81 left bank 0 armed while
+``INJECT_CONTROL`` read 0. A second probe, of ``port_buffer`` and
+``reject_path`` with ``coreN_reject_ready`` held low, saw 9 inserts taken
+with one offered at every edge and 8 when none is offered at the ninth.
+Both probes ran on copies outside the repository; their benches are not
+committed and were not repeated in the release run. The
 interface specification asks for 25 ns where an arm can be written as
 ``rst_n`` falls and allows no ``ring_clk`` above 200 MHz. This is listed as
 a weakness, not mended.

@@ -69,7 +69,7 @@ Power and IR drop rest on the SRAM's typical-only view, and at the top on each b
 
 Closed: the specification, interface and review table (findings F1 to F9 of release 1.3 and M1 to M5 of release 1.4 included); the Murphi models and the Python reference model; the full-size RTL of both levels, with the in-order mode, the bank map-out and the two mends of release 1.5; the self-checking testbench (the kept testbench with its patch `tb/shakuhachi_tb.patch`), whose twelve runs pass with 100 % of lines and branches covered at both levels, with eleven faults of the in-order, map-out, merge and injection-arm logic that sign-off plants and the bench catches; both levels through scan, spare cells, clock tree, routing, the timing ECO stage, fill and GDS; the footprint of release 1.3 kept and checked by sign-off's frozen check, and the bank by `check-bank-release`; the spare check; the reset bound that reaches the reset synchronizers' first stages ([runs/reset_constraints.rst](runs/reset_constraints.rst)); the window sweep with routed delays on an in-order bit and a map-out bit ([runs/window_sweep.rst](runs/window_sweep.rst)); power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the worst paths of each level; the release run of 4b9f821 on a clean clone ([runs/release.rst](runs/release.rst)). Release 1.4's change in metal alone is closed at its commit, 8b1eda3 ([runs/release_1_4.rst](runs/release_1_4.rst)).
 
-Open, listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers, as in releases 1.1 to 1.4, a tool item keyed to `rule/M4.W.3` alone, so that a marker of any other rule fails sign-off (668 in sign-off's list from 112 sampled windows in the release 1.5 runs, the figure quoted here, while `check-macro-pin-markers` reads 824 in the window reports, 818 distinct, since each window's report also holds the margin around its own area; the stand-in finds every marker of both on an SRAM supply pin). The row of release 1.4's configuration, `shakuhachi_eco`, is keyed the same way. Weaknesses that are not sign-off items: with `rst_n` low for less than 25 ns, an injection arm written up to three `ring_clk` periods after it falls can reach its bank after the main domain's reset has ended while `INJECT_CONTROL` reads it as dropped (reasoned with a metastable first stage in the ring's reset synchronizer; the interface specification asks for 25 ns where an arm can be written then), and with both clocks at 200 MHz a simulation of the mended RTL showed such a case even at 15 ns, so the specification allows no `ring_clk` above 200 MHz; `coreN_insert_ready` can fall after 8 inserts where 9 fit, when no insert is offered at the ninth edge (interface section "Inserts and rejects" states both); `VERSION` reads 0x0102 in releases 1.4 and 1.5 alike; flat timing reads the flow's extraction and times the top's output ports against a bank register's clock, so its worst setup slack (+26.8 ps, core 0's `squash_age[1]`) is 54.6 ps below sign-off's top on the same path; the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays, and the window sweep, the only simulation with routed delays, sweeps `CONTROL` bits 4 and 8 with the banks replaced by a stand-in (bits 9 to 11 are not swept); top mutant 24 survives (an idle SRAM read enable, listed with the reasoning that it changes no output), and sign-off's proofs of top mutant 23 and bank mutant 11 sit near their CPU limit (both decided in the release 1.5 runs, undecided in the release 1.4 run) while the project's own equivalence runs reached no answer on them ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)); the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks, whatever the die width, unless the chip moves its M7 or M5 track offset (integration notes); the bank's spare check passes with its farthest cell 0.24 um inside the 25 um rule; the bank's setup slack rests on its timing ECO stage's 90 ps margin.
+Open, listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers, as in releases 1.1 to 1.4, a tool item keyed to `rule/M4.W.3` alone, so that a marker of any other rule fails sign-off (668 in sign-off's list from 112 sampled windows in the release 1.5 runs, the figure quoted here, while `check-macro-pin-markers` reads 824 in the window reports, 818 distinct, since each window's report also holds the margin around its own area; the stand-in finds every marker of both on an SRAM supply pin). The row of release 1.4's configuration, `shakuhachi_eco`, is keyed the same way. Weaknesses that are not sign-off items: with `rst_n` low for less than 25 ns, an injection arm written up to three `ring_clk` periods after it falls can reach its bank after the main domain's reset has ended while `INJECT_CONTROL` reads it as dropped (reasoned with a metastable first stage in the ring's reset synchronizer; the interface specification asks for 25 ns where an arm can be written then), and with both clocks at 200 MHz a probe simulation of the mended RTL showed such a case even at 15 ns, so the specification allows no `ring_clk` above 200 MHz; `coreN_insert_ready` can fall after 8 inserts where 9 fit, when no insert is offered at the ninth edge (interface section "Inserts and rejects" states both); those two probes ran on copies outside the repository and are not committed runs (release record); `VERSION` reads 0x0102 in releases 1.4 and 1.5 alike; flat timing reads the flow's extraction and times the top's output ports against a bank register's clock, so its worst setup slack (+26.8 ps, core 0's `squash_age[1]`) is 54.6 ps below sign-off's top on the same path; the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays, and the window sweep, the only simulation with routed delays, sweeps `CONTROL` bits 4 and 8 with the banks replaced by a stand-in (bits 9 to 11 are not swept); top mutant 24 survives (an idle SRAM read enable, listed with the reasoning that it changes no output), and sign-off's proofs of top mutant 23 and bank mutant 11 sit near their CPU limit (both decided in the release 1.5 runs, undecided in the release 1.4 run) while the project's own equivalence runs reached no answer on them ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)); the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks, whatever the die width, unless the chip moves its M7 or M5 track offset (integration notes); the bank's spare check passes with its farthest cell 0.24 um inside the 25 um rule; the bank's setup slack rests on its timing ECO stage's 90 ps margin.
 
 ## Using it
 
