@@ -867,9 +867,13 @@ last line and has a watchdog. The clock period comes from ``+period_ns``
    * - ``+test=ecc``
      - Single- and double-bit errors through the injection registers
    * - ``+test=squash``
-     - Squash back-pressure and merging, and offenders that the pointer
+     - Squash back-pressure and merging; offenders that the pointer
        passes by 400 to 508 ages (steps of 100, 117 and 127 at edges 4 to 7)
-       at every bank for every core
+       at every bank for every core; and the bank's oldest select, with two
+       loads of one core on one line in an empty set, whose distances from
+       the retire pointer differ in one bit alone (each of bits 0 to 7, about
+       170 ages ahead), written younger first so that the younger takes the
+       lower way, which wins a tie, at every bank for every core
    * - ``+test=main_reset``
      - Main reset alone in mid-traffic, a transfer in the first cycle
        after it, and an injection arm written as ``rst_n`` rises and after
@@ -1000,8 +1004,13 @@ cycle in which it is offered.
      - End of the case at the cycle
 
 Sign-off covers the bench, coverage, mutants, equivalence, timing in both
-modes, crossings, layout, power and IR drop at each level. ``make checks``
-runs the checks that it does not make, on the routed layouts of both levels.
+modes, crossings, layout, power and IR drop at each level. At the top it
+also plants each fault of ``tests/faults/`` in a copy of the project, and
+each must fail a bench run: faults of the in-order and map-out logic, of the
+merge's pointer test, of the injection arm's main-reset gate and of the
+bank's oldest select. ``make test``, and so CI, runs that check too.
+``make checks`` runs the checks that sign-off does not make, on the routed
+layouts of both levels.
 
 .. list-table:: Checks of the routed layouts
    :header-rows: 1

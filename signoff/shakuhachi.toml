@@ -79,8 +79,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 figure = "die_area_um2"
 max = 52600
 
-# Faults of the in-order and map-out logic, which the mutant draw seldom reaches, and of the
-# merge's pointer test and the arm's main-reset gate
+# Faults of the in-order and map-out logic, which the mutant draw seldom reaches, of the
+# merge's pointer test and the arm's main-reset gate, and of the bank's oldest select
 [[fault]]
 patch = "tests/faults/in_order_never_set.patch"
 fails = "bench"
@@ -123,6 +123,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/inject_arm_in_main_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/way_distance_halved.patch"
 fails = "bench"
 
 [power]
