@@ -184,7 +184,7 @@ check-floorplan: $(BANK_BUILD)/$(BANK)_placed.def
 # Tests
 test:
 	$(MAKE) --no-print-directory bench-sources
-	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-test
+	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,faults --out $(BUILD)/signoff-test
 	python3 tests/test_reference.py
 	python3 tests/test_check_floorplan.py
 	python3 tests/test_bumps.py
