@@ -17,6 +17,8 @@ review table is [doc/design_review.rst](doc/design_review.rst).
 
 **Release 1.5 is commit 4b9f821.** It mends two faults of release 1.4's spine and implements the top again from its RTL, which now holds release 1.4's bank map-out as well: a squash names the retire pointer when the pointer has passed the offender by more than 256 ages since its bank judged it (the merge tests every pointer sample since that judgement; specification section "Spine"), and an injection arm written while the ring side sees the main domain in reset is dropped in both domains (interface section "Main reset alone"). Each mend has a testbench test that failed before it and passes after it, and a fault that sign-off plants. The top keeps release 1.3's ports, pins, pin order, outline and M8 to M9 grid (sign-off's frozen check); its cells and wiring below M8 are new. The bank is release 1.3's, unchanged (`check-bank-release`). The release run on a clean clone of 4b9f821 with an empty build folder ([runs/release.rst](runs/release.rst)) signed off the bank (SIGNOFF PASS at FF and SS and with `--release`) and left the top open only on the drc item `rule/M4.W.3`, the tool row that releases 1.1 to 1.4 carry (SIGNOFF OPEN shakuhachi, 31 checks passed, with the record check against [runs/signoff.csv](runs/signoff.csv)); `make checks`, `make handoff`, `make pictures`, `make worst-paths` and `make window-sweep` passed on the same build. **The checker is not signed off**: that drc item stays open, listed in [signoff/pending](signoff/pending) as a fault of the sign-off command.
 
+After release 1.5, commit 75be575 added a bench test of the bank's oldest select (two loads of one core on one line whose distances from the retire pointer differ in one bit, the younger in the lower way) and a twelfth fault that sign-off plants, and cfa075b put sign-off's faults check into `make test`, so CI plants every fault ([runs/bench_faults.rst](runs/bench_faults.rst)). Neither changes the RTL, constraints or flow, so release 1.5's figures below stand.
+
 The picture above is release 1.5's routed top; [runs/top_spares.png](runs/top_spares.png) marks its spare clusters.
 
 Each release is built from its own commit, with that commit's Makefile, in a checkout and build folder of its own (`git archive COMMIT | tar -x -C DIR`, then `make -C DIR BUILD=DIR/build TARGET`). Release 1.4's change in metal alone (`make eco`, its patch `eco/rtl.patch`, its used-spare list and its sign-off configuration `signoff/shakuhachi_eco.toml`) stays in this tree, outside the build and CI, and runs at 8b1eda3.
@@ -54,7 +56,7 @@ The chip team's guide to placing, powering, clocking and testing the block is [d
 | Static IR drop, both levels together | at most 3 % per rail | 2.15 % at SS, 1.62 % at FF, worse rail (`check-ir`) | 2.16 %, 1.62 % |
 | Clock skew, bank and top, SS | no limit in the plan; 60 ps in `scripts/static_limits.toml` | 15.6 ps and 6.5 ps | 15.6, 6.0 ps |
 | Coverage, lines and branches | at least 90 % | 100 % and 100 % at both levels (top 705 lines, 249 branches) | 100 %, 100 % |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 30 and 20, top 29 and 20 (24 survives); 11 of 11 faults of the in-order, map-out, merge and arm logic | bank 29 and 20, top 28 and 20; 9 of 9 faults |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | bank 30 and 20, top 29 and 20 (24 survives); 11 of 11 faults of the in-order, map-out, merge and arm logic; 12 of 12 with the oldest select's in CI at cfa075b | bank 29 and 20, top 28 and 20; 9 of 9 faults |
 | Checker cells | planned about 93,000 as placed, corrected to 115,000 | 120,616 placed logic cells with 5,381 spares (96,818 synthesized) and 160,359 physical-only cells (`cell-report`) | 119,111 (96,552 synthesized) |
 | Bank cells | about 20,000 and 8 SRAMs (ceiling 40,000) | 21,583 at synthesis, 25,590 placed logic cells with 1,134 spares | the same |
 | Top cells | about 13,000 (ceiling 26,000) | 10,486 at synthesis, 18,256 placed logic cells with 845 spares, banks as macros | 10,220, 16,751 |
@@ -67,9 +69,9 @@ Power and IR drop rest on the SRAM's typical-only view, and at the top on each b
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (findings F1 to F9 of release 1.3 and M1 to M5 of release 1.4 included); the Murphi models and the Python reference model; the full-size RTL of both levels, with the in-order mode, the bank map-out and the two mends of release 1.5; the self-checking testbench (the kept testbench with its patch `tb/shakuhachi_tb.patch`), whose twelve runs pass with 100 % of lines and branches covered at both levels, with eleven faults of the in-order, map-out, merge and injection-arm logic that sign-off plants and the bench catches; both levels through scan, spare cells, clock tree, routing, the timing ECO stage, fill and GDS; the footprint of release 1.3 kept and checked by sign-off's frozen check, and the bank by `check-bank-release`; the spare check; the reset bound that reaches the reset synchronizers' first stages ([runs/reset_constraints.rst](runs/reset_constraints.rst)); the window sweep with routed delays on an in-order bit and a map-out bit ([runs/window_sweep.rst](runs/window_sweep.rst)); power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the worst paths of each level; the release run of 4b9f821 on a clean clone ([runs/release.rst](runs/release.rst)). Release 1.4's change in metal alone is closed at its commit, 8b1eda3 ([runs/release_1_4.rst](runs/release_1_4.rst)).
+Closed: the specification, interface and review table (findings F1 to F9 of release 1.3 and M1 to M5 of release 1.4 included); the Murphi models and the Python reference model; the full-size RTL of both levels, with the in-order mode, the bank map-out and the two mends of release 1.5; the self-checking testbench (the kept testbench with its patch `tb/shakuhachi_tb.patch`), whose twelve runs pass with 100 % of lines and branches covered at both levels, with twelve faults of the in-order, map-out, merge, injection-arm and oldest-select logic that sign-off plants and the bench catches, in `make test` and so in CI ([runs/bench_faults.rst](runs/bench_faults.rst)); both levels through scan, spare cells, clock tree, routing, the timing ECO stage, fill and GDS; the footprint of release 1.3 kept and checked by sign-off's frozen check, and the bank by `check-bank-release`; the spare check; the reset bound that reaches the reset synchronizers' first stages ([runs/reset_constraints.rst](runs/reset_constraints.rst)); the window sweep with routed delays on an in-order bit and a map-out bit ([runs/window_sweep.rst](runs/window_sweep.rst)); power and IR drop at SS and FF at both levels; the whole sign-off run of both levels, compared with [runs/signoff.csv](runs/signoff.csv); the project's own checks of the routed layouts (`make checks`); the hand-off of both levels with constraints that stand alone and are checked against sign-off's ([doc/integration.rst](doc/integration.rst)); the worst paths of each level; the release run of 4b9f821 on a clean clone ([runs/release.rst](runs/release.rst)). Release 1.4's change in metal alone is closed at its commit, 8b1eda3 ([runs/release_1_4.rst](runs/release_1_4.rst)).
 
-Open, listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers, as in releases 1.1 to 1.4, a tool item keyed to `rule/M4.W.3` alone, so that a marker of any other rule fails sign-off (668 in sign-off's list from 112 sampled windows in the release 1.5 runs, the figure quoted here, while `check-macro-pin-markers` reads 824 in the window reports, 818 distinct, since each window's report also holds the margin around its own area; the stand-in finds every marker of both on an SRAM supply pin). The row of release 1.4's configuration, `shakuhachi_eco`, is keyed the same way. Weaknesses that are not sign-off items: with `rst_n` low for less than 25 ns, an injection arm written up to three `ring_clk` periods after it falls can reach its bank after the main domain's reset has ended while `INJECT_CONTROL` reads it as dropped (reasoned with a metastable first stage in the ring's reset synchronizer; the interface specification asks for 25 ns where an arm can be written then), and with both clocks at 200 MHz a probe simulation of the mended RTL showed such a case even at 15 ns, so the specification allows no `ring_clk` above 200 MHz; `coreN_insert_ready` can fall after 8 inserts where 9 fit, when no insert is offered at the ninth edge (interface section "Inserts and rejects" states both); those two probes ran on copies outside the repository and are not committed runs (release record); `VERSION` reads 0x0102 in releases 1.4 and 1.5 alike; flat timing reads the flow's extraction and times the top's output ports against a bank register's clock, so its worst setup slack (+26.8 ps, core 0's `squash_age[1]`) is 54.6 ps below sign-off's top on the same path; the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays, and the window sweep, the only simulation with routed delays, sweeps `CONTROL` bits 4 and 8 with the banks replaced by a stand-in (bits 9 to 11 are not swept); top mutant 24 survives (an idle SRAM read enable, listed with the reasoning that it changes no output), and sign-off's proofs of top mutant 23 and bank mutant 11 sit near their CPU limit (both decided in the release 1.5 runs, undecided in the release 1.4 run) while the project's own equivalence runs reached no answer on them ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)); the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks, whatever the die width, unless the chip moves its M7 or M5 track offset (integration notes); the bank's spare check passes with its farthest cell 0.24 um inside the 25 um rule; the bank's setup slack rests on its timing ECO stage's 90 ps margin.
+Open, listed in [signoff/pending](signoff/pending): the top's M4.W.3 markers, as in releases 1.1 to 1.4, a tool item keyed to `rule/M4.W.3` alone, so that a marker of any other rule fails sign-off (668 in sign-off's list from 112 sampled windows in the release 1.5 runs, the figure quoted here, while `check-macro-pin-markers` reads 824 in the window reports, 818 distinct, since each window's report also holds the margin around its own area; the stand-in finds every marker of both on an SRAM supply pin). The row of release 1.4's configuration, `shakuhachi_eco`, is keyed the same way. Weaknesses that are not sign-off items: with `rst_n` low for less than 25 ns, an injection arm written up to three `ring_clk` periods after it falls can reach its bank after the main domain's reset has ended while `INJECT_CONTROL` reads it as dropped (reasoned with a metastable first stage in the ring's reset synchronizer; the interface specification asks for 25 ns where an arm can be written then), and with both clocks at 200 MHz a probe simulation of the mended RTL showed such a case even at 15 ns, so the specification allows no `ring_clk` above 200 MHz; `coreN_insert_ready` can fall after 8 inserts where 9 fit, when no insert is offered at the ninth edge (interface section "Inserts and rejects" states both); those two probes ran on copies outside the repository and are not committed runs (release record); `VERSION` reads 0x0102 in releases 1.4 and 1.5 alike; flat timing reads the flow's extraction and times the top's output ports against a bank register's clock, so its worst setup slack (+26.8 ps, core 0's `squash_age[1]`) is 54.6 ps below sign-off's top on the same path; the SRAMs have only a typical view, so every figure through them is an estimate; flat timing reads each level's SPEF extracted alone; the DRC deck runs on a sample of windows; the gate-level scan and reset simulations run without cell delays, and the window sweep, the only simulation with routed delays, sweeps `CONTROL` bits 4 and 8 with the banks replaced by a stand-in (bits 9 to 11 are not swept); top mutant 24 survives (an idle SRAM read enable, listed with the reasoning that it changes no output), and sign-off's proofs of top mutant 23 and bank mutant 11 sit near their CPU limit (both decided in the release 1.5 runs, undecided in the release 1.4 run) while the project's own equivalence runs reached no answer on them ([runs/mutant_proofs.rst](runs/mutant_proofs.rst)); the checker's timing views can't carry the resets' latency-free bound, so the chip must constrain `rst_n` and `ring_rst_n` itself; under MY and R180 the top's M5 and M7 pins can't both land on the kit's tracks, whatever the die width, unless the chip moves its M7 or M5 track offset (integration notes); the bank's spare check passes with its farthest cell 0.24 um inside the 25 um rule; the bank's setup slack rests on its timing ECO stage's 90 ps margin; the oldest-select test rests on the bank taking the lowest free way, and of its cases only those of distance bit 0 have a planted fault (runs/bench_faults.rst).
 
 ## Using it
 
@@ -81,7 +83,7 @@ versions and the step each one runs, are listed in
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off's lock, design, bench, mutant and coverage checks on the top, and the tests of the project's own scripts |
+| `make test` | The test command: sign-off's lock, design, bench, mutant, coverage and fault checks on the top, and the tests of the project's own scripts |
 | `make ci` | What CI runs: `make test` (its sign-off on 7 threads) beside a make of synthesis, placement, floorplan check and equivalence of the bank, synthesis of the top and sign-off's early checks of both levels (8 threads) |
 | `make bench` | The testbench runs alone, from the patched copy of the testbench that `make bench-sources` writes in `build/bench_sources` |
 | `make model` | The Murphi models (outside CI) |
@@ -107,7 +109,7 @@ versions and the step each one runs, are listed in
 Build results go to `build/`. Keep that folder outside the checkout (for
 example a link to a folder under `/var/cache`), so that a clean checkout
 starts empty. On 8 threads both levels reach GDS in about 5 minutes, and
-`make signoff` takes 50 to 90 minutes (56 in the release 1.5 run, with the bank's `--release` run beside it). CI (`.ci/run`, which calls `make ci`) passed on clean clones with an empty HOME in 8 to 17 minutes on 15 cores (573 s at c1daa3b, the RTL freeze; 896 s at 63a0b3e, release 1.4's record; 537 s at 01ccda6, release 1.5's record, whose `make test` runs sign-off's checks on the one top configuration, and 583 s at 604843d; only this line changed after it).
+`make signoff` takes 50 to 90 minutes (56 in the release 1.5 run, with the bank's `--release` run beside it). CI (`.ci/run`, which calls `make ci`) passed on clean clones with an empty HOME in 8 to 17 minutes on 15 cores (573 s at c1daa3b, the RTL freeze; 896 s at 63a0b3e, release 1.4's record; 537 s at 01ccda6, release 1.5's record, whose `make test` runs sign-off's checks on the one top configuration, 583 s at 604843d, and 774 s at cfa075b, whose `make test` also runs the faults check).
 
 ## Hand-off
 
