@@ -78,3 +78,9 @@ where an even distance and the next one tie and the lower way, the younger,
 wins; its cases of bits 1 to 7 are aimed at a fault in those bits, and no
 fault of those bits is planted. The test rests on the bank taking the lowest
 free way, which puts the younger load in the lower way.
+
+The bank's sign-off reads the same bench, with the bank tested through the
+top. Its bench and coverage checks, run alone on the tree of 74b4780
+(``signoff run -j 8 signoff/shakuhachi_bank.toml --only bench,coverage``),
+passed: bench 15 of 15 items, lines 218 of 218 and branches 61 of 61. The
+bank's mutant check was not run on this bench.
