@@ -80,7 +80,21 @@ fault of those bits is planted. The test rests on the bank taking the lowest
 free way, which puts the younger load in the lower way.
 
 The bank's sign-off reads the same bench, with the bank tested through the
-top. Its bench and coverage checks, run alone on the tree of 74b4780
-(``signoff run -j 8 signoff/shakuhachi_bank.toml --only bench,coverage``),
-passed: bench 15 of 15 items, lines 218 of 218 and branches 61 of 61. The
+top. Its bench and coverage checks were run alone in the working checkout at
+74b4780, with no uncommitted change (build folder of that checkout, not a
+clean clone):
+
+.. code-block:: text
+
+   signoff run -j 8 signoff/shakuhachi_bank.toml --only bench,coverage --out build/signoff-bank-bench
+   PASS  bench        15 of 15 items passed, 52 s
+           note: tested through a level above, as shakuhachi_tb.dut.u_bank0, shakuhachi_tb.dut.u_bank1, shakuhachi_tb.dut.u_bank2, shakuhachi_tb.dut.u_bank3
+   PASS  coverage     3 of 3 items passed, 82 s
+   figures: bench_probe_throughput_pct=100 bench_insert_throughput_pct=100 bench_probe_to_squash_cycles=8 bench_insert_to_result_cycles=7
+   SIGNOFF PARTIAL shakuhachi_bank (not signed off): 2 passed; not run: lock, design, mutants, ...
+
+Coverage items of that report: lines 218 of 218, branches 61 of 61. The
 bank's mutant check was not run on this bench.
+
+CI on a clean clone of 7ef005b with an empty HOME also passed (723 s, faults
+12 of 12 in 245 s).

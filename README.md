@@ -109,7 +109,7 @@ versions and the step each one runs, are listed in
 Build results go to `build/`. Keep that folder outside the checkout (for
 example a link to a folder under `/var/cache`), so that a clean checkout
 starts empty. On 8 threads both levels reach GDS in about 5 minutes, and
-`make signoff` takes 50 to 90 minutes (56 in the release 1.5 run, with the bank's `--release` run beside it). CI (`.ci/run`, which calls `make ci`) passed on clean clones with an empty HOME in 8 to 17 minutes on 15 cores (573 s at c1daa3b, the RTL freeze; 896 s at 63a0b3e, release 1.4's record; 537 s at 01ccda6, release 1.5's record, whose `make test` runs sign-off's checks on the one top configuration, 583 s at 604843d, 774 s at cfa075b, whose `make test` also runs the faults check, and 730 s at 74b4780; only this line and the bank's bench record in runs/bench_faults.rst changed after it).
+`make signoff` takes 50 to 90 minutes (56 in the release 1.5 run, with the bank's `--release` run beside it). CI (`.ci/run`, which calls `make ci`) passed on clean clones with an empty HOME in 8 to 17 minutes on 15 cores (573 s at c1daa3b, the RTL freeze; 896 s at 63a0b3e, release 1.4's record; 537 s at 01ccda6, release 1.5's record, whose `make test` runs sign-off's checks on the one top configuration, 583 s at 604843d, 774 s at cfa075b, whose `make test` also runs the faults check, 730 s at 74b4780 and 723 s at 7ef005b; only this line and the run record runs/bench_faults.rst changed after it).
 
 ## Hand-off
 
